@@ -1,0 +1,229 @@
+.. ===========================================================================
+.. interface.rst  Ports, registers and transfer rules of pfe
+.. ===========================================================================
+
+==============================
+Poorwill-PFE interface
+==============================
+
+The block ``pfe`` has three clock domains, one AXI4-Lite slave, one pixel input stream and one peak output stream.
+This document gives what is seen at the ports and through the registers. The function behind it is in the plan
+(Poorwill-PFE specification).
+
+1. Ports
+========
+
+The ports are listed in the following table. Every data and valid input is registered in a flop next to its pin, and
+every output comes straight from a flop.
+
+================  ===  =====  ========  ====  ==================================================================
+Port              Dir  Width  Clock     Edge  Function
+================  ===  =====  ========  ====  ==================================================================
+clk               in   1      .         west  core clock, 140 MHz
+axi_clk           in   1      .         west  AXI4-Lite clock, 70 MHz, rising edges on every other clk edge
+rd_clk            in   1      .         west  readout clock, 100 MHz, asynchronous
+rst_n             in   1      async     west  core reset, asserted low
+axi_rst_n         in   1      async     west  AXI reset, asserted low
+rd_rst_n          in   1      async     west  readout reset, asserted low
+pix_data          in   32     clk       north two pixels, bits 15:0 the even (lower) column
+pix_valid         in   1      clk       north beat valid
+pix_sof           in   1      clk       north first beat of a frame
+pix_eor           in   1      clk       north last beat of a row
+pix_ready         out  1      clk       north beat accepted when pix_valid and pix_ready are high
+pk_data           out  64     rd_clk    south peak record (section 4)
+pk_valid          out  1      rd_clk    south record valid
+pk_ready          in   1      rd_clk    south readout accepts the record
+axi_awaddr        in   8      axi_clk   west  write address
+axi_awvalid       in   1      axi_clk   west  write address valid
+axi_awready       out  1      axi_clk   west  write address accepted
+axi_wdata         in   32     axi_clk   west  write data
+axi_wstrb         in   4      axi_clk   west  byte strobes
+axi_wvalid        in   1      axi_clk   west  write data valid
+axi_wready        out  1      axi_clk   west  write data accepted
+axi_bresp         out  2      axi_clk   west  write response, always OKAY (0)
+axi_bvalid        out  1      axi_clk   west  write response valid
+axi_bready        in   1      axi_clk   west  master accepts the response
+axi_araddr        in   8      axi_clk   west  read address
+axi_arvalid       in   1      axi_clk   west  read address valid
+axi_arready       out  1      axi_clk   west  read address accepted
+axi_rdata         out  32     axi_clk   west  read data
+axi_rresp         out  2      axi_clk   west  read response, always OKAY (0)
+axi_rvalid        out  1      axi_clk   west  read data valid
+axi_rready        in   1      axi_clk   west  master accepts the read data
+scan_en           in   1      .         west  scan shift enable, 0 in functional mode
+test_mode         in   1      .         west  test mode, 0 in functional mode
+scan_in           in   16     .         west  scan chain inputs
+scan_out          out  16     .         west  scan chain outputs
+================  ===  =====  ========  ====  ==================================================================
+
+A transfer on any valid/ready interface takes place at a rising edge of its clock where valid and ready are both high.
+Once valid is high it stays high, with the same data, until the transfer, except when the sender's domain enters reset.
+The ready inputs ``pk_ready``, ``axi_bready`` and ``axi_rready`` are not registered. Each one drives the load enable of a
+two-entry output stage at its pins, so a response or record is never repeated and never lost while ready is held high.
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. ``scan_out`` carries no function in functional mode.
+
+2. Pixel input stream
+=====================
+
+A frame is 512 rows of 1024 pixels, sent as 512 beats a row in raster order. A beat carries the pixels of columns 2b
+(``pix_data[15:0]``) and 2b+1 (``pix_data[31:16]``), where b is the beat's index in its row, 0 to 511. The first beat of
+a frame has ``pix_sof`` high and the last beat of every row has ``pix_eor`` high. A pixel value of 0xFFFF is the mask code.
+
+``pix_ready`` is high whenever the core domain is out of reset. The block never back-pressures the stream, so it takes a
+beat in every cycle that offers one, and gaps between beats are allowed anywhere.
+
+2.1 Framing
+-----------
+
+The pixel input follows the frame with a beat index b and a row index r. Between frames it waits for a beat with
+``pix_sof``. Beats accepted while it waits and without ``pix_sof`` are discarded and are not counted. The following table
+gives the outcome of each accepted beat inside a frame, checked in the order given.
+
+====================================  ==============================  ================================================
+Condition of the beat                 Name                            Outcome
+====================================  ==============================  ================================================
+``pix_sof`` high                      start of frame inside a frame   framing error; the frame ends; this beat starts
+                                                                      a new frame as its row 0, beat 0
+``pix_eor`` high and b < 511          short row                       framing error; the frame ends; beat discarded
+``pix_eor`` low and b = 511           long row or missing end of row  framing error; the frame ends; beat discarded
+``pix_eor`` high, b = 511, r = 511    end of frame                    beat used; the frame ends normally
+``pix_eor`` high, b = 511, r < 511    end of row                      beat used; next beat is row r+1, beat 0
+otherwise                             pixel beat                      beat used; next beat is b+1
+====================================  ==============================  ================================================
+
+A long row and a missing end of row are the same event: the beat with index 511 has no ``pix_eor``. It is counted once.
+A beat that starts a frame is itself checked against the rows of the table for row 0, beat 0, so a beat with both
+``pix_sof`` and ``pix_eor`` high is a short row. When a frame ends by a framing error, every center already formed from
+its beats is still tested, and everything pending in the seed table is sent as if the frame had ended normally. Nothing
+of the broken frame is compared with the next frame.
+
+2.2 Settings of a frame
+-----------------------
+
+The threshold and factor in force for a frame are the values of the THRESHOLD and FACTOR registers at the clk edge that
+accepts the frame's first beat. A write that has received its B response before the first beat of a frame is offered is
+used by that frame. A write or an AXI reset in the middle of a frame does not change the settings of that frame.
+
+3. AXI4-Lite slave
+==================
+
+The slave has 8-bit addresses and 32-bit data and no PROT signals. Address bits 1:0 are ignored. Every response is OKAY.
+
+The write address and write data channels are accepted independently. The slave holds at most one write address and one
+write data word. ``axi_awready`` is high while no address is held and ``axi_wready`` is high while no data word is held.
+A write takes effect when both are held and the B output stage has room, and its response follows. Byte strobes select
+the bytes written. A read address is accepted while the R output stage has room, and the read data is the register's
+value at the axi_clk edge that accepts the address.
+
+3.1 Registers
+-------------
+
+The registers are listed in the following table. Reads of unlisted addresses return 0. Writes to read-only or unlisted
+addresses are ignored. Both return OKAY.
+
+=======  =================  ======  =============  ========================================================
+Offset   Name               Access  Reset          Content
+=======  =================  ======  =============  ========================================================
+0x00     ID                 RO      0x5046_4501    block identification
+0x04     THRESHOLD          RW      0x0000_0100    bits 15:0 threshold T; a seed center must exceed it
+0x08     FACTOR             RW      0x0000_0050    bits 7:0 significance factor k, unsigned 4.4 (0x50 = 5.0)
+0x0C     PEAK_COUNT         RO      0              records written into the peak FIFO
+0x10     OVERFLOW_COUNT     RO      0              candidates dropped because the seed table had no free slot
+0x14     FRAME_ERROR_COUNT  RO      0              framing errors (section 2.1)
+0x18     CONFIG             RO      SEED_ENTRIES   bits 5:0 the number of seed-table entries
+=======  =================  ======  =============  ========================================================
+
+Unused bits of each register read as 0. The three counters are 32 bits wide and wrap. They live in the core domain and are
+cleared by the core reset only. THRESHOLD and FACTOR are cleared to their reset values by the AXI reset only.
+
+3.2 Requests that meet
+----------------------
+
+The following table gives the outcome wherever two requests can meet on one register or resource.
+
+=================================================  ================================================================
+Case                                               Outcome
+=================================================  ================================================================
+Read and write of one register in flight together  The read returns the old value if its address is accepted at or
+                                                   before the edge that accepts the last of the write's address and
+                                                   data. It returns the new value if its address is accepted after
+                                                   the write's B response has been taken. In between the order is free.
+Counter increment at the edge that accepts a read  The read returns the count before that increment.
+Two increments of one counter in one cycle         Impossible: each counter has at most one event a clk cycle.
+Write of THRESHOLD or FACTOR and a start of frame  The frame uses the old value if the write's B response is sent after
+                                                   the first beat is accepted, and the new value if the B response was
+                                                   taken before the first beat was offered. In between the order is free.
+Candidate and retirement in one cycle              The slot freed by the retirement is free from the next cycle on; the
+                                                   candidate sees it as taken.
+Retirement into a full peak FIFO                   Retirement waits; the entry stays final in the table.
+Start of frame while the last frame is flushed     The new frame's centers come at least eight rows later, so the flush
+                                                   always ends first.
+=================================================  ================================================================
+
+4. Peak output stream
+=====================
+
+Each record is one transfer of ``pk_data`` on ``rd_clk``. Records leave in raster order of their centers within a frame,
+and frames in order. The fields are given in the following table.
+
+=======  ==============  =========================================================
+Bits     Field           Content
+=======  ==============  =========================================================
+63:55    row             center row, 4 to 507
+54:45    column          center column, 4 to 1019
+44:21    net disc sum    D - floor(nd * b / 32), saturated at 0, in counts
+20:0     background      b = floor(32 * R / nr), ring mean in 1/32 count
+=======  ==============  =========================================================
+
+The peak FIFO holds 256 records. When it is full, records wait in the seed table. Pixels are never back-pressured.
+
+5. Resets
+=========
+
+Each domain has its own reset port, asserted low. Assertion is asynchronous for the logic of the domain itself. A domain
+never sees another domain's reset asynchronously: the peak FIFO side and the registers that another domain samples are
+cleared synchronously to their own clock. Every clock must run while a reset is asserted. The following table gives what
+each reset clears and its minimum length.
+
+============  ===============================================  =======================  ==========================
+Reset         Clears                                           Minimum length           Ports idle until
+============  ===============================================  =======================  ==========================
+rst_n         pixel input, line-buffer schedule, window,       4 clk cycles (28.6 ns)   ``pix_ready`` high 3 clk
+              summers, seed test, seed table, counters, FIFO                            cycles after release
+              write side; also empties the peak FIFO
+axi_rst_n     AXI slave, output stages, THRESHOLD, FACTOR      4 axi_clk cycles         ready outputs high 3
+                                                               (57.2 ns)                axi_clk cycles after release
+rd_rst_n      FIFO read side and output stage; also empties    4 rd_clk cycles (40 ns)  see 5.1
+              the peak FIFO
+============  ===============================================  =======================  ==========================
+
+The minimum length covers the two-flop synchronizer that carries the reset into a synchronous clear, sampled at an edge
+with margin. A reset may be asserted at any time and the resets may overlap in any order.
+
+While the core domain is in reset, ``pix_ready`` is low and no beat is taken. While the AXI domain is in reset,
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. An AXI reset clears nothing in
+the core domain: the counters keep counting and the frame in progress keeps its settings.
+
+5.1 Peak FIFO reset
+-------------------
+
+Both FIFO pointers must restart together, so a reset of either the core or the readout domain empties the peak FIFO. The
+records in it, and the record offered on ``pk_data``, are lost. The sequence is a four-phase handshake between the two
+FIFO sides, started by whichever side is reset and completed for any reset length:
+
+1. ``pk_valid`` falls within 3 rd_clk cycles after either reset is asserted (at once for ``rd_rst_n``). Retirement from
+   the seed table stops.
+2. Each side clears its pointers synchronously once the other side has acknowledged that it holds its port idle.
+3. Retirement and ``pk_valid`` resume only after both sides are out of reset and the handshake has completed, within
+   12 rd_clk cycles and 12 clk cycles after the later of the two releases.
+
+A readout reset alone keeps the seed table. Its final entries wait and retire into the emptied FIFO afterwards. PEAK_COUNT
+counts records when they are written into the FIFO, so it includes records lost by a later FIFO reset.
+
+6. Test mode
+============
+
+In ``test_mode`` each reset synchronizer passes its reset port straight through, so scan controls every reset, and no
+scan flop can clear a FIFO side during shift. Clock gates are enabled by ``scan_en``. The scan chains are stitched after
+placement, one set for each clock domain, and their order is written by the flow.
