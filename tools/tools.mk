@@ -1,0 +1,34 @@
+# ===========================================================================
+# tools.mk  Command lines of synthesis, layout and equivalence tools
+# ===========================================================================
+
+THREADS        ?= 8
+
+# ---------------------------------------------------------------------------
+# Synthesis: gatesyn
+# ---------------------------------------------------------------------------
+
+SYNTHESIS       = gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC) $(THREADS) $(RTL_FILES)
+
+# ---------------------------------------------------------------------------
+# Layout: laypnr, with OpenROAD's commands; a stage script is the last word
+# ---------------------------------------------------------------------------
+
+LAYOUT_TOOL     = laypnr -exit -no_splash -no_init -threads $(THREADS)
+LAYOUT          = FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) NETLIST=$(SYNTH_DIR)/pfe.v $(LAYOUT_TOOL)
+
+# ---------------------------------------------------------------------------
+# Pictures: OpenROAD's viewer without a display
+# ---------------------------------------------------------------------------
+
+PICTURE         = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -gui
+
+# ---------------------------------------------------------------------------
+# Equivalence: gatesyn writes the RTL reference, eqcheck proves the netlist
+# ---------------------------------------------------------------------------
+
+EQUIVALENCE_REFERENCE = gatesyn ref --top pfe --remove-port scan_out \
+                  $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -o $(EQUIVALENCE_DIR)/inputs/reference.v \
+                  --findings $(EQUIVALENCE_DIR)/reference_findings.txt $(RTL_FILES)
+EQUIVALENCE     = cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml
+EQUIVALENCE_JOB = sed 's|@KIT@|$(KIT)|g' tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
