@@ -1,0 +1,819 @@
+# ===========================================================================
+# make_cases.py  Scene and expectation files of the testbench runs
+# ===========================================================================
+
+import argparse
+import random
+import re
+import sys
+import textwrap
+from pathlib import Path
+
+import numpy as np
+
+import pfe_model as pfe
+import scene as sc
+
+ROOT = Path(__file__).resolve().parent.parent
+DEFAULT_RTL = ROOT / "rtl" / "pfe.sv"
+DEFAULT_OUT = ROOT / "tests" / "cases"
+
+DEFAULT_SETTINGS = (pfe.THRESHOLD_RESET, pfe.FACTOR_RESET)
+RETIRE_MARGIN = 16
+FIFO_RECORDS = 260
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+# ---------------------------------------------------------------------------
+# Scene building
+# ---------------------------------------------------------------------------
+
+class Builder:
+    def __init__(self, seed, base, noise_mask, mask_level=0):
+        self.scene = sc.Scene(seed, [], base, noise_mask, mask_level, [])
+
+    def frame(self, threshold=pfe.THRESHOLD_RESET, factor=pfe.FACTOR_RESET, rows=pfe.ROWS, error=sc.END_NORMAL,
+              gap=16):
+        self.scene.frames.append(sc.FrameSpec(threshold, factor, rows, error, gap))
+        return len(self.scene.frames) - 1
+
+    def peak(self, frame, row, column, amplitude):
+        self.scene.peaks.append(sc.Peak(frame, row, column, amplitude))
+        return (row, column)
+
+
+def last_center_row(spec):
+    # last center row whose row-end marker is sent
+    complete = pfe.ROWS if spec.error == sc.END_NORMAL else spec.rows
+    return min(complete - 1 - pfe.MARGIN, pfe.ROWS - 1 - pfe.MARGIN)
+
+
+def fill_band(builder, frame, top, count, avoid, last_row_limit, amplitude=1500):
+    """Non-conflicting peaks in rows top to top+3, last row left of a limit."""
+    slots = {offset: [] for offset in range(4)}
+    for offset in range(4):
+        column = 24 + 14 * offset
+        while column <= 1000:
+            clear = all(abs(column - other) > 10 for other in avoid)
+            if clear and (offset < 3 or column < last_row_limit):
+                slots[offset].append(column)
+            column += 56
+    placed = []
+    offset = 0
+    while len(placed) < count:
+        if not any(slots.values()):
+            raise CaseError(f"band at row {top} has no room for {count} peaks")
+        if slots[offset]:
+            placed.append(builder.peak(frame, top + offset, slots[offset].pop(0), amplitude))
+        offset = (offset + 1) % 4
+    return placed
+
+
+def spread_peaks(builder, frame, rng, count, first_row, last_row, low=400, high=4000):
+    for _ in range(count):
+        builder.peak(frame, rng.randint(first_row, last_row), rng.randint(pfe.MARGIN, pfe.COLUMNS - 1 - pfe.MARGIN),
+                     rng.randint(low, high))
+
+
+def cluster_rows(builder, frame, rng, rows, per_row, low=600, high=3000):
+    # bursts of records: one crowded row in every band of four
+    spacing = (pfe.CENTER_COLUMNS - 16) // per_row
+    for row in rows:
+        start = pfe.MARGIN + 8 + rng.randint(0, spacing - 16)
+        for index in range(per_row):
+            builder.peak(frame, row, start + index * spacing, rng.randint(low, high))
+
+
+# ---------------------------------------------------------------------------
+# Facts about a model run
+# ---------------------------------------------------------------------------
+
+def seed_under(scene, frame, row, column, threshold, factor):
+    pixels = sc.frame_pixels(scene, frame, row + pfe.MARGIN + 1)
+    formed = np.ones((pfe.CENTER_ROWS, pfe.CENTER_COLUMNS), dtype=bool)
+    return any(s.row == row and s.column == column for s in pfe.find_seeds(pixels, threshold, factor, formed))
+
+
+def waiting_hazards(expectation, entries):
+    # A candidate that needs a free slot soon after a row-end marker can find
+    # final entries still waiting to retire (one a cycle) in the block, where
+    # the model has freed them at once. It comes at least beat + 1 cycles
+    # after that marker, so only the first beats of a row are at risk.
+    hazards = []
+    for result in expectation.frames:
+        for decision in result.decisions:
+            beat = (decision.column + pfe.MARGIN) // 2
+            if decision.action in ("insert", "overflow") and decision.pending < entries \
+                    and decision.pending + decision.waiting >= entries and beat < decision.waiting + RETIRE_MARGIN:
+                hazards.append(decision)
+    return hazards
+
+
+def decisions_of(expectation, frame=None):
+    return [d for r in expectation.frames if frame is None or r.index == frame for d in r.decisions]
+
+
+def find_decision(expectation, frame, row, column):
+    found = [d for d in decisions_of(expectation, frame) if (d.row, d.column) == (row, column)]
+    require(len(found) == 1, f"frame {frame}: no candidate at ({row}, {column})")
+    return found[0]
+
+
+def positions(expectation, frame):
+    return {(r.row, r.column): r for r in expectation.records if r.frame == frame}
+
+
+def census(scene, frame, threshold, factor):
+    """Seeds, and centers that pass every condition but significance."""
+    pixels = sc.frame_pixels(scene, frame)
+    formed = np.ones((pfe.CENTER_ROWS, pfe.CENTER_COLUMNS), dtype=bool)
+    seeds = pfe.find_seeds(pixels, threshold, factor, formed)
+    loose = pfe.find_seeds(pixels, threshold, factor, formed, significance=False)
+    return pixels, seeds, len(loose) - len(seeds)
+
+
+def common_checks(expectation, entries):
+    hazards = waiting_hazards(expectation, entries)
+    require(not hazards, f"candidates near waiting final entries: {hazards[:3]}")
+    return []
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+class Crowding:
+    """Keeps the peaks of any four consecutive rows under a limit."""
+
+    def __init__(self, limit):
+        self.limit = limit
+        self.count = [0] * pfe.ROWS
+
+    def take(self, rows):
+        trial = self.count[:]
+        for row in rows:
+            trial[row] += 1
+        for row in rows:
+            for top in range(max(0, row - 3), min(row, pfe.ROWS - 4) + 1):
+                if sum(trial[top:top + 4]) > self.limit:
+                    return False
+        self.count = trial
+        return True
+
+
+def build_workload(entries):
+    rng = random.Random(0x5701)
+    builder = Builder(seed=0x0000A5E1, base=40, noise_mask=0x1F, mask_level=2)
+    frame = builder.frame(gap=32)
+    crowding = Crowding(max(6, entries // 2))
+    attempts = [0]
+
+    def place(group):
+        attempts[0] += 1
+        require(attempts[0] < 10000, "workload peaks do not fit the crowding limit")
+        if crowding.take([row for row, _, _ in group]):
+            for row, column, amplitude in group:
+                builder.peak(frame, row, column, amplitude)
+            return True
+        return False
+
+    # single peaks, some too faint or off the centers
+    placed = 0
+    while placed < 260:
+        pick = rng.random()
+        if pick < 0.60:
+            amplitude = rng.randint(300, 4000)
+        elif pick < 0.75:
+            amplitude = rng.randint(20, 150)
+        elif pick < 0.90:
+            amplitude = rng.randint(4000, 20000)
+        else:
+            amplitude = rng.randint(20000, 0xFFFF)
+        placed += place([(rng.randint(0, pfe.ROWS - 1), rng.randint(0, pfe.COLUMNS - 1), amplitude)])
+
+    # close pairs that conflict
+    offsets = [(0, 2), (0, 3), (1, 1), (1, 2), (1, -2), (2, 0), (2, 1), (2, 2), (3, 0), (1, 3), (2, -2)]
+    placed = 0
+    while placed < 40:
+        row = rng.randint(pfe.MARGIN, pfe.ROWS - 1 - 2 * pfe.MARGIN)
+        column = rng.randint(pfe.MARGIN, pfe.COLUMNS - 1 - 2 * pfe.MARGIN)
+        dr, dc = rng.choice(offsets)
+        placed += place([(row, column, rng.randint(500, 5000)), (row + dr, column + dc, rng.randint(500, 5000))])
+
+    # local maxima in a bright ring, mostly not significant
+    placed = 0
+    while placed < 16:
+        row = rng.randint(2 * pfe.MARGIN, pfe.ROWS - 1 - 2 * pfe.MARGIN)
+        column = rng.randint(2 * pfe.MARGIN, pfe.COLUMNS - 1 - 2 * pfe.MARGIN)
+        group = [(row, column, rng.randint(250, 900))]
+        group += [(row + dr, column + dc, rng.randint(800, 3000)) for dr, dc in ((-4, 0), (0, -4), (0, 4), (4, 0))]
+        placed += place(group)
+
+    # saturated centers, alone and in equal pairs
+    for dr, dc in [(0, 0)] * 5 + [(0, 1)] * 3 + [(1, 0)] * 2:
+        while True:
+            row = rng.randint(pfe.MARGIN, pfe.ROWS - 2 - pfe.MARGIN)
+            column = rng.randint(pfe.MARGIN, pfe.COLUMNS - 2 - pfe.MARGIN)
+            group = [(row, column, 0xFFFF)] + ([(row + dr, column + dc, 0xFFFF)] if (dr, dc) != (0, 0) else [])
+            if place(group):
+                break
+    return builder.scene
+
+
+def check_workload(scene, expectation, entries):
+    facts = common_checks(expectation, entries)
+    require(len(scene.frames) == 1 and scene.frames[0].error == sc.END_NORMAL, "one normal frame")
+    require(len(expectation.records) >= 150, f"only {len(expectation.records)} records")
+    require(expectation.overflow_count == 0 and expectation.frame_error_count == 0, "counters not clean")
+    actions = [d.action for d in decisions_of(expectation)]
+    require(actions.count("drop") >= 5 and actions.count("replace") >= 5, "too few suppressions")
+    pixels, seeds, rejected = census(scene, 0, *DEFAULT_SETTINGS)
+    masked = sum(s.disc_count < 13 or s.ring_count < 20 for s in seeds)
+    saturated = sum(pixels[s.row, s.column] == sc.SATURATION for s in seeds)
+    require(masked >= 3, "too few seeds with masked pixels")
+    require(saturated >= 3, "too few seeds on saturated pixels")
+    require(rejected >= 5, "too few centers rejected by significance alone")
+    facts.append(f"{actions.count('drop')} candidates dropped and {actions.count('replace')} replacing weaker entries")
+    facts.append(f"{masked} seeds with masked pixels in disc or ring, {saturated} on saturated pixels")
+    facts.append(f"{rejected} local maxima over threshold rejected by significance")
+    return facts
+
+
+def build_ready(entries):
+    rng = random.Random(0x5702)
+    builder = Builder(seed=0x0000A5E2, base=60, noise_mask=0x1F, mask_level=1)
+    per_row = min(6, entries // 2)
+    for index in range(4):
+        frame = builder.frame(rows=64, error=sc.END_START, gap=64)
+        cluster_rows(builder, frame, rng, range(8, 57, 4), per_row)
+        spread_peaks(builder, frame, rng, 6, 6, 58)
+    return builder.scene
+
+
+def check_ready(scene, expectation, entries):
+    facts = common_checks(expectation, entries)
+    require(expectation.overflow_count == 0, "overflow")
+    require(min(expectation.frame_records) >= 40, f"a frame has few records: {expectation.frame_records}")
+    facts.append(f"records per frame {expectation.frame_records}, in bursts of up to {min(6, entries // 2)} a row")
+    return facts
+
+
+SETTINGS_SEQUENCE = [(0x0300, 0x50), (0x0500, 0x50), (0x0300, 0x90), (0x0300, 0x40), (0x0500, 0x90), (0x0300, 0x50)]
+SENSITIVE = [(-1, 1015, 130), (-1, 1003, 400), (-1, 991, 220), (-2, 1009, 300), (-2, 997, 170)]
+
+
+def build_settings(entries):
+    builder = Builder(seed=0x0000A5E3, base=900, noise_mask=0x1F)
+    for index, (threshold, factor) in enumerate(SETTINGS_SEQUENCE):
+        frame = builder.frame(threshold, factor, rows=40, error=sc.END_START, gap=32 if index == 0 else 0)
+        last = last_center_row(builder.scene.frames[frame])
+
+        # peaks at the last centers before the next start of frame
+        for offset, column, amplitude in SENSITIVE:
+            builder.peak(frame, last + 1 + offset, column, amplitude)
+
+        # conflicting pairs across row ends
+        builder.peak(frame, 10, 1013, 900)
+        builder.peak(frame, 13, 1013, 1500)
+        builder.peak(frame, 16, 6, 1500)
+        builder.peak(frame, 19, 6, 700)
+        builder.peak(frame, 26, 1015, 1000)
+        builder.peak(frame, 27, 1017, 1200)
+    return builder.scene
+
+
+def check_settings(scene, expectation, entries):
+    facts = common_checks(expectation, entries)
+    frames = scene.frames
+    require(all(f.gap == 0 for f in frames[1:]), "frames not back to back")
+    changes = [(a.threshold != b.threshold, a.factor != b.factor) for a, b in zip(frames, frames[1:])]
+    require(all(t or k for t, k in changes), "settings unchanged between two frames")
+    require(any(t and not k for t, k in changes) and any(k and not t for t, k in changes)
+            and any(t and k for t, k in changes), "threshold alone, factor alone and both not all changed")
+    differing = 0
+    for index, spec in enumerate(frames):
+        last = last_center_row(spec)
+        peaks = [(last + 1 + offset, column) for offset, column, _ in SENSITIVE]
+        found = positions(expectation, index)
+        require(any(row == last for row, _ in found), f"frame {index}: no record in its last center row")
+        for other in (index - 1, index + 1):
+            if not 0 <= other < len(frames):
+                continue
+            alternative = (frames[other].threshold, frames[other].factor)
+            flips = [p for p in peaks if (p in found) != seed_under(scene, index, *p, *alternative)]
+            require(flips, f"frame {index}: no late peak changes outcome under frame {other}'s settings")
+            differing += len(flips)
+        replace = find_decision(expectation, index, 13, 1013)
+        drop = find_decision(expectation, index, 19, 6)
+        require(replace.action == "replace" and replace.victims[0][:2] == (10, 1013), f"frame {index}: no replace")
+        require(drop.action == "drop" and drop.blockers[0][:2] == (16, 6), f"frame {index}: no drop")
+        pair = find_decision(expectation, index, 27, 1017)
+        require(pair.action in ("replace", "drop"), f"frame {index}: overlapping pair not in conflict")
+    facts.append(f"{differing} late-row outcomes differ from a neighbouring frame's settings")
+    facts.append("every frame: a seed of row 13 replaces one of row 10, one of row 19 is dropped by row 16")
+    return facts
+
+
+def build_framing(entries):
+    rng = random.Random(0x5704)
+    builder = Builder(seed=0x0000A5E4, base=80, noise_mask=0x1F)
+    flush_count = max(4, min(12, entries - 3))
+    broken = [(48, sc.END_START), (60, sc.END_SHORT), (72, sc.END_LONG)]
+    for rows, error in broken:
+        frame = builder.frame(rows=rows, error=error, gap=64)
+        clean = builder.frame(gap=64)
+        last = rows - 1 - pfe.MARGIN if error == sc.END_START else rows - pfe.MARGIN
+        pending = []
+        for index in range(flush_count):
+            offset = index % 4
+            row = last - 3 + offset
+            column = 40 + 40 * (index // 4) + 10 * offset
+            pending.append((row, column))
+        for row, column in pending:
+            builder.peak(frame, row, column, 3000)
+            builder.peak(clean, row, column, 800)
+        spread_peaks(builder, frame, rng, 10, 6, last - 8)
+        spread_peaks(builder, clean, rng, 40, 0, pfe.ROWS - 1)
+        if error == sc.END_SHORT:
+            builder.peak(frame, last, 195, 1200)
+            builder.peak(frame, last, 198, 3000)
+        if error == sc.END_LONG:
+            builder.peak(frame, last, 1015, 1200)
+            builder.peak(frame, last, 1018, 3000)
+    return builder.scene
+
+
+def check_framing(scene, expectation, entries):
+    facts = common_checks(expectation, entries)
+    flush_count = max(4, min(12, entries - 3))
+    ends = [r.end for r in expectation.frames]
+    require(ends == ["start", "normal", "short", "normal", "long", "normal"], f"frame ends {ends}")
+    require(expectation.frame_error_count == 3, "three framing errors")
+    partial = [(r.complete_rows, r.partial_beats) for r in expectation.frames[0::2]]
+    require(partial == [(48, 0), (60, 100), (72, 511)], f"broken frames stop at {partial}")
+    for broken in (0, 2, 4):
+        spec = scene.frames[broken]
+        last = spec.rows - 1 - pfe.MARGIN if spec.error == sc.END_START else spec.rows - pfe.MARGIN
+        flushed = {p: r for p, r in positions(expectation, broken).items() if p[0] >= last - 3}
+        require(len(flushed) >= flush_count, f"frame {broken}: {len(flushed)} entries flushed at frame end")
+        after = positions(expectation, broken + 1)
+        for place, record in flushed.items():
+            if place in after:
+                require(after[place].net < record.net, f"frame {broken + 1}: seed at {place} not weaker")
+        shared = sum(place in after for place in flushed)
+        require(shared >= flush_count, f"frame {broken + 1}: only {shared} seeds under the flushed entries")
+        facts.append(f"frame {broken} ends '{expectation.frames[broken].end}' with {len(flushed)} entries "
+                     f"pending, {shared} weaker seeds at the same places in frame {broken + 1}")
+    short = positions(expectation, 2)
+    long = positions(expectation, 4)
+    require((56, 195) in short and (56, 198) not in short, "short row: center formed by beat 99 missing")
+    require((68, 1015) in long and (68, 1018) not in long, "long row: center of beat 511 formed")
+    facts.append("short row: center (56, 195) of beat 99 kept, stronger (56, 198) never formed")
+    facts.append("long row: center (68, 1015) kept, stronger (68, 1018) of the discarded beat 511 never formed")
+    return facts
+
+
+TABLE_TOP = 12
+TABLE_SECOND = 28
+
+
+def build_table(entries):
+    builder = Builder(seed=0x0000A5E5, base=100, noise_mask=0)
+    frame = builder.frame(rows=64, error=sc.END_START, gap=32)
+
+    # band one: full table meets stronger, equal and weaker conflicts
+    top = TABLE_TOP
+    for column in (700, 760, 820):
+        builder.peak(frame, top, column, 2000)
+    fill_band(builder, frame, top, entries - 3, [640, 700, 760, 820, 940], 600)
+    builder.peak(frame, top + 3, 640, 1500)
+    builder.peak(frame, top + 3, 700, 6000)
+    builder.peak(frame, top + 3, 760, 2000)
+    builder.peak(frame, top + 3, 820, 500)
+    builder.peak(frame, top + 3, 940, 1500)
+
+    # band two: one candidate frees two slots
+    top = TABLE_SECOND
+    builder.peak(frame, top, 500, 1500)
+    builder.peak(frame, top + 3, 497, 1500)
+    fill_band(builder, frame, top, entries - 2, [497, 500, 800, 900], 480)
+    builder.peak(frame, top + 3, 500, 8000)
+    builder.peak(frame, top + 3, 800, 1500)
+    builder.peak(frame, top + 3, 900, 1500)
+    return builder.scene
+
+
+def check_table(scene, expectation, entries):
+    facts = common_checks(expectation, entries)
+    top = TABLE_TOP
+    band = [d for d in decisions_of(expectation, 0) if top <= d.row <= top + 3]
+    inserted = [d for d in band if d.action == "insert"]
+    require(len(inserted) == entries, f"band one holds {len(inserted)} entries, not {entries}")
+    require(all(d.pending == entries for d in band if d.column >= 640 and d.row == top + 3), "table not full")
+    overflow = find_decision(expectation, 0, top + 3, 640)
+    stronger = find_decision(expectation, 0, top + 3, 700)
+    equal = find_decision(expectation, 0, top + 3, 760)
+    weaker = find_decision(expectation, 0, top + 3, 820)
+    late = find_decision(expectation, 0, top + 3, 940)
+    require(overflow.action == "overflow" and late.action == "overflow", "band one overflows missing")
+    require(stronger.action == "replace" and [v[:2] for v in stronger.victims] == [(top, 700)], "no replacement")
+    require(equal.action == "drop" and equal.blockers[0][2] == equal.net, "equal net not dropped")
+    require(weaker.action == "drop" and weaker.blockers[0][2] > weaker.net, "weaker not dropped")
+    facts.append(f"band one: {entries} entries in rows {top} to {top + 3}; then an overflow, a stronger "
+                 "candidate replaces (row 12, 700), an equal one and a weaker one are dropped, an overflow")
+
+    top = TABLE_SECOND
+    double = find_decision(expectation, 0, top + 3, 500)
+    refill = find_decision(expectation, 0, top + 3, 800)
+    third = find_decision(expectation, 0, top + 3, 900)
+    require(double.pending == entries and double.action == "replace" and len(double.victims) == 2, "no double")
+    require(refill.action == "insert" and refill.pending == entries - 1, "freed slot not reused")
+    require(third.action == "overflow" and third.pending == entries, "table not full again")
+    require(expectation.overflow_count == 3, f"overflow count {expectation.overflow_count}")
+    facts.append(f"band two: a full table, one candidate invalidates two entries, the next fits, the one after "
+                 "overflows")
+    return facts
+
+
+def build_fifo_full(entries):
+    rng = random.Random(0x5706)
+    builder = Builder(seed=0x0000A5E6, base=50, noise_mask=0x1F, mask_level=1)
+    per_row = max(1, (entries - 2) // 4)
+    target = FIFO_RECORDS + 1 + entries + 32
+    center_rows = -(-target // per_row)
+    frame = builder.frame(rows=center_rows + 2 * pfe.MARGIN + 2, error=sc.END_START, gap=64)
+    spacing = pfe.CENTER_COLUMNS // per_row
+    for row in range(pfe.MARGIN, pfe.MARGIN + center_rows):
+        for index in range(per_row):
+            column = pfe.MARGIN + 4 + (37 * row) % (spacing - 8) + index * spacing
+            builder.peak(frame, row, column, rng.randint(400, 3000))
+    frame = builder.frame(rows=48, error=sc.END_START, gap=64)
+    spread_peaks(builder, frame, rng, 15, 6, 42)
+    return builder.scene
+
+
+def check_fifo_full(scene, expectation, entries):
+    facts = common_checks(expectation, entries)
+    written = expectation.frame_records[0]
+    require(written >= FIFO_RECORDS + 1 + entries + 32, f"frame 0 has only {written} records")
+    require(expectation.overflow_count == 0, "the model overflows without a stall")
+    facts.append(f"frame 0 writes {expectation.frame_records[0]} records, more than the FIFO ({FIFO_RECORDS}), the "
+                 f"retire register and the table ({entries}) hold; exact only while the readout keeps up")
+    return facts
+
+
+def build_reset_core(entries):
+    rng = random.Random(0x5707)
+    builder = Builder(seed=0x0000A5E7, base=60, noise_mask=0x1F, mask_level=2)
+    for _ in range(4):
+        frame = builder.frame(rows=48, error=sc.END_START, gap=64)
+        spread_peaks(builder, frame, rng, 12, 6, 42)
+    return builder.scene
+
+
+def check_many_frames(scene, expectation, entries, least):
+    facts = common_checks(expectation, entries)
+    require(expectation.overflow_count == 0, "overflow")
+    require(min(expectation.frame_records) >= least, f"a frame has few records: {expectation.frame_records}")
+    facts.append(f"records per frame {expectation.frame_records}")
+    return facts
+
+
+def build_reset_axi(entries):
+    builder = Builder(seed=0x0000A5E8, base=900, noise_mask=0x1F)
+    for threshold, factor in ((0x0500, 0x50), (0x0300, 0x90), (0x0500, 0x90)):
+        frame = builder.frame(threshold, factor, rows=64, error=sc.END_START, gap=64)
+        for index, row in enumerate(range(10, 58, 8)):
+            builder.peak(frame, row, 100 + 40 * index, 300)
+            builder.peak(frame, row, 400 + 40 * index, 200)
+            builder.peak(frame, row + 2, 700 + 40 * index, 2000)
+    return builder.scene
+
+
+def check_reset_axi(scene, expectation, entries):
+    facts = common_checks(expectation, entries)
+    for index, spec in enumerate(scene.frames):
+        found = positions(expectation, index)
+        candidates = [(p.row, p.column) for p in scene.peaks if p.frame == index]
+        flips = [p for p in candidates if (p in found) != seed_under(scene, index, *p, *DEFAULT_SETTINGS)]
+        require(len(flips) >= 6, f"frame {index}: reset settings would change only {len(flips)} outcomes")
+        rows = sorted({row for row, _ in flips})
+        require(len(rows) >= 5, f"frame {index}: differing seeds in too few rows")
+        facts.append(f"frame {index}: {len(flips)} outcomes in rows {rows[0]} to {rows[-1]} differ under the "
+                     "reset values of THRESHOLD and FACTOR")
+    return facts
+
+
+def build_reset_read(entries):
+    rng = random.Random(0x5709)
+    builder = Builder(seed=0x0000A5E9, base=60, noise_mask=0x1F, mask_level=1)
+    per_row = min(6, entries // 2)
+    for _ in range(4):
+        frame = builder.frame(rows=64, error=sc.END_START, gap=64)
+        cluster_rows(builder, frame, rng, range(8, 57, 4), per_row)
+    return builder.scene
+
+
+def build_reset_all(entries):
+    rng = random.Random(0x570A)
+    builder = Builder(seed=0x0000A5EA, base=60, noise_mask=0x1F, mask_level=2)
+    for _ in range(sc.FRAMES_MAX):
+        frame = builder.frame(rows=24, error=sc.END_START, gap=32)
+        spread_peaks(builder, frame, rng, 5, 5, 18)
+    return builder.scene
+
+
+def build_axi(entries):
+    builder = Builder(seed=0x0000A5EB, base=100, noise_mask=0)
+    frame = builder.frame(rows=40, error=sc.END_START, gap=32)
+    fill_band(builder, frame, 12, entries, [900], 800)
+    builder.peak(frame, 15, 900, 1500)
+    builder.peak(frame, 30, 500, 2500)
+    frame = builder.frame(rows=20, error=sc.END_SHORT, gap=32)
+    builder.peak(frame, 10, 300, 1200)
+    return builder.scene
+
+
+def check_axi(scene, expectation, entries):
+    facts = common_checks(expectation, entries)
+    counters = (expectation.peak_count, expectation.overflow_count, expectation.frame_error_count)
+    require(all(counters) and len(set(counters)) == 3, f"counters {counters} not all distinct and nonzero")
+    facts.append("all three counters nonzero and distinct")
+    return facts
+
+
+CASES = [
+    ("workload", build_workload, check_workload, False,
+     "one full frame, {peaks} peaks"),
+    ("ready", build_ready, check_ready, False,
+     "short frames, bursts of records"),
+    ("settings", build_settings, check_settings, False,
+     "back-to-back frames, new settings each"),
+    ("framing", build_framing, check_framing, False,
+     "each framing error, then a full frame"),
+    ("table", build_table, check_table, False,
+     "full seed table, conflicts, overflow"),
+    ("fifo_full", build_fifo_full, check_fifo_full, False,
+     "more records than FIFO and table hold"),
+    ("reset_core", build_reset_core, lambda s, e, n: check_many_frames(s, e, n, 6), True,
+     "short frames, fromK files"),
+    ("reset_axi", build_reset_axi, check_reset_axi, False,
+     "seeds that reset settings change"),
+    ("reset_read", build_reset_read, lambda s, e, n: check_many_frames(s, e, n, 40), False,
+     "short frames, bursts of records"),
+    ("reset_all", build_reset_all, lambda s, e, n: check_many_frames(s, e, n, 2), True,
+     "small frames, fromK files"),
+    ("axi", build_axi, check_axi, False,
+     "every counter nonzero"),
+]
+
+
+# ---------------------------------------------------------------------------
+# Output
+# ---------------------------------------------------------------------------
+
+def read_seed_entries(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CaseError(f"{path} not found: give --seed-entries or write the RTL top first")
+    found = re.findall(r"parameter\s+int\s+(?:unsigned\s+)?SEED_ENTRIES\s*=\s*(\d+)", path.read_text())
+    if len(found) != 1:
+        raise CaseError(f"{path}: expected one default of SEED_ENTRIES, found {len(found)}")
+    return int(found[0])
+
+
+def owned_files(out):
+    # files of the generator's own cases; anything else in the folder is left alone
+    names = {case[0] for case in CASES}
+    pattern = re.compile(r"(?P<name>\w+?)(_from\d+)?\.(scene|expect)\.hex")
+    owned = []
+    for path in sorted(out.glob("*.hex")):
+        match = pattern.fullmatch(path.name)
+        if match and match["name"] in names:
+            owned.append(path)
+    return owned
+
+
+def case_files(name, scene, entries, from_frames):
+    expectation = sc.run(scene, entries)
+    files = {f"{name}.scene.hex": sc.to_words(scene), f"{name}.expect.hex": expectation.words()}
+    if from_frames:
+        for first in range(1, len(scene.frames)):
+            partial = sc.run(scene, entries, first)
+            sliced = [r.word for r in expectation.records if r.frame >= first]
+            require([r.word for r in partial.records] == sliced, f"{name}: frames after {first} not independent")
+            files[f"{name}_from{first}.expect.hex"] = partial.words()
+    return expectation, files
+
+
+def readme(entries, source, rows, facts):
+    table = [("Case", "Frames", "Records", "PEAK", "OVERFLOW", "FRAME_ERROR", "Contents")]
+    table += rows
+    widths = [max(len(str(row[i])) for row in table) for i in range(len(table[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(table[0], widths)).rstrip(), rule]
+    for row in table[1:]:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    listing = []
+    for name, lines_of_case in facts:
+        listing.append(textwrap.fill(f"- {name}: " + "; ".join(lines_of_case) + ".", width=118,
+                                     subsequent_indent="  "))
+    from_cases = " and ".join(case[0] for case in CASES if case[3])
+    text = README_TEMPLATE.format(entries=entries, source=source, table="\n".join(lines), margin=RETIRE_MARGIN,
+                                  facts="\n".join(listing), from_cases=from_cases)
+    return text
+
+
+README_BANNER = """\
+.. ===========================================================================
+.. README.rst  Generated scenes and expected results of the testbench
+.. ===========================================================================
+"""
+
+README_TEMPLATE = README_BANNER + """\
+
+==========
+Test cases
+==========
+
+The scene and expectation files of the testbench runs (``*.scene.hex`` and ``*.expect.hex``) and this document are
+generated by ``model/make_cases.py`` (``make cases``) from the reference model, and are rewritten by it. They must not
+be edited by hand. Other files in this folder do not come from the generator. The hex files hold one 32-bit word a
+line with no header or comment, so that ``$readmemh`` reads them unchanged. The current set was made with
+SEED_ENTRIES = {entries}, {source}.
+
+1. Cases
+========
+
+The following table gives each case, with the model's record count and counters for the whole scene without reset.
+
+{table}
+
+The generator checks each case for what it is meant to exercise, and fails when a scene no longer does so. It also
+checks that no candidate that needs a free slot arrives within {margin} beats of a row end while the entries made final
+there could still be waiting to retire, so the block and the model agree on every record wherever the readout keeps up
+with the records. The following list gives what was found in this set.
+
+{facts}
+
+2. Scene file
+=============
+
+``NAME.scene.hex`` defines every pixel of every frame by formula. Its words are given in the following table, with F
+frames and P peaks.
+
+==============  ============================================================================================
+Word            Content
+==============  ============================================================================================
+0               magic 0x5343_454E
+1               seed
+2               frame count F, 1 to 16
+3               background base level
+4               noise mask
+5               masking level, 0 for no masked pixel
+6               peak count P
+7 to 6+F        per frame, {{factor[7:0], 8'h00, threshold[15:0]}}, written before the frame's first beat
+7+F to 6+2F     per frame, {{rows[9:0], error[3:0], 2'b00, gap[15:0]}}
+7+2F onwards    per peak, {{frame[7:0], 3'b0, row[8:0], 2'b0, column[9:0]}} then {{16'h0, amplitude[15:0]}}
+==============  ============================================================================================
+
+The hash of a pixel is h = H(seed, frame, row, column) in 32-bit unsigned arithmetic, with x = seed * 0x9E3779B1 ^
+(frame << 20) ^ (row << 10) ^ column, then x ^= x >> 16, x *= 0x7FEB352D, x ^= x >> 15, x *= 0x846CA68B, x ^= x >> 16.
+The pixel is base + (h & noise mask) plus the terms of the frame's peaks (the amplitude at the peak, half of it at the
+four edge neighbours and a quarter at the four diagonal neighbours, each rounded down). The sum is taken without
+overflow and saturated at 0xFFFE. A pixel with (h >> 24) below the masking level is 0xFFFF. Beat b of a row carries
+columns 2b (bits 15:0) and 2b+1.
+
+The error field gives the way the frame ends, as in the following table. The gap is the number of idle cycles before
+the frame's first beat.
+
+=====  ====================  ==================================================================================
+Error  Ending                Beats sent
+=====  ====================  ==================================================================================
+0      normal                512 rows, each with pix_eor on beat 511 (rows is 512)
+1      start of frame        ``rows`` complete rows, then the next frame's first beat; after the last frame, one
+                             extra beat with pix_sof (frame F, row 0 of the formula)
+2      short row             ``rows`` complete rows, then row ``rows`` with pix_eor on beat 100
+3      long row              ``rows`` complete rows, then row ``rows`` with no pix_eor on beat 511 and 8 more
+                             beats (columns 1024 to 1039 of the formula, without peaks)
+=====  ====================  ==================================================================================
+
+The block discards the extra beats of codes 1 and 3, so their data does not change the expected results.
+
+3. Expectation file
+===================
+
+``NAME.expect.hex`` holds the model's results for the whole scene with no reset, as in the following table, with N
+records.
+
+==================  ==========================================================================================
+Word                Content
+==================  ==========================================================================================
+0                   record count N
+1 to 2N             records in output order, bits 63:32 then bits 31:0 of each
+2N+1 to 2N+3        PEAK_COUNT, OVERFLOW_COUNT, FRAME_ERROR_COUNT
+2N+4 onwards        F words, the number of records of each frame, in frame order
+==================  ==========================================================================================
+
+Every frame starts with an empty seed table, because the frame-end marker of the frame before makes every entry
+final, so the records of a frame do not depend on the frames before it. For the cases with a core reset
+({from_cases}), ``NAME_fromK.expect.hex`` holds the results of the same scene sent from frame K on to a
+block just out of reset, in the same format with F - K frame words. Its records equal the records of frames K onwards
+in ``NAME.expect.hex``, and its counters count only those frames. A start of frame inside frame K-1 is counted in
+frame K-1.
+"""
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Generate the testbench scenes and expectations.")
+    parser.add_argument("--seed-entries", type=int, help="seed-table size instead of the RTL default")
+    parser.add_argument("--rtl", default=str(DEFAULT_RTL), help="RTL top that holds SEED_ENTRIES")
+    parser.add_argument("--out", default=str(DEFAULT_OUT), help="case folder")
+    parser.add_argument("--check", action="store_true", help="compare the folder with the model, write nothing")
+    parser.add_argument("--cases", help="comma-separated subset of the cases")
+    arguments = parser.parse_args(argv)
+    selected = CASES
+    if arguments.cases:
+        names = arguments.cases.split(",")
+        unknown = set(names) - {case[0] for case in CASES}
+        if unknown:
+            parser.error(f"unknown cases {sorted(unknown)}")
+        selected = [case for case in CASES if case[0] in names]
+    subset = selected is not CASES
+
+    try:
+        if arguments.seed_entries is not None:
+            entries = arguments.seed_entries
+            source = "given on the command line"
+        else:
+            entries = read_seed_entries(arguments.rtl)
+            source = "the default of the parameter in rtl/pfe.sv"
+        require(pfe.SEED_ENTRIES_MIN <= entries <= pfe.SEED_ENTRIES_MAX, f"SEED_ENTRIES {entries} out of range")
+        out = Path(arguments.out)
+
+        files = {}
+        rows = []
+        found = []
+        for name, build, check, from_frames, contents in selected:
+            scene = build(entries)
+            expectation, outputs = case_files(name, scene, entries, from_frames)
+            try:
+                facts = check(scene, expectation, entries)
+            except CaseError as error:
+                raise CaseError(f"{name}: {error}") from None
+            files.update(outputs)
+            rows.append((name, len(scene.frames), len(expectation.records), expectation.peak_count,
+                         expectation.overflow_count, expectation.frame_error_count,
+                         contents.format(peaks=len(scene.peaks))))
+            found.append((name, facts))
+            print(f"{name:<11} frames {len(scene.frames):>2}  records {len(expectation.records):>4}  counters "
+                  f"{expectation.peak_count} {expectation.overflow_count} {expectation.frame_error_count}  "
+                  f"per frame {expectation.frame_records}")
+            for fact in facts:
+                print(f"            {fact}")
+        text = readme(entries, source, rows, found)
+
+        if arguments.check:
+            stale = []
+            for name, words in files.items():
+                path = out / name
+                if not path.is_file() or sc.read_hex(path) != words:
+                    stale.append(name)
+            readme_path = out / "README.rst"
+            if not subset and (not readme_path.is_file() or readme_path.read_text() != text):
+                stale.append("README.rst")
+            extra = [] if subset else sorted(p.name for p in owned_files(out) if p.name not in files)
+            require(not stale and not extra, f"case files differ from the model: {stale + extra}")
+            print(f"cases-check: {len(files) + (0 if subset else 1)} files match the model")
+            return 0
+
+        # a subset leaves the other cases and the README alone
+        out.mkdir(parents=True, exist_ok=True)
+        if not subset:
+            readme_path = out / "README.rst"
+            require(not readme_path.is_file() or readme_path.read_text().startswith(README_BANNER),
+                    f"{readme_path} was not written by this generator, not overwritten")
+            for old in owned_files(out):
+                if old.name not in files:
+                    old.unlink()
+            readme_path.write_text(text)
+        for name, words in files.items():
+            sc.write_hex(out / name, words)
+        print(f"wrote {len(files) + (0 if subset else 1)} files to {out}")
+        return 0
+    except (CaseError, sc.SceneError) as error:
+        print(f"make_cases: error: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
