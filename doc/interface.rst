@@ -13,48 +13,48 @@ This document gives what is seen at the ports and through the registers. The fun
 1. Ports
 ========
 
-The ports are listed in the following table. Every data and valid input is registered in a flop next to its pin, and
-every output comes straight from a flop.
+The ports are listed in the following table. Every data and valid input enters a flop next to its pin, through at most
+the one gate of that flop's load condition, and every output comes straight from a flop.
 
-================  ===  =====  ========  ====  ==================================================================
-Port              Dir  Width  Clock     Edge  Function
-================  ===  =====  ========  ====  ==================================================================
-clk               in   1      .         west  core clock, 140 MHz
-axi_clk           in   1      .         west  AXI4-Lite clock, 70 MHz, rising edges on every other clk edge
-rd_clk            in   1      .         west  readout clock, 100 MHz, asynchronous
-rst_n             in   1      async     west  core reset, asserted low
-axi_rst_n         in   1      async     west  AXI reset, asserted low
-rd_rst_n          in   1      async     west  readout reset, asserted low
-pix_data          in   32     clk       north two pixels, bits 15:0 the even (lower) column
-pix_valid         in   1      clk       north beat valid
-pix_sof           in   1      clk       north first beat of a frame
-pix_eor           in   1      clk       north last beat of a row
-pix_ready         out  1      clk       north beat accepted when pix_valid and pix_ready are high
-pk_data           out  64     rd_clk    south peak record (section 4)
-pk_valid          out  1      rd_clk    south record valid
-pk_ready          in   1      rd_clk    south readout accepts the record
-axi_awaddr        in   8      axi_clk   west  write address
-axi_awvalid       in   1      axi_clk   west  write address valid
-axi_awready       out  1      axi_clk   west  write address accepted
-axi_wdata         in   32     axi_clk   west  write data
-axi_wstrb         in   4      axi_clk   west  byte strobes
-axi_wvalid        in   1      axi_clk   west  write data valid
-axi_wready        out  1      axi_clk   west  write data accepted
-axi_bresp         out  2      axi_clk   west  write response, always OKAY (0)
-axi_bvalid        out  1      axi_clk   west  write response valid
-axi_bready        in   1      axi_clk   west  master accepts the response
-axi_araddr        in   8      axi_clk   west  read address
-axi_arvalid       in   1      axi_clk   west  read address valid
-axi_arready       out  1      axi_clk   west  read address accepted
-axi_rdata         out  32     axi_clk   west  read data
-axi_rresp         out  2      axi_clk   west  read response, always OKAY (0)
-axi_rvalid        out  1      axi_clk   west  read data valid
-axi_rready        in   1      axi_clk   west  master accepts the read data
-scan_en           in   1      .         west  scan shift enable, 0 in functional mode
-test_mode         in   1      .         west  test mode, 0 in functional mode
-scan_in           in   16     .         west  scan chain inputs
-scan_out          out  16     .         west  scan chain outputs
-================  ===  =====  ========  ====  ==================================================================
+================  ===  =====  ========  =====  ==================================================================
+Port              Dir  Width  Clock     Edge   Function
+================  ===  =====  ========  =====  ==================================================================
+clk               in   1      .         west   core clock, 140 MHz
+axi_clk           in   1      .         west   AXI4-Lite clock, 70 MHz, rising edges on every other clk edge
+rd_clk            in   1      .         west   readout clock, 100 MHz, asynchronous
+rst_n             in   1      async     west   core reset, asserted low
+axi_rst_n         in   1      async     west   AXI reset, asserted low
+rd_rst_n          in   1      async     west   readout reset, asserted low
+pix_data          in   32     clk       north  two pixels, bits 15:0 the even (lower) column
+pix_valid         in   1      clk       north  beat valid
+pix_sof           in   1      clk       north  first beat of a frame
+pix_eor           in   1      clk       north  last beat of a row
+pix_ready         out  1      clk       north  beat accepted when pix_valid and pix_ready are high
+pk_data           out  64     rd_clk    south  peak record (section 4)
+pk_valid          out  1      rd_clk    south  record valid
+pk_ready          in   1      rd_clk    south  readout accepts the record
+axi_awaddr        in   8      axi_clk   west   write address
+axi_awvalid       in   1      axi_clk   west   write address valid
+axi_awready       out  1      axi_clk   west   write address accepted
+axi_wdata         in   32     axi_clk   west   write data
+axi_wstrb         in   4      axi_clk   west   byte strobes
+axi_wvalid        in   1      axi_clk   west   write data valid
+axi_wready        out  1      axi_clk   west   write data accepted
+axi_bresp         out  2      axi_clk   west   write response, always OKAY (0)
+axi_bvalid        out  1      axi_clk   west   write response valid
+axi_bready        in   1      axi_clk   west   master accepts the response
+axi_araddr        in   8      axi_clk   west   read address
+axi_arvalid       in   1      axi_clk   west   read address valid
+axi_arready       out  1      axi_clk   west   read address accepted
+axi_rdata         out  32     axi_clk   west   read data
+axi_rresp         out  2      axi_clk   west   read response, always OKAY (0)
+axi_rvalid        out  1      axi_clk   west   read data valid
+axi_rready        in   1      axi_clk   west   master accepts the read data
+scan_en           in   1      .         west   scan shift enable, 0 in functional mode
+test_mode         in   1      .         west   test mode, 0 in functional mode
+scan_in           in   16     .         west   scan chain inputs
+scan_out          out  16     .         west   scan chain outputs
+================  ===  =====  ========  =====  ==================================================================
 
 A transfer on any valid/ready interface takes place at a rising edge of its clock where valid and ready are both high.
 Once valid is high it stays high, with the same data, until the transfer, except when the sender's domain enters reset.
@@ -113,8 +113,10 @@ The slave has 8-bit addresses and 32-bit data and no PROT signals. Address bits 
 The write address and write data channels are accepted independently. The slave holds at most one write address and one
 write data word. ``axi_awready`` is high while no address is held and ``axi_wready`` is high while no data word is held.
 A write takes effect when both are held and the B output stage has room, and its response follows. Byte strobes select
-the bytes written. A read address is accepted while the R output stage has room, and the read data is the register's
-value at the axi_clk edge that accepts the address.
+the bytes written. The read address is also taken into a one-deep hold at the pins. ``axi_arready`` is high while no
+read address is held. The read data is the register's value at the axi_clk edge after the one that accepts the address,
+and the held address is released when its response enters the R output stage. Reads therefore run at most one every two
+axi_clk cycles, and with ``axi_rready`` low three reads are accepted: two in the R output stage and one held.
 
 3.1 Registers
 -------------
@@ -145,18 +147,22 @@ The following table gives the outcome wherever two requests can meet on one regi
 =================================================  ================================================================
 Case                                               Outcome
 =================================================  ================================================================
-Read and write of one register in flight together  The read returns the old value if its address is accepted at or
-                                                   before the edge that accepts the last of the write's address and
-                                                   data. It returns the new value if its address is accepted after
-                                                   the write's B response has been taken. In between the order is free.
-Counter increment at the edge that accepts a read  The read returns the count before that increment.
-Two increments of one counter in one cycle         Impossible: each counter has at most one event a clk cycle.
+Read and write of one register in flight together  The read returns the old value if its address is accepted before
+                                                   the edge that accepts the last of the write's address and data. It
+                                                   returns the new value if its address is accepted after the write's
+                                                   B response has been taken. In between the order is free.
+Counter increment and a read                       The read returns the count held just before the axi_clk edge after
+                                                   the one that accepts the address. An increment at that edge is not
+                                                   included.
+Two framing errors on one beat                     A beat with ``pix_sof`` and ``pix_eor`` inside a frame counts two
+                                                   errors, the second one clk cycle after the first.
 Write of THRESHOLD or FACTOR and a start of frame  The frame uses the old value if the write's B response is sent after
                                                    the first beat is accepted, and the new value if the B response was
                                                    taken before the first beat was offered. In between the order is free.
 Candidate and retirement in one cycle              The slot freed by the retirement is free from the next cycle on; the
                                                    candidate sees it as taken.
-Retirement into a full peak FIFO                   Retirement waits; the entry stays final in the table.
+Retirement into a full peak FIFO                   The oldest final entry waits in the retire register, and the other
+                                                   final entries wait in the table.
 Start of frame while the last frame is flushed     The new frame's centers come at least eight rows later, so the flush
                                                    always ends first.
 =================================================  ================================================================
@@ -172,11 +178,15 @@ Bits     Field           Content
 =======  ==============  =========================================================
 63:55    row             center row, 4 to 507
 54:45    column          center column, 4 to 1019
-44:21    net disc sum    D - floor(nd * b / 32), saturated at 0, in counts
+44:21    net disc sum    D - floor(nd * b / 32), saturated at 0, in counts; bits 44:41 are always 0
 20:0     background      b = floor(32 * R / nr), ring mean in 1/32 count
 =======  ==============  =========================================================
 
-The peak FIFO holds 256 records. When it is full, records wait in the seed table. Pixels are never back-pressured.
+The peak FIFO holds 260 records: 256 in its SRAMs and four in its read pipeline and output stage. A record leaves the
+seed table through a one-record retire register, and PEAK_COUNT counts it when it is written into the FIFO. When the FIFO
+is full, one record waits in the retire register and the rest in the seed table. With the readout stalled, PEAK_COUNT
+therefore stops at 260, and at most SEED_ENTRIES + 1 records are written after the readout resumes, once the center
+pipeline is idle. Pixels are never back-pressured.
 
 5. Resets
 =========
@@ -227,3 +237,4 @@ counts records when they are written into the FIFO, so it includes records lost 
 In ``test_mode`` each reset synchronizer passes its reset port straight through, so scan controls every reset, and no
 scan flop can clear a FIFO side during shift. Clock gates are enabled by ``scan_en``. The scan chains are stitched after
 placement, one set for each clock domain, and their order is written by the flow.
+

@@ -26,12 +26,12 @@ A center is a pixel whose whole 9 x 9 neighbourhood lies in the frame: rows 4 to
 the row and column offsets from the center, the summers form the quantities in the following table. Masked pixels (0xFFFF)
 are left out of every sum and count.
 
-=============  ======================================  =========  ==========
-Quantity       Pixels                                  Count      Width
-=============  ======================================  =========  ==========
-D, nd          unmasked, dr^2 + dc^2 <= 4              13 at most 20 b, 4 b
-R, nr          unmasked, 9 < dr^2 + dc^2 <= 16         20 at most 21 b, 5 b
-=============  ======================================  =========  ==========
+=============  ======================================  ==========  ==========
+Quantity       Pixels                                  Count       Width
+=============  ======================================  ==========  ==========
+D, nd          unmasked, dr^2 + dc^2 <= 4              13 at most  20 b, 4 b
+R, nr          unmasked, 9 < dr^2 + dc^2 <= 16         20 at most  21 b, 5 b
+=============  ======================================  ==========  ==========
 
 2.2 Seed test
 -------------
@@ -82,8 +82,9 @@ of each center row k and makes every entry with row <= k - 3 final, because no l
 radius of it. Pending entries therefore lie in a band of four rows. A frame-end marker follows the last center of every
 frame, whether it ended normally or by a framing error, and makes every entry final.
 
-Final entries retire into the peak FIFO one a cycle, oldest first, which is raster order. A retirement writes the record
-and frees the slot. When the FIFO is full, retirement waits. The table size bounds the candidates pending within any
+Final entries retire into the peak FIFO one a cycle, oldest first, which is raster order. A retirement moves the record
+into a one-record retire register in front of the FIFO and frees the slot. When the FIFO is full, the retire register
+holds its record and retirement waits. The table size bounds the candidates pending within any
 four-row band. A candidate finds a full table only when that band holds SEED_ENTRIES candidates, or when final entries
 wait behind a full FIFO.
 
@@ -141,7 +142,9 @@ selection between neighbouring bits then sends 32 bits a beat to the window. The
 Beat b of input row r completes the neighbourhoods of the two centers of row r - 4 at columns 2b - 4 and 2b - 3. Those
 are valid centers for 8 <= r <= 511 and 4 <= b <= 511. Each accepted beat makes one pipeline slot with the two centers'
 valid bits, the center row and column, the row-end marker (on beat 511 of rows 8 to 511), and the frame-end marker. A beat
-that ends the frame by a framing error makes a slot with only the frame-end marker. Slots move down a free-running pipeline,
+that ends the frame by a short or long row makes a slot with only the frame-end marker. A start of frame inside a frame
+puts the frame-end marker of the old frame on the new frame's first slot, which carries no centers, together with its
+frame-start bit. Slots move down a free-running pipeline,
 one stage a cycle, so no stage needs more than about 5 ns of logic at the slow corner. The seed table's compare and update
 is the one loop that cannot be pipelined: its candidate fields are registered before the table, so that the loop holds only
 the compare, the decision and the slot write enable.

@@ -1,0 +1,175 @@
+// ===========================================================================
+// line_buffer.sv  Eight row memories feeding the window
+// ===========================================================================
+
+module line_buffer
+  import pfe_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             beat_valid,
+  input  logic [31:0]      beat_pixels,
+  input  logic [8:0]       beat_index,
+  input  logic [2:0]       beat_bank,
+  input  slot_t            slot,
+
+  output logic             window_beat_valid,
+  output logic [31:0]      window_beat_pixels,
+  output logic [7:0][31:0] bank_pixels,
+  output logic [2:0]       bank_of_row,
+  output slot_t            window_slot
+);
+
+  // ---------------------------------------------------------------------------
+  // Access schedule
+  // ---------------------------------------------------------------------------
+
+  // Beats 2w and 2w+1 form word w. The first beat reads word w+1 from all
+  // banks (word 0 of the next row at beat 510); the second writes word w
+  // into the bank of the beat's row, whose old word w was read two beats
+  // before.
+  logic       first_beat;
+  logic       second_beat;
+  logic [7:0] word;
+  logic [7:0] access_address;
+
+  always_comb begin
+    first_beat = beat_valid & ~beat_index[0];
+    second_beat = beat_valid & beat_index[0];
+    word = beat_index[8:1];
+    access_address = beat_index[0] ? word : word + 8'd1;
+  end
+
+  // first beat of the word
+  logic        word_clk;
+  logic [31:0] word_first_pixels;
+  logic [63:0] word_data;
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (first_beat),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_first_pixels <= beat_pixels;
+  end
+
+  // bit 2i from the first beat, 2i+1 from the second
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      word_data[2*bit_index]   = word_first_pixels[bit_index];
+      word_data[2*bit_index+1] = beat_pixels[bit_index];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic        bank_write;
+    logic        bank_enable;
+    logic [63:0] read_data;
+    logic        capture_clk;
+    logic [63:0] capture;
+    logic        mouth_clk;
+    logic [31:0] selected;
+    logic [31:0] mouth;
+
+    assign bank_write = second_beat & (beat_bank == 3'(bank));
+    assign bank_enable = first_beat | bank_write;
+
+    sram_1p_256x64 u_sram (
+      .clk        (clk),
+      .enable     (bank_enable),
+      .write      (bank_write),
+      .read       (first_beat),
+      .address    (access_address),
+      .write_data (word_data),
+      .read_data  (read_data)
+    );
+
+    // Read data waits at DOUT until the word's second beat, then moves into
+    // flops at the pins with no logic in front, since clock to output is
+    // 5.3 ns at the slow corner.
+    clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (second_beat),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture <= read_data;
+    end
+
+    // serializer by beat parity
+    always_comb begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        selected[bit_index] = capture[2*bit_index + int'(beat_index[0])];
+      end
+    end
+
+    // channel mouth
+    clock_gate u_mouth_gate (
+      .clk       (clk),
+      .enable    (beat_valid),
+      .scan_en   (scan_en),
+      .gated_clk (mouth_clk)
+    );
+
+    always_ff @(posedge mouth_clk) begin
+      mouth <= selected;
+    end
+
+    assign bank_pixels[bank] = mouth;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat and slot, aligned with the bank data
+  // ---------------------------------------------------------------------------
+
+  logic       held_frame_start;
+  logic [1:0] held_center_valid;
+  logic       held_row_end;
+  logic       held_frame_end;
+  logic [8:0] held_center_row;
+  logic [9:0] held_center_col;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_beat_valid <= 1'b0;
+      held_frame_start  <= 1'b0;
+      held_center_valid <= 2'b00;
+      held_row_end      <= 1'b0;
+      held_frame_end    <= 1'b0;
+    end else begin
+      window_beat_valid <= beat_valid;
+      held_frame_start  <= slot.frame_start;
+      held_center_valid <= slot.center_valid;
+      held_row_end      <= slot.row_end;
+      held_frame_end    <= slot.frame_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_beat_pixels <= beat_pixels;
+    bank_of_row        <= beat_bank;
+    held_center_row    <= slot.center_row;
+    held_center_col    <= slot.center_col;
+  end
+
+  always_comb begin
+    window_slot.frame_start  = held_frame_start;
+    window_slot.center_valid = held_center_valid;
+    window_slot.center_row   = held_center_row;
+    window_slot.center_col   = held_center_col;
+    window_slot.row_end      = held_row_end;
+    window_slot.frame_end    = held_frame_end;
+  end
+
+endmodule
