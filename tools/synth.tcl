@@ -7,6 +7,7 @@ lassign $argv out_dir sdc_file threads
 set rtl_files [lrange $argv 3 end]
 
 set kit      $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_flow $env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # ---------------------------------------------------------------------------
@@ -19,9 +20,9 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # The technology LEF gives the wire estimate; without it the library's wire
-# load model is used.
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# load model is used. These are the platform's LEFs, as in the layout flow.
+read_lef -tech $kit_flow/lef/sg13g2_tech.lef
+read_lef -library $kit_flow/lef/sg13g2_stdcell.lef
 
 # Scan flops are swapped in after the floorplan, so synthesis maps to their
 # plain twins only. Clock gates come from the RTL alone.
