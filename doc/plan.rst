@@ -196,12 +196,16 @@ stage in the south-east corner, and AXI4-Lite, clocks, resets and scan on the we
 The grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
 The macro area is 0.938 mm2: eight line buffers of 784.48 x 118.78 um and two FIFO SRAMs of 702.83 x 136.97 um. The line
-buffers stand in two columns of four, west and east of the compute core, in facing pairs: the upper SRAM of a pair is placed
-R0 and the lower MX, so that each 80 um pin channel serves two SRAMs. A column is 4 x 118.78 + 2 x 80 + 40 = 675 um tall.
-The FIFO SRAMs stand side by side in a south band, pins facing north under the seed table. The band is 20 + 136.97 + 80 um
-of macro, halo and channel plus rows, about 345 um. The core is therefore at least 1,020 um tall, and the core size follows
-from 48% starting utilization of cells and macros in a 3:1 outline. The outline is fixed at RTL freeze from the first
-synthesis.
+buffers stand in two columns of four at the north edge, west and east of the compute core, in facing pairs: the upper
+SRAM of a pair is placed R0 and the lower MX, so that each 80 um pin channel serves two SRAMs. A column is
+4 x 118.78 + 2 x 80 + 40 = 675 um tall. The FIFO SRAMs stand side by side on the south edge, centred under the compute
+core and reaching a little under each column, with their pins facing north into an 80 um channel under the seed table.
+With a 20 um halo and 10 um of rows between the channel and the columns, the core must be at least
+675 + 10 + 80 + 20 + 137 = 922 um tall.
+
+The core size follows from 48% starting utilization (synthesized standard-cell area and macros over the core) in a 3:1
+outline. The floorplan script computes it from the netlist, rounds the height to whole rows and the width to whole
+sites, and stops if the macros do not fit. The outline is frozen at RTL freeze.
 
 7. Clock trees
 ==============

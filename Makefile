@@ -1,0 +1,206 @@
+# ===========================================================================
+# Makefile  Synthesis, placement and checks of the pfe block
+# ===========================================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+DESIGN_JSON    ?= design.json
+SDC            ?= constraints/pfe_func.sdc
+BUILD          ?= build
+KIT            ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+SYNTH_DIR      := $(BUILD)/synth
+FLOW_DIR       := $(BUILD)/flow
+EQUIVALENCE_DIR = $(shell realpath -m $(BUILD))/equivalence
+EQUIVALENCE_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                    $(DESIGN_JSON) 2>/dev/null)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan scan_swap power_grid place_global scan_stitch place_detail timing \
+        ci-flow check-floorplan check-floorplan-fails check-constraints-fails equivalence picture \
+        early signoff-early bench ci-targets model-test cases-check clean-flow FORCE
+
+.DEFAULT_GOAL := all
+
+all: ci-flow
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# The targets that CI runs, in order.
+CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence
+
+ci-targets:
+	@echo $(CI_TARGETS)
+
+# Reference model tests and the check of the committed cases against it.
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model-test cases-check:
+	@echo "$@: model/model.mk not found"; exit 1
+endif
+
+# ---------------------------------------------------------------------------
+# Sign-off runs
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/pfe.toml
+BENCH_DIR      := $(BUILD)/signoff/bench
+EARLY_DIR      := $(FLOW_DIR)/early
+
+# $(1) log, $(2) verdicts accepted: the last verdict line of the log, such
+# as "SIGNOFF PARTIAL pfe (not signed off): ...", must give one of them.
+define verdict
+	@verdict=$$(awk '/^SIGNOFF [A-Z]+ / { verdict = $$2 } END { print verdict }' $(1)); \
+	if [[ " $(2) " != *" $$verdict "* ]]; then \
+	  echo "$@: verdict '$${verdict:-none}', wanted one of: $(2)"; exit 1; fi; \
+	echo "$@: SIGNOFF $$verdict"
+endef
+
+bench:
+	@mkdir -p $(dir $(BENCH_DIR))
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BENCH_DIR) 2>&1 | tee $(BENCH_DIR).log
+	$(call verdict,$(BENCH_DIR).log,PASS PARTIAL)
+
+early: $(FLOW_DIR)/place_detail.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place_detail.def --out $(EARLY_DIR) 2>&1 | tee $(EARLY_DIR).log
+	$(call verdict,$(EARLY_DIR).log,PARTIAL)
+
+signoff-early: early
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp holds the sha256 of a step's inputs and is rewritten only when
+# they change, so a step reruns on new content and never on new dates.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(SYNTH_DIR)/pfe.v: $(SYNTH_DIR)/inputs.sha256
+	@rm -rf $(SYNTH_DIR)/stages
+	@start=$$(date +%s) && \
+	$(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log && \
+	echo "synthesis $$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/runtime.txt
+	python3 scripts/count_cells.py $(SYNTH_DIR)/pfe.v $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  | tee $(SYNTH_DIR)/unit_cells.txt
+
+synth: $(SYNTH_DIR)/pfe.v
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# $(1) stage, $(2) its input, $(3) its main output. Every stage reads the
+# database of the one before and saves its own with a DEF beside it.
+define layout_stage
+$(FLOW_DIR)/$(1).inputs.sha256: $(2) FORCE
+	$$(call stamp,$(2) flow/settings.tcl flow/$(1).tcl $(SDC))
+
+$(3): $(FLOW_DIR)/$(1).inputs.sha256
+	@start=$$$$(date +%s) && \
+	$$(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(1).log && \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(FLOW_DIR)/$(1).runtime
+
+$(1): $(3)
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/pfe.v,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call layout_stage,power_grid,$(FLOW_DIR)/scan_swap.odb,$(FLOW_DIR)/power_grid.odb))
+$(eval $(call layout_stage,place_global,$(FLOW_DIR)/power_grid.odb,$(FLOW_DIR)/place_global.odb))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/place_global.odb,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,place_detail,$(FLOW_DIR)/scan_stitch.odb,$(FLOW_DIR)/place_detail.odb))
+$(eval $(call layout_stage,timing,$(FLOW_DIR)/place_detail.odb,$(FLOW_DIR)/timing.passed))
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan check
+# ---------------------------------------------------------------------------
+
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(KIT)
+
+check-floorplan: $(FLOW_DIR)/place_detail.odb
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/place_detail.def \
+	  --chains $(FLOW_DIR)/scan_chains.tsv
+
+# The same check on a copy of the layout with the faults of the test case
+# applied; it passes only when the check fails and names every fault.
+check-floorplan-fails: $(FLOW_DIR)/place_detail.odb
+	@mkdir -p $(FLOW_DIR)/bad_case
+	sed -f tests/cases/floorplan_faults.def.sed -f tests/cases/floorplan_faults.outline.sed $(FLOW_DIR)/floorplan.def \
+	  > $(FLOW_DIR)/bad_case/floorplan.def
+	sed -f tests/cases/floorplan_faults.def.sed $(FLOW_DIR)/place_detail.def > $(FLOW_DIR)/bad_case/place_detail.def
+	sed -f tests/cases/floorplan_faults.chains.sed $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/bad_case/scan_chains.tsv
+	sed -f tests/cases/floorplan_faults.settings.sed flow/settings.tcl > $(FLOW_DIR)/bad_case/settings.tcl
+	@if python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/bad_case/settings.tcl --lef-dir $(KIT) \
+	     --floorplan $(FLOW_DIR)/bad_case/floorplan.def --placed $(FLOW_DIR)/bad_case/place_detail.def \
+	     --chains $(FLOW_DIR)/bad_case/scan_chains.tsv > $(FLOW_DIR)/bad_case/check.txt 2>&1; then \
+	  echo "check-floorplan-fails: the check passed a layout with faults"; exit 1; fi
+	@missing=0; while read -r expected; do \
+	  if [[ -n "$$expected" && "$$expected" != \#* ]]; then \
+	    grep -qF -- "$$expected" $(FLOW_DIR)/bad_case/check.txt || { echo "not reported: $$expected"; missing=1; }; \
+	  fi; done < tests/cases/floorplan_faults.expected; \
+	cat $(FLOW_DIR)/bad_case/check.txt; exit $$missing
+
+# The floorplan stage with constraints that name a missing port must stop.
+UNMATCHED_DIR  := $(BUILD)/unmatched_constraints
+
+check-constraints-fails: $(SYNTH_DIR)/pfe.v
+	@mkdir -p $(UNMATCHED_DIR)
+	@if FLOW_DIR=$(UNMATCHED_DIR) SDC_FILE=tests/cases/unmatched_port.sdc NETLIST=$(SYNTH_DIR)/pfe.v \
+	     $(LAYOUT_TOOL) flow/floorplan.tcl > $(UNMATCHED_DIR)/floorplan.log 2>&1; then \
+	  echo "check-constraints-fails: a constraint that matches nothing was accepted"; exit 1; fi
+	@grep -h "pix_missing\|warnings while reading" $(UNMATCHED_DIR)/floorplan.log
+
+# ---------------------------------------------------------------------------
+# CI flow and equivalence
+# ---------------------------------------------------------------------------
+
+ci-flow: $(FLOW_DIR)/timing.passed check-floorplan check-floorplan-fails check-constraints-fails
+	@cat $(SYNTH_DIR)/runtime.txt $(FLOW_DIR)/*.runtime
+	@grep -h "^timing:" $(FLOW_DIR)/timing.log
+
+equivalence: $(FLOW_DIR)/place_detail.odb
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	cp $(FLOW_DIR)/pfe_equivalence.v $(EQUIVALENCE_DIR)/inputs/
+	$(EQUIVALENCE_REFERENCE)
+	$(EQUIVALENCE_JOB)
+	$(EQUIVALENCE)
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+picture: $(FLOW_DIR)/place_detail.odb
+	DEF_FILE=$(FLOW_DIR)/place_detail.def IMAGE_FILE=$(shell realpath -m $(FLOW_DIR))/pfe_placed.png \
+	  SMALL_IMAGE_FILE=$(shell realpath -m $(FLOW_DIR))/pfe_placed_small.png $(PICTURE) flow/picture.tcl
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(UNMATCHED_DIR) $(BENCH_DIR) $(BENCH_DIR).log
+
+FORCE:

@@ -1,0 +1,150 @@
+# ===========================================================================
+# settings.tcl  Kit, libraries and settings of every stage
+# ===========================================================================
+
+set design      pfe
+set flow_dir    $env(FLOW_DIR)
+set sdc_file    $env(SDC_FILE)
+set kit         $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_flow    $env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+# The platform's technology and cell LEFs are those that sign-off reads, so
+# every DEF of the flow names only vias and rules that sign-off knows.
+set tech_lef    $kit_flow/lef/sg13g2_tech.lef
+set cell_lefs   [list \
+    $kit_flow/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+set slow_libs   [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+set line_buffer_master  RM_IHPSG13_1P_256x64_c2_bm_bist
+set fifo_master         RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Repair never adds latches, tri-state drivers or clock-gate cells. The
+# delay cells (sg13g2_dlygate*) stay free for hold repair.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set site                CoreSite
+set start_utilization   0.48
+set core_aspect         3.0
+set core_margin_x       10.08
+set core_margin_y       11.34
+
+# Frozen outline, once set; empty while the outline follows synthesis.
+set frozen_core_width   ""
+set frozen_core_height  ""
+
+set line_buffer_halo    10.0
+set line_buffer_channel 80.0
+set line_buffer_joint   40.0
+set fifo_halo           20.0
+set fifo_channel        80.0
+set channel_mouth       40.0
+
+set pin_hor_layer       Metal3
+set pin_ver_layer       Metal2
+
+# ---------------------------------------------------------------------------
+# Routing layers and tracks
+# ---------------------------------------------------------------------------
+
+set signal_layers       Metal1-Metal5
+set track_x_pitch       0.48
+set track_y_pitch       0.42
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density       0.60
+set place_by_timing     1
+set scan_chain_count    16
+
+# Cells that placement and repair add or remove, counted apart.
+set buffer_pattern      {sg13g2_buf_*}
+set inverter_pattern    {sg13g2_inv_*}
+set tie_pattern         {sg13g2_tie*}
+
+# ---------------------------------------------------------------------------
+# Timing, repair and report
+# ---------------------------------------------------------------------------
+
+# 5% on-chip variation, as at sign-off; the uncertainties are the SDC's.
+set derate_early        0.95
+set derate_late         1.05
+set worst_path_count    5
+
+# ---------------------------------------------------------------------------
+# Procedures of every stage
+# ---------------------------------------------------------------------------
+
+proc read_libraries {} {
+  global tech_lef cell_lefs slow_libs
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  read_timing_libraries
+}
+
+proc read_timing_libraries {} {
+  global slow_libs
+  foreach lib $slow_libs { read_liberty $lib }
+}
+
+# Any warning while the SDC is read (a name that matches nothing, above
+# all) stops the stage.
+proc read_constraints {} {
+  global sdc_file
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -line -inline {^\[(WARNING|ERROR).*$} $messages]
+  if {[llength $warnings] > 0} {
+    error "$sdc_file: [llength $warnings] warnings while reading constraints"
+  }
+}
+
+proc set_wire_values {} {
+  global kit_flow
+  source $kit_flow/setRC.tcl
+}
+
+proc read_stage {stage {constraints 1}} {
+  global flow_dir
+  read_timing_libraries
+  read_db $flow_dir/$stage.odb
+  if {$constraints} { read_constraints }
+  set_wire_values
+}
+
+proc save_stage {stage} {
+  global flow_dir
+  write_db $flow_dir/$stage.odb
+  write_def $flow_dir/$stage.def
+}
+
+proc cell_count {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} { incr count }
+  }
+  return $count
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,12 @@
+# floorplan_faults.def.sed  Faults put into a copy of the placed DEF
+# Lower SRAM of the first west pair turned R0, a FIFO SRAM turned R0.
+/g_bank\\\[1\\\][^ ]* RM_IHPSG13_1P_256x64_c2_bm_bist/ s/) FS ;$/) N ;/
+/u_sram_low[^ ]* RM_IHPSG13_2P_256x32_c2_bm_bist/ s/) FS ;$/) N ;/
+# pix_valid moved to the west edge.
+/^    - pix_valid /,/;$/ s/+ PLACED ( -\?[0-9]* -\?[0-9]* ) \([A-Z]*\) ;/+ PLACED ( 100 500000 ) \1 ;/
+# Channel mouths left open.
+/PLACEMENT + SOFT RECT/d
+# A supply strap moved to TopMetal2.
+0,/NEW TopMetal1 / s/NEW TopMetal1 /NEW TopMetal2 /
+# The upper FIFO SRAM lifted 50 um off the south edge.
+/u_sram_high[^ ]* RM_IHPSG13_2P_256x32_c2_bm_bist/ s/( \([0-9]*\) \([0-9]*\) ) FS ;$/( \1 61340 ) FS ;/
