@@ -591,6 +591,7 @@ module pfe_tb;
   localparam int KIND_COUNTER = 1;
   localparam int KIND_CONFIG  = 2;
   localparam int KIND_ANY     = 3;
+  localparam int KIND_LATER   = 4;
 
   typedef struct {
     int          id;
@@ -601,6 +602,7 @@ module pfe_tb;
     longint      low;
     longint      high;
     int          epoch;
+    longint      sample_edge;
   } read_expect_t;
 
   typedef struct {
@@ -632,10 +634,11 @@ module pfe_tb;
   bit             read_finished [int];
   bit             read_aborted [int];
   longint         read_accept_edge [int];
-  realtime        read_accept_time [int];
+  realtime        read_sample_time [int];
   bit             write_finished [int];
   bit             write_aborted [int];
   longint         write_accept_edge [int];
+  longint         write_response_edge [int];
 
   logic [31:0]    shadow [7];
   logic [31:0]    shadow_next [7];
@@ -686,7 +689,9 @@ module pfe_tb;
     return index == INDEX_THRESHOLD ? THRESHOLD_MASK : FACTOR_MASK;
   endfunction
 
-  // expected read data at the edge that accepts the address
+  // Expected read data, set at the edge that accepts the address. A setting
+  // follows the order rules of its write; a counter is judged at the next
+  // edge, where its value is sampled.
   function automatic read_expect_t read_expectation(input request_t request);
     read_expect_t expectation;
     int           index;
@@ -699,9 +704,7 @@ module pfe_tb;
     expectation.low = 0;
     expectation.high = 0;
     expectation.epoch = core_epoch;
-    if (bounds_paused && rst_n === 1'b1 && axi_edges >= bounds_resume_edge) begin
-      bounds_paused = 1'b0;
-    end
+    expectation.sample_edge = axi_edges + 1;
     case (index)
       INDEX_ID: begin
         expectation.value_old = ID_VALUE;
@@ -712,31 +715,7 @@ module pfe_tb;
         expectation.value_new = shadow_pending[index] ? shadow_next[index] : shadow[index];
       end
       INDEX_PEAK, INDEX_OVERFLOW, INDEX_FRAME_ERROR: begin
-        if (counter_bounds_on && !bounds_paused) begin
-          expectation.kind = KIND_COUNTER;
-          expectation.low = 0;
-          expectation.high = 64'h0000_0000_FFFF_FFFF;
-          if (counter_last_epoch[index] == core_epoch) begin
-            expectation.low = counter_last[index];
-          end
-          if (index == INDEX_PEAK) begin
-            if (received_since_reset > expectation.low) begin
-              expectation.low = received_since_reset;
-            end
-            expectation.high = written_bound;
-          end else if (index == INDEX_OVERFLOW) begin
-            if (overflow_limit >= 0) begin
-              expectation.high = overflow_limit;
-            end
-          end else begin
-            if (tracker_history.size() > 0 && tracker_history[0] > expectation.low) begin
-              expectation.low = tracker_history[0];
-            end
-            expectation.high = tracker_errors;
-          end
-        end else begin
-          expectation.kind = KIND_ANY;
-        end
+        expectation.kind = KIND_LATER;
       end
       INDEX_CONFIG: begin
         expectation.kind = KIND_CONFIG;
@@ -747,6 +726,42 @@ module pfe_tb;
       end
     endcase
     return expectation;
+  endfunction
+
+  // Counter bounds at the sampling edge. Beats and records seen at this
+  // edge are already in the upper bounds, which only widens them.
+  function automatic void counter_expectation(inout read_expect_t expectation);
+    int index;
+    index = register_index(expectation.address);
+    expectation.epoch = core_epoch;
+    if (bounds_paused && rst_n === 1'b1 && axi_edges >= bounds_resume_edge) begin
+      bounds_paused = 1'b0;
+    end
+    if (!counter_bounds_on || bounds_paused) begin
+      expectation.kind = KIND_ANY;
+      return;
+    end
+    expectation.kind = KIND_COUNTER;
+    expectation.low = 0;
+    expectation.high = 64'h0000_0000_FFFF_FFFF;
+    if (counter_last_epoch[index] == core_epoch) begin
+      expectation.low = counter_last[index];
+    end
+    if (index == INDEX_PEAK) begin
+      if (received_since_reset > expectation.low) begin
+        expectation.low = received_since_reset;
+      end
+      expectation.high = written_bound;
+    end else if (index == INDEX_OVERFLOW) begin
+      if (overflow_limit >= 0) begin
+        expectation.high = overflow_limit;
+      end
+    end else begin
+      if (tracker_history.size() > 0 && tracker_history[0] > expectation.low) begin
+        expectation.low = tracker_history[0];
+      end
+      expectation.high = tracker_errors;
+    end
   endfunction
 
   function automatic void check_read(input read_expect_t expectation, input logic [31:0] data);
@@ -779,6 +794,9 @@ module pfe_tb;
         end else if (data !== config_value) begin
           fail($sformatf("CONFIG reads %08h, earlier %08h", data, config_value));
         end
+      end
+      KIND_LATER: begin
+        fail($sformatf("read of counter %02h answered before its sampling edge", expectation.address));
       end
       default: begin
       end
@@ -870,46 +888,25 @@ module pfe_tb;
         if (w_since_release == 0 && axi_wready !== 1'b1) begin
           fail("axi_wready low 3 axi_clk cycles after axi_rst_n released");
         end
-        if (ar_since_release < 2 && axi_arready !== 1'b1) begin
+        if (ar_since_release == 0 && axi_arready !== 1'b1) begin
           fail("axi_arready low 3 axi_clk cycles after axi_rst_n released");
         end
       end
 
-      // read address
-      if (ar_presenting && axi_arready === 1'b1) begin
-        expectation = read_expectation(ar_current);
-        read_pending.push_back(expectation);
-        read_accept_edge[ar_current.id] = axi_edges;
-        read_accept_time[ar_current.id] = $realtime;
-        ar_presenting = 1'b0;
-        ar_since_release++;
-      end
-
-      // read data
-      if (r_stalled && axi_stall_epoch == axi_epoch) begin
-        if (axi_rvalid !== 1'b1) begin
-          fail("axi_rvalid fell before axi_rready");
-        end else if (axi_rdata !== r_stalled_data) begin
-          fail("axi_rdata changed while axi_rvalid waited");
-        end
-      end
-      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
-        if (read_pending.size() == 0) begin
-          fail($sformatf("R response %08h with no read outstanding", axi_rdata));
-        end else begin
-          expectation = read_pending.pop_front();
-          if (axi_rresp !== 2'b00) begin
-            fail($sformatf("read of %02h answered with RRESP %b", expectation.address, axi_rresp));
+      // counters sampled at the edge after acceptance
+      foreach (read_pending[position]) begin
+        if (read_pending[position].sample_edge == axi_edges) begin
+          read_sample_time[read_pending[position].id] = $realtime;
+          if (read_pending[position].kind == KIND_LATER) begin
+            expectation = read_pending[position];
+            counter_expectation(expectation);
+            read_pending[position] = expectation;
           end
-          check_read(expectation, axi_rdata);
-          read_data[expectation.id] = axi_rdata;
-          read_finished[expectation.id] = 1'b1;
         end
       end
-      r_stalled = (axi_rvalid === 1'b1) && (axi_rready !== 1'b1);
-      r_stalled_data = axi_rdata;
 
-      // write address and data
+      // Write halves come before the read address, so that a read accepted
+      // at the edge that completes a write may return either value.
       if (aw_presenting && axi_awready === 1'b1) begin
         aw_accepted.push_back(aw_current);
         aw_presenting = 1'b0;
@@ -939,6 +936,39 @@ module pfe_tb;
         end
       end
 
+      // read address
+      if (ar_presenting && axi_arready === 1'b1) begin
+        expectation = read_expectation(ar_current);
+        read_pending.push_back(expectation);
+        read_accept_edge[ar_current.id] = axi_edges;
+        ar_presenting = 1'b0;
+        ar_since_release++;
+      end
+
+      // read data
+      if (r_stalled && axi_stall_epoch == axi_epoch) begin
+        if (axi_rvalid !== 1'b1) begin
+          fail("axi_rvalid fell before axi_rready");
+        end else if (axi_rdata !== r_stalled_data) begin
+          fail("axi_rdata changed while axi_rvalid waited");
+        end
+      end
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        if (read_pending.size() == 0) begin
+          fail($sformatf("R response %08h with no read outstanding", axi_rdata));
+        end else begin
+          expectation = read_pending.pop_front();
+          if (axi_rresp !== 2'b00) begin
+            fail($sformatf("read of %02h answered with RRESP %b", expectation.address, axi_rresp));
+          end
+          check_read(expectation, axi_rdata);
+          read_data[expectation.id] = axi_rdata;
+          read_finished[expectation.id] = 1'b1;
+        end
+      end
+      r_stalled = (axi_rvalid === 1'b1) && (axi_rready !== 1'b1);
+      r_stalled_data = axi_rdata;
+
       // write response
       if (b_stalled && axi_stall_epoch == axi_epoch && axi_bvalid !== 1'b1) begin
         fail("axi_bvalid fell before axi_bready");
@@ -960,6 +990,7 @@ module pfe_tb;
             register_busy[index]--;
           end
           write_finished[pending.id] = 1'b1;
+          write_response_edge[pending.id] = axi_edges;
         end
       end
       b_stalled = (axi_bvalid === 1'b1) && (axi_bready !== 1'b1);
@@ -1110,6 +1141,7 @@ module pfe_tb;
   int          pk_percent = 100;
   bit          exact_mode = 1'b1;
   bit          prefix_check = 1'b0;
+  int          prefix_length = 0;
   bit          pk_stalled = 1'b0;
   logic [63:0] pk_stalled_data = '0;
   bit          pk_previous = 1'b0;
@@ -1198,7 +1230,7 @@ module pfe_tb;
     end
     order_row = row;
     order_column = column;
-    if (prefix_check && received_total <= FIFO_DEPTH) begin
+    if (prefix_check && received_total <= prefix_length) begin
       if (record !== model_record[received_total - 1]) begin
         fail($sformatf("record %0d is %s, the model gives %s", received_total - 1, record_text(record),
                        record_text(model_record[received_total - 1])));
@@ -1736,20 +1768,24 @@ module pfe_tb;
   // readout stalled until the FIFO and the table fill
   task automatic test_fifo_full();
     logic [31:0] stalled_peak;
+    logic [31:0] settled_peak;
     logic [31:0] stalled_overflow;
     logic [31:0] final_peak;
     logic [31:0] value;
     int          entries;
-    bit          crowded;
     read_register(ADDRESS_CONFIG, value);
     entries = int'(value[5:0]);
-    crowded = model_record.size() > FIFO_DEPTH + 2 * OUTPUT_STAGE + 4 + entries;
-    if (model_overflow != 0 || model_record.size() <= FIFO_DEPTH) begin
-      fail($sformatf("scene does not fill the FIFO without overflow in the model (%0d records, %0d overflows)",
+    if (model_overflow != 0 || model_record.size() <= FIFO_RECORDS + RETIRE_REGISTER + entries) begin
+      fail($sformatf("scene does not overfill the FIFO, retire register and table without overflow (%0d records, %0d overflows)",
                      model_record.size(), model_overflow));
     end
+
+    // The first records to become final fill the FIFO and the retire
+    // register before any candidate can meet a full table, so they are
+    // the model's. Later ones depend on the stall.
     exact_mode = 1'b0;
     prefix_check = 1'b1;
+    prefix_length = FIFO_RECORDS + RETIRE_REGISTER;
     pk_percent = 0;
     play_frames(0, frame_total - 1);
     wait_stream_done();
@@ -1761,25 +1797,34 @@ module pfe_tb;
     read_register(ADDRESS_OVERFLOW_COUNT, stalled_overflow);
     note($sformatf("stalled: PEAK_COUNT %0d, OVERFLOW_COUNT %0d, SEED_ENTRIES %0d", stalled_peak, stalled_overflow,
                    entries));
-    // The FIFO holds 256 records. The registers between its SRAMs and the
-    // pins may hold a few more, which the interface leaves open.
-    if (stalled_peak < FIFO_DEPTH || stalled_peak > FIFO_DEPTH + 2 * OUTPUT_STAGE + 4) begin
-      fail($sformatf("PEAK_COUNT %0d with the readout stalled, expected %0d to %0d", stalled_peak, FIFO_DEPTH,
-                     FIFO_DEPTH + 2 * OUTPUT_STAGE + 4));
+    if (stalled_peak != FIFO_RECORDS) begin
+      fail($sformatf("PEAK_COUNT %0d with the readout stalled, expected %0d", stalled_peak, FIFO_RECORDS));
     end
-    if (crowded && stalled_overflow == 0) begin
+    if (stalled_overflow == 0) begin
       fail("no overflow counted with the FIFO and the table full");
     end
+    repeat (2000) @(posedge clk);
+    read_register(ADDRESS_PEAK_COUNT, settled_peak);
+    if (settled_peak != stalled_peak) begin
+      fail($sformatf("PEAK_COUNT rose from %0d to %0d with the readout stalled", stalled_peak, settled_peak));
+    end
+
+    // release: the retire register, then the final entries of the table
     pk_percent = 100;
     drain_records(3000);
     read_register(ADDRESS_PEAK_COUNT, final_peak);
     if (final_peak != received_total) begin
       fail($sformatf("PEAK_COUNT %0d, records received %0d", final_peak, received_total));
     end
-    if (final_peak > stalled_peak + entries) begin
-      fail($sformatf("%0d records after release, the table holds %0d", final_peak - stalled_peak, entries));
+    if (final_peak > stalled_peak + entries + RETIRE_REGISTER) begin
+      fail($sformatf("%0d records after release, the table and the retire register hold %0d",
+                     final_peak - stalled_peak, entries + RETIRE_REGISTER));
     end
-    note($sformatf("%0d records received, the model gives %0d without a stall", received_total, model_record.size()));
+    if (final_peak == stalled_peak) begin
+      fail("no record after release, the retire register held none");
+    end
+    note($sformatf("%0d records received, %0d after release, the model gives %0d without a stall", received_total,
+                   final_peak - stalled_peak, model_record.size()));
     expected_peak = final_peak;
     expected_overflow = -1;
     expected_frame_error = model_frame_error;
@@ -1948,15 +1993,20 @@ module pfe_tb;
           while (pk_valid !== 1'b1) begin
             @(posedge rd_clk);
           end
-          lost_before = lost_total;
+          if (skip_armed) begin
+            fail("records lost to the short readout reset not yet accounted");
+          end
           fork
             read_reset_pulse(40.0, 0.61);
           join_none
           @(negedge rd_rst_n);
           received_before = received_total;
+          lost_before = lost_total;
           repeat (15) @(posedge axi_clk);
 
-          // retirement has stopped: what the FIFO held is exactly what is lost
+          // Retirement has stopped. PEAK_COUNT counts every record written,
+          // so the records still in the FIFO, which are lost, are those it
+          // counted less those received and those lost to the short reset.
           read_register(ADDRESS_PEAK_COUNT, peak_in_reset);
           while (rd_rst_n !== 1'b1) begin
             read_register(ADDRESS_PEAK_COUNT, value);
@@ -1975,9 +2025,10 @@ module pfe_tb;
     if (lost_total == 0) begin
       fail("no record lost to the readout resets");
     end
-    if (long_reset_done && lost_total - lost_before != peak_in_reset - received_before) begin
-      fail($sformatf("long readout reset lost %0d records, the FIFO held %0d (PEAK_COUNT %0d, %0d received)",
-                     lost_total - lost_before, peak_in_reset - received_before, peak_in_reset, received_before));
+    if (long_reset_done && lost_total - lost_before != peak_in_reset - received_before - lost_before) begin
+      fail($sformatf("long readout reset lost %0d records, the FIFO held %0d (PEAK_COUNT %0d, %0d received, %0d lost)",
+                     lost_total - lost_before, peak_in_reset - received_before - lost_before, peak_in_reset,
+                     received_before, lost_before));
     end
     note($sformatf("%0d records received, %0d lost to the readout resets", received_total, lost_total));
     expect_model_counters();
@@ -2007,7 +2058,7 @@ module pfe_tb;
       while (ids.size() > 0 && (read_finished.exists(ids[0]) || read_aborted.exists(ids[0]))) begin
         id = ids.pop_front();
         if (found_time == 0 && read_finished.exists(id) && read_data[id] > base) begin
-          found_time = read_accept_time[id];
+          found_time = read_sample_time[id];
         end
       end
     end
@@ -2142,6 +2193,10 @@ module pfe_tb;
     int          id_read;
     bit          ok;
     int          accepted;
+    logic [31:0] new_value;
+    int          before_count;
+    int          between_count;
+    int          after_count;
 
     // reset values and unmapped addresses
     for (int address = 0; address < 256; address += 4) begin
@@ -2220,34 +2275,42 @@ module pfe_tb;
     read_register(ADDRESS_THRESHOLD, value);
     if (value != 32'h0000_4321) fail($sformatf("THRESHOLD %08h after the held write", value));
 
-    // reads held while the R stage is full
-    rready_percent = 0;
-    ids.delete();
-    ids.push_back(axi_read_start(ADDRESS_ID));
-    ids.push_back(axi_read_start(ADDRESS_THRESHOLD));
-    ids.push_back(axi_read_start(ADDRESS_FACTOR));
-    ids.push_back(axi_read_start(ADDRESS_CONFIG));
-    ids.push_back(axi_read_start(8'h24));
-    repeat (20) @(posedge axi_clk);
-    accepted = read_pending.size();
-    if (accepted != OUTPUT_STAGE) fail($sformatf("%0d reads accepted with rready low, the R stage holds %0d", accepted, OUTPUT_STAGE));
-    if (axi_arready !== 1'b0) fail("arready high with the R stage full");
-    rready_percent = 100;
-    foreach (ids[index]) begin
-      axi_wait_read(ids[index], value, ok);
-      if (!ok) fail("read lost behind a full R stage");
+    // A read and a write of one register, the read started 0 to 7 cycles
+    // after the write and the write data late or not. The read must return
+    // the old value when accepted before the edge that completes the write,
+    // the new one when accepted after the B response, and either between.
+    before_count = 0;
+    between_count = 0;
+    after_count = 0;
+    for (int data_delay = 0; data_delay <= 3; data_delay += 3) begin
+      for (int delay = 0; delay <= 7; delay++) begin
+        old_value = shadow[INDEX_THRESHOLD];
+        new_value = 32'h0000_2000 + 32'(16 * data_delay + delay);
+        id_write = axi_write_start(ADDRESS_THRESHOLD, new_value, 4'hF, 0, data_delay);
+        id_read = axi_read_start(ADDRESS_THRESHOLD, delay);
+        axi_wait_read(id_read, value, ok);
+        axi_wait_write(id_write, ok);
+        if (read_accept_edge[id_read] < write_accept_edge[id_write]) begin
+          before_count++;
+          if (value != old_value) begin
+            fail($sformatf("THRESHOLD %08h read before its write completed, expected the old %08h", value, old_value));
+          end
+        end else if (read_accept_edge[id_read] > write_response_edge[id_write]) begin
+          after_count++;
+          if (value != new_value) begin
+            fail($sformatf("THRESHOLD %08h read after the write's response, expected %08h", value, new_value));
+          end
+        end else begin
+          between_count++;
+          if (value != old_value && value != new_value) fail($sformatf("THRESHOLD %08h read during its write", value));
+        end
+      end
     end
-
-    // read and write of one register at one edge: old value
-    old_value = shadow[INDEX_THRESHOLD];
-    id_write = axi_write_start(ADDRESS_THRESHOLD, 32'h0000_0A0A, 4'hF);
-    id_read = axi_read_start(ADDRESS_THRESHOLD);
-    axi_wait_read(id_read, value, ok);
-    axi_wait_write(id_write, ok);
-    if (read_accept_edge[id_read] > write_accept_edge[id_write]) fail("read and write not accepted at one edge");
-    if (value != old_value) fail($sformatf("THRESHOLD %08h read with its write, expected the old %08h", value, old_value));
-    read_register(ADDRESS_THRESHOLD, value);
-    if (value != 32'h0000_0A0A) fail($sformatf("THRESHOLD %08h after the write's response", value));
+    note($sformatf("read and write of one register: %0d reads before the write, %0d during, %0d after", before_count,
+                   between_count, after_count));
+    if (before_count == 0 || between_count == 0 || after_count == 0) begin
+      fail("the read and write sweep missed a case");
+    end
 
     // read between address and data: old value
     old_value = shadow[INDEX_FACTOR];
@@ -2255,16 +2318,8 @@ module pfe_tb;
     id_read = axi_read_start(ADDRESS_FACTOR, 2);
     axi_wait_read(id_read, value, ok);
     axi_wait_write(id_write, ok);
-    if (read_accept_edge[id_read] > write_accept_edge[id_write]) fail("read not accepted before the write's data");
+    if (read_accept_edge[id_read] >= write_accept_edge[id_write]) fail("read not accepted before the write's data");
     if (value != old_value) fail($sformatf("FACTOR %08h read before the write's data, expected %08h", value, old_value));
-
-    // read one cycle after the write: either value
-    for (int delay = 1; delay <= 4; delay++) begin
-      id_write = axi_write_start(ADDRESS_THRESHOLD, 32'h0000_1000 + delay, 4'hF);
-      id_read = axi_read_start(ADDRESS_THRESHOLD, delay);
-      axi_wait_read(id_read, value, ok);
-      axi_wait_write(id_write, ok);
-    end
 
     // write of one register with a read of another
     id_write = axi_write_start(ADDRESS_THRESHOLD, 32'h0000_0B0B, 4'hF);
@@ -2286,6 +2341,30 @@ module pfe_tb;
         write_register(8'(4 * index), 32'h0000_0000, 4'hF);
         write_register(8'(4 * index), 32'hFFFF_FFFF, 4'hF);
       end
+    end
+    check_counters();
+
+    // Reads with rready low: two responses fill the R stage and one more
+    // address waits in the hold at the pins, with arready low. Last in the
+    // run, so that a miss here hides no other check.
+    rready_percent = 0;
+    ids.delete();
+    ids.push_back(axi_read_start(ADDRESS_ID));
+    ids.push_back(axi_read_start(ADDRESS_PEAK_COUNT));
+    ids.push_back(axi_read_start(ADDRESS_FACTOR));
+    ids.push_back(axi_read_start(ADDRESS_CONFIG));
+    ids.push_back(axi_read_start(8'h24));
+    repeat (20) @(posedge axi_clk);
+    accepted = read_pending.size();
+    if (accepted != OUTPUT_STAGE + 1) begin
+      fail($sformatf("%0d reads accepted with rready low, expected %0d in the R stage and one held", accepted,
+                     OUTPUT_STAGE));
+    end
+    if (axi_arready !== 1'b0) fail("arready high with an address held behind a full R stage");
+    rready_percent = 100;
+    foreach (ids[index]) begin
+      axi_wait_read(ids[index], value, ok);
+      if (!ok) fail("read lost behind a full R stage");
     end
     check_counters();
   endtask

@@ -51,9 +51,10 @@ package pfe_tb_pkg;
   localparam int CENTER_LAST_ROW     = 507;
   localparam int CENTER_LAST_COLUMN  = 1019;
 
-  // peak FIFO
-  localparam int FIFO_DEPTH   = 256;
-  localparam int OUTPUT_STAGE = 2;
+  // peak FIFO and output stages
+  localparam int FIFO_RECORDS    = 260;
+  localparam int RETIRE_REGISTER = 1;
+  localparam int OUTPUT_STAGE    = 2;
 
   // pixel codes
   localparam logic [31:0] SATURATION = 32'h0000_FFFE;
