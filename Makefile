@@ -71,7 +71,7 @@ endef
 
 bench:
 	@mkdir -p $(dir $(BENCH_DIR))
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BENCH_DIR) 2>&1 | tee $(BENCH_DIR).log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BENCH_DIR) 2>&1 | tee $(BENCH_DIR).log
 	$(call verdict,$(BENCH_DIR).log,PASS PARTIAL)
 
 early: $(FLOW_DIR)/place_detail.odb

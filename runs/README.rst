@@ -1,0 +1,21 @@
+.. ===========================================================================
+.. README.rst  Table of flow runs of the pfe block
+.. ===========================================================================
+
+==============
+Flow runs
+==============
+
+Each run that decided something has a record in this folder. The following table gives every run in order. Slack is at
+the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty. A dash means that the run did not reach the stage
+that gives the figure.
+
+=====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
+Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        Cells  Area um2    Record
+=====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
+1      detailed placement  -1.498    -687.2     -0.577    .         .          36552  497,810     01_first_placement.rst
+2      detailed placement  +0.807    0          -0.637    .         .          31847  457,033     02_placement_repair.rst
+=====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
+
+Cells are placed instances without fillers. Area is the synthesized standard-cell area. Runs 1 and 2 have ideal clocks,
+so their hold figures are before any hold repair.
