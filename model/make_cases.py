@@ -383,10 +383,29 @@ def check_framing(scene, expectation, entries):
 
 TABLE_TOP = 12
 TABLE_SECOND = 28
+TABLE_BASE = 100
+TABLE_ROW_SPACING = 8
+
+# candidate offsets (dr, dc) from an earlier entry, in and just outside radius 3
+GEOMETRY = [(0, 2), (0, 3), (0, 4), (1, -3), (1, -2), (1, 2), (1, 3)] \
+    + [(2, dc) for dc in range(-3, 4)] + [(3, -2), (3, -1), (3, 0), (3, 1), (3, 2)]
+
+# neighbours of a center, (dr, dc), and whether the center must be strictly greater
+NEIGHBOURS = [(dr, dc, (dr, dc) in pfe.PRECEDING) for dr, dc in pfe.PRECEDING + pfe.FOLLOWING]
+
+# significance sweep: factor of each frame and the ring levels of its centers
+SWEEP_FACTORS = [0x01, 0x10, 0x50, 0xFF]
+SWEEP_RING_LEVELS = [0, 300, 1000, 3000, 10000, 30000, 50000]
+SWEEP_SPACING = 64
 
 
 def build_table(entries):
-    builder = Builder(seed=0x0000A5E5, base=100, noise_mask=0)
+    return table_scene(entries)[0]
+
+
+def table_scene(entries):
+    layout = {}
+    builder = Builder(seed=0x0000A5E5, base=TABLE_BASE, noise_mask=0)
     frame = builder.frame(rows=64, error=sc.END_START, gap=32)
 
     # band one: full table meets stronger, equal and weaker conflicts
@@ -408,7 +427,155 @@ def build_table(entries):
     builder.peak(frame, top + 3, 500, 8000)
     builder.peak(frame, top + 3, 800, 1500)
     builder.peak(frame, top + 3, 900, 1500)
-    return builder.scene
+
+    row, layout["geometry"] = conflict_geometry(builder, frame, TABLE_SECOND + 12, entries)
+    row, layout["slots"] = slot_replacements(builder, frame, row, entries)
+    row, layout["neighbours"] = close_neighbours(builder, frame, row, entries)
+    builder.scene.frames[frame].rows = row + pfe.MARGIN + 2
+
+    layout["sweep"] = []
+    for factor in SWEEP_FACTORS:
+        frame = builder.frame(threshold=TABLE_BASE, factor=factor, rows=64, error=sc.END_START, gap=32)
+        row, points = significance_sweep(builder, frame, factor, entries)
+        layout["sweep"] += points
+        builder.scene.frames[frame].rows = row + 2 * pfe.MARGIN + 2
+    return builder.scene, layout
+
+
+def conflict_geometry(builder, frame, top, entries):
+    """A full table in one row, each entry met by one weaker candidate at an offset of the window.
+
+    Over the groups every slot meets every offset from every column residue. The candidates are
+    dropped or overflow, so the table keeps its entries until their row-end marker, and the next
+    group starts late enough in its row that the entries of the group before have retired.
+    """
+    combos = [(offset, residue) for offset in GEOMETRY if offset != (0, 4) for residue in range(4)]
+    first_column = 2 * (entries + RETIRE_MARGIN) + 8
+    spacing = 3 * (pfe.COLUMNS - 1 - pfe.MARGIN - 7 - first_column) // (3 * entries - 1)
+    groups = len(combos) + 4
+    placed = []
+    for group in range(groups):
+        row = top + 4 * group
+        for slot in range(entries):
+            (dr, dc), residue = combos[(slot + group) % len(combos)]
+
+            # a candidate that fits beside its entry takes a slot, so only the last one has it
+            if group >= len(combos) and slot == entries - 1:
+                (dr, dc), residue = (0, 4), group - len(combos)
+
+            # three column grids, so no peak reaches the ring of a center in the next two groups
+            column = first_column + spacing * slot + spacing * (group % 3) // 3
+            column += (residue - column) % 4
+            amplitude = 1501 if (dr, dc) in ((0, 2), (2, 0)) else 1201
+            builder.peak(frame, row, column, 1501)
+            builder.peak(frame, row + dr, column + dc, amplitude)
+            placed.append(((row, column), (row + dr, column + dc)))
+    return top + 4 * groups + 4, placed
+
+
+def slot_replacements(builder, frame, top, entries):
+    """A full row of entries, then a stronger candidate three rows below each."""
+    spacing = (pfe.CENTER_COLUMNS - 16) // entries
+    for index in range(entries):
+        builder.peak(frame, top, pfe.MARGIN + 8 + index * spacing, 1500)
+    for index in range(entries):
+        builder.peak(frame, top + 3, pfe.MARGIN + 8 + index * spacing, 2500)
+    return top + 3 + TABLE_ROW_SPACING + 4, top + 3
+
+
+def neighbour_pair(dr, dc, relation):
+    """Amplitudes of a center and a neighbour peak for a given value relation."""
+    shift = 1 if dr == 0 or dc == 0 else 2
+    for second in range(1000, 1400):
+        for first in range(second - 40, second + 40):
+            center = TABLE_BASE + first + (second >> shift)
+            other = TABLE_BASE + second + (first >> shift)
+            if relation == "below" and center == other + 8 and not other & 8:
+                return first, second
+            if relation == "above" and other == center + 8 and not center & 8:
+                return first, second
+            if relation == "equal" and center == other:
+                return first, second
+    raise CaseError(f"no amplitudes for a neighbour at ({dr}, {dc}) {relation}")
+
+
+NEIGHBOUR_RELATIONS = ["below", "above", "equal"]
+
+
+def neighbour_clusters():
+    return [(dr, dc, strict, parity, relation) for dr, dc, strict in NEIGHBOURS for parity in range(2)
+            for relation in NEIGHBOUR_RELATIONS]
+
+
+def close_neighbours(builder, frame, top, entries):
+    """Centers whose neighbour differs from them in bit 3 alone, or equals them."""
+    per_row = max(1, min(12, entries - 4))
+    clusters = neighbour_clusters()
+    placed = []
+    row = top
+    for start in range(0, len(clusters), per_row):
+        for index, (dr, dc, strict, parity, relation) in enumerate(clusters[start:start + per_row]):
+            column = 24 + 20 * index + parity
+            first, second = neighbour_pair(dr, dc, relation)
+            builder.peak(frame, row, column, first)
+            builder.peak(frame, row + dr, column + dc, second)
+            seed = relation == "below" or (relation == "equal" and not strict)
+            placed.append((row, column, (dr, dc), parity, relation, seed))
+        row += TABLE_ROW_SPACING
+    return row, placed
+
+
+def sweep_fields(amplitude, ring_level):
+    # center peak alone in its disc, four peaks on the ring axes
+    disc = 13 * TABLE_BASE + amplitude + 4 * (amplitude >> 1) + 4 * (amplitude >> 2)
+    ring = 20 * TABLE_BASE + 4 * (ring_level + 2 * (ring_level >> 2))
+    return disc, ring
+
+
+def significant(amplitude, ring_level, factor):
+    disc, ring = sweep_fields(amplitude, ring_level)
+    signal = 20 * disc - 13 * ring
+    return signal > 0 and signal * signal * 256 > factor * factor * 13 * 20 * ring
+
+
+def sweep_points(factor):
+    """Smallest significant center amplitude of each ring level, and the noise term."""
+    points = []
+    for level in SWEEP_RING_LEVELS:
+        low = 1
+        high = sc.SATURATION - TABLE_BASE
+        if not significant(high, level, factor):
+            continue
+        while low < high:
+            middle = (low + high) // 2
+            if significant(middle, level, factor):
+                high = middle
+            else:
+                low = middle + 1
+        if low < 2:
+            continue
+        _, ring = sweep_fields(low, level)
+        points.append((level, low, factor * factor * 13 * 20 * ring // 256))
+    return points
+
+
+def significance_sweep(builder, frame, factor, entries):
+    """Centers just above and just below significance, at rising ring levels."""
+    per_row = max(1, (entries - 4) // 3)
+    clusters = [(level, amplitude, noise, amplitude == lowest) for level, lowest, noise in sweep_points(factor)
+                for amplitude in (lowest, lowest - 1)]
+    placed = []
+    row = pfe.MARGIN + 5
+    for start in range(0, len(clusters), per_row):
+        for index, (level, amplitude, noise, seed) in enumerate(clusters[start:start + per_row]):
+            column = 24 + SWEEP_SPACING * index
+            builder.peak(frame, row, column, amplitude)
+            if level:
+                for dr, dc in ((-4, 0), (0, -4), (0, 4), (4, 0)):
+                    builder.peak(frame, row + dr, column + dc, level)
+            placed.append((frame, row, column, factor, noise, seed))
+        row += 12
+    return row - 12 + 4, placed
 
 
 def check_table(scene, expectation, entries):
@@ -437,9 +604,56 @@ def check_table(scene, expectation, entries):
     require(double.pending == entries and double.action == "replace" and len(double.victims) == 2, "no double")
     require(refill.action == "insert" and refill.pending == entries - 1, "freed slot not reused")
     require(third.action == "overflow" and third.pending == entries, "table not full again")
-    require(expectation.overflow_count == 3, f"overflow count {expectation.overflow_count}")
+    bands = [d for d in decisions_of(expectation, 0) if d.row <= TABLE_SECOND + 3 and d.action == "overflow"]
+    require(len(bands) == 3, f"{len(bands)} overflows in bands one and two")
     facts.append(f"band two: a full table, one candidate invalidates two entries, the next fits, the one after "
                  "overflows")
+
+    _, layout = table_scene(entries)
+    outcomes = {"conflict": 0, "clear": 0}
+    met = set()
+    for first, second in layout["geometry"]:
+        entry = find_decision(expectation, 0, *first)
+        require(entry.action == "insert", f"entry {first} not inserted")
+        decision = find_decision(expectation, 0, *second)
+        offset = (second[0] - first[0], second[1] - first[1])
+        if offset[0] ** 2 + offset[1] ** 2 <= pfe.EXCLUSION:
+            require(decision.action == "drop" and [o[:2] for o in decision.blockers] == [first],
+                    f"candidate {second} not dropped by {first} alone")
+            outcomes["conflict"] += 1
+        else:
+            require(decision.action == "overflow" and decision.pending == entries,
+                    f"candidate {second} beside {first} does not meet a full table")
+            outcomes["clear"] += 1
+        met.add((entry.slot, offset, first[1] % 4))
+    wanted = {(slot, offset, residue) for slot in range(entries) for offset in GEOMETRY for residue in range(4)
+              if offset != (0, 4) or slot == entries - 1}
+    require(wanted <= met, f"{len(wanted - met)} slot, offset and residue cases not met")
+    require(expectation.overflow_count == 3 + outcomes["clear"], f"overflow count {expectation.overflow_count}")
+    facts.append(f"every slot meets each of {len(GEOMETRY) - 1} offsets of the exclusion window from each column "
+                 f"residue ((0, 4) in the last slot only): {outcomes['conflict']} candidates dropped, "
+                 f"{outcomes['clear']} just outside overflow")
+
+    replaced = [d for d in decisions_of(expectation, 0) if d.row == layout["slots"]]
+    require(all(d.action == "replace" for d in replaced) and sorted(d.slot for d in replaced) == list(range(entries)),
+            f"replacements in row {layout['slots']} miss a slot")
+    facts.append(f"a stronger candidate replaces the entry of every slot, 0 to {entries - 1}")
+
+    found = positions(expectation, 0)
+    for row, column, offset, parity, relation, seed in layout["neighbours"]:
+        require(((row, column) in found) == seed, f"center ({row}, {column}) with neighbour {offset} {relation} is "
+                                                  f"{'not ' if seed else ''}a seed")
+    facts.append(f"{len(layout['neighbours'])} centers whose neighbour is 8 below or 8 above them, differing in bit 3 "
+                 "alone, or equal, at each neighbour and column parity")
+
+    noise_bits = []
+    for frame, row, column, factor, noise, seed in layout["sweep"]:
+        require(((row, column) in positions(expectation, frame)) == seed,
+                f"frame {frame}: sweep center ({row}, {column}) is {'not ' if seed else ''}a seed")
+        noise_bits.append(noise.bit_length())
+    facts.append(f"{len(layout['sweep'])} centers just above and just below significance, factors "
+                 f"{', '.join(f'0x{f:02X}' for f in SWEEP_FACTORS)}, noise terms of {min(noise_bits)} to "
+                 f"{max(noise_bits)} bits")
     return facts
 
 
@@ -560,7 +774,7 @@ CASES = [
     ("framing", build_framing, check_framing, False,
      "each framing error, then a full frame"),
     ("table", build_table, check_table, False,
-     "full seed table, conflicts, overflow"),
+     "full table, conflicts, slots, seed limits"),
     ("fifo_full", build_fifo_full, check_fifo_full, False,
      "more records than FIFO and table hold"),
     ("reset_core", build_reset_core, lambda s, e, n: check_many_frames(s, e, n, 6), True,

@@ -1955,14 +1955,34 @@ module pfe_tb;
     check_counters();
   endtask
 
+  // Every record counted by PEAK_COUNT before a readout reset and not yet
+  // received is lost with the FIFO (interface 5.1).
+  localparam int SHORT_RESET_WAITING = 16;
+
+  function automatic void check_short_loss(input longint lost, input longint waiting);
+    if (lost < waiting) begin
+      fail($sformatf("short readout reset lost %0d records, but %0d waited in the FIFO", lost, waiting));
+    end else begin
+      note($sformatf("short readout reset lost %0d records, %0d counted before it", lost, waiting));
+    end
+  endfunction
+
   // readout reset alone while records flow
   task automatic test_reset_read();
     longint      lost_before;
     longint      received_before;
     logic [31:0] peak_in_reset;
+    logic [31:0] peak_before_short;
     logic [31:0] value;
+    longint      received_at_short;
+    longint      lost_at_short;
     bit          long_reset_done;
+    bit          short_checked;
     lost_before = 0;
+    received_at_short = 0;
+    lost_at_short = 0;
+    peak_before_short = '0;
+    short_checked = 1'b0;
     received_before = 0;
     peak_in_reset = '0;
     long_reset_done = 1'b0;
@@ -1977,7 +1997,19 @@ module pfe_tb;
         while (pk_valid !== 1'b1) begin
           @(posedge rd_clk);
         end
-        repeat (400) @(posedge rd_clk);
+
+        // More records wait than the read pipeline holds, so a FIFO that
+        // is not emptied by the reset shows in the records after it.
+        read_register(ADDRESS_PEAK_COUNT, peak_before_short);
+        while (peak_before_short - received_total < SHORT_RESET_WAITING && driver_frame == 0) begin
+          repeat (100) @(posedge rd_clk);
+          read_register(ADDRESS_PEAK_COUNT, peak_before_short);
+        end
+        if (peak_before_short - received_total < SHORT_RESET_WAITING) begin
+          fail($sformatf("only %0d records wait at the short readout reset", peak_before_short - received_total));
+        end
+        received_at_short = received_total;
+        lost_at_short = lost_total;
         read_reset_pulse(4.0, 0.29);
         if (!head_must_go) begin
           fail("no record offered at the readout reset");
@@ -1996,6 +2028,8 @@ module pfe_tb;
           if (skip_armed) begin
             fail("records lost to the short readout reset not yet accounted");
           end
+          check_short_loss(lost_total - lost_at_short, peak_before_short - received_at_short);
+          short_checked = 1'b1;
           fork
             read_reset_pulse(40.0, 0.61);
           join_none
@@ -2024,6 +2058,9 @@ module pfe_tb;
     drain_records(3000);
     if (lost_total == 0) begin
       fail("no record lost to the readout resets");
+    end
+    if (!short_checked) begin
+      check_short_loss(lost_total - lost_at_short, peak_before_short - received_at_short);
     end
     if (long_reset_done && lost_total - lost_before != peak_in_reset - received_before - lost_before) begin
       fail($sformatf("long readout reset lost %0d records, the FIFO held %0d (PEAK_COUNT %0d, %0d received, %0d lost)",

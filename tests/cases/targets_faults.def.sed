@@ -1,0 +1,5 @@
+# targets_faults.def.sed  Faults put into a copy of the final DEF
+# pix_data[0] moved to the west edge.
+/^    - pix_data\[0\] /,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 360 500000 )/
+# The first Metal3 wire moved to TopMetal2.
+0,/ROUTED Metal3 /s//ROUTED TopMetal2 /
