@@ -26,7 +26,7 @@ RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan_swap power_grid place_global scan_stitch place_detail timing \
+.PHONY: all synth signoff floorplan scan_swap power_grid place_global scan_stitch place_detail timing \
         ci-flow check-floorplan check-floorplan-fails check-constraints-fails equivalence picture \
         early signoff-early bench ci-targets model-test cases-check clean-flow FORCE
 
@@ -71,7 +71,7 @@ endef
 
 bench:
 	@mkdir -p $(dir $(BENCH_DIR))
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BENCH_DIR) 2>&1 | tee $(BENCH_DIR).log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BENCH_DIR) 2>&1 | tee $(BENCH_DIR).log
 	$(call verdict,$(BENCH_DIR).log,PASS PARTIAL)
 
 early: $(FLOW_DIR)/place_detail.odb
@@ -202,5 +202,18 @@ picture: $(FLOW_DIR)/place_detail.odb
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(UNMATCHED_DIR) $(BENCH_DIR) $(BENCH_DIR).log
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing, finishing and the whole sign-off run
+# ---------------------------------------------------------------------------
+
+include flow/backend.mk
+
+SIGNOFF_DIR    := $(BUILD)/signoff/pfe
+
+signoff: $(FINAL_GDS) check-targets
+	@mkdir -p $(dir $(SIGNOFF_DIR))
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
+	$(call verdict,$(SIGNOFF_DIR).log,PASS OPEN)
 
 FORCE:

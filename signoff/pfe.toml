@@ -14,8 +14,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/pfe.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "build/backend/final.def"
+gds   = "build/backend/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

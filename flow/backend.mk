@@ -1,0 +1,133 @@
+# ===========================================================================
+# backend.mk  Clock tree, routing and finishing stages of pfe
+# ===========================================================================
+
+# GDS merge and target check, both through KLayout's Python module
+GDS_MERGE       = python3 flow/merge_gds.py
+TARGET_CHECK    = python3 scripts/check_targets.py
+
+BACKEND_DIR    ?= $(BUILD)/backend
+PLACED_DB      ?= $(FLOW_DIR)/place_detail.odb
+FLOORPLAN_DEF  ?= $(FLOW_DIR)/floorplan.def
+SHIFT_SDC      ?= constraints/pfe_shift.sdc
+KIT_FLOW       ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+FINAL_DEF      := $(BACKEND_DIR)/final.def
+FINAL_GDS      := $(BACKEND_DIR)/final.gds
+
+BACKEND         = BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLACED_DB=$(PLACED_DB) $(LAYOUT_TOOL)
+
+.PHONY: backend cts cts_repair route_global route_detail finish gds clock-reports check-targets \
+        check-targets-fails backend-picture clean-backend
+
+backend: check-targets
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# $(1) stage, $(2) its input, $(3) its main output. Each stage reads the
+# database of the one before and saves its own with a DEF beside it.
+define backend_stage
+$(BACKEND_DIR)/$(1).inputs.sha256: $(2) FORCE
+	$$(call stamp,$(2) flow/settings.tcl flow/corners.tcl flow/$(1).tcl $(SDC))
+
+$(3): $(BACKEND_DIR)/$(1).inputs.sha256
+	@start=$$$$(date +%s) && \
+	$$(BACKEND) flow/$(1).tcl 2>&1 | tee $(BACKEND_DIR)/$(1).log && \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(BACKEND_DIR)/$(1).runtime
+
+$(1): $(3)
+endef
+
+$(eval $(call backend_stage,cts,$(PLACED_DB),$(BACKEND_DIR)/cts_tree.odb))
+$(eval $(call backend_stage,cts_repair,$(BACKEND_DIR)/cts_tree.odb,$(BACKEND_DIR)/cts.odb))
+$(eval $(call backend_stage,route_global,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/route_global.odb))
+$(eval $(call backend_stage,route_detail,$(BACKEND_DIR)/route_global.odb,$(BACKEND_DIR)/route_detail.odb))
+$(eval $(call backend_stage,finish,$(BACKEND_DIR)/route_detail.odb,$(BACKEND_DIR)/final.odb))
+
+$(FINAL_DEF): $(BACKEND_DIR)/final.odb
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+KIT_LEFS       := $(KIT_FLOW)/lef/sg13g2_tech.lef $(KIT_FLOW)/lef/sg13g2_stdcell.lef \
+                  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+                  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+KIT_GDS        := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+                  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+LAYER_MAP      := $(KIT_FLOW)/sg13g2.map
+
+# The SRAM layouts hold bit-cell placeholders that are empty by design.
+EMPTY_CELLS    := ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+
+$(FINAL_GDS): $(BACKEND_DIR)/final.odb flow/merge_gds.py
+	$(GDS_MERGE) --def $(FINAL_DEF) --lef $(KIT_LEFS) --map $(LAYER_MAP) --gds $(KIT_GDS) \
+	  --allow-empty '$(EMPTY_CELLS)' --out $@ 2>&1 | tee $(BACKEND_DIR)/gds.log
+
+gds: $(FINAL_GDS)
+
+# ---------------------------------------------------------------------------
+# Clock reports and targets
+# ---------------------------------------------------------------------------
+
+REPORT_MODES   := func shift
+REPORT_CORNERS := slow typ fast
+MODE_SDC_func  := $(SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
+CLOCK_REPORTS  := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(BACKEND_DIR)/clocks/$(mode)_$(corner).rpt))
+
+# $(1) mode, $(2) corner: arrivals and slews of the final layout, one
+# session each, with parasitics extracted from its wires.
+define clock_report
+$(BACKEND_DIR)/clocks/$(1)_$(2).rpt: $(BACKEND_DIR)/final.odb $(MODE_SDC_$(1)) flow/clock_report.tcl flow/corners.tcl
+	@mkdir -p $$(@D)
+	REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_DB=$(BACKEND_DIR)/final.odb REPORT_FILE=$$@ \
+	  BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(MODE_SDC_$(1)) \
+	  $(LAYOUT_TOOL) flow/clock_report.tcl > $(BACKEND_DIR)/clocks/$(1)_$(2).log 2>&1
+endef
+$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call clock_report,$(mode),$(corner)))))
+
+clock-reports: $(CLOCK_REPORTS)
+
+TARGET_ARGUMENTS = --lef $(KIT_LEFS) --map $(LAYER_MAP) --corners $(REPORT_CORNERS)
+
+check-targets: $(CLOCK_REPORTS) $(FINAL_GDS)
+	$(TARGET_CHECK) $(TARGET_ARGUMENTS) --floorplan $(FLOORPLAN_DEF) --final $(FINAL_DEF) --gds $(FINAL_GDS) \
+	  --reports $(BACKEND_DIR)/clocks --mode func=$(SDC) shift=$(SHIFT_SDC) | tee $(BACKEND_DIR)/targets.txt
+
+# The same check on copies with the faults of the test case; it passes only
+# when the check fails and names every fault.
+BAD_TARGETS    := $(BACKEND_DIR)/bad_targets
+
+check-targets-fails: $(CLOCK_REPORTS) $(FINAL_GDS)
+	@rm -rf $(BAD_TARGETS) && mkdir -p $(BAD_TARGETS)/clocks
+	cp $(CLOCK_REPORTS) $(BAD_TARGETS)/clocks/
+	sed -f tests/cases/targets_faults.report.sed $(BACKEND_DIR)/clocks/func_slow.rpt > $(BAD_TARGETS)/clocks/func_slow.rpt
+	sed -e '/^end /d' $(BACKEND_DIR)/clocks/shift_typ.rpt > $(BAD_TARGETS)/clocks/shift_typ.rpt
+	rm $(BAD_TARGETS)/clocks/shift_fast.rpt
+	sed -f tests/cases/targets_faults.def.sed $(FINAL_DEF) > $(BAD_TARGETS)/final.def
+	sed -f tests/cases/targets_faults.floorplan.sed $(FLOORPLAN_DEF) > $(BAD_TARGETS)/floorplan.def
+	cat $(SDC) tests/cases/targets_faults.sdc > $(BAD_TARGETS)/func.sdc
+	@if $(TARGET_CHECK) $(TARGET_ARGUMENTS) --floorplan $(BAD_TARGETS)/floorplan.def --final $(BAD_TARGETS)/final.def \
+	     --gds $(FINAL_GDS) --reports $(BAD_TARGETS)/clocks --mode func=$(BAD_TARGETS)/func.sdc shift=$(SHIFT_SDC) \
+	     > $(BAD_TARGETS)/check.txt 2>&1; then \
+	  echo "check-targets-fails: the check passed a layout with faults"; exit 1; fi
+	@missing=0; while read -r expected; do \
+	  if [[ -n "$$expected" && "$$expected" != \#* ]]; then \
+	    grep -qF -- "$$expected" $(BAD_TARGETS)/check.txt || { echo "not reported: $$expected"; missing=1; }; \
+	  fi; done < tests/cases/targets_faults.expected; \
+	grep '^FAULT\|^check_targets' $(BAD_TARGETS)/check.txt; exit $$missing
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+backend-picture: $(FINAL_DEF)
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(shell realpath -m $(BACKEND_DIR))/pfe_routed.png \
+	  SMALL_IMAGE_FILE=$(shell realpath -m $(BACKEND_DIR))/pfe_routed_small.png $(PICTURE) flow/picture_routed.tcl
+
+clean-backend:
+	rm -rf $(BACKEND_DIR)/*.odb $(BACKEND_DIR)/*.def $(BACKEND_DIR)/*.sha256 $(BACKEND_DIR)/clocks $(BAD_TARGETS)

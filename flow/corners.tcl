@@ -1,0 +1,145 @@
+# ===========================================================================
+# corners.tcl  Corners and shared procedures of the back-end stages
+# ===========================================================================
+
+set backend_dir $env(BACKEND_DIR)
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+set corner_libs [dict create \
+  slow [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+  typ [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
+  fast [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
+
+set clock_gate_cell sg13g2_slgcp_1
+
+# Repair may use the delay cells for hold, which the placement stages bar
+# together with the latches.
+set backend_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+
+# ---------------------------------------------------------------------------
+# Procedures
+# ---------------------------------------------------------------------------
+
+# Setup at slow, hold at fast; the first corner named is the default.
+proc read_corners {corners} {
+  global corner_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# The port budgets of the SDC count from the tree's mean arrival once
+# ::clock_tree_built is set, and a second reading in one session keeps
+# some delays of the first, so every stage from the tree on reads it once.
+proc read_backend_stage {db_file corners {tree_built 1}} {
+  set ::clock_tree_built $tree_built
+  read_corners $corners
+  read_db $db_file
+  read_constraints
+  set_wire_values
+}
+
+proc save_backend_stage {stage} {
+  global backend_dir
+  write_db $backend_dir/$stage.odb
+  write_def $backend_dir/$stage.def
+}
+
+proc timing_line {stage} {
+  return [format "%s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $stage \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+}
+
+# The clock network below a net, through the buffers and clock gates of its
+# tree: a list of its sinks (register and macro clock pins) and of all its
+# pins.
+proc clock_network {net} {
+  global clock_gate_cell buffer_pattern
+  set sinks {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins $iterm
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match $buffer_pattern $master]} {
+      set next [[$inst findITerm X] getNet]
+    } elseif {$master eq $clock_gate_cell && [[$iterm getMTerm] getName] eq "CLK"} {
+      set next [[$inst findITerm GCLK] getNet]
+    } else {
+      lappend sinks $iterm
+      continue
+    }
+    if {$next ne "NULL"} {
+      lassign [clock_network $next] more_sinks more_pins
+      set sinks [concat $sinks $more_sinks]
+      set pins [concat $pins $more_pins]
+    }
+  }
+  return [list $sinks $pins]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Latest rising arrival at the sinks below a net.
+proc latest_sink {net} {
+  set latest 0.0
+  foreach iterm [lindex [clock_network $net] 0] {
+    set latest [expr {max($latest, [get_property [get_pins [pin_name $iterm]] arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# Cells that hold repair adds carry its name prefix.
+proc hold_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} { incr count }
+  }
+  return $count
+}
+
+# Markers in a report of the router's checker; a report that holds text
+# but no marker it can read stops the stage.
+proc count_markers {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set count [regexp -all -line {^violation type} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "$path holds no marker that can be read"
+  }
+  return $count
+}
+
+# Wiring faults by kind, from check_wiring: a ring of wire closed by a pin
+# (Loop) is counted apart, as the router counts it, since it opens no net
+# and shorts none.
+proc wiring_faults {} {
+  utl::teeStringBegin
+  set total [check_wiring -verbose]
+  set text [utl::teeStringEnd]
+  set loops [regexp -all -line {^Loop } $text]
+  return [list [expr {$total - $loops}] $loops]
+}

@@ -1,0 +1,33 @@
+# ===========================================================================
+# route_detail.tcl  Detailed routing and its rule check
+# ===========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+read_backend_stage $backend_dir/route_global.odb {slow fast}
+set block [ord::get_db_block]
+
+set_dont_use $backend_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# A route that has not closed within the hour is stopped with its
+# violations left, and the stage fails on them below.
+set route_limit 3600
+detailed_route -output_drc $backend_dir/route_drc.rpt -droute_time_limit $route_limit -verbose 1
+
+detailed_route -check_only -output_drc $backend_dir/route_drc.rpt
+set violations [count_markers $backend_dir/route_drc.rpt]
+set antennas [check_antennas -report_file $backend_dir/antenna_detail.rpt]
+lassign [wiring_faults] wiring loops
+puts "route_detail: $violations rule violations, $antennas antenna violations, $wiring wiring faults, $loops rings"
+
+# Timing on the extracted wires, with the platform's nominal rules.
+extract_parasitics -ext_model_file $kit_flow/rcx_patterns.rules -for_timing
+puts [timing_line "route_detail: routed, extracted"]
+
+save_backend_stage route_detail
+
+if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+  error "route_detail: the routed layout is not clean"
+}
