@@ -62,7 +62,7 @@ exactly floor(32 * R / nr) for every R up to 20 x 65534 and every nr from 1 to 2
 2.4 Seed table
 --------------
 
-The seed table holds SEED_ENTRIES entries (16 by default; 8 to 32 allowed), each with the row, column, net disc sum and
+The seed table holds SEED_ENTRIES entries (10 in this design; 8 to 32 allowed), each with the row, column, net disc sum and
 background of a candidate and a valid and a final flag. Candidates come in raster order, at most one a cycle. Two
 candidates conflict when dr^2 + dc^2 <= 9 (exclusion radius 3). Final entries take no part in the conflict test. For each
 candidate the table decides in one cycle, in this order:

@@ -5,7 +5,7 @@
 module pfe
   import pfe_pkg::*;
 #(
-  parameter int SEED_ENTRIES = 16
+  parameter int SEED_ENTRIES = 10
 ) (
   input  logic        clk,
   input  logic        axi_clk,

@@ -15,7 +15,10 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 1      detailed placement  -1.498    -687.2     -0.577    .         .          36552  497,810     01_first_placement.rst
 2      detailed placement  +0.807    0          -0.637    .         .          31847  457,033     02_placement_repair.rst
+3      sign-off, partial   +0.880    0          +0.083    0         0          34275  457,033     03_first_route.rst
+4      detailed route      +0.664    0          -0.015    0         .          31843  420,652     04_seed_entries.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
-Cells are placed instances without fillers. Area is the synthesized standard-cell area. Runs 1 and 2 have ideal clocks,
-so their hold figures are before any hold repair.
+Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
+ideal clocks, so their hold figures are before any hold repair. Run 3 gives the sign-off command's timing of its routed
+layout; run 4 gives the router's own figures with parasitics extracted at nominal RC, before sign-off.
