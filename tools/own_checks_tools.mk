@@ -1,0 +1,27 @@
+# ===========================================================================
+# own_checks_tools.mk  Simulator command lines of the scan and X checks
+# ===========================================================================
+
+# poppy simulates in four states and exits 1 on $error. Each run is pinned
+# to 4 threads and ended by timeout if it hangs.
+OWN_CHECK_THREADS ?= 4
+OWN_CHECK_SECONDS ?= 900
+
+SIMULATOR       = timeout $(OWN_CHECK_SECONDS) poppy sim --threads $(OWN_CHECK_THREADS) \
+                  --build-threads $(OWN_CHECK_THREADS) -DFUNCTIONAL
+
+# ---------------------------------------------------------------------------
+# Scan shift: placed netlist, kit cell models without specify blocks
+# ---------------------------------------------------------------------------
+
+# $(1) folder of the generated chain include and cell models, $(2) netlist
+SCAN_SHIFT_SIMULATION = $(SIMULATOR) --seed 1 --timescale 1ns/10ps -nospecify +incdir+$(1) --top scan_shift_tb \
+                  tb/scan_shift_tb.sv $(2) $(KIT_CELL_PRIMITIVES) $(1)/cells.v $(KIT_SRAM_MODELS)
+
+# ---------------------------------------------------------------------------
+# Four-state check: RTL or a netlist from an unknown start
+# ---------------------------------------------------------------------------
+
+# $(1) design files, $(2) seed
+XCHECK_SIMULATION = $(SIMULATOR) --seed $(2) --timescale 1ns/1ps -nospecify --top xcheck_tb \
+                  scripts/xcheck.sv $(1) $(KIT_CELL_PRIMITIVES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS)
