@@ -39,7 +39,8 @@ all: ci-flow
 # ---------------------------------------------------------------------------
 
 # The targets that CI runs, in order.
-CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence
+CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
+                  xcheck xcheck-fails
 
 ci-targets:
 	@echo $(CI_TARGETS)
@@ -208,12 +209,13 @@ clean-flow:
 # ---------------------------------------------------------------------------
 
 include flow/backend.mk
+include scripts/own_checks.mk
 
 SIGNOFF_DIR    := $(BUILD)/signoff/pfe
 
-signoff: $(FINAL_GDS) check-targets
+signoff: $(FINAL_GDS) check-targets scan-shift-routed xcheck xcheck-netlist
 	@mkdir -p $(dir $(SIGNOFF_DIR))
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 	$(call verdict,$(SIGNOFF_DIR).log,PASS OPEN)
 
 FORCE:
