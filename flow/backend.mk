@@ -17,7 +17,7 @@ FINAL_GDS      := $(BACKEND_DIR)/final.gds
 
 BACKEND         = BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLACED_DB=$(PLACED_DB) $(LAYOUT_TOOL)
 
-.PHONY: backend cts cts_repair route_global route_detail finish gds clock-reports check-targets \
+.PHONY: backend cts cts_repair route_global route_detail route_eco finish gds clock-reports check-targets \
         check-targets-fails backend-picture clean-backend
 
 backend: check-targets
@@ -44,7 +44,8 @@ $(eval $(call backend_stage,cts,$(PLACED_DB),$(BACKEND_DIR)/cts_tree.odb))
 $(eval $(call backend_stage,cts_repair,$(BACKEND_DIR)/cts_tree.odb,$(BACKEND_DIR)/cts.odb))
 $(eval $(call backend_stage,route_global,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/route_global.odb))
 $(eval $(call backend_stage,route_detail,$(BACKEND_DIR)/route_global.odb,$(BACKEND_DIR)/route_detail.odb))
-$(eval $(call backend_stage,finish,$(BACKEND_DIR)/route_detail.odb,$(BACKEND_DIR)/final.odb))
+$(eval $(call backend_stage,route_eco,$(BACKEND_DIR)/route_detail.odb,$(BACKEND_DIR)/route_eco.odb))
+$(eval $(call backend_stage,finish,$(BACKEND_DIR)/route_eco.odb,$(BACKEND_DIR)/final.odb))
 
 $(FINAL_DEF): $(BACKEND_DIR)/final.odb
 

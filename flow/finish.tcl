@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_backend_stage $backend_dir/route_detail.odb {slow}
+read_backend_stage $backend_dir/route_eco.odb {slow}
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------

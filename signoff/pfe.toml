@@ -104,3 +104,19 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"      # peak FIFO
 
 # The supplies are fed over the TopMetal1 pins by default. Feed points under
 # [power] sources follow once the chip gives the bump or pad positions.
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[2]", "axi_wstrb[3]",
+          "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are 32-bit aligned and hold at most 16 bits, so byte offsets and the upper half of a write are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response of the block is OKAY"

@@ -1,0 +1,58 @@
+# ===========================================================================
+# route_eco.tcl  Hold repair on the routed database
+# ===========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+read_backend_stage $backend_dir/route_detail.odb {slow fast}
+set block [ord::get_db_block]
+
+set_dont_use $backend_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# ---------------------------------------------------------------------------
+# Timing on the routed wires
+# ---------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $kit_flow/rcx_patterns.rules -for_timing
+puts [timing_line "route_eco: routed, before"]
+
+# ---------------------------------------------------------------------------
+# Hold repair
+# ---------------------------------------------------------------------------
+
+# Hold at the fast corner is timed with min RC, about 12% under the nominal
+# extraction read here, so repair keeps a margin of 50 ps above it. Setup
+# keeps its own slack: repair may not spend it.
+set hold_margin 0.05
+set holds [hold_cell_count]
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.2
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $backend_dir/congestion_eco.rpt
+puts "route_eco: [expr {[hold_cell_count] - $holds}] hold cells from repair"
+
+# ---------------------------------------------------------------------------
+# Routing of the changed nets
+# ---------------------------------------------------------------------------
+
+set route_limit 3600
+detailed_route -output_drc $backend_dir/route_eco_drc.rpt -droute_time_limit $route_limit -verbose 1
+
+detailed_route -check_only -output_drc $backend_dir/route_eco_drc.rpt
+set violations [count_markers $backend_dir/route_eco_drc.rpt]
+set antennas [check_antennas -report_file $backend_dir/antenna_eco.rpt]
+lassign [wiring_faults] wiring loops
+puts "route_eco: $violations rule violations, $antennas antenna violations, $wiring wiring faults, $loops rings"
+
+extract_parasitics -ext_model_file $kit_flow/rcx_patterns.rules -for_timing
+puts [timing_line "route_eco: routed, after"]
+
+save_backend_stage route_eco
+
+if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+  error "route_eco: the routed layout is not clean"
+}
