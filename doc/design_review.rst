@@ -58,14 +58,15 @@ says so.
        1,040 um.
      - high
      - The FIFO SRAMs stand side by side in a south band; the line-buffer columns fill the north band (675 um each).
-     - floorplan checks in CI and global routing of the first placement.
+     - ``make check-floorplan`` in CI, and global routing of runs 3 and 4 with no overflow in the channels.
    * - R7
      - With the clock pins on the west edge and sinks 3 mm away, a stock tree reaches about 4.0 ns against the 3.0 ns
        limit, and the ECO freezes the tree.
      - high
      - A placed trunk of sg13g2_buf_16 repeaters with taps at each macro column, 1.0 ns budget, and the tree builder
        below the taps with 1.6 ns.
-     - insertion-delay check of the clock-tree stage (not built yet).
+     - ``scripts/check_targets.py`` on the routed layout: at most 2.13 ns at the slow corner in run 4, SRAM clock
+       pins included.
    * - R8
      - ``set_max_delay -datapath_only`` does not exist in the timer, so the FIFO pointer bound is rejected.
      - medium
@@ -78,7 +79,8 @@ says so.
      - high
      - No flop of one domain is reset asynchronously by another domain's reset. The FIFO sides are cleared by a
        four-phase handshake through synchronizers; pointers are cleared synchronously.
-     - bench ``test=reset_core``, ``test=reset_read`` and ``test=reset_all`` (reset swept over the cycles of a crossing).
+     - bench ``test=reset_core``, ``test=reset_read`` and ``test=reset_all`` (reset swept over the cycles of a crossing);
+       sign-off ``crossings`` on the final netlist.
    * - C2
      - An AXI reset asserted just before the clk edge that samples THRESHOLD at a start of frame lets the core capture a
        value that was never held (0x0000 between 0x0200 and 0x0100); a core reset can likewise clear a counter while

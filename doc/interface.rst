@@ -209,7 +209,8 @@ rd_rst_n      FIFO read side and output stage; also empties    4 rd_clk cycles (
 ============  ===============================================  =======================  ==========================
 
 The minimum length covers the two-flop synchronizer that carries the reset into a synchronous clear, sampled at an edge
-with margin. A reset may be asserted at any time and the resets may overlap in any order.
+with margin. A reset may be asserted at any time and the resets may overlap in any order. The ports are undefined from power-up until
+the first reset of their domain.
 
 While the core domain is in reset, ``pix_ready`` is low and no beat is taken. While the AXI domain is in reset,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. An AXI reset clears nothing in

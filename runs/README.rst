@@ -17,6 +17,7 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 2      detailed placement  +0.807    0          -0.637    .         .          31847  457,033     02_placement_repair.rst
 3      sign-off, partial   +0.880    0          +0.083    0         0          34275  457,033     03_first_route.rst
 4      detailed route      +0.664    0          -0.015    0         .          31843  420,652     04_seed_entries.rst
+5      sign-off, whole     +0.939    0          +0.108    0         0          31980  420,652     05_signoff.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have

@@ -1,0 +1,15 @@
+name,figure,value
+pfe,bench_frame_cycles,262144
+pfe,cell_area_um2,585273
+pfe,core_area_um2,2.83091e+06
+pfe,die_area_um2,2.91705e+06
+pfe,excepted_endpoints,442
+pfe,exceptions,20
+pfe,hold_slack_ns,0.1079
+pfe,max_delays_ns,71.429
+pfe,period_ns,7.143
+pfe,power_mw,61.5685
+pfe,setup_slack_ns,0.939499
+pfe,synth_cells,24221
+pfe,timed_endpoints,21167
+pfe,wire_length_um,2.20567e+06
