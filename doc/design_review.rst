@@ -52,20 +52,21 @@ says so.
      - high
      - Every asynchronous reset comes from a ``reset_sync`` with the ``test_mode`` bypass. The FIFO pointers are cleared
        only synchronously inside the reset handshake, through the scan multiplexer.
-     - scan shift simulation through every chain (not built yet); bench ``test=reset_read`` for the functional part.
+     - ``make scan-shift``: every chain shifted with each domain's reset asserted in turn; bench ``test=reset_read``
+       for the functional part.
    * - R6
      - Four line buffers and both FIFO SRAMs stacked in the east column need 1,070 to 1,150 um in a core of about
        1,040 um.
      - high
      - The FIFO SRAMs stand side by side in a south band; the line-buffer columns fill the north band (675 um each).
-     - ``make check-floorplan`` in CI, and global routing of runs 3 and 4 with no overflow in the channels.
+     - ``make check-floorplan`` in CI, and global routing of runs 3 to 5 with no overflow in the channels.
    * - R7
      - With the clock pins on the west edge and sinks 3 mm away, a stock tree reaches about 4.0 ns against the 3.0 ns
        limit, and the ECO freezes the tree.
      - high
      - A placed trunk of sg13g2_buf_16 repeaters with taps at each macro column, 1.0 ns budget, and the tree builder
        below the taps with 1.6 ns.
-     - ``scripts/check_targets.py`` on the routed layout: at most 2.13 ns at the slow corner in run 4, SRAM clock
+     - ``scripts/check_targets.py`` on the routed layout: at most 1.89 ns at the slow corner in run 5, SRAM clock
        pins included.
    * - R8
      - ``set_max_delay -datapath_only`` does not exist in the timer, so the FIFO pointer bound is rejected.

@@ -205,7 +205,10 @@ With a 20 um halo and 10 um of rows between the channel and the columns, the cor
 
 The core size follows from 48% starting utilization (synthesized standard-cell area and macros over the core) in a 3:1
 outline. The floorplan script computes it from the netlist, rounds the height to whole rows and the width to whole
-sites, and stops if the macros do not fit. The outline is frozen at RTL freeze.
+sites, and stops if the macros do not fit.
+
+The RTL was frozen at commit b4b0b95, with SEED_ENTRIES at 10. The outline was frozen with it, in the flow's settings:
+the core is 2,914.08 x 971.46 um and the die 2,934.24 x 994.14 um, a die area of 2,917,045 um2 (2.917 mm2).
 
 7. Clock trees
 ==============

@@ -41,9 +41,9 @@ set core_aspect         3.0
 set core_margin_x       10.08
 set core_margin_y       11.34
 
-# Frozen outline, once set; empty while the outline follows synthesis.
-set frozen_core_width   ""
-set frozen_core_height  ""
+# Outline frozen at RTL freeze: 48.0% of the frozen netlist, 3:1
+set frozen_core_width   2914.08
+set frozen_core_height  971.46
 
 set line_buffer_halo    10.0
 set line_buffer_channel 80.0
