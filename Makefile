@@ -210,6 +210,7 @@ clean-flow:
 
 include flow/backend.mk
 include scripts/own_checks.mk
+include flow/handoff.mk
 
 SIGNOFF_DIR    := $(BUILD)/signoff/pfe
 
@@ -217,5 +218,6 @@ signoff: $(FINAL_GDS) check-targets scan-shift-routed xcheck xcheck-netlist
 	@mkdir -p $(dir $(SIGNOFF_DIR))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 	$(call verdict,$(SIGNOFF_DIR).log,PASS OPEN)
+	$(MAKE) handoff-check
 
 FORCE:
