@@ -32,3 +32,16 @@ EQUIVALENCE_REFERENCE = gatesyn ref --top pfe --remove-port scan_out \
                   --findings $(EQUIVALENCE_DIR)/reference_findings.txt $(RTL_FILES)
 EQUIVALENCE     = cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml
 EQUIVALENCE_JOB = sed 's|@KIT@|$(KIT)|g' tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+
+# ---------------------------------------------------------------------------
+# Commands that the flow, the checks and sign-off need on the machine
+# ---------------------------------------------------------------------------
+
+REQUIRED_TOOLS  = signoff gatesyn laypnr eqcheck poppy openroad yosys verilator klayout python3
+
+.PHONY: tools-check
+
+tools-check:
+	@missing=0; for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "tools-check: required tool not found: $$tool"; missing=1; }; \
+	done; exit $$missing
