@@ -74,3 +74,8 @@ output_ns = [0.0, 7.1]
 [[goal]]
 figure = "bench_frame_cycles"        # one 1024 x 512 frame offered a beat every cycle
 max    = 280000                      # 500 frames/s at 140 MHz
+
+[[goal]]
+figure = "die_area_um2"              # outline frozen at RTL freeze: 2,934.24 x 994.14 um,
+min    = 2917000                     # 48% starting utilization in a 3:1 core
+max    = 2917100
