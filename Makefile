@@ -209,6 +209,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 
 include flow/backend.mk
+include flow/eco.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
 
