@@ -110,6 +110,8 @@ eco-equivalence: $(ECO_DIR)/final.odb $(SYNTH_DIR)/pfe.v
 eco-picture: $(ECO_FINAL_DEF)
 	DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$(shell realpath -m $(ECO_DIR))/pfe_eco_routed.png \
 	  SMALL_IMAGE_FILE=$(shell realpath -m $(ECO_DIR))/pfe_eco_routed_small.png $(PICTURE) flow/picture_routed.tcl
+	DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$(shell realpath -m $(ECO_DIR))/pfe_eco_corner.png \
+	  $(PICTURE) flow/picture_eco.tcl
 
 clean-eco:
 	rm -rf $(ECO_DIR) $(BASE_RC_DIR) $(BASE_RC_DIR).inputs.sha256
