@@ -210,6 +210,7 @@ clean-flow:
 
 include flow/backend.mk
 include flow/eco.mk
+include scripts/eco_checks.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
 

@@ -2,8 +2,8 @@
 # ===========================================================================
 # check_targets.py  Final pfe layout held to targets sign-off leaves
 # ===========================================================================
-"""Usage: check_targets.py --floorplan DEF --final DEF --gds GDS --lef LEF... --map MAP
-                        --reports DIR --mode NAME=SDC... --corners NAME..."""
+"""Usage: check_targets.py [--revision base|eco] [--base-final DEF] --floorplan DEF --final DEF --gds GDS
+                        --lef LEF... --map MAP --reports DIR --mode NAME=SDC... --corners NAME..."""
 
 import argparse
 import os
@@ -21,12 +21,28 @@ START_UTILIZATION     = 0.48
 UTILIZATION_TOLERANCE = 0.005
 CORE_ASPECT           = 3.0
 ASPECT_TOLERANCE      = 0.02
-SIDES                 = (('north', ('pix_',)),
-                         ('south', ('pk_',)),
-                         ('west', ('axi_', 'scan_', 'test_mode', 'clk', 'rd_clk', 'rst_n', 'rd_rst_n')))
+WEST_PORTS            = ('axi_', 'scan_', 'test_mode', 'clk', 'rd_clk', 'rst_n', 'rd_rst_n')
+SIDES                 = {'base': (('north', ('pix_',)), ('south', ('pk_',)), ('west', WEST_PORTS)),
+                         'eco':  (('north', ('pix_',)), ('east', ('pk_',)), ('west', WEST_PORTS))}
+EDGE_LAYERS           = {'north': 'Metal2', 'south': 'Metal2', 'east': 'Metal3', 'west': 'Metal3'}
+PEAK_ORDER            = tuple(['pk_data[%d]' % bit for bit in range(64)] + ['pk_valid', 'pk_ready'])
+LINE_BUFFER_MASTER    = 'RM_IHPSG13_1P_256x64_c2_bm_bist'
+LINE_BUFFER_HALO      = 10.0
+EAST_COLUMN_SRAMS     = 4
 CHIP_LAYERS           = ('TopMetal2', 'TopVia2')
+CLOCK_PORTS           = ('clk', 'axi_clk', 'rd_clk')
 CLOCK_PINS            = ('CLK', 'A_CLK', 'B_CLK')
 CLOCK_GATES           = ('sg13g2_slgcp_1', 'sg13g2_lgcp_1')
+
+# Port budgets of the func SDC in ns, base and ECO revision. The AXI clock
+# and reset ports are timed by lines of their own.
+PORT_BUDGETS          = (('pix_* inputs',     'input',  'pix_', 3.2, 3.9),
+                         ('pix_ready output', 'output', 'pix_', 2.5, 2.5),
+                         ('pk_* outputs',     'output', 'pk_',  4.0, 5.5),
+                         ('pk_ready input',   'input',  'pk_',  4.0, 5.5),
+                         ('axi_* inputs',     'input',  'axi_', 7.1, 7.1),
+                         ('axi_* outputs',    'output', 'axi_', 7.1, 7.1))
+UNBUDGETED_PORTS      = ('axi_clk', 'axi_rst_n')
 
 faults = []
 
@@ -39,23 +55,32 @@ def fault(text):
 # Readers
 # ---------------------------------------------------------------------------
 
-def read_lef(paths):
-    """Cell sizes and the vias that touch a chip layer."""
-    sizes = {}
-    chip_vias = set()
-    for path in paths:
-        with open(path) as lef:
-            text = lef.read()
-        for name, body in re.findall(r'^MACRO (\S+)\n(.*?)^END \1', text, re.S | re.M):
-            found = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', body)
-            if found:
-                sizes[name] = (float(found.group(1)), float(found.group(2)))
-        for name, body in re.findall(r'^VIA (\S+).*?\n(.*?)^END \1', text, re.S | re.M):
-            if any(layer in re.findall(r'LAYER (\S+)', body) for layer in CHIP_LAYERS):
-                chip_vias.add(name)
-    if not sizes:
-        sys.exit('check_targets: no cell sizes in ' + ' '.join(paths))
-    return sizes, chip_vias
+class Library:
+    """Cell sizes, classes and pins, and the vias that touch a chip layer."""
+
+    def __init__(self, paths):
+        self.sizes = {}
+        self.classes = {}
+        self.pins = {}
+        self.outputs = {}
+        self.chip_vias = set()
+        for path in paths:
+            with open(path) as lef:
+                text = lef.read()
+            for name, body in re.findall(r'^MACRO (\S+)\n(.*?)^END \1', text, re.S | re.M):
+                found = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', body)
+                if found:
+                    self.sizes[name] = (float(found.group(1)), float(found.group(2)))
+                kind = re.search(r'^\s*CLASS\s+([^;]*);', body, re.M)
+                self.classes[name] = ' '.join(kind.group(1).split()) if kind else ''
+                pins = re.findall(r'^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\b', body, re.S | re.M)
+                self.pins[name] = {pin for pin, _ in pins}
+                self.outputs[name] = {pin for pin, text in pins if re.search(r'DIRECTION\s+OUTPUT\b', text)}
+            for name, body in re.findall(r'^VIA (\S+).*?\n(.*?)^END \1', text, re.S | re.M):
+                if any(layer in re.findall(r'LAYER (\S+)', body) for layer in CHIP_LAYERS):
+                    self.chip_vias.add(name)
+        if not self.sizes:
+            sys.exit('check_targets: no cell sizes in ' + ' '.join(paths))
 
 
 def section(text, name):
@@ -72,7 +97,9 @@ def plain(name):
 
 
 class Layout:
-    def __init__(self, path, sizes):
+    def __init__(self, path, library):
+        sizes = library.sizes
+        self.sizes = sizes
         with open(path) as def_file:
             self.text = def_file.read()
         units = re.search(r'UNITS DISTANCE MICRONS (\d+)', self.text)
@@ -92,26 +119,81 @@ class Layout:
                      max(int(x) + int(count) * int(step) for _, x, _, count, step in rows) / self.scale,
                      max(int(y) for _, _, y, _, _ in rows) / self.scale + height]
 
+        # Place is (status, x, y, orientation) in DEF units, or None.
         self.components = {}
+        self.places = {}
         for entry in entries(section(self.text, 'COMPONENTS')):
             name, master = entry.split()[:2]
             if master not in sizes:
                 sys.exit('check_targets: no size for cell %s of %s' % (master, path))
+            placed = re.search(r'\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)', entry)
             self.components[plain(name)] = master
+            self.places[plain(name)] = placed.groups() if placed else None
 
         self.pins = {}
         for entry in entries(section(self.text, 'PINS')):
             name = plain(entry.split()[0])
-            shapes = re.findall(r'\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', entry)
+            shapes = re.findall(r'\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', entry)
             placed = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', entry)
-            reach = max([abs(int(value)) for shape in shapes for value in shape] + [0]) / self.scale
+            direction = re.search(r'\+ DIRECTION (\w+)', entry)
+            reach = max([abs(int(value)) for shape in shapes for value in shape[1:]] + [0]) / self.scale
             point = (int(placed.group(1)) / self.scale, int(placed.group(2)) / self.scale) if placed else None
-            self.pins[name] = {'point': point, 'reach': reach, 'supply': '+ SPECIAL' in entry}
+            self.pins[name] = {'point': point, 'reach': reach, 'supply': '+ SPECIAL' in entry,
+                               'direction': direction.group(1).lower() if direction else None,
+                               'layers': sorted({shape[0] for shape in shapes}),
+                               'top': max([int(shape[4]) for shape in shapes] + [0]) / self.scale,
+                               'entry': ' '.join(entry.split())}
 
+        # Connections come before the first '+' of a net, wires after it.
         self.nets = {}
         for entry in entries(section(self.text, 'NETS')):
-            self.nets[plain(entry.split()[0])] = [(plain(component), pin)
-                                                  for component, pin in re.findall(r'\( (\S+) (\S+) \)', entry)]
+            connections = entry.split('+', 1)[0]
+            self.nets[plain(entry.split()[0])] = [(plain(component), pin) for component, pin
+                                                  in re.findall(r'\( (\S+) (\S+) \)', connections)]
+
+    def box(self, name):
+        """Outline of a placed component in microns."""
+        _, x, y, orientation = self.places[name]
+        width, height = self.sizes[self.components[name]]
+        if orientation in ('E', 'W', 'FE', 'FW'):
+            width, height = height, width
+        x, y = int(x) / self.scale, int(y) / self.scale
+        return x, y, x + width, y + height
+
+
+def clock_tree(layout, library):
+    """Cells that drive a net between a clock port and the clock pins of
+    registers and macros: buffers, inverters and clock gates."""
+    driven_net = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component != 'PIN' and pin in library.outputs.get(layout.components.get(component), ()):
+                driven_net[(component, pin)] = net
+    pending = [net for net, connections in layout.nets.items()
+               if any(component == 'PIN' and pin in CLOCK_PORTS for component, pin in connections)]
+    if len(pending) != len(CLOCK_PORTS):
+        fault('clock tree: %d nets of %d clock ports in %s' % (len(pending), len(CLOCK_PORTS), layout.path))
+    seen = set()
+    cells = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for component, pin in layout.nets[net]:
+            if component == 'PIN':
+                continue
+            master = layout.components.get(component)
+            if master is None:
+                fault('clock tree: net %s of %s reaches %s, which is no component' % (net, layout.path, component))
+                continue
+            outputs = library.outputs.get(master, set())
+            register = master not in CLOCK_GATES and library.pins.get(master, set()) & set(CLOCK_PINS)
+            if pin in outputs or register or not outputs or component in cells:
+                continue
+            cells.add(component)
+            pending.extend(driven_net[(component, output)] for output in outputs if (component, output) in driven_net)
+    return cells
 
 
 # ---------------------------------------------------------------------------
@@ -137,27 +219,81 @@ def check_outline(floorplan, sizes):
 # Pins and chip layers
 # ---------------------------------------------------------------------------
 
-def check_pins(final):
+def pin_edge(final, pin):
     die = final.die
+    x, y = pin['point']
+    reach = pin['reach'] + 1e-6
+    return ('west' if abs(x - die[0]) <= reach else 'east' if abs(x - die[2]) <= reach else
+            'south' if abs(y - die[1]) <= reach else 'north' if abs(y - die[3]) <= reach else 'inside')
+
+
+def along_edge(edge, point):
+    """Distance that grows counterclockwise along an edge of the die."""
+    x, y = point
+    return {'south': x, 'east': y, 'north': -x, 'west': -y}[edge]
+
+
+def check_pins(final, revision):
+    sides = SIDES[revision]
     counts = {}
+    edges = {}
     for name, pin in sorted(final.pins.items()):
         if pin['supply']:
             continue
-        wanted = [side for side, prefixes in SIDES if name.startswith(prefixes)]
+        wanted = [side for side, prefixes in sides if name.startswith(prefixes)]
         if not wanted:
             fault('pins: %s belongs to no side of the floorplan' % name)
             continue
         if pin['point'] is None:
             fault('pins: %s is not placed' % name)
             continue
-        x, y = pin['point']
-        reach = pin['reach'] + 1e-6
-        edge = ('west' if abs(x - die[0]) <= reach else 'east' if abs(x - die[2]) <= reach else
-                'south' if abs(y - die[1]) <= reach else 'north' if abs(y - die[3]) <= reach else 'inside')
+        edge = pin_edge(final, pin)
+        edges[name] = edge
         if edge != wanted[0]:
             fault('pins: %s on the %s edge, target %s' % (name, edge, wanted[0]))
+        elif pin['layers'] != [EDGE_LAYERS[edge]]:
+            fault('pins: %s on %s, target %s on the %s edge'
+                  % (name, ' and '.join(pin['layers']) or 'no layer', EDGE_LAYERS[edge], edge))
         counts[edge] = counts.get(edge, 0) + 1
     print('pins: %s' % ', '.join('%d %s' % (count, side) for side, count in sorted(counts.items())))
+
+    # Peak bus order
+    side = [side for side, prefixes in sides if 'pk_' in prefixes][0]
+    peak = sorted(name for name in final.pins if name.startswith('pk_'))
+    if sorted(PEAK_ORDER) != peak:
+        fault('pins: peak ports %s, expected pk_data[0] to pk_data[63], pk_valid and pk_ready'
+              % ', '.join(sorted(set(peak) ^ set(PEAK_ORDER))))
+    placed = [name for name in PEAK_ORDER if edges.get(name) == side]
+    reversals = [(first, second) for first, second in zip(placed, placed[1:])
+                 if along_edge(side, final.pins[second]['point']) <= along_edge(side, final.pins[first]['point'])]
+    if reversals:
+        fault('pins: %d peak pins out of order on the %s edge, such as %s before %s going counterclockwise'
+              % (len(reversals), side, reversals[0][1], reversals[0][0]))
+    print('pins: %d of %d peak pins on the %s edge%s'
+          % (len(placed), len(PEAK_ORDER), side, '' if reversals else ', in order counterclockwise'))
+    if side == 'east' and placed:
+        check_east_column(final, placed)
+
+
+def check_east_column(final, placed):
+    """The peak pins stay below the east line-buffer column and its halo."""
+    column = [name for name, master in final.components.items()
+              if master == LINE_BUFFER_MASTER and final.places[name] is not None
+              and abs(final.box(name)[2] - final.core[2]) < 0.01]
+    if len(column) != EAST_COLUMN_SRAMS:
+        fault('pins: %d line-buffer SRAMs flush with the east core edge, expected %d'
+              % (len(column), EAST_COLUMN_SRAMS))
+        if not column:
+            return
+    lowest = min(column, key=lambda name: final.box(name)[1])
+    limit = final.box(lowest)[1] - LINE_BUFFER_HALO
+    above = [name for name in placed if final.pins[name]['point'][1] + final.pins[name]['top'] > limit + 1e-6]
+    if above:
+        fault('pins: %d peak pins reach above %.2f um, the halo of %s, such as %s at %.2f um'
+              % (len(above), limit, lowest, above[0], final.pins[above[0]]['point'][1]))
+    heights = [final.pins[name]['point'][1] for name in placed]
+    print('pins: peak pins from %.2f to %.2f um up the east edge, below %.2f um (%s less its halo)'
+          % (min(heights), max(heights), limit, lowest))
 
 
 def check_chip_layers(final, chip_vias, gds, layer_map):
@@ -329,11 +465,243 @@ def check_clocks(final, directory, modes, corners):
 
 
 # ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+def tcl_words(line):
+    words = []
+    word = ''
+    depth = 0
+    for char in line:
+        if char in ' \t' and depth == 0:
+            if word:
+                words.append(word)
+            word = ''
+            continue
+        if char in '{[':
+            depth += 1
+        elif char in '}]':
+            depth -= 1
+        word += char
+    if depth:
+        raise ValueError('unbalanced braces or brackets')
+    return words + ([word] if word else [])
+
+
+def glob_pattern(pattern):
+    return re.compile(''.join('.*' if char == '*' else '.' if char == '?' else re.escape(char) for char in pattern) + '$')
+
+
+def port_patterns(word, variables, depth=0):
+    """The get_ports patterns that a Tcl word stands for, or None."""
+    if depth > 8:
+        return None
+    if word.startswith('$'):
+        name = word[1:].strip('{}')
+        return port_patterns(variables[name], variables, depth + 1) if name in variables else None
+    if word in ('[all_inputs]', '[all_outputs]'):
+        return [word]
+    found = re.fullmatch(r'\[get_ports\s+(.*)\]', word, re.S)
+    if not found:
+        return None
+    patterns = []
+    for item in tcl_words(found.group(1)):
+        if item.startswith(('-', '$', '[')):
+            return None
+        patterns.extend(item[1:-1].split() if item.startswith('{') else [item])
+    return patterns
+
+
+COMPUTED = 'computed'
+
+
+def delay_value(word, variables, depth=0):
+    """A delay in ns, COMPUTED for a variable set by expr, or None."""
+    try:
+        return float(word)
+    except ValueError:
+        pass
+    if depth > 8 or not word.startswith('$'):
+        return None
+    value = variables.get(word[1:].strip('{}'))
+    if value is None:
+        return None
+    if value.startswith('[expr'):
+        return COMPUTED
+    return delay_value(value, variables, depth + 1)
+
+
+def read_max_delays(path, ports):
+    """The -max delays of every input and output port in an SDC, with the
+    ports whose budget is computed there."""
+    with open(path) as sdc:
+        text = sdc.read()
+    delays = {name: [] for name in ports}
+    computed = {}
+    variables = {}
+    lines = re.sub(r'\\\n', ' ', text).split('\n')
+    for number, line in enumerate(lines, 1):
+        code = line.split(';#', 1)[0].strip()
+        where = '%s:%d' % (os.path.basename(path), number)
+        if not code or code.startswith('#'):
+            continue
+        loop = re.match(r'foreach\s+(\w+)\s+(\[get_ports\s.*\])\s*\{$', code)
+        if loop:
+            variables[loop.group(1)] = loop.group(2)
+            continue
+        command = code.split()[0]
+        if command == 'set':
+            try:
+                words = tcl_words(code)
+            except ValueError:
+                continue
+            if len(words) == 3:
+                variables[words[1]] = words[2]
+            continue
+        if command not in ('set_input_delay', 'set_output_delay') or '-max' not in code.split():
+            continue
+        direction = 'input' if command == 'set_input_delay' else 'output'
+        try:
+            words = tcl_words(code)
+        except ValueError as error:
+            fault('sdc: %s: unparsed -max line (%s): %s' % (where, error, code))
+            continue
+        value = delay_value(words[words.index('-max') + 1], variables) if words[-1] != '-max' else None
+        patterns = port_patterns(words[-1], variables)
+        if value is None or patterns is None:
+            fault('sdc: %s: unparsed -max line, %s: %s'
+                  % (where, 'no numeric delay' if value is None else 'no port pattern', code))
+            continue
+        for pattern in patterns:
+            if pattern == '[all_inputs]' or pattern == '[all_outputs]':
+                matched = [name for name, way in ports.items() if '[all_%ss]' % way == pattern]
+            else:
+                compiled = glob_pattern(pattern)
+                matched = [name for name in ports if compiled.match(name)]
+            if not matched:
+                fault('sdc: %s: port pattern %s matches no port' % (where, pattern))
+            for name in matched:
+                if ports[name] != direction:
+                    continue
+                if value is COMPUTED:
+                    computed[name] = where
+                else:
+                    delays[name].append((value, where))
+    return delays, computed
+
+
+def budget_group(name, direction):
+    if name in UNBUDGETED_PORTS:
+        return None
+    for group, way, prefix, _, _ in PORT_BUDGETS:
+        if way == direction and name.startswith(prefix):
+            return group
+    return None
+
+
+def ns(value):
+    text = ('%.3f' % value).rstrip('0')
+    return text + '0' if text.endswith('.') else text
+
+
+def check_port_budgets(final, sdc, revision):
+    ports = {name: pin['direction'] for name, pin in final.pins.items()
+             if not pin['supply'] and pin['direction'] in ('input', 'output')}
+    delays, computed = read_max_delays(sdc, ports)
+    for group, direction, _, base, eco in PORT_BUDGETS:
+        target = base if revision == 'base' else eco
+        members = sorted(name for name, way in ports.items() if budget_group(name, way) == group)
+        if not members:
+            fault('sdc: no port of the %s in %s' % (group, os.path.basename(final.path)))
+            continue
+        own = sorted(name for name in members if name in computed)
+        if own:
+            fault('sdc: %s: the -max delay of %d %s is computed, not given, such as %s at %s'
+                  % (os.path.basename(sdc), len(own), group, own[0], computed[own[0]]))
+        missing = [name for name in members if not delays[name] and name not in computed]
+        if missing:
+            fault('sdc: %s: %d of %d %s have no -max %s delay, such as %s'
+                  % (os.path.basename(sdc), len(missing), len(members), group, direction, missing[0]))
+        values = {}
+        for name in members:
+            for value, where in delays[name]:
+                values.setdefault(value, set()).add(where)
+        for value in sorted(values):
+            if abs(value - target) > 1e-6:
+                fault('sdc: %s -max %s ns at %s, target %s ns'
+                      % (group, ns(value), ', '.join(sorted(values[value])), ns(target)))
+        given = ', '.join(ns(value) for value in sorted(values))
+        print('sdc: %-16s %s, target %s ns, %d port%s (%s)'
+              % (group, '-max %s ns' % given if given else 'no -max', ns(target), len(members),
+                 's' if len(members) > 1 else '', os.path.basename(sdc)))
+    others = sorted(computed)
+    if others:
+        print('sdc: %d ports outside these groups have a computed -max delay, which is not checked here, such as %s'
+              % (len(others), others[0]))
+
+
+# ---------------------------------------------------------------------------
+# Frozen parts of the ECO revision
+# ---------------------------------------------------------------------------
+
+def check_frozen(final, base, library):
+    """Pins other than the peak bus, SRAMs and clock-tree cells as the base
+    revision has them."""
+    moved = sorted(pin for pin in base.pins if not pin.startswith('pk_')
+                   and (pin not in final.pins or final.pins[pin]['entry'] != base.pins[pin]['entry']))
+    extra = sorted(pin for pin in final.pins if pin not in base.pins)
+    if moved:
+        fault('frozen: %d pins differ from the base or are missing, such as %s' % (len(moved), moved[0]))
+    if extra:
+        fault('frozen: %d pins not in the base, such as %s' % (len(extra), extra[0]))
+
+    macros = sorted(cell for cell, master in base.components.items() if library.classes.get(master) == 'BLOCK')
+    changed = [cell for cell in macros if final.components.get(cell) != base.components[cell]
+               or final.places.get(cell) != base.places[cell]]
+    for cell in changed:
+        fault('frozen: SRAM %s is %s, in the base %s' % (cell, describe(final, cell), describe(base, cell)))
+
+    base_tree = clock_tree(base, library)
+    final_tree = clock_tree(final, library)
+    differ = sorted(cell for cell in base_tree & final_tree if final.components[cell] != base.components[cell]
+                    or final.places[cell] != base.places[cell])
+    for cell in differ[:5]:
+        fault('frozen: clock-tree cell %s is %s, in the base %s' % (cell, describe(final, cell), describe(base, cell)))
+    if len(differ) > 5:
+        fault('frozen: %d more clock-tree cells differ from the base' % (len(differ) - 5))
+    lost = sorted(base_tree - final_tree)
+    added = sorted(final_tree - base_tree)
+    if lost:
+        fault('frozen: %d clock-tree cells of the base are not in the tree, such as %s' % (len(lost), lost[0]))
+    if added:
+        fault('frozen: %d clock-tree cells are not in the tree of the base, such as %s' % (len(added), added[0]))
+    if len(final_tree) != len(base_tree):
+        fault('frozen: %d clock-tree cells %s than in the base (%d against %d)'
+              % (abs(len(final_tree) - len(base_tree)), 'more' if len(final_tree) > len(base_tree) else 'fewer',
+                 len(final_tree), len(base_tree)))
+    print('frozen: against the base %s, %d other pins, %d SRAMs and %d clock-tree cells (buffers, inverters and'
+          ' clock gates from the clock ports to the register and SRAM clock pins)'
+          % (base.path, len([pin for pin in base.pins if not pin.startswith('pk_')]), len(macros), len(base_tree)))
+
+
+def describe(layout, cell):
+    place = layout.places.get(cell)
+    if cell not in layout.components:
+        return 'missing'
+    if place is None:
+        return '%s, unplaced' % layout.components[cell]
+    return '%s at (%.3f, %.3f) %s' % (layout.components[cell], int(place[1]) / layout.scale,
+                                      int(place[2]) / layout.scale, place[3])
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--revision', choices=sorted(SIDES), default='base')
+    parser.add_argument('--base-final', help='final DEF of the base revision, for the ECO revision')
     parser.add_argument('--floorplan', required=True)
     parser.add_argument('--final', required=True)
     parser.add_argument('--gds', required=True)
@@ -343,25 +711,34 @@ def main():
     parser.add_argument('--mode', nargs='+', required=True, help='NAME=SDC')
     parser.add_argument('--corners', nargs='+', required=True)
     arguments = parser.parse_args()
+    if (arguments.revision == 'eco') != (arguments.base_final is not None):
+        sys.exit('check_targets: --base-final goes with --revision eco, and only with it')
 
     modes = []
     for item in arguments.mode:
         if '=' not in item:
             sys.exit('check_targets: --mode takes NAME=SDC, not ' + item)
         modes.append(tuple(item.split('=', 1)))
+    functional = [sdc for mode, sdc in modes if mode == 'func']
+    if len(functional) != 1:
+        fault('inputs: %d SDC files of mode func, expected one' % len(functional))
     for path in [arguments.floorplan, arguments.final, arguments.gds, arguments.map] + arguments.lef + \
-            [sdc for _, sdc in modes]:
+            [sdc for _, sdc in modes] + ([arguments.base_final] if arguments.base_final else []):
         if not os.path.isfile(path):
             fault('inputs: no file %s' % path)
     if faults:
         report_faults()
 
-    sizes, chip_vias = read_lef(arguments.lef)
-    floorplan = Layout(arguments.floorplan, sizes)
-    final = Layout(arguments.final, sizes)
-    check_outline(floorplan, sizes)
-    check_pins(final)
-    check_chip_layers(final, chip_vias, arguments.gds, arguments.map)
+    library = Library(arguments.lef)
+    floorplan = Layout(arguments.floorplan, library)
+    final = Layout(arguments.final, library)
+    print('revision: %s, %s' % (arguments.revision, arguments.final))
+    check_outline(floorplan, library.sizes)
+    check_pins(final, arguments.revision)
+    check_port_budgets(final, functional[0], arguments.revision)
+    if arguments.base_final:
+        check_frozen(final, Layout(arguments.base_final, library), library)
+    check_chip_layers(final, library.chip_vias, arguments.gds, arguments.map)
     check_clocks(final, arguments.reports, modes, arguments.corners)
     report_faults()
 

@@ -3,3 +3,5 @@
 /^    - pix_data\[0\] /,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 360 500000 )/
 # The first Metal3 wire moved to TopMetal2.
 0,/ROUTED Metal3 /s//ROUTED TopMetal2 /
+# pk_data[0] moved east of pk_ready, out of the base order.
+/^    - pk_data\[0\] + NET /,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 2270400 360 )/
