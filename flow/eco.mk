@@ -42,7 +42,7 @@ ECO_LAYOUT      = BACKEND_DIR=$(ECO_DIR) BASE_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW
 # $(1) stage, $(2) its inputs, $(3) its main output
 define eco_stage
 $(ECO_DIR)/$(1).inputs.sha256: $(2) FORCE
-	$$(call stamp,$(2) flow/settings.tcl flow/corners.tcl flow/eco_procs.tcl flow/$(1).tcl $(ECO_SDC))
+	$$(call stamp,$(2) flow/settings.tcl flow/corners.tcl flow/eco_procs.tcl flow/interfaces.tcl flow/$(1).tcl $(ECO_SDC))
 
 $(3): $(ECO_DIR)/$(1).inputs.sha256
 	@start=$$$$(date +%s) && \

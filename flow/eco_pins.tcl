@@ -6,17 +6,21 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-read_backend_stage $base_dir/final.odb {slow fast}
-set block [ord::get_db_block]
-
 # ---------------------------------------------------------------------------
 # Base layout at the ECO budgets
 # ---------------------------------------------------------------------------
 
-# The sign-off extraction of the base, so that the figures before the ECO
-# are those that sign-off read.
+# On the sign-off extraction of the base, so that the figures before the
+# ECO are those that sign-off read. The SDC comes after the parasitics,
+# since its port budgets count from the mean clock arrival that they give.
+set ::clock_tree_built 1
+read_corners {slow fast}
+read_db $base_dir/final.odb
 read_spef -corner slow $env(BASE_SPEF_SLOW)
 read_spef -corner fast $env(BASE_SPEF_FAST)
+read_constraints
+set_wire_values
+set block [ord::get_db_block]
 
 puts [timing_line "eco_pins: base layout, ECO budgets"]
 interface_slacks "eco_pins: before"

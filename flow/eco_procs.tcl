@@ -4,16 +4,10 @@
 
 set base_dir $env(BASE_DIR)
 
-# Ports whose pins the ECO moves, and the interfaces whose budgets it raises.
-set moved_ports {pk_data* pk_valid pk_ready}
+source [file join [file dirname [info script]] interfaces.tcl]
 
-set interfaces [list \
-  pix_in    from [list pix_data* pix_valid pix_sof pix_eor] \
-  pix_ready to   [list pix_ready] \
-  pk_out    to   [list pk_data* pk_valid] \
-  pk_ready  from [list pk_ready] \
-  axi_in    from [list axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready] \
-  axi_out   to   [list axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid]]
+# Ports whose pins the ECO moves
+set moved_ports {pk_data* pk_valid pk_ready}
 
 # ---------------------------------------------------------------------------
 # Interface slack
@@ -25,17 +19,9 @@ proc interface_slacks {label} {
   global interfaces
   foreach {name direction ports} $interfaces {
     set line [format "%s: %-9s" $label $name]
-    foreach {delay corner} {max slow min fast} {
-      set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $delay -corner $corner \
-                   -group_path_count 1 -sort_by_slack]
-      if {[llength $paths] == 0} {
-        error "$label: no $delay path $direction the $name ports"
-      }
-      set path [lindex $paths 0]
-      set far [expr {$direction eq "from" ? [get_full_name [get_property $path endpoint]] \
-                                          : [get_full_name [get_property $path startpoint]]}]
-      append line [format "  %s %s %7.3f ns (%s)" [expr {$delay eq "max" ? "setup" : "hold"}] $corner \
-                     [get_property $path slack] $far]
+    foreach {delay corner check} {max slow setup min fast hold} {
+      lassign [interface_path $name $direction $ports $delay $corner] slack far
+      append line [format "  %s %s %7.3f ns (%s)" $check $corner $slack $far]
     }
     puts $line
   }

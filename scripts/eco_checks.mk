@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco_checks.mk  ECO target check fault case and ECO budget
+# eco_checks.mk  ECO fault cases, ECO budget and port slack
 # ===========================================================================
 
 # Reads the layout variables of flow/backend.mk, so it is included after it.
@@ -17,7 +17,7 @@ ECO_BUDGET         = python3 scripts/eco_budget.py --lef $(KIT_LEFS)
 ECO_TARGET_CHECK   = $(TARGET_CHECK) $(TARGET_ARGUMENTS) --revision eco --base-final $(FINAL_DEF) \
                      --floorplan $(FLOORPLAN_DEF)
 
-.PHONY: check-targets-eco-fails eco-budget eco-budget-fails
+.PHONY: check-targets-eco-fails eco-budget eco-budget-fails port-slack-fails
 
 # $(1) check output, $(2) list of expected lines: passes only when each of
 # them is found in the output.
@@ -66,3 +66,22 @@ eco-budget-fails: $(FINAL_DEF)
 	@if $(ECO_BUDGET) --base $(FINAL_DEF) --eco $(BAD_ECO_BUDGET)/final.def > $(BAD_ECO_BUDGET)/check.txt 2>&1; then \
 	  echo "$@: the budget check passed a layout with faults"; exit 1; fi
 	$(call expect_named,$(BAD_ECO_BUDGET)/check.txt,tests/cases/eco_budget_faults.expected)
+
+# ---------------------------------------------------------------------------
+# Port slack of each interface, from a sign-off run
+# ---------------------------------------------------------------------------
+
+PORT_SLACK        = python3 scripts/port_slack.py
+BAD_PORT_SLACK   := $(ECO_CHECKS_DIR)/bad_port_slack
+SLOW_TABLE       := timing/func/slow_1p08V_125C/sta.tsv
+
+# A copy of the base run's slow table with one row damaged and no fast
+# table: the script must name both.
+port-slack-fails:
+	@rm -rf $(BAD_PORT_SLACK) && mkdir -p $(dir $(BAD_PORT_SLACK)/$(SLOW_TABLE))
+	sed -f tests/cases/port_slack_faults.sed $(BUILD)/signoff/pfe/$(SLOW_TABLE) > $(BAD_PORT_SLACK)/$(SLOW_TABLE)
+	@if $(PORT_SLACK) $(BAD_PORT_SLACK) > $(BAD_PORT_SLACK)/check.txt 2>&1; then \
+	  echo "$@: the script passed a damaged run"; exit 1; fi
+	@grep -q '^FAULT .*unparsed slack row' $(BAD_PORT_SLACK)/check.txt && grep -q '^FAULT no file .*fast' $(BAD_PORT_SLACK)/check.txt || \
+	  { echo "$@: a fault was not named"; cat $(BAD_PORT_SLACK)/check.txt; exit 1; }
+	@grep '^FAULT' $(BAD_PORT_SLACK)/check.txt
