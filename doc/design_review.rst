@@ -39,7 +39,9 @@ says so.
      - high
      - Every framing error and every start of frame ends the frame with a frame-end marker that makes every entry final;
        final entries take no part in the conflict test.
-     - bench ``test=framing``: each framing error followed by a clean frame compared with the model.
+     - bench ``test=framing``: each framing error in turn, the beat with ``pix_sof`` and ``pix_eor`` among them,
+       each broken frame followed by a frame with weaker seeds under its flushed entries, then a clean full frame,
+       every record compared with the model.
    * - R4
      - A full table drops a candidate that would have replaced a weaker conflicting entry, so the weaker entry is sent.
      - high

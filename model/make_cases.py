@@ -322,32 +322,48 @@ def check_settings(scene, expectation, entries):
     return facts
 
 
+# broken frames of the framing case: rows sent, ending, and the frame whose seeds lie under their flushed entries
+FRAMING_BROKEN = [(24, sc.END_START, 1), (36, sc.END_SHORT, 2), (48, sc.END_LONG, 3), (56, sc.END_START, 5)]
+FRAMING_ENDS = ["start", "short", "long", "start", "short", "normal"]
+
+
+def flushed_rows(spec):
+    last = spec.rows - 1 - pfe.MARGIN if spec.error == sc.END_START else spec.rows - pfe.MARGIN
+    return last - 3, last
+
+
 def build_framing(entries):
+    """Each framing error in turn, the last a beat with pix_sof and pix_eor, then a clean full frame.
+
+    Every broken frame ends with entries pending in its last four center rows, and the next frame
+    with centers holds weaker seeds at the same places.
+    """
     rng = random.Random(0x5704)
     builder = Builder(seed=0x0000A5E4, base=80, noise_mask=0x1F)
     flush_count = max(4, min(12, entries - 3))
-    broken = [(48, sc.END_START), (60, sc.END_SHORT), (72, sc.END_LONG)]
-    for rows, error in broken:
-        frame = builder.frame(rows=rows, error=error, gap=64)
-        clean = builder.frame(gap=64)
-        last = rows - 1 - pfe.MARGIN if error == sc.END_START else rows - pfe.MARGIN
-        pending = []
+    frames = [builder.frame(rows=rows, error=error, gap=64) for rows, error, _ in FRAMING_BROKEN]
+    builder.frame(rows=0, error=sc.END_FIRST_BEAT, gap=16)
+    clean = builder.frame(gap=64)
+
+    # random seeds stay clear of the rows of the previous frame's flushed entries
+    clear_until = pfe.ROWS
+    for frame, (rows, error, after) in zip(frames, FRAMING_BROKEN):
+        top, last = flushed_rows(builder.scene.frames[frame])
         for index in range(flush_count):
             offset = index % 4
-            row = last - 3 + offset
+            row = top + offset
             column = 40 + 40 * (index // 4) + 10 * offset
-            pending.append((row, column))
-        for row, column in pending:
             builder.peak(frame, row, column, 3000)
-            builder.peak(clean, row, column, 800)
-        spread_peaks(builder, frame, rng, 10, 6, last - 8)
-        spread_peaks(builder, clean, rng, 40, 0, pfe.ROWS - 1)
+            builder.peak(after, row, column, 800)
+        spread_peaks(builder, frame, rng, 10, 6, min(last - 8, clear_until - 6))
+        clear_until = top
         if error == sc.END_SHORT:
             builder.peak(frame, last, 195, 1200)
             builder.peak(frame, last, 198, 3000)
         if error == sc.END_LONG:
             builder.peak(frame, last, 1015, 1200)
             builder.peak(frame, last, 1018, 3000)
+    spread_peaks(builder, clean, rng, 40, 0, pfe.ROWS - 1)
     return builder.scene
 
 
@@ -355,29 +371,44 @@ def check_framing(scene, expectation, entries):
     facts = common_checks(expectation, entries)
     flush_count = max(4, min(12, entries - 3))
     ends = [r.end for r in expectation.frames]
-    require(ends == ["start", "normal", "short", "normal", "long", "normal"], f"frame ends {ends}")
-    require(expectation.frame_error_count == 3, "three framing errors")
-    partial = [(r.complete_rows, r.partial_beats) for r in expectation.frames[0::2]]
-    require(partial == [(48, 0), (60, 100), (72, 511)], f"broken frames stop at {partial}")
-    for broken in (0, 2, 4):
-        spec = scene.frames[broken]
-        last = spec.rows - 1 - pfe.MARGIN if spec.error == sc.END_START else spec.rows - pfe.MARGIN
-        flushed = {p: r for p, r in positions(expectation, broken).items() if p[0] >= last - 3}
+    require(ends == FRAMING_ENDS, f"frame ends {ends}")
+    require(expectation.frame_error_count == 5, "five framing errors")
+    partial = [(r.complete_rows, r.partial_beats) for r in expectation.frames[:5]]
+    stops = [rows for rows, _, _ in FRAMING_BROKEN]
+    wanted = list(zip(stops, [0, sc.SHORT_ROW_LAST_BEAT, pfe.LAST_BEAT, 0])) + [(0, 0)]
+    require(partial == wanted, f"broken frames stop at {partial}")
+    for broken, (_, _, after) in enumerate(FRAMING_BROKEN):
+        top, _ = flushed_rows(scene.frames[broken])
+        flushed = {p: r for p, r in positions(expectation, broken).items() if p[0] >= top}
         require(len(flushed) >= flush_count, f"frame {broken}: {len(flushed)} entries flushed at frame end")
-        after = positions(expectation, broken + 1)
+        following = positions(expectation, after)
         for place, record in flushed.items():
-            if place in after:
-                require(after[place].net < record.net, f"frame {broken + 1}: seed at {place} not weaker")
-        shared = sum(place in after for place in flushed)
-        require(shared >= flush_count, f"frame {broken + 1}: only {shared} seeds under the flushed entries")
+            if place in following:
+                require(following[place].net < record.net, f"frame {after}: seed at {place} not weaker")
+        shared = sum(place in following for place in flushed)
+        require(shared >= flush_count, f"frame {after}: only {shared} seeds under the flushed entries")
         facts.append(f"frame {broken} ends '{expectation.frames[broken].end}' with {len(flushed)} entries "
-                     f"pending, {shared} weaker seeds at the same places in frame {broken + 1}")
-    short = positions(expectation, 2)
-    long = positions(expectation, 4)
-    require((56, 195) in short and (56, 198) not in short, "short row: center formed by beat 99 missing")
-    require((68, 1015) in long and (68, 1018) not in long, "long row: center of beat 511 formed")
-    facts.append("short row: center (56, 195) of beat 99 kept, stronger (56, 198) never formed")
-    facts.append("long row: center (68, 1015) kept, stronger (68, 1018) of the discarded beat 511 never formed")
+                     f"pending, {shared} weaker seeds at the same places in frame {after}")
+
+    # the beat with pix_sof and pix_eor ends frame 3 and is itself a short row
+    first_beat = scene.frames[4]
+    require(first_beat.error == sc.END_FIRST_BEAT and scene.frames[3].error == sc.END_START,
+            "no beat with pix_sof and pix_eor inside a frame")
+    require([r.errors for r in expectation.frames[3:5]] == [1, 1] and not expectation.frames[4].records,
+            "the beat with pix_sof and pix_eor does not give two errors and an empty frame")
+    facts.append("frame 4 is one beat with pix_sof and pix_eor inside frame 3: a start of frame, then a short row "
+                 "with no center")
+
+    short_row = flushed_rows(scene.frames[1])[1]
+    long_row = flushed_rows(scene.frames[2])[1]
+    short = positions(expectation, 1)
+    long = positions(expectation, 2)
+    require((short_row, 195) in short and (short_row, 198) not in short,
+            "short row: center formed by beat 99 missing")
+    require((long_row, 1015) in long and (long_row, 1018) not in long, "long row: center of beat 511 formed")
+    facts.append(f"short row: center ({short_row}, 195) of beat 99 kept, stronger ({short_row}, 198) never formed")
+    facts.append(f"long row: center ({long_row}, 1015) kept, stronger ({long_row}, 1018) of the discarded beat 511 "
+                 "never formed")
     return facts
 
 
@@ -397,6 +428,7 @@ NEIGHBOURS = [(dr, dc, (dr, dc) in pfe.PRECEDING) for dr, dc in pfe.PRECEDING + 
 SWEEP_FACTORS = [0x01, 0x10, 0x50, 0xFF]
 SWEEP_RING_LEVELS = [0, 300, 1000, 3000, 10000, 30000, 50000]
 SWEEP_SPACING = 64
+SWEEP_ROW_SPACING = 8
 
 
 def build_table(entries):
@@ -438,7 +470,7 @@ def table_scene(entries):
         frame = builder.frame(threshold=TABLE_BASE, factor=factor, rows=64, error=sc.END_START, gap=32)
         row, points = significance_sweep(builder, frame, factor, entries)
         layout["sweep"] += points
-        builder.scene.frames[frame].rows = row + 2 * pfe.MARGIN + 2
+        builder.scene.frames[frame].rows = row + pfe.MARGIN + 2
     return builder.scene, layout
 
 
@@ -567,15 +599,18 @@ def significance_sweep(builder, frame, factor, entries):
     placed = []
     row = pfe.MARGIN + 5
     for start in range(0, len(clusters), per_row):
+        # Rows of clusters are eight apart, so the ring peaks of two rows meet in one row. Every other row is
+        # shifted by half the spacing to keep those peaks out of each other's rings.
+        shift = SWEEP_SPACING // 2 * ((start // per_row) % 2)
         for index, (level, amplitude, noise, seed) in enumerate(clusters[start:start + per_row]):
-            column = 24 + SWEEP_SPACING * index
+            column = 24 + SWEEP_SPACING * index + shift
             builder.peak(frame, row, column, amplitude)
             if level:
                 for dr, dc in ((-4, 0), (0, -4), (0, 4), (4, 0)):
                     builder.peak(frame, row + dr, column + dc, level)
             placed.append((frame, row, column, factor, noise, seed))
-        row += 12
-    return row - 12 + 4, placed
+        row += SWEEP_ROW_SPACING
+    return row - SWEEP_ROW_SPACING, placed
 
 
 def check_table(scene, expectation, entries):
@@ -736,12 +771,24 @@ def build_reset_read(entries):
     return builder.scene
 
 
+RESET_ALL_SWEEP = 3
+
+
 def build_reset_all(entries):
+    """Frames around the resets together, then a small frame for the reset sweep, then clean frames.
+
+    The sweep frame is sent once for each cycle of the sweep, so it holds only the first center row,
+    whose records cross to the readout as the frame ends.
+    """
     rng = random.Random(0x570A)
     builder = Builder(seed=0x0000A5EA, base=60, noise_mask=0x1F, mask_level=2)
-    for _ in range(sc.FRAMES_MAX):
-        frame = builder.frame(rows=24, error=sc.END_START, gap=32)
-        spread_peaks(builder, frame, rng, 5, 5, 18)
+    for index in range(RESET_ALL_SWEEP + 3):
+        if index == RESET_ALL_SWEEP:
+            frame = builder.frame(rows=2 * pfe.MARGIN + 1, error=sc.END_START, gap=32)
+            spread_peaks(builder, frame, rng, 3, pfe.MARGIN, pfe.MARGIN)
+        else:
+            frame = builder.frame(rows=24, error=sc.END_START, gap=32)
+            spread_peaks(builder, frame, rng, 5, 5, 18)
     return builder.scene
 
 
@@ -772,7 +819,7 @@ CASES = [
     ("settings", build_settings, check_settings, False,
      "back-to-back frames, new settings each"),
     ("framing", build_framing, check_framing, False,
-     "each framing error, then a full frame"),
+     "framing errors in turn, then a full frame"),
     ("table", build_table, check_table, False,
      "full table, conflicts, slots, seed limits"),
     ("fifo_full", build_fifo_full, check_fifo_full, False,
@@ -919,9 +966,12 @@ Error  Ending                Beats sent
 2      short row             ``rows`` complete rows, then row ``rows`` with pix_eor on beat 100
 3      long row              ``rows`` complete rows, then row ``rows`` with no pix_eor on beat 511 and 8 more
                              beats (columns 1024 to 1039 of the formula, without peaks)
+4      first beat            one beat with pix_sof and pix_eor (rows is 0, row 0 of the formula), a short row at
+                             beat 0; after a frame with code 1 it also ends that frame, so it counts two errors
 =====  ====================  ==================================================================================
 
-The block discards the extra beats of codes 1 and 3, so their data does not change the expected results.
+The block discards the extra beats of codes 1 and 3 and the beat of code 4, so their data does not change the
+expected results.
 
 3. Expectation file
 ===================

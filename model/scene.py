@@ -22,6 +22,7 @@ END_NORMAL = 0
 END_START = 1
 END_SHORT = 2
 END_LONG = 3
+END_FIRST_BEAT = 4
 
 SHORT_ROW_LAST_BEAT = 100
 LONG_ROW_EXTRA_BEATS = 8
@@ -81,7 +82,9 @@ def check(scene):
             raise SceneError(f"frame {index}: start-of-frame error after {frame.rows} rows")
         if frame.error in (END_SHORT, END_LONG) and not 0 <= frame.rows < pfe.ROWS:
             raise SceneError(f"frame {index}: broken row {frame.rows} outside the frame")
-        if frame.error not in (END_NORMAL, END_START, END_SHORT, END_LONG):
+        if frame.error == END_FIRST_BEAT and frame.rows != 0:
+            raise SceneError(f"frame {index}: a frame that ends at its first beat has no rows, not {frame.rows}")
+        if frame.error not in (END_NORMAL, END_START, END_SHORT, END_LONG, END_FIRST_BEAT):
             raise SceneError(f"frame {index}: unknown error code {frame.error}")
     for peak in scene.peaks:
         if not (0 <= peak.frame < count and 0 <= peak.row < pfe.ROWS and 0 <= peak.column < pfe.COLUMNS
@@ -237,6 +240,9 @@ def discarded_beats(scene, frame, row, first_beat, count):
 def frame_stream(scene, index):
     """Beats of one scene frame as (data, sof, eor) arrays."""
     spec = scene.frames[index]
+    if spec.error == END_FIRST_BEAT:
+        # one beat with pix_sof and pix_eor, a short row at beat 0
+        return discarded_beats(scene, index, 0, 0, 1), np.ones(1, dtype=bool), np.ones(1, dtype=bool)
     complete = spec.rows if spec.error != END_NORMAL else pfe.ROWS
     broken = spec.error in (END_SHORT, END_LONG)
     pixels = frame_pixels(scene, index, complete + (1 if broken else 0))

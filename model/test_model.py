@@ -312,6 +312,41 @@ class Framing(unittest.TestCase):
         self.assertEqual([f.end for f in block.frames], ["short", "start", "short"])
         self.assertEqual(block.frame_error_count, 3)
 
+    def test_start_with_end_of_row_inside_a_frame(self):
+        # two errors, then the block waits and the next frame is the same as alone
+        scene = one_frame_scene([(100, 200, 1000), (300, 500, 2000)])
+        data, sof, eor = sc.frame_stream(scene, 0)
+        alone = [r.word for r in sc.run(scene, 16).records]
+        block = pfe.PeakFinder()
+        cut = 120 * pfe.BEATS + 7
+        block.beats(data[:cut], sof[:cut], eor[:cut])
+        block.beat(0xFFFFFFFF, True, True)
+        self.assertEqual([(f.end, f.complete_rows, f.partial_beats, f.errors) for f in block.frames],
+                         [("start", 120, 7, 1), ("short", 0, 0, 1)])
+        self.assertEqual([r.word for r in block.records], alone[:1])
+        self.assertEqual(block.frame_error_count, 2)
+        self.assertFalse(block.in_frame)
+        block.beats([0xFFFFFFFF] * 8, [False] * 8, [False, True] * 4)
+        self.assertEqual(len(block.frames), 2)
+        block.beats(data, sof, eor)
+        self.assertEqual([f.end for f in block.frames], ["start", "short", "normal"])
+        self.assertEqual(block.frame_error_count, 2)
+        self.assertEqual([r.word for r in block.frames[2].records], alone)
+
+    def test_first_beat_frame_in_a_scene(self):
+        frames = [sc.FrameSpec(0x100, 0x50, 40, sc.END_START), sc.FrameSpec(0x100, 0x50, 0, sc.END_FIRST_BEAT),
+                  sc.FrameSpec(0x100, 0x50)]
+        scene = sc.Scene(3, frames, 100, 0, 0, [sc.Peak(0, 20, 30, 1500), sc.Peak(2, 20, 30, 900)])
+        data, sof, eor = sc.frame_stream(scene, 1)
+        self.assertEqual((len(data), bool(sof[0]), bool(eor[0])), (1, True, True))
+        expectation = sc.run(scene, 16)
+        self.assertEqual([f.end for f in expectation.frames], ["start", "short", "normal"])
+        self.assertEqual((expectation.frame_error_count, expectation.frame_records), (2, [1, 0, 1]))
+        self.assertEqual([r.word for r in expectation.records][1:], [r.word for r in sc.run(scene, 16, 2).records])
+        self.assertEqual(sc.from_words(sc.to_words(scene)), scene)
+        with self.assertRaises(sc.SceneError):
+            sc.check(sc.Scene(3, [sc.FrameSpec(1, 1, 2, sc.END_FIRST_BEAT)]))
+
     def test_formed_centers_at_broken_rows(self):
         # short row: beat 99 used, beat 100 discarded; long row: beat 510 used, beat 511 discarded
         cases = [(sc.END_SHORT, 60, 56, 195, 1), (sc.END_SHORT, 60, 56, 196, 0),
@@ -421,7 +456,7 @@ class Scenes(unittest.TestCase):
     def test_frames_are_independent(self):
         scene = make_cases.build_reset_all(16)
         whole = sc.run(scene, 16)
-        for first in (1, 7, 15):
+        for first in range(1, len(scene.frames)):
             part = sc.run(scene, 16, first)
             self.assertEqual([r.word for r in part.records], [r.word for r in whole.records if r.frame >= first])
             self.assertEqual(part.frame_records, whole.frame_records[first:])

@@ -251,8 +251,9 @@ module pfe_tb;
       frame_rows[frame] = (shape_word >> 22) & 32'h3FF;
       frame_error[frame] = (shape_word >> 18) & 32'hF;
       frame_gap[frame] = shape_word & 32'hFFFF;
-      if (frame_error[frame] > END_LONG || (frame_error[frame] == END_NORMAL && frame_rows[frame] != ROWS)
-          || (frame_error[frame] != END_NORMAL && frame_rows[frame] >= ROWS)) begin
+      if (frame_error[frame] > END_FIRST || (frame_error[frame] == END_NORMAL && frame_rows[frame] != ROWS)
+          || (frame_error[frame] != END_NORMAL && frame_rows[frame] >= ROWS)
+          || (frame_error[frame] == END_FIRST && frame_rows[frame] != 0)) begin
         fail($sformatf("%s: frame %0d has rows %0d and ending %0d", path, frame, frame_rows[frame], frame_error[frame]));
       end
     end
@@ -1322,16 +1323,15 @@ module pfe_tb;
   realtime sending_seen_time = 0;
   int      sending_seen_count = 0;
 
-  // The pixel driver acts half a nanosecond after each rising edge of clk.
-  // Inputs driven from a task at the edge itself reach the DUT's flops at
-  // that same edge in some simulators, so the driver stays off the edge.
-  localparam real DRIVE_DELAY_NS = 0.5;
-
+  // The pixel driver acts at each falling edge of clk. Inputs driven from a
+  // task at the rising edge itself reach the DUT's flops at that same edge in
+  // some simulators, so the driver stays off that edge. The falling edge adds
+  // no time step of its own to the simulation.
   realtime drive_time = -1.0;
 
   task automatic next_drive_point();
     @(posedge clk);
-    #(DRIVE_DELAY_NS);
+    @(negedge clk);
     drive_time = $realtime;
   endtask
 
@@ -1371,7 +1371,7 @@ module pfe_tb;
       epoch_at_sample = core_epoch;
       @(posedge clk);
       edge_time = $realtime;
-      #(DRIVE_DELAY_NS);
+      @(negedge clk);
       drive_time = $realtime;
       if (first && !seen) begin
         first_seen_time = edge_time;
@@ -1472,6 +1472,9 @@ module pfe_tb;
     end
     if (!aborted && ending == END_LONG) begin
       send_row_beats(frame, complete, 0, BEATS + LONG_ROW_EXTRA - 1, -1, BEATS, aborted);
+    end
+    if (!aborted && ending == END_FIRST) begin
+      send_row_beats(frame, 0, 0, 0, 0, BEATS, aborted);
     end
     if (!aborted && ending == END_START && closing) begin
       send_closing_start(frame);
@@ -1741,12 +1744,45 @@ module pfe_tb;
     check_counters();
   endtask
 
-  // framing errors, each followed by a clean frame
+  // framing errors in turn, then a clean frame
   task automatic test_framing();
+    longint      errors_before;
+    logic [31:0] value;
+    bit          first_beat_sent;
     pk_percent = 90;
     junk_between_frames = 1'b1;
     counter_bounds_on = 1'b1;
-    play_frames(0, frame_total - 1);
+    first_beat_sent = 1'b0;
+    for (int frame = 0; frame < frame_total; frame++) begin
+      errors_before = tracker_errors;
+      play_frames(frame, frame);
+      if (frame_error[frame] != END_FIRST) begin
+        continue;
+      end
+
+      // Beat with pix_sof and pix_eor inside a frame: two errors. The count
+      // is read once the counter bounds allow no later increment.
+      first_beat_sent = 1'b1;
+      if (frame == 0 || frame_error[frame - 1] != END_START) begin
+        fail($sformatf("frame %0d with pix_sof and pix_eor does not follow a frame ended by a start of frame", frame));
+      end
+      if (tracker_errors != errors_before + 2) begin
+        fail($sformatf("framing tracker counts %0d errors for the beat with pix_sof and pix_eor, expected 2",
+                       tracker_errors - errors_before));
+      end
+      repeat (ERROR_LAG) @(posedge clk);
+      read_register(ADDRESS_FRAME_ERROR_COUNT, value);
+      if (value != errors_before + 2) begin
+        fail($sformatf("FRAME_ERROR_COUNT %0d after the beat with pix_sof and pix_eor, expected %0d", value,
+                       errors_before + 2));
+      end else begin
+        note($sformatf("FRAME_ERROR_COUNT %0d after the beat with pix_sof and pix_eor, %0d before it", value,
+                       errors_before));
+      end
+    end
+    if (!first_beat_sent) begin
+      fail("scene sends no beat with pix_sof and pix_eor");
+    end
     wait_stream_done();
     drain_records(2000);
     expect_model_counters();
@@ -2443,8 +2479,8 @@ module pfe_tb;
     for (int frame = 0; frame < frame_total; frame++) begin
       beats += longint'(frame_rows[frame] + 1) * BEATS + frame_gap[frame];
     end
-    if (test_name == "reset_all") begin
-      beats += 40 * longint'(frame_rows[frame_total - 1] + 1) * BEATS;
+    if (test_name == "reset_all" && sweep_frame() >= 0) begin
+      beats += 48 * longint'(frame_rows[sweep_frame()] + 1) * BEATS;
     end
     watchdog_ns = (2.0 * beats + 200000.0) * clk_period_ns;
     fork

@@ -40,6 +40,7 @@ package pfe_tb_pkg;
   localparam int END_START  = 1;
   localparam int END_SHORT  = 2;
   localparam int END_LONG   = 3;
+  localparam int END_FIRST  = 4;
 
   // frame geometry
   localparam int ROWS                = 512;
