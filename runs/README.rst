@@ -18,8 +18,10 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 3      sign-off, partial   +0.880    0          +0.083    0         0          34275  457,033     03_first_route.rst
 4      detailed route      +0.664    0          -0.015    0         .          31843  420,652     04_seed_entries.rst
 5      sign-off, whole     +0.939    0          +0.108    0         0          31980  420,652     05_signoff.rst
+6      ECO, sign-off       +0.939    0          +0.108    0         0          31980  420,652     06_eco.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
 ideal clocks, so their hold figures are before any hold repair. Run 3 gives the sign-off command's timing of its routed
-layout; run 4 gives the router's own figures with parasitics extracted at nominal RC, before sign-off.
+layout; run 4 gives the router's own figures with parasitics extracted at nominal RC, before sign-off. Run 6 is the ECO
+revision on the routed database of run 5, with 66 cells moved and none added.
