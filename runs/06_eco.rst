@@ -32,17 +32,17 @@ fault.
 The following table gives the change count against the 3% budget, from ``scripts/eco_budget.py`` and sign-off's frozen
 check.
 
-==========================================  ==============  =================
-Figure                                      eco_budget.py   sign-off frozen
-==========================================  ==============  =================
-Standard cells added                        0               0
-Standard cells removed, resized             0, 0            0, 0
-Standard cells moved                        66              66
-Added plus moved, budget 959 (3% of 31,980) 66              66
-Clock-tree cells, base and ECO              1,125 and 1,125 clock_tree passed
-Fill cells removed and added                255 and 230     not counted
-Nets rerouted                               132             133
-==========================================  ==============  =================
+============================================  =================  =================
+Figure                                        eco_budget.py      sign-off frozen
+============================================  =================  =================
+Standard cells added                          0                  0
+Standard cells removed, resized               0, 0               0, 0
+Standard cells moved                          66                 66
+Added and moved, budget 959 (3% of 31,980)    66                 66
+Clock-tree cells, base and ECO                1,125 and 1,125    clock_tree passed
+Fill cells removed and added                  255 and 230        not counted
+Nets rerouted                                 132                133
+============================================  =================  =================
 
 2. Interface timing before and after
 ====================================
