@@ -1,178 +1,185 @@
 # ===========================================================================
-# handoff.mk  Integration views of the routed pfe block
+# handoff.mk  Integration views of both pfe revisions and their check
 # ===========================================================================
 
 include tools/handoff_tools.mk
 
-HANDOFF_DIR    ?= $(BUILD)/handoff
-HANDOFF_CORNERS := slow typ fast
+HANDOFF_ROOT      ?= $(BUILD)/handoff
+HANDOFF_REVISIONS ?= base eco
+HANDOFF_CORNERS   := slow typ fast
+HANDOFF_MODES     := func shift
 
-# The routed layout and the sign-off run's parasitics are named by their
-# absolute paths, so make takes them as plain files and never reruns a
-# stage of the flow for them.
-HANDOFF_SOURCE := $(abspath $(BACKEND_DIR))
-HANDOFF_DB     := $(HANDOFF_SOURCE)/final.odb
-HANDOFF_DEF    := $(HANDOFF_SOURCE)/final.def
-HANDOFF_GDS    := $(HANDOFF_SOURCE)/final.gds
-SIGNOFF_LAYOUT := $(abspath $(BUILD))/signoff/pfe/layout/final.def
-PARASITICS     := $(abspath $(BUILD))/signoff/pfe/parasitics
+CORNER_NAME_slow  := slow_1p08V_125C
+CORNER_NAME_typ   := typ_1p20V_25C
+CORNER_NAME_fast  := fast_1p32V_m40C
 
-SPEF_slow      := $(PARASITICS)/slow_1p08V_125C.spef
-SPEF_typ       := $(PARASITICS)/typ_1p20V_25C.spef
-SPEF_fast      := $(PARASITICS)/fast_1p32V_m40C.spef
+# Each revision's signed-off layout, func constraints and sign-off run. The
+# layouts and runs are named by absolute paths, so make takes them as plain
+# files and never reruns a stage of the flow for them.
+HANDOFF_LAYOUT_base  := $(abspath $(BUILD))/backend
+HANDOFF_LAYOUT_eco   := $(abspath $(BUILD))/eco
+HANDOFF_SIGNOFF_base := $(abspath $(BUILD))/signoff/pfe
+HANDOFF_SIGNOFF_eco  := $(abspath $(BUILD))/signoff/pfe_eco
+HANDOFF_FUNC_base    := constraints/pfe_func.sdc
+HANDOFF_FUNC_eco     := constraints/pfe_eco_func.sdc
+HANDOFF_SHIFT        := constraints/pfe_shift.sdc
 
-HANDOFF_FILES  := pfe.lef pfe.v pfe.sdc pfe_pins.csv pfe.gds \
-                  $(foreach corner,$(HANDOFF_CORNERS),pfe_$(corner).lib pfe_$(corner).spef)
+HANDOFF_FILES = pfe.gds pfe.lef pfe.v pfe_pins.csv $(foreach mode,$(HANDOFF_MODES),pfe_$(mode).sdc) \
+                $(foreach corner,$(HANDOFF_CORNERS),pfe_$(corner).lib pfe_$(corner).spef)
+
+VIEW_CHECK = python3 scripts/check_views.py
 
 .PHONY: handoff handoff-check handoff-check-fails
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-
 # ---------------------------------------------------------------------------
-# Constraints for the timing models
+# Views of one revision
 # ---------------------------------------------------------------------------
 
-# The models are written without the input driver, which would otherwise
-# add its delay to every arc from a clock port.
-$(HANDOFF_DIR)/model.sdc: $(SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-	@if grep -q 'set_driving_cell' $@; then echo "$@: driver left in"; exit 1; fi
+# $(1) revision. Every file lands in $(HANDOFF_ROOT)/$(1).
+define handoff_revision
+.PHONY: handoff-$(1)
+
+# The revision's sign-off run comes first, so that its absence is named.
+handoff-$(1): $(HANDOFF_SIGNOFF_$(1))/layout/final.def $$(addprefix $(HANDOFF_ROOT)/$(1)/,$$(HANDOFF_FILES)) \
+    $(HANDOFF_ROOT)/$(1)/check.txt
+
+# The models are written without the input drivers, which would otherwise
+# add their delay to every arc from a clock port.
+$(HANDOFF_ROOT)/$(1)/model.sdc: $(HANDOFF_FUNC_$(1))
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+	@if grep -q 'set_driving_cell' $$@; then echo "$$@: driver left in"; exit 1; fi
+
+# The sign-off run extracted the routed DEF; its SPEF is used only when
+# that DEF matches the revision's own.
+$(HANDOFF_ROOT)/$(1)/parasitics.matched: $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_SIGNOFF_$(1))/layout/final.def
+	@mkdir -p $$(@D)
+	cmp $$^
+	sha256sum $$^ > $$@
+
+$(HANDOFF_ROOT)/$(1)/pfe_%.spef: $(HANDOFF_ROOT)/$(1)/parasitics.matched
+	cp $(HANDOFF_SIGNOFF_$(1))/parasitics/$$(CORNER_NAME_$$*).spef $$@
+
+# One session a corner for each model.
+$(HANDOFF_ROOT)/$(1)/pfe_%.lib: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_ROOT)/$(1)/model.sdc \
+    $(HANDOFF_ROOT)/$(1)/pfe_%.spef flow/handoff.tcl
+	HANDOFF_TASK=model HANDOFF_CORNER=$$* HANDOFF_DB=$$< HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) \
+	  HANDOFF_SPEF=$(HANDOFF_ROOT)/$(1)/pfe_$$*.spef SDC_FILE=$(HANDOFF_ROOT)/$(1)/model.sdc \
+	  BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) \
+	  $(HANDOFF_TOOL) flow/handoff.tcl > $(HANDOFF_ROOT)/$(1)/model_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_ROOT)/$(1)/model_$$*.log; exit 1; }
+
+# The block itself a corner a session, with the constraints that sign-off
+# applied, which name the reference register of every budget: the mean
+# clock arrival and each port's worst slack.
+$(HANDOFF_ROOT)/$(1)/arrival_%.tsv $(HANDOFF_ROOT)/$(1)/check/block_%.tsv: $(HANDOFF_LAYOUT_$(1))/final.odb \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(1))/timing/func/$(CORNER_NAME_$(corner))/effective.sdc) \
+    $(HANDOFF_ROOT)/$(1)/pfe_%.spef flow/handoff.tcl flow/handoff_ports.tcl
+	@mkdir -p $(HANDOFF_ROOT)/$(1)/check
+	HANDOFF_TASK=block HANDOFF_CORNER=$$* HANDOFF_DB=$$< HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) \
+	  HANDOFF_SPEF=$(HANDOFF_ROOT)/$(1)/pfe_$$*.spef HANDOFF_REPORT=$(HANDOFF_ROOT)/$(1)/check/block_$$*.tsv \
+	  SDC_FILE=$(HANDOFF_SIGNOFF_$(1))/timing/func/$$(CORNER_NAME_$$*)/effective.sdc \
+	  BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) \
+	  $(HANDOFF_TOOL) flow/handoff.tcl > $(HANDOFF_ROOT)/$(1)/block_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_ROOT)/$(1)/block_$$*.log; exit 1; }
+
+# Abstract, netlist and pin table from one session.
+$(HANDOFF_ROOT)/$(1)/pfe.lef $(HANDOFF_ROOT)/$(1)/pfe.v $(HANDOFF_ROOT)/$(1)/pfe_pins.csv &: \
+    $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_FUNC_$(1)) flow/handoff.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_TASK=views HANDOFF_CORNER=slow HANDOFF_DB=$$< HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) \
+	  SDC_FILE=$(HANDOFF_FUNC_$(1)) BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) \
+	  $(HANDOFF_TOOL) flow/handoff.tcl > $(HANDOFF_ROOT)/$(1)/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_ROOT)/$(1)/views.log; exit 1; }
+
+# One session a mode, after every corner's arrival is known.
+MODE_SDC_$(1)_func  := $(HANDOFF_FUNC_$(1))
+MODE_SDC_$(1)_shift := $(HANDOFF_SHIFT)
+
+$(HANDOFF_ROOT)/$(1)/pfe_func.sdc $(HANDOFF_ROOT)/$(1)/pfe_shift.sdc: $(HANDOFF_ROOT)/$(1)/pfe_%.sdc: \
+    $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_FUNC_$(1)) $(HANDOFF_SHIFT) flow/handoff_sdc.tcl \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/arrival_$(corner).tsv)
+	HANDOFF_MODE=$$* HANDOFF_REVISION=$(1) HANDOFF_DB=$$< HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) \
+	  SDC_FILE=$$(MODE_SDC_$(1)_$$*) BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) \
+	  $(HANDOFF_TOOL) flow/handoff_sdc.tcl > $(HANDOFF_ROOT)/$(1)/sdc_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_ROOT)/$(1)/sdc_$$*.log; exit 1; }
+
+$(HANDOFF_ROOT)/$(1)/pfe.gds: $(HANDOFF_LAYOUT_$(1))/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # ---------------------------------------------------------------------------
-# Parasitics
+# Check of one revision
 # ---------------------------------------------------------------------------
 
-# The sign-off run extracted the same routed DEF; its SPEF is used only
-# when that DEF matches the one handed off.
-$(HANDOFF_DIR)/parasitics.matched: $(HANDOFF_DEF) $(SIGNOFF_LAYOUT)
-	@mkdir -p $(@D)
-	cmp $(HANDOFF_DEF) $(SIGNOFF_LAYOUT)
-	sha256sum $(HANDOFF_DEF) $(SIGNOFF_LAYOUT) > $@
+# Each corner's model timed alone in a wrapper with the func integration
+# SDC, then held to the revision's own sign-off timing.
+$(HANDOFF_ROOT)/$(1)/check/top_%.tsv: $(HANDOFF_ROOT)/$(1)/pfe_%.lib $(HANDOFF_ROOT)/$(1)/pfe.v \
+    $(HANDOFF_ROOT)/$(1)/pfe_func.sdc flow/handoff_top.tcl flow/handoff_ports.tcl
+	$$(call handoff_top,$(HANDOFF_ROOT)/$(1),$(HANDOFF_ROOT)/$(1)/check,$$*)
 
-$(HANDOFF_DIR)/pfe_%.spef: $(HANDOFF_DIR)/parasitics.matched
-	cp $(SPEF_$*) $@
+# The shift constraints read in the same wrapper, which stops on a warning.
+$(HANDOFF_ROOT)/$(1)/check/shift_read.log: $(HANDOFF_ROOT)/$(1)/pfe_slow.lib $(HANDOFF_ROOT)/$(1)/pfe.v \
+    $(HANDOFF_ROOT)/$(1)/pfe_shift.sdc flow/handoff_top.tcl
+	@mkdir -p $$(@D)
+	VIEW_CORNER=slow VIEW_MODEL=$(HANDOFF_ROOT)/$(1)/pfe_slow.lib VIEW_NETLIST=$(HANDOFF_ROOT)/$(1)/pfe.v \
+	  VIEW_SDC=$(HANDOFF_ROOT)/$(1)/pfe_shift.sdc VIEW_CELLS=$(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  VIEW_WORK=$$(@D) VIEW_REPORT= timeout 600 sta -no_splash -exit flow/handoff_top.tcl > $$@ 2>&1 \
+	  || { tail -20 $$@; exit 1; }
 
-# ---------------------------------------------------------------------------
-# Timing models, one session a corner
-# ---------------------------------------------------------------------------
-
-HANDOFF_SESSION = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) \
-                  SDC_FILE=$(HANDOFF_DIR)/model.sdc
-
-$(addprefix $(HANDOFF_DIR)/,$(foreach corner,$(HANDOFF_CORNERS),pfe_$(corner).lib)): $(HANDOFF_DIR)/pfe_%.lib: \
-    $(HANDOFF_DB) $(HANDOFF_DIR)/model.sdc $(HANDOFF_DIR)/pfe_%.spef flow/handoff.tcl
-	$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/pfe_$*.spef \
-	  $(HANDOFF_TOOL) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
-
-# The corner-free views, from a session at the slow corner of its own.
-$(HANDOFF_DIR)/pfe.lef $(HANDOFF_DIR)/pfe.v $(HANDOFF_DIR)/pfe.sdc $(HANDOFF_DIR)/pfe_pins.csv &: \
-    $(HANDOFF_DB) $(HANDOFF_DIR)/model.sdc flow/handoff.tcl
-	$(HANDOFF_SESSION) HANDOFF_CORNER=slow HANDOFF_VIEWS=1 \
-	  $(HANDOFF_TOOL) flow/handoff.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
-
-# ---------------------------------------------------------------------------
-# Layout
-# ---------------------------------------------------------------------------
-
-$(HANDOFF_DIR)/pfe.gds: $(HANDOFF_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-# ---------------------------------------------------------------------------
-# Checks of the written views
-# ---------------------------------------------------------------------------
-
-HANDOFF_PORT_COUNT := 240
-
-# Each Liberty file read back by OpenSTA, with no warning or error.
-define handoff_read_back
-	printf 'read_liberty %s\nputs "pins [llength [get_lib_pins pfe_%s/pfe/*]]"\n' $(1)/pfe_$(2).lib $(2) > $(1)/read_back_$(2).tcl
-	timeout 300 sta -no_splash -exit $(1)/read_back_$(2).tcl > $(1)/read_back_$(2).log 2>&1
-	@if grep -qi 'warning\|error' $(1)/read_back_$(2).log || ! grep -q '^pins [1-9]' $(1)/read_back_$(2).log; then \
-	  cat $(1)/read_back_$(2).log; echo "pfe_$(2).lib: read back failed"; exit 1; fi
+$(HANDOFF_ROOT)/$(1)/check.txt: $(HANDOFF_ROOT)/$(1)/check/shift_read.log \
+    $(HANDOFF_ROOT)/$(1)/pfe.lef $(HANDOFF_ROOT)/$(1)/pfe_pins.csv scripts/check_views.py \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/check/top_$(corner).tsv \
+      $(HANDOFF_ROOT)/$(1)/check/block_$(corner).tsv $(HANDOFF_SIGNOFF_$(1))/timing/func/$(CORNER_NAME_$(corner))/sta.tsv)
+	$(VIEW_CHECK) --revision $(1) --views $(HANDOFF_ROOT)/$(1) --top $(HANDOFF_ROOT)/$(1)/check \
+	  --signoff $(HANDOFF_SIGNOFF_$(1)) | tee $$@
 endef
 
-# pk_valid's early and late clock-to-output per corner, at the first entry
-# of each rd_clk table; the netlist's ports against the LEF's pins and the table's
-# rows.
-define HANDOFF_CHECK_SCRIPT
-import re, sys
-folder, count = sys.argv[1], int(sys.argv[2])
-faults = []
-
-delays = {}
-for corner in ("slow", "typ", "fast"):
-    text = open(f"{folder}/pfe_{corner}.lib").read()
-    pin = re.search(r'pin\("pk_valid"\)\s*\{(.*?)\n    \}', text, re.S)
-    arcs = re.findall(r'timing\(\) \{(.*?)\n      \}', pin.group(1), re.S) if pin else []
-    for arc in arcs:
-        rise = re.search(r'cell_rise\(\w+\) \{\s*values\("([0-9.]+)', arc)
-        if 'related_pin : "rd_clk"' in arc and rise:
-            delays[corner, "early" if "sdf_cond" in arc else "late"] = float(rise.group(1))
-    for bound in ("early", "late"):
-        if (corner, bound) not in delays:
-            faults.append(f"pfe_{corner}.lib: no {bound} rd_clk to pk_valid arc")
-        else:
-            print(f"pk_valid clock-to-output {corner} {bound} {delays[corner, bound]:.3f} ns")
-for bound in ("early", "late"):
-    values = [delays.get((corner, bound)) for corner in ("fast", "typ", "slow")]
-    if None not in values and not values[0] < values[1] < values[2]:
-        faults.append(f"pk_valid {bound} clock-to-output not ordered fast < typ < slow")
-
-ports = set()
-header = open(f"{folder}/pfe.v").read().split(");", 1)[1]
-for direction, msb, lsb, name in re.findall(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);', header, re.M):
-    if msb:
-        ports |= {f"{name}[{bit}]" for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1)}
-    else:
-        ports.add(name)
-if len(ports) != count:
-    faults.append(f"pfe.v: {len(ports)} ports, expected {count}")
-
-lef = re.findall(r'^[ \t]*PIN (\S+)[ \t]*\n(.*?)^[ \t]*END \1[ \t]*\n', open(f"{folder}/pfe.lef").read(), re.M | re.S)
-signals = {name for name, body in lef if not re.search(r'USE (POWER|GROUND)', body)}
-for name in sorted(ports - signals):
-    faults.append(f"pfe.lef: no pin {name}")
-for name in sorted(signals - ports):
-    faults.append(f"pfe.lef: pin {name} is no port")
-
-rows = open(f"{folder}/pfe_pins.csv").read().splitlines()
-if rows[0] != "pin,direction,edge,layer,x,y":
-    faults.append("pfe_pins.csv: header differs")
-table = [row.split(",") for row in rows[1:]]
-if len(table) != count:
-    faults.append(f"pfe_pins.csv: {len(table)} rows, expected {count}")
-if {row[0] for row in table} != ports:
-    faults.append("pfe_pins.csv: pins differ from the ports")
-
-print(f"ports {len(ports)}, LEF signal pins {len(signals)}, table rows {len(table)}")
-for fault in faults:
-    print("fault:", fault)
-sys.exit(1 if faults else 0)
+# $(1) views, $(2) report folder, $(3) corner: a timing session on the
+# model of the corner, with the cells of that corner for the drivers.
+define handoff_top
+	@mkdir -p $(2)
+	VIEW_CORNER=$(3) VIEW_MODEL=$(1)/pfe_$(3).lib VIEW_NETLIST=$(1)/pfe.v VIEW_SDC=$(1)/pfe_func.sdc \
+	  VIEW_CELLS=$(KIT_FLOW)/lib/sg13g2_stdcell_$(CORNER_NAME_$(3)).lib VIEW_WORK=$(2) VIEW_REPORT=$(2)/top_$(3).tsv \
+	  timeout 600 sta -no_splash -exit flow/handoff_top.tcl > $(2)/top_$(3).log 2>&1 \
+	  || { tail -20 $(2)/top_$(3).log; exit 1; }
 endef
-export HANDOFF_CHECK_SCRIPT
 
-handoff-check: handoff
-	$(call handoff_read_back,$(HANDOFF_DIR),slow)
-	$(call handoff_read_back,$(HANDOFF_DIR),typ)
-	$(call handoff_read_back,$(HANDOFF_DIR),fast)
-	python3 -c "$$HANDOFF_CHECK_SCRIPT" $(HANDOFF_DIR) $(HANDOFF_PORT_COUNT)
+$(foreach revision,base eco,$(eval $(call handoff_revision,$(revision))))
 
-# The same check on a copy with faults: the fast model swapped for the
-# slow one, a LEF pin renamed and a table row dropped. It passes only when
-# the check fails and names each fault.
-HANDOFF_BAD    := $(HANDOFF_DIR)/bad_case
+handoff: handoff-check handoff-check-fails
 
-handoff-check-fails: handoff
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	cp $(HANDOFF_DIR)/pfe_slow.lib $(HANDOFF_DIR)/pfe_typ.lib $(HANDOFF_DIR)/pfe.v $(HANDOFF_BAD)/
-	sed 's/pfe_slow/pfe_fast/' $(HANDOFF_DIR)/pfe_slow.lib > $(HANDOFF_BAD)/pfe_fast.lib
-	sed 's/^\(\s*\(PIN\|END\)\) pk_valid\s*$$/\1 pk_valid_x/' $(HANDOFF_DIR)/pfe.lef > $(HANDOFF_BAD)/pfe.lef
-	sed '/^scan_en,/d' $(HANDOFF_DIR)/pfe_pins.csv > $(HANDOFF_BAD)/pfe_pins.csv
-	@if python3 -c "$$HANDOFF_CHECK_SCRIPT" $(HANDOFF_BAD) $(HANDOFF_PORT_COUNT) > $(HANDOFF_BAD)/check.txt 2>&1; then \
+handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+
+# ---------------------------------------------------------------------------
+# Check on damaged views
+# ---------------------------------------------------------------------------
+
+# A copy of the base views with the faults of the test case: the fast
+# model carries the slow corner's delays under the fast corner's name, the
+# LEF draws on TopMetal2 and misses a pin, the pin table misses a row, one
+# wrapper report misses a port and holds a line of no known form, and the
+# typical corner's report is missing. It passes only when the check fails
+# and names every fault.
+HANDOFF_BAD := $(HANDOFF_ROOT)/bad_case
+HANDOFF_OK  := $(HANDOFF_ROOT)/base
+
+handoff-check-fails: handoff-base
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/check
+	cp $(HANDOFF_OK)/pfe.v $(HANDOFF_OK)/pfe_func.sdc $(HANDOFF_OK)/pfe_slow.lib $(HANDOFF_OK)/pfe_typ.lib \
+	  $(HANDOFF_OK)/arrival_*.tsv $(HANDOFF_BAD)/
+	cp $(HANDOFF_OK)/check/block_*.tsv $(HANDOFF_BAD)/check/
+	sed -f tests/cases/views_faults.lib.sed $(HANDOFF_OK)/pfe_slow.lib > $(HANDOFF_BAD)/pfe_fast.lib
+	sed -f tests/cases/views_faults.lef.sed $(HANDOFF_OK)/pfe.lef > $(HANDOFF_BAD)/pfe.lef
+	sed -f tests/cases/views_faults.pins.sed $(HANDOFF_OK)/pfe_pins.csv > $(HANDOFF_BAD)/pfe_pins.csv
+	$(call handoff_top,$(HANDOFF_BAD),$(HANDOFF_BAD)/check,slow)
+	$(call handoff_top,$(HANDOFF_BAD),$(HANDOFF_BAD)/check,fast)
+	sed -i -f tests/cases/views_faults.report.sed $(HANDOFF_BAD)/check/top_slow.tsv
+	@if $(VIEW_CHECK) --revision base --views $(HANDOFF_BAD) --top $(HANDOFF_BAD)/check \
+	     --signoff $(HANDOFF_SIGNOFF_base) > $(HANDOFF_BAD)/check.txt 2>&1; then \
 	  cat $(HANDOFF_BAD)/check.txt; echo "$@: the check passed views with faults"; exit 1; fi
-	@cat $(HANDOFF_BAD)/check.txt
-	@for expected in 'late clock-to-output not ordered' 'no pin pk_valid' 'pin pk_valid_x is no port' \
-	                 'pfe_pins.csv: 239 rows' 'pfe_pins.csv: pins differ'; do \
-	  grep -qF -- "$$expected" $(HANDOFF_BAD)/check.txt || { echo "not reported: $$expected"; exit 1; }; done
+	@missing=0; while read -r expected; do \
+	  if [[ -n "$$expected" && "$$expected" != \#* ]]; then \
+	    grep -qF -- "$$expected" $(HANDOFF_BAD)/check.txt || { echo "not reported: $$expected"; missing=1; }; \
+	  fi; done < tests/cases/views_faults.expected; \
+	grep '^FAULT\|^check_views' $(HANDOFF_BAD)/check.txt; exit $$missing

@@ -1,0 +1,278 @@
+.. ===========================================================================
+.. integration.rst  Integration notes of the pfe block
+.. ===========================================================================
+
+=====================================
+Poorwill-PFE integration notes
+=====================================
+
+The peak finder ``pfe`` is handed to chip integration as one hardened block in IHP SG13G2, 2,934.24 x 994.14 um, with
+its supplies on TopMetal1 and TopMetal2 left free. It comes in two revisions that share the netlist, the clock trees,
+the SRAM placement and every pin but those of the peak bus. Ports, registers and transfer rules are given in the
+Poorwill-PFE interface document, and the function, floorplan and clocking in the Poorwill-PFE peak finder specification.
+
+Figures of the base revision come from its sign-off run (runs/05_signoff.rst), those of the ECO revision from its own
+(runs/06_eco.rst), and both from ``make handoff`` on each run's layout and parasitics.
+
+1. Revisions
+============
+
+The revision is chosen by the chip's package. The base revision fits the top floorplan with the readout serializer
+south of the block. The ECO revision fits the revised top floorplan, in which the serializer lies east of the block, and
+is used only if the package change that this floorplan needs is approved. The two revisions differ as given in the
+following table. Everything else, the AXI4-Lite, clock, reset and scan pins included, is the same in both.
+
+============================  ===========================  ===========================
+Item                          Base revision                ECO revision
+============================  ===========================  ===========================
+Peak bus pins                 south edge, Metal2           east edge, Metal3
+pix_* input delay             3.2 ns (45% of clk)          3.9 ns (55% of clk)
+pk_* output delay             4.0 ns (40% of rd_clk)       5.5 ns (55% of rd_clk)
+pk_ready input delay          4.0 ns (40% of rd_clk)       5.5 ns (55% of rd_clk)
+Functional constraints        pfe_func.sdc                 pfe_eco_func.sdc
+Sign-off run                  runs/05_signoff.rst          runs/06_eco.rst
+============================  ===========================  ===========================
+
+The ECO revision moves the 66 peak bus pins and the 66 port buffers beside them, and adds, removes or resizes no cell
+(run 6). It adds no register, so the scan chains of section 5 hold for both revisions.
+
+1.1 Pin map
+-----------
+
+Every signal pin is a 0.2 x 0.72 um shape at the die edge. Pins stand on the Metal3 tracks (0.42 um pitch) of the west
+and east edges and on the Metal2 tracks (0.48 um pitch) of the north and south edges. The following table gives the pin
+map of both revisions by edge. Order counts along each edge from its south or west end, and positions are pin centres
+in um from the die's south-west corner. The figures come from the pin tables that ``make handoff`` writes from each
+revision's database (``pfe_pins.csv``).
+
+=====  =======  ======  =========================================================  =======================
+Edge   Order    Layer   Pins                                                       Position, um
+=====  =======  ======  =========================================================  =======================
+west   1-6      Metal3  axi_clk, axi_rst_n, clk, rd_clk, rd_rst_n, rst_n           y 175.98 to 178.08
+west   7-104    Metal3  the 98 AXI4-Lite pins, by name (axi_araddr[0] first)       y 178.50 to 219.24
+west   105-106  Metal3  scan_en, test_mode                                         y 219.66 to 220.08
+west   107-122  Metal3  scan_in[0] to scan_in[15]                                  y 220.50 to 226.80
+west   123-138  Metal3  scan_out[0] to scan_out[15]                                y 227.22 to 233.52
+north  1-36     Metal2  pix_data[0] to pix_data[31], pix_eor, pix_ready, pix_sof,  x 1,740.96 to 1,757.76
+                        pix_valid
+south  1-66     Metal2  base only: pk_data[0] to pk_data[63], pk_valid, pk_ready   x 2,237.76 to 2,268.96
+east   1-66     Metal3  ECO only: pk_data[0] to pk_data[63], pk_valid, pk_ready    y 21.42 to 48.72
+=====  =======  ======  =========================================================  =======================
+
+In the ECO revision the peak bus pins lie on the east edge below the east line-buffer column, whose halo starts at
+y = 297.68 um.
+
+2. Supplies
+===========
+
+The block has one supply pair, VDD (1.2 V nominal) and VSS. Its pins are the 4 um wide north-south stripes of its grid
+on TopMetal1, 64 shapes of VDD and 74 of VSS. TopMetal2 carries nothing of the block and belongs to the chip, which
+feeds the block from its TopMetal2 straps through TopVia2 onto these shapes.
+
+The block's static drop was taken with ideal supplies on every TopMetal1 pin shape. It is therefore the block's own
+share of the chip's limit of 3% per rail, and the chip's drop down to the pins adds to it. The following table gives
+the figures.
+
+==========  ============================  ============================  ==============================
+Rail        Base revision                 ECO revision                  Feed
+==========  ============================  ============================  ==============================
+VDD         0.082% (0.979 mV)             0.082% (0.979 mV)             64 TopMetal1 pin shapes
+VSS         0.040% (0.475 mV)             0.040% (0.475 mV)             74 TopMetal1 pin shapes
+==========  ============================  ============================  ==============================
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+The block has three clock pins on its west edge, given in the following table.
+
+=========  ==========  ===========================================================================================
+Clock      Period      Source and relation
+=========  ==========  ===========================================================================================
+clk        7.143 ns    core clock, 140 MHz
+axi_clk    14.286 ns   divided from clk outside the block; each rising edge coincides with every other rising
+                       edge of clk at the block's pins
+rd_clk     10.0 ns     readout clock, asynchronous to both
+=========  ==========  ===========================================================================================
+
+clk and axi_clk are timed together with both edges at the same instant at the block's pins. A path from the core into
+the AXI domain that starts on the clk edge between two axi_clk edges has one clk period. Skew between the two pins
+comes out of the hold slack of the paths between the domains, which was 0.181 ns (axi_clk to clk) and 0.228 ns (clk to
+axi_clk) at the fast corner on both revisions. axi_clk may therefore arrive at most 0.228 ns after clk and at most
+0.181 ns before it. Every crossing to and from rd_clk is closed inside the block, through the peak FIFO's synchronizers.
+
+3.2 Mean clock arrival
+----------------------
+
+The port budgets of section 4 count from the mean clock arrival at the block's registers, that is the mean over every
+register clocked on the rising edge of the clock, without SRAMs and clock gates, of the latency from the block's clock
+pin. It was measured with sign-off's constraints and parasitics, with an sg13g2_buf_4 driving the clock pin and with 5%
+OCV, which gives an early and a late figure. The following table gives it from ``make handoff``. The ECO revision keeps
+the base's clock buffers, and only rd_clk moved, by 2 ps at most. Every figure agrees within 4 ps with the arrival of
+the register that sign-off took as reference.
+
+============  ==============================  ==============================  ==============================
+Clock         Slow, mean (early, late) ns     Typical, mean (early, late) ns  Fast, mean (early, late) ns
+============  ==============================  ==============================  ==============================
+clk           1.722 (1.636, 1.809)            1.134 (1.077, 1.190)            0.793 (0.753, 0.832)
+axi_clk       1.760 (1.672, 1.848)            1.111 (1.055, 1.166)            0.757 (0.719, 0.795)
+rd_clk, base  1.374 (1.306, 1.443)            0.901 (0.856, 0.946)            0.629 (0.598, 0.660)
+rd_clk, ECO   1.376 (1.307, 1.444)            0.902 (0.857, 0.947)            0.629 (0.598, 0.661)
+============  ==============================  ==============================  ==============================
+
+3.3 Resets
+----------
+
+Each reset is asserted low and asynchronously, and is released through a two-flop synchronizer of its own clock, which
+``test_mode`` bypasses. The constraints bound each reset pin by one period of its clock, measured without clock latency,
+and give it no hold relation. The minimum lengths are those of the Poorwill-PFE interface, section 5, and are repeated
+in the following table. Every clock must run while a reset is asserted.
+
+===========  =========  ===========================  ============================================================
+Reset        Clock      Minimum length               Pins held idle until
+===========  =========  ===========================  ============================================================
+rst_n        clk        4 clk cycles (28.6 ns)       pix_ready high 3 clk cycles after release
+axi_rst_n    axi_clk    4 axi_clk cycles (57.2 ns)   AXI ready outputs high 3 axi_clk cycles after release
+rd_rst_n     rd_clk     4 rd_clk cycles (40 ns)      pk_valid after the FIFO reset handshake (interface, 5.1)
+===========  =========  ===========================  ============================================================
+
+4. Port budgets
+===============
+
+Each external delay counts from the mean clock arrival of its clock (section 3.2), so the outside logic is taken to be
+clocked as late as the block's registers are. Drivers are sg13g2_buf_4 and loads 15 fF on every pin, and minimum delays
+are 0 ns. The following table gives the budgets of the functional mode.
+
+=====================================  =========  =====================  =====================
+Interface                              Clock      Base, max delay        ECO, max delay
+=====================================  =========  =====================  =====================
+pix_data, pix_valid, pix_sof, pix_eor  clk        3.2 ns in              3.9 ns in
+pix_ready                              clk        2.5 ns out             2.5 ns out
+pk_data, pk_valid                      rd_clk     4.0 ns out             5.5 ns out
+pk_ready                               rd_clk     4.0 ns in              5.5 ns in
+AXI4-Lite inputs and outputs           axi_clk    7.1 ns                 7.1 ns
+scan_in, scan_out                      chain's    40% of the period      40% of the period
+=====================================  =========  =====================  =====================
+
+Referred to the clock pin, a budget D at arrival M becomes an input delay of D + M and an output delay of D - M. The
+integration SDC does this for each corner. It takes the late arrival for the input maximum and the output minimum and
+the early arrival for the other two, as the timer takes the arrival of a reference register. The AXI inputs
+axi_araddr[1:0], axi_awaddr[1:0], axi_wstrb[3:2] and axi_wdata[31:16] are not read, and axi_bresp and axi_rresp are tied
+to OKAY, so these pins have no timing path.
+
+In the shift mode all three clocks run at 40 ns (25 MHz) and every data and scan pin has 40% of the period (16 ns),
+counted from the same arrivals.
+
+5. Scan
+=======
+
+The block has full scan with 16 chains, one set for each clock domain and no lockup latch. Chain i runs from scan_in[i]
+to scan_out[i]. The chains are stitched after placement by location, and the flow writes their order. The following
+table gives them for both revisions.
+
+===========  =========  ==============================
+Chains       Clock      Registers a chain
+===========  =========  ==============================
+0 to 13      clk        310 to 312, 4,359 in all
+14           axi_clk    165
+15           rd_clk     251
+===========  =========  ==============================
+
+Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` enables every clock gate, and ``test_mode``
+passes each reset pin straight to its registers, so the tester controls the resets and must hold them inactive while
+shifting. In functional use both pins are held at 0.
+
+6. Views
+========
+
+``make handoff`` builds the views of each revision from its signed-off database, in ``build/handoff/base`` and
+``build/handoff/eco``. None of them is kept in the repository. They are given in the following table.
+
+===========================  ==========================================================================================
+File                         Content
+===========================  ==========================================================================================
+pfe.gds                      the revision's final layout, a copy of the GDS that sign-off checked
+pfe.lef                      abstract: signal and supply pins, obstructions over the whole outline on Metal1 to Metal5
+                             and TopMetal1, nothing on TopMetal2
+pfe_slow.lib, _typ, _fast    timing models of the functional mode at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+pfe.v                        netlist of the routed block
+pfe_slow.spef, _typ, _fast   the sign-off run's extraction of the routed block, one file a corner
+pfe_func.sdc, pfe_shift.sdc  integration constraints of each mode
+pfe_pins.csv                 pin order: each pin's direction, edge, order along the edge, layer and position
+===========================  ==========================================================================================
+
+Each model was written in a session of its own with only its corner's libraries loaded, from the revision's functional
+constraints without ``set_driving_cell``, so that no clock pin's driver is counted into its arcs and no corner takes
+another's clock-to-output. The models and the block's own timing take the cell Liberty that sign-off reads, the
+OpenROAD platform's copy of the IHP SG13G2 cells, whose pin capacitances differ from the kit's own copy.
+
+The SPEF files are the sign-off run's extraction, used only when that run's layout matches the revision's DEF. All
+three come from the kit's nominal extraction rules. The slow and fast files scale capacitance by 1.12 and 0.88 through
+their C_UNIT line, so a reader must take that factor in.
+
+The integration SDC holds the mode's clocks, uncertainties, drivers, loads, case analysis, reset bounds and derates, and
+every port budget referred to the clock pin as section 4 describes. It sets the corner's arrivals from the variable
+``pfe_corner``, which must be set to slow, typ or fast before it is read. It names the block's ports, so a chip reads it
+with the block as the current design.
+
+6.1 What the views leave out
+----------------------------
+
+The views leave out the following.
+
+- The timing models hold the functional mode only. The shift mode is not modelled, and its SDC was only read.
+- The models hold no path inside the block. Crossings between clk and rd_clk are closed inside it, and the bounds on the
+  FIFO synchronizers' first stages (``set_max_delay`` of one clk period) are not in the models nor in the integration
+  SDC.
+- The models hold no clock reconvergence pessimism removal between the block's tree and outside registers.
+- The models' clock-to-output arcs are written without the block's 5% derate. The integration SDC applies it, and a
+  chip's own derates must reach these arcs as well. The setup and hold arcs of the inputs hold the derate already.
+- The models hold no power data, and the views hold no power model.
+- The abstract blocks routing over the whole block on Metal1 to Metal5 and TopMetal1. Its pins carry antenna figures.
+- The netlist leaves out the fill and decap cells.
+- The SPEF holds the block's own nets only, and the integration SDC holds no clock latency of the chip up to the pins.
+
+7. Check of the views
+=====================
+
+``make handoff`` checks the views of each revision. The check reads the abstract, the netlist, the pin table and the
+models, and times each corner's model alone under a wrapper of the same ports with the functional integration SDC. It
+holds each interface's worst setup and hold slack to the block's own timing at that corner. Outputs are held to the
+figures of the sign-off run. Inputs are held to a session on the signed-off database with the constraints and
+parasitics of the sign-off run, because sign-off's table keeps only each register's worst path, which can hide an
+input's path. At each interface's worst input path that session must agree within 2 ps with sign-off's row for the
+same register, or sign-off must list a worse path there.
+
+The model may read at most 0.025 ns better than the block, which covers the interpolation of its tables (0.006 ns
+seen). It may read at most 0.25 ns worse, for two reasons. The models' clock-to-output arcs take their 5% derate at the
+top, with no credit for the common part of the block's tree (clock reconvergence pessimism removal). Sign-off counts an
+output budget from its reference register's late arrival, where the wrapper takes the early mean. Together these came
+to 0.18 ns at slow on both revisions. The following table gives the range of the differences seen, model minus
+reference.
+
+==========  ================================  ================================
+Corner      Base revision, ns                 ECO revision, ns
+==========  ================================  ================================
+slow        -0.180 to +0.006                  -0.180 to +0.005
+typical     -0.117 to +0.003                  -0.117 to +0.003
+fast        -0.082 to +0.004                  -0.082 to +0.004
+==========  ================================  ================================
+
+The inputs agreed within 0.006 ns at every corner of both revisions. The outputs read worse by 0.06 to 0.18 ns, as the
+limits above allow. ``make handoff-check-fails`` runs the same check on a damaged copy of the base views: the fast model
+with the slow corner's delays under the fast corner's name, a TopMetal2 shape and a renamed pin in the abstract, a row
+left out of the pin table, a port left out of one report, a line the report does not have, and the typical corner's
+report missing. It passes only when the check fails and names each fault.
+
+8. What was not checked
+=======================
+
+The following was not checked.
+
+- No chip-level run has timed the block, flat or as a model, so the views have not met a real top.
+- The shift mode was not timed on the views.
+- No router or DRC run has read the abstract, and the GDS copy was not checked again beyond sign-off's DRC and LVS.
+- The SPEF was not extracted again. Its use rests on the layout matching sign-off's byte for byte.
+- The antenna figures of the abstract were not compared with the layout.
