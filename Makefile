@@ -220,22 +220,21 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco
 .PHONY: signoff-base signoff-eco
 
 # Both revisions to GDS, each with the project's own checks and then the
-# whole sign-off run, one run at a time; then the hand-off views.
+# whole sign-off run, one run at a time; then the hand-off views and the
+# port slack of each interface, which reads both.
 signoff: signoff-base signoff-eco
 	$(MAKE) handoff
+	$(MAKE) port-slack port-slack-fails
 
 signoff-base: $(FINAL_GDS) check-targets check-targets-fails scan-shift-routed xcheck xcheck-netlist
 	@mkdir -p $(dir $(SIGNOFF_DIR))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 	$(call verdict,$(SIGNOFF_DIR).log,PASS OPEN)
-	python3 scripts/port_slack.py $(SIGNOFF_DIR) | tee $(SIGNOFF_DIR).ports.txt
 
 signoff-eco: $(ECO_FINAL_GDS) check-targets-eco check-targets-eco-fails eco-budget eco-budget-fails \
              eco-equivalence scan-shift-eco
 	@mkdir -p $(dir $(ECO_SIGNOFF_DIR))
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee $(ECO_SIGNOFF_DIR).log
 	$(call verdict,$(ECO_SIGNOFF_DIR).log,PASS OPEN)
-	python3 scripts/port_slack.py $(ECO_SIGNOFF_DIR) | tee $(ECO_SIGNOFF_DIR).ports.txt
-	$(MAKE) port-slack-fails
 
 FORCE:

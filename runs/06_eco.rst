@@ -49,25 +49,25 @@ Nets rerouted                                 132                133
 
 The following table gives the worst slack of each interface's port paths at the ECO budgets. Before is the base layout,
 timed by ``eco_pins`` on the base's sign-off extraction. After is the ECO layout, timed by ``eco_route`` on its own
-extraction at nominal RC, and by sign-off (``scripts/port_slack.py`` on the run). Setup is at the slow corner and hold at
-the fast one, in ns.
+extraction at nominal RC, and with sign-off's constraints and parasitics (``scripts/port_slack.py``: outputs from the
+run's timing tables, inputs from the hand-off block session on the run). Setup is at the slow corner and hold at the
+fast one, in ns. The flow's stages read the kit's cell Liberty files and sign-off the flow platform's copies, whose pin
+capacitances differ, so the flow's figures read lower than sign-off's.
 
 =============  ==============  ==============  ==============  ================
 Interface      Before, setup   After, setup    Sign-off setup  Sign-off hold
 =============  ==============  ==============  ==============  ================
-pix_* in       +1.772          +1.783          +1.821          +0.228
+pix_* in       +1.772          +1.783          +1.822          +0.228
 pix_ready out  +3.589          +3.619          +3.724          +0.181
 pk_* out       +3.251          +2.713          +2.757          +0.273
-pk_ready in    +1.720          +1.399          +1.447          no row
-axi_* in       +5.038          +5.044          +5.320          +0.122
+pk_ready in    +1.720          +1.399          +1.447          +0.291
+axi_* in       +5.038          +5.044          +5.121          +0.122
 axi_* out      +5.981          +5.998          +6.059          +0.153
 =============  ==============  ==============  ==============  ================
 
 The peak bus lost about 0.5 ns of setup slack to the 700 um of wire from the output stage beside the FIFO SRAMs to the
 east edge, and keeps more than 1.4 ns. The worst ``pk_ready`` path runs from the pin through the moved port buffer (a
-hold delay cell of the base, 0.59 ns with the longer wire) to the load enables of the output stage. In sign-off's
-tables no endpoint's worst hold path starts at ``pk_ready``, so the run gives no figure for it. The ECO stage's own
-timing gives +0.288 ns. Sign-off timed setup at +0.939 ns and hold at +0.108 ns over the whole block, as in run 5: the
+hold delay cell of the base, 0.59 ns with the longer wire) to the load enables of the output stage. Sign-off timed setup at +0.939 ns and hold at +0.108 ns over the whole block, as in run 5: the
 worst paths lie inside the core.
 
 3. Sign-off

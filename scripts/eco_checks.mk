@@ -17,7 +17,7 @@ ECO_BUDGET         = python3 scripts/eco_budget.py --lef $(KIT_LEFS)
 ECO_TARGET_CHECK   = $(TARGET_CHECK) $(TARGET_ARGUMENTS) --revision eco --base-final $(FINAL_DEF) \
                      --floorplan $(FLOORPLAN_DEF)
 
-.PHONY: check-targets-eco-fails eco-budget eco-budget-fails port-slack-fails
+.PHONY: check-targets-eco-fails eco-budget eco-budget-fails port-slack port-slack-fails
 
 # $(1) check output, $(2) list of expected lines: passes only when each of
 # them is found in the output.
@@ -74,14 +74,28 @@ eco-budget-fails: $(FINAL_DEF)
 PORT_SLACK        = python3 scripts/port_slack.py
 BAD_PORT_SLACK   := $(ECO_CHECKS_DIR)/bad_port_slack
 SLOW_TABLE       := timing/func/slow_1p08V_125C/sta.tsv
+FAST_TABLE       := timing/func/fast_1p32V_m40C/sta.tsv
+PORT_SLACK_RUNS  := base=$(BUILD)/signoff/pfe eco=$(BUILD)/signoff/pfe_eco
 
-# A copy of the base run's slow table with one row damaged and no fast
+# Outputs from the sign-off run, inputs from the hand-off block session
+port-slack:
+	@for pair in $(PORT_SLACK_RUNS); do \
+	  revision=$${pair%%=*}; run=$${pair#*=}; \
+	  echo "port-slack: $$revision, $$run"; \
+	  $(PORT_SLACK) $$run $(BUILD)/handoff/$$revision | tee $$run.ports.txt || exit 1; \
+	done
+
+# A copy of the base run with one sign-off row damaged and no fast block
 # table: the script must name both.
 port-slack-fails:
-	@rm -rf $(BAD_PORT_SLACK) && mkdir -p $(dir $(BAD_PORT_SLACK)/$(SLOW_TABLE))
-	sed -f tests/cases/port_slack_faults.sed $(BUILD)/signoff/pfe/$(SLOW_TABLE) > $(BAD_PORT_SLACK)/$(SLOW_TABLE)
-	@if $(PORT_SLACK) $(BAD_PORT_SLACK) > $(BAD_PORT_SLACK)/check.txt 2>&1; then \
+	@rm -rf $(BAD_PORT_SLACK) && mkdir -p $(dir $(BAD_PORT_SLACK)/run/$(SLOW_TABLE)) \
+	  $(dir $(BAD_PORT_SLACK)/run/$(FAST_TABLE)) $(BAD_PORT_SLACK)/block/check
+	sed -f tests/cases/port_slack_faults.sed $(BUILD)/signoff/pfe/$(SLOW_TABLE) > $(BAD_PORT_SLACK)/run/$(SLOW_TABLE)
+	cp $(BUILD)/signoff/pfe/$(FAST_TABLE) $(BAD_PORT_SLACK)/run/$(FAST_TABLE)
+	cp $(BUILD)/handoff/base/check/block_slow.tsv $(BAD_PORT_SLACK)/block/check/
+	@if $(PORT_SLACK) $(BAD_PORT_SLACK)/run $(BAD_PORT_SLACK)/block > $(BAD_PORT_SLACK)/check.txt 2>&1; then \
 	  echo "$@: the script passed a damaged run"; exit 1; fi
-	@grep -q '^FAULT .*unparsed slack row' $(BAD_PORT_SLACK)/check.txt && grep -q '^FAULT no file .*fast' $(BAD_PORT_SLACK)/check.txt || \
+	@grep -q '^FAULT .*unparsed slack row' $(BAD_PORT_SLACK)/check.txt && \
+	  grep -q '^FAULT no file .*block_fast.tsv' $(BAD_PORT_SLACK)/check.txt || \
 	  { echo "$@: a fault was not named"; cat $(BAD_PORT_SLACK)/check.txt; exit 1; }
 	@grep '^FAULT' $(BAD_PORT_SLACK)/check.txt

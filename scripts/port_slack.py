@@ -2,16 +2,19 @@
 # ===========================================================================
 # port_slack.py  Worst port slack of each interface from sign-off
 # ===========================================================================
-"""Usage: port_slack.py RUN_FOLDER [--rst]
+"""Usage: port_slack.py RUN_FOLDER BLOCK_FOLDER [--rst]
 
-Reads timing/func/CORNER/sta.tsv of a sign-off run: setup at the slow corner,
-hold at the fast one."""
+Setup at the slow corner, hold at the fast one. Outputs come from the
+sign-off run's timing/func/CORNER/sta.tsv, whose rows end at each port.
+Those rows keep only each register's worst path, which can hide an input's,
+so inputs come from the hand-off block session (check/block_CORNER.tsv),
+which times every port with sign-off's constraints and parasitics."""
 
 import argparse
 import os
 import sys
 
-CORNERS = (('setup', 'max', 'slow_1p08V_125C'), ('hold', 'min', 'fast_1p32V_m40C'))
+CORNERS = (('setup', 'max', 'slow_1p08V_125C', 'slow'), ('hold', 'min', 'fast_1p32V_m40C', 'fast'))
 
 # name, side of the path that the port is on, port prefixes
 INTERFACES = (
@@ -34,7 +37,7 @@ def port_of(name, prefixes):
 
 
 def read_rows(path, side):
-    """Slack rows of one kind: (slack, endpoint, startpoint)."""
+    """Sign-off slack rows of one kind: (slack, endpoint, startpoint)."""
     rows = []
     with open(path) as table:
         for number, line in enumerate(table, 1):
@@ -53,22 +56,55 @@ def read_rows(path, side):
     return rows
 
 
+def read_block(path, check):
+    """Block session rows of one check: (slack, endpoint, port), ports with no path left out."""
+    rows = []
+    ended = False
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.rstrip('\n').split('\t')
+            try:
+                if (fields[0] == 'corner' and len(fields) == 2) or (fields[0] == 'clocks' and len(fields) == 5):
+                    continue
+                if fields[0] == 'end':
+                    ended = True
+                    continue
+                if fields[0] != 'port' or len(fields) != 6:
+                    raise ValueError('unknown line')
+                if fields[2] == 'input' and fields[3] == check and fields[4] != 'none':
+                    rows.append((float(fields[4]), fields[5], fields[1]))
+            except ValueError as error:
+                faults.append('%s:%d: unparsed line (%s)' % (path, number, error))
+    if not ended:
+        faults.append('%s has no end line, so it may be cut short' % path)
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('run')
+    parser.add_argument('block')
     parser.add_argument('--rst', action='store_true', help='a list-table for the documents')
     arguments = parser.parse_args()
 
     results = {}
-    for check, side, corner in CORNERS:
+    for check, side, corner, short in CORNERS:
         path = os.path.join(arguments.run, 'timing', 'func', corner, 'sta.tsv')
-        if not os.path.isfile(path):
-            faults.append('no file %s' % path)
+        block = os.path.join(arguments.block, 'check', 'block_%s.tsv' % short)
+        for needed in (path, block):
+            if not os.path.isfile(needed):
+                faults.append('no file %s' % needed)
+        if not os.path.isfile(path) or not os.path.isfile(block):
             continue
         rows = read_rows(path, side)
+        inputs = read_block(block, check)
         for name, where, prefixes in INTERFACES:
-            found = [(slack, end, start) for slack, end, start in rows
-                     if port_of(start if where == 'start' else end, prefixes)]
+            if where == 'start':
+                found = [(slack, end, port) for slack, end, port in inputs if port_of(port, prefixes)]
+            else:
+                found = [(slack, end, start) for slack, end, start in rows if port_of(end, prefixes)]
+            if not found:
+                faults.append('%s: no %s path at %s' % (name, check, corner))
             results[(name, check)] = min(found) if found else None
     report(results, arguments.rst)
     for text in faults:
@@ -97,9 +133,6 @@ def report(results, rst):
             for check in ('setup', 'hold'):
                 slack, path = cell(name, check)
                 print('port_slack: %-14s %-5s %8s  %s' % (name, check, slack, path))
-    if any(value is None for value in results.values()):
-        print('port_slack: "no row" means that no endpoint\'s worst path starts at these ports, so the run reports '
-              'none of their paths')
 
 
 if __name__ == '__main__':
