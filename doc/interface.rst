@@ -14,7 +14,8 @@ This document gives what is seen at the ports and through the registers. The fun
 ========
 
 The ports are listed in the following table. Every data and valid input enters a flop next to its pin, through at most
-the one gate of that flop's load condition, and every output comes straight from a flop.
+the one gate of that flop's load condition, and every output comes straight from a flop. The edges are those of the base
+revision. In the ECO revision the three peak ports are on the east edge, and every port behaves as given here.
 
 ================  ===  =====  ========  =====  ==================================================================
 Port              Dir  Width  Clock     Edge   Function

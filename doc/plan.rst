@@ -218,3 +218,30 @@ pins included, must be 3.0 ns or less at the slow corner. Each clock gets a plac
 1 mm apart with taps at each macro column and at the east end, and the tree builder works below the taps. The budget is
 1.0 ns for the trunk and 1.6 ns below the taps. ``axi_clk`` is padded to the ``clk`` latency, since the two are aligned at
 the pins.
+
+8. ECO revision
+===============
+
+A revised top floorplan moves the readout serializer east of the block. It needs a package change that is not yet
+approved, so the block is delivered in two revisions from the same frozen RTL, netlist and clock trees. In the ECO
+revision the peak bus (``pk_data[63:0]``, ``pk_valid``, ``pk_ready``) leaves on the east edge, and the budgets of the
+following table change. Every other budget, and the ``shift`` mode, are those of the base.
+
+==============================  ========  ===================  ====================  ========================
+Interface                       Clock     Input delay, max     Output delay, max     Internal budget at slow
+==============================  ========  ===================  ====================  ========================
+pix_data, valid, sof, eor       clk       3.9 ns (55%)         .                     3.0 ns, pin to flop
+pk_data, pk_valid               rd_clk    .                    5.5 ns (55%)          4.2 ns
+pk_ready                        rd_clk    5.5 ns (55%)         .                     4.2 ns
+==============================  ========  ===================  ====================  ========================
+
+The peak pins stand on the Metal3 tracks of the east edge, in the base's order read counterclockwise, below the east
+line-buffer column and its halo, beginning 10 um above the core's lower edge, the point of the edge nearest the output
+stage. The output stage stays beside the FIFO SRAMs, about 700 um from the new pins, and the port buffers move to the
+pins. The 3.0 ns left to the pixel inputs is met as it stands, since their flops are placed at the pins.
+
+The ECO is a script on the routed base database. The clock buffers, the SRAM placement and every other pin keep their
+places, the clock trees are neither rebuilt nor repaired, and at most 3% of the base's placed standard cells (959 of
+31,980) may be added or moved. A new flop would join an existing clock leaf and scan chain. The ECO's netlist is proved
+equal to the frozen RTL, and the revision is signed off against the same limits as the base, with the frozen items
+compared with the base layout.
