@@ -9,7 +9,9 @@ Poorwill-PFE design review
 The plan was checked against the requirements before design work, by working concrete cases through it. Each row of the
 following table gives a failing case that was found, its severity, the fix now in the specification, and the test or run
 that covers it. Test names refer to the runs of the top-level testbench (tb/README.rst). A row whose cover has not run yet
-says so.
+says so. Rows R1 to R8 come from the review of the plan, C1 and C2 from a second review of the reset and crossing
+design, and C3 to C5 from a review of the ECO revision's plan (specification, section 8), made on the requirements and
+the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +94,28 @@ says so.
      - THRESHOLD, FACTOR and the counters are cleared synchronously, from a reset whose assertion and release are both
        synchronized to their own clock, so the crossing paths are timed for the clear.
      - bench ``test=reset_axi`` and ``test=reset_core``; timing of the crossing paths in ``func``.
+   * - C3
+     - The plan does not say which corner's mean clock arrival the port budgets count from. Tied to the slow corner's
+       (about 2.6 ns), all 65 moved peak outputs of the ECO read a false hold miss of about 0.85 ns at the fast corner,
+       which delay cells would mend with about 200 of the 959 cells allowed; tied to the fast one, the 3.9 ns pixel
+       budget is checked 1.3 ns too loosely at slow.
+     - medium
+     - The constraints name the register nearest the mean arrival of each clock as the reference pin of every port
+       delay, so each corner counts from its own mean (specification, section 5).
+     - sign-off ``sdc`` and ``clocks`` in runs 5 and 6 (each corner timed from its reference register); the mean
+       arrivals per corner in doc/integration.rst, section 3.2.
+   * - C4
+     - The plan names no views for the ECO revision. An integrator using the base timing model for it gets ``pk_data``
+       about 0.5 ns early, with 66 pins on the wrong edge, and two abstracts both called ``pfe`` replace each other in
+       one library.
+     - medium
+     - Each revision gets its own GDS, abstract, timing models, netlist, parasitics, constraints and pin order, and a
+       chip's library holds the one revision that its package chooses (specification, section 8).
+     - ``make handoff``: the views of each revision in their own folder, each model checked against that revision's
+       own timing; doc/integration.rst, section 1.
+   * - C5
+     - The interface document says that every port of the ECO revision behaves as in the base, where its inputs and
+       ready enter flops at their pins, but the ECO keeps the peak output stage about 700 um from the new pins.
+     - low
+     - The interface document says where the ECO's output stage stands and that its timing views include the wire.
+     - port slack of the ECO revision in runs/06_eco.rst (``pk_*`` out, ``pk_ready`` in) and the ECO's own views.

@@ -15,7 +15,9 @@ This document gives what is seen at the ports and through the registers. The fun
 
 The ports are listed in the following table. Every data and valid input enters a flop next to its pin, through at most
 the one gate of that flop's load condition, and every output comes straight from a flop. The edges are those of the base
-revision. In the ECO revision the three peak ports are on the east edge, and every port behaves as given here.
+revision. In the ECO revision the three peak ports are on the east edge, and every port behaves as given here, but the
+peak output stage stays beside the FIFO SRAMs, about 700 um from those pins. Its flops drive the pins through that wire,
+and ``pk_ready`` reaches their load enables through it, which the ECO revision's own timing views include.
 
 ================  ===  =====  ========  =====  ==================================================================
 Port              Dir  Width  Clock     Edge   Function

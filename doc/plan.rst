@@ -171,7 +171,9 @@ In ``shift`` the three clocks run at 25 MHz (40 ns), ``scan_en`` and ``test_mode
 40% of the period. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
 
 The port budgets of ``func`` are in the following table. External delays count from the mean clock arrival at the block's
-registers. Drivers are sg13g2_buf_4 and loads 15 fF on every port.
+registers. The constraints name, for each clock, the register whose arrival lies nearest that mean, as the reference pin
+of every port delay, so the reference follows the tree's arrival at each corner and each corner is timed from its own
+mean. Drivers are sg13g2_buf_4 and loads 15 fF on every port.
 
 ==============================  ========  ===================  ====================  ========================
 Interface                       Clock     Input delay, max     Output delay, max     Internal budget at slow
@@ -239,6 +241,10 @@ The peak pins stand on the Metal3 tracks of the east edge, in the base's order r
 line-buffer column and its halo, beginning 10 um above the core's lower edge, the point of the edge nearest the output
 stage. The output stage stays beside the FIFO SRAMs, about 700 um from the new pins, and the port buffers move to the
 pins. The 3.0 ns left to the pixel inputs is met as it stands, since their flops are placed at the pins.
+
+Each revision has its own views for chip integration: GDS, abstract, a timing model per corner, netlist, parasitics,
+constraints and pin order. Both hold the cell ``pfe``, so a chip's library holds the views of the one revision that its
+package chooses, never both.
 
 The ECO is a script on the routed base database. The clock buffers, the SRAM placement and every other pin keep their
 places, the clock trees are neither rebuilt nor repaired, and at most 3% of the base's placed standard cells (959 of
