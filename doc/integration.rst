@@ -12,7 +12,8 @@ the SRAM placement and every pin but those of the peak bus. Ports, registers and
 Poorwill-PFE interface document, and the function, floorplan and clocking in the Poorwill-PFE peak finder specification.
 
 Figures of the base revision come from its sign-off run (runs/05_signoff.rst), those of the ECO revision from its own
-(runs/06_eco.rst), and both from ``make handoff`` on each run's layout and parasitics.
+(runs/06_eco.rst), and both from ``make handoff`` on each run's layout and parasitics. The release build of 1.0
+(runs/07_release.rst) made the same layouts byte for byte and gave the same figures and view checks.
 
 1. Revisions
 ============

@@ -19,9 +19,12 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 4      detailed route      +0.664    0          -0.015    0         .          31843  420,652     04_seed_entries.rst
 5      sign-off, whole     +0.939    0          +0.108    0         0          31980  420,652     05_signoff.rst
 6      ECO, sign-off       +0.939    0          +0.108    0         0          31980  420,652     06_eco.rst
+7      release, base       +0.939    0          +0.108    0         0          31980  420,652     07_release.rst
+8      release, ECO        +0.939    0          +0.108    0         0          31980  420,652     07_release.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
 ideal clocks, so their hold figures are before any hold repair. Run 3 gives the sign-off command's timing of its routed
 layout; run 4 gives the router's own figures with parasitics extracted at nominal RC, before sign-off. Run 6 is the ECO
-revision on the routed database of run 5, with 66 cells moved and none added.
+revision on the routed database of run 5, with 66 cells moved and none added. Runs 7 and 8 rebuilt both revisions from a
+clean clone for release 1.0; their layouts are byte for byte those of runs 5 and 6.
