@@ -25,3 +25,11 @@ SCAN_SHIFT_SIMULATION = $(SIMULATOR) --seed 1 --timescale 1ns/10ps -nospecify +i
 # $(1) design files, $(2) seed
 XCHECK_SIMULATION = $(SIMULATOR) --seed $(2) --timescale 1ns/1ps -nospecify --top xcheck_tb \
                   scripts/xcheck.sv $(1) $(KIT_CELL_PRIMITIVES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS)
+
+# ---------------------------------------------------------------------------
+# Top-level bench in four states: RTL with the kit's cell and SRAM models
+# ---------------------------------------------------------------------------
+
+# $(1) design and bench files, $(2) run name
+BENCH_FOUR_STATE_SIMULATION = $(SIMULATOR) --seed 1 --timescale 1ns/1ps -nospecify --top pfe_tb \
+                  $(KIT_CELL_PRIMITIVES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(1) +test=$(2)
