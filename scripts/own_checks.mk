@@ -136,3 +136,23 @@ xcheck-netlist: $(SYNTH_DIR)/pfe.v scripts/xcheck.sv
 	mkdir -p $(XCHECK_DIR)_netlist
 	cp $(SYNTH_DIR)/pfe.v $(XCHECK_DIR)_netlist/pfe.v
 	$(call expect_pass,XCHECK,$(call XCHECK_SIMULATION,$(XCHECK_DIR)_netlist/pfe.v,1),$(XCHECK_DIR)_netlist/seed_1.log)
+
+# ---------------------------------------------------------------------------
+# Top-level bench in the four-state simulator
+# ---------------------------------------------------------------------------
+
+# The bench's runs, as design.json lists them for sign-off's two-state run
+BENCH_FILES     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+                     $(DESIGN_JSON) 2>/dev/null)
+BENCH_RUNS      := $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in \
+                     json.load(open(sys.argv[1]))["bench"]["plusargs"] if arg.startswith("+test=")))' $(DESIGN_JSON) 2>/dev/null)
+BENCH_FOUR_DIR  := $(OWN_CHECKS_DIR)/bench_four_state
+
+.PHONY: bench-four-state $(addprefix bench-four-state-,$(BENCH_RUNS))
+
+bench-four-state: $(addprefix bench-four-state-,$(BENCH_RUNS))
+
+$(addprefix bench-four-state-,$(BENCH_RUNS)): bench-four-state-%: $(RTL_FILES) $(BENCH_FILES)
+	@test -n "$(BENCH_RUNS)" || { echo "$@: no bench runs in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(BENCH_FOUR_DIR)
+	$(call expect_pass,BENCH,$(call BENCH_FOUR_STATE_SIMULATION,$(RTL_FILES) $(BENCH_FILES),$*),$(BENCH_FOUR_DIR)/$*.log)
