@@ -96,8 +96,7 @@ The verdict lines of the ECO's release run are given below.
    SIGNOFF PASS pfe_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The DRC check took 905 s and 832 s in the release runs against 2,310 s and 2,626 s in the runs with --record, on the
-same GDS files. Other jobs shared the machine during part of the runs with --record, and the cause of the difference
-was not looked into further. Not run in the release runs: the project's own
-scripts, which ran in the make signoff of step 2. The bench's
-eleven runs in the four-state simulator, which ``make signoff`` does not run, passed afterwards on the release commit
-(``make bench-four-state``).
+same GDS files. Other jobs shared the machine during part of the runs with --record, and the cause of the difference was
+not looked into further. Not run in the release runs: the project's own scripts, which ran in the make signoff of step
+2. The bench's eleven runs in the four-state simulator, which ``make signoff`` does not run, passed afterwards on the
+release commit (``make bench-four-state``).
