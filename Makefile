@@ -26,7 +26,7 @@ RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load
 
 include tools/tools.mk
 
-.PHONY: all synth signoff floorplan scan_swap power_grid place_global scan_stitch place_detail timing \
+.PHONY: all synth signoff floorplan scan_swap power_grid place_global scan_stitch place_detail timing spares \
         ci-flow check-floorplan check-floorplan-fails check-constraints-fails equivalence picture \
         early signoff-early bench ci-targets model-test cases-check clean-flow FORCE
 
@@ -136,6 +136,7 @@ $(eval $(call layout_stage,place_global,$(FLOW_DIR)/power_grid.odb,$(FLOW_DIR)/p
 $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/place_global.odb,$(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,place_detail,$(FLOW_DIR)/scan_stitch.odb,$(FLOW_DIR)/place_detail.odb))
 $(eval $(call layout_stage,timing,$(FLOW_DIR)/place_detail.odb,$(FLOW_DIR)/timing.passed))
+$(eval $(call layout_stage,spares,$(FLOW_DIR)/place_detail.odb,$(FLOW_DIR)/spares.odb))
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
@@ -180,7 +181,7 @@ check-constraints-fails: $(SYNTH_DIR)/pfe.v
 # CI flow and equivalence
 # ---------------------------------------------------------------------------
 
-ci-flow: $(FLOW_DIR)/timing.passed check-floorplan check-floorplan-fails check-constraints-fails
+ci-flow: $(FLOW_DIR)/timing.passed $(FLOW_DIR)/spares.odb check-floorplan check-floorplan-fails check-constraints-fails
 	@cat $(SYNTH_DIR)/runtime.txt $(FLOW_DIR)/*.runtime
 	@grep -h "^timing:" $(FLOW_DIR)/timing.log
 
@@ -213,6 +214,7 @@ include flow/eco.mk
 include scripts/eco_checks.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
+include scripts/capacitance.mk
 
 SIGNOFF_DIR    := $(BUILD)/signoff/pfe
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco
@@ -226,7 +228,8 @@ signoff: signoff-base signoff-eco
 	$(MAKE) handoff
 	$(MAKE) port-slack port-slack-fails
 
-signoff-base: $(FINAL_GDS) check-targets check-targets-fails scan-shift-routed xcheck xcheck-netlist
+signoff-base: $(FINAL_GDS) check-targets check-targets-fails scan-shift-routed scan-shift-spare-fails xcheck xcheck-netlist \
+              equivalence-routed
 	@mkdir -p $(dir $(SIGNOFF_DIR))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 	$(call verdict,$(SIGNOFF_DIR).log,PASS OPEN)

@@ -7,7 +7,7 @@ GDS_MERGE       = python3 flow/merge_gds.py
 TARGET_CHECK    = python3 scripts/check_targets.py
 
 BACKEND_DIR    ?= $(BUILD)/backend
-PLACED_DB      ?= $(FLOW_DIR)/place_detail.odb
+PLACED_DB      ?= $(FLOW_DIR)/spares.odb
 FLOORPLAN_DEF  ?= $(FLOW_DIR)/floorplan.def
 SHIFT_SDC      ?= constraints/pfe_shift.sdc
 KIT_FLOW       ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -18,7 +18,7 @@ FINAL_GDS      := $(BACKEND_DIR)/final.gds
 BACKEND         = BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLACED_DB=$(PLACED_DB) $(LAYOUT_TOOL)
 
 .PHONY: backend cts cts_repair route_global route_detail route_eco finish gds clock-reports check-targets \
-        check-targets-fails backend-picture clean-backend
+        check-targets-fails backend-picture fill-trial equivalence-routed clean-backend
 
 backend: check-targets
 
@@ -121,6 +121,44 @@ check-targets-fails: $(CLOCK_REPORTS) $(FINAL_GDS)
 	    grep -qF -- "$$expected" $(BAD_TARGETS)/check.txt || { echo "not reported: $$expected"; missing=1; }; \
 	  fi; done < tests/cases/targets_faults.expected; \
 	grep '^FAULT\|^check_targets' $(BAD_TARGETS)/check.txt; exit $$missing
+
+# ---------------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ---------------------------------------------------------------------------
+
+# The routed netlist holds the spare cells, whose outputs are open.
+equivalence-routed: EQUIVALENCE_DIR = $(shell realpath -m $(BUILD))/routed_equivalence
+equivalence-routed: $(BACKEND_DIR)/final.odb $(SYNTH_DIR)/pfe.v
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	cp $(BACKEND_DIR)/final_equivalence.v $(EQUIVALENCE_DIR)/inputs/pfe_equivalence.v
+	$(EQUIVALENCE_REFERENCE)
+	$(EQUIVALENCE_JOB)
+	$(EQUIVALENCE)
+
+# ---------------------------------------------------------------------------
+# Fill trial
+# ---------------------------------------------------------------------------
+
+# A layout routed without fill (the route_eco database of release 1.0,
+# given as FILL_TRIAL_DB) filled with decap cells after routing, merged to
+# GDS and judged by sign-off's rule decks alone. It shows why the fill now
+# goes in ahead of detailed routing; its layout is not the block's.
+FILL_TRIAL_DIR := $(BUILD)/fill_trial
+
+$(FILL_TRIAL_DIR)/final.odb: $(FILL_TRIAL_DB) flow/fill_trial.tcl
+	@test -f "$(FILL_TRIAL_DB)" || { echo "fill-trial: give FILL_TRIAL_DB, a database routed without fill"; exit 1; }
+	@mkdir -p $(@D)
+	TRIAL_DB=$(FILL_TRIAL_DB) TRIAL_DIR=$(FILL_TRIAL_DIR) $(BACKEND) flow/fill_trial.tcl 2>&1 | tee $(FILL_TRIAL_DIR)/fill_trial.log
+
+$(FILL_TRIAL_DIR)/final.gds: $(FILL_TRIAL_DIR)/final.odb flow/merge_gds.py
+	$(GDS_MERGE) --def $(FILL_TRIAL_DIR)/final.def --lef $(KIT_LEFS) --map $(LAYER_MAP) --gds $(KIT_GDS) \
+	  --allow-empty '$(EMPTY_CELLS)' --out $@ 2>&1 | tee $(FILL_TRIAL_DIR)/gds.log
+
+fill-trial: $(FILL_TRIAL_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FILL_TRIAL_DIR) -j $(THREADS) --only drc \
+	  --out $(FILL_TRIAL_DIR)/signoff 2>&1 | tee $(FILL_TRIAL_DIR)/signoff.log
 
 # ---------------------------------------------------------------------------
 # Picture

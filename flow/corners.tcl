@@ -120,6 +120,16 @@ proc hold_cell_count {} {
   return $count
 }
 
+# Decap and fill cells
+proc fill_count {} {
+  global fill_cells
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} { incr count }
+  }
+  return $count
+}
+
 # Markers in a report of the router's checker; a report that holds text
 # but no marker it can read stops the stage.
 proc count_markers {path} {

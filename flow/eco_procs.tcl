@@ -66,5 +66,6 @@ proc net_signatures {} {
 }
 
 proc is_filler {master} {
-  return [string match sg13g2_fill_* $master]
+  global fill_cells
+  return [expr {[lsearch -exact $fill_cells $master] >= 0}]
 }

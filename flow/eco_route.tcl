@@ -13,22 +13,23 @@ set_dont_use $backend_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ---------------------------------------------------------------------------
+# Decap and fill
+# ---------------------------------------------------------------------------
+
+# As in the base, ahead of the router, so that it sees the decap cells'
+# Metal1. Gaps that no cell changed get the base's cells again.
+filler_placement -prefix FILLER_ $fill_cells
+global_connect
+check_placement -verbose
+set decaps [cell_count $decap_pattern]
+puts "eco_route: $decaps decap cells and [expr {[fill_count] - $decaps}] fill cells"
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
 set route_limit 3600
 detailed_route -output_drc $backend_dir/eco_route_drc.rpt -droute_time_limit $route_limit -verbose 1
-
-# ---------------------------------------------------------------------------
-# Filler
-# ---------------------------------------------------------------------------
-
-# Plain fill cells only, as in the base: the decap cells break the kit's
-# Metal1 spacing.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement -prefix FILLER_ $fill_cells
-global_connect
-check_placement -verbose
 
 # ---------------------------------------------------------------------------
 # Checks

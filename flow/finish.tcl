@@ -9,20 +9,20 @@ read_backend_stage $backend_dir/route_eco.odb {slow}
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
-# Filler
+# Fill
 # ---------------------------------------------------------------------------
 
-# Plain fill cells only: the decap cells break the kit's Metal1 spacing.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement -prefix FILLER_ $fill_cells
-global_connect
+# Decap and fill cells were placed ahead of detailed routing. A second
+# fill finds any site left free.
 check_placement -verbose
-
-set fillers 0
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} { incr fillers }
+set decaps [cell_count $decap_pattern]
+set fill [fill_count]
+filler_placement -prefix UNFILLED_ $fill_cells
+set unfilled [expr {[fill_count] - $fill}]
+puts "finish: $decaps decap cells, [expr {$fill - $decaps}] fill cells, $unfilled gaps left unfilled"
+if {$unfilled > 0} {
+  error "finish: $unfilled gaps were left without fill"
 }
-puts "finish: $fillers filler cells"
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -47,6 +47,13 @@ puts "finish: [llength $clashes] nets named as instances"
 
 save_backend_stage final
 write_verilog $backend_dir/final.v
+
+# The equivalence netlist drops the scan outputs, which the RTL ties low,
+# after the database is saved.
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog $backend_dir/final_equivalence.v
 
 if {$violations > 0 || $antennas > 0 || $wiring > 0 || [llength $clashes] > 0} {
   error "finish: the final layout is not clean"

@@ -11,6 +11,20 @@ set block [ord::get_db_block]
 set_dont_use $backend_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# ---------------------------------------------------------------------------
+# Decap and fill
+# ---------------------------------------------------------------------------
+
+# The decap cells' supply shapes cover much of their Metal1, so they are
+# placed before the router draws any wire beside them.
+filler_placement -prefix FILLER_ $fill_cells
+global_connect
+puts "route_detail: [cell_count $decap_pattern] decap cells and [expr {[fill_count] - [cell_count $decap_pattern]}] fill cells"
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
 # A route that has not closed within the hour is stopped with its
 # violations left, and the stage fails on them below.
 set route_limit 3600

@@ -28,9 +28,14 @@ puts [timing_line "route_eco: routed, before"]
 set hold_margin 0.05
 set holds [hold_cell_count]
 
+# The fill leaves no free site, so it is taken out for the repair and put
+# back, unchanged wherever no cell was added, before the new wires.
+remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.2
 detailed_placement
+filler_placement -prefix FILLER_ $fill_cells
+global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $backend_dir/congestion_eco.rpt
 puts "route_eco: [expr {[hold_cell_count] - $holds}] hold cells from repair"

@@ -63,6 +63,11 @@ set signal_layers       Metal1-Metal5
 set track_x_pitch       0.48
 set track_y_pitch       0.42
 
+# Fill ahead of detailed routing, widest first: decap cells of seven and
+# four sites, then plain fill for the gaps of one to three sites.
+set fill_cells          {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_pattern       {sg13g2_decap_*}
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
@@ -75,6 +80,30 @@ set scan_chain_count    16
 set buffer_pattern      {sg13g2_buf_*}
 set inverter_pattern    {sg13g2_inv_*}
 set tie_pattern         {sg13g2_tie*}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Clusters on a diamond lattice, so that every logic cell lies within the
+# reach of a cluster's centre (Manhattan), with the cluster's cells at most
+# 100 um from its first cell. doc/plan.rst derives the reach.
+set spare_reach         175.0
+set spare_search        100.0
+set spare_trunk_strip   60.0
+set spare_flop_pattern  {sg13g2_sdf*}
+set spare_tie_cell      sg13g2_tielo
+set spare_tie_fanout    8
+set spare_mix {
+  sg13g2_inv_2      1
+  sg13g2_nand2_2    1
+  sg13g2_nor2_2     1
+  sg13g2_o21ai_1    1
+  sg13g2_a22oi_1    1
+  sg13g2_xnor2_1    1
+  sg13g2_mux2_2     1
+  sg13g2_sdfrbpq_1  1
+}
 
 # ---------------------------------------------------------------------------
 # Timing, repair and report

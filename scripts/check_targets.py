@@ -32,6 +32,8 @@ EAST_COLUMN_SRAMS     = 4
 CHIP_LAYERS           = ('TopMetal2', 'TopVia2')
 CLOCK_PORTS           = ('clk', 'axi_clk', 'rd_clk')
 CLOCK_PINS            = ('CLK', 'A_CLK', 'B_CLK')
+TIE_CELL_PREFIX       = 'sg13g2_tie'
+SPARE_PREFIX          = 'spare_'
 CLOCK_GATES           = ('sg13g2_slgcp_1', 'sg13g2_lgcp_1')
 
 # Port budgets of the func SDC in ns, base and ECO revision. The AXI clock
@@ -340,14 +342,18 @@ def check_chip_layers(final, chip_vias, gds, layer_map):
 # ---------------------------------------------------------------------------
 
 def clock_pins(final):
-    """Clock pins of registers and macros in the final layout."""
+    """Clock pins of registers and macros in the final layout. The clock
+    pins of spare registers, tied low by a tie cell, belong to no tree and
+    are counted apart."""
     pins = set()
+    tied = set()
     for connections in final.nets.values():
+        held = any(final.components.get(component, '').startswith(TIE_CELL_PREFIX) for component, _ in connections)
         for component, pin in connections:
             if component == 'PIN' or pin not in CLOCK_PINS or final.components.get(component) in CLOCK_GATES:
                 continue
-            pins.add('%s/%s' % (component, pin))
-    return pins
+            (tied if held else pins).add('%s/%s' % (component, pin))
+    return pins, tied
 
 
 def read_report(path, mode, corner):
@@ -418,7 +424,11 @@ def sdc_slew_limit(path):
 
 
 def check_clocks(final, directory, modes, corners):
-    expected = clock_pins(final)
+    expected, tied = clock_pins(final)
+    print('clocks: %d clock pins in the trees, %d tied low (spare registers)' % (len(expected), len(tied)))
+    for pin in sorted(tied):
+        if not pin.startswith(SPARE_PREFIX):
+            fault('clocks: clock pin %s is tied low, but its cell is not a spare' % pin)
     macros = {name for name, master in final.components.items() if master.startswith('RM_IHPSG13')}
     for mode, sdc in modes:
         limit = sdc_slew_limit(sdc)

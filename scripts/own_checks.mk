@@ -21,7 +21,7 @@ KIT_SRAM_MODELS     := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bis
 
 include tools/own_checks_tools.mk
 
-.PHONY: scan-shift scan-shift-fails scan-shift-routed xcheck xcheck-fails xcheck-netlist
+.PHONY: scan-shift scan-shift-fails scan-shift-routed scan-shift-spare-fails xcheck xcheck-fails xcheck-netlist
 
 # $(1) verdict word, $(2) command, $(3) log. Passes on exit 0 with the
 # bench's PASS line; a crash, time-out or missing line fails.
@@ -91,6 +91,19 @@ scan-shift-fails: $(SCAN_SHIFT_DB)
 	@awk '/^scan_shift: +[0-9]+ +[a-z_]+ +[0-9]+/ { chains++; if (($$2 <= 1) != ($$7 > 0)) wrong++ } \
 	      END { if (chains == 0 || wrong) { print "scan-shift-fails: mismatches not on chains 0 and 1 alone"; exit 1 } \
 	            print "scan-shift-fails: mismatches on chains 0 and 1 alone, of " chains }' $(SCAN_SHIFT_BAD_DIR)/shift.log
+
+# A spare register whose scan enable leaves its tie cell, in a copy of the
+# routed netlist, must be reported as a scan flop in no chain.
+SCAN_SPARE_BAD_DIR = $(OWN_CHECKS_DIR)/scan_spare_fails
+
+scan-shift-spare-fails: $(ROUTED_DB)
+	rm -rf $(SCAN_SPARE_BAD_DIR)
+	mkdir -p $(SCAN_SPARE_BAD_DIR)
+	sed -f tests/cases/scan_spare_faults.sed $(ROUTED_NETLIST) > $(SCAN_SPARE_BAD_DIR)/pfe.v
+	cp $(SCAN_SHIFT_CHAINS) $(SCAN_SPARE_BAD_DIR)/scan_chains.tsv
+	@if $(call SCAN_SHIFT_PREPARE,$(SCAN_SPARE_BAD_DIR),$(SCAN_SPARE_BAD_DIR)/pfe.v) > $(SCAN_SPARE_BAD_DIR)/prepare.log 2>&1; then \
+	  echo "$@: a spare register with a live scan enable was let off"; exit 1; fi
+	grep "1 scan flops in no chain, such as \['spare_00_sdfrbpq_0'\]" $(SCAN_SPARE_BAD_DIR)/prepare.log
 
 # ---------------------------------------------------------------------------
 # Four-state check

@@ -87,6 +87,9 @@ def reference(statement, index):
     return value, index + 1
 
 
+SPARE_PREFIX = 'spare_'
+
+
 class Netlist:
     def __init__(self, path):
         self.cells = {}
@@ -216,7 +219,20 @@ def check_chains(netlist, chains, chain_count):
                 errors.append('chain %d position %d: %s is %s in the netlist, %s in the table'
                               % (chain, position, instance, netlist.cells.get(instance, 'missing'), cell))
 
-    left_out = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and name not in seen]
+    # Spare registers stay out of the chains with their clock, scan enable
+    # and scan data pins on tie cells; any other scan flop must be in one.
+    tie_nets = {pins.get('L_LO') for name, pins in netlist.pins.items() if netlist.cells[name].startswith('sg13g2_tielo')}
+    left_out = []
+    spares = 0
+    for name, cell in netlist.cells.items():
+        if not SCAN_FLOP.match(cell) or name in seen:
+            continue
+        tied = all(netlist.pins[name].get(pin) in tie_nets for pin in ('CLK', 'SCE', 'SCD'))
+        if name.startswith(SPARE_PREFIX) and tied:
+            spares += 1
+        else:
+            left_out.append(name)
+    print('scan_shift: %d spare registers outside the chains, clock and scan pins tied low' % spares)
     if left_out:
         errors.append('%d scan flops in no chain, such as %s' % (len(left_out), left_out[:5]))
     plain = ['%s (%s)' % (name, cell) for name, cell in netlist.cells.items()

@@ -12,10 +12,13 @@ related_clocks = [["clk", "axi_clk"]]
 # Flow results
 # ---------------------------------------------------------------------------
 
+[vars]
+layout = "build/backend"             # the fill trial names its own folder
+
 [files]
 synth = "build/synth/pfe.v"
-def   = "build/backend/final.def"
-gds   = "build/backend/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

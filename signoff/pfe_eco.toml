@@ -50,11 +50,12 @@ except = ["pk_data*", "pk_valid", "pk_ready",
           "output172", "output173", "output174", "output175", "output176", "output177"]
 reason = "the peak bus moves to the east edge in the revised top floorplan, and its port buffers move beside the new pins"
 
-# At most 3% of the base's 31,980 placed standard cells, fillers aside
+# At most 3% of the base's 32,879 placed standard cells, spares and their
+# tie cells included, fill and decap cells aside
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_moved"
-max    = 959
+max    = 986
 
 # ---------------------------------------------------------------------------
 # Ports

@@ -5,3 +5,6 @@
 0,/ROUTED Metal3 /s//ROUTED TopMetal2 /
 # pk_data[0] moved east of pk_ready, out of the base order.
 /^    - pk_data\[0\] + NET /,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 2270400 360 )/
+# The spare register of the first cluster renamed, as a functional register
+# whose clock pin is tied low.
+s/spare_00_sdfrbpq_0/u_stray_register/g
