@@ -28,8 +28,9 @@ HANDOFF_FILES = pfe.gds pfe.lef pfe.v pfe_pins.csv $(foreach mode,$(HANDOFF_MODE
                 $(foreach corner,$(HANDOFF_CORNERS),pfe_$(corner).lib pfe_$(corner).spef)
 
 VIEW_CHECK = python3 scripts/check_views.py
+SPARE_TABLE = python3 scripts/spare_table.py
 
-.PHONY: handoff handoff-check handoff-check-fails
+.PHONY: handoff handoff-check handoff-check-fails spare-table-fails
 
 # ---------------------------------------------------------------------------
 # Views of one revision
@@ -41,7 +42,12 @@ define handoff_revision
 
 # The revision's sign-off run comes first, so that its absence is named.
 handoff-$(1): $(HANDOFF_SIGNOFF_$(1))/layout/final.def $$(addprefix $(HANDOFF_ROOT)/$(1)/,$$(HANDOFF_FILES)) \
-    $(HANDOFF_ROOT)/$(1)/check.txt
+    $(HANDOFF_ROOT)/$(1)/check.txt $(HANDOFF_ROOT)/$(1)/pfe_spares.tsv
+
+# Spare cells for metal-only changes
+$(HANDOFF_ROOT)/$(1)/pfe_spares.tsv: $(HANDOFF_LAYOUT_$(1))/final.def scripts/spare_table.py
+	@mkdir -p $$(@D)
+	$(SPARE_TABLE) --def $$< --out $$@
 
 # The models are written without the input drivers, which would otherwise
 # add their delay to every arc from a clock port.
@@ -147,7 +153,7 @@ endef
 
 $(foreach revision,base eco,$(eval $(call handoff_revision,$(revision))))
 
-handoff: handoff-check handoff-check-fails
+handoff: handoff-check handoff-check-fails spare-table-fails
 
 handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
@@ -183,3 +189,23 @@ handoff-check-fails: handoff-base
 	    grep -qF -- "$$expected" $(HANDOFF_BAD)/check.txt || { echo "not reported: $$expected"; missing=1; }; \
 	  fi; done < tests/cases/views_faults.expected; \
 	grep '^FAULT\|^check_views' $(HANDOFF_BAD)/check.txt; exit $$missing
+
+# ---------------------------------------------------------------------------
+# Spare table fault case
+# ---------------------------------------------------------------------------
+
+# A spare left free to move and a tie net without its tie cell, in a copy
+# of the base layout. Passes only when the table fails on both.
+SPARE_TABLE_BAD := $(HANDOFF_ROOT)/spare_table_fails
+
+spare-table-fails: $(HANDOFF_LAYOUT_base)/final.def
+	@mkdir -p $(SPARE_TABLE_BAD)
+	sed -f tests/cases/spare_table_faults.sed $< > $(SPARE_TABLE_BAD)/final.def
+	@if $(SPARE_TABLE) --def $(SPARE_TABLE_BAD)/final.def --out $(SPARE_TABLE_BAD)/spares.tsv \
+	     > $(SPARE_TABLE_BAD)/check.txt 2>&1; then \
+	  echo "$@: the table passed a layout with faults"; exit 1; fi
+	@missing=0; while read -r expected; do \
+	  case "$$expected" in ''|'#'*) continue ;; esac; \
+	  grep -qF -- "$$expected" $(SPARE_TABLE_BAD)/check.txt || { echo "not reported: $$expected"; missing=1; }; \
+	done < tests/cases/spare_table_faults.expected; \
+	grep -c '^FAULT' $(SPARE_TABLE_BAD)/check.txt; exit $$missing
