@@ -11,7 +11,8 @@ following table gives a failing case that was found, its severity, the fix now i
 that covers it. Test names refer to the runs of the top-level testbench (tb/README.rst). A row whose cover has not run yet
 says so. Rows R1 to R8 come from the review of the plan, C1 and C2 from a second review of the reset and crossing
 design, and C3 to C5 from a review of the ECO revision's plan (specification, section 8), made on the requirements and
-the specification alone.
+the specification alone. D1 to D9 come from a review of the spare-cell and decap plan (specification, sections 9 and 10),
+made on the specification, the interface document and the kit's own data alone.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +120,67 @@ the specification alone.
      - low
      - The interface document says where the ECO's output stage stands and that its timing views include the wire.
      - port slack of the ECO revision in runs/06_eco.rst (``pk_*`` out, ``pk_ready`` in) and the ECO's own views.
+   * - D1
+     - The reach of 250 um was derived from rise slopes alone (4.3 and 9.1 ns/pF), with a sharp input and sg13g2_nor2_1
+       as the weakest spare. With the worse edge of each pair, sg13g2_o21ai_1 as a spare and the slews carried through,
+       a spare at 250 um adds 1.25 to 1.44 ns against the +0.94 ns that the derivation allowed.
+     - high
+     - The reach is computed by the spare reach script from the slow corner's tables for every pair of common driver and
+       spare on both edges, with slews carried through and Elmore wires. The gates are taken at drive 2 where the kit has
+       it, the clusters stand on a diamond lattice, and the reach is 175 um, where the worst pair adds 1.74 ns, a quarter
+       of the clk period. The plan states the slack that a path needs to take a spare.
+     - the spare reach script's table (specification, section 9.2); the spare stage's reach check in run 10.
+   * - D2
+     - The reach was measured to the cluster's centre with no metric stated, while the cells of a cluster lie up to 40 um
+       from it, so a logic cell could lie 290 um (Manhattan) from the spare that it needs.
+     - medium
+     - The reach is Manhattan to the centre, and the derivation adds 40 um of spread to each wire.
+     - the spare stage's log in run 10: every logic cell within 175 um, every spare within 30 um of its centre.
+   * - D3
+     - The plan reserved a 60 um strip for the clock trunks along the south band, but section 7 does not say where the
+       trunks run, so it could not be shown that the strip holds them and their taps.
+     - medium
+     - Section 7 now gives the trunk lines (15 um apart above the lowest clock pin, taps a row above), and the strip
+       runs from a row under that pin to 60 um above it across the core.
+     - run 10: trunks at y 191, 206 and 221 um inside the strip of 172 to 232 um; the flow's legalization moved no spare.
+   * - D4
+     - The ECO's frozen table was said to compare every base cell. The ECO moves the 66 peak port buffers, and every
+       added or moved cell displaces decap or fill, which the ECO takes out and puts back under new names, so an exact
+       compare of all 102,000 fill cells would fail on the first moved buffer.
+     - high
+     - The frozen table compares every placed standard cell except the port buffers that follow the peak pins, and
+       leaves out fill and decap cells (class CORE SPACER), which count neither against the budget.
+     - sign-off's frozen check in run 11; the ECO budget script, which counts fill apart.
+   * - D5
+     - Section 8 gave the ECO budget as 959 of 31,980, the count before the spares, while 9.4 counts the spares.
+     - low
+     - Section 8 and the ECO's sign-off configuration give one figure, counted from the release 1.1 base (986 of 32,879).
+     - the ECO budget script in run 11; sign-off's goal eco_cells_changed.
+   * - D6
+     - The droop budget took the static limit of one rail (36 mV), but a cell sees the drop on VDD and the rise on VSS, up
+       to 72 mV together, which leaves 48 mV and needs 7.6 nF, not 4.4 nF.
+     - medium
+     - The derivation counts both rails. The block holds 3.2 nF, so the 120 mV hold only with the static drop as
+       measured, and the chip level's allowance (about 4 mV for both rails) is passed on in the integration notes.
+     - sign-off's IR check per rail in runs 10 and 11; the supply capacitance script.
+   * - D7
+     - A spare register brought into use with only its clock joined stays in reset with RESET_B tied low, and with its
+       scan pins tied it is a register outside the chains. A cluster held one of most gates, so sizing up by two cells in
+       parallel could not be done in one cluster.
+     - low
+     - The late-change procedure also joins RESET_B to the domain's reset, and either lists the register as outside the
+       chains or splices it into a chain and reruns the scan shift simulation. The claim of sizing in parallel was
+       dropped; the gates are at drive 2 instead.
+     - specification, section 9.3; the scan shift simulation, which accepts a spare outside the chains only while its
+       clock and scan pins are tied (``make scan-shift-spare-fails``).
+   * - D8
+     - The decap capacitance was rounded down (2.87 and 3.21 nF where the counts give 2.88 and 3.22 nF).
+     - low
+     - The figures are those of the release 1.1 layout, taken from the supply capacitance script's table.
+     - specification, section 10.1.
+   * - D9
+     - The plan did not say how equivalence treats the spares, which add gates and registers that the RTL does not have.
+     - low
+     - The plan states that the equivalence check sees them as logic that reaches no output; the routed netlists of both
+       revisions are proved equal to the RTL.
+     - ``make equivalence-routed`` and ``make eco-equivalence`` in runs 10 and 11.

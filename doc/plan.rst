@@ -216,10 +216,12 @@ the core is 2,914.08 x 971.46 um and the die 2,934.24 x 994.14 um, a die area of
 ==============
 
 The clock pins are on the west edge and the far sinks lie about 3 mm away. The insertion delay of every tree, SRAM clock
-pins included, must be 3.0 ns or less at the slow corner. Each clock gets a placed trunk of sg13g2_buf_16 repeaters about
-1 mm apart with taps at each macro column and at the east end, and the tree builder works below the taps. The budget is
-1.0 ns for the trunk and 1.6 ns below the taps. ``axi_clk`` is padded to the ``clk`` latency, since the two are aligned at
-the pins.
+pins included, must be 3.0 ns or less at the slow corner. Each clock gets a placed trunk of sg13g2_buf_16 repeaters
+about 1 mm apart with taps at each macro column and at the east end, and the tree builder works below the taps. The
+trunks run east across the core in the strip between the FIFO halo and the foot of the line-buffer columns, on lines 15
+um apart starting 15 um above the lowest clock pin (at y 191, 206 and 221 um in release 1.1), with the taps a row above
+their line. The budget is 1.0 ns for the trunk and 1.6 ns below the taps. ``axi_clk`` is padded to the ``clk`` latency,
+since the two are aligned at the pins.
 
 8. ECO revision
 ===============
@@ -247,7 +249,148 @@ constraints and pin order. Both hold the cell ``pfe``, so a chip's library holds
 package chooses, never both.
 
 The ECO is a script on the routed base database. The clock buffers, the SRAM placement and every other pin keep their
-places, the clock trees are neither rebuilt nor repaired, and at most 3% of the base's placed standard cells (959 of
-31,980) may be added or moved. A new flop would join an existing clock leaf and scan chain. The ECO's netlist is proved
-equal to the frozen RTL, and the revision is signed off against the same limits as the base, with the frozen items
-compared with the base layout.
+places, the clock trees are neither rebuilt nor repaired, and at most 3% of the base's placed standard cells (986 of
+32,879 in release 1.1, the spares included) may be added or moved. A new flop would join an existing clock leaf and scan
+chain. The ECO's netlist is proved equal to the frozen RTL, and the revision is signed off against the same limits as
+the base, with the frozen items compared with the base layout.
+
+9. Spare cells
+==============
+
+Once the base masks are made, a functional change can only be made in metal, so the base layout carries spare cells that
+a late change can wire in. They are placed on the legal placement, before the clock trees, and neither the trees nor the
+scan chains reach them.
+
+9.1 Mix
+-------
+
+The mix follows the cells that synthesis chose for the design. Of the 25,021 logic cells of release 1.0 (its standard
+cells without buffers, delay cells, tie cells, clock gates and antenna cells), 19% are scan flops with reset, 14%
+inverters, 10% each OAI21 and AOI22, 8% each NAND2 and NOR2, and 7% XNOR2. Multiplexers are built from AOI22 and OAI21
+there. One cluster holds the cells of the following table. Each gate is taken at drive 2 where the kit has it, because a
+spare drives wires of up to a few hundred micrometres.
+
+==================  =====  ================================================
+Cell                Count  Use
+==================  =====  ================================================
+sg13g2_inv_2        1      inversion, with a second gate a buffer
+sg13g2_nand2_2      1      AND and OR terms
+sg13g2_nor2_2       1      AND and OR terms
+sg13g2_o21ai_1      1      OAI21, as in the design
+sg13g2_a22oi_1      1      AOI22, two-input selection
+sg13g2_xnor2_1      1      comparison, parity
+sg13g2_mux2_2       1      a 2:1 multiplexer
+sg13g2_sdfrbpq_1    1      a register with reset and scan pins
+==================  =====  ================================================
+
+Every input of a cluster is tied to a shared sg13g2_tielo. A tie cell drives at most 8 pins, the kit's fanout limit, so
+the 22 inputs of a cluster need three. The register's RESET_B is tied low with its other inputs, so it holds 0 and is
+never unknown in simulation. Outputs are left open.
+
+9.2 Reach and count
+-------------------
+
+A spare that is wired into a path adds its own delay and two wires: one from the path's driver to the cluster and one
+back to the path's load. The delay that the distance adds was computed for every pair of a common driver of the design
+and a spare of the mix, on both edges, from the slow corner's tables with the slews carried through and the platform's
+signal wire (0.173 fF/um, 2.07 ohm/um) as Elmore delay (the spare reach script). Each wire is taken as 1.3 times the
+Manhattan distance from the logic cell to the cluster's centre plus 40 um for the spread of the cluster's cells. The
+worst pair is an sg13g2_o21ai_1 driving an sg13g2_xnor2_1 spare, as the following table shows.
+
+==========================  ==============  ==================  =====================
+Distance to the cluster     Each wire       Added by distance   Worst slew on the way
+==========================  ==============  ==================  =====================
+100 um                      182 um          0.95 ns             0.66 ns
+150 um                      247 um          1.27 ns             0.83 ns
+175 um                      280 um          1.44 ns             0.91 ns
+200 um                      312 um          1.60 ns             0.99 ns
+250 um                      377 um          1.94 ns             1.15 ns
+==========================  ==============  ==================  =====================
+
+The spare's own delay with no wire adds at most 0.30 ns. A quarter of the clk period (1.79 ns) is set aside for the
+whole detour, so the reach is 175 um: 1.44 + 0.30 = 1.74 ns. A late change that routes a path through a spare therefore
+needs
+1.8 ns of setup slack at the slow corner on that path, or a spare nearer than the reach. Every slew stays far under the
+kit's 2.5 ns limit.
+
+The clusters stand on a diamond lattice with rows 175 um apart, points 350 um apart in a row and every other row shifted
+by
+175 um, so that the areas within 175 um (Manhattan) of the points tile the core. A point with no logic cell in reach is
+dropped. A cluster's cells take the free sites nearest its point, so the cluster's centre moves a little, and the points
+over a macro, its halo, a channel mouth or the clock-trunk strip move further. The script then measures the Manhattan
+distance from every logic cell to the nearest cluster's centre, and adds a cluster wherever cells are out of reach, at
+the mean of those cells. On the release 1.1 placement this gives 78 clusters, 624 spares (1.9% of the placed standard
+cells) and 234 tie cells, with every cell of a cluster within 30 um of its centre.
+
+9.3 Placement and protection
+----------------------------
+
+The spares are placed by the flow's spare stage on the legal placement, before the clock trees are built. It finds the
+free sites by query: rows, placed cells, the macros' halos and the channel mouths (the floorplan's blockages), and the
+strip of the clock trunks. Each cell takes the free run of its width nearest the cluster's point, with one free site on
+either side. The stage writes a table of every spare with its cell and location.
+
+Every spare is fixed in place. Gates, tie cells and tie nets are also marked dont_touch, so that repair neither sizes,
+buffers nor removes them. The spare registers are not marked dont_touch, because the tree builder stops at a register
+that it may not touch. No repair reaches them, since their pins are tied and no timing path starts or ends at them, and
+the ECO revision's frozen check would show any change. No clock tree and no scan chain reaches them, and they are left
+out of the chains, which are stitched before the spares exist. The equivalence check of the routed netlist with the RTL
+sees the spares as logic that reaches no output.
+
+A late change reaches a spare in metal only: the tie net is cut at the spare's input, the input is joined to the
+functional net, and the spare's output is routed to its new load. A register that is brought into use also needs its
+clock pin joined to the nearest leaf of its clock tree, whose skew is then checked again, and its RESET_B joined to its
+domain's reset. Its scan pins can stay tied, and it is then a register outside the chains, which the change must list,
+or its SCD, SCE and Q are spliced into a chain beside it and the scan shift simulation is run again.
+
+9.4 ECO revision
+----------------
+
+The ECO revision is rebuilt on the base with its spares. Its [frozen] table compares every placed standard cell of the
+base, the spares and their tie cells included, except the port buffers that follow the peak pins, so no spare may move
+or change. Fill and decap cells are taken out and put back by the ECO and are compared by neither the frozen table nor
+the budget. The budget of 3% counts against the base's placed standard cells with the spares and tie cells.
+
+10. Decap fill
+==============
+
+Every free site of the standard-cell rows is filled. The kit's decap cells take each gap that they fit (sg13g2_decap_8
+of seven sites, sg13g2_decap_4 of four), and plain fill (sg13g2_fill_2, sg13g2_fill_1) takes the one to three sites left
+over. The decap cells' supply shapes cover much of their Metal1, so the fill is placed ahead of detailed routing, and
+the router draws every wire beside them. Hold repair after routing takes the fill out, inserts its cells and puts the
+fill back before the changed nets are routed.
+
+10.1 Charge and droop
+---------------------
+
+The workload draws 61.6 mW at 1.2 V and 140 MHz (sign-off's power figure of release 1.0), so each clk cycle draws
+61.6 mW / (1.2 V x 140 MHz) = 0.367 nC from the supply. The plan takes the worst case, in which the whole of a cycle's
+charge comes from the capacitance on the die before the grid and the package respond. Timing is signed off at the slow
+corner's 1.08 V, 10% under nominal, so the supply across the cells, VDD less VSS, may fall by 120 mV at most, static and
+dynamic drop together. A cell sees the drop on VDD and the rise on VSS, so the static limit of 3% a rail takes 72 mV and
+leaves 48 mV for the droop, which would need 0.367 nC / 48 mV = 7.6 nF on the die.
+
+The capacitance of the cells was measured by a small-signal simulation of the kit's cell netlists with its typical
+transistor models, each logic cell idle with its inputs at a rail (the supply capacitance script). The following table
+gives the figures for the release 1.1 layout (run 10 in the run records).
+
+==========================================  ================  ====================================
+Capacitance across the supply               Typical           Note
+==========================================  ================  ====================================
+sg13g2_decap_8, one cell                    35.5 fF           2.79 fF/um2
+sg13g2_decap_4, one cell                    17.9 fF           2.47 fF/um2
+Decap cells of the layout                   2.86 nF           95.6% of the 593,657 fill sites
+The block's own cells, idle                 0.34 nF           0.56 fF/um2 of cell area
+Total                                       3.20 nF
+==========================================  ================  ====================================
+
+The layout holds 76,833 sg13g2_decap_8 and 7,454 sg13g2_decap_4. The decap cells needed at the limits, about 7.3 nF or
+206,000 sg13g2_decap_8, are more than three times what the free sites hold, so the block carries as much decap as its
+sites allow, and no site that a decap fits is left to plain fill. The
+3.20 nF hold the droop of a whole cycle's charge to 115 mV. With the static drop as measured (under 1 mV on each rail) that
+is within 120 mV, but it leaves the chip level about 4 mV of static drop for both rails together, far under the 3% a
+rail that the limit allows. The integration notes pass this figure on. The estimate is pessimistic in taking one whole
+cycle before the grid responds and optimistic in that the model leaves out the channel resistance of the decap gates.
+
+The decap cells add about 64 uW of leakage at the typical corner (791 pW for each sg13g2_decap_8 in the kit's Liberty),
+which shows in sign-off's power figure, and about four times that at the fast corner.
