@@ -143,20 +143,27 @@ equivalence-routed: $(BACKEND_DIR)/final.odb $(SYNTH_DIR)/pfe.v
 
 # A layout routed without fill (the route_eco database of release 1.0,
 # given as FILL_TRIAL_DB) filled with decap cells after routing, merged to
-# GDS and judged by sign-off's rule decks alone. It shows why the fill now
-# goes in ahead of detailed routing; its layout is not the block's.
+# GDS and judged by sign-off's rule decks alone, with the same fill on the
+# build's database before detailed routing (route_global.odb beside it) for
+# comparison, and the routed Metal1 next to each kind of fill cell. It shows
+# why the fill now goes in ahead of detailed routing; its layout is not the
+# block's.
 FILL_TRIAL_DIR := $(BUILD)/fill_trial
+FILL_TRIAL_UNROUTED = $(dir $(FILL_TRIAL_DB))route_global.odb
 
 $(FILL_TRIAL_DIR)/final.odb: $(FILL_TRIAL_DB) flow/fill_trial.tcl
 	@test -f "$(FILL_TRIAL_DB)" || { echo "fill-trial: give FILL_TRIAL_DB, a database routed without fill"; exit 1; }
-	@mkdir -p $(@D)
-	TRIAL_DB=$(FILL_TRIAL_DB) TRIAL_DIR=$(FILL_TRIAL_DIR) $(BACKEND) flow/fill_trial.tcl 2>&1 | tee $(FILL_TRIAL_DIR)/fill_trial.log
+	@mkdir -p $(@D)/unrouted
+	TRIAL_ROUTED=0 TRIAL_DB=$(FILL_TRIAL_UNROUTED) TRIAL_DIR=$(FILL_TRIAL_DIR)/unrouted $(BACKEND) flow/fill_trial.tcl 2>&1 \
+	  | tee $(FILL_TRIAL_DIR)/unrouted/fill_trial.log
+	TRIAL_ROUTED=1 TRIAL_DB=$(FILL_TRIAL_DB) TRIAL_DIR=$(FILL_TRIAL_DIR) $(BACKEND) flow/fill_trial.tcl 2>&1 | tee $(FILL_TRIAL_DIR)/fill_trial.log
 
 $(FILL_TRIAL_DIR)/final.gds: $(FILL_TRIAL_DIR)/final.odb flow/merge_gds.py
 	$(GDS_MERGE) --def $(FILL_TRIAL_DIR)/final.def --lef $(KIT_LEFS) --map $(LAYER_MAP) --gds $(KIT_GDS) \
 	  --allow-empty '$(EMPTY_CELLS)' --out $@ 2>&1 | tee $(FILL_TRIAL_DIR)/gds.log
 
 fill-trial: $(FILL_TRIAL_DIR)/final.gds
+	python3 scripts/fill_metal1.py --def $(FILL_TRIAL_DIR)/final.def | tee $(FILL_TRIAL_DIR)/metal1.txt
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FILL_TRIAL_DIR) -j $(THREADS) --only drc \
 	  --out $(FILL_TRIAL_DIR)/signoff 2>&1 | tee $(FILL_TRIAL_DIR)/signoff.log
 

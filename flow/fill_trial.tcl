@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
 }
 dict for {master count} $counts { puts "fill_trial: $count $master" }
 
+# A layout before detailed routing gives the counts alone.
+if {!$env(TRIAL_ROUTED)} { exit }
+
 # The router's own check of every shape, the decaps' pins included.
 detailed_route -check_only -output_drc $trial_dir/final_drc.rpt
 puts "fill_trial: [count_markers $trial_dir/final_drc.rpt] rule violations in the router's check"
