@@ -13,6 +13,18 @@ CORNER_NAME_slow  := slow_1p08V_125C
 CORNER_NAME_typ   := typ_1p20V_25C
 CORNER_NAME_fast  := fast_1p32V_m40C
 
+# The platform's cell Liberty, as sign-off reads it, and the SRAMs' own
+SRAM_LIB_DIR      := $(KIT)/sg13g2_sram/lib
+HANDOFF_LIBS_slow := $(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                     $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+HANDOFF_LIBS_typ  := $(KIT_FLOW)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                     $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+                     $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+HANDOFF_LIBS_fast := $(KIT_FLOW)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                     $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
 # Each revision's signed-off layout, func constraints and sign-off run. The
 # layouts and runs are named by absolute paths, so make takes them as plain
 # files and never reruns a stage of the flow for them.
@@ -77,16 +89,16 @@ $(HANDOFF_ROOT)/$(1)/pfe_%.lib: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_ROOT)
 
 # The block itself a corner a session, with the constraints that sign-off
 # applied, which name the reference register of every budget: the mean
-# clock arrival and each port's worst slack.
-$(HANDOFF_ROOT)/$(1)/arrival_%.tsv $(HANDOFF_ROOT)/$(1)/check/block_%.tsv: $(HANDOFF_LAYOUT_$(1))/final.odb \
+# clock arrival and each port's worst slack. It runs in sign-off's timer,
+# since the router's own timer read one input's hold 5 ps off sign-off's.
+$(HANDOFF_ROOT)/$(1)/arrival_%.tsv $(HANDOFF_ROOT)/$(1)/check/block_%.tsv: $(HANDOFF_LAYOUT_$(1))/final.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(1))/timing/func/$(CORNER_NAME_$(corner))/effective.sdc) \
-    $(HANDOFF_ROOT)/$(1)/pfe_%.spef flow/handoff.tcl flow/handoff_ports.tcl
+    $(HANDOFF_ROOT)/$(1)/pfe_%.spef flow/handoff_block.tcl flow/handoff_ports.tcl
 	@mkdir -p $(HANDOFF_ROOT)/$(1)/check
-	HANDOFF_TASK=block HANDOFF_CORNER=$$* HANDOFF_DB=$$< HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) \
+	HANDOFF_CORNER=$$* HANDOFF_LIBS="$$(HANDOFF_LIBS_$$*)" HANDOFF_NETLIST=$$< HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) \
 	  HANDOFF_SPEF=$(HANDOFF_ROOT)/$(1)/pfe_$$*.spef HANDOFF_REPORT=$(HANDOFF_ROOT)/$(1)/check/block_$$*.tsv \
 	  SDC_FILE=$(HANDOFF_SIGNOFF_$(1))/timing/func/$$(CORNER_NAME_$$*)/effective.sdc \
-	  BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) \
-	  $(HANDOFF_TOOL) flow/handoff.tcl > $(HANDOFF_ROOT)/$(1)/block_$$*.log 2>&1 \
+	  timeout 600 sta -no_splash -exit flow/handoff_block.tcl > $(HANDOFF_ROOT)/$(1)/block_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_ROOT)/$(1)/block_$$*.log; exit 1; }
 
 # Abstract, netlist and pin table from one session.
