@@ -1,30 +1,30 @@
 name,figure,value
 pfe,bench_frame_cycles,262144
-pfe,cell_area_um2,585273
+pfe,cell_area_um2,598353
 pfe,core_area_um2,2.83091e+06
 pfe,die_area_um2,2.91705e+06
 pfe,excepted_endpoints,442
 pfe,exceptions,20
-pfe,hold_slack_ns,0.1079
+pfe,hold_slack_ns,0.105319
 pfe,max_delays_ns,71.429
 pfe,period_ns,7.143
-pfe,power_mw,61.5685
-pfe,setup_slack_ns,0.939499
+pfe,power_mw,61.6715
+pfe,setup_slack_ns,0.709434
 pfe,synth_cells,24221
 pfe,timed_endpoints,21167
-pfe,wire_length_um,2.20567e+06
+pfe,wire_length_um,2.20822e+06
 pfe_eco,bench_frame_cycles,262144
-pfe_eco,cell_area_um2,585273
+pfe_eco,cell_area_um2,598353
 pfe_eco,core_area_um2,2.83091e+06
 pfe_eco,die_area_um2,2.91705e+06
 pfe_eco,eco_cells_changed,66
 pfe_eco,excepted_endpoints,442
 pfe_eco,exceptions,20
-pfe_eco,hold_slack_ns,0.1079
+pfe_eco,hold_slack_ns,0.105319
 pfe_eco,max_delays_ns,71.429
 pfe_eco,period_ns,7.143
-pfe_eco,power_mw,61.5693
-pfe_eco,setup_slack_ns,0.939499
+pfe_eco,power_mw,61.672
+pfe_eco,setup_slack_ns,0.709434
 pfe_eco,synth_cells,24221
 pfe_eco,timed_endpoints,21167
-pfe_eco,wire_length_um,2.24652e+06
+pfe_eco,wire_length_um,2.24913e+06
