@@ -77,9 +77,31 @@ the figures.
 ==========  ============================  ============================  ==============================
 Rail        Base revision                 ECO revision                  Feed
 ==========  ============================  ============================  ==============================
-VDD         0.082% (0.979 mV)             0.082% (0.979 mV)             64 TopMetal1 pin shapes
-VSS         0.040% (0.475 mV)             0.040% (0.475 mV)             74 TopMetal1 pin shapes
+VDD         0.063% (0.757 mV)             0.063% (0.757 mV)             64 TopMetal1 pin shapes
+VSS         0.034% (0.413 mV)             0.034% (0.413 mV)             74 TopMetal1 pin shapes
 ==========  ============================  ============================  ==============================
+
+2.1 Decap fill
+--------------
+
+Every free site of the block's rows holds a decap or a fill cell. The kit's decap cells take every gap of four sites or
+more, and plain fill the rest. The following table gives the counts and the capacitance across the supply at the
+typical corner, from a small-signal simulation of the kit's cell netlists.
+
+==============================  ============================  ============================
+Figure                          Base revision                 ECO revision
+==============================  ============================  ============================
+sg13g2_decap_8                  76,833                        76,846
+sg13g2_decap_4                  7,454                         7,442
+Decap capacitance               2.86 nF                       2.86 nF
+Capacitance of the idle cells   0.34 nF                       0.34 nF
+==============================  ============================  ============================
+
+At the workload a clk cycle draws 0.367 nC, and the 3.20 nF on the die limit the droop of a whole cycle's charge to
+about 115 mV. Timing is signed off at 1.08 V, 120 mV under nominal, so the chip's own drop down to the block's pins,
+both rails together, should stay within about 4 mV beyond the block's static drop. A chip that cannot hold that should
+place decap near the block or time the block at the supply that it reaches. The decap cells leak about 64 uW at the
+typical corner, which is part of sign-off's power figure.
 
 3. Clocks and resets
 ====================
@@ -99,28 +121,29 @@ rd_clk     10.0 ns     readout clock, asynchronous to both
 =========  ==========  ===========================================================================================
 
 clk and axi_clk are timed together with both edges at the same instant at the block's pins. A path from the core into
-the AXI domain that starts on the clk edge between two axi_clk edges has one clk period. Skew between the two pins
-comes out of the hold slack of the paths between the domains, which was 0.181 ns (axi_clk to clk) and 0.228 ns (clk to
-axi_clk) at the fast corner on both revisions. axi_clk may therefore arrive at most 0.228 ns after clk and at most
-0.181 ns before it. Every crossing to and from rd_clk is closed inside the block, through the peak FIFO's synchronizers.
+the AXI domain that starts on the clk edge between two axi_clk edges has one clk period. Skew between the two pins comes
+out of the hold slack of the paths between the domains, which was 0.184 ns (axi_clk to clk) and 0.222 ns (clk to
+axi_clk) at the fast corner on both revisions of release 1.1. axi_clk may therefore arrive at most 0.222 ns after clk
+and at most 0.184 ns before it. Every crossing to and from rd_clk is closed inside the block, through the peak FIFO's
+synchronizers.
 
 3.2 Mean clock arrival
 ----------------------
 
 The port budgets of section 4 count from the mean clock arrival at the block's registers, that is the mean over every
 register clocked on the rising edge of the clock, without SRAMs and clock gates, of the latency from the block's clock
-pin. It was measured with sign-off's constraints and parasitics, with an sg13g2_buf_4 driving the clock pin and with 5%
-OCV, which gives an early and a late figure. The following table gives it from ``make handoff``. The ECO revision keeps
-the base's clock buffers, and only rd_clk moved, by 2 ps at most. Every figure agrees within 4 ps with the arrival of
-the register that sign-off took as reference.
+pin. It was measured in sign-off's timer with sign-off's constraints and parasitics, with an sg13g2_buf_4 driving the
+clock pin and with 5% OCV, which gives an early and a late figure. The following table gives it from ``make handoff`` on
+release 1.1. The ECO revision keeps the base's clock buffers, and only rd_clk moved, by 1 ps at most. Every figure
+agrees within 4 ps with the arrival of the register that sign-off took as reference.
 
 ============  ==============================  ==============================  ==============================
 Clock         Slow, mean (early, late) ns     Typical, mean (early, late) ns  Fast, mean (early, late) ns
 ============  ==============================  ==============================  ==============================
-clk           1.722 (1.636, 1.809)            1.134 (1.077, 1.190)            0.793 (0.753, 0.832)
-axi_clk       1.760 (1.672, 1.848)            1.111 (1.055, 1.166)            0.757 (0.719, 0.795)
-rd_clk, base  1.374 (1.306, 1.443)            0.901 (0.856, 0.946)            0.629 (0.598, 0.660)
-rd_clk, ECO   1.376 (1.307, 1.444)            0.902 (0.857, 0.947)            0.629 (0.598, 0.661)
+clk           1.721 (1.635, 1.807)            1.136 (1.080, 1.193)            0.798 (0.758, 0.837)
+axi_clk       1.766 (1.678, 1.854)            1.112 (1.056, 1.168)            0.758 (0.720, 0.795)
+rd_clk, base  1.371 (1.302, 1.439)            0.904 (0.859, 0.949)            0.634 (0.603, 0.666)
+rd_clk, ECO   1.372 (1.303, 1.440)            0.904 (0.859, 0.949)            0.635 (0.603, 0.666)
 ============  ==============================  ==============================  ==============================
 
 3.3 Resets
@@ -183,7 +206,8 @@ Chains       Clock      Registers a chain
 
 Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` enables every clock gate, and ``test_mode``
 passes each reset pin straight to its registers, so the tester controls the resets and must hold them inactive while
-shifting. In functional use both pins are held at 0.
+shifting. In functional use both pins are held at 0. The 78 spare registers (section 8) are scan flops outside the
+chains, with their clock and scan pins tied low.
 
 6. Views
 ========
@@ -241,33 +265,51 @@ The views leave out the following.
 ``make handoff`` checks the views of each revision. The check reads the abstract, the netlist, the pin table and the
 models, and times each corner's model alone under a wrapper of the same ports with the functional integration SDC. It
 holds each interface's worst setup and hold slack to the block's own timing at that corner. Outputs are held to the
-figures of the sign-off run. Inputs are held to a session on the signed-off database with the constraints and
-parasitics of the sign-off run, because sign-off's table keeps only each register's worst path, which can hide an
-input's path. At each interface's worst input path that session must agree within 2 ps with sign-off's row for the
-same register, or sign-off must list a worse path there.
+figures of the sign-off run. Inputs are held to a session of sign-off's timer on the routed netlist with the constraints
+and parasitics of the sign-off run, because sign-off's table keeps only each register's worst path, which can hide an
+input's path. At each interface's worst input path that session must agree within 2 ps with sign-off's row for the same
+register, or sign-off must list a worse path there. The sessions ran in the router's own timer until release 1.1, where
+it read one input's hold 5 ps off sign-off's (axi_awaddr[2] at slow, 0.3915 against 0.3966 ns), so they now run in
+sign-off's timer, which reads 0.3966 ns.
 
 The model may read at most 0.025 ns better than the block, which covers the interpolation of its tables (0.006 ns
 seen). It may read at most 0.25 ns worse, for two reasons. The models' clock-to-output arcs take their 5% derate at the
 top, with no credit for the common part of the block's tree (clock reconvergence pessimism removal). Sign-off counts an
 output budget from its reference register's late arrival, where the wrapper takes the early mean. Together these came
-to 0.18 ns at slow on both revisions. The following table gives the range of the differences seen, model minus
-reference.
+to 0.18 ns at slow on both revisions. The following table gives the range of the differences seen on release 1.1,
+model minus reference.
 
 ==========  ================================  ================================
 Corner      Base revision, ns                 ECO revision, ns
 ==========  ================================  ================================
-slow        -0.180 to +0.006                  -0.180 to +0.005
-typical     -0.117 to +0.003                  -0.117 to +0.003
-fast        -0.082 to +0.004                  -0.082 to +0.004
+slow        -0.181 to +0.003                  -0.181 to +0.003
+typical     -0.118 to +0.006                  -0.118 to +0.006
+fast        -0.083 to +0.005                  -0.083 to +0.005
 ==========  ================================  ================================
 
-The inputs agreed within 0.006 ns at every corner of both revisions. The outputs read worse by 0.06 to 0.18 ns, as the
+The inputs agreed within 0.009 ns at every corner of both revisions. The outputs read worse by 0.06 to 0.18 ns, as the
 limits above allow. ``make handoff-check-fails`` runs the same check on a damaged copy of the base views: the fast model
 with the slow corner's delays under the fast corner's name, a TopMetal2 shape and a renamed pin in the abstract, a row
 left out of the pin table, a port left out of one report, a line the report does not have, and the typical corner's
 report missing. It passes only when the check fails and names each fault.
 
-8. What was not checked
+8. Spare cells
+==============
+
+Both revisions carry the same 624 spare cells in 78 clusters, with 234 tie cells, for changes in metal alone. A cluster
+holds one each of sg13g2_inv_2, sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_o21ai_1, sg13g2_a22oi_1, sg13g2_xnor2_1,
+sg13g2_mux2_2 and sg13g2_sdfrbpq_1. Every logic cell lies within 175 um (Manhattan) of a cluster's centre. ``make
+handoff`` writes a table of the spares and tie cells of each revision (pfe_spares.tsv: instance, cell, location,
+orientation and inputs), and fails if a spare is not fixed or an input is not on its cluster's tie net.
+
+Every spare input is tied low through a shared sg13g2_tielo, and every output is open. A metal-only change cuts the tie
+net at the inputs that it uses, joins them to the functional nets and routes the spare's output to its new load. A spare
+register that is brought into use needs its CLK joined to the nearest leaf of its clock tree and its RESET_B to its
+domain's reset, and its scan pins either stay tied, which leaves it outside the chains, or are spliced into the nearest
+chain. The netlist view holds the spares with open outputs, and the timing models and parasitics must be written again
+after any change.
+
+9. What was not checked
 =======================
 
 The following was not checked.
@@ -277,3 +319,6 @@ The following was not checked.
 - No router or DRC run has read the abstract, and the GDS copy was not checked again beyond sign-off's DRC and LVS.
 - The SPEF was not extracted again. Its use rests on the layout matching sign-off's byte for byte.
 - The antenna figures of the abstract were not compared with the layout.
+- No metal-only change has been made through the spare cells, so the procedure of section 8 has not been tried.
+- The droop of section 2.1 is a charge estimate from the measured capacitance, not a transient simulation of the grid,
+  and the package was not modelled.

@@ -21,10 +21,15 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 6      ECO, sign-off       +0.939    0          +0.108    0         0          31980  420,652     06_eco.rst
 7      release, base       +0.939    0          +0.108    0         0          31980  420,652     07_release.rst
 8      release, ECO        +0.939    0          +0.108    0         0          31980  420,652     07_release.rst
+9      fill trial, DRC     .         .          .         .         0          31980  420,652     08_fill_trial.rst
+10     release 1.1, base   +0.709    0          +0.105    0         0          32879  420,652     09_release_1_1.rst
+11     release 1.1, ECO    +0.709    0          +0.105    0         0          32879  420,652     09_release_1_1.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
 ideal clocks, so their hold figures are before any hold repair. Run 3 gives the sign-off command's timing of its routed
 layout; run 4 gives the router's own figures with parasitics extracted at nominal RC, before sign-off. Run 6 is the ECO
 revision on the routed database of run 5, with 66 cells moved and none added. Runs 7 and 8 rebuilt both revisions from a
-clean clone for release 1.0; their layouts are byte for byte those of runs 5 and 6.
+clean clone for release 1.0; their layouts are byte for byte those of runs 5 and 6. Run 9 placed decap cells after
+routing on the routed database of release 1.0 and ran sign-off's DRC alone on it. Runs 10 and 11 are release 1.1, with
+spare cells and decap fill; their cell counts include the 624 spares and 234 tie cells, and not the fill.
