@@ -73,17 +73,20 @@ puts "metal_a1: [llength $touched] nets to route, [llength $opened_cells] spares
 
 # The new wires stay under Metal4, so that the masks above keep the base's.
 set metal_change_layers Metal1-Metal3
-# Every other net is held, so that the router leaves it where it can.
 set limited {}
 foreach net $touched {
   lappend limited [$net getName]
 }
 set_net_routing -layers $metal_change_layers $limited
+
+# Every other net is held with fixed wires. Held by dont_touch alone, the
+# router moved two neighbours of the ID spares to make way.
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || [lsearch -exact $touched $net] >= 0} continue
   $net setDoNotTouch 1
-  lappend held $net
+  lappend held [list $net [$net getWireType]]
+  $net setWireType FIXED
 }
 puts "metal_a1: [llength $held] nets held"
 
@@ -99,7 +102,9 @@ foreach net $touched { lappend first_nets [$net getName] }
 detailed_route -output_drc $backend_dir/metal_a1_drc.rpt -droute_time_limit $route_limit -verbose 1 \
   -first_nets $first_nets
 
-foreach net $held {
+foreach pair $held {
+  lassign $pair net type
+  $net setWireType $type
   $net setDoNotTouch 0
 }
 
