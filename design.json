@@ -56,6 +56,7 @@
   "bench": {
     "top": "pfe_tb",
     "files": [
+      "tb/pfe_revision_a0.sv",
       "tb/pfe_tb_pkg.sv",
       "tb/pfe_tb.sv"
     ],
@@ -68,6 +69,7 @@
       "+test=workload",
       "+test=ready",
       "+test=settings",
+      "+test=settings_edge",
       "+test=framing",
       "+test=table",
       "+test=fifo_full",

@@ -640,6 +640,10 @@ module pfe_tb;
   bit             write_aborted [int];
   longint         write_accept_edge [int];
   longint         write_response_edge [int];
+  realtime        write_present_time [int];
+  realtime        write_response_time [int];
+  realtime        write_sent_time [int];
+  realtime        bvalid_rise_time = 0;
 
   logic [31:0]    shadow [7];
   logic [31:0]    shadow_next [7];
@@ -992,6 +996,8 @@ module pfe_tb;
           end
           write_finished[pending.id] = 1'b1;
           write_response_edge[pending.id] = axi_edges;
+          write_response_time[pending.id] = $realtime;
+          write_sent_time[pending.id] = bvalid_rise_time;
         end
       end
       b_stalled = (axi_bvalid === 1'b1) && (axi_bready !== 1'b1);
@@ -1016,6 +1022,7 @@ module pfe_tb;
           aw_current = aw_queue.pop_front();
           aw_presenting = 1'b1;
           aw_wait = 0;
+          write_present_time[aw_current.id] = $realtime;
         end
       end
       if (!w_presenting && w_queue.size() > 0) begin
@@ -1025,6 +1032,7 @@ module pfe_tb;
           w_current = w_queue.pop_front();
           w_presenting = 1'b1;
           w_wait = 0;
+          write_present_time[w_current.id] = $realtime;
         end
       end
     end
@@ -1039,6 +1047,12 @@ module pfe_tb;
     axi_wstrb <= w_presenting ? w_current.strobe : 4'($urandom);
     axi_rready <= draw(rready_percent);
     axi_bready <= draw(bready_percent);
+  end
+
+  // Time of the edge that sends a B response. A response that follows
+  // another with axi_bvalid held high keeps the earlier time.
+  always @(posedge axi_bvalid) begin
+    bvalid_rise_time = $realtime;
   end
 
   // requests
@@ -1318,7 +1332,9 @@ module pfe_tb;
   bit      block_waiting = 1'b1;
   bit      skip_next_gap = 1'b0;
   bit      prefetch_settings = 1'b1;
+  bit      settings_by_run = 1'b0;
   realtime first_seen_time = 0;
+  realtime first_accept_time = 0;
   realtime last_accept_time = 0;
   realtime sending_seen_time = 0;
   int      sending_seen_count = 0;
@@ -1379,6 +1395,9 @@ module pfe_tb;
       end
       if (ready && core_epoch == epoch_at_sample) begin
         taken = 1'b1;
+        if (first) begin
+          first_accept_time = edge_time;
+        end
         break;
       end
       if (core_epoch != epoch) begin
@@ -1461,7 +1480,9 @@ module pfe_tb;
     end
     skip_next_gap = 1'b0;
     pix_valid = 1'b0;
-    ensure_settings(frame);
+    if (!settings_by_run) begin
+      ensure_settings(frame);
+    end
     align_drive();
     driver_frame = frame;
     for (int row = 0; row < complete && !aborted; row++) begin
@@ -1738,6 +1759,127 @@ module pfe_tb;
     pk_percent = 100;
     counter_bounds_on = 1'b1;
     play_frames(0, frame_total - 1);
+    wait_stream_done();
+    drain_records(2000);
+    expect_model_counters();
+    check_counters();
+  endtask
+
+  // Time from a write's address and data being driven to its B response
+  // being sent, measured on a write of the value already held.
+  realtime response_latency = 0;
+
+  task automatic measure_response_latency();
+    int id;
+    bit ok;
+    id = axi_write_start(ADDRESS_THRESHOLD, shadow[INDEX_THRESHOLD], 4'hF);
+    axi_wait_write(id, ok);
+    if (!ok) begin
+      fail("THRESHOLD write for the response latency lost");
+      return;
+    end
+    response_latency = write_sent_time[id] - write_present_time[id];
+    note($sformatf("B response sent %0.3f ns after the write is driven", response_latency));
+    if (response_latency < 1.5 * clk_period_ns) begin
+      fail($sformatf("B response sent %0.3f ns after the write is driven, too soon to place a first beat before it",
+                     response_latency));
+    end
+  endtask
+
+  // The first beat is accepted one clk edge before the B response of a
+  // setting write is sent, so the frame must keep the old value.
+  task automatic frame_before_response(input int frame, input logic [7:0] address, input logic [31:0] data);
+    int      id;
+    bit      ok;
+    bit      aborted;
+    realtime accept_target;
+    realtime sent_after;
+    id = axi_write_start(address, data, 4'hF);
+    while (!write_present_time.exists(id)) begin
+      @(negedge clk);
+    end
+    accept_target = write_present_time[id] + response_latency - clk_period_ns;
+    if ($realtime > accept_target - 0.4 * clk_period_ns) begin
+      fail($sformatf("frame %0d: no time to offer the first beat before the B response", frame));
+    end
+    while ($realtime < accept_target - 0.6 * clk_period_ns) begin
+      @(negedge clk);
+    end
+    drive_time = $realtime;
+    skip_next_gap = 1'b1;
+    play_frame(frame, frame == frame_total - 1, aborted);
+    axi_wait_write(id, ok);
+    sent_after = ok ? write_sent_time[id] - first_accept_time : 0.0;
+    note($sformatf("frame %0d: first beat accepted, write of %02h answered %0.3f ns later", frame, address,
+                   sent_after));
+    if (aborted || !ok) begin
+      fail($sformatf("frame %0d or its write of %02h lost", frame, address));
+    end else if (sent_after < 0.01 || sent_after > 1.5 * clk_period_ns) begin
+      fail($sformatf("frame %0d: B response sent %0.3f ns after the first beat, not at the next axi_clk edge", frame,
+                     sent_after));
+    end
+  endtask
+
+  // The first beat is offered once the B response of a setting write is
+  // taken and seen at the next clk edge, so the frame must use the new value.
+  task automatic frame_after_response(input int frame, input logic [7:0] address, input logic [31:0] data);
+    int      id;
+    bit      aborted;
+    realtime seen_after;
+    id = axi_write_start(address, data, 4'hF);
+    while (!write_finished.exists(id) && !write_aborted.exists(id)) begin
+      @(negedge clk);
+    end
+    if (!write_finished.exists(id)) begin
+      fail($sformatf("frame %0d: write of %02h lost", frame, address));
+      return;
+    end
+    drive_time = $realtime;
+    skip_next_gap = 1'b1;
+    play_frame(frame, frame == frame_total - 1, aborted);
+    seen_after = first_seen_time - write_response_time[id];
+    note($sformatf("frame %0d: write of %02h answered, first beat seen %0.3f ns later", frame, address, seen_after));
+    if (aborted || first_accept_time != first_seen_time) begin
+      fail($sformatf("frame %0d: first beat not accepted where first seen", frame));
+    end else if (seen_after < clk_period_ns - 0.01 || seen_after > clk_period_ns + 0.01) begin
+      fail($sformatf("frame %0d: first beat seen %0.3f ns after the B response, not at the next clk edge", frame,
+                     seen_after));
+    end
+  endtask
+
+  // Writes of THRESHOLD and FACTOR answered just after and just before a
+  // first beat, on the scene of the settings run. The model's records tell
+  // which settings each frame used.
+  task automatic test_settings_edge();
+    if (frame_total != 6 || frame_threshold[1] == frame_threshold[0] || frame_factor[1] != frame_factor[0]
+        || frame_factor[3] == frame_factor[2] || frame_threshold[3] != frame_threshold[2]) begin
+      fail("scene is not six frames with THRESHOLD alone changed into frame 1 and FACTOR alone into frame 3");
+      return;
+    end
+    pk_percent = 100;
+    counter_bounds_on = 1'b1;
+    prefetch_settings = 1'b0;
+    settings_by_run = 1'b1;
+    ensure_settings(0);
+    measure_response_latency();
+
+    // THRESHOLD: frame 0 keeps the old value, frame 1 takes the new one
+    frame_before_response(0, ADDRESS_THRESHOLD, frame_threshold[1]);
+    ensure_settings(0);
+    frame_after_response(1, ADDRESS_THRESHOLD, frame_threshold[1]);
+
+    // FACTOR: the same into frames 2 and 3
+    ensure_settings(2);
+    frame_before_response(2, ADDRESS_FACTOR, frame_factor[3]);
+    ensure_settings(2);
+    frame_after_response(3, ADDRESS_FACTOR, frame_factor[3]);
+
+    // both changed, each in turn written last
+    write_register(ADDRESS_FACTOR, frame_factor[4], 4'hF);
+    frame_after_response(4, ADDRESS_THRESHOLD, frame_threshold[4]);
+    write_register(ADDRESS_THRESHOLD, frame_threshold[5], 4'hF);
+    frame_after_response(5, ADDRESS_FACTOR, frame_factor[5]);
+
     wait_stream_done();
     drain_records(2000);
     expect_model_counters();
@@ -2449,6 +2591,11 @@ module pfe_tb;
   realtime watchdog_ns = 0;
   bit      all_at_minimum = 1'b0;
 
+  // runs that replay the scene of another
+  function automatic string case_name(input string name);
+    return name == "settings_edge" ? "settings" : name;
+  endfunction
+
   initial begin : main
     real period;
     longint beats;
@@ -2468,8 +2615,8 @@ module pfe_tb;
     $display("bench %s: clk %0.3f ns, axi_clk %0.3f ns, rd_clk %0.3f ns", test_name, clk_period_ns,
              2.0 * clk_period_ns, READ_PERIOD_NS);
 
-    load_scene($sformatf("tests/cases/%s.scene.hex", test_name));
-    load_expectation($sformatf("tests/cases/%s.expect.hex", test_name));
+    load_scene($sformatf("tests/cases/%s.scene.hex", case_name(test_name)));
+    load_expectation($sformatf("tests/cases/%s.expect.hex", case_name(test_name)));
     if (error_count > 0) begin
       $finish;
     end
@@ -2524,18 +2671,19 @@ module pfe_tb;
     repeat (4) @(posedge axi_clk);
 
     case (test_name)
-      "workload":   test_workload();
-      "ready":      test_ready();
-      "settings":   test_settings();
-      "framing":    test_framing();
-      "table":      test_table();
-      "fifo_full":  test_fifo_full();
-      "reset_core": test_reset_core();
-      "reset_axi":  test_reset_axi();
-      "reset_read": test_reset_read();
-      "reset_all":  test_reset_all();
-      "axi":        test_axi();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "ready":         test_ready();
+      "settings":      test_settings();
+      "settings_edge": test_settings_edge();
+      "framing":       test_framing();
+      "table":         test_table();
+      "fifo_full":     test_fifo_full();
+      "reset_core":    test_reset_core();
+      "reset_axi":     test_reset_axi();
+      "reset_read":    test_reset_read();
+      "reset_all":     test_reset_all();
+      "axi":           test_axi();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("bench %s: %0d beats, %0d records received, %0d lost to resets, %0.1f us simulated", test_name,

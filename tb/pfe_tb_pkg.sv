@@ -23,7 +23,7 @@ package pfe_tb_pkg;
   localparam int INDEX_CONFIG      = 6;
 
   // register values
-  localparam logic [31:0] ID_VALUE        = 32'h5046_4501;
+  localparam logic [31:0] ID_VALUE        = pfe_revision_pkg::ID_VALUE;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0100;
   localparam logic [31:0] FACTOR_RESET    = 32'h0000_0050;
   localparam logic [31:0] THRESHOLD_MASK  = 32'h0000_FFFF;
