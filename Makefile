@@ -215,16 +215,19 @@ include scripts/eco_checks.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
 include scripts/capacitance.mk
+include scripts/reset_crossings.mk
+include flow/a1.mk
 
 SIGNOFF_DIR    := $(BUILD)/signoff/pfe
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco
 
 .PHONY: signoff-base signoff-eco
 
-# Both revisions to GDS, each with the project's own checks and then the
-# whole sign-off run, one run at a time; then the hand-off views and the
-# port slack of each interface, which reads both.
-signoff: signoff-base signoff-eco
+# Both A0 floorplans to GDS, each with the project's own checks and then
+# the whole sign-off run, one run at a time; then A1 of both in metal, with
+# its checks and runs; then the hand-off views and the port slack of each
+# interface, which reads both floorplans.
+signoff: signoff-base signoff-eco signoff-a1
 	$(MAKE) handoff
 	$(MAKE) port-slack port-slack-fails
 

@@ -1,11 +1,11 @@
 # ===========================================================================
-# handoff.mk  Integration views of both pfe revisions and their check
+# handoff.mk  Integration views of every pfe revision and their check
 # ===========================================================================
 
 include tools/handoff_tools.mk
 
 HANDOFF_ROOT      ?= $(BUILD)/handoff
-HANDOFF_REVISIONS ?= base eco
+HANDOFF_REVISIONS ?= base eco a1 eco_a1
 HANDOFF_CORNERS   := slow typ fast
 HANDOFF_MODES     := func shift
 
@@ -30,10 +30,20 @@ HANDOFF_LIBS_fast := $(KIT_FLOW)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # files and never reruns a stage of the flow for them.
 HANDOFF_LAYOUT_base  := $(abspath $(BUILD))/backend
 HANDOFF_LAYOUT_eco   := $(abspath $(BUILD))/eco
+HANDOFF_LAYOUT_a1    := $(abspath $(BUILD))/a1
+HANDOFF_LAYOUT_eco_a1 := $(abspath $(BUILD))/eco_a1
 HANDOFF_SIGNOFF_base := $(abspath $(BUILD))/signoff/pfe
 HANDOFF_SIGNOFF_eco  := $(abspath $(BUILD))/signoff/pfe_eco
+HANDOFF_SIGNOFF_a1   := $(abspath $(BUILD))/signoff/pfe_a1
+HANDOFF_SIGNOFF_eco_a1 := $(abspath $(BUILD))/signoff/pfe_eco_a1
 HANDOFF_FUNC_base    := constraints/pfe_func.sdc
 HANDOFF_FUNC_eco     := constraints/pfe_eco_func.sdc
+HANDOFF_FUNC_a1      := constraints/pfe_func.sdc
+HANDOFF_FUNC_eco_a1  := constraints/pfe_eco_func.sdc
+
+# A1's spare tables mark the spares that its metal change used.
+HANDOFF_USED_a1      := --used $(abspath $(BUILD))/a1/spares_used.tsv
+HANDOFF_USED_eco_a1  := --used $(abspath $(BUILD))/eco_a1/spares_used.tsv
 HANDOFF_SHIFT        := constraints/pfe_shift.sdc
 
 HANDOFF_FILES = pfe.gds pfe.lef pfe.v pfe_pins.csv $(foreach mode,$(HANDOFF_MODES),pfe_$(mode).sdc) \
@@ -59,7 +69,7 @@ handoff-$(1): $(HANDOFF_SIGNOFF_$(1))/layout/final.def $$(addprefix $(HANDOFF_RO
 # Spare cells for metal-only changes
 $(HANDOFF_ROOT)/$(1)/pfe_spares.tsv: $(HANDOFF_LAYOUT_$(1))/final.def scripts/spare_table.py
 	@mkdir -p $$(@D)
-	$(SPARE_TABLE) --def $$< --out $$@
+	$(SPARE_TABLE) --def $$< --out $$@ $(HANDOFF_USED_$(1))
 
 # The models are written without the input drivers, which would otherwise
 # add their delay to every arc from a clock port.
@@ -163,7 +173,7 @@ define handoff_top
 	  || { tail -20 $(2)/top_$(3).log; exit 1; }
 endef
 
-$(foreach revision,base eco,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,base eco a1 eco_a1,$(eval $(call handoff_revision,$(revision))))
 
 handoff: handoff-check handoff-check-fails spare-table-fails
 

@@ -75,7 +75,8 @@ PORT_SLACK        = python3 scripts/port_slack.py
 BAD_PORT_SLACK   := $(ECO_CHECKS_DIR)/bad_port_slack
 SLOW_TABLE       := timing/func/slow_1p08V_125C/sta.tsv
 FAST_TABLE       := timing/func/fast_1p32V_m40C/sta.tsv
-PORT_SLACK_RUNS  := base=$(BUILD)/signoff/pfe eco=$(BUILD)/signoff/pfe_eco
+PORT_SLACK_RUNS  := base=$(BUILD)/signoff/pfe eco=$(BUILD)/signoff/pfe_eco a1=$(BUILD)/signoff/pfe_a1 \
+                    eco_a1=$(BUILD)/signoff/pfe_eco_a1
 
 # Outputs from the sign-off run, inputs from the hand-off block session
 port-slack:

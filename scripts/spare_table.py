@@ -2,11 +2,13 @@
 # ===========================================================================
 # spare_table.py  Spare cells of a layout, for metal-only changes
 # ===========================================================================
-"""Usage: spare_table.py --def DEF --out TSV
+"""Usage: spare_table.py --def DEF --out TSV [--used TSV]
 
 Writes each spare cell and tie cell of the layout with its cell, placement
 and the free input nets, and fails when the layout holds no spare, a spare
-is not fixed, or a spare input is not on a tie net.
+is not fixed, or a spare input is not on a tie net. Spares that a metal
+change used (--used, as flow/a1_plan.py lists them) are marked with their
+role, must be wired off the tie nets, and are not counted as free.
 """
 
 import argparse
@@ -21,7 +23,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--used')
     arguments = parser.parse_args()
+
+    used = {}
+    if arguments.used:
+        for line in open(arguments.used):
+            fields = line.rstrip('\n').split('\t')
+            if line.startswith('#') or fields[0] == 'spare':
+                continue
+            if len(fields) < 4:
+                sys.exit('spare_table: line of %s not read: %s' % (arguments.used, line.strip()))
+            used[fields[0]] = fields[3]
 
     text = open(arguments.def_file).read()
     units = re.search(r'UNITS\s+DISTANCE\s+MICRONS\s+(\d+)', text)
@@ -64,18 +77,27 @@ def main():
         faults.append('no spare cell in %s' % arguments.def_file)
     with open(arguments.out, 'w') as table:
         table.write('# Spare and tie cells of %s\n' % arguments.def_file)
-        table.write('instance\tcell\tx_um\ty_um\torient\tinputs\n')
+        table.write('instance\tcell\tx_um\ty_um\torient\tinputs\tuse\n')
         for name, cell, x, y, orient in spares:
             inputs = sorted(pin for pin, net in pins.get(name, []) if pin != 'L_LO')
-            for pin, net in pins.get(name, []):
-                if pin != 'L_LO' and net not in tie_nets:
-                    faults.append('%s/%s is on %s, not on a spare tie net' % (name, pin, net))
-            table.write('%s\t%s\t%.3f\t%.3f\t%s\t%s\n' % (name, cell, x, y, orient, ','.join(inputs) or '.'))
+            if name in used:
+                wired = [pin for pin, net in pins.get(name, []) if net not in tie_nets]
+                if not wired:
+                    faults.append('%s is listed as used but every pin is on a tie net' % name)
+                inputs = sorted(pin for pin, net in pins.get(name, []) if pin != 'L_LO' and net in tie_nets)
+            else:
+                for pin, net in pins.get(name, []):
+                    if pin != 'L_LO' and net not in tie_nets:
+                        faults.append('%s/%s is on %s, not on a spare tie net' % (name, pin, net))
+            table.write('%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\n' % (name, cell, x, y, orient, ','.join(inputs) or '.',
+                                                          'used: ' + used[name] if name in used else 'free'))
+        for name in sorted(set(used) - {spare[0] for spare in spares}):
+            faults.append('%s is listed as used but is not a spare of the layout' % name)
 
     clusters = {SPARE.match(name).group(1) for name, _, _, _, _ in spares}
     ties = sum(1 for _, cell, _, _, _ in spares if cell.startswith('sg13g2_tie'))
-    print('spare_table: %d clusters, %d spare cells, %d tie cells in %s'
-          % (len(clusters), len(spares) - ties, ties, arguments.out))
+    print('spare_table: %d clusters, %d spare cells (%d used), %d tie cells in %s'
+          % (len(clusters), len(spares) - ties, len(used), ties, arguments.out))
     for text in faults:
         print('FAULT %s' % text)
     print('spare_table: %d faults' % len(faults))
