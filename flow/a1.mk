@@ -58,7 +58,7 @@ $(A1_DIR_$(1))/plan.inputs.sha256: $(A1_BASE_$(1))/final.odb FORCE
 $(A1_DIR_$(1))/plan.tsv: $(A1_DIR_$(1))/plan.inputs.sha256
 	python3 flow/a1_plan.py --netlist $(A1_BASE_$(1))/final.v --def $(A1_BASE_$(1))/final.def \
 	  --liberty $(A1_LIBERTY) --chains $(FLOW_DIR)/scan_chains.tsv --chains-out $(A1_DIR_$(1))/scan_chains.tsv \
-	  --plan $$@ --spares $(A1_DIR_$(1))/spares_used.tsv
+	  --plan $$@ --spares $(A1_DIR_$(1))/spares_used.tsv --endpoints $(A1_DIR_$(1))/endpoints.tsv
 
 $(A1_DIR_$(1))/metal_a1.inputs.sha256: $(A1_DIR_$(1))/plan.tsv FORCE
 	$$(call stamp,$(A1_DIR_$(1))/plan.tsv $(A1_BASE_$(1))/final.odb flow/settings.tcl flow/corners.tcl \
@@ -135,6 +135,8 @@ signoff-pfe_$(1): $(A1_DIR_$(1))/final.gds $(A1_SYNTH_DIR)/pfe.v metal-diff-$(1)
 	signoff run $(A1_CONFIG_$(1)) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfe_$(1) 2>&1 \
 	  | tee $(BUILD)/signoff/pfe_$(1).log
 	$$(call verdict,$(BUILD)/signoff/pfe_$(1).log,PASS OPEN)
+	python3 scripts/changed_slack.py --endpoints $(A1_DIR_$(1))/endpoints.tsv --run $(BUILD)/signoff/pfe_$(1) \
+	  | tee $(BUILD)/signoff/pfe_$(1).changed.txt
 endef
 
 $(foreach revision,$(A1_REVISIONS),$(eval $(call a1_revision,$(revision))))
@@ -164,6 +166,18 @@ metal-diff-fails: $(A1_DIR_a1)/final.odb
 	  echo "$@: the check passed a layout with faults"; exit 1; fi
 	$(call expect_named,$(METAL_DIFF_BAD_DIR)/check.txt,tests/cases/metal_diff_faults.expected)
 
+# The changed-path slack on the base's sign-off run, with an endpoint that
+# no table holds added to the list.
+CHANGED_SLACK_BAD_DIR := $(A1_CHECKS_DIR)/changed_slack_fails
+
+changed-slack-fails: $(A1_DIR_a1)/plan.tsv
+	@rm -rf $(CHANGED_SLACK_BAD_DIR) && mkdir -p $(CHANGED_SLACK_BAD_DIR)
+	sed -f tests/cases/changed_slack_faults.sed $(A1_DIR_a1)/endpoints.tsv > $(CHANGED_SLACK_BAD_DIR)/endpoints.tsv
+	@if python3 scripts/changed_slack.py --endpoints $(CHANGED_SLACK_BAD_DIR)/endpoints.tsv \
+	     --run $(BUILD)/signoff/pfe_a1 > $(CHANGED_SLACK_BAD_DIR)/check.txt 2>&1; then \
+	  echo "$@: the check passed a list with faults"; exit 1; fi
+	$(call expect_named,$(CHANGED_SLACK_BAD_DIR)/check.txt,tests/cases/changed_slack_faults.expected)
+
 # ---------------------------------------------------------------------------
 # Both A1 revisions
 # ---------------------------------------------------------------------------
@@ -172,5 +186,6 @@ metal-diff-fails: $(A1_DIR_a1)/final.odb
 # checks and sign-off run.
 signoff-a1: reset-crossings-synth-a1 reset-crossings-a0-fails reset-crossings-fails xcheck-rtl-a1 metal-diff-fails \
             signoff-pfe_a1 signoff-pfe_eco_a1
+	$(MAKE) --no-print-directory changed-slack-fails
 
-.PHONY: xcheck-rtl-a1
+.PHONY: xcheck-rtl-a1 changed-slack-fails
