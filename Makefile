@@ -26,7 +26,7 @@ RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load
 
 include tools/tools.mk
 
-.PHONY: all synth signoff floorplan scan_swap power_grid place_global scan_stitch place_detail timing spares \
+.PHONY: all synth signoff bench-a1 floorplan scan_swap power_grid place_global scan_stitch place_detail timing spares \
         ci-flow check-floorplan check-floorplan-fails check-constraints-fails equivalence picture \
         early signoff-early bench ci-targets model-test cases-check clean-flow FORCE
 
@@ -39,8 +39,8 @@ all: ci-flow
 # ---------------------------------------------------------------------------
 
 # The targets that CI runs, in order.
-CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
-                  xcheck xcheck-fails
+CI_TARGETS     := model-test cases-check bench bench-a1 signoff-early ci-flow equivalence scan-shift scan-shift-fails \
+                  xcheck xcheck-fails reset-crossings-a0-fails reset-crossings-fails
 
 ci-targets:
 	@echo $(CI_TARGETS)
@@ -74,6 +74,15 @@ bench:
 	@mkdir -p $(dir $(BENCH_DIR))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BENCH_DIR) 2>&1 | tee $(BENCH_DIR).log
 	$(call verdict,$(BENCH_DIR).log,PASS PARTIAL)
+
+# The bench on revision A1's RTL
+BENCH_A1_DIR   := $(BUILD)/signoff/bench_a1
+
+bench-a1:
+	@mkdir -p $(dir $(BENCH_A1_DIR))
+	signoff run signoff/pfe_a1.toml -j $(THREADS) --only lock,design,bench --out $(BENCH_A1_DIR) 2>&1 \
+	  | tee $(BENCH_A1_DIR).log
+	$(call verdict,$(BENCH_A1_DIR).log,PASS PARTIAL)
 
 early: $(FLOW_DIR)/place_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place_detail.def --out $(EARLY_DIR) 2>&1 | tee $(EARLY_DIR).log

@@ -54,7 +54,7 @@ reset-crossings:
 
 # A0 selects the settings with write_fire, from registers that the AXI
 # reset clears asynchronously, so the check must fail there.
-reset-crossings-a0-fails:
+reset-crossings-a0-fails: $(RESET_CROSSINGS_A0)
 	$(call reset_crossings_expect_fail,$(RESET_CROSSINGS_A0),scripts/reset_crossings.tsv,tests/cases/reset_crossing_a0.expected,$(RESET_CROSSINGS_DIR)/a0.txt)
 
 # A small netlist with one unlisted crossing, one listed crossing and a
