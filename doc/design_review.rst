@@ -12,7 +12,10 @@ that covers it. Test names refer to the runs of the top-level testbench (tb/READ
 says so. Rows R1 to R8 come from the review of the plan, C1 and C2 from a second review of the reset and crossing
 design, and C3 to C5 from a review of the ECO revision's plan (specification, section 8), made on the requirements and
 the specification alone. D1 to D9 come from a review of the spare-cell and decap plan (specification, sections 9 and 10),
-made on the specification, the interface document and the kit's own data alone.
+made on the specification, the interface document and the kit's own data alone. D10 to D13 record a finding on the
+reset-domain crossings of the release 1.1 RTL (silicon revision A0) and two contradictions of the interface document found
+with it (specification, sections 4.1 and 11). D14 was found while those sections were rewritten, and D15 and D16 by the
+reset crossing script.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +187,69 @@ made on the specification, the interface document and the kit's own data alone.
      - The plan states that the equivalence check sees them as logic that reaches no output; the routed netlists of both
        revisions are proved equal to the RTL.
      - ``make equivalence-routed`` and ``make eco-equivalence`` in runs 10 and 11.
+   * - D10
+     - In A0, ``axi_rst_n`` asserted just before the axi_clk edge at which a held write of THRESHOLD fires drops
+       ``write_fire``, cleared asynchronously through ``address_held`` and ``data_held``, inside the setup window of the
+       settings clock gate and flops, which that reset does not clear. 0x0100 written with 0x00FF can become 0x0000 or
+       0x01FF, and a frame whose first beat is accepted before the synchronous clear uses it for 2 ms.
+     - high
+     - Silicon revision A1 selects the write with ``settings_fire_n``, a register without reset, so the settings change
+       one axi_clk edge later, when the B response can first be taken, and take a write whole or not at all. ID reads
+       0x5046_4502. A1 is a metal-only change through spare cells in both floorplans (specification, sections 4.1
+       and 11).
+     - ``make reset-crossings-a0-fails`` (the script fails on A0's synthesized netlist and names the nine paths into
+       the settings) and ``reset-crossings`` on A1's synthesized and routed netlists (passes); the bench run
+       ``settings_edge`` at the tightest edges of the interface document, section 2.2, which passes on A0 and A1 and
+       fails on A1 copies whose settings change one or two edges later; ``equivalence-a1`` and
+       ``equivalence-eco_a1``. A zero-delay simulation cannot show the setup window itself, so no run asserts the
+       reset inside it.
+   * - D11
+     - ``peak_written``, ``overflow`` and ``frame_error``, cleared asynchronously by the core reset, drive the enables of
+       the counters' clock gates, so a core reset asserted just before a clk edge can leave a count that was never
+       made, and a read taken before the counters' synchronous clear returns it. This holds in A0 and A1.
+     - low
+     - No metal change, since the reset clears the counters anyway. The interface document, section 3.1, gives such a
+       read as undefined, and the crossing is listed for the next full-layer revision (specification, section 4.1).
+     - the interface document, section 3.1; the counters' five paths, listed with their reason in the reset crossing
+       script's accepted paths, which it finds on A0 and A1.
+   * - D12
+     - The interface document, section 1, let valid fall only when the sender's domain enters reset, while its section
+       5.1 and the RTL drop ``pk_valid`` on a core reset too.
+     - low
+     - Section 1 states that ``pk_valid`` also falls on a core reset.
+     - the interface document, section 1.
+   * - D13
+     - The interface document, section 3.2, said that the last frame's flush always ends before the new frame's
+       candidates. With the readout stalled and the peak FIFO full, or the readout held in reset, final entries wait,
+       and the new frame's first candidates can find a full table and be counted in OVERFLOW_COUNT.
+     - medium
+     - Both exceptions are named in the interface document, section 3.2, and the specification, section 2.5, and the
+       specification's section 2.7 excludes a readout reset from the streams on which the model matches exactly.
+     - the interface document, section 3.2; the specification, sections 2.5 and 2.7.
+   * - D14
+     - The interface document, section 3.2, gave a frame the old settings whenever the write's B response is sent after
+       the first beat is accepted. With ``axi_bready`` low and an earlier response waiting, a second write still takes
+       effect and its response waits behind the first, so a frame that starts in between uses the new value. This holds
+       in A0 and A1.
+     - medium
+     - The rule now gives the old value when the last of the write's address and data is accepted at or after the edge
+       that accepts the first beat. The RTL is unchanged.
+     - the interface document, section 3.2.
+   * - D15
+     - The peak FIFO's reset requests (``write_request``, ``read_request``), cleared asynchronously by their own resets,
+       feed the first stages of the other side's synchronizers, and reach the counters' first clock gate through
+       ``write_ready``.
+     - low
+     - Intended: a request is set and cleared by its own reset and is only read through a two-flop synchronizer, whose
+       first stage may resolve either way (specification, section 4). The paths into the counters' gate share the
+       undefined read of D11.
+     - listed with their reasons in the reset crossing script's accepted paths.
+   * - D16
+     - Registers of the peak FIFO cleared asynchronously by one side's reset (``record_valid``, ``full``,
+       ``write_request`` on the write side; ``read_request``, ``memory_valid``, ``capture_valid``, ``tail_valid`` on the
+       read side) feed the Gray pointers, which the other domain samples.
+     - medium
+     - Accepted on a reading of the RTL: the reset handshake of section 5.1 of the interface document idles the other
+       side before a pointer changed by a reset can be used there. No test or proof covers it, and it is listed for
+       the next full-layer revision.
+     - listed with its reason in the reset crossing script's accepted paths; no bench run targets it.

@@ -7,8 +7,9 @@ Poorwill-PFE integration notes
 =====================================
 
 The peak finder ``pfe`` is handed to chip integration as one hardened block in IHP SG13G2, 2,934.24 x 994.14 um, with
-its supplies on TopMetal1 and TopMetal2 left free. It comes in two revisions that share the netlist, the clock trees,
-the SRAM placement and every pin but those of the peak bus. Ports, registers and transfer rules are given in the
+its supplies on TopMetal1 and TopMetal2 left free. It comes in two floorplan revisions that share the netlist, the clock
+trees, the SRAM placement and every pin but those of the peak bus, and each of them in two silicon revisions, A0 and A1,
+that share the base layers and Metal4 to TopMetal1 (section 10). Production uses A1. Ports, registers and transfer rules are given in the
 Poorwill-PFE interface document, and the function, floorplan and clocking in the Poorwill-PFE peak finder specification.
 
 Figures of the base revision come from its sign-off run (runs/05_signoff.rst), those of the ECO revision from its own
@@ -35,7 +36,8 @@ Sign-off run                  runs/05_signoff.rst          runs/06_eco.rst
 ============================  ===========================  ===========================
 
 The ECO revision moves the 66 peak bus pins and the 66 port buffers beside them, and adds, removes or resizes no cell
-(run 6). It adds no register, so the scan chains of section 5 hold for both revisions.
+(run 6). It adds no register, so the scan chains of section 5 hold for both revisions. Silicon revision A1 of either
+floorplan adds one register to chain 14 (section 10).
 
 1.1 Pin map
 -----------
@@ -200,7 +202,7 @@ table gives them for both revisions.
 Chains       Clock      Registers a chain
 ===========  =========  ==============================
 0 to 13      clk        310 to 312, 4,359 in all
-14           axi_clk    165
+14           axi_clk    165 in A0, 166 in A1
 15           rd_clk     251
 ===========  =========  ==============================
 
@@ -319,6 +321,44 @@ The following was not checked.
 - No router or DRC run has read the abstract, and the GDS copy was not checked again beyond sign-off's DRC and LVS.
 - The SPEF was not extracted again. Its use rests on the layout matching sign-off's byte for byte.
 - The antenna figures of the abstract were not compared with the layout.
-- No metal-only change has been made through the spare cells, so the procedure of section 8 has not been tried.
 - The droop of section 2.1 is a charge estimate from the measured capacitance, not a transient simulation of the grid,
   and the package was not modelled.
+
+10. Silicon revision A1
+=======================
+
+Revision A1 fixes the settings write of the AXI4-Lite slave. In A0 an AXI reset asserted at the edge where a write of
+THRESHOLD or FACTOR takes effect can leave a mix of old and new bits, which a frame may use for 2 ms (Poorwill-PFE peak
+finder specification, section 4.1). In A1 the write is taken whole or not at all, one axi_clk edge later, and ID reads
+0x5046_4502 in place of 0x5046_4501, so software can tell the revisions apart. The ports, pin map, timing budgets,
+supplies and clocks are those of A0, and the views of section 6 are built for A1 of both floorplans in
+``build/handoff/a1`` and ``build/handoff/eco_a1``.
+
+A1 was made in metal alone from the routed A0 layout of each floorplan, by the scripted stage ``flow/metal_a1.tcl``.
+Both floorplans used the same four spare cells of two clusters, given in the following table. The distance is the
+greatest Manhattan distance from the spare to a cell that it joins.
+
+====================  ================  =======  ===============================================  ==============
+Spare                 Cell              Cluster  Use                                              Distance, um
+====================  ================  =======  ===============================================  ==============
+spare_14_sdfrbpq_0    sg13g2_sdfrbpq_1  14       ``settings_fire_n``, register without reset      63.4
+spare_14_inv_0        sg13g2_inv_2      14       constant high on that register's RESET_B         10.5
+spare_07_inv_0        sg13g2_inv_2      07       ID bit 1, read term of CONFIG inverted           132.7
+spare_07_nor2_0       sg13g2_nor2_2     07       ID bit 1, that term masked by the ID select      140.8
+====================  ================  =======  ===============================================  ==============
+
+The metal change was made as follows.
+
+1. The spare register's D joins the inverted write fire, its CLK the axi_clk leaf of the slave's own registers (its
+   eighth sink), its RESET_B the output of the cluster's inverter, whose input stays on the tie, and its scan pins the
+   chain 14 link from ``write_address[0]`` to ``data_held`` and that link's scan enable. Its Q drives the THRESHOLD and
+   FACTOR selects in place of the write fire.
+2. ID bit 0 loses the ID select, whose pin goes to a spare tie. Bit 1's read term of CONFIG is inverted and NORed with
+   the ID select, so that bit 1 reads 1 for the ID.
+3. The 13 nets that changed pins are routed on Metal1 to Metal3, with every other net held with its wires, so the
+   Metal1, Metal2, Metal3, Via1 and Via2 masks change. The base layers, Metal4, Metal5, TopMetal1 and their vias stay
+   those of A0, and no cell is added, moved or resized, fill and decap included.
+
+The A1 spare tables (pfe_spares.tsv) mark these four cells as used. A later metal change must start from the A1 layout
+and leave them out. The timing models and parasitics of A1 are those of its own sign-off runs, not A0's.
+

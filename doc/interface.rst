@@ -7,8 +7,9 @@ Poorwill-PFE interface
 ==============================
 
 The block ``pfe`` has three clock domains, one AXI4-Lite slave, one pixel input stream and one peak output stream.
-This document gives what is seen at the ports and through the registers. The function behind it is in the plan
-(Poorwill-PFE specification).
+This document gives what is seen at the ports and through the registers of silicon revision A1. Revision A0 differs
+only in the ID value and the settings write, as section 3.1 gives. The function behind it is in the plan (Poorwill-PFE
+specification).
 
 1. Ports
 ========
@@ -61,6 +62,7 @@ scan_out          out  16     .         west   scan chain outputs
 
 A transfer on any valid/ready interface takes place at a rising edge of its clock where valid and ready are both high.
 Once valid is high it stays high, with the same data, until the transfer, except when the sender's domain enters reset.
+``pk_valid`` also falls when the core domain enters reset (section 5.1).
 The ready inputs ``pk_ready``, ``axi_bready`` and ``axi_rready`` are not registered. Each one drives the load enable of a
 two-entry output stage at its pins, so a response or record is never repeated and never lost while ready is held high.
 
@@ -130,7 +132,7 @@ addresses are ignored. Both return OKAY.
 =======  =================  ======  =============  ========================================================
 Offset   Name               Access  Reset          Content
 =======  =================  ======  =============  ========================================================
-0x00     ID                 RO      0x5046_4501    block identification
+0x00     ID                 RO      0x5046_4502    block identification, bits 7:0 the silicon revision
 0x04     THRESHOLD          RW      0x0000_0100    bits 15:0 threshold T; a seed center must exceed it
 0x08     FACTOR             RW      0x0000_0050    bits 7:0 significance factor k, unsigned 4.4 (0x50 = 5.0)
 0x0C     PEAK_COUNT         RO      0              records written into the peak FIFO
@@ -139,8 +141,16 @@ Offset   Name               Access  Reset          Content
 0x18     CONFIG             RO      SEED_ENTRIES   bits 5:0 the number of seed-table entries
 =======  =================  ======  =============  ========================================================
 
+ID reads 0x5046_4501 in silicon revision A0 and 0x5046_4502 in A1, and its low byte is the silicon revision. The two
+revisions differ in a write of THRESHOLD or FACTOR that meets an AXI reset. In A1 the write is done whole or not at all
+(section 5). In A0, a reset asserted just before the axi_clk edge at which the write takes effect can leave each bit of
+the register at its old or its new value until the reset clears it, and a frame whose first beat is accepted in that time
+uses a value that was never written. Software that depends on the fix reads ID and checks for a low byte of 0x02.
+
 Unused bits of each register read as 0. The three counters are 32 bits wide and wrap. They live in the core domain and are
-cleared by the core reset only. THRESHOLD and FACTOR are cleared to their reset values by the AXI reset only.
+cleared by the core reset only. A counter read whose value is taken (at the axi_clk edge after the one that accepts its
+address) between the assertion of a core reset and the counters' clear, at most 4 clk cycles later, returns an undefined
+value in both revisions. THRESHOLD and FACTOR are cleared to their reset values by the AXI reset only.
 
 3.2 Requests that meet
 ----------------------
@@ -159,15 +169,19 @@ Counter increment and a read                       The read returns the count he
                                                    included.
 Two framing errors on one beat                     A beat with ``pix_sof`` and ``pix_eor`` inside a frame counts two
                                                    errors, the second one clk cycle after the first.
-Write of THRESHOLD or FACTOR and a start of frame  The frame uses the old value if the write's B response is sent after
-                                                   the first beat is accepted, and the new value if the B response was
-                                                   taken before the first beat was offered. In between the order is free.
+Write of THRESHOLD or FACTOR and a start of frame  The frame uses the old value if the last of the write's address and
+                                                   data is accepted at or after the edge that accepts the first beat,
+                                                   and the new value if the B response was taken before the first beat
+                                                   was offered. In between the order is free.
 Candidate and retirement in one cycle              The slot freed by the retirement is free from the next cycle on; the
                                                    candidate sees it as taken.
 Retirement into a full peak FIFO                   The oldest final entry waits in the retire register, and the other
                                                    final entries wait in the table.
 Start of frame while the last frame is flushed     The new frame's centers come at least eight rows later, so the flush
-                                                   always ends first.
+                                                   ends first, except while the readout is stalled (``pk_ready`` low)
+                                                   with the peak FIFO full, or held in reset. Final entries then
+                                                   wait, and the new frame's first candidates can find a full table,
+                                                   which drops them and counts them in OVERFLOW_COUNT.
 =================================================  ================================================================
 
 4. Peak output stream
@@ -217,7 +231,9 @@ the first reset of their domain.
 
 While the core domain is in reset, ``pix_ready`` is low and no beat is taken. While the AXI domain is in reset,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. An AXI reset clears nothing in
-the core domain: the counters keep counting and the frame in progress keeps its settings.
+the core domain: the counters keep counting and the frame in progress keeps its settings. A write of THRESHOLD or FACTOR
+whose B response has not been taken when the AXI reset is asserted is done whole or not at all, and the two registers
+hold their reset values within 4 axi_clk cycles of the assertion.
 
 5.1 Peak FIFO reset
 -------------------

@@ -84,9 +84,13 @@ frame, whether it ended normally or by a framing error, and makes every entry fi
 
 Final entries retire into the peak FIFO one a cycle, oldest first, which is raster order. A retirement moves the record
 into a one-record retire register in front of the FIFO and frees the slot. When the FIFO is full, the retire register
-holds its record and retirement waits. The table size bounds the candidates pending within any
-four-row band. A candidate finds a full table only when that band holds SEED_ENTRIES candidates, or when final entries
-wait behind a full FIFO.
+holds its record and retirement waits. The table size bounds the candidates pending within any four-row band. A
+candidate finds a full table only when that band holds SEED_ENTRIES candidates, or when final entries wait.
+
+A frame's final entries retire before the next frame's first candidate, which comes at least eight rows later, except in
+two cases. While the readout is stalled (``pk_ready`` low) with the FIFO full, they wait behind it, and while the readout
+domain is held in reset, retirement stops (interface document, section 5.1). The new frame's first candidates can then
+find a full table, and are dropped and counted in OVERFLOW_COUNT.
 
 2.6 Framing and settings
 ------------------------
@@ -101,8 +105,8 @@ centers, so a frame is tested with one setting.
 
 The model in model/ is bit-exact for the records and counters of a stream of frames. It frees final entries at once, where
 the block retires them one a cycle. The two agree whenever no candidate meets a full table while final entries wait, which
-holds for every stream whose FIFO does not fill and whose four-row bands hold fewer than SEED_ENTRIES candidates. In other
-streams the bench checks ordering, framing and counter sums rather than exact records.
+holds whenever the readout is out of reset, the FIFO does not fill and every four-row band holds fewer than SEED_ENTRIES
+candidates. In other streams the bench checks ordering, framing and counter sums rather than exact records.
 
 3. Units and pipeline
 =====================
@@ -162,6 +166,73 @@ Each reset is asserted asynchronously in its own domain and released through a t
 registers that another domain samples (THRESHOLD, FACTOR and the counters) are cleared synchronously, from a copy of their
 domain's reset whose assertion is also synchronized, so the crossing paths are timed for the clear too. The peak FIFO's
 two sides are cleared by the handshake of the interface document. Reset lengths are given there.
+
+4.1 Reset-domain crossings
+--------------------------
+
+A reset is asserted asynchronously to every clock, its own included. A register that a reset clears asynchronously can
+therefore change inside the setup window of any register that it feeds and that the reset does not clear at the same
+moment, and the register reached can take any mix of its old and new bits. This is harmless where the register is
+cleared before anything reads it, but not where another domain samples it before its synchronous clear. THRESHOLD,
+FACTOR and the counters are therefore cleared only from the synchronized copy of their domain's reset, and their data,
+selects and clock-gate enables must come only from registers that no reset clears asynchronously, or from synchronizers.
+
+Silicon revision A0 breaks this rule at the settings. A write of THRESHOLD or FACTOR is selected by ``write_fire``, the
+AND of ``address_held``, ``data_held`` and the room of the B output stage, which the AXI reset clears asynchronously.
+When ``axi_rst_n`` is asserted just before the axi_clk edge E1 at which a held write fires, ``write_fire`` falls inside
+the setup window of the settings clock gate's latch and of the register's flops, so each bit can keep its old value or
+take the new one (0x0100 written with 0x00FF can become 0x0000 or 0x01FF). ``settings_clear_n`` clears the register two
+or three axi_clk cycles later, and a frame whose first beat is accepted in between uses that value for its whole 2 ms,
+against the interface document, sections 2.2 and 3.2.
+
+Revision A1 adds ``settings_fire_n``, a register without reset that takes the inverse of ``write_fire`` at every axi_clk
+edge, and selects the THRESHOLD and FACTOR writes with its inverse in place of ``write_fire``. The settings then change
+one axi_clk edge later, and all that selects, loads or gates them comes from ``settings_fire_n``, ``write_address``,
+``write_data``, ``write_strobe`` and the ``settings_clear_n`` synchronizer, none of which a reset clears asynchronously.
+The edges of a write are given in the following table. E2 is one axi_clk period (14.286 ns) after E1.
+
+==================  ===================================================================================================
+Edge                Events
+==================  ===================================================================================================
+E1, axi_clk         ``write_fire`` is high before the edge. ``settings_fire_n`` falls, the B response enters the B output
+                    stage, and ``axi_awready`` and ``axi_wready`` rise.
+E2, axi_clk         THRESHOLD or FACTOR takes the write, selected by ``settings_fire_n`` and the held
+                    ``write_address``, ``write_data`` and ``write_strobe``. The B response can be taken here at the
+                    earliest.
+E2 + 7.143 ns, clk  A first beat offered after the B response is taken is accepted here at the earliest, and
+                    ``pixel_input`` samples the new value into ``threshold_sample`` and ``factor_sample``.
+==================  ===================================================================================================
+
+The loads of ``write_address``, ``write_data`` and ``write_strobe`` are enabled through ``axi_awready`` and
+``axi_wready``, which are low while the write is held and rise at E1. Those registers therefore change at E2 at the
+earliest, where the settings flops still see the held values, and this holds too when an AXI reset clears
+``axi_awready`` or ``axi_wready``.
+
+If the AXI reset is asserted before E1, ``address_held`` and ``data_held`` clear at once and ``write_fire`` falls. Of the
+registers that feed the settings, only ``settings_fire_n`` samples ``write_fire``, so only it can go either way when the
+fall lands in its setup window. It has a whole axi_clk period to settle before E2, where the write is taken whole, from
+the held address, data and strobes, or not at all. ``settings_clear_n`` is still high before E2, because its first flop
+samples the reset port at E1 at the earliest, and it then clears THRESHOLD and FACTOR synchronously at E3 or E4. A reset
+asserted between E1 and E2 loses the B response but not the write.
+
+The rules of the interface document, sections 2.2 and 3.2, still hold exactly. A B response taken before a first beat is
+offered is taken at E2 or later, so the beat is accepted at E2 + 7.143 ns or later and the frame uses the new value. A
+first beat accepted before E1 is sampled before E2, and the frame uses the old value. A read of the register accepted at
+or after the edge that takes the B response samples it one axi_clk period later, after E2, and one accepted before the
+edge that accepts the last of the write's address and data samples it before E1. The path from THRESHOLD and FACTOR to
+``threshold_sample`` and ``factor_sample`` is timed in one clk period, as in A0.
+
+The counters break the rule in the same way in both revisions. ``peak_written`` (from ``record_valid``), ``overflow``
+and ``frame_error``, which the core reset clears asynchronously, drive the enables of the counters' clock gates, so a
+core reset asserted just before a clk edge can leave a counter with a value that was never counted until the counters'
+synchronous clear, two or three clk cycles later. The reset clears the counters anyway, so only a read in that time sees
+the value, and the interface document, section 3.1, gives such a read as undefined. No metal change is made for it, and
+the crossing is listed for the next full-layer revision.
+
+The project's reset crossing script (``scripts/reset_crossings.py``) lists such paths on a synthesized or routed
+netlist and fails on any that its list of accepted paths does not give with a reason. It fails on A0 at the settings, and
+passes on A1, where the accepted paths are the counters' above and those of the peak FIFO's reset handshake (design
+review, rows D15 and D16).
 
 5. Modes and constraints
 ========================
@@ -394,3 +465,29 @@ cycle before the grid responds and optimistic in that the model leaves out the c
 
 The decap cells add about 64 uW of leakage at the typical corner (791 pW for each sg13g2_decap_8 in the kit's Liberty),
 which shows in sign-off's power figure, and about four times that at the fast corner.
+
+11. Silicon revisions
+=====================
+
+The block has the two silicon revisions of the following table. Each is delivered in both floorplans, the base and the
+ECO revision of section 8.
+
+========  =======  ==================  ===================  ===========
+Revision  Release  Design description  AXI slave            ID
+========  =======  ==================  ===================  ===========
+A0        1.1      design.json         rtl/axil_regs.sv     0x5046_4501
+A1        1.2      design_a1.json      rtl/axil_regs_a1.sv  0x5046_4502
+========  =======  ==================  ===================  ===========
+
+A0 carries the RTL frozen in section 6. A1 carries the same files with rtl/axil_regs_a1.sv in place of rtl/axil_regs.sv.
+That file keeps the module name ``axil_regs``, so the instance and register names stay those of A0, and it differs only
+in the settings write of section 4.1 and the ID value. A1 is made from A0's routed databases, in both floorplans, by a
+metal-only change that wires in spare cells (section 9).
+
+The change needs one register without reset and a constant high for its RESET_B, and for the ID one gate to drop the ID
+select from bit 0 and two to add it to bit 1. It takes the spare register and inverter of the cluster nearest the
+settings selects (cluster 14, 63 um from the logic that it joins) and the inverter and NOR of the cluster nearest the
+read multiplexer (cluster 07, 141 um). The ID select goes into bit 1 one gate after the CONFIG term, since the CONFIG
+select net runs on Metal4. Every changed path keeps over 9 ns of setup slack at the slow corner in the flow's own timing,
+far above the 1.8 ns that section 9.2 asks of a path through a spare at full reach. The change rewires 13 nets on Metal1 to Metal3 and holds the base layers,
+Metal4 and everything above. The integration notes, section 10, give the steps.
