@@ -28,7 +28,7 @@ A1_CONFIG_eco_a1 := signoff/pfe_eco_a1.toml
 A1_TARGETS_a1   := --revision base
 A1_TARGETS_eco_a1 := --revision eco --base-final $(FINAL_DEF)
 
-.PHONY: a1-synth signoff-a1 metal-diff-fails reset-crossings-synth-a1 $(foreach revision,$(A1_REVISIONS), \
+.PHONY: a1-synth a1-picture signoff-a1 metal-diff-fails reset-crossings-synth-a1 $(foreach revision,$(A1_REVISIONS), \
         $(revision) metal-diff-$(revision) check-targets-$(revision) equivalence-$(revision) \
         scan-shift-$(revision) xcheck-$(revision) signoff-pfe_$(revision))
 
@@ -140,6 +140,11 @@ signoff-pfe_$(1): $(A1_DIR_$(1))/final.gds $(A1_SYNTH_DIR)/pfe.v metal-diff-$(1)
 endef
 
 $(foreach revision,$(A1_REVISIONS),$(eval $(call a1_revision,$(revision))))
+
+# The rewired nets of the base's A1 layout
+a1-picture: $(A1_DIR_a1)/final.odb flow/picture_a1.tcl
+	DEF_FILE=$(A1_DIR_a1)/final.def NETS_FILE=$(A1_DIR_a1)/nets_changed.tsv \
+	  IMAGE_FILE=$(shell realpath -m $(A1_DIR_a1))/pfe_a1_change.png $(PICTURE) flow/picture_a1.tcl
 
 # ---------------------------------------------------------------------------
 # RTL and synthesized checks of A1
