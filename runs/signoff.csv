@@ -13,6 +13,20 @@ pfe,setup_slack_ns,0.709434
 pfe,synth_cells,24221
 pfe,timed_endpoints,21167
 pfe,wire_length_um,2.20822e+06
+pfe_a1,bench_frame_cycles,262144
+pfe_a1,cell_area_um2,598353
+pfe_a1,core_area_um2,2.83091e+06
+pfe_a1,die_area_um2,2.91705e+06
+pfe_a1,excepted_endpoints,442
+pfe_a1,exceptions,20
+pfe_a1,hold_slack_ns,0.105318
+pfe_a1,max_delays_ns,71.429
+pfe_a1,period_ns,7.143
+pfe_a1,power_mw,61.6751
+pfe_a1,setup_slack_ns,0.709431
+pfe_a1,synth_cells,24289
+pfe_a1,timed_endpoints,21171
+pfe_a1,wire_length_um,2.20871e+06
 pfe_eco,bench_frame_cycles,262144
 pfe_eco,cell_area_um2,598353
 pfe_eco,core_area_um2,2.83091e+06
@@ -28,3 +42,18 @@ pfe_eco,setup_slack_ns,0.709434
 pfe_eco,synth_cells,24221
 pfe_eco,timed_endpoints,21167
 pfe_eco,wire_length_um,2.24913e+06
+pfe_eco_a1,bench_frame_cycles,262144
+pfe_eco_a1,cell_area_um2,598353
+pfe_eco_a1,core_area_um2,2.83091e+06
+pfe_eco_a1,die_area_um2,2.91705e+06
+pfe_eco_a1,eco_cells_changed,0
+pfe_eco_a1,excepted_endpoints,442
+pfe_eco_a1,exceptions,20
+pfe_eco_a1,hold_slack_ns,0.105318
+pfe_eco_a1,max_delays_ns,71.429
+pfe_eco_a1,period_ns,7.143
+pfe_eco_a1,power_mw,61.6756
+pfe_eco_a1,setup_slack_ns,0.709431
+pfe_eco_a1,synth_cells,24289
+pfe_eco_a1,timed_endpoints,21171
+pfe_eco_a1,wire_length_um,2.24961e+06
