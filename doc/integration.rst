@@ -14,7 +14,9 @@ Poorwill-PFE interface document, and the function, floorplan and clocking in the
 
 Figures of the base revision come from its sign-off run (runs/05_signoff.rst), those of the ECO revision from its own
 (runs/06_eco.rst), and both from ``make handoff`` on each run's layout and parasitics. The release build of 1.0
-(runs/07_release.rst) made the same layouts byte for byte and gave the same figures and view checks.
+(runs/07_release.rst) made the same layouts byte for byte and gave the same figures and view checks. The figures of
+silicon revision A1 (section 10) come from release 1.2 (runs/10_release_1_2.rst, runs 14 and 15), whose A0 layouts
+gave A0's figures again.
 
 1. Revisions
 ============
@@ -215,7 +217,8 @@ chains, with their clock and scan pins tied low.
 ========
 
 ``make handoff`` builds the views of each revision from its signed-off database, in ``build/handoff/base`` and
-``build/handoff/eco``. None of them is kept in the repository. They are given in the following table.
+``build/handoff/eco``, and for A1 in ``build/handoff/a1`` and ``build/handoff/eco_a1``. None of them is kept in the
+repository. They are given in the following table.
 
 ===========================  ==========================================================================================
 File                         Content

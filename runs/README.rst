@@ -24,6 +24,10 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 9      fill trial, DRC     .         .          .         .         0          31980  420,652     08_fill_trial.rst
 10     release 1.1, base   +0.709    0          +0.105    0         0          32879  420,652     09_release_1_1.rst
 11     release 1.1, ECO    +0.709    0          +0.105    0         0          32879  420,652     09_release_1_1.rst
+12     A0 base, 1.2        +0.709    0          +0.105    0         0          32879  420,652     10_release_1_2.rst
+13     A0 ECO, 1.2         +0.709    0          +0.105    0         0          32879  420,652     10_release_1_2.rst
+14     A1 base, 1.2        +0.709    0          +0.105    0         0          32879  420,652     10_release_1_2.rst
+15     A1 ECO, 1.2         +0.709    0          +0.105    0         0          32879  420,652     10_release_1_2.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -32,4 +36,6 @@ layout; run 4 gives the router's own figures with parasitics extracted at nomina
 revision on the routed database of run 5, with 66 cells moved and none added. Runs 7 and 8 rebuilt both revisions from a
 clean clone for release 1.0; their layouts are byte for byte those of runs 5 and 6. Run 9 placed decap cells after
 routing on the routed database of release 1.0 and ran sign-off's DRC alone on it. Runs 10 and 11 are release 1.1, with
-spare cells and decap fill; their cell counts include the 624 spares and 234 tie cells, and not the fill.
+spare cells and decap fill; their cell counts include the 624 spares and 234 tie cells, and not the fill. Runs 12 to 15
+are release 1.2 from one clean-clone build: A0 of both floorplans again, and silicon revision A1 of each, made in metal
+from A0's routed database. A1's area is A0's, since the change uses spare cells already placed.
