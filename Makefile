@@ -9,7 +9,7 @@ SHELL          := /bin/bash
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-DESIGN_JSON    ?= design.json
+DESIGN_JSON    ?= design_b0.json
 SDC            ?= constraints/pfe_func.sdc
 BUILD          ?= build
 KIT            ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -57,7 +57,7 @@ endif
 # Sign-off runs
 # ---------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/pfe.toml
+SIGNOFF_CONFIG := signoff/pfe_b0.toml
 BENCH_DIR      := $(BUILD)/signoff/bench
 EARLY_DIR      := $(FLOW_DIR)/early
 

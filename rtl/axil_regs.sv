@@ -44,7 +44,7 @@ module axil_regs #(
   localparam logic [5:0] ADDRESS_FRAME_ERROR = 6'h05;
   localparam logic [5:0] ADDRESS_CONFIG      = 6'h06;
 
-  localparam logic [31:0] IDENTIFICATION = 32'h5046_4501;
+  localparam logic [31:0] IDENTIFICATION = 32'h5046_4510;
 
   // every response is OKAY
   assign axi_bresp = 2'b00;
@@ -109,6 +109,7 @@ module axil_regs #(
   // THRESHOLD and FACTOR are sampled by the core, so they are cleared from
   // a synchronized copy of the reset port and never asynchronously.
   logic settings_clear_n;
+  logic settings_fire_n;
   logic settings_write;
   logic settings_clk;
   logic threshold_write;
@@ -121,8 +122,15 @@ module axil_regs #(
     .data_out (settings_clear_n)
   );
 
-  assign threshold_write = write_fire & (write_address == ADDRESS_THRESHOLD);
-  assign factor_write = write_fire & (write_address == ADDRESS_FACTOR);
+  // The AXI reset can drop write_fire inside the setup window of this edge.
+  // Only this register samples it, so the settings take a write whole or not
+  // at all, one edge later, while the address and data are still held.
+  always_ff @(posedge axi_clk) begin
+    settings_fire_n <= ~write_fire;
+  end
+
+  assign threshold_write = ~settings_fire_n & (write_address == ADDRESS_THRESHOLD);
+  assign factor_write = ~settings_fire_n & (write_address == ADDRESS_FACTOR);
   assign settings_write = ~settings_clear_n | threshold_write | factor_write;
 
   clock_gate u_settings_gate (
