@@ -19,9 +19,13 @@ set cell_lefs   [list \
     $kit_flow/lef/sg13g2_stdcell.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+# Cell timing comes from the platform's copies of the kit's Liberty files,
+# the ones that sign-off reads, so that the flow repairs against sign-off's
+# view. The platform holds no two-port SRAM view, which stays the kit's.
+set kit_libs    $kit_flow/lib
 set slow_libs   [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_libs/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
 
 set line_buffer_master  RM_IHPSG13_1P_256x64_c2_bm_bist
