@@ -148,9 +148,12 @@ the register at its old or its new value until the reset clears it, and a frame 
 uses a value that was never written. Software that depends on the fix reads ID and checks for a low byte of 0x02.
 
 Unused bits of each register read as 0. The three counters are 32 bits wide and wrap. They live in the core domain and are
-cleared by the core reset only. A counter read whose value is taken (at the axi_clk edge after the one that accepts its
-address) between the assertion of a core reset and the counters' clear, at most 4 clk cycles later, returns an undefined
-value in both revisions. THRESHOLD and FACTOR are cleared to their reset values by the AXI reset only.
+cleared by the core reset only. In silicon revision B0 a counter adds an event one clk cycle after the edge at which it
+occurs. A counter read whose value is taken (at the axi_clk edge after the one that accepts its address) between the
+assertion of a core reset and the counters' clear, at most 4 clk cycles later, returns an undefined value in A0 and A1.
+In B0 such a read returns the value that it would return without the reset, less the events after the assertion. An
+event at the clk edge at which the assertion arrives may be counted or not. Once the clear has taken effect the read
+returns 0. THRESHOLD and FACTOR are cleared to their reset values by the AXI reset only.
 
 3.2 Requests that meet
 ----------------------

@@ -235,6 +235,7 @@ module axil_regs #(
   logic [31:0] read_second_data;
   logic        read_load;
   logic        read_push;
+  logic        response_clk;
 
   // axi_rready drives the stage directly
   assign read_load = ~axi_rvalid | axi_rready;
@@ -260,7 +261,15 @@ module axil_regs #(
     end
   end
 
-  always_ff @(posedge axi_clk) begin
+  // read data moves only while a read is held or waiting
+  clock_gate u_response_gate (
+    .clk       (axi_clk),
+    .enable    (read_held | read_second),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (read_load) begin
       axi_rdata <= read_second ? read_second_data : hold_value;
     end

@@ -10,6 +10,8 @@ module line_buffer
   input  logic             scan_en,
 
   input  logic             beat_valid,
+  input  logic             beat_window,
+  input  logic             beat_fetch,
   input  logic [31:0]      beat_pixels,
   input  logic [8:0]       beat_index,
   input  logic [2:0]       beat_bank,
@@ -32,12 +34,16 @@ module line_buffer
   // before.
   logic       first_beat;
   logic       second_beat;
+  logic       word_read;
+  logic       word_capture;
   logic [7:0] word;
   logic [7:0] access_address;
 
   always_comb begin
     first_beat = beat_valid & ~beat_index[0];
     second_beat = beat_valid & beat_index[0];
+    word_read = beat_fetch & ~beat_index[0];
+    word_capture = beat_fetch & beat_index[0];
     word = beat_index[8:1];
     access_address = beat_index[0] ? word : word + 8'd1;
   end
@@ -81,13 +87,13 @@ module line_buffer
     logic [31:0] mouth;
 
     assign bank_write = second_beat & (beat_bank == 3'(bank));
-    assign bank_enable = first_beat | bank_write;
+    assign bank_enable = word_read | bank_write;
 
     sram_1p_256x64 u_sram (
       .clk        (clk),
       .enable     (bank_enable),
       .write      (bank_write),
-      .read       (first_beat),
+      .read       (word_read),
       .address    (access_address),
       .write_data (word_data),
       .read_data  (read_data)
@@ -98,7 +104,7 @@ module line_buffer
     // 5.3 ns at the slow corner.
     clock_gate u_capture_gate (
       .clk       (clk),
-      .enable    (second_beat),
+      .enable    (word_capture),
       .scan_en   (scan_en),
       .gated_clk (capture_clk)
     );
@@ -117,7 +123,7 @@ module line_buffer
     // channel mouth
     clock_gate u_mouth_gate (
       .clk       (clk),
-      .enable    (beat_valid),
+      .enable    (beat_window),
       .scan_en   (scan_en),
       .gated_clk (mouth_clk)
     );
@@ -148,7 +154,7 @@ module line_buffer
       held_row_end      <= 1'b0;
       held_frame_end    <= 1'b0;
     end else begin
-      window_beat_valid <= beat_valid;
+      window_beat_valid <= beat_window;
       held_frame_start  <= slot.frame_start;
       held_center_valid <= slot.center_valid;
       held_row_end      <= slot.row_end;

@@ -247,6 +247,7 @@ module peak_fifo
   logic        head_load;
   logic        capture_clk;
   logic        tail_clk;
+  logic        head_clk;
 
   always_comb begin
     capture_push = capture_valid & ~tail_valid;
@@ -292,10 +293,10 @@ module peak_fifo
     capture <= read_data;
   end
 
-  // tail follows the capture while empty
+  // tail takes the capture only as it moves on
   clock_gate u_tail_gate (
     .clk       (rd_clk),
-    .enable    (~tail_valid),
+    .enable    (capture_push),
     .scan_en   (scan_en),
     .gated_clk (tail_clk)
   );
@@ -304,7 +305,16 @@ module peak_fifo
     tail <= capture;
   end
 
-  always_ff @(posedge rd_clk) begin
+  // The gate sees only flops. pk_ready stays on the load condition
+  // alone, to keep the port's budget.
+  clock_gate u_head_gate (
+    .clk       (rd_clk),
+    .enable    (tail_valid | capture_valid),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_load) begin
       head <= tail_valid ? tail : capture;
     end

@@ -143,6 +143,8 @@ module pfe
   logic [15:0] frame_threshold;
   logic [7:0]  frame_factor;
   logic        beat_valid;
+  logic        beat_window;
+  logic        beat_fetch;
   logic [31:0] beat_pixels;
   logic [8:0]  beat_index;
   logic [2:0]  beat_bank;
@@ -162,6 +164,8 @@ module pfe
     .frame_threshold (frame_threshold),
     .frame_factor    (frame_factor),
     .beat_valid      (beat_valid),
+    .beat_window     (beat_window),
+    .beat_fetch      (beat_fetch),
     .beat_pixels     (beat_pixels),
     .beat_index      (beat_index),
     .beat_bank       (beat_bank),
@@ -180,6 +184,8 @@ module pfe
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .beat_valid         (beat_valid),
+    .beat_window        (beat_window),
+    .beat_fetch         (beat_fetch),
     .beat_pixels        (beat_pixels),
     .beat_index         (beat_index),
     .beat_bank          (beat_bank),

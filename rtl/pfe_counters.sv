@@ -30,7 +30,13 @@ module pfe_counters (
   logic [2:0]       events;
   logic [2:0][31:0] counts;
 
-  assign events = {frame_error, overflow, peak_written};
+  // The event sources are cleared asynchronously by the core reset. Take
+  // them through flops without reset before the gate enables, so a reset
+  // at a clk edge can only add or drop that edge's event and never upsets
+  // a gate. Every event is counted one clk cycle after it happens.
+  always_ff @(posedge clk) begin
+    events <= {frame_error, overflow, peak_written};
+  end
 
   // The upper half counts on a registered carry: low_full is set while the
   // lower half holds all ones, so no path runs through 32 bits.

@@ -21,6 +21,8 @@ module pixel_input
   output logic [7:0]  frame_factor,
 
   output logic        beat_valid,
+  output logic        beat_window,
+  output logic        beat_fetch,
   output logic [31:0] beat_pixels,
   output logic [8:0]  beat_index,
   output logic [2:0]  beat_bank,
@@ -181,8 +183,16 @@ module pixel_input
   // ---------------------------------------------------------------------------
 
   logic has_centers;
+  logic window_row;
+  logic fetch_row;
 
   assign has_centers = used & (row >= 9'd8) & (beat >= 9'd4);
+
+  // Rows 0 to 7 of a frame reach no center, so the line buffers skip their
+  // reads and the window holds. Beats 510 and 511 fetch word 0 of the next
+  // row, which the last row does not have.
+  assign window_row = row >= 9'd8;
+  assign fetch_row = (beat[8:1] == 8'hFF) ? (row >= 9'd7) & ~last_row : window_row;
 
   logic       slot_frame_start;
   logic [1:0] slot_center_valid;
@@ -197,12 +207,16 @@ module pixel_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid        <= 1'b0;
+      beat_window       <= 1'b0;
+      beat_fetch        <= 1'b0;
       slot_frame_start  <= 1'b0;
       slot_center_valid <= 2'b00;
       slot_row_end      <= 1'b0;
       slot_frame_end    <= 1'b0;
     end else begin
       beat_valid        <= used;
+      beat_window       <= used & window_row;
+      beat_fetch        <= used & fetch_row;
       slot_frame_start  <= used & start;
       slot_center_valid <= {2{has_centers}};
       slot_row_end      <= row_done & (row >= 9'd8);

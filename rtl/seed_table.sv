@@ -285,8 +285,19 @@ module seed_table
     end
   end
 
+  // The order changes only with a written candidate, and new_valid is a
+  // flop, so the gate adds nothing to the decision loop.
+  logic order_clk;
+
+  clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (new_valid),
+    .scan_en   (scan_en),
+    .gated_clk (order_clk)
+  );
+
   // newest entry is younger than every other
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_older <= '0;
     end else begin
@@ -334,10 +345,13 @@ module seed_table
   // ---------------------------------------------------------------------------
 
   logic record_clk;
+  logic record_take;
+
+  assign record_take = record_load & any_ready;
 
   clock_gate u_record_gate (
     .clk       (clk),
-    .enable    (record_load),
+    .enable    (record_take),
     .scan_en   (scan_en),
     .gated_clk (record_clk)
   );
