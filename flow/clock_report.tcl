@@ -14,10 +14,8 @@ set report $env(REPORT_FILE)
 read_backend_stage $layout [list $corner]
 set block [ord::get_db_block]
 
-# Parasitics are extracted from the routed metal with the platform's rules,
-# which hold one nominal model for every corner.
-set rules $kit_flow/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+# Parasitics are extracted from the routed metal as in the route stages.
+extract_routed clocks_${mode}_$corner
 
 # ---------------------------------------------------------------------------
 # Report
@@ -35,7 +33,7 @@ puts $out "# Clock arrivals and slews of pfe, written by flow/clock_report.tcl f
 puts $out "# Times in ns, derates of the SDC included; sink: pin, kind, late and early rising arrival, slew."
 puts $out "mode $mode"
 puts $out "corner $corner"
-puts $out "parasitics extracted [file tail $rules]"
+puts $out "parasitics extracted rcx_patterns.rules, capacitance x[dict get $corner_cap_scale $corner]"
 
 # Each clock from its port through the buffers and clock gates of its
 # tree; the sinks are the register and macro clock pins at its ends.

@@ -52,10 +52,51 @@ proc read_corners {corners} {
 # some delays of the first, so every stage from the tree on reads it once.
 proc read_backend_stage {db_file corners {tree_built 1}} {
   set ::clock_tree_built $tree_built
+  set ::loaded_corners $corners
   read_corners $corners
   read_db $db_file
+  set ::lef_cut_resistance [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} { dict set ::lef_cut_resistance [$layer getName] [$layer getResistance] }
+  }
   read_constraints
   set_wire_values
+}
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+
+# Routed wires are extracted as at sign-off: the platform's placement values
+# give way to the technology LEF's cut resistances, and the nominal rules'
+# capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one,
+# the spread that sign-off gives them.
+set corner_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
+proc extract_routed {stage} {
+  global kit_flow backend_dir corner_cap_scale
+  dict for {name resistance} $::lef_cut_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $resistance
+  }
+  extract_parasitics -ext_model_file $kit_flow/rcx_patterns.rules
+  set nominal $backend_dir/$stage.spef
+  write_spef $nominal
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  foreach corner $::loaded_corners {
+    set scale [dict get $corner_cap_scale $corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "extract_routed: $nominal holds no capacitance unit of 1 PF"
+    }
+    set path $backend_dir/${stage}_$corner.spef
+    set file [open $path w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $path
+    file delete $path
+  }
+  file delete $nominal
 }
 
 proc save_backend_stage {stage} {

@@ -36,8 +36,8 @@ set antennas [check_antennas -report_file $backend_dir/antenna_detail.rpt]
 lassign [wiring_faults] wiring loops
 puts "route_detail: $violations rule violations, $antennas antenna violations, $wiring wiring faults, $loops rings"
 
-# Timing on the extracted wires, with the platform's nominal rules.
-extract_parasitics -ext_model_file $kit_flow/rcx_patterns.rules -for_timing
+# Timing on the extracted wires
+extract_routed route_detail
 puts [timing_line "route_detail: routed, extracted"]
 
 save_backend_stage route_detail
