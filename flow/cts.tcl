@@ -47,6 +47,35 @@ foreach bterm [$block getBTerms] {
 puts "cts: $port_buffers ports buffered"
 
 # ---------------------------------------------------------------------------
+# Clock gates among their sinks
+# ---------------------------------------------------------------------------
+
+# Placement pulls a gate towards its enable logic, since it sees no clock
+# net, and left gates up to 1.2 mm from their registers. Each gate moves to
+# the centre of its sinks: the gated clock toggles every enabled cycle,
+# the enable far less often.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+detailed_placement
+puts "cts: $moved_gates clock gates moved to the centre of their sinks"
+
+# ---------------------------------------------------------------------------
 # Trunk geometry
 # ---------------------------------------------------------------------------
 
@@ -215,17 +244,126 @@ foreach inst [$block getInsts] {
 set tap_names {}
 foreach net $tap_nets { lappend tap_names [$net getName] }
 
-# Leaves of 8 pins at most, the kit's fanout limit
-set tree_options {-sink_clustering_size 8 -max_skew 0.15 -no_inverters
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
+# Leaves of 8 pins at most, the kit's fanout limit. A leaf drives 8 clock
+# pins of 2.7 fF and about 25 fF of wire, and a branch 8 buffer inputs and a
+# little more wire, so sg13g2_buf_4 meets the clock-pin slew aim at the slow
+# corner at every level below a tap (specification, section 12.3). The
+# larger buffers are barred here, since the builder sizes cells by its own
+# slew aim and otherwise took sg13g2_buf_16 for most leaves.
+set_dont_use [concat $backend_dont_use {sg13g2_buf_8 sg13g2_buf_16}]
+set tree_options {-sink_clustering_size 8 -max_skew 0.15 -no_inverters -max_slew 0.15
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4}}
+# ---------------------------------------------------------------------------
+# Branch sizes by need
+# ---------------------------------------------------------------------------
+
+# The gated trees in the seed test and summers span up to a millimetre. A
+# tree cell whose farthest load sees more than the slew aim at the slow
+# corner takes the next size, until every clock pin of the trees meets it.
+# The gated trees are sized before the trees of the taps are built, so
+# that those balance against the latencies that the gates will have.
+set clock_slew_aim 0.13
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc tree_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]]} { lappend cells $inst }
+  }
+  return $cells
+}
+
+proc size_tree_cells {cells} {
+  global clock_slew_aim tree_sizes
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set larger {}
+    foreach inst $cells {
+      set size [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $tree_sizes] - 1} continue
+      set worst 0.0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+      }
+      if {$worst > $clock_slew_aim} { lappend larger [list $inst [lindex $tree_sizes $size+1]] }
+    }
+    puts "cts: sizing round $round, [llength $larger] of [llength $cells] tree cells over [format %.3f $clock_slew_aim] ns"
+    if {[llength $larger] == 0} break
+    foreach entry $larger {
+      lassign $entry inst master
+      replace_cell [$inst getName] $master
+    }
+  }
+  detailed_placement
+}
+
+set_propagated_clock [all_clocks]
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+set gated_cells [tree_cells]
+size_tree_cells $gated_cells
+
 clock_tree_synthesis -clk_nets $tap_names {*}$tree_options
+set tap_cells {}
+foreach inst [tree_cells] {
+  if {[lsearch -exact $gated_cells $inst] < 0} { lappend tap_cells $inst }
+}
+size_tree_cells $tap_cells
 
 # The SDC was read for ideal clocks, and the next stage reads it again with
 # the tree; here the clocks are only propagated.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 3
+
+# ---------------------------------------------------------------------------
+# Tap fanout
+# ---------------------------------------------------------------------------
+
+# The builder leaves the top of a tree, the tap's own net, above the kit's
+# fanout of 8 where many early gates hang on it. Such a tap is split into
+# taps on the same trunk line, each with the loads of one stretch along x,
+# so no level is added. Any other clock net above 8 stops the stage.
+set max_clock_fanout 8
+foreach inst $trunk_cells {
+  if {![regexp {^(\w+)_tap_\d+$} [$inst getName] -> clock_name]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [list [pin_x $iterm] $iterm] }
+  }
+  set parts [expr {int(ceil([llength $loads] / double($max_clock_fanout)))}]
+  if {$parts < 2} continue
+  set loads [lsort -real -index 0 $loads]
+  set share [expr {int(ceil([llength $loads] / double($parts)))}]
+  set feed [[$inst findITerm A] getNet]
+  lassign [$inst getLocation] tap_x tap_y
+  for {set part 1} {$part < $parts} {incr part} {
+    set index [llength [lsearch -all -regexp [lmap cell $trunk_cells {$cell getName}] "^${clock_name}_tap_\\d+\$"]]
+    set members [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+    set sum 0.0
+    foreach member $members { set sum [expr {$sum + [lindex $member 0]}] }
+    set x [expr {$sum / [llength $members]}]
+    set split_net [new_net "${clock_name}_tap_net_$index"]
+    set split [new_buffer "${clock_name}_tap_$index" $tap_cell $x [microns $tap_y] $feed $split_net]
+    foreach member $members {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    lappend trunk_cells $split
+    lappend tap_nets $split_net
+    puts [format "cts: %s split, %d loads to %s at x %.1f um" [$inst getName] [llength $members] [$split getName] $x]
+  }
+}
+detailed_placement
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set fanout [expr {[llength [$net getITerms]] - 1}]
+  if {$fanout > $max_clock_fanout} {
+    error "cts: clock net [$net getName] drives $fanout loads, over the fanout of $max_clock_fanout"
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Tap balance
