@@ -124,11 +124,14 @@ synth: $(SYNTH_DIR)/pfe.v
 # Layout stages
 # ---------------------------------------------------------------------------
 
+# Procedure files that a stage sources besides the settings
+STAGE_FILES_place_detail := flow/reset_tree.tcl flow/ties.tcl
+
 # $(1) stage, $(2) its input, $(3) its main output. Every stage reads the
 # database of the one before and saves its own with a DEF beside it.
 define layout_stage
 $(FLOW_DIR)/$(1).inputs.sha256: $(2) FORCE
-	$$(call stamp,$(2) flow/settings.tcl flow/$(1).tcl $(SDC))
+	$$(call stamp,$(2) flow/settings.tcl flow/$(1).tcl $(SDC) $(STAGE_FILES_$(1)))
 
 $(3): $(FLOW_DIR)/$(1).inputs.sha256
 	@start=$$$$(date +%s) && \

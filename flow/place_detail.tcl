@@ -3,6 +3,8 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 # The constraints are read here, after the stitch, so that the scan outputs
 # have their drivers and keep their output delays.
@@ -13,6 +15,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 set_timing_derate -early $derate_early
 set_timing_derate -late  $derate_late
+
+# Reset trees, which repair then leaves
+build_reset_trees
 
 # Instances, buffers, inverters and tie cells after each step.
 set counts {}
@@ -46,6 +51,9 @@ puts [format "place_detail: before setup repair, wns %.3f ns, tns %.3f ns" \
         [worst_slack -max] [total_negative_slack -max]]
 repair_timing -setup
 count_cells repair_timing
+
+share_tie_cells
+count_cells shared_ties
 
 detailed_placement
 optimize_mirroring
@@ -97,7 +105,7 @@ puts [format "place_detail: %d instances placed, of them %d buffers, %d inverter
         {*}[lrange $last 1 end]]
 puts [format "place_detail: repair_design added %d buffers and %d tie cells, repair_timing %+d buffers" \
         [expr {[lindex $design 2] - [lindex $first 2]}] [expr {[lindex $design 4] - [lindex $first 4]}] \
-        [expr {[lindex $timing 2] - [lindex [lindex $counts 2] 2]}]]
+        [expr {[lindex $timing 2] - [lindex [lindex $counts 3] 2]}]]
 
 report_design_area
 save_stage place_detail
