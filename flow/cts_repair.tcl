@@ -58,9 +58,10 @@ set buffers [cell_count $buffer_pattern]
 repair_timing -setup
 set setup_buffers [expr {[cell_count $buffer_pattern] - $buffers}]
 
-# Hold is repaired with 0.1 ns in hand, the margin that the SRAM inputs
-# needed at sign-off on this kit.
-set hold_margin 0.1
+# Hold is repaired with 10 ps in hand. The last repair, on the extracted
+# wires, keeps the margin that sign-off needs; every picosecond asked for
+# here costs hold cells on paths that the routed wires may not need.
+set hold_margin 0.01
 set holds [hold_cell_count]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[hold_cell_count] - $holds}]

@@ -15,17 +15,17 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Timing on the routed wires
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $kit_flow/rcx_patterns.rules -for_timing
+extract_routed route_eco
 puts [timing_line "route_eco: routed, before"]
 
 # ---------------------------------------------------------------------------
 # Hold repair
 # ---------------------------------------------------------------------------
 
-# Hold at the fast corner is timed with min RC, about 12% under the nominal
-# extraction read here, so repair keeps a margin of 50 ps above it. Setup
-# keeps its own slack: repair may not spend it.
-set hold_margin 0.05
+# The extraction matches sign-off's within a few picoseconds, so repair
+# keeps only 20 ps in hand. Setup keeps its own slack: repair may not
+# spend it.
+set hold_margin 0.02
 set holds [hold_cell_count]
 
 # The fill leaves no free site, so it is taken out for the repair and put
@@ -53,7 +53,7 @@ set antennas [check_antennas -report_file $backend_dir/antenna_eco.rpt]
 lassign [wiring_faults] wiring loops
 puts "route_eco: $violations rule violations, $antennas antenna violations, $wiring wiring faults, $loops rings"
 
-extract_parasitics -ext_model_file $kit_flow/rcx_patterns.rules -for_timing
+extract_routed route_eco
 puts [timing_line "route_eco: routed, after"]
 
 save_backend_stage route_eco

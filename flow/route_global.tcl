@@ -52,8 +52,8 @@ puts [timing_line "route_global: routed"]
 # Repair on routed wires
 # ---------------------------------------------------------------------------
 
-# The same margin as after the tree, on routed wires.
-set hold_margin 0.1
+# The same margin as after the tree, on globally routed wires.
+set hold_margin 0.01
 set buffers [cell_count $buffer_pattern]
 set holds [hold_cell_count]
 global_route -start_incremental
