@@ -1,5 +1,5 @@
 # ===========================================================================
-# own_checks_tools.mk  Simulator command lines of the scan and X checks
+# own_checks_tools.mk  Simulator command lines of the project's own checks
 # ===========================================================================
 
 # poppy simulates in four states and exits 1 on $error. Each run is pinned
@@ -33,3 +33,15 @@ XCHECK_SIMULATION = $(SIMULATOR) --seed $(2) --timescale 1ns/1ps -nospecify --to
 # $(1) design and bench files, $(2) run name
 BENCH_FOUR_STATE_SIMULATION = $(SIMULATOR) --seed 1 --timescale 1ns/1ps -nospecify --top pfe_tb \
                   $(KIT_CELL_PRIMITIVES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(1) +test=$(2)
+
+# ---------------------------------------------------------------------------
+# Peak FIFO reset test: the FIFO alone with the kit's SRAM model
+# ---------------------------------------------------------------------------
+
+# $(1) design and bench files, $(2) seed, $(3) options and plusargs
+FIFO_RESET_SIMULATION = $(SIMULATOR) --seed $(2) --timescale 1ns/1ps -nospecify --top peak_fifo_reset_tb \
+                  $(KIT_CELL_PRIMITIVES) $(KIT_CELL_MODELS) $(FIFO_RESET_SRAM_MODELS) $(1) $(3)
+
+# Every register and memory bit of the FIFO starts at a random value of
+# seed $(1) in place of unknown, and the FIFO runs in two states.
+FIFO_RESET_RANDOM_START = --two-state=random:$(1) --two-state-module peak_fifo
