@@ -26,7 +26,7 @@ RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load
 
 include tools/tools.mk
 
-.PHONY: all synth signoff bench-a1 floorplan scan_swap power_grid place_global scan_stitch place_detail timing spares \
+.PHONY: all synth signoff floorplan scan_swap power_grid place_global scan_stitch place_detail timing spares \
         ci-flow check-floorplan check-floorplan-fails check-constraints-fails equivalence picture \
         early signoff-early bench ci-targets model-test cases-check clean-flow FORCE
 
@@ -39,8 +39,8 @@ all: ci-flow
 # ---------------------------------------------------------------------------
 
 # The targets that CI runs, in order.
-CI_TARGETS     := model-test cases-check bench bench-a1 signoff-early ci-flow equivalence scan-shift scan-shift-fails \
-                  xcheck xcheck-fails reset-crossings-a0-fails reset-crossings-fails
+CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
+                  xcheck xcheck-fails reset-crossings reset-crossings-fails fifo-reset fifo-reset-fails
 
 ci-targets:
 	@echo $(CI_TARGETS)
@@ -74,15 +74,6 @@ bench:
 	@mkdir -p $(dir $(BENCH_DIR))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BENCH_DIR) 2>&1 | tee $(BENCH_DIR).log
 	$(call verdict,$(BENCH_DIR).log,PASS PARTIAL)
-
-# The bench on revision A1's RTL
-BENCH_A1_DIR   := $(BUILD)/signoff/bench_a1
-
-bench-a1:
-	@mkdir -p $(dir $(BENCH_A1_DIR))
-	signoff run signoff/pfe_a1.toml -j $(THREADS) --only lock,design,bench --out $(BENCH_A1_DIR) 2>&1 \
-	  | tee $(BENCH_A1_DIR).log
-	$(call verdict,$(BENCH_A1_DIR).log,PASS PARTIAL)
 
 early: $(FLOW_DIR)/place_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place_detail.def --out $(EARLY_DIR) 2>&1 | tee $(EARLY_DIR).log
@@ -228,20 +219,22 @@ include scripts/own_checks.mk
 include flow/handoff.mk
 include scripts/capacitance.mk
 include scripts/reset_crossings.mk
-include flow/a1.mk
+include scripts/fifo_reset.mk
+include scripts/breakdown.mk
 
-SIGNOFF_DIR    := $(BUILD)/signoff/pfe
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco
+SIGNOFF_DIR    := $(BUILD)/signoff/pfe_b0
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco_b0
 
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-base signoff-eco breakdown-eco
 
-# Both A0 floorplans to GDS, each with the project's own checks and then
-# the whole sign-off run, one run at a time; then A1 of both in metal, with
-# its checks and runs; then the hand-off views and the port slack of each
-# interface, which reads both floorplans.
-signoff: signoff-base signoff-eco signoff-a1
+# Both floorplans to GDS, each with the project's own checks and then the
+# whole sign-off run, one run at a time; then the hand-off views, the port
+# slack of each interface, which reads both floorplans, and the power, cell
+# and area breakdown of each.
+signoff: signoff-base signoff-eco
 	$(MAKE) handoff
 	$(MAKE) port-slack port-slack-fails
+	$(MAKE) breakdown breakdown-eco breakdown-fails
 
 signoff-base: $(FINAL_GDS) check-targets check-targets-fails scan-shift-routed scan-shift-spare-fails xcheck xcheck-netlist \
               equivalence-routed
@@ -254,5 +247,12 @@ signoff-eco: $(ECO_FINAL_GDS) check-targets-eco check-targets-eco-fails eco-budg
 	@mkdir -p $(dir $(ECO_SIGNOFF_DIR))
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee $(ECO_SIGNOFF_DIR).log
 	$(call verdict,$(ECO_SIGNOFF_DIR).log,PASS OPEN)
+
+# The ECO floorplan's breakdown: its stages follow the base layout's.
+breakdown-eco:
+	$(MAKE) breakdown BREAKDOWN_INSTANCES=$(ECO_SIGNOFF_DIR)/power/instances.tsv \
+	  BREAKDOWN_REPORT=$(ECO_SIGNOFF_DIR)/report.json BREAKDOWN_DEF=$(ECO_FINAL_DEF) \
+	  BREAKDOWN_EXTRA_STAGES="eco=$(ECO_DIR)/eco_pins.def eco=$(ECO_DIR)/eco_repair.def" BREAKDOWN_FINAL_ORIGIN=eco \
+	  BREAKDOWN_DIR=$(BUILD)/breakdown_eco
 
 FORCE:

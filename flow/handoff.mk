@@ -5,7 +5,7 @@
 include tools/handoff_tools.mk
 
 HANDOFF_ROOT      ?= $(BUILD)/handoff
-HANDOFF_REVISIONS ?= base eco a1 eco_a1
+HANDOFF_REVISIONS ?= base eco
 HANDOFF_CORNERS   := slow typ fast
 HANDOFF_MODES     := func shift
 
@@ -13,16 +13,17 @@ CORNER_NAME_slow  := slow_1p08V_125C
 CORNER_NAME_typ   := typ_1p20V_25C
 CORNER_NAME_fast  := fast_1p32V_m40C
 
-# The platform's cell Liberty, as sign-off reads it, and the SRAMs' own
+# The platform's cell and line-buffer Liberty, as sign-off reads them, and
+# the kit's view of the FIFO SRAM, which the platform lacks
 SRAM_LIB_DIR      := $(KIT)/sg13g2_sram/lib
 HANDOFF_LIBS_slow := $(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                     $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                     $(KIT_FLOW)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
                      $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 HANDOFF_LIBS_typ  := $(KIT_FLOW)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                     $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+                     $(KIT_FLOW)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
                      $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast := $(KIT_FLOW)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                     $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                     $(KIT_FLOW)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
                      $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 # Each revision's signed-off layout, func constraints and sign-off run. The
@@ -30,20 +31,10 @@ HANDOFF_LIBS_fast := $(KIT_FLOW)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # files and never reruns a stage of the flow for them.
 HANDOFF_LAYOUT_base  := $(abspath $(BUILD))/backend
 HANDOFF_LAYOUT_eco   := $(abspath $(BUILD))/eco
-HANDOFF_LAYOUT_a1    := $(abspath $(BUILD))/a1
-HANDOFF_LAYOUT_eco_a1 := $(abspath $(BUILD))/eco_a1
-HANDOFF_SIGNOFF_base := $(abspath $(BUILD))/signoff/pfe
-HANDOFF_SIGNOFF_eco  := $(abspath $(BUILD))/signoff/pfe_eco
-HANDOFF_SIGNOFF_a1   := $(abspath $(BUILD))/signoff/pfe_a1
-HANDOFF_SIGNOFF_eco_a1 := $(abspath $(BUILD))/signoff/pfe_eco_a1
+HANDOFF_SIGNOFF_base := $(abspath $(BUILD))/signoff/pfe_b0
+HANDOFF_SIGNOFF_eco  := $(abspath $(BUILD))/signoff/pfe_eco_b0
 HANDOFF_FUNC_base    := constraints/pfe_func.sdc
 HANDOFF_FUNC_eco     := constraints/pfe_eco_func.sdc
-HANDOFF_FUNC_a1      := constraints/pfe_func.sdc
-HANDOFF_FUNC_eco_a1  := constraints/pfe_eco_func.sdc
-
-# A1's spare tables mark the spares that its metal change used.
-HANDOFF_USED_a1      := --used $(abspath $(BUILD))/a1/spares_used.tsv
-HANDOFF_USED_eco_a1  := --used $(abspath $(BUILD))/eco_a1/spares_used.tsv
 HANDOFF_SHIFT        := constraints/pfe_shift.sdc
 
 HANDOFF_FILES = pfe.gds pfe.lef pfe.v pfe_pins.csv $(foreach mode,$(HANDOFF_MODES),pfe_$(mode).sdc) \
@@ -173,7 +164,7 @@ define handoff_top
 	  || { tail -20 $(2)/top_$(3).log; exit 1; }
 endef
 
-$(foreach revision,base eco a1 eco_a1,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,base eco,$(eval $(call handoff_revision,$(revision))))
 
 handoff: handoff-check handoff-check-fails spare-table-fails
 

@@ -2,7 +2,7 @@
 # ===========================================================================
 # check_views.py  Hand-off views of one pfe revision held to sign-off
 # ===========================================================================
-"""Usage: check_views.py --revision base|eco|a1|eco_a1 --views DIR --top DIR --signoff DIR"""
+"""Usage: check_views.py --revision base|eco --views DIR --top DIR --signoff DIR"""
 
 import argparse
 import os
@@ -58,8 +58,6 @@ SIGNOFF_KINDS      = {'sdc', 'call', 'clock', 'cell', 'cell_arc', 'diode', 'end'
 WEST               = r'(axi_.*|scan_.*|test_mode|clk|rd_clk|rst_n|rd_rst_n)'
 EDGES              = {'base': ((r'pix_.*', 'north'), (r'pk_.*', 'south'), (WEST, 'west')),
                       'eco':  ((r'pix_.*', 'north'), (r'pk_.*', 'east'), (WEST, 'west'))}
-EDGES['a1'] = EDGES['base']
-EDGES['eco_a1'] = EDGES['eco']
 
 SIGNAL_LAYERS      = ('Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5')
 SUPPLY_LAYER       = 'TopMetal1'

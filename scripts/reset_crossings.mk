@@ -7,10 +7,9 @@ PDK_ROOT                ?= /opt/pdk
 KIT                     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 DESIGN_JSON             ?= design_b0.json
 
-# A1's synthesized netlist by default. Any synthesized or routed netlist
-# can be given, such as NETLIST=$(BUILD)/backend/final.v.
-NETLIST                 ?= $(BUILD)/synth_a1/pfe.v
-RESET_CROSSINGS_A0      ?= $(BUILD)/synth/pfe.v
+# The synthesized netlist by default. Any routed netlist can be given,
+# such as NETLIST=$(BUILD)/backend/final.v.
+NETLIST                 ?= $(BUILD)/synth/pfe.v
 
 RESET_CROSSINGS_DIR     := $(BUILD)/reset_crossings
 RESET_CROSSINGS_LIBS    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -21,7 +20,7 @@ RESET_CROSSINGS_LIBS    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_1
 RESET_CROSSINGS_RUN = python3 scripts/reset_crossings.py --netlist $(1) --accepted $(2) \
                       --liberty $(RESET_CROSSINGS_LIBS) --design $(DESIGN_JSON)
 
-.PHONY: reset-crossings reset-crossings-a0-fails reset-crossings-fails
+.PHONY: reset-crossings reset-crossings-fails
 
 # $(1) netlist, $(2) accepted paths, $(3) expected lines, $(4) output.
 # Passes only on a non-zero exit whose output holds every expected line,
@@ -51,11 +50,6 @@ reset-crossings:
 # ---------------------------------------------------------------------------
 # Fault cases
 # ---------------------------------------------------------------------------
-
-# A0 selects the settings with write_fire, from registers that the AXI
-# reset clears asynchronously, so the check must fail there.
-reset-crossings-a0-fails: $(RESET_CROSSINGS_A0)
-	$(call reset_crossings_expect_fail,$(RESET_CROSSINGS_A0),scripts/reset_crossings.tsv,tests/cases/reset_crossing_a0.expected,$(RESET_CROSSINGS_DIR)/a0.txt)
 
 # A small netlist with one unlisted crossing, one listed crossing and a
 # stale line in its own list, beside paths that the case analysis, a tied

@@ -1,153 +1,0 @@
-# ---------------------------------------------------------------------------
-# pfe_eco.toml  Sign-off configuration of the ECO revision
-# ---------------------------------------------------------------------------
-
-include = "signoff/pfe.limits.toml"
-design  = "design.json"
-
-# axi_clk is divided from clk outside the block and aligned with it at the pins
-related_clocks = [["clk", "axi_clk"]]
-
-# ---------------------------------------------------------------------------
-# Flow results
-# ---------------------------------------------------------------------------
-
-[files]
-synth = "build/synth/pfe.v"
-def   = "build/eco/final.def"
-gds   = "build/eco/final.gds"
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/pfe_eco_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pfe_shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Frozen base
-# ---------------------------------------------------------------------------
-
-# The ECO starts from the routed base layout. Only the peak bus pins move,
-# with the port buffers that follow them to the east edge (input72 for
-# pk_ready, output113 to output177 for pk_data and pk_valid, as the base
-# layout names them, where three are hold10427 to hold10429 since hold
-# repair swapped delay cells in), and repair adds buffers on the nets that
-# they change.
-[frozen]
-start  = "build/backend/final.def"
-keep   = ["ports", "clock_tree", "outline", "logic", "placement", "pins", "pin_order"]
-except = ["pk_data*", "pk_valid", "pk_ready",
-          "input72", "output113", "output114", "output115", "output116", "output117", "output118", "output119", "output120", "output121",
-          "output122", "output123", "output124", "output125", "output127", "output128", "output129", "output131",
-          "output132", "output133", "output134", "output135", "output136", "output137", "output138", "output139", "output140", "output141",
-          "output142", "output143", "output144", "output146", "output147", "output148", "output149", "output150", "output151",
-          "output152", "output153", "output154", "output155", "output156", "output157", "output158", "output159", "output160", "output161",
-          "output162", "output163", "output164", "output165", "output166", "output167", "output168", "output169", "output170", "output171",
-          "output172", "output173", "output174", "output175", "output176", "output177",
-          "hold10427", "hold10428", "hold10429"]
-reason = "the peak bus moves to the east edge in the revised top floorplan, and its port buffers move beside the new pins"
-
-# At most 3% of the base's 32,879 placed standard cells, spares and their
-# tie cells included, fill and decap cells aside
-[[goal]]
-figure = "eco_cells_changed"
-value  = "cells_added + cells_moved"
-max    = 986
-
-# ---------------------------------------------------------------------------
-# Ports
-# ---------------------------------------------------------------------------
-
-[[timing.port]]
-name    = ["*"]
-driver  = "sg13g2_buf_4"
-load_ff = 15.0
-
-[[timing.port]]
-name       = ["scan_in*", "scan_out*"]
-input_pct  = [0.0, 40.0]             # of the chain's clock, in both modes
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name       = ["*"]
-modes      = ["shift"]
-input_pct  = [0.0, 40.0]             # data ports as the scan ports, 16 ns of 40
-output_pct = [0.0, 40.0]
-
-# ---------------------------------------------------------------------------
-# Crossings
-# ---------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "axi_rst_n", "rd_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset ports, each released through two-flop synchronizers of its own clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n", "rd_rst_n"]
-modes  = ["shift"]
-reason = "in test mode every reset synchronizer passes its port straight to the flops, and the tester holds the resets while shifting"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_peak_fifo.write_gray", "u_peak_fifo.read_gray"]
-reason = "peak FIFO pointers, Gray coded, one bit changes a cycle"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_peak_fifo.write_request", "u_peak_fifo.read_request",
-          "u_peak_fifo.u_write_request_sync.second_stage", "u_peak_fifo.u_read_request_sync.second_stage"]
-reason = "peak FIFO reset handshake, requests and their synchronized copies as acknowledges, each held until answered"
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
-
-# No lockup latch is planned: every chain stays in one clock domain.
-
-# ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"      # line buffers
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"      # peak FIFO
-
-# ---------------------------------------------------------------------------
-# Power
-# ---------------------------------------------------------------------------
-
-# The supplies are fed over the TopMetal1 pins by default. Feed points under
-# [power] sources follow once the chip gives the bump or pad positions.
-
-# ---------------------------------------------------------------------------
-# Structure
-# ---------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[2]", "axi_wstrb[3]",
-          "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
-          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
-reason = "registers are 32-bit aligned and hold at most 16 bits, so byte offsets and the upper half of a write are ignored"
-
-[[allow]]
-what   = "constant_output"
-names  = ["axi_bresp", "axi_rresp"]
-reason = "every AXI4-Lite response of the block is OKAY"
