@@ -132,7 +132,7 @@ addresses are ignored. Both return OKAY.
 =======  =================  ======  =============  ========================================================
 Offset   Name               Access  Reset          Content
 =======  =================  ======  =============  ========================================================
-0x00     ID                 RO      0x5046_4502    block identification, bits 7:0 the silicon revision
+0x00     ID                 RO      0x5046_4510    block identification, bits 7:0 the silicon revision
 0x04     THRESHOLD          RW      0x0000_0100    bits 15:0 threshold T; a seed center must exceed it
 0x08     FACTOR             RW      0x0000_0050    bits 7:0 significance factor k, unsigned 4.4 (0x50 = 5.0)
 0x0C     PEAK_COUNT         RO      0              records written into the peak FIFO
@@ -141,11 +141,12 @@ Offset   Name               Access  Reset          Content
 0x18     CONFIG             RO      SEED_ENTRIES   bits 5:0 the number of seed-table entries
 =======  =================  ======  =============  ========================================================
 
-ID reads 0x5046_4501 in silicon revision A0 and 0x5046_4502 in A1, and its low byte is the silicon revision. The two
-revisions differ in a write of THRESHOLD or FACTOR that meets an AXI reset. In A1 the write is done whole or not at all
-(section 5). In A0, a reset asserted just before the axi_clk edge at which the write takes effect can leave each bit of
+ID reads 0x5046_4501 in silicon revision A0, 0x5046_4502 in A1 and 0x5046_4510 in B0, and its low byte is the silicon
+revision. A0 differs from the later revisions in a write of THRESHOLD or FACTOR that meets an AXI reset. In A1 and B0 the
+write is done whole or not at all (section 5). In A0, a reset asserted just before the axi_clk edge at which the write takes effect can leave each bit of
 the register at its old or its new value until the reset clears it, and a frame whose first beat is accepted in that time
-uses a value that was never written. Software that depends on the fix reads ID and checks for a low byte of 0x02.
+uses a value that was never written. Software that depends on the fix reads ID and checks for a low byte of 0x02 or
+above.
 
 Unused bits of each register read as 0. The three counters are 32 bits wide and wrap. They live in the core domain and are
 cleared by the core reset only. In silicon revision B0 a counter adds an event one clk cycle after the edge at which it
@@ -245,8 +246,8 @@ Both FIFO pointers must restart together, so a reset of either the core or the r
 records in it, and the record offered on ``pk_data``, are lost. The sequence is a four-phase handshake between the two
 FIFO sides, started by whichever side is reset and completed for any reset length:
 
-1. ``pk_valid`` falls within 3 rd_clk cycles after either reset is asserted (at once for ``rd_rst_n``). Retirement from
-   the seed table stops.
+1. ``pk_valid`` is low from the fourth rising edge of ``rd_clk`` after either reset is asserted (at once for
+   ``rd_rst_n``). Retirement from the seed table stops.
 2. Each side clears its pointers synchronously once the other side has acknowledged that it holds its port idle.
 3. Retirement and ``pk_valid`` resume only after both sides are out of reset and the handshake has completed, within
    12 rd_clk cycles and 12 clk cycles after the later of the two releases.
