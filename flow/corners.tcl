@@ -184,6 +184,16 @@ proc count_markers {path} {
   return $count
 }
 
+# Nets with a ring of wire
+proc ringed_nets {} {
+  utl::teeStringBegin
+  check_wiring -verbose
+  set text [utl::teeStringEnd]
+  set names {}
+  foreach {line name} [regexp -all -line -inline {^Loop (\S+) } $text] { lappend names $name }
+  return [lsort -unique $names]
+}
+
 # Wiring faults by kind, from check_wiring: a ring of wire closed by a pin
 # (Loop) is counted apart, as the router counts it, since it opens no net
 # and shorts none.

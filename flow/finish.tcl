@@ -55,6 +55,6 @@ foreach bterm [$block getBTerms] {
 }
 write_verilog $backend_dir/final_equivalence.v
 
-if {$violations > 0 || $antennas > 0 || $wiring > 0 || [llength $clashes] > 0} {
+if {$violations > 0 || $antennas > 0 || $wiring > 0 || $loops > 0 || [llength $clashes] > 0} {
   error "finish: the final layout is not clean"
 }

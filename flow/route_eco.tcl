@@ -53,11 +53,34 @@ set antennas [check_antennas -report_file $backend_dir/antenna_eco.rpt]
 lassign [wiring_faults] wiring loops
 puts "route_eco: $violations rule violations, $antennas antenna violations, $wiring wiring faults, $loops rings"
 
+# ---------------------------------------------------------------------------
+# Rings of wire
+# ---------------------------------------------------------------------------
+
+# The router can close a ring of wire through a pin (A1's base kept one on
+# a clock leaf). Such a net loses its wires and is routed again.
+set ringed [ringed_nets]
+if {[llength $ringed] > 0} {
+  puts "route_eco: routing again [join $ringed {, }]"
+  global_route -start_incremental
+  foreach name $ringed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $backend_dir/congestion_rings.rpt
+  detailed_route -output_drc $backend_dir/route_eco_drc.rpt -droute_time_limit $route_limit -verbose 1
+  detailed_route -check_only -output_drc $backend_dir/route_eco_drc.rpt
+  set violations [count_markers $backend_dir/route_eco_drc.rpt]
+  set antennas [check_antennas -report_file $backend_dir/antenna_eco.rpt]
+  lassign [wiring_faults] wiring loops
+  puts "route_eco: $violations rule violations, $antennas antenna violations, $wiring wiring faults, $loops rings"
+}
+
 extract_routed route_eco
 puts [timing_line "route_eco: routed, after"]
 
 save_backend_stage route_eco
 
-if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+if {$violations > 0 || $antennas > 0 || $wiring > 0 || $loops > 0} {
   error "route_eco: the routed layout is not clean"
 }
