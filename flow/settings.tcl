@@ -105,7 +105,6 @@ set spare_mix {
   sg13g2_o21ai_1    1
   sg13g2_a22oi_1    1
   sg13g2_xnor2_1    1
-  sg13g2_mux2_2     1
   sg13g2_sdfrbpq_1  1
 }
 
