@@ -472,14 +472,16 @@ which shows in sign-off's power figure, and about four times that at the fast co
 The block has the two silicon revisions of the following table. Each is delivered in both floorplans, the base and the
 ECO revision of section 8.
 
-========  =======  ==================  ===================  ===========
-Revision  Release  Design description  AXI slave            ID
-========  =======  ==================  ===================  ===========
-A0        1.1      design.json         rtl/axil_regs.sv     0x5046_4501
-A1        1.2      design_a1.json      rtl/axil_regs_a1.sv  0x5046_4502
-========  =======  ==================  ===================  ===========
+========  =======  ==================  ===================  ===========  =========================================
+Revision  Release  Design description  AXI slave            ID           Made by
+========  =======  ==================  ===================  ===========  =========================================
+A0        1.1      design.json         rtl/axil_regs.sv     0x5046_4501  all layers
+A1        1.2      design_a1.json      rtl/axil_regs_a1.sv  0x5046_4502  metal change of A0
+B0        2.0      design_b0.json      rtl/axil_regs.sv     0x5046_4510  all layers, section 12
+========  =======  ==================  ===================  ===========  =========================================
 
-A0 carries the RTL frozen in section 6. A1 carries the same files with rtl/axil_regs_a1.sv in place of rtl/axil_regs.sv.
+A0 and A1 are built from the commit of release 1.2, whose files the first two rows name. A0 carries the RTL frozen in
+section 6. A1 carries the same files with rtl/axil_regs_a1.sv in place of rtl/axil_regs.sv.
 That file keeps the module name ``axil_regs``, so the instance and register names stay those of A0, and it differs only
 in the settings write of section 4.1 and the ID value. A1 is made from A0's routed databases, in both floorplans, by a
 metal-only change that wires in spare cells (section 9).
@@ -489,5 +491,197 @@ select from bit 0 and two to add it to bit 1. It takes the spare register and in
 settings selects (cluster 14, 63 um from the logic that it joins) and the inverter and NOR of the cluster nearest the
 read multiplexer (cluster 07, 141 um). The ID select goes into bit 1 one gate after the CONFIG term, since the CONFIG
 select net runs on Metal4. Every changed path keeps over 9 ns of setup slack at the slow corner in the flow's own timing,
-far above the 1.8 ns that section 9.2 asks of a path through a spare at full reach. The change rewires 13 nets on Metal1 to Metal3 and holds the base layers,
-Metal4 and everything above. The integration notes, section 10, give the steps.
+far above the 1.8 ns that section 9.2 asks of a path through a spare at full reach. The change rewires 13 nets on Metal1
+to Metal3 and holds the base layers, Metal4 and everything above. The integration notes, section 10, give the steps.
+
+12. Silicon revision B0
+=======================
+
+B0 is a full-layer revision of both floorplans. It keeps A1's function, ports, outline, pins, pin order, port sides and
+grid layers, so that it drops into the same chip slot, and it recovers the power and area that A1's clock trees and
+repair cells spend. It also takes the fixes that the design review left for a full-layer revision (section 12.6).
+
+12.1 Power and area of A1
+-------------------------
+
+The breakdown below was measured on A1's base floorplan of release 1.2 (run 14) by the breakdown script, from sign-off's
+power table on the bench's workload at the typical corner and from the stage layouts. The ECO floorplan's A1 gives the
+same figures within 1 uW. Power splits by group as the following table shows.
+
+==========================  ======  ========  =======
+Group                        Cells  Power mW  Share %
+==========================  ======  ========  =======
+clock network                 1103    16.665     27.0
+registers                     4775    20.780     33.7
+combinational logic          26137     4.706      7.6
+line-buffer SRAMs (8)            8    19.455     31.5
+FIFO SRAMs (2)                   2     0.002      0.0
+decap, fill, diodes, spares  102872     0.067      0.1
+total                       134897    61.675    100.0
+==========================  ======  ========  =======
+
+Of the clock network, 866 of the 1,046 tree cells are sg13g2_buf_16, which the tree builder chose by its own slew aim,
+and they draw 14.60 mW. The two lowest levels of the clk tree below the taps hold 627 of them and draw 11.10 mW. The 57
+clock gates draw 0.33 mW, and the trunks, taps and balance pads 0.6 mW. The registers of the window (1,282), line
+buffers (860) and summers (356) draw 17.3 of the registers' 20.78 mW and are loaded on every beat of the workload.
+
+Instances are counted by the stage that added them, and standard-cell area without macros, spares, their tie cells, decap
+and fill, in the following table.
+
+==========================  =========  ==========
+Origin                      Instances  Area um2
+==========================  =========  ==========
+synthesis                       23106    482345.5
+placement repair                 6688     48927.1
+port buffers                      200      2122.8
+clock tree                       1046     42088.6
+tree repair                        61       667.7
+hold cells                        914      9006.7
+antenna diodes                      6        32.7
+standard cells                  32021    585191.2
+==========================  =========  ==========
+
+Placement repair holds 2,160 tie cells, one for each constant pin (15,698 um2), mostly on the reset pins of scan flops
+without reset and on the SRAMs' test pins. The core reset reached its registers through a chain of single-fanout buffers
+that repair strung along the strip: 3.92 ns at the slow corner on the placed layout.
+
+12.2 Targets
+------------
+
+B0 must meet the targets of the following table in each floorplan, besides every target of sections 5 to 10 at that
+floorplan's budgets. The power figures are sign-off's and stand as goals in B0's sign-off configurations; the project's
+own scripts measure the rest.
+
+===============================================  ================  =================================================
+Item                                             A1                B0 target
+===============================================  ================  =================================================
+workload power (sign-off's power_mw)             61.675 mW         55.5 mW or less
+clock network power (clock_power_mw)             16.665 mW         12.5 mW or less
+standard-cell area (breakdown script)            585,191 um2       at least 5% below A1's: 555,932 um2 or less
+setup slack, slow corner, both modes             +0.709 ns         +0.709 ns or more
+hold slack, fast and slow corners, both modes    +0.105 ns         0 or more, with the 50 ps uncertainty
+flow's slack against sign-off's, same layout     0.194 ns low      within 30 ps, setup at slow and hold at fast
+routing loops                                    1                 0
+spare cells                                      624, 78 clusters  1% to 2% of the placed cells, same reach
+ECO floorplan                                    metal change      ECO script on B0's base, section 8 budgets
+===============================================  ================  =================================================
+
+12.3 Budget
+-----------
+
+The budget of the following table is planned from the breakdown of section 12.1. The clock-network figure rests on the
+flow's placement estimate at the typical corner, which gave 10.08 mW for A1's tree style and 4.6 mW for B0's on the same
+B0 netlist, and is scaled to sign-off's 16.67 mW. The register and SRAM figures are the RTL changes' share of A1's
+measured power. All are estimates until sign-off measures B0.
+
+==================  ========  ===============  ===================================================================
+Group               A1 mW     B0 plan mW       Change
+==================  ========  ===============  ===================================================================
+clock network       16.67     8 to 9           leaf and branch cells sized by need (12.4)
+registers           20.78     19.3             five more clock gates, rows 0 to 7 not loaded (12.5)
+combinational       4.71      4.7              none planned
+SRAMs               19.46     18.9 to 19.2     line-buffer reads off for rows 0 to 7 (12.5)
+total               61.68     52 to 54         target 55.5
+==================  ========  ===============  ===================================================================
+
+Area falls with the tree cells (42,089 um2 in A1, about 18,000 planned), the shared tie cells (about 13,600 um2 less)
+and the lower hold margins (section 12.7), for about 545,000 um2, 7% below A1. SEED_ENTRIES stays 10, so the instance
+count falls by the recovered cells to about 30,000 standard cells, against the estimate of 32,000.
+
+12.4 Clock trees
+----------------
+
+The trunks keep their structure and cells (section 7): sg13g2_buf_16 repeaters about 1 mm apart on Metal4 and Metal5 at
+twice the width and spacing, sg13g2_buf_16 taps at each macro column and the east end, and sg13g2_buf_2 balance pads. The
+trees below the taps are designed from their loads:
+
+- A leaf drives at most 8 clock pins, the kit's fanout limit. A register's clock pin is 2.7 fF and a leaf's wire about
+  25 fF, so a leaf load is about 50 fF. sg13g2_buf_4 (3.5 fF input, 14.5 um2) drives it with a slew of 0.10 to 0.12 ns
+  at the slow corner. sg13g2_buf_16 (15.9 fF input, 45.4 um2) would give 0.04 ns, four times the load on the level
+  above and three times the internal energy, for no timing that the design needs.
+- A branch drives at most 8 buffer inputs (28 fF with sg13g2_buf_4) and its wire. The builder takes sg13g2_buf_2 and
+  sg13g2_buf_4 only. A cell whose farthest load sees more than 0.13 ns at the slow corner (placement estimate) then takes
+  the next size, up to sg13g2_buf_16, so the long branches of gated trees whose registers spread along the strip (up to
+  930 um in the seed test) get the drive that their wire needs.
+- The trees behind clock gates are built and sized first, and the trees of the taps then balance against the latencies
+  that the gates will have.
+- Placement pulls a clock gate towards its enable logic and left gates up to 1.2 mm from their registers. Each gate moves
+  to the centre of its sinks before the trees are built: the gated clock toggles every enabled cycle, the enable far
+  less often.
+- A tap whose net the builder leaves above the fanout of 8 is split along the trunk line into taps that each take the
+  loads of one stretch, so no level is added.
+
+The clock-pin slew limit is 150 ps at the clock pins of registers and macros, at every corner and mode (sign-off checks
+it at the typical corner). The target check holds every such pin to it on the final layout, and reports the largest slew
+of the tree's own pins. The insertion delay stays within 3.0 ns at the slow corner (section 7).
+
+12.5 Clock gating and SRAM enables
+----------------------------------
+
+Registers that the workload loads only on a known condition get a clock gate through the clock_gate wrapper, each with
+its scan enable, and every register stays a scan flop on a chain. The savings in the following table are those
+registers' share of A1's power.
+
+=====================================  ===========================================  =====  ========
+Registers                              Enable                                       Flops  Saving mW
+=====================================  ===========================================  =====  ========
+seed table record stage                record load while the FIFO can take it       60     0.37
+seed table candidate order             a new candidate (a flop, outside the loop)   45     0.26
+peak FIFO tail                         capture moves on                             64     0.23
+peak FIFO head                         tail or capture valid                        64     0.23
+AXI read data                          read held or second beat                     64     0.19
+=====================================  ===========================================  =====  ========
+
+Rows 0 to 7 of a frame reach no center, so for their beats the line buffers skip their reads, and the capture, mouth and
+window row gates stay closed; the last row's fetch of the next row's word 0 is dropped too. That saves 8 of 512 rows'
+register loads (about 0.2 mW) and SRAM reads (about 0.3 to 0.6 mW at 49.6 pJ a read). The registers that stay ungated
+(the window's 1,258, the line buffers' 512 and the summers' 300) are loaded on every beat. With these gates ``pk_data``
+and ``axi_rdata`` hold their last value while their valid is low, where A1 reloaded them; both are free there (interface
+document, sections 3 and 4).
+
+12.6 Fixes for the full-layer revision
+--------------------------------------
+
+- The settings write of A1 (section 4.1) is B0's RTL, in rtl/axil_regs.sv.
+- The counters' clock-gate enables (review row D11) come from event flops without reset inside the counters, so the core
+  reset clears nothing that reaches a gate enable, and a counter read during the core reset's clear returns a defined
+  value (interface document, section 3.1). Each count lands one clk cycle after its event.
+- The peak FIFO's reset handshake and Gray pointers (review row D16) are covered by the FIFO reset test: each reset at
+  its minimum length, alone and together, in every clk cycle of a record's transfer between the clocks at 16 phases of
+  ``rd_clk``, with synchronizers that may settle either way, and from a random start.
+- The reset crossing script's accepted list loses the counters' five paths (9 paths remain, in the FIFO, each with its
+  reason).
+
+12.7 Correlation, repair and hold
+---------------------------------
+
+The flow's stages read the platform's Liberty copies, which sign-off reads, in place of the kit's own files: on A1's
+layout the flow read setup 0.194 ns below sign-off. Routed wires are extracted with the technology LEF's cut
+resistances, in place of the platform's placement values, and the nominal rules' capacitance is scaled by 1.12 at the
+slow corner and 0.88 at the fast one, as sign-off does. With both, hold repair needs no margin for a pessimistic view:
+it keeps 10 ps in hand after the tree and at global routing, and 20 ps on the extracted wires. Repair gives every
+constant pin a tie cell of its own; after setup repair, pins of one constant within a 30 um square share one tie cell,
+up to 8 pins, and the shared nets are held so that later repair leaves them.
+
+12.8 Reset distribution
+-----------------------
+
+Each reset synchronizer's output is built as a tree before electrical repair: sinks clustered by place, 8 to a leaf,
+levels clustered up to the synchronizer's multiplexer, repeaters on branches over 250 um, each cell the smallest that
+meets 0.4 ns of slew at the slow corner and drives at most 100 um of wire per unit of drive (against coupled noise on a
+quiet net). The trees are held from repair. On the placed layout the core reset reaches its registers 1.28 to 1.95 ns
+after the multiplexer at the slow corner (A1's chain: 3.92 ns), in 9 stages, far inside the minimum reset length of
+4 clk cycles (28.6 ns). Recovery and removal are timed by sign-off at both corners.
+
+12.9 Spare cells
+----------------
+
+The cluster lattice and reach of section 9.2 stay. A cluster holds seven cells: the multiplexer leaves the mix of
+section 9.1, since the design builds its multiplexers from AOI22 and OAI21. 78 clusters then hold 546 spares, 1.8% of
+about 30,000 placed cells.
+
+12.10 ECO floorplan
+-------------------
+
+The ECO script of section 8 runs unchanged on B0's routed base, with the budgets of section 8 and B0's clock tree
+frozen. Its sign-off configuration names the port buffers that follow the peak bus to the east edge.
