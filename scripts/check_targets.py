@@ -14,9 +14,10 @@ import sys
 # Targets
 # ---------------------------------------------------------------------------
 
-# From the specification, sections 6 and 7. The outline is rounded to whole
+# From the specification, sections 6, 7 and 12.4. The outline is rounded to whole
 # rows and sites, which moves utilization and aspect a little.
 INSERTION_DELAY       = 3.0
+CLOCK_PIN_SLEW        = 0.150
 START_UTILIZATION     = 0.48
 UTILIZATION_TOLERANCE = 0.005
 CORE_ASPECT           = 3.0
@@ -460,6 +461,15 @@ def check_clocks(final, directory, modes, corners):
                 print('clocks: %-5s %-4s %-7s %4d sinks, %2d SRAM pins, insertion %.3f to %.3f ns, early from %.3f ns,'
                       ' spread %.3f ns' % (mode, corner, clock, len(late), len(own), min(late), worst, min(early),
                                            worst - min(late)))
+            pin_slews = {pin: values[4] for pin, values in sinks.items()}
+            if pin_slews:
+                worst_pin = max(pin_slews, key=pin_slews.get)
+                print('clocks: %-5s %-4s largest clock-pin slew %.3f ns at %s'
+                      % (mode, corner, pin_slews[worst_pin], worst_pin))
+                over = sorted(pin for pin, slew in pin_slews.items() if slew > CLOCK_PIN_SLEW)
+                if over:
+                    fault('clocks: %s %s %d clock pins over the clock-pin slew limit of %.3f ns, such as %s (%.3f ns)'
+                          % (mode, corner, len(over), CLOCK_PIN_SLEW, over[0], pin_slews[over[0]]))
             slews = report['tree']
             if slews:
                 worst_pin = max(slews, key=slews.get)

@@ -6,3 +6,5 @@
 skew clk 0.1000
 # The SRAM clock pins left out.
 /^sink [a-z_]* [^ ]*\/[AB]_CLK macro /d
+# An axi_clk register pin past the clock-pin slew limit.
+0,/^sink axi_clk /s/^\(sink axi_clk .*\) [0-9.]*$/\1 0.2500/
