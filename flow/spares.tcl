@@ -221,24 +221,40 @@ proc build_cluster {index x y} {
       } else {
         lappend spare_gates $inst
       }
+      set cell_inputs {}
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        if {[$iterm isInputSignal]} { lappend cell_inputs $iterm }
       }
+      lappend inputs $cell_inputs
     }
   }
 
-  # Shared tie cells, each within the kit's fanout limit
-  set ties [expr {([llength $inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  # Shared tie cells, each within the kit's fanout limit. No two pins of
+  # one cell share a tie net: the router closed a ring of wire through two
+  # such pins of a spare NAND.
+  set count 0
+  set widest 0
+  foreach cell_inputs $inputs {
+    incr count [llength $cell_inputs]
+    set widest [expr {max($widest, [llength $cell_inputs])}]
+  }
+  set ties [expr {max(($count + $spare_tie_fanout - 1) / $spare_tie_fanout, $widest)}]
+  set nets {}
   for {set tie 0} {$tie < $ties} {incr tie} {
     set inst [place_spare [format "spare_%02d_tie_%d" $index $tie] $spare_tie_cell $x $y]
     set net [odb::dbNet_create $block [format "spare_%02d_tie_net_%d" $index $tie]]
     [$inst findITerm L_LO] connect $net
-    foreach iterm [lrange $inputs [expr {$tie * $spare_tie_fanout}] [expr {($tie + 1) * $spare_tie_fanout - 1}]] {
-      $iterm connect $net
-    }
+    lappend nets $net
     lappend tie_cells $inst
     lappend tie_nets $net
     lappend placed $inst
+  }
+  set next 0
+  foreach cell_inputs $inputs {
+    foreach iterm $cell_inputs {
+      $iterm connect [lindex $nets [expr {$next % $ties}]]
+      incr next
+    }
   }
 
   # Centre of the cells as placed
