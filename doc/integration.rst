@@ -8,15 +8,18 @@ Poorwill-PFE integration notes
 
 The peak finder ``pfe`` is handed to chip integration as one hardened block in IHP SG13G2, 2,934.24 x 994.14 um, with
 its supplies on TopMetal1 and TopMetal2 left free. It comes in two floorplan revisions that share the netlist, the clock
-trees, the SRAM placement and every pin but those of the peak bus, and each of them in two silicon revisions, A0 and A1,
-that share the base layers and Metal4 to TopMetal1 (section 10). Production uses A1. Ports, registers and transfer rules are given in the
-Poorwill-PFE interface document, and the function, floorplan and clocking in the Poorwill-PFE peak finder specification.
+trees, the SRAM placement and every pin but those of the peak bus. Each floorplan comes in three silicon revisions. A0
+and A1 share the base layers and Metal4 to TopMetal1 (section 10), and B0 is a full-layer revision with the same ports,
+pins and outline (section 11). Production uses A1, and B0 for new wafers once release 2.0 is signed off. Ports,
+registers and transfer rules are given in the Poorwill-PFE interface document, and the function, floorplan and clocking
+in the Poorwill-PFE peak finder specification.
 
 Figures of the base revision come from its sign-off run (runs/05_signoff.rst), those of the ECO revision from its own
 (runs/06_eco.rst), and both from ``make handoff`` on each run's layout and parasitics. The release build of 1.0
 (runs/07_release.rst) made the same layouts byte for byte and gave the same figures and view checks. The figures of
 silicon revision A1 (section 10) come from release 1.2 (runs/10_release_1_2.rst, runs 14 and 15), whose A0 layouts
-gave A0's figures again.
+gave A0's figures again. The figures of sections 1 to 10 are those of A0 and A1, and section 11 gives where B0
+differs.
 
 1. Revisions
 ============
@@ -217,8 +220,9 @@ chains, with their clock and scan pins tied low.
 ========
 
 ``make handoff`` builds the views of each revision from its signed-off database, in ``build/handoff/base`` and
-``build/handoff/eco``, and for A1 in ``build/handoff/a1`` and ``build/handoff/eco_a1``. None of them is kept in the
-repository. They are given in the following table.
+``build/handoff/eco``. In the current tree these are B0's views (section 11.2). In the commit of release 1.2 they are
+A0's, and A1's are built in ``build/handoff/a1`` and ``build/handoff/eco_a1``. None of them is kept in the repository.
+They are given in the following table.
 
 ===========================  ==========================================================================================
 File                         Content
@@ -335,11 +339,11 @@ THRESHOLD or FACTOR takes effect can leave a mix of old and new bits, which a fr
 finder specification, section 4.1). In A1 the write is taken whole or not at all, one axi_clk edge later, and ID reads
 0x5046_4502 in place of 0x5046_4501, so software can tell the revisions apart. The ports, pin map, timing budgets,
 supplies and clocks are those of A0, and the views of section 6 are built for A1 of both floorplans in
-``build/handoff/a1`` and ``build/handoff/eco_a1``.
+``build/handoff/a1`` and ``build/handoff/eco_a1`` by the commit of release 1.2 (section 11.3).
 
-A1 was made in metal alone from the routed A0 layout of each floorplan, by the scripted stage ``flow/metal_a1.tcl``.
-Both floorplans used the same four spare cells of two clusters, given in the following table. The distance is the
-greatest Manhattan distance from the spare to a cell that it joins.
+A1 was made in metal alone from the routed A0 layout of each floorplan, by the scripted stage ``flow/metal_a1.tcl`` of
+that commit. Both floorplans used the same four spare cells of two clusters, given in the following table. The distance
+is the greatest Manhattan distance from the spare to a cell that it joins.
 
 ====================  ================  =======  ===============================================  ==============
 Spare                 Cell              Cluster  Use                                              Distance, um
@@ -365,3 +369,89 @@ The metal change was made as follows.
 The A1 spare tables (pfe_spares.tsv) mark these four cells as used. A later metal change must start from the A1 layout
 and leave them out. The timing models and parasitics of A1 are those of its own sign-off runs, not A0's.
 
+11. Silicon revision B0
+=======================
+
+Revision B0 (release 2.0) is a full-layer revision of both floorplans, built from its own RTL. It keeps A1's function,
+ports, pin map (section 1.1), pin order, outline, port sides and grid layers, so it takes the chip slot of A0 and A1
+without a change at the top. Its clock trees, reset trees, repair and spare cells are built anew to lower the power and
+area of A1 (Poorwill-PFE peak finder specification, section 12). ID reads 0x5046_4510. Its low byte is above 0x02, so
+software that checks for the settings fix of A1 finds it in B0 too (interface document, section 3.1).
+
+11.1 Changes at the ports
+-------------------------
+
+The following table gives what an integrator sees change from A1 to B0. Every other rule of the interface document
+holds for both.
+
+==============================  ====================================  ============================================
+Item                            A1                                    B0
+==============================  ====================================  ============================================
+ID                              0x5046_4502                           0x5046_4510
+Counter increment               at the clk edge that takes the event  one clk cycle later
+Counter read during the clear   undefined                             the count without the reset, less the
+of a core reset                                                       events after the assertion
+pk_data while pk_valid is low   reloaded at every rd_clk edge         holds its last value
+axi_rdata while axi_rvalid is   reloaded at every axi_clk edge        holds its last value
+low
+Core reset distribution         chain of buffers, up to 3.92 ns at    clustered tree, 1.28 to 1.95 ns at the slow
+                                the slow corner (placed)              corner (placed)
+Workload power, typical corner  61.675 mW                             55.5 mW or less (sign-off goal)
+Clock network power             16.665 mW                             12.5 mW or less (sign-off goal)
+==============================  ====================================  ============================================
+
+The interface document leaves ``pk_data`` and ``axi_rdata`` free while their valid is low, so a design at the top must
+not depend on their value there in either revision. The interface document does not specify the instant of a counter
+increment, so the later increment of B0 changes none of its rules. Each reset pin keeps the minimum length and the
+constraints of section 3.3.
+
+For every revision, ``pk_valid`` is low from the fourth ``rd_clk`` edge after a core reset is asserted (interface
+document, section 5.1). The documents of release 1.2 gave 3 ``rd_clk`` cycles without naming the edge.
+
+11.2 Layout and views
+---------------------
+
+B0's clock trees keep A1's trunks and taps, with smaller cells below the taps and clock gates moved to the centre of
+their registers, so the mean clock arrivals of section 3.2 and the skew window of section 3.1 are B0's own. Its scan
+chains keep their number, clocks and ports, and their lengths are those that the flow writes for B0. Its decap fill,
+static drop and spare cells are its own as well. The ECO floorplan is made by the same ECO script on B0's routed
+base.
+
+``make handoff`` in the current tree builds B0's views of both floorplans from their sign-off runs, in
+``build/handoff/base`` and ``build/handoff/eco``, with the file names of section 6, so a chip library takes them in
+place of A1's. The integration SDC of each view holds B0's own arrivals. The models and the block's own timing take the
+platform's Liberty copies of the cells and of the line-buffer SRAM, which sign-off reads, and the kit's view of the FIFO
+SRAM, which the platform lacks. A0 and A1 took the kit's view of both SRAMs.
+
+A B0 cluster holds seven spare cells, the mix of section 8 without sg13g2_mux2_2, because the design builds its
+multiplexers from AOI22 and OAI21. The clusters keep the reach of section 8. Each cluster has five tie cells, as many as
+its register has inputs, and no two inputs of one spare share a tie net. A metal change on B0 starts from B0's own
+layout and spare table, in which no spare is used.
+
+11.3 Production and earlier revisions
+-------------------------------------
+
+New wafers should use B0 once release 2.0 is signed off. The current tree builds B0 alone. A0 and A1, with their views,
+are rebuilt from the commit of release 1.2, whose flow built and signed them off. It is best checked out in a clone of
+its own, so that its build folder holds nothing of B0:
+
+::
+
+   git checkout ae6df26
+   make signoff
+
+There, ``make signoff`` builds A0 of both floorplans, A1 of both by the metal change on A0's routed databases, the four
+whole sign-off runs and the views of all four. Single revisions are built by the targets of the following table. A
+view target reads the sign-off run of its revision, which must be made first, and the A1 targets build A0's routed
+layout of the same floorplan when it is missing.
+
+==================  ==============================  ===========================  ==========================
+Revision            Layout and sign-off run         Views                        View folder
+==================  ==============================  ===========================  ==========================
+A0, base floorplan  ``make signoff-base``           ``make handoff-base``        ``build/handoff/base``
+A0, ECO floorplan   ``make signoff-eco``            ``make handoff-eco``         ``build/handoff/eco``
+A1, base floorplan  ``make signoff-pfe_a1``         ``make handoff-a1``          ``build/handoff/a1``
+A1, ECO floorplan   ``make signoff-pfe_eco_a1``     ``make handoff-eco_a1``      ``build/handoff/eco_a1``
+==================  ==============================  ===========================  ==========================
+
+``make signoff-a1`` runs A1's RTL and netlist checks and then both A1 floorplans.

@@ -227,12 +227,12 @@ and ``frame_error``, which the core reset clears asynchronously, drive the enabl
 core reset asserted just before a clk edge can leave a counter with a value that was never counted until the counters'
 synchronous clear, two or three clk cycles later. The reset clears the counters anyway, so only a read in that time sees
 the value, and the interface document, section 3.1, gives such a read as undefined. No metal change is made for it, and
-the crossing is listed for the next full-layer revision.
+the crossing is listed for the next full-layer revision, B0 (section 12.6).
 
 The project's reset crossing script (``scripts/reset_crossings.py``) lists such paths on a synthesized or routed
-netlist and fails on any that its list of accepted paths does not give with a reason. It fails on A0 at the settings, and
-passes on A1, where the accepted paths are the counters' above and those of the peak FIFO's reset handshake (design
-review, rows D15 and D16).
+netlist and fails on any that its list of accepted paths does not give with a reason. In the commit of release 1.2 it
+failed on A0 at the settings and passed on A1, where the accepted paths were the counters' above and those of the peak
+FIFO's reset handshake (design review, rows D15 and D16). B0 takes the counters' paths off the list (section 12.6).
 
 5. Modes and constraints
 ========================
@@ -469,7 +469,7 @@ which shows in sign-off's power figure, and about four times that at the fast co
 11. Silicon revisions
 =====================
 
-The block has the two silicon revisions of the following table. Each is delivered in both floorplans, the base and the
+The block has the three silicon revisions of the following table. Each is delivered in both floorplans, the base and the
 ECO revision of section 8.
 
 ========  =======  ==================  ===================  ===========  =========================================
@@ -508,17 +508,17 @@ The breakdown below was measured on A1's base floorplan of release 1.2 (run 14) 
 power table on the bench's workload at the typical corner and from the stage layouts. The ECO floorplan's A1 gives the
 same figures within 1 uW. Power splits by group as the following table shows.
 
-==========================  ======  ========  =======
-Group                        Cells  Power mW  Share %
-==========================  ======  ========  =======
-clock network                 1103    16.665     27.0
-registers                     4775    20.780     33.7
-combinational logic          26137     4.706      7.6
-line-buffer SRAMs (8)            8    19.455     31.5
-FIFO SRAMs (2)                   2     0.002      0.0
-decap, fill, diodes, spares  102872     0.067      0.1
-total                       134897    61.675    100.0
-==========================  ======  ========  =======
+============================  =======  =========  ========
+Group                           Cells   Power mW   Share %
+============================  =======  =========  ========
+clock network                    1103     16.665      27.0
+registers                        4775     20.780      33.7
+combinational logic             26137      4.706       7.6
+line-buffer SRAMs (8)               8     19.455      31.5
+FIFO SRAMs (2)                      2      0.002       0.0
+decap, fill, diodes, spares    102872      0.067       0.1
+total                          134897     61.675     100.0
+============================  =======  =========  ========
 
 Of the clock network, 866 of the 1,046 tree cells are sg13g2_buf_16, which the tree builder chose by its own slew aim,
 and they draw 14.60 mW. The two lowest levels of the clk tree below the taps hold 627 of them and draw 11.10 mW. The 57
@@ -569,19 +569,21 @@ ECO floorplan                                    metal change      ECO script on
 12.3 Budget
 -----------
 
-The budget of the following table is planned from the breakdown of section 12.1. The clock-network figure rests on the
-flow's placement estimate at the typical corner, which gave 10.08 mW for A1's tree style and 4.6 mW for B0's on the same
-B0 netlist, and is scaled to sign-off's 16.67 mW. The register and SRAM figures are the RTL changes' share of A1's
-measured power. All are estimates until sign-off measures B0.
+The budget of the following table is planned from the breakdown of section 12.1. The flow's placement estimate at the
+typical corner gave 10.08 mW of clock cells for A1's tree style and 4.6 mW for B0's on the same B0 netlist. Only the
+cells' own energy and their input pins shrink with the cell size; the wires and the registers' clock pins, about 60% of
+B0's clock-network energy, do not, so the plan takes 9 to 10 mW. The register and SRAM figures are the RTL changes'
+share of A1's measured power. All are estimates until sign-off measures B0, and both power targets hold as long as the
+clock network stays under about 12 mW.
 
 ==================  ========  ===============  ===================================================================
 Group               A1 mW     B0 plan mW       Change
 ==================  ========  ===============  ===================================================================
-clock network       16.67     8 to 9           leaf and branch cells sized by need (12.4)
+clock network       16.67     9 to 10          leaf and branch cells sized by need (12.4)
 registers           20.78     19.3             five more clock gates, rows 0 to 7 not loaded (12.5)
 combinational       4.71      4.7              none planned
 SRAMs               19.46     18.9 to 19.2     line-buffer reads off for rows 0 to 7 (12.5)
-total               61.68     52 to 54         target 55.5
+total               61.68     52 to 53         target 55.5
 ==================  ========  ===============  ===================================================================
 
 Area falls with the tree cells (42,089 um2 in A1, about 18,000 planned), the shared tie cells (about 13,600 um2 less)
@@ -598,13 +600,17 @@ trees below the taps are designed from their loads:
 - A leaf drives at most 8 clock pins, the kit's fanout limit. A register's clock pin is 2.7 fF and a leaf's wire about
   25 fF, so a leaf load is about 50 fF. sg13g2_buf_4 (3.5 fF input, 14.5 um2) drives it with a slew of 0.10 to 0.12 ns
   at the slow corner. sg13g2_buf_16 (15.9 fF input, 45.4 um2) would give 0.04 ns, four times the load on the level
-  above and three times the internal energy, for no timing that the design needs.
+  above and four times the internal energy, for no timing that the design needs.
 - A branch drives at most 8 buffer inputs (28 fF with sg13g2_buf_4) and its wire. The builder takes sg13g2_buf_2 and
   sg13g2_buf_4 only. A cell whose farthest load sees more than 0.13 ns at the slow corner (placement estimate) then takes
   the next size, up to sg13g2_buf_16, so the long branches of gated trees whose registers spread along the strip (up to
   930 um in the seed test) get the drive that their wire needs.
 - The trees behind clock gates are built and sized first, and the trees of the taps then balance against the latencies
-  that the gates will have.
+  that the gates will have. A clock gate has one drive strength (sg13g2_slgcp_1 gives 0.14 ns of slew into 20 fF at the
+  slow corner), so a gate whose root was sized up for a long branch gets an sg13g2_buf_4 of its own beside it.
+- After global routing, the tree cells are sized again by the same rule on the routed wires, which the placement
+  estimate reads short on long branches. A tap's own net, which climbs up to 600 um into a macro column, is routed on
+  Metal4 and Metal5 at twice the width and spacing, as the trunk is.
 - Placement pulls a clock gate towards its enable logic and left gates up to 1.2 mm from their registers. Each gate moves
   to the centre of its sinks before the trees are built: the gated clock toggles every enabled cycle, the enable far
   less often.
@@ -613,7 +619,7 @@ trees below the taps are designed from their loads:
 
 The clock-pin slew limit is 150 ps at the clock pins of registers and macros, at every corner and mode (sign-off checks
 it at the typical corner). The target check holds every such pin to it on the final layout, and reports the largest slew
-of the tree's own pins. The insertion delay stays within 3.0 ns at the slow corner (section 7).
+of the tree's own pins, clock-gate pins included. The insertion delay stays within 3.0 ns at the slow corner (section 7).
 
 12.5 Clock gating and SRAM enables
 ----------------------------------
@@ -659,7 +665,9 @@ The flow's stages read the platform's Liberty copies, which sign-off reads, in p
 layout the flow read setup 0.194 ns below sign-off. Routed wires are extracted with the technology LEF's cut
 resistances, in place of the platform's placement values, and the nominal rules' capacitance is scaled by 1.12 at the
 slow corner and 0.88 at the fast one, as sign-off does. With both, hold repair needs no margin for a pessimistic view:
-it keeps 10 ps in hand after the tree and at global routing, and 20 ps on the extracted wires. Repair gives every
+it keeps 10 ps in hand after the tree and at global routing, and 35 ps on the extracted wires, above the 30 ps allowed
+between the flow's slack and sign-off's. Setup repair after the tree and at global routing works on every path under
+0.9 ns of slack, since detailed routing took up to 0.13 ns from the summers' partial sums in trials. Repair gives every
 constant pin a tie cell of its own; after setup repair, pins of one constant within a 30 um square share one tie cell,
 up to 8 pins, and the shared nets are held so that later repair leaves them.
 
@@ -670,8 +678,9 @@ Each reset synchronizer's output is built as a tree before electrical repair: si
 levels clustered up to the synchronizer's multiplexer, repeaters on branches over 250 um, each cell the smallest that
 meets 0.4 ns of slew at the slow corner and drives at most 100 um of wire per unit of drive (against coupled noise on a
 quiet net). The trees are held from repair. On the placed layout the core reset reaches its registers 1.28 to 1.95 ns
-after the multiplexer at the slow corner (A1's chain: 3.92 ns), in 9 stages, far inside the minimum reset length of
-4 clk cycles (28.6 ns). Recovery and removal are timed by sign-off at both corners.
+after the multiplexer at the slow corner (A1's chain: 3.92 ns), in 9 stages. The assertion is asynchronous and the
+minimum reset length of 4 clk cycles (28.6 ns) covers it many times over; the release is what binds, and its recovery
+and removal checks at both corners are sign-off's.
 
 12.9 Spare cells
 ----------------
@@ -684,4 +693,7 @@ about 30,000 placed cells.
 -------------------
 
 The ECO script of section 8 runs unchanged on B0's routed base, with the budgets of section 8 and B0's clock tree
-frozen. Its sign-off configuration names the port buffers that follow the peak bus to the east edge.
+frozen. Each port buffer takes its port's name at placement (port_pk_data_21 for ``pk_data[21]``), and the net between
+them is held so that repair never puts another cell at the pin; the ECO's sign-off configuration therefore names the
+buffers that follow the peak bus to the east edge by pattern. The ECO adds no register. A register added by a later ECO
+must join a leaf that drives fewer than 8 clock pins, since 291 of B0's 785 leaves drive exactly 8 in trials.
