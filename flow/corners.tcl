@@ -36,6 +36,45 @@ set backend_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlh* sg
 # Procedures
 # ---------------------------------------------------------------------------
 
+# Tree cells by need: a cell whose farthest load sees more than the slew
+# aim at the slow corner takes the next size (specification, section 12.4).
+set clock_slew_aim 0.13
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc tree_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]]} { lappend cells $inst }
+  }
+  return $cells
+}
+
+proc size_tree_cells {cells parasitics} {
+  global clock_slew_aim tree_sizes
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics $parasitics
+    set larger {}
+    foreach inst $cells {
+      set size [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $tree_sizes] - 1} continue
+      set worst 0.0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+      }
+      if {$worst > $clock_slew_aim} { lappend larger [list $inst [lindex $tree_sizes $size+1]] }
+    }
+    puts "tree sizing: round $round, [llength $larger] of [llength $cells] tree cells over [format %.3f $clock_slew_aim] ns"
+    if {[llength $larger] == 0} break
+    foreach entry $larger {
+      lassign $entry inst master
+      replace_cell [$inst getName] $master
+    }
+  }
+  detailed_placement
+  estimate_parasitics $parasitics
+}
+
 # Setup at slow, hold at fast; the first corner named is the default.
 proc read_corners {corners} {
   global corner_libs

@@ -247,12 +247,13 @@ foreach net $tap_nets { lappend tap_names [$net getName] }
 # Leaves of 8 pins at most, the kit's fanout limit. A leaf drives 8 clock
 # pins of 2.7 fF and about 25 fF of wire, and a branch 8 buffer inputs and a
 # little more wire, so sg13g2_buf_4 meets the clock-pin slew aim at the slow
-# corner at every level below a tap (specification, section 12.3). The
+# corner at every level below a tap (specification, section 12.4). The
 # larger buffers are barred here, since the builder sizes cells by its own
 # slew aim and otherwise took sg13g2_buf_16 for most leaves.
 set_dont_use [concat $backend_dont_use {sg13g2_buf_8 sg13g2_buf_16}]
 set tree_options {-sink_clustering_size 8 -max_skew 0.15 -no_inverters -max_slew 0.15
   -buf_list {sg13g2_buf_2 sg13g2_buf_4}}
+
 # ---------------------------------------------------------------------------
 # Branch sizes by need
 # ---------------------------------------------------------------------------
@@ -262,53 +263,41 @@ set tree_options {-sink_clustering_size 8 -max_skew 0.15 -no_inverters -max_slew
 # corner takes the next size, until every clock pin of the trees meets it.
 # The gated trees are sized before the trees of the taps are built, so
 # that those balance against the latencies that the gates will have.
-set clock_slew_aim 0.13
-set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-
-proc tree_cells {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf* [$inst getName]]} { lappend cells $inst }
-  }
-  return $cells
-}
-
-proc size_tree_cells {cells} {
-  global clock_slew_aim tree_sizes
-  for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set larger {}
-    foreach inst $cells {
-      set size [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
-      if {$size < 0 || $size == [llength $tree_sizes] - 1} continue
-      set worst 0.0
-      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
-      }
-      if {$worst > $clock_slew_aim} { lappend larger [list $inst [lindex $tree_sizes $size+1]] }
-    }
-    puts "cts: sizing round $round, [llength $larger] of [llength $cells] tree cells over [format %.3f $clock_slew_aim] ns"
-    if {[llength $larger] == 0} break
-    foreach entry $larger {
-      lassign $entry inst master
-      replace_cell [$inst getName] $master
-    }
-  }
-  detailed_placement
-}
-
 set_propagated_clock [all_clocks]
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 set gated_cells [tree_cells]
-size_tree_cells $gated_cells
+size_tree_cells $gated_cells -placement
+
+# A clock gate has one drive strength, and a tree root sized for a long
+# branch loads it past the slew aim. Such a gate gets a buffer of its own
+# beside it, in front of the root.
+estimate_parasitics -placement
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+  }
+  if {$worst <= $clock_slew_aim} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list [microns $x] [microns $y]] \
+    -buffer_name clkbuf_gate_$gate_buffers -net_name clknet_gate_$gate_buffers
+  incr gate_buffers
+}
+detailed_placement
+puts "cts: $gate_buffers clock gates buffered"
+set gated_cells [tree_cells]
+size_tree_cells $gated_cells -placement
 
 clock_tree_synthesis -clk_nets $tap_names {*}$tree_options
 set tap_cells {}
 foreach inst [tree_cells] {
   if {[lsearch -exact $gated_cells $inst] < 0} { lappend tap_cells $inst }
 }
-size_tree_cells $tap_cells
+size_tree_cells $tap_cells -placement
 
 # The SDC was read for ideal clocks, and the next stage reads it again with
 # the tree; here the clocks are only propagated.

@@ -16,18 +16,19 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # ---------------------------------------------------------------------------
 
 # The trunks run on Metal5 at twice the width and spacing, with Metal4 for
-# the turns into the taps.
+# the turns into the taps. The taps' own nets, which climb up to 600 um
+# into a macro column to their first tree cells, take the same rule.
 create_ndr -name clock_trunk -width {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1} \
   -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
 set trunk_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^(clk|axi_clk|rd_clk)(_trunk_net_\d+)?$} [$net getName]]} { lappend trunk_nets [$net getName] }
+  if {[regexp {^(clk|axi_clk|rd_clk)(_trunk_net_\d+|_tap_net_\d+)?$} [$net getName]]} { lappend trunk_nets [$net getName] }
 }
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 set_net_routing -layers Metal4-Metal5 $trunk_nets
-puts "route_global: [llength $trunk_nets] trunk nets on Metal4 and Metal5"
+puts "route_global: [llength $trunk_nets] trunk and tap nets on Metal4 and Metal5"
 
 # ---------------------------------------------------------------------------
 # Capacity
@@ -57,7 +58,12 @@ set hold_margin 0.01
 set buffers [cell_count $buffer_pattern]
 set holds [hold_cell_count]
 global_route -start_incremental
-repair_timing -setup
+
+# Tree cells sized again on the routed wires, which the placement estimate
+# read short on long branches (specification, section 12.4)
+size_tree_cells [tree_cells] -global_routing
+
+repair_timing -setup -setup_margin $setup_repair_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $backend_dir/congestion.rpt
