@@ -22,10 +22,11 @@ puts [timing_line "route_eco: routed, before"]
 # Hold repair
 # ---------------------------------------------------------------------------
 
-# The extraction matches sign-off's within a few picoseconds, so repair
-# keeps only 20 ps in hand. Setup keeps its own slack: repair may not
-# spend it.
-set hold_margin 0.02
+# The extraction matches sign-off's, and the flow's worst slacks have
+# stayed within 15 ps of sign-off's, so repair keeps 35 ps in hand, above
+# the 30 ps that the specification allows between the two. Setup keeps its
+# own slack: repair may not spend it.
+set hold_margin 0.035
 set holds [hold_cell_count]
 
 # The fill leaves no free site, so it is taken out for the repair and put
@@ -57,11 +58,14 @@ puts "route_eco: $violations rule violations, $antennas antenna violations, $wir
 # Rings of wire
 # ---------------------------------------------------------------------------
 
-# The router can close a ring of wire through a pin (A1's base kept one on
-# a clock leaf). Such a net loses its wires and is routed again.
+# The router can close a ring of wire on Metal1 between two access points
+# of one pin (A1's base kept one on a clock leaf), and draws it again the
+# same way. Such a net loses its wires and is routed again above Metal1,
+# which its pins reach by vias.
 set ringed [ringed_nets]
 if {[llength $ringed] > 0} {
-  puts "route_eco: routing again [join $ringed {, }]"
+  puts "route_eco: routing again above Metal1 [join $ringed {, }]"
+  set_net_routing -layers Metal2-Metal5 $ringed
   global_route -start_incremental
   foreach name $ringed {
     set wire [[$block findNet $name] getWire]
