@@ -27,6 +27,19 @@ set kept_buffers [cell_count $buffer_pattern]
 buffer_ports -inputs -outputs
 set port_buffers [expr {[cell_count $buffer_pattern] - $kept_buffers}]
 
+# Each port buffer takes its port's name, and the net between them is held,
+# so that repair keeps the buffer the only cell at the pin. The ECO, which
+# moves the peak bus buffers, then names them in its frozen layout by
+# pattern (port_pk_*).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match $buffer_pattern [[$inst getMaster] getName]]} continue
+  $inst rename "port_[regsub -all {[][]} [string map {[ _} [$bterm getName]] {}]"
+  $net setDoNotTouch 1
+}
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------

@@ -749,7 +749,7 @@ ORIGINS = (
 ORIGIN_TITLE = dict(ORIGINS)
 STAGE_ORIGINS = {'floorplan', 'scan', 'grid', 'placement', 'spares', 'tree', 'tree_repair', 'global_route',
                  'detail_route', 'route_eco', 'finish', 'eco', 'metal'}
-PORT_BUFFER = re.compile(r'(input|output|port_buffer)\d+$')
+PORT_BUFFER = re.compile(r'(input\d+|output\d+|port_buffer\d+|port_\w+)$')
 
 
 def read_netlist_names(path):

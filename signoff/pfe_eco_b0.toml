@@ -34,23 +34,13 @@ sdc  = ["constraints/pfe_shift.sdc"]
 # ---------------------------------------------------------------------------
 
 # The ECO starts from the routed base layout. Only the peak bus pins move,
-# with the port buffers that follow them to the east edge (input72 for
-# pk_ready, output113 to output177 for pk_data and pk_valid, as the base
-# layout names them, where three are hold10427 to hold10429 since hold
-# repair swapped delay cells in), and repair adds buffers on the nets that
-# they change.
+# with the port buffers that follow them to the east edge (port_pk_*, each
+# named by its port and held as the only cell at its pin), and repair adds
+# buffers on the nets that they change.
 [frozen]
 start  = "build/backend/final.def"
 keep   = ["ports", "clock_tree", "outline", "logic", "placement", "pins", "pin_order"]
-except = ["pk_data*", "pk_valid", "pk_ready",
-          "input72", "output113", "output114", "output115", "output116", "output117", "output118", "output119", "output120", "output121",
-          "output122", "output123", "output124", "output125", "output127", "output128", "output129", "output131",
-          "output132", "output133", "output134", "output135", "output136", "output137", "output138", "output139", "output140", "output141",
-          "output142", "output143", "output144", "output146", "output147", "output148", "output149", "output150", "output151",
-          "output152", "output153", "output154", "output155", "output156", "output157", "output158", "output159", "output160", "output161",
-          "output162", "output163", "output164", "output165", "output166", "output167", "output168", "output169", "output170", "output171",
-          "output172", "output173", "output174", "output175", "output176", "output177",
-          "hold10427", "hold10428", "hold10429"]
+except = ["pk_data*", "pk_valid", "pk_ready", "port_pk_*"]
 reason = "the peak bus moves to the east edge in the revised top floorplan, and its port buffers move beside the new pins"
 
 # At most 3% of the base's 32,879 placed standard cells, spares and their
