@@ -115,6 +115,11 @@ set spare_mix {
 # 5% on-chip variation, as at sign-off; the uncertainties are the SDC's.
 set derate_early        0.95
 set derate_late         1.05
+
+# Setup repair after the tree and at global routing works on every path
+# under 0.8 ns of slack: detailed routing took up to 0.13 ns from the
+# summers' partial sums, and B0 must keep A1's 0.709 ns at sign-off.
+set setup_repair_margin 0.8
 set worst_path_count    5
 
 # ---------------------------------------------------------------------------
