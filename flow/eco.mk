@@ -25,7 +25,7 @@ $(BASE_RC_DIR).inputs.sha256: $(BACKEND_DIR)/final.odb FORCE
 	$(call stamp,$(FINAL_DEF) $(SIGNOFF_CONFIG) signoff/pfe.limits.toml)
 
 $(BASE_SPEF_SLOW): $(BASE_RC_DIR).inputs.sha256
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only parasitics --out $(BASE_RC_DIR) 2>&1 | tee $(BASE_RC_DIR).log
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BACKEND_DIR) -j $(THREADS) --only parasitics --out $(BASE_RC_DIR) 2>&1 | tee $(BASE_RC_DIR).log
 	$(call verdict,$(BASE_RC_DIR).log,PARTIAL)
 
 $(BASE_SPEF_FAST): $(BASE_SPEF_SLOW)
