@@ -15,7 +15,9 @@ the specification alone. D1 to D9 come from a review of the spare-cell and decap
 made on the specification, the interface document and the kit's own data alone. D10 to D13 record a finding on the
 reset-domain crossings of the release 1.1 RTL (silicon revision A0) and two contradictions of the interface document found
 with it (specification, sections 4.1 and 11). D14 was found while those sections were rewritten, and D15 and D16 by the
-reset crossing script.
+reset crossing script. B1 to B6 come from a review of the plan of silicon revision B0 (specification, section 12), made
+on the requirements and the specification, with probes on trial layouts; B7 was found by the peak FIFO reset test. The
+targets of release 1.2 that a row names for A0 and A1 are in that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +213,9 @@ reset crossing script.
      - No metal change, since the reset clears the counters anyway. The interface document, section 3.1, gives such a
        read as undefined, and the crossing is listed for the next full-layer revision (specification, section 4.1).
      - the interface document, section 3.1; the counters' five paths, listed with their reason in the reset crossing
-       script's accepted paths, which it finds on A0 and A1.
+       script's accepted paths, which it finds on A0 and A1. In B0 the enables come from event flops without reset
+       (specification, section 12.6), the five paths are gone, and ``make reset-crossings`` passes on B0's netlists
+       with them taken off the list.
    * - D12
      - The interface document, section 1, let valid fall only when the sender's domain enters reset, while its section
        5.1 and the RTL drop ``pk_valid`` on a core reset too.
@@ -250,6 +254,60 @@ reset crossing script.
        read side) feed the Gray pointers, which the other domain samples.
      - medium
      - Accepted on a reading of the RTL: the reset handshake of section 5.1 of the interface document idles the other
-       side before a pointer changed by a reset can be used there. No test or proof covers it, and it is listed for
-       the next full-layer revision.
-     - listed with its reason in the reset crossing script's accepted paths; no bench run targets it.
+       side before a pointer changed by a reset can be used there. In A0 and A1 no test or proof covers it. For B0 a
+       unit-level test resets each side in every cycle of a transfer (specification, section 12.6).
+     - listed with its reason in the reset crossing script's accepted paths; ``make fifo-reset`` (1,488 swept and 500
+       random resets a run, four-state, with synchronizers that settle either way, and from a random start) and
+       ``make fifo-reset-fails``. The test sees only the FIFO's ports: three faults hidden by the extra pointer
+       register and the minimum reset length passed it (tb/README.rst, section 5).
+   * - B1
+     - The ECO's sign-off configuration named A1's port buffers (``output113`` to ``output177``) and hold cells
+       (``hold10427`` to ``hold10429``): in a B0 trial three moved buffers were missing from it and the three hold
+       cells were unrelated cells. Its budget of 986 was 3% of release 1.1's 32,879 cells; B0 has about 30,400.
+     - high
+     - Each port buffer takes its port's name at placement and its pin net is held, so it stays the only cell at the
+       pin; the frozen layout's exceptions name the peak bus buffers by pattern (``port_pk_*``). The budget goal is
+       set from B0's base (specification, section 12.10).
+     - sign-off's frozen check and ``eco_cells_changed`` goal on ``pfe_eco_b0``; ``make eco-budget``.
+   * - B2
+     - The plan kept 20 ps of hold margin on the extracted wires but allowed the flow's slack 30 ps from sign-off's, so
+       an endpoint at +20 ps in the flow could read -10 ps at sign-off.
+     - medium
+     - 35 ps on the extracted wires (specification, section 12.7).
+     - sign-off's hold slack at the fast and slow corners on both floorplans (release record).
+   * - B3
+     - A trial route kept a ring of wire on ``spare_04_tie_net_1``, which held four pins of one AOI22 and two of one
+       XNOR2; routing the net again drew the same ring.
+     - medium
+     - A spare cell's pins go to different tie nets; the route ECO stage routes a ringed net again, and the final
+       stage fails on any ring (specification, section 12.9).
+     - the ring count of the route and final stages; sign-off's routing check.
+   * - B4
+     - The budget table of section 12.3 added up to 51 to 52.3 mW, not the 52 to 54 mW given, and scaled the whole
+       clock network with the cell size, though wires and register clock pins, about 60% of B0's clock energy, do not
+       shrink: about 9.3 mW by the kit's tables, not 8 to 9.
+     - low
+     - Clock row 9 to 10 mW, total 52 to 53 mW, with the unchanged wire and pin share named as the assumption.
+     - sign-off's ``power_mw`` and ``clock_power_mw`` goals on both floorplans.
+   * - B5
+     - A clock gate has one drive strength, so sizing its root up for a long branch loads the gate past the aim; four
+       gates drove an sg13g2_buf_16 root. The target check reported tree pins only where the SDC set a limit.
+     - low
+     - A gate whose root load misses the aim gets an sg13g2_buf_4 beside it; the target check holds register and macro
+       clock pins to 150 ps at every corner and mode and reports the largest tree slew, gate pins included
+       (specification, section 12.4).
+     - ``make check-targets`` and ``check-targets-fails`` (a register pin at 0.25 ns) on both floorplans.
+   * - B6
+     - "A new flop joins an existing leaf" had no rule for a full leaf: 291 of a trial's 785 leaves drive exactly 8
+       clock pins, the kit's fanout limit.
+     - low
+     - A register added by a later ECO joins a leaf with fewer than 8 clock pins (specification, section 12.10). The
+       B0 ECO adds none.
+     - sign-off's frozen clock-tree check on ``pfe_eco_b0``.
+   * - B7
+     - The interface document let ``pk_valid`` fall "within 3 rd_clk cycles" of a reset. With a synchronizer that
+       settles late, a core reset asserted within 1 ns before an ``rd_clk`` edge dropped it at the fourth edge.
+     - low
+     - The interface document, section 5.1, now says it is low from the fourth rising edge after the assertion. The
+       RTL is unchanged.
+     - ``make fifo-reset`` (metastable run).
