@@ -55,7 +55,7 @@ repair_design
 set design_buffers [expr {[cell_count $buffer_pattern] - $buffers}]
 
 set buffers [cell_count $buffer_pattern]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_repair_margin
 set setup_buffers [expr {[cell_count $buffer_pattern] - $buffers}]
 
 # Hold is repaired with 10 ps in hand. The last repair, on the extracted
