@@ -175,6 +175,7 @@ backend-picture: $(FINAL_DEF)
 	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(shell realpath -m $(BACKEND_DIR))/pfe_routed.png \
 	  SMALL_IMAGE_FILE=$(shell realpath -m $(BACKEND_DIR))/pfe_routed_small.png $(PICTURE) flow/picture_routed.tcl
 	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(shell realpath -m $(BACKEND_DIR))/pfe_spares.png $(PICTURE) flow/picture_spares.tcl
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(shell realpath -m $(BACKEND_DIR))/pfe_clock_tree.png $(PICTURE) flow/picture_tree.tcl
 
 clean-backend:
 	rm -rf $(BACKEND_DIR)/*.odb $(BACKEND_DIR)/*.def $(BACKEND_DIR)/*.sha256 $(BACKEND_DIR)/clocks $(BAD_TARGETS)

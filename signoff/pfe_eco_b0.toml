@@ -43,12 +43,12 @@ keep   = ["ports", "clock_tree", "outline", "logic", "placement", "pins", "pin_o
 except = ["pk_data*", "pk_valid", "pk_ready", "port_pk_*"]
 reason = "the peak bus moves to the east edge in the revised top floorplan, and its port buffers move beside the new pins"
 
-# At most 3% of the base's 32,879 placed standard cells, spares and their
-# tie cells included, fill and decap cells aside
+# At most 3% of the placed standard cells, spares and their tie cells
+# included, fill and decap cells aside
 [[goal]]
-figure = "eco_cells_changed"
-value  = "cells_added + cells_moved"
-max    = 986
+figure = "eco_cells_changed_pct"
+value  = "100 * (cells_added + cells_moved) / placed_cells"
+max    = 3.0
 
 # ---------------------------------------------------------------------------
 # Goals of silicon revision B0
