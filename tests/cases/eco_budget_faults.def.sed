@@ -11,8 +11,10 @@ s/ FS ;$/ S ;/
 }
 # A clock tap buffer moved.
 /^    - clk_tap_1 /s/FIXED ( \([0-9]*\)0 /FIXED ( \15 /
-# One cell resized in place, one removed and one added.
-/^    - _20070_ /s/ sg13g2_inv_1 / sg13g2_inv_2 /
-/^    - _20071_ /d
-/^    - _20069_ /a\
+# One cell resized in place, one removed and one added, the first of
+# their kind in the layout.
+0,/^    - _[0-9]*_ sg13g2_inv_1 /s/^\(    - _[0-9]*_\) sg13g2_inv_1 /\1 sg13g2_inv_2 /
+0,/^    - _[0-9]*_ sg13g2_nand2_1 /{/^    - _[0-9]*_ sg13g2_nand2_1 /d}
+0,/^    - _[0-9]*_ sg13g2_nor2_1 /{/^    - _[0-9]*_ sg13g2_nor2_1 /a\
     - eco_added_0 sg13g2_buf_1 + PLACED ( 1869600 211680 ) N ;
+}

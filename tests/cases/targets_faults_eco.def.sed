@@ -16,8 +16,8 @@ s/PLACED ( [0-9]* [0-9]* )/PLACED ( 2270400 360 )/
 /^    - u_peak_fifo\.u_sram_low\.u_macro /s/ FS ;/ N ;/
 # A clock tap buffer moved and a leaf buffer resized.
 /^    - clk_tap_1 /s/FIXED ( \([0-9]*\)0 /FIXED ( \15 /
-/^    - clkbuf_leaf_0_clk_tap_net_0 /s/ sg13g2_buf_16 / sg13g2_buf_8 /
+/^    - clkbuf_leaf_0_clk_tap_net_0 /s/ sg13g2_buf_[0-9]* / sg13g2_buf_1 /
 # A clock buffer added to the tap chain of clk.
-/^    - clk_tap_0_pad_1 /a\
+/^    - clk_tap_0_pad_0 /a\
     - clk_tap_0_pad_added sg13g2_buf_2 + PLACED ( 438720 223020 ) N ;
-/^    - clk_tap_0_pad_net_1 /s/( clk_tap_0 A )/( clk_tap_0 A ) ( clk_tap_0_pad_added A )/
+/^    - clk_tap_0_pad_net_[0-9]* .*( clk_tap_0 A )/s/( clk_tap_0 A )/( clk_tap_0 A ) ( clk_tap_0_pad_added A )/
