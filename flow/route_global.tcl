@@ -31,6 +31,27 @@ set_net_routing -layers Metal4-Metal5 $trunk_nets
 puts "route_global: [llength $trunk_nets] trunk and tap nets on Metal4 and Metal5"
 
 # ---------------------------------------------------------------------------
+# Shared tie nets
+# ---------------------------------------------------------------------------
+
+# A tie net shared by SRAM test pins runs along the macro's lower edge, and
+# a trial routed it on Metal1 next to the macro's supply bar, under the
+# wide-metal spacing (M1.e) that the router does not know. Tie nets with
+# more than one pin are routed above Metal1.
+set shared_ties {}
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 3} continue
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal] && [string match $tie_pattern [[[$iterm getInst] getMaster] getName]]} {
+      lappend shared_ties [$net getName]
+    }
+  }
+}
+set_net_routing -layers Metal2-Metal5 $shared_ties
+puts "route_global: [llength $shared_ties] shared tie nets above Metal1"
+
+# ---------------------------------------------------------------------------
 # Capacity
 # ---------------------------------------------------------------------------
 

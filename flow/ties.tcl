@@ -11,6 +11,15 @@
 set tie_share_bin    30.0
 set tie_share_fanout 8
 
+# A pin's own place: an SRAM's test pins spread along its whole lower edge,
+# and grouping them by the macro's origin drew Metal1 ties 200 um long
+# beside the macro's supply bar.
+proc tie_pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} { return [list $x $y] }
+  return [[$iterm getInst] getLocation]
+}
+
 proc share_tie_cells {} {
   global tie_pattern tie_share_bin tie_share_fanout
   set block [ord::get_db_block]
@@ -28,7 +37,7 @@ proc share_tie_cells {} {
     if {$output eq "" || [$output getNet] eq "NULL"} continue
     foreach iterm [[$output getNet] getITerms] {
       if {[$iterm isOutputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [tie_pin_xy $iterm] x y
       dict lappend groups [list $master [expr {$x / $bin}] [expr {$y / $bin}]] [list $iterm $inst]
     }
   }
@@ -46,7 +55,7 @@ proc share_tie_cells {} {
       set sum_y 0
       foreach member $group {
         lassign $member iterm tie
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [tie_pin_xy $iterm] x y
         incr sum_x $x
         incr sum_y $y
         if {$tie eq $keep_tie} continue
