@@ -20,7 +20,7 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/*" visible false
 select -type Net -name pk_* -highlight 0
-foreach inst {input72 output113 output177} {
+foreach inst {port_pk_ready port_pk_data_0 port_pk_valid} {
   foreach iterm [[[ord::get_db_block] findInst $inst] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { select -type Net -name [$net getName] -highlight 1 }
