@@ -266,15 +266,16 @@ targets of release 1.2 that a row names for A0 and A1 are in that release's comm
        cells were unrelated cells. Its budget of 986 was 3% of release 1.1's 32,879 cells; B0 has about 30,400.
      - high
      - Each port buffer takes its port's name at placement and its pin net is held, so it stays the only cell at the
-       pin; the frozen layout's exceptions name the peak bus buffers by pattern (``port_pk_*``). The budget goal is
-       set from B0's base (specification, section 12.10).
-     - sign-off's frozen check and ``eco_cells_changed`` goal on ``pfe_eco_b0``; ``make eco-budget``.
+       pin; the frozen layout's exceptions name the peak bus buffers by pattern (``port_pk_*``). The budget goal
+       takes 3% of the layout's own placed cells (specification, section 12.10).
+     - sign-off's frozen check and ``eco_cells_changed_pct`` goal on ``pfe_eco_b0`` (run 23: 66 moved, 0.21%);
+       ``make eco-budget``.
    * - B2
      - The plan kept 20 ps of hold margin on the extracted wires but allowed the flow's slack 30 ps from sign-off's, so
        an endpoint at +20 ps in the flow could read -10 ps at sign-off.
      - medium
      - 35 ps on the extracted wires (specification, section 12.7).
-     - sign-off's hold slack at the fast and slow corners on both floorplans (release record).
+     - sign-off's hold slack at the fast and slow corners on both floorplans: +0.025 ns (runs 22 and 23).
    * - B3
      - A trial route kept a ring of wire on ``spare_04_tie_net_1``, which held four pins of one AOI22 and two of one
        XNOR2; routing the net again drew the same ring.
@@ -288,7 +289,7 @@ targets of release 1.2 that a row names for A0 and A1 are in that release's comm
        shrink: about 9.3 mW by the kit's tables, not 8 to 9.
      - low
      - Clock row 9 to 10 mW, total 52 to 53 mW, with the unchanged wire and pin share named as the assumption.
-     - sign-off's ``power_mw`` and ``clock_power_mw`` goals on both floorplans.
+     - sign-off's ``power_mw`` and ``clock_power_mw`` goals on both floorplans: 51.322 and 8.319 mW (runs 22 and 23).
    * - B5
      - A clock gate has one drive strength, so sizing its root up for a long branch loads the gate past the aim; four
        gates drove an sg13g2_buf_16 root. The target check reported tree pins only where the SDC set a limit.
