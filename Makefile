@@ -116,7 +116,8 @@ synth: $(SYNTH_DIR)/pfe.v
 # ---------------------------------------------------------------------------
 
 # Procedure files that a stage sources besides the settings
-STAGE_FILES_place_detail := flow/reset_tree.tcl flow/ties.tcl
+STAGE_FILES_floorplan     := flow/pin_places.csv
+STAGE_FILES_place_detail  := flow/reset_tree.tcl flow/ties.tcl
 
 # $(1) stage, $(2) its input, $(3) its main output. Every stage reads the
 # database of the one before and saves its own with a DEF beside it.
