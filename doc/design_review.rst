@@ -8,16 +8,17 @@ Poorwill-PFE design review
 
 The plan was checked against the requirements before design work, by working concrete cases through it. Each row of the
 following table gives a failing case that was found, its severity, the fix now in the specification, and the test or run
-that covers it. Test names refer to the runs of the top-level testbench (tb/README.rst). A row whose cover has not run yet
-says so. Rows R1 to R8 come from the review of the plan, C1 and C2 from a second review of the reset and crossing
+that covers it. Test names refer to the runs of the top-level testbench (tb/README.rst). A row whose cover has not run
+yet says so. Rows R1 to R8 come from the review of the plan, C1 and C2 from a second review of the reset and crossing
 design, and C3 to C5 from a review of the ECO revision's plan (specification, section 8), made on the requirements and
-the specification alone. D1 to D9 come from a review of the spare-cell and decap plan (specification, sections 9 and 10),
-made on the specification, the interface document and the kit's own data alone. D10 to D13 record a finding on the
-reset-domain crossings of the release 1.1 RTL (silicon revision A0) and two contradictions of the interface document found
-with it (specification, sections 4.1 and 11). D14 was found while those sections were rewritten, and D15 and D16 by the
-reset crossing script. B1 to B6 come from a review of the plan of silicon revision B0 (specification, section 12), made
-on the requirements and the specification, with probes on trial layouts; B7 was found by the peak FIFO reset test. The
-targets of release 1.2 that a row names for A0 and A1 are in that release's commit.
+the specification alone. D1 to D9 come from a review of the spare-cell and decap plan (specification, sections 9 and
+10), made on the specification, the interface document and the kit's own data alone. D10 to D13 record a finding on the
+reset-domain crossings of the release 1.1 RTL (silicon revision A0) and two contradictions of the interface document
+found with it (specification, sections 4.1 and 11). D14 was found while those sections were rewritten, and D15 and D16
+by the reset crossing script. B1 to B6 come from a review of the plan of silicon revision B0 (specification, section
+12), made on the requirements and the specification, with probes on trial layouts; B7 was found by the peak FIFO reset
+test, and B8 by the comparison of the first release build's pin tables with A1's. The targets of release 1.2 that a row
+names for A0 and A1 are in that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,13 @@ targets of release 1.2 that a row names for A0 and A1 are in that release's comm
      - The interface document, section 5.1, now says it is low from the fourth rising edge after the assertion. The
        RTL is unchanged.
      - ``make fifo-reset`` (metastable run).
+   * - B8
+     - The first build of release 2.0 signed off, but its hand-off pin tables put every west pin 13.02 um higher, every
+       north pin 62.88 um further west and the south peak pins 0.48 um east of A1's: the pin placer chose new places
+       within each edge's stretch for B0's netlist, and no check compared the places between revisions, so B0 would not
+       have dropped into A1's chip slot.
+     - high
+     - The floorplan places every pin at the centre that A1's pin table gives (flow/pin_places.csv) and stops on a pin
+       that the table or the netlist lacks; the release was built again (specification, section 12.2).
+     - the comparison of B0's and A1's hand-off pin tables (runs/14_release_2_0.rst); sign-off's frozen pins check on
+       the ECO floorplan against the base.

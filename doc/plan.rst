@@ -498,7 +498,8 @@ to Metal3 and holds the base layers, Metal4 and everything above. The integratio
 =======================
 
 B0 is a full-layer revision of both floorplans. It keeps A1's function, ports, outline, pins, pin order, port sides and
-grid layers, so that it drops into the same chip slot, and it recovers the power and area that A1's clock trees and
+grid layers, so that it drops into the same chip slot (every pin at the centre that A1's pin table gives,
+flow/pin_places.csv), and it recovers the power and area that A1's clock trees and
 repair cells spend. It also takes the fixes that the design review left for a full-layer revision (section 12.6).
 
 12.1 Power and area of A1
