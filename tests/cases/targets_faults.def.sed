@@ -1,10 +1,10 @@
 # targets_faults.def.sed  Faults put into a copy of the final DEF
 # pix_data[0] moved to the west edge.
-/^    - pix_data\[0\] /,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 360 500000 )/
+/^    - pix_data\[0\] /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( [0-9]* [0-9]* )/\1 ( 360 500000 )/
 # The first Metal3 wire moved to TopMetal2.
 0,/ROUTED Metal3 /s//ROUTED TopMetal2 /
 # pk_data[0] moved east of pk_ready, out of the base order.
-/^    - pk_data\[0\] + NET /,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 2270400 360 )/
+/^    - pk_data\[0\] + NET /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( [0-9]* [0-9]* )/\1 ( 2270400 360 )/
 # The spare register of the first cluster renamed, as a functional register
 # whose clock pin is tied low.
 s/spare_00_sdfrbpq_0/u_stray_register/g

@@ -1,8 +1,8 @@
 # targets_faults_eco.def.sed  Faults put into a copy of an ECO final DEF
 # pk_data[0] near the top of the allowed part of the east edge, out of order.
-/^    - pk_data\[0\] + NET /,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 2933880 296000 )/
+/^    - pk_data\[0\] + NET /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( [0-9]* [0-9]* )/\1 ( 2933880 296000 )/
 # pk_ready in the halo of the east line-buffer column.
-/^    - pk_ready + NET /,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 2933880 300300 )/
+/^    - pk_ready + NET /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( [0-9]* [0-9]* )/\1 ( 2933880 300300 )/
 # pk_valid left on the south edge.
 /^    - pk_valid + NET /,/PLACED/{
 s/LAYER Metal3 /LAYER Metal2 /
@@ -11,7 +11,7 @@ s/PLACED ( [0-9]* [0-9]* )/PLACED ( 2270400 360 )/
 # pk_data[63] on the layer of the north and south edges.
 /^    - pk_data\[63\] + NET /,/PLACED/s/LAYER Metal3 /LAYER Metal2 /
 # pix_data[3] 5 nm east of its base place.
-/^    - pix_data\[3\] + NET /,/PLACED/s/PLACED ( \([0-9]*\)0 /PLACED ( \15 /
+/^    - pix_data\[3\] + NET /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( \([0-9]*\)0 /\1 ( \25 /
 # A FIFO SRAM flipped.
 /^    - u_peak_fifo\.u_sram_low\.u_macro /s/ FS ;/ N ;/
 # A clock tap buffer moved and a leaf buffer resized.
