@@ -28,19 +28,19 @@ pfe_a1,synth_cells,24289
 pfe_a1,timed_endpoints,21171
 pfe_a1,wire_length_um,2.20871e+06
 pfe_b0,bench_frame_cycles,262144
-pfe_b0,cell_area_um2,563137
+pfe_b0,cell_area_um2,565343
 pfe_b0,core_area_um2,2.83091e+06
 pfe_b0,die_area_um2,2.91705e+06
 pfe_b0,excepted_endpoints,446
 pfe_b0,exceptions,20
-pfe_b0,hold_slack_ns,0.025301
+pfe_b0,hold_slack_ns,0.068136
 pfe_b0,max_delays_ns,71.429
 pfe_b0,period_ns,7.143
-pfe_b0,power_mw,51.3216
-pfe_b0,setup_slack_ns,0.987567
+pfe_b0,power_mw,51.2906
+pfe_b0,setup_slack_ns,1.01104
 pfe_b0,synth_cells,24199
 pfe_b0,timed_endpoints,21201
-pfe_b0,wire_length_um,2.1981e+06
+pfe_b0,wire_length_um,2.20817e+06
 pfe_eco,bench_frame_cycles,262144
 pfe_eco,cell_area_um2,598353
 pfe_eco,core_area_um2,2.83091e+06
@@ -72,17 +72,17 @@ pfe_eco_a1,synth_cells,24289
 pfe_eco_a1,timed_endpoints,21171
 pfe_eco_a1,wire_length_um,2.24961e+06
 pfe_eco_b0,bench_frame_cycles,262144
-pfe_eco_b0,cell_area_um2,563137
+pfe_eco_b0,cell_area_um2,565343
 pfe_eco_b0,core_area_um2,2.83091e+06
 pfe_eco_b0,die_area_um2,2.91705e+06
-pfe_eco_b0,eco_cells_changed_pct,0.208656
+pfe_eco_b0,eco_cells_changed_pct,0.207117
 pfe_eco_b0,excepted_endpoints,446
 pfe_eco_b0,exceptions,20
-pfe_eco_b0,hold_slack_ns,0.025301
+pfe_eco_b0,hold_slack_ns,0.068136
 pfe_eco_b0,max_delays_ns,71.429
 pfe_eco_b0,period_ns,7.143
-pfe_eco_b0,power_mw,51.3218
-pfe_eco_b0,setup_slack_ns,0.987567
+pfe_eco_b0,power_mw,51.2907
+pfe_eco_b0,setup_slack_ns,1.01104
 pfe_eco_b0,synth_cells,24199
 pfe_eco_b0,timed_endpoints,21201
-pfe_eco_b0,wire_length_um,2.23938e+06
+pfe_eco_b0,wire_length_um,2.24922e+06
