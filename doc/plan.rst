@@ -688,9 +688,9 @@ and removal checks at both corners are sign-off's.
 
 The cluster lattice and reach of section 9.2 stay. A cluster holds seven cells: the multiplexer leaves the mix of
 section 9.1, since the design builds its multiplexers from AOI22 and OAI21. No two pins of one spare share a tie net,
-so a cluster has five tie cells, as many as its register has inputs. On B0's placement 80 clusters hold 560 spares,
-1.90% of the 29,428 placed cells at that stage, and every logic cell lies within 174.7 um of a cluster's centre. The
-cells of a cluster then spread up to 45 um from its centre, a little over the 40 um that section 9.2 allows for.
+so a cluster has five tie cells, as many as its register has inputs. On the placement of release 2.0, 78 clusters hold
+546 spares, 1.85% of the 29,518 placed cells at that stage, every logic cell lies within 174.7 um of a cluster's centre,
+and every spare within 34.1 um of it.
 
 12.10 ECO floorplan
 -------------------

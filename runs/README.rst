@@ -28,6 +28,14 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 13     A0 ECO, 1.2         +0.709    0          +0.105    0         0          32879  420,652     10_release_1_2.rst
 14     A1 base, 1.2        +0.709    0          +0.105    0         0          32879  420,652     10_release_1_2.rst
 15     A1 ECO, 1.2         +0.709    0          +0.105    0         0          32879  420,652     10_release_1_2.rst
+16     sign-off, timing    +0.828    0          +0.086    0         .          .      420,652     11_correlation.rst
+17     sign-off, timing    +0.772    0          +0.083    0         .          .      420,652     12_clock_trees.rst
+18     sign-off, timing    +0.924    0          +0.083    0         .          .      420,652     12_clock_trees.rst
+19     sign-off, whole     +0.945    0          +0.040    0         4          31074  420,780     13_b0_trial.rst
+20     sign-off, timing    +1.007    0          +0.048    0         .          .      420,780     11_correlation.rst
+21     ECO, frozen check   .         .          .         0         .          31449  420,780     12_clock_trees.rst
+22     release 2.0, base   +1.011    0          +0.068    0         0          31866  420,780     14_release_2_0.rst
+23     release 2.0, ECO    +1.011    0          +0.068    0         0          31866  420,780     14_release_2_0.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -38,4 +46,10 @@ clean clone for release 1.0; their layouts are byte for byte those of runs 5 and
 routing on the routed database of release 1.0 and ran sign-off's DRC alone on it. Runs 10 and 11 are release 1.1, with
 spare cells and decap fill; their cell counts include the 624 spares and 234 tie cells, and not the fill. Runs 12 to 15
 are release 1.2 from one clean-clone build: A0 of both floorplans again, and silicon revision A1 of each, made in metal
-from A0's routed database. A1's area is A0's, since the change uses spare cells already placed.
+from A0's routed database. A1's area is A0's, since the change uses spare cells already placed. Runs 16 to 23 are
+silicon revision B0. Run 16 is the first routed B0 base with the platform's Liberty files, through sign-off's timing
+checks alone. Runs 17 and 18 are routed clock-tree trials through the same checks, which failed the electrical check on
+a tap above the fanout limit. Run 19 is the first whole sign-off run of a B0 base, which failed DRC on four Metal1
+markers by shared tie nets. Run 20 is a later trial's timing, run 21 a trial ECO through sign-off's frozen check. Runs
+22 and 23 are release 2.0 from one clean-clone build. B0's cell counts include its 546 spares and 390 tie cells (560 and
+400 in runs 19 to 21).
