@@ -30,9 +30,11 @@ Layout                           Flow       Sign-off    Gap        Flow       Si
 A1 base, run 14 (release 1.2)    +0.515     +0.709      -194       +0.098     +0.105     -7
 B0 first route, run 16           +0.839     +0.828      +11        +0.100     +0.086     +14
 B0 trial 8 base, run 20          +0.990     +1.007      -17        +0.054     +0.048     +6
+B0 release base, run 22          +0.941     +1.011      -70        +0.074     +0.068     +6
 ===============================  =========  ==========  =========  =========  =========  =========
 
 The flow's figures are the route ECO stage's last timing line (both corners loaded, worst over them). Sign-off's are its
 slowest setup at the slow corner and its smallest hold at the fast corner, in the functional mode. The gaps are worst
-slack against worst slack, not endpoint against endpoint. The release runs give the figures of the released layouts
-(runs/14_release_2_0.rst).
+slack against worst slack, not endpoint against endpoint. On the release layout (run 22) setup parts by 70 ps: sign-off
+extracts the trunk and tap nets of the double-width clock rule at about four times the flow's resistance, so the
+trunk repeaters and taps read 45 to 50 ps slower there (runs/14_release_2_0.rst, section 4). That item is open.
