@@ -10,16 +10,17 @@ The peak finder ``pfe`` is handed to chip integration as one hardened block in I
 its supplies on TopMetal1 and TopMetal2 left free. It comes in two floorplan revisions that share the netlist, the clock
 trees, the SRAM placement and every pin but those of the peak bus. Each floorplan comes in three silicon revisions. A0
 and A1 share the base layers and Metal4 to TopMetal1 (section 10), and B0 is a full-layer revision with the same ports,
-pins and outline (section 11). Production uses A1, and B0 for new wafers once release 2.0 is signed off. Ports,
+pins and outline (section 11). Production uses A1. Release 2.0 signed off B0 of both floorplans for new wafers. Ports,
 registers and transfer rules are given in the Poorwill-PFE interface document, and the function, floorplan and clocking
 in the Poorwill-PFE peak finder specification.
 
 Figures of the base revision come from its sign-off run (runs/05_signoff.rst), those of the ECO revision from its own
 (runs/06_eco.rst), and both from ``make handoff`` on each run's layout and parasitics. The release build of 1.0
 (runs/07_release.rst) made the same layouts byte for byte and gave the same figures and view checks. The figures of
-silicon revision A1 (section 10) come from release 1.2 (runs/10_release_1_2.rst, runs 14 and 15), whose A0 layouts
-gave A0's figures again. The figures of sections 1 to 10 are those of A0 and A1, and section 11 gives where B0
-differs.
+silicon revision A1 (section 10) come from release 1.2 (runs/10_release_1_2.rst, runs 14 and 15), whose A0 layouts gave
+A0's figures again. The figures of sections 1 to 10 are those of A0 and A1, and section 11 gives where B0 differs. B0's
+figures come from the sign-off runs of release 2.0 (runs/14_release_2_0.rst, run 22 for the base floorplan and run 23
+for the ECO floorplan) and from ``make handoff`` on their layouts, all in the one build of that release.
 
 1. Revisions
 ============
@@ -339,7 +340,7 @@ THRESHOLD or FACTOR takes effect can leave a mix of old and new bits, which a fr
 finder specification, section 4.1). In A1 the write is taken whole or not at all, one axi_clk edge later, and ID reads
 0x5046_4502 in place of 0x5046_4501, so software can tell the revisions apart. The ports, pin map, timing budgets,
 supplies and clocks are those of A0, and the views of section 6 are built for A1 of both floorplans in
-``build/handoff/a1`` and ``build/handoff/eco_a1`` by the commit of release 1.2 (section 11.3).
+``build/handoff/a1`` and ``build/handoff/eco_a1`` by the commit of release 1.2 (section 11.10).
 
 A1 was made in metal alone from the routed A0 layout of each floorplan, by the scripted stage ``flow/metal_a1.tcl`` of
 that commit. Both floorplans used the same four spare cells of two clusters, given in the following table. The distance
@@ -373,16 +374,16 @@ and leave them out. The timing models and parasitics of A1 are those of its own 
 =======================
 
 Revision B0 (release 2.0) is a full-layer revision of both floorplans, built from its own RTL. It keeps A1's function,
-ports, pin map (section 1.1), pin order, outline, port sides and grid layers, so it takes the chip slot of A0 and A1
-without a change at the top. Its clock trees, reset trees, repair and spare cells are built anew to lower the power and
-area of A1 (Poorwill-PFE peak finder specification, section 12). ID reads 0x5046_4510. Its low byte is above 0x02, so
-software that checks for the settings fix of A1 finds it in B0 too (interface document, section 3.1).
+ports, pin map (sections 1.1 and 11.3), pin order, outline, port sides and grid layers, so it takes the chip slot of A0
+and A1 without a change at the top. Its clock trees, reset trees, repair and spare cells are built anew to lower the
+power and area of A1 (Poorwill-PFE peak finder specification, section 12). ID reads 0x5046_4510. Its low byte is above
+0x02, so software that checks for the settings fix of A1 finds it in B0 too (interface document, section 3.1).
 
 11.1 Changes at the ports
 -------------------------
 
 The following table gives what an integrator sees change from A1 to B0. Every other rule of the interface document
-holds for both.
+holds for both. The power figures of A1 are those of release 1.2 (run 14), and those of B0 come from runs 22 and 23.
 
 ==============================  ====================================  ============================================
 Item                            A1                                    B0
@@ -394,16 +395,19 @@ of a core reset                                                       events aft
 pk_data while pk_valid is low   reloaded at every rd_clk edge         holds its last value
 axi_rdata while axi_rvalid is   reloaded at every axi_clk edge        holds its last value
 low
-Core reset distribution         chain of buffers, up to 3.92 ns at    clustered tree, 1.28 to 1.95 ns at the slow
+Core reset distribution         chain of buffers, up to 3.92 ns at    clustered tree, 1.38 to 2.18 ns at the slow
                                 the slow corner (placed)              corner (placed)
-Workload power, typical corner  61.675 mW                             55.5 mW or less (sign-off goal)
-Clock network power             16.665 mW                             12.5 mW or less (sign-off goal)
+Workload power, typical corner  61.675 mW                             51.291 mW in each floorplan (goal 55.5 mW
+                                                                      or less)
+Clock network power             16.665 mW                             8.123 mW in each floorplan (goal 12.5 mW
+                                                                      or less)
 ==============================  ====================================  ============================================
 
 The interface document leaves ``pk_data`` and ``axi_rdata`` free while their valid is low, so a design at the top must
 not depend on their value there in either revision. The interface document does not specify the instant of a counter
 increment, so the later increment of B0 changes none of its rules. Each reset pin keeps the minimum length and the
-constraints of section 3.3.
+constraints of section 3.3. The reset figures of B0 come from the placed layout of the build that run 22 signed off,
+1.375 to 1.970 ns early and 1.519 to 2.177 ns late from the synchronizer's multiplexer, in 10 stages.
 
 For every revision, ``pk_valid`` is low from the fourth ``rd_clk`` edge after a core reset is asserted (interface
 document, section 5.1). The documents of release 1.2 gave 3 ``rd_clk`` cycles without naming the edge.
@@ -412,10 +416,10 @@ document, section 5.1). The documents of release 1.2 gave 3 ``rd_clk`` cycles wi
 ---------------------
 
 B0's clock trees keep A1's trunks and taps, with smaller cells below the taps and clock gates moved to the centre of
-their registers, so the mean clock arrivals of section 3.2 and the skew window of section 3.1 are B0's own. Its scan
-chains keep their number, clocks and ports, and their lengths are those that the flow writes for B0. Its decap fill,
-static drop and spare cells are its own as well. The ECO floorplan is made by the same ECO script on B0's routed
-base.
+their registers, so its mean clock arrivals and the skew window between clk and axi_clk are its own (section 11.4). Its
+scan chains keep their number, clocks and ports, with lengths of their own (section 11.5). Its decap fill, static drop
+and spare cells are its own as well (sections 11.6 and 11.7). The ECO floorplan is made by the same ECO script on B0's
+routed base (section 11.8).
 
 ``make handoff`` in the current tree builds B0's views of both floorplans from their sign-off runs, in
 ``build/handoff/base`` and ``build/handoff/eco``, with the file names of section 6, so a chip library takes them in
@@ -423,17 +427,159 @@ place of A1's. The integration SDC of each view holds B0's own arrivals. The mod
 platform's Liberty copies of the cells and of the line-buffer SRAM, which sign-off reads, and the kit's view of the FIFO
 SRAM, which the platform lacks. A0 and A1 took the kit's view of both SRAMs.
 
+11.3 Pin map
+------------
+
+B0's pins stand at A1's places. The first build of release 2.0 left the places to the pin placer, which moved them
+within their stretches of the west, north and south edges, so the floorplan now places every pin at the centre that
+A1's pin table gives, on its layer and with its shape, and stops on a pin that the table or the netlist lacks (design
+review, row B8). The ECO script moves the peak bus to the east edge as it did for A1.
+
+The pin tables (``pfe_pins.csv``) that ``make handoff`` wrote for B0's base and ECO floorplans in the build of release
+2.0 (runs 22 and 23) were compared pin by pin with those of A1's base and ECO floorplans from the build of release 1.2.
+In each floorplan all 240 pins agree in name, direction, edge, order, layer and centre, and the two files are
+identical. The pin and supply shapes of B0's abstracts (``pfe.lef``) agree with A1's as well, and only the pins'
+antenna figures are B0's own. The pin map of section 1.1 therefore holds for B0, and a chip routed to A1's pins takes
+B0 unchanged. No check of the flow or of ``make handoff`` compares the pin tables of two revisions, so the places rest
+on the floorplan's table and on this comparison.
+
+11.4 Clocks
+-----------
+
+The mean clock arrivals of B0, measured as section 3.2 describes by ``make handoff`` on runs 22 (base) and 23 (ECO),
+are given in the following table in ns. The clk and axi_clk figures are the same in both floorplans, and rd_clk moved
+by 1.0 ps at most in the ECO floorplan.
+
+============  ==============================  ==============================  ==============================
+Clock         Slow, mean (early, late)        Typical, mean (early, late)     Fast, mean (early, late)
+============  ==============================  ==============================  ==============================
+clk           1.8513 (1.7587, 1.9438)         1.1955 (1.1357, 1.2552)         0.8186 (0.7777, 0.8595)
+axi_clk       1.9118 (1.8162, 2.0074)         1.1956 (1.1358, 1.2554)         0.8090 (0.7686, 0.8495)
+rd_clk, base  1.2687 (1.2053, 1.3321)         0.8282 (0.7868, 0.8696)         0.5785 (0.5495, 0.6074)
+rd_clk, ECO   1.2696 (1.2061, 1.3331)         0.8287 (0.7873, 0.8702)         0.5787 (0.5498, 0.6077)
+============  ==============================  ==============================  ==============================
+
+The clk and axi_clk figures agree within 0.1 ps with the arrival of the register that sign-off took as reference, and
+the rd_clk figures within 3.9 ps, inside the 4 ps of section 3.2.
+
+In the same check the hold slack between clk and axi_clk at the fast corner was 0.160 ns (clk to axi_clk) and 0.249 ns
+(axi_clk to clk) in both floorplans, against 0.498 and 0.727 ns at the slow corner. In B0, axi_clk may therefore arrive
+at most 0.160 ns after clk and at most 0.249 ns before it, in place of the window of section 3.1.
+
+11.5 Scan chains
+----------------
+
+B0's chains, as the flow wrote them for the layout of run 22, are given in the following table. The ECO adds no
+register, so they hold for both floorplans. The 78 spare registers (section 11.7) are scan flops outside the chains, as
+in section 5.
+
+===========  =========  ==============================  ==============================
+Chains       Clock      Registers a chain, A1           Registers a chain, B0
+===========  =========  ==============================  ==============================
+0 to 13      clk        310 to 312, 4,359 in all        311 to 313, 4,364 in all
+14           axi_clk    166                             166
+15           rd_clk     251                             251
+===========  =========  ==============================  ==============================
+
+11.6 Supplies and decap
+-----------------------
+
+B0 keeps the supply pins of section 2, and the check of the views found 64 VDD and 74 VSS shapes on TopMetal1 in the
+abstract of both floorplans. Its static drop, taken by sign-off with ideal supplies on those shapes as section 2
+describes, is given in the following table. Both floorplans gave the same figures (runs 22 and 23).
+
+==========  ============================  ============================
+Rail        A0 and A1                     B0
+==========  ============================  ============================
+VDD         0.063% (0.757 mV)             0.061% (0.727 mV)
+VSS         0.034% (0.413 mV)             0.032% (0.384 mV)
+==========  ============================  ============================
+
+The decap and fill cells of B0, counted in the final layouts of runs 22 and 23, are given in the following table.
+
+==============================  ============================  ============================
+Cell                            Base floorplan                ECO floorplan
+==============================  ============================  ============================
+sg13g2_decap_8                  79,702                        79,712
+sg13g2_decap_4                  7,247                         7,239
+sg13g2_fill_2                   7,828                         7,815
+sg13g2_fill_1                   9,292                         9,280
+==============================  ============================  ============================
+
+The build of release 2.0 did not measure the capacitance of the decap cells or of the idle cells, so the capacitance
+and droop of section 2.1 are A1's and were not worked out again for B0. B0's base floorplan holds 2,869 more
+sg13g2_decap_8 and 207 fewer sg13g2_decap_4 than A1's, and at its workload power of 51.291 mW (run 22) a clk cycle
+draws 0.305 nC, against A1's 0.367 nC. By that reasoning alone, the droop of section 2.1 should bound B0's as well. The
+decap, fill and diode cells leak 66 uW at the typical corner (run 22).
+
+11.7 Spare cells
+----------------
+
 A B0 cluster holds seven spare cells, the mix of section 8 without sg13g2_mux2_2, because the design builds its
-multiplexers from AOI22 and OAI21. The clusters keep the reach of section 8. Each cluster has five tie cells, as many as
-its register has inputs, and no two inputs of one spare share a tie net. A metal change on B0 starts from B0's own
-layout and spare table, in which no spare is used.
+multiplexers from AOI22 and OAI21. Each cluster has five tie cells, as many as its register has inputs, and no two
+inputs of one spare share a tie net. The following table gives the counts, from the flow's spare placement and the
+spare tables that ``make handoff`` wrote for runs 22 and 23. Both floorplans hold the same spares at the same places.
 
-11.3 Production and earlier revisions
--------------------------------------
+==============================  ============================  ============================
+Figure                          A0 and A1                     B0
+==============================  ============================  ============================
+Clusters                        78                            78
+Spare cells                     624                           546 (468 gates, 78 registers)
+Tie cells of the spares         234                           390
+Reach, logic cell to a cluster  175 um                        174.7 um
+Spares used                     none in A0, 4 in A1           none
+==============================  ============================  ============================
 
-New wafers should use B0 once release 2.0 is signed off. The current tree builds B0 alone. A0 and A1, with their views,
-are rebuilt from the commit of release 1.2, whose flow built and signed them off. It is best checked out in a clone of
-its own, so that its build folder holds nothing of B0:
+The 546 spares are 1.85% of the 29,518 standard cells placed when the spares were added, and 1.71% of the 31,866 of the
+final layout. The clusters were placed clear of the clock trunk's strip (y from 172.20 to 232.20 um), and every spare
+lies within 34.1 um of its cluster's centre. ``make handoff`` found every spare fixed and every spare input on its
+cluster's tie net in both floorplans. A metal change on B0 starts from B0's own layout and spare table.
+
+11.8 ECO floorplan
+------------------
+
+The ECO script ran on the routed base of run 22 with B0's clock tree frozen, and run 23 signed off its result. The
+following table gives its changes to the placed standard cells, without fill, decap and tap cells, from the ECO's
+budget report and sign-off's check of the frozen database.
+
+==============================  ============================
+Figure                          B0
+==============================  ============================
+Placed standard cells           31,866 in base and ECO
+Moved (peak bus port buffers)   66
+Added, removed or resized       0
+Added and moved                 0.21% (limit 3%, 955 cells)
+Clock-tree cells                1,313, none changed
+Fill and decap cells            132 added, 155 removed
+==============================  ============================
+
+The 66 peak bus pins lie on the east edge from 21.42 to 48.72 um, below the halo of the east line-buffer column at
+297.68 um, as in A1 (section 1.1). Every other pin, the SRAMs and the clock tree are those of the base.
+
+11.9 Check of the views
+-----------------------
+
+``make handoff`` checked B0's views of both floorplans as section 7 describes and found no fault, and ``make
+handoff-check-fails`` failed the damaged copy of the base views on every expected fault, in the same build. The
+following table gives the range of the differences, model minus reference.
+
+==========  ================================  ================================
+Corner      Base floorplan (run 22), ns       ECO floorplan (run 23), ns
+==========  ================================  ================================
+slow        -0.195 to +0.007                  -0.195 to +0.006
+typical     -0.123 to +0.005                  -0.123 to +0.005
+fast        -0.084 to +0.004                  -0.084 to +0.004
+==========  ================================  ================================
+
+The inputs agreed within 0.007 ns at every corner of both floorplans. The outputs read worse by 0.054 to 0.195 ns, the
+most at the AXI outputs at the slow corner, within the limit of 0.25 ns.
+
+11.10 Production and earlier revisions
+--------------------------------------
+
+Release 2.0 signed off B0 of both floorplans (runs 22 and 23), and new wafers should use it. The current tree builds B0
+alone. A0 and A1, with their views, are rebuilt from the commit of release 1.2, whose flow built and signed them off.
+It is best checked out in a clone of its own, so that its build folder holds nothing of B0:
 
 ::
 
