@@ -3,7 +3,7 @@
 /g_bank\\\[1\\\][^ ]* RM_IHPSG13_1P_256x64_c2_bm_bist/ s/) FS ;$/) N ;/
 /u_sram_low[^ ]* RM_IHPSG13_2P_256x32_c2_bm_bist/ s/) FS ;$/) N ;/
 # pix_valid moved to the west edge.
-/^    - pix_valid /,/;$/ s/+ PLACED ( -\?[0-9]* -\?[0-9]* ) \([A-Z]*\) ;/+ PLACED ( 100 500000 ) \1 ;/
+/^    - pix_valid /,/;$/ s/+ \(PLACED\|FIXED\) ( -\?[0-9]* -\?[0-9]* ) \([A-Z]*\) ;/+ \1 ( 100 500000 ) \2 ;/
 # Channel mouths left open.
 /PLACEMENT + SOFT RECT/d
 # A supply strap moved to TopMetal2.
