@@ -84,11 +84,11 @@ spare cells                                  624 in 78         546 in 78        
 ECO cells added, moved                       0, 66 (A0's ECO)  .                 0 added, 66 moved (0.21%)
 ===========================================  ================  ================  ==========================
 
-Tree repair holds the setup repair of every path under 0.8 ns after the tree (specification, section 12.7): 1,110
-cells and 7,943 um2, against 61 cells in A1. A1's clock-pin slew at the slow and fast corners was not recorded; 53.8 ps is sign-off's typical figure, against 80.8
-ps for B0 (79.7 ps). The clock-pin slews of B0 are the target check's, at the register and macro clock pins. The port slacks are
-given in the following table, for inputs from the hand-off session and for outputs from sign-off's timing tables
-(``scripts/port_slack.py``).
+Tree repair holds the setup repair of every path under 0.8 ns after the tree (specification, section 12.7): 1,110 cells
+and 7,943 um2, against 61 cells in A1. A1's clock-pin slew at the slow and fast corners was not recorded; 53.8 ps is
+sign-off's typical figure, against 79.7 ps for B0. The clock-pin slews of B0 are the target check's, at the register and
+macro clock pins. The port slacks are given in the following table, for inputs from the hand-off session and for outputs
+from sign-off's timing tables (``scripts/port_slack.py``).
 
 =======================  ====================  ====================  ====================
 Interface                A1 base, setup/hold   B0 base, setup/hold   B0 ECO, setup/hold
