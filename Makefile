@@ -9,7 +9,7 @@ SHELL          := /bin/bash
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-DESIGN_JSON    ?= design_b0.json
+DESIGN_JSON    ?= design_c0.json
 SDC            ?= constraints/pfe_func.sdc
 BUILD          ?= build
 KIT            ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -57,7 +57,7 @@ endif
 # Sign-off runs
 # ---------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/pfe_b0.toml
+SIGNOFF_CONFIG := signoff/pfe_c0.toml
 BENCH_DIR      := $(BUILD)/signoff/bench
 EARLY_DIR      := $(FLOW_DIR)/early
 
@@ -223,8 +223,8 @@ include scripts/reset_crossings.mk
 include scripts/fifo_reset.mk
 include scripts/breakdown.mk
 
-SIGNOFF_DIR    := $(BUILD)/signoff/pfe_b0
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco_b0
+SIGNOFF_DIR    := $(BUILD)/signoff/pfe_c0
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco_c0
 
 .PHONY: signoff-base signoff-eco breakdown-eco
 

@@ -6,8 +6,8 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-set core_period    7.143
-set axi_period     14.286
+set core_period    5.714
+set axi_period     [expr {2 * $core_period}]
 set readout_period 10.0
 
 create_clock -name clk     -period $core_period    [get_ports clk]

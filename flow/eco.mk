@@ -4,7 +4,7 @@
 
 ECO_DIR        ?= $(BUILD)/eco
 ECO_SDC        := constraints/pfe_eco_func.sdc
-ECO_CONFIG     := signoff/pfe_eco_b0.toml
+ECO_CONFIG     := signoff/pfe_eco_c0.toml
 ECO_FINAL_DEF  := $(ECO_DIR)/final.def
 ECO_FINAL_GDS  := $(ECO_DIR)/final.gds
 

@@ -31,8 +31,8 @@ HANDOFF_LIBS_fast := $(KIT_FLOW)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # files and never reruns a stage of the flow for them.
 HANDOFF_LAYOUT_base  := $(abspath $(BUILD))/backend
 HANDOFF_LAYOUT_eco   := $(abspath $(BUILD))/eco
-HANDOFF_SIGNOFF_base := $(abspath $(BUILD))/signoff/pfe_b0
-HANDOFF_SIGNOFF_eco  := $(abspath $(BUILD))/signoff/pfe_eco_b0
+HANDOFF_SIGNOFF_base := $(abspath $(BUILD))/signoff/pfe_c0
+HANDOFF_SIGNOFF_eco  := $(abspath $(BUILD))/signoff/pfe_eco_c0
 HANDOFF_FUNC_base    := constraints/pfe_func.sdc
 HANDOFF_FUNC_eco     := constraints/pfe_eco_func.sdc
 HANDOFF_SHIFT        := constraints/pfe_shift.sdc

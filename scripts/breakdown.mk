@@ -10,8 +10,8 @@ KIT                    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # B0 by default. For another revision give its power table, sign-off
 # report and final layout, with BREAKDOWN_FINAL_ORIGIN=metal for a metal
 # change on the base layout and BREAKDOWN_EXTRA_STAGES for ECO stages.
-BREAKDOWN_INSTANCES    ?= $(BUILD)/signoff/pfe_b0/power/instances.tsv
-BREAKDOWN_REPORT       ?= $(BUILD)/signoff/pfe_b0/report.json
+BREAKDOWN_INSTANCES    ?= $(BUILD)/signoff/pfe_c0/power/instances.tsv
+BREAKDOWN_REPORT       ?= $(BUILD)/signoff/pfe_c0/report.json
 BREAKDOWN_DEF          ?= $(BUILD)/backend/final.def
 BREAKDOWN_NETLIST      ?= $(BUILD)/synth/pfe.v
 BREAKDOWN_FLOW         ?= $(BUILD)/flow

@@ -6,7 +6,7 @@ BUILD          ?= build
 FLOW_DIR       ?= $(BUILD)/flow
 SYNTH_DIR      ?= $(BUILD)/synth
 KIT            ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-DESIGN_JSON    ?= design_b0.json
+DESIGN_JSON    ?= design_c0.json
 RTL_FILES      ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                     $(DESIGN_JSON) 2>/dev/null)
 

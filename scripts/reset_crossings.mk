@@ -5,7 +5,7 @@
 BUILD                   ?= build
 PDK_ROOT                ?= /opt/pdk
 KIT                     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-DESIGN_JSON             ?= design_b0.json
+DESIGN_JSON             ?= design_c0.json
 
 # The synthesized netlist by default. Any routed netlist can be given,
 # such as NETLIST=$(BUILD)/backend/final.v.

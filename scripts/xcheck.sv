@@ -88,7 +88,7 @@ module xcheck_tb;
   // Clocks
   // =========================================================================
 
-  localparam real CLK_PERIOD = 7.143;
+  localparam real CLK_PERIOD = 5.714;
   localparam real AXI_PERIOD = 2 * CLK_PERIOD;
   localparam real RD_PERIOD = 10.0;
 

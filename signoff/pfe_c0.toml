@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
-# pfe_eco_b0.toml  Sign-off configuration of the ECO revision, B0
+# pfe_c0.toml  Sign-off configuration of silicon revision C0
 # ---------------------------------------------------------------------------
 
-include = "signoff/pfe.limits.toml"
-design  = "design_b0.json"
+include = "signoff/pfe_175.limits.toml"
+design  = "design_c0.json"
 
 # axi_clk is divided from clk outside the block and aligned with it at the pins
 related_clocks = [["clk", "axi_clk"]]
@@ -12,10 +12,14 @@ related_clocks = [["clk", "axi_clk"]]
 # Flow results
 # ---------------------------------------------------------------------------
 
+[vars]
+layout  = "build/backend"            # the fill trial names its own folder
+netlist = "build/synth/pfe.v"        # B0 timed at 175 MHz names its own
+
 [files]
-synth = "build/synth/pfe.v"
-def   = "build/eco/final.def"
-gds   = "build/eco/final.gds"
+synth = "$netlist"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -23,46 +27,26 @@ gds   = "build/eco/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/pfe_eco_func.sdc"]
+sdc  = ["constraints/pfe_func.sdc"]
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pfe_shift.sdc"]
 
 # ---------------------------------------------------------------------------
-# Frozen base
+# Goals of silicon revision C0
 # ---------------------------------------------------------------------------
 
-# The ECO starts from the routed base layout. Only the peak bus pins move,
-# with the port buffers that follow them to the east edge (port_pk_*, each
-# named by its port and held as the only cell at its pin), and repair adds
-# buffers on the nets that they change.
-[frozen]
-start  = "build/backend/final.def"
-keep   = ["ports", "clock_tree", "outline", "logic", "placement", "pins", "pin_order"]
-except = ["pk_data*", "pk_valid", "pk_ready", "port_pk_*"]
-reason = "the peak bus moves to the east edge in the revised top floorplan, and its port buffers move beside the new pins"
-
-# At most 3% of the placed standard cells, spares and their tie cells
-# included, fill and decap cells aside
-[[goal]]
-figure = "eco_cells_changed_pct"
-value  = "100 * (cells_added + cells_moved) / placed_cells"
-max    = 3.0
-
-# ---------------------------------------------------------------------------
-# Goals of silicon revision B0
-# ---------------------------------------------------------------------------
-
-# Power on the bench's workload at the typical corner, from A1's 61.675 mW
-# and 16.66 mW of clock network (specification, section 12).
+# Power on the bench's workload at the typical corner and 175 MHz, from
+# B0's 51.291 mW and 8.123 mW of clock network at 140 MHz (specification,
+# section 13).
 [[goal]]
 figure = "power_mw"
-max    = 55.5
+max    = 68.0
 
 [[goal]]
 figure = "clock_power_mw"
-max    = 12.5
+max    = 10.5
 
 # ---------------------------------------------------------------------------
 # Ports
