@@ -478,6 +478,7 @@ Revision  Release  Design description  AXI slave            ID           Made by
 A0        1.1      design.json         rtl/axil_regs.sv     0x5046_4501  all layers
 A1        1.2      design_a1.json      rtl/axil_regs_a1.sv  0x5046_4502  metal change of A0
 B0        2.0      design_b0.json      rtl/axil_regs.sv     0x5046_4510  all layers, section 12
+C0        3.0      design_c0.json      rtl/axil_regs.sv     0x5046_4520  all layers at 175 MHz, section 13
 ========  =======  ==================  ===================  ===========  =========================================
 
 A0 and A1 are built from the commit of release 1.2, whose files the first two rows name. A0 carries the RTL frozen in
@@ -700,3 +701,117 @@ frozen. Each port buffer takes its port's name at placement (port_pk_data_21 for
 them is held so that repair never puts another cell at the pin; the ECO's sign-off configuration therefore names the
 buffers that follow the peak bus to the east edge by pattern. The ECO adds no register. A register added by a later ECO
 must join a leaf that drives fewer than 8 clock pins, since 291 of B0's 785 leaves drive exactly 8 in trials.
+
+13. Silicon revision C0
+=======================
+
+C0 is the 175 MHz speed grade, for detector modules read at 625 frames/s. It is a full-layer revision of both floorplans
+with B0's function, ports, pins, pin order, port sides, outline and grid layers, so that it drops into the same chip
+slot, and the same frame budget of 280,000 cycles. ``clk`` runs at 5.714 ns and ``axi_clk`` at twice that, 11.428 ns
+(87.5 MHz), still divided from ``clk`` outside the block. ``rd_clk`` stays at 100 MHz. Setup uncertainty is 3% of each
+period (171 ps on ``clk``) and hold uncertainty 50 ps. The port budgets stay those of the 140 MHz grade in nanoseconds,
+because the neighbours' output and input times do not shrink with the period, so the share of the cycle left inside the
+block shrinks: 2.34 ns behind the 3.2 ns pixel input budget in the base floorplan and 1.64 ns behind 3.9 ns in the ECO
+floorplan. B0 stays the 140 MHz part.
+
+13.1 B0 at 5.714 ns
+-------------------
+
+Release 2.0's routed base layout was timed by sign-off at 5.714 ns with C0's constraints (run 24,
+runs/15_b0_at_175.rst), at the slow corner with 5% OCV on sign-off's extraction. The following table gives the worst
+path of each group with its data delay (clock-to-output and logic, from the launch clock pin to the end pin) and the
+number of failing endpoints.
+
+===============================  ==========  =======  ========  =======================================================
+Group                            Slack ns    Failing  Delay ns  Worst path
+===============================  ==========  =======  ========  =======================================================
+seed test                        -0.375      76       5.372     ``excess_2[13]`` to ``square_cross_3[18]``, 27 cells
+summers (from the window)        -0.314      41       5.412     window ``value_q`` to ``ring_partial[1][17]``, 26 cells
+line-buffer SRAM read            -0.302      455      5.603     ``A_DOUT[61]`` to ``capture[61]``, no logic
+seed test to seed table          -0.204      5        5.011     ``cand_col[3]`` to ``near[1]``, 16 cells
+window (row select)              +0.069      0        5.122     ``bank_of_row[0]`` to ``value_q``, 15 cells
+seed-table loop                  +0.156      0        4.197     ``new_valid`` to an entry's clock-gate enable
+line-buffer SRAM write data      +0.192      0        5.776     ``word_first_pixels`` to ``A_DIN``, 11 cells
+line buffer, other               +0.828      0        4.068     ``beat_index[0]`` to ``mouth[31]``
+peak FIFO                        +0.955      0        4.211     write request synchronizer to ``full``
+ports                            +1.294      0        .         ``scan_in[8]``; pixel inputs +1.445 ns
+AXI slave (87.5 MHz)             +3.395      0        1.296     ``threshold`` to ``threshold_sample``
+===============================  ==========  =======  ========  =======================================================
+
+The seed-table loop ends at a clock gate's enable, which is timed against the gate's own clock pin, 0.96 ns earlier in
+the tree than the registers' (0.891 against 1.849 ns), so the gate's place in the tree costs the loop about a
+nanosecond. The clock spreads by 0.25 to 0.3 ns between launch and capture on the failing paths.
+
+13.2 Targets
+------------
+
+C0 must meet the targets of the following table in each floorplan, besides every target of sections 5 to 10 at that
+floorplan's budgets. The power figures are sign-off's and stand as goals in C0's sign-off configurations; the project's
+own scripts measure the rest.
+
+=================================================  =======================  =============================================
+Item                                               B0 at 140 MHz            C0 target at 175 MHz
+=================================================  =======================  =============================================
+setup slack, slow corner, 5% OCV, both modes       +1.011 ns at 7.143 ns    0 or more at 5.714 ns, with the worst path's
+                                                                            frequency limit
+hold slack, fast and slow corners, both modes      +0.068 ns                0 or more, with the 50 ps uncertainty
+flow's slack against sign-off's, same layout       setup 70 ps low          within 30 ps, setup at slow, hold at fast
+port budgets                                       met                      met at the base and the ECO budgets
+insertion delay                                    2.05 ns                  3.0 ns or less
+clock-pin slew, every corner and mode              127 ps (slow)            150 ps or less
+clock skew                                         0.405 ns                 unintended skew off the critical paths
+IR drop per rail, DRC, LVS, routing loops          0.061%, 0, clean, 0      3% or less, 0, clean, 0
+outline, pins, pin order, port sides, grid layers  A1's                     B0's, held by a check on every build
+workload power (``power_mw``)                      51.291 mW                68.0 mW or less (B0 scaled: 64.1 mW)
+clock network power (``clock_power_mw``)           8.123 mW                 10.5 mW or less
+standard-cell area, instances by origin            552,606 um2, 30,930      against B0's, each added cell by its cause
+spare cells                                        546 (1.85%), 78          1% to 2%, reach derived for 5.714 ns
+ECO floorplan                                      0 added, 66 moved        3% or less added or moved, tree equal
+frame time                                         262,144 cycles           280,000 cycles or fewer
+=================================================  =======================  =============================================
+
+13.3 Budget of a stage
+----------------------
+
+A register-to-register path at 5.714 ns loses 0.171 ns to the setup uncertainty, about 0.25 ns to a scan flop's setup
+time at the slow corner, and 0.15 ns to skew and the clock's OCV that common-path pessimism removal does not return. That
+leaves 5.14 ns for the data delay from the launch clock pin, clock-to-output included, with the 5% late derate applied.
+The C0 plan allows 4.8 ns at placement, because detailed routing and the built tree took 0.3 to 0.5 ns from placed
+figures in B0's trials. Every group of section 13.1 whose delay is above 4.8 ns is changed:
+
+- the line-buffer read takes two cycles (section 13.4),
+- the summers and the seed test take one more stage each, with the local-maximum compare split over the cycles that it
+  already waits for the sums (section 13.5),
+- the seed-table loop keeps its one cycle and loses the clock gate from its end (section 13.5).
+
+The window's row select and the SRAM write data pass at 5.1 and 5.8 ns with +0.07 and +0.19 ns, and are left to
+placement: the first fans three bits out to 2,573 registers, the second runs along the macro row to all eight DIN
+buses.
+
+13.4 Line-buffer read
+---------------------
+
+The 256 x 64 SRAM's clock-to-output time is 5.2 to 5.3 ns at the slow corner, and 5.4 to 5.5 ns with the 5% late derate.
+With 171 ps of uncertainty and a flop's setup time, a read into flops at DOUT in one cycle is 0.1 to 0.25 ns short at
+5.714 ns (section 13.1: -0.302 ns). Two ways were weighed:
+
+- Delaying the capture flops' clock by about 0.4 ns would need a tree branch of its own for 512 flops at eight macros,
+  hold at the fast corner from DOUT (whose minimum clock-to-output is far longer than 0.4 ns, so that is safe), and the
+  path after the flops then has 0.4 ns less. The flops feed the 2:1 serializer and the mouth, whose path has +0.83 ns
+  today, so that would leave about 0.4 ns, and the tree's skew would be built on purpose in a place that the ECO must
+  keep frozen.
+- A two-cycle read needs no skew. Each bank reads at most every other beat (a first beat reads, a second beat writes),
+  so the read data can wait at DOUT for a second cycle.
+
+C0 reads in two cycles. The first beat of word w reads word w+1 from every bank, as in B0. The second beat writes the
+completed word into the bank of the oldest row with the read enable low, which leaves DOUT unchanged. The data is
+sampled only on the next first beat (beat 2w+2): the even bits go straight from DOUT through the 2:1 serializer into the
+mouth flops, and the odd bits into 32 capture flops a bank, which feed the mouth on beat 2w+3. The mouth and the window
+see the same data on the same beats as in B0, so no latency is added, and 256 capture flops are saved.
+
+Every flop that samples DOUT is timed by ``set_multicycle_path -setup 2 -hold 1`` from the SRAMs' clock pins. The
+condition that makes it true, that no bank reads on the clock edge between its read and the sampling edge, is proved
+on the line buffer and its beat source (``make line-buffer-read``), and the proof fails on B0's one-cycle capture
+(``make line-buffer-read-fails``). The hold check stays that of the same edge: the next read can be sampled on the
+sampling edge itself, and DOUT changes no earlier than the SRAM's minimum clock-to-output after it.
+
