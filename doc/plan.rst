@@ -815,3 +815,31 @@ on the line buffer and its beat source (``make line-buffer-read``), and the proo
 (``make line-buffer-read-fails``). The hold check stays that of the same edge: the next read can be sampled on the
 sampling edge itself, and DOUT changes no earlier than the SRAM's minimum clock-to-output after it.
 
+
+13.5 Center pipeline and seed-table loop
+----------------------------------------
+
+The summers and the seed test are feed-forward, so they take pipeline stages where section 13.1 shows that they need
+them. Slots move down the free-running pipeline one stage a cycle (section 3.2), so a stage adds one cycle of latency
+and nothing else. The local-maximum compare of the seed test waits for the sums in B0 (two cycles), so it is split over
+those cycles and the extra one. The seed test's settings still load as the frame-start slot leaves its settings stage,
+so the old frame's centers use the old settings and the new frame's the new ones.
+
+The seed table's compare, decision and slot write stay in one cycle, because each accepted candidate must be settled
+against the next. The distances and strengths against the next candidate are already registered a cycle early. In B0 the
+loop ends at the clock-gate enables of the ten entries, which the tree clocks about 0.96 ns before the entry registers
+(section 13.1). In C0 each entry's gate opens on any candidate (``new_valid``, a flop, so the enable leaves the loop),
+and the slot's write select drives a multiplexer at the entry registers' inputs, so the loop ends at register inputs
+that are clocked with the rest of the table. Entries load only in cycles with a candidate, as in B0, so the gate still
+saves their clock power on the workload.
+
+13.6 Resets and crossings at 175 MHz
+------------------------------------
+
+Reset lengths are counted in cycles of each domain's clock (interface document, section 5), so the minimum lengths fall
+with the periods: 4 clk cycles are 22.9 ns and 4 axi_clk cycles 45.7 ns; the readout's 40 ns stays. The reset trees'
+latency (1.3 to 2 ns after the synchronizer at the slow corner in B0) is a small part of one period, and their recovery
+and removal checks are sign-off's at each corner. The peak FIFO's Gray pointers and reset handshake cross between 175 and
+100 MHz, a ratio of 1.75 against B0's 1.4, so the core side sees the readout's requests for fewer of its own cycles: the
+FIFO reset test runs at 5.714 and 10.0 ns. The AXI slave runs at 87.5 MHz with 11.428 ns and keeps its paths to the core
+domain timed as synchronous ones, in one clk period.
