@@ -8,7 +8,8 @@ Poorwill-PFE interface
 
 The block ``pfe`` has three clock domains, one AXI4-Lite slave, one pixel input stream and one peak output stream.
 This document gives what is seen at the ports and through the registers of silicon revision A1. Revision A0 differs
-only in the ID value and the settings write, as section 3.1 gives. The function behind it is in the plan (Poorwill-PFE
+only in the ID value and the settings write, as section 3.1 gives. Revisions B0 and C0 differ only where sections 3.1
+and 5 say so; C0 is B0 at 175 MHz. The function behind it is in the plan (Poorwill-PFE
 specification).
 
 1. Ports
@@ -23,8 +24,8 @@ and ``pk_ready`` reaches their load enables through it, which the ECO revision's
 ================  ===  =====  ========  =====  ==================================================================
 Port              Dir  Width  Clock     Edge   Function
 ================  ===  =====  ========  =====  ==================================================================
-clk               in   1      .         west   core clock, 140 MHz
-axi_clk           in   1      .         west   AXI4-Lite clock, 70 MHz, rising edges on every other clk edge
+clk               in   1      .         west   core clock, 140 MHz (B0) or 175 MHz (C0)
+axi_clk           in   1      .         west   AXI4-Lite clock, half of clk, rising edges on every other clk edge
 rd_clk            in   1      .         west   readout clock, 100 MHz, asynchronous
 rst_n             in   1      async     west   core reset, asserted low
 axi_rst_n         in   1      async     west   AXI reset, asserted low
@@ -132,7 +133,7 @@ addresses are ignored. Both return OKAY.
 =======  =================  ======  =============  ========================================================
 Offset   Name               Access  Reset          Content
 =======  =================  ======  =============  ========================================================
-0x00     ID                 RO      0x5046_4510    block identification, bits 7:0 the silicon revision
+0x00     ID                 RO      0x5046_4520    block identification, bits 7:0 the silicon revision
 0x04     THRESHOLD          RW      0x0000_0100    bits 15:0 threshold T; a seed center must exceed it
 0x08     FACTOR             RW      0x0000_0050    bits 7:0 significance factor k, unsigned 4.4 (0x50 = 5.0)
 0x0C     PEAK_COUNT         RO      0              records written into the peak FIFO
@@ -141,18 +142,19 @@ Offset   Name               Access  Reset          Content
 0x18     CONFIG             RO      SEED_ENTRIES   bits 5:0 the number of seed-table entries
 =======  =================  ======  =============  ========================================================
 
-ID reads 0x5046_4501 in silicon revision A0, 0x5046_4502 in A1 and 0x5046_4510 in B0, and its low byte is the silicon
-revision. A0 differs from the later revisions in a write of THRESHOLD or FACTOR that meets an AXI reset. In A1 and B0 the
+ID reads 0x5046_4501 in silicon revision A0, 0x5046_4502 in A1, 0x5046_4510 in B0 and 0x5046_4520 in C0, and its low
+byte is the silicon revision. A0 differs from the later revisions in a write of THRESHOLD or FACTOR that meets an AXI
+reset. In A1, B0 and C0 the
 write is done whole or not at all (section 5). In A0, a reset asserted just before the axi_clk edge at which the write takes effect can leave each bit of
 the register at its old or its new value until the reset clears it, and a frame whose first beat is accepted in that time
 uses a value that was never written. Software that depends on the fix reads ID and checks for a low byte of 0x02 or
 above.
 
 Unused bits of each register read as 0. The three counters are 32 bits wide and wrap. They live in the core domain and are
-cleared by the core reset only. In silicon revision B0 a counter adds an event one clk cycle after the edge at which it
+cleared by the core reset only. In silicon revisions B0 and C0 a counter adds an event one clk cycle after the edge at which it
 occurs. A counter read whose value is taken (at the axi_clk edge after the one that accepts its address) between the
 assertion of a core reset and the counters' clear, at most 4 clk cycles later, returns an undefined value in A0 and A1.
-In B0 such a read returns the value that it would return without the reset, less the events after the assertion. An
+In B0 and C0 such a read returns the value that it would return without the reset, less the events after the assertion. An
 event at the clk edge at which the assertion arrives may be counted or not. Once the clear has taken effect the read
 returns 0. THRESHOLD and FACTOR are cleared to their reset values by the AXI reset only.
 
@@ -220,11 +222,12 @@ each reset clears and its minimum length.
 ============  ===============================================  =======================  ==========================
 Reset         Clears                                           Minimum length           Ports idle until
 ============  ===============================================  =======================  ==========================
-rst_n         pixel input, line-buffer schedule, window,       4 clk cycles (28.6 ns)   ``pix_ready`` high 3 clk
-              summers, seed test, seed table, counters, FIFO                            cycles after release
+rst_n         pixel input, line-buffer schedule, window,       4 clk cycles (28.6 ns    ``pix_ready`` high 3 clk
+              summers, seed test, seed table, counters, FIFO   in B0, 22.9 ns in C0)    cycles after release
               write side; also empties the peak FIFO
 axi_rst_n     AXI slave, output stages, THRESHOLD, FACTOR      4 axi_clk cycles         ready outputs high 3
-                                                               (57.2 ns)                axi_clk cycles after release
+                                                               (57.2 ns in B0, 45.7 ns  axi_clk cycles after release
+                                                               in C0)
 rd_rst_n      FIFO read side and output stage; also empties    4 rd_clk cycles (40 ns)  see 5.1
               the peak FIFO
 ============  ===============================================  =======================  ==========================
