@@ -773,20 +773,20 @@ frame time                                         262,144 cycles           280,
 13.3 Budget of a stage
 ----------------------
 
-A register-to-register path at 5.714 ns loses 0.171 ns to the setup uncertainty, about 0.25 ns to a scan flop's setup
-time at the slow corner, and 0.15 ns to skew and the clock's OCV that common-path pessimism removal does not return. That
-leaves 5.14 ns for the data delay from the launch clock pin, clock-to-output included, with the 5% late derate applied.
-The C0 plan allows 4.8 ns at placement, because detailed routing and the built tree took 0.3 to 0.5 ns from placed
-figures in B0's trials. Every group of section 13.1 whose delay is above 4.8 ns is changed:
+A register-to-register path at 5.714 ns loses 0.172 ns to the setup uncertainty and 0.30 to 0.35 ns to a scan flop's
+setup time at the slow corner (sg13g2_sdfrbpq_1, 0.13 ns of clock slew). Launch and capture clocks spread by 0.25 to
+0.30 ns on the failing paths of section 13.1. That leaves 4.9 ns for the data delay at sign-off, from the launch clock
+pin with clock-to-output, under the 5% late derate; the seed test's path into the seed table fails at 5.011 ns. Detailed
+routing and the built tree took 0.3 to 0.5 ns from placed figures in B0's trials, so the C0 plan allows 4.4 ns at
+placement, which is +0.8 ns of slack with ideal clocks. Every group of section 13.1 above 4.4 ns is changed:
 
 - the line-buffer read takes two cycles (section 13.4),
-- the summers and the seed test take one more stage each, with the local-maximum compare split over the cycles that it
-  already waits for the sums (section 13.5),
-- the seed-table loop keeps its one cycle and loses the clock gate from its end (section 13.5).
-
-The window's row select and the SRAM write data pass at 5.1 and 5.8 ns with +0.07 and +0.19 ns, and are left to
-placement: the first fans three bits out to 2,573 registers, the second runs along the macro row to all eight DIN
-buses.
+- the summers and the seed test take stages where their placed delay is above 4.4 ns, with the local-maximum compare
+  split over the cycles that it already waits for the sums, and the seed test's last stage prepares the candidate's
+  terms of the conflict test, so that the seed table compares only the candidate against entry fields (section 13.5),
+- the seed-table loop keeps its one cycle and loses the clock gate from its end (section 13.5),
+- the window's row select, which fans three bits out to 2,573 registers, and the SRAM write data, which runs along the
+  macro rows to all eight DIN buses, are judged at placement and changed if they stay above 4.4 ns.
 
 13.4 Line-buffer read
 ---------------------
@@ -840,6 +840,28 @@ Reset lengths are counted in cycles of each domain's clock (interface document, 
 with the periods: 4 clk cycles are 22.9 ns and 4 axi_clk cycles 45.7 ns; the readout's 40 ns stays. The reset trees'
 latency (1.3 to 2 ns after the synchronizer at the slow corner in B0) is a small part of one period, and their recovery
 and removal checks are sign-off's at each corner. The peak FIFO's Gray pointers and reset handshake cross between 175 and
-100 MHz, a ratio of 1.75 against B0's 1.4, so the core side sees the readout's requests for fewer of its own cycles: the
-FIFO reset test runs at 5.714 and 10.0 ns. The AXI slave runs at 87.5 MHz with 11.428 ns and keeps its paths to the core
+100 MHz. One rd_clk period is 1.75 clk cycles against 1.4 in B0, so the readout side sees fewer of its own cycles for
+each core event, and the handshake's resume bound of 12 clk cycles after the later release (interface document, section
+5.1) is 68.6 ns instead of 85.7 ns. The FIFO reset test runs at 5.714 and 10.0 ns and measures the resume time against
+that bound. The AXI slave runs at 87.5 MHz with 11.428 ns and keeps its paths to the core
 domain timed as synchronous ones, in one clk period.
+
+13.7 Constraints
+----------------
+
+C0's constraints are those of section 5 with ``clk`` at 5.714 ns and ``axi_clk`` at 11.428 ns. The 140 MHz grade's port
+budgets stand in nanoseconds, so the internal budgets at the slow corner are those of the following table.
+
+==============================  ========  ===========  ============  ==================  ==================
+Interface                       Clock     Input, max   Output, max   Base, internal      ECO, internal
+==============================  ========  ===========  ============  ==================  ==================
+pix_data, valid, sof, eor       clk       3.2 ns       .             2.34 ns             1.64 ns (3.9 ns)
+pix_ready                       clk       .            2.5 ns        3.04 ns             3.04 ns
+pk_data, pk_valid               rd_clk    .            4.0 ns        5.7 ns              4.2 ns (5.5 ns)
+pk_ready                        rd_clk    4.0 ns       .             5.7 ns              4.2 ns (5.5 ns)
+AXI4-Lite                       axi_clk   7.1 ns       7.1 ns        3.99 ns             3.99 ns
+==============================  ========  ===========  ============  ==================  ==================
+
+Besides the exceptions of section 5, C0 has one: the two-cycle read of section 13.4, from the eight line-buffer SRAMs'
+clock pins to the flops that sample their DOUT, with its proof. The reset bounds of set_max_delay and the Gray pointers'
+bound take one period of the faster clock, 5.714 ns.
