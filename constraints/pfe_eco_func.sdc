@@ -75,6 +75,20 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ---------------------------------------------------------------------------
+# clk: line-buffer read data
+# ---------------------------------------------------------------------------
+
+set line_buffer_clocks [get_pins u_line_buffer.g_bank*.u_sram.u_macro/A_CLK]
+set read_data_flops    [get_pins {u_line_buffer.g_bank*.odd_capture*/D u_line_buffer.g_bank*.mouth*/D}]
+
+# A bank makes no read access in the cycle after a read, and these flops take
+# DOUT only on the first beat of the next word, two or more edges later
+# (proved by make line-buffer-read). On the second beat the mouth takes the
+# captured bits, and its multiplexer's steady select masks DOUT's change.
+set_multicycle_path -setup 2 -from $line_buffer_clocks -to $read_data_flops
+set_multicycle_path -hold  1 -from $line_buffer_clocks -to $read_data_flops
+
+# ---------------------------------------------------------------------------
 # axi_clk: AXI4-Lite slave
 # ---------------------------------------------------------------------------
 

@@ -29,13 +29,14 @@ module line_buffer
   // ---------------------------------------------------------------------------
 
   // Beats 2w and 2w+1 form word w. The first beat reads word w+1 from all
-  // banks (word 0 of the next row at beat 510); the second writes word w
+  // banks (word 0 of the next row at beat 510). The second writes word w
   // into the bank of the beat's row, whose old word w was read two beats
-  // before.
+  // before, and keeps the read enable low. The read data is taken from DOUT
+  // on the first beat of word w+1.
   logic       first_beat;
   logic       second_beat;
   logic       word_read;
-  logic       word_capture;
+  logic       word_load;
   logic [7:0] word;
   logic [7:0] access_address;
 
@@ -43,7 +44,7 @@ module line_buffer
     first_beat = beat_valid & ~beat_index[0];
     second_beat = beat_valid & beat_index[0];
     word_read = beat_fetch & ~beat_index[0];
-    word_capture = beat_fetch & beat_index[0];
+    word_load = beat_window & ~beat_index[0];
     word = beat_index[8:1];
     access_address = beat_index[0] ? word : word + 8'd1;
   end
@@ -78,45 +79,54 @@ module line_buffer
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic        bank_write;
+    logic        bank_read;
     logic        bank_enable;
+    logic        read_data_load;
     logic [63:0] read_data;
     logic        capture_clk;
-    logic [63:0] capture;
+    logic [31:0] odd_capture;
     logic        mouth_clk;
     logic [31:0] selected;
     logic [31:0] mouth;
 
     assign bank_write = second_beat & (beat_bank == 3'(bank));
-    assign bank_enable = word_read | bank_write;
+    assign bank_read = word_read;
+    assign bank_enable = bank_read | bank_write;
 
     sram_1p_256x64 u_sram (
       .clk        (clk),
       .enable     (bank_enable),
       .write      (bank_write),
-      .read       (word_read),
+      .read       (bank_read),
       .address    (access_address),
       .write_data (word_data),
       .read_data  (read_data)
     );
 
-    // Read data waits at DOUT until the word's second beat, then moves into
-    // flops at the pins with no logic in front, since clock to output is
-    // 5.3 ns at the slow corner.
+    // DOUT is sampled only on the first beat of the next word, two or more
+    // edges after the read, because clock to output is 5.4 ns at the slow
+    // corner with derate. The beat between is a write with the read enable
+    // low, or no access, and neither changes DOUT.
+    assign read_data_load = word_load;
+
+    // odd bits, for the word's second beat
     clock_gate u_capture_gate (
       .clk       (clk),
-      .enable    (word_capture),
+      .enable    (read_data_load),
       .scan_en   (scan_en),
       .gated_clk (capture_clk)
     );
 
     always_ff @(posedge capture_clk) begin
-      capture <= read_data;
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        odd_capture[bit_index] <= read_data[2*bit_index+1];
+      end
     end
 
-    // serializer by beat parity
+    // even bits from DOUT, odd bits from the capture
     always_comb begin
       for (int bit_index = 0; bit_index < 32; bit_index++) begin
-        selected[bit_index] = capture[2*bit_index + int'(beat_index[0])];
+        selected[bit_index] = beat_index[0] ? odd_capture[bit_index] : read_data[2*bit_index];
       end
     end
 
