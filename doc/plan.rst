@@ -865,3 +865,39 @@ AXI4-Lite                       axi_clk   7.1 ns       7.1 ns        3.99 ns    
 Besides the exceptions of section 5, C0 has one: the two-cycle read of section 13.4, from the eight line-buffer SRAMs'
 clock pins to the flops that sample their DOUT, with its proof. The reset bounds of set_max_delay and the Gray pointers'
 bound take one period of the faster clock, 5.714 ns.
+
+13.8 Spare cells
+----------------
+
+The lattice and the method of section 9.2 stay, and a quarter of the clk period is still set aside for a detour
+through a spare. At 5.714 ns that is 1.43 ns. The spare's own delay with no wire is at most 0.30 ns, so 1.13 ns is
+left for the distance. The spare reach script was run again on the slow corner's Liberty
+(sg13g2_stdcell_slow_1p08V_125C) with the same detour factor of 1.3 and cluster spread of 40 um. The worst pair is
+still an sg13g2_o21ai_1 driving an sg13g2_xnor2_1 spare, and the following table gives the distances around the new
+reach.
+
+==========================  ==============  ==================  =====================
+Distance to the cluster     Each wire       Added by distance   Worst slew on the way
+==========================  ==============  ==================  =====================
+100 um                      182 um          0.95 ns             0.66 ns
+125 um                      214 um          1.11 ns             0.75 ns
+150 um                      247 um          1.27 ns             0.83 ns
+==========================  ==============  ==================  =====================
+
+The reach is therefore 125 um (1.11 + 0.30 = 1.41 ns), against 175 um at 140 MHz. The lattice rows are 125 um apart,
+with points 250 um apart in a row. A late change that routes a path through a spare needs 1.43 ns of setup slack at
+the slow corner on that path, or a spare nearer than the reach. The share stays a quarter, because the stage budget of
+section 13.3 leaves each path less slack than at 140 MHz, and a larger share would leave fewer paths that a change
+can reach.
+
+On the flow's placement of B0's RTL with C0's constraints, B0's seven-cell cluster at 125 um gives 123 clusters
+and 861 spares, 2.81% of the 30,607 placed cells, which is over the limit of 2%. The same placement at 175 um gives 80
+clusters and 1.86%, so the shorter reach alone raises the count by half. The cluster is therefore cut to the four
+commonest logic cells of the design (section 9.1): sg13g2_sdfrbpq_1, sg13g2_inv_2, sg13g2_o21ai_1 and
+sg13g2_a22oi_1. NAND2, NOR2 and XNOR2 leave it. A NAND2 is an OAI21 or AOI22 with one input left on its tie, a NOR2
+is an OAI21 whose B1 is driven high by the cluster's inverter from a tie, and an XNOR2 is an AOI22 with two
+inverters, which takes cells of two clusters. The register still has five inputs, so a cluster keeps five tie cells.
+
+With this cluster the spare stage places 118 clusters, 472 spares (1.56% of the 30,193 placed cells at that stage)
+and 590 tie cells. Every logic cell lies within 125.0 um of a cluster's centre, and every spare within 33.2 um of it,
+inside the 40 um spread that the reach assumes.

@@ -94,16 +94,17 @@ $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call 
 clock-reports: $(CLOCK_REPORTS)
 
 TARGET_ARGUMENTS = --lef $(KIT_LEFS) --map $(LAYER_MAP) --corners $(REPORT_CORNERS)
+PIN_TABLE      := flow/pin_places.csv
 
-check-targets: $(CLOCK_REPORTS) $(FINAL_GDS)
-	$(TARGET_CHECK) $(TARGET_ARGUMENTS) --floorplan $(FLOORPLAN_DEF) --final $(FINAL_DEF) --gds $(FINAL_GDS) \
-	  --reports $(BACKEND_DIR)/clocks --mode func=$(SDC) shift=$(SHIFT_SDC) | tee $(BACKEND_DIR)/targets.txt
+check-targets: $(CLOCK_REPORTS) $(FINAL_GDS) $(PIN_TABLE)
+	$(TARGET_CHECK) $(TARGET_ARGUMENTS) --pin-table $(PIN_TABLE) --floorplan $(FLOORPLAN_DEF) --final $(FINAL_DEF) \
+	  --gds $(FINAL_GDS) --reports $(BACKEND_DIR)/clocks --mode func=$(SDC) shift=$(SHIFT_SDC) | tee $(BACKEND_DIR)/targets.txt
 
 # The same check on copies with the faults of the test case; it passes only
 # when the check fails and names every fault.
 BAD_TARGETS    := $(BACKEND_DIR)/bad_targets
 
-check-targets-fails: $(CLOCK_REPORTS) $(FINAL_GDS)
+check-targets-fails: $(CLOCK_REPORTS) $(FINAL_GDS) $(PIN_TABLE)
 	@rm -rf $(BAD_TARGETS) && mkdir -p $(BAD_TARGETS)/clocks
 	cp $(CLOCK_REPORTS) $(BAD_TARGETS)/clocks/
 	sed -f tests/cases/targets_faults.report.sed $(BACKEND_DIR)/clocks/func_slow.rpt > $(BAD_TARGETS)/clocks/func_slow.rpt
@@ -112,8 +113,9 @@ check-targets-fails: $(CLOCK_REPORTS) $(FINAL_GDS)
 	sed -f tests/cases/targets_faults.def.sed $(FINAL_DEF) > $(BAD_TARGETS)/final.def
 	sed -f tests/cases/targets_faults.floorplan.sed $(FLOORPLAN_DEF) > $(BAD_TARGETS)/floorplan.def
 	cat $(SDC) tests/cases/targets_faults.sdc > $(BAD_TARGETS)/func.sdc
-	@if $(TARGET_CHECK) $(TARGET_ARGUMENTS) --floorplan $(BAD_TARGETS)/floorplan.def --final $(BAD_TARGETS)/final.def \
-	     --gds $(FINAL_GDS) --reports $(BAD_TARGETS)/clocks --mode func=$(BAD_TARGETS)/func.sdc shift=$(SHIFT_SDC) \
+	@if $(TARGET_CHECK) $(TARGET_ARGUMENTS) --pin-table $(PIN_TABLE) --floorplan $(BAD_TARGETS)/floorplan.def \
+	     --final $(BAD_TARGETS)/final.def --gds $(FINAL_GDS) --reports $(BAD_TARGETS)/clocks \
+	     --mode func=$(BAD_TARGETS)/func.sdc shift=$(SHIFT_SDC) \
 	     > $(BAD_TARGETS)/check.txt 2>&1; then \
 	  echo "check-targets-fails: the check passed a layout with faults"; exit 1; fi
 	@missing=0; while read -r expected; do \

@@ -4,6 +4,7 @@
 
 ECO_DIR        ?= $(BUILD)/eco
 ECO_SDC        := constraints/pfe_eco_func.sdc
+ECO_PIN_TABLE  := flow/pin_places_eco.csv
 ECO_CONFIG     := signoff/pfe_eco_c0.toml
 ECO_FINAL_DEF  := $(ECO_DIR)/final.def
 ECO_FINAL_GDS  := $(ECO_DIR)/final.gds
@@ -84,9 +85,9 @@ $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call 
 
 eco-clock-reports: $(ECO_CLOCK_REPORTS)
 
-check-targets-eco: $(ECO_CLOCK_REPORTS) $(ECO_FINAL_GDS) $(CLOCK_REPORTS)
-	$(TARGET_CHECK) $(TARGET_ARGUMENTS) --revision eco --base-final $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) \
-	  --final $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS) --reports $(ECO_DIR)/clocks \
+check-targets-eco: $(ECO_CLOCK_REPORTS) $(ECO_FINAL_GDS) $(CLOCK_REPORTS) $(ECO_PIN_TABLE)
+	$(TARGET_CHECK) $(TARGET_ARGUMENTS) --revision eco --base-final $(FINAL_DEF) --pin-table $(ECO_PIN_TABLE) \
+	  --floorplan $(FLOORPLAN_DEF) --final $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS) --reports $(ECO_DIR)/clocks \
 	  --mode func=$(ECO_SDC) shift=$(SHIFT_SDC) | tee $(ECO_DIR)/targets.txt
 
 # ---------------------------------------------------------------------------

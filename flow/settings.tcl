@@ -91,20 +91,23 @@ set tie_pattern         {sg13g2_tie*}
 
 # Clusters on a diamond lattice, so that every logic cell lies within the
 # reach of a cluster's centre (Manhattan), with the cluster's cells at most
-# 100 um from its first cell. doc/plan.rst derives the reach.
-set spare_reach         175.0
+# 100 um from its first cell. The reach is the distance that a detour through
+# a spare covers in a quarter of the 5.714 ns clk period (specification,
+# section 13).
+set spare_reach         125.0
 set spare_search        100.0
 set spare_trunk_strip   60.0
 set spare_flop_pattern  {sg13g2_sdf*}
 set spare_tie_cell      sg13g2_tielo
 set spare_tie_fanout    8
+# The four commonest logic cells of the design. The shorter reach needs
+# about 1.5 times as many clusters as at 140 MHz, and the seven-cell
+# cluster would then take 2.8% of the placed cells. NAND2 is an OAI21 or
+# AOI22 with one input left on its tie.
 set spare_mix {
   sg13g2_inv_2      1
-  sg13g2_nand2_2    1
-  sg13g2_nor2_2     1
   sg13g2_o21ai_1    1
   sg13g2_a22oi_1    1
-  sg13g2_xnor2_1    1
   sg13g2_sdfrbpq_1  1
 }
 

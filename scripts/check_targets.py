@@ -2,13 +2,14 @@
 # ===========================================================================
 # check_targets.py  Final pfe layout held to targets sign-off leaves
 # ===========================================================================
-"""Usage: check_targets.py [--revision base|eco] [--base-final DEF] --floorplan DEF --final DEF --gds GDS
+"""Usage: check_targets.py [--revision base|eco] [--base-final DEF] --pin-table CSV --floorplan DEF --final DEF --gds GDS
                         --lef LEF... --map MAP --reports DIR --mode NAME=SDC... --corners NAME..."""
 
 import argparse
 import os
 import re
 import sys
+from decimal import Decimal, InvalidOperation
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -36,6 +37,14 @@ CLOCK_PINS            = ('CLK', 'A_CLK', 'B_CLK')
 TIE_CELL_PREFIX       = 'sg13g2_tie'
 SPARE_PREFIX          = 'spare_'
 CLOCK_GATES           = ('sg13g2_slgcp_1', 'sg13g2_lgcp_1')
+
+# B0's die in um and its grid, which later revisions keep so that they drop
+# into the same chip slot
+B0_DIE_AREA           = ('0', '0', '2934.24', '994.14')
+B0_STRAP_LAYERS       = ('Metal5', 'TopMetal1')
+B0_RAIL_LAYERS        = ('Metal1',)
+PIN_TABLE_HEADER      = 'pin,direction,edge,order,layer,x,y'
+PIN_FAULTS_SHOWN      = 10
 
 # Port budgets of the func SDC in ns, base and ECO revision. The AXI clock
 # and reset ports are timed by lines of their own.
@@ -112,6 +121,7 @@ class Layout:
         self.path = path
         self.scale = float(units.group(1))
         self.die = [int(value) / self.scale for value in die.groups()]
+        self.die_units = [int(value) for value in die.groups()]
 
         rows = re.findall(r'^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)', self.text, re.M)
         if not rows:
@@ -137,7 +147,7 @@ class Layout:
         for entry in entries(section(self.text, 'PINS')):
             name = plain(entry.split()[0])
             shapes = re.findall(r'\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', entry)
-            placed = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', entry)
+            placed = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)', entry)
             direction = re.search(r'\+ DIRECTION (\w+)', entry)
             reach = max([abs(int(value)) for shape in shapes for value in shape[1:]] + [0]) / self.scale
             point = (int(placed.group(1)) / self.scale, int(placed.group(2)) / self.scale) if placed else None
@@ -145,7 +155,8 @@ class Layout:
                                'direction': direction.group(1).lower() if direction else None,
                                'layers': sorted({shape[0] for shape in shapes}),
                                'top': max([int(shape[4]) for shape in shapes] + [0]) / self.scale,
-                               'entry': ' '.join(entry.split())}
+                               'entry': ' '.join(entry.split()), 'shapes': shapes,
+                               'place': placed.groups() if placed else None}
 
         # Connections come before the first '+' of a net, wires after it.
         self.nets = {}
@@ -297,6 +308,167 @@ def check_east_column(final, placed):
     heights = [final.pins[name]['point'][1] for name in placed]
     print('pins: peak pins from %.2f to %.2f um up the east edge, below %.2f um (%s less its halo)'
           % (min(heights), max(heights), limit, lowest))
+
+
+# ---------------------------------------------------------------------------
+# Pin table, die area and grid of B0
+# ---------------------------------------------------------------------------
+
+# A point turned by each DEF orientation
+TURNS = {'N':  lambda x, y: (x, y),   'S':  lambda x, y: (-x, -y), 'W':  lambda x, y: (-y, x),
+         'E':  lambda x, y: (y, -x),  'FN': lambda x, y: (-x, y),  'FS': lambda x, y: (x, -y),
+         'FW': lambda x, y: (y, x),   'FE': lambda x, y: (-y, -x)}
+
+
+def units(text, scale, where):
+    """A length in um as whole DEF units, or None where it falls between."""
+    try:
+        value = Decimal(text) * Decimal(int(scale))
+    except InvalidOperation:
+        fault('pin table: %s: %s is not a number' % (where, text))
+        return None
+    if value != value.to_integral_value():
+        fault('pin table: %s: %s um is not a whole number of DEF units' % (where, text))
+        return None
+    return int(value)
+
+
+def read_pin_table(path, scale):
+    rows = {}
+    with open(path) as table:
+        lines = [(number, line.strip()) for number, line in enumerate(table, 1)
+                 if line.strip() and not line.startswith('#')]
+    if not lines or lines[0][1] != PIN_TABLE_HEADER:
+        fault('pin table: %s does not begin with the header %s' % (path, PIN_TABLE_HEADER))
+        return rows
+    for number, line in lines[1:]:
+        where = '%s:%d' % (os.path.basename(path), number)
+        fields = line.split(',')
+        if len(fields) != 7 or not fields[3].isdigit():
+            fault('pin table: %s: unparsed line: %s' % (where, line))
+            continue
+        name, direction, edge, order, layer, x, y = fields
+        if name in rows:
+            fault('pin table: %s: %s listed twice' % (where, name))
+            continue
+        centre = (units(x, scale, where), units(y, scale, where))
+        if None in centre:
+            continue
+        rows[name] = {'direction': direction, 'edge': edge, 'order': int(order), 'layer': layer, 'centre': centre}
+    if not rows:
+        fault('pin table: %s lists no pin' % path)
+    return rows
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r'(\d+)', name)]
+
+
+def pin_centre(pin):
+    """Centre of a pin's one shape in DEF units, or None."""
+    if pin['place'] is None or len(pin['shapes']) != 1 or pin['place'][2] not in TURNS:
+        return None
+    _, x0, y0, x1, y1 = pin['shapes'][0]
+    x, y = TURNS[pin['place'][2]](int(x0) + int(x1), int(y0) + int(y1))
+    x, y = x + 2 * int(pin['place'][0]), y + 2 * int(pin['place'][1])
+    if x % 2 or y % 2:
+        return None
+    return x // 2, y // 2
+
+
+def check_pin_table(final, path):
+    """Every signal pin at the centre, layer, edge and order that the
+    table gives, as the hand-off pin table measures them."""
+    table = read_pin_table(path, final.scale)
+    die = final.die_units
+    found = {}
+    for name, pin in sorted(final.pins.items()):
+        if pin['supply']:
+            continue
+        centre = pin_centre(pin)
+        if centre is None:
+            fault('pins: %s has no single placed shape with a centre in whole DEF units' % name)
+            continue
+        x, y = centre
+        gaps = {'west': x - die[0], 'east': die[2] - x, 'south': y - die[1], 'north': die[3] - y}
+        edge = min(('west', 'south', 'east', 'north'), key=lambda side: gaps[side])
+        found[name] = {'direction': pin['direction'], 'edge': edge, 'centre': centre,
+                       'layer': ' and '.join(pin['layers']) or 'no layer',
+                       'along': y if edge in ('west', 'east') else x}
+    for edge in ('west', 'south', 'east', 'north'):
+        names = sorted((pin['along'], name) for name, pin in found.items() if pin['edge'] == edge)
+        for order, (_, name) in enumerate(names, 1):
+            found[name]['order'] = order
+
+    missing = sorted(set(table) - set(found) - {name for name in final.pins if not final.pins[name]['supply']})
+    extra = sorted(set(found) - set(table))
+    if missing:
+        fault('pins: %d pins of the table are not in the layout, such as %s' % (len(missing), missing[0]))
+    if extra:
+        fault('pins: %d pins of the layout are not in the table, such as %s' % (len(extra), extra[0]))
+
+    def um(point):
+        return '(%.3f, %.3f) um' % (point[0] / final.scale, point[1] / final.scale)
+
+    differ = {}
+    for name in sorted(set(table) & set(found), key=natural):
+        want, have = table[name], found[name]
+        for item, shown in (('centre', um), ('layer', str), ('edge', str), ('order', str), ('direction', str)):
+            if want[item] != have[item]:
+                differ.setdefault(item, []).append('pins: %s %s %s, table %s'
+                                                   % (name, item, shown(have[item]), shown(want[item])))
+    for item in ('centre', 'layer', 'edge', 'order', 'direction'):
+        lines = differ.get(item, [])
+        for text in lines[:PIN_FAULTS_SHOWN]:
+            fault(text)
+        if len(lines) > PIN_FAULTS_SHOWN:
+            fault('pins: %d more pins differ from the table in %s' % (len(lines) - PIN_FAULTS_SHOWN, item))
+    print('pins: %d signal pins against %d rows of %s in centre, layer, edge, order and direction, %d differ'
+          % (len(found), len(table), os.path.basename(path), len({text.split()[1] for lines in differ.values()
+                                                                   for text in lines})))
+
+
+def check_die_and_grid(final):
+    want = [int(Decimal(value) * Decimal(int(final.scale))) for value in B0_DIE_AREA]
+    if final.die_units != want:
+        fault('outline: die area ( %d %d ) ( %d %d ), B0\'s ( %d %d ) ( %d %d )' % tuple(final.die_units + want))
+    print('outline: die %.2f x %.2f um, B0\'s %s x %s um'
+          % (final.die[2] - final.die[0], final.die[3] - final.die[1], B0_DIE_AREA[2], B0_DIE_AREA[3]))
+
+    # A strap is a stripe of some width between two points, a rail a
+    # followpin; vias and patches at macro pins are neither.
+    supplies = 0
+    for entry in entries(section(final.text, 'SPECIALNETS')):
+        use = re.search(r'\+ USE (\w+)', entry)
+        if not use or use.group(1) not in ('POWER', 'GROUND'):
+            continue
+        supplies += 1
+        name = entry.split()[0]
+        straps = set()
+        rails = set()
+        for line in entry.split('\n'):
+            found = re.search(r'(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\w+) (.*)$', line)
+            if not found:
+                continue
+            layer, width, shape, rest = found.groups()
+            points = re.findall(r'\( [-\d*]+ [-\d*]+(?: -?\d+)? \)', rest)
+            via = rest.rsplit(')', 1)[-1].strip(' ;')
+            if int(width) == 0 or len(points) < 2 or via:
+                continue
+            if shape == 'STRIPE':
+                straps.add(layer)
+            elif shape == 'FOLLOWPIN':
+                rails.add(layer)
+        if sorted(straps) != sorted(B0_STRAP_LAYERS):
+            fault('grid: %s straps on %s, B0\'s on %s'
+                  % (name, ', '.join(sorted(straps)) or 'no layer', ', '.join(B0_STRAP_LAYERS)))
+        if sorted(rails) != sorted(B0_RAIL_LAYERS):
+            fault('grid: %s rails on %s, B0\'s on %s'
+                  % (name, ', '.join(sorted(rails)) or 'no layer', ', '.join(B0_RAIL_LAYERS)))
+        print('grid: %s straps on %s, rails on %s' % (name, ', '.join(sorted(straps)) or 'no layer',
+                                                      ', '.join(sorted(rails)) or 'no layer'))
+    if supplies != 2:
+        fault('grid: %d power and ground nets in %s, expected VDD and VSS' % (supplies, final.path))
 
 
 def check_chip_layers(final, chip_vias, gds, layer_map):
@@ -722,6 +894,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--revision', choices=sorted(SIDES), default='base')
     parser.add_argument('--base-final', help='final DEF of the base revision, for the ECO revision')
+    parser.add_argument('--pin-table', required=True, help='pin centres of the floorplan, as the hand-off writes them')
     parser.add_argument('--floorplan', required=True)
     parser.add_argument('--final', required=True)
     parser.add_argument('--gds', required=True)
@@ -742,7 +915,7 @@ def main():
     functional = [sdc for mode, sdc in modes if mode == 'func']
     if len(functional) != 1:
         fault('inputs: %d SDC files of mode func, expected one' % len(functional))
-    for path in [arguments.floorplan, arguments.final, arguments.gds, arguments.map] + arguments.lef + \
+    for path in [arguments.pin_table, arguments.floorplan, arguments.final, arguments.gds, arguments.map] + arguments.lef + \
             [sdc for _, sdc in modes] + ([arguments.base_final] if arguments.base_final else []):
         if not os.path.isfile(path):
             fault('inputs: no file %s' % path)
@@ -755,6 +928,8 @@ def main():
     print('revision: %s, %s' % (arguments.revision, arguments.final))
     check_outline(floorplan, library.sizes)
     check_pins(final, arguments.revision)
+    check_pin_table(final, arguments.pin_table)
+    check_die_and_grid(final)
     check_port_budgets(final, functional[0], arguments.revision)
     if arguments.base_final:
         check_frozen(final, Layout(arguments.base_final, library), library)

@@ -10,12 +10,13 @@ endif
 # The ECO layout's own variables, unless its flow has set them.
 ECO_DIR           ?= $(BUILD)/eco
 ECO_SDC           ?= constraints/pfe_eco_func.sdc
+ECO_PIN_TABLE     ?= flow/pin_places_eco.csv
 ECO_FINAL_DEF     ?= $(ECO_DIR)/final.def
 ECO_CHECKS_DIR    ?= $(BUILD)/eco_checks
 
 ECO_BUDGET         = python3 scripts/eco_budget.py --lef $(KIT_LEFS)
 ECO_TARGET_CHECK   = $(TARGET_CHECK) $(TARGET_ARGUMENTS) --revision eco --base-final $(FINAL_DEF) \
-                     --floorplan $(FLOORPLAN_DEF)
+                     --pin-table $(ECO_PIN_TABLE) --floorplan $(FLOORPLAN_DEF)
 
 .PHONY: check-targets-eco-fails eco-budget eco-budget-fails port-slack port-slack-fails
 
@@ -38,7 +39,7 @@ ECO_SOURCE_DIR     = $(ECO_DIR)
 ECO_SOURCE_FILES   = $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_CLOCK_REPORTS)
 BAD_ECO_TARGETS   := $(ECO_CHECKS_DIR)/bad_targets
 
-check-targets-eco-fails: $(ECO_SOURCE_FILES) $(FINAL_DEF) $(ECO_SDC)
+check-targets-eco-fails: $(ECO_SOURCE_FILES) $(FINAL_DEF) $(ECO_SDC) $(ECO_PIN_TABLE)
 	@rm -rf $(BAD_ECO_TARGETS) && mkdir -p $(BAD_ECO_TARGETS)
 	sed -f tests/cases/targets_faults_eco.def.sed \
 	  $(ECO_SOURCE_DIR)/final.def > $(BAD_ECO_TARGETS)/final.def

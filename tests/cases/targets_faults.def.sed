@@ -8,3 +8,9 @@
 # The spare register of the first cluster renamed, as a functional register
 # whose clock pin is tied low.
 s/spare_00_sdfrbpq_0/u_stray_register/g
+# pix_valid one track east of its table place.
+/^    - pix_valid + NET /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( 1757760 993780 )/\1 ( 1758240 993780 )/
+# The die one site wider than B0's.
+s/^DIEAREA ( 0 0 ) ( 2934240 994140 ) ;/DIEAREA ( 0 0 ) ( 2934720 994140 ) ;/
+# The first VDD strap on Metal4.
+0,/ROUTED Metal5 \([0-9]*\) + SHAPE STRIPE /s//ROUTED Metal4 \1 + SHAPE STRIPE /

@@ -10,6 +10,8 @@ s/PLACED ( [0-9]* [0-9]* )/PLACED ( 2270400 360 )/
 }
 # pk_data[63] on the layer of the north and south edges.
 /^    - pk_data\[63\] + NET /,/PLACED/s/LAYER Metal3 /LAYER Metal2 /
+# pk_data[1] one track down, into the place that pk_data[0] left.
+/^    - pk_data\[1\] + NET /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( 2933880 21840 )/\1 ( 2933880 21420 )/
 # pix_data[3] 5 nm east of its base place.
 /^    - pix_data\[3\] + NET /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( \([0-9]*\)0 /\1 ( \25 /
 # A FIFO SRAM flipped.
