@@ -30,7 +30,7 @@ backend: check-targets
 # database of the one before and saves its own with a DEF beside it.
 define backend_stage
 $(BACKEND_DIR)/$(1).inputs.sha256: $(2) FORCE
-	$$(call stamp,$(2) flow/settings.tcl flow/corners.tcl flow/$(1).tcl $(SDC))
+	$$(call stamp,$(2) flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/$(1).tcl $(SDC))
 
 $(3): $(BACKEND_DIR)/$(1).inputs.sha256
 	@start=$$$$(date +%s) && \
@@ -83,7 +83,7 @@ CLOCK_REPORTS  := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNE
 # $(1) mode, $(2) corner: arrivals and slews of the final layout, one
 # session each, with parasitics extracted from its wires.
 define clock_report
-$(BACKEND_DIR)/clocks/$(1)_$(2).rpt: $(BACKEND_DIR)/final.odb $(MODE_SDC_$(1)) flow/clock_report.tcl flow/corners.tcl
+$(BACKEND_DIR)/clocks/$(1)_$(2).rpt: $(BACKEND_DIR)/final.odb $(MODE_SDC_$(1)) flow/clock_report.tcl flow/corners.tcl flow/extract.tcl
 	@mkdir -p $$(@D)
 	REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_DB=$(BACKEND_DIR)/final.odb REPORT_FILE=$$@ \
 	  BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(MODE_SDC_$(1)) \

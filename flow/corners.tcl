@@ -94,10 +94,6 @@ proc read_backend_stage {db_file corners {tree_built 1}} {
   set ::loaded_corners $corners
   read_corners $corners
   read_db $db_file
-  set ::lef_cut_resistance [dict create]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT"} { dict set ::lef_cut_resistance [$layer getName] [$layer getResistance] }
-  }
   read_constraints
   set_wire_values
 }
@@ -106,20 +102,27 @@ proc read_backend_stage {db_file corners {tree_built 1}} {
 # Extraction
 # ---------------------------------------------------------------------------
 
-# Routed wires are extracted as at sign-off: the platform's placement values
-# give way to the technology LEF's cut resistances, and the nominal rules'
-# capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one,
-# the spread that sign-off gives them.
+# Routed wires are extracted by the open extractor in a session of its own,
+# from the stage's DEF with the technology LEF's cut resistances, as at
+# sign-off. The layout tool's own extraction read 4% more capacitance on the
+# release 2.0 base, and setup 70 ps below sign-off's. The nominal rules'
+# capacitance is then scaled by 1.12 at the slow corner and 0.88 at the fast
+# one, the spread that sign-off gives them.
 set corner_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+set extract_script [file join [file dirname [info script]] extract.tcl]
 
 proc extract_routed {stage} {
-  global kit_flow backend_dir corner_cap_scale
-  dict for {name resistance} $::lef_cut_resistance {
-    [[ord::get_db_tech] findLayer $name] setResistance $resistance
-  }
-  extract_parasitics -ext_model_file $kit_flow/rcx_patterns.rules
+  global backend_dir corner_cap_scale extract_script
+  set def $backend_dir/${stage}_extract.def
   set nominal $backend_dir/$stage.spef
-  write_spef $nominal
+  write_def $def
+  file delete $nominal
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $nominal
+  exec {*}$::env(EXTRACTION) $extract_script >& $backend_dir/${stage}_extract.log
+  if {![file exists $nominal]} {
+    error "extract_routed: no parasitics from $def (see ${stage}_extract.log)"
+  }
   set file [open $nominal]
   set text [read $file]
   close $file
@@ -135,7 +138,7 @@ proc extract_routed {stage} {
     read_spef -corner $corner $path
     file delete $path
   }
-  file delete $nominal
+  file delete $nominal $def
 }
 
 proc save_backend_stage {stage} {

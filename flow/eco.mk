@@ -43,7 +43,7 @@ ECO_LAYOUT      = BACKEND_DIR=$(ECO_DIR) BASE_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW
 # $(1) stage, $(2) its inputs, $(3) its main output
 define eco_stage
 $(ECO_DIR)/$(1).inputs.sha256: $(2) FORCE
-	$$(call stamp,$(2) flow/settings.tcl flow/corners.tcl flow/eco_procs.tcl flow/interfaces.tcl flow/$(1).tcl $(ECO_SDC))
+	$$(call stamp,$(2) flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/eco_procs.tcl flow/interfaces.tcl flow/$(1).tcl $(ECO_SDC))
 
 $(3): $(ECO_DIR)/$(1).inputs.sha256
 	@start=$$$$(date +%s) && \
@@ -75,7 +75,7 @@ ECO_CLOCK_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CO
 
 # $(1) mode, $(2) corner
 define eco_clock_report
-$(ECO_DIR)/clocks/$(1)_$(2).rpt: $(ECO_DIR)/final.odb $(ECO_SDC_$(1)) flow/clock_report.tcl flow/corners.tcl
+$(ECO_DIR)/clocks/$(1)_$(2).rpt: $(ECO_DIR)/final.odb $(ECO_SDC_$(1)) flow/clock_report.tcl flow/corners.tcl flow/extract.tcl
 	@mkdir -p $$(@D)
 	REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_DB=$(ECO_DIR)/final.odb REPORT_FILE=$$@ \
 	  BACKEND_DIR=$(ECO_DIR) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(ECO_SDC_$(1)) \
