@@ -18,6 +18,14 @@ LAYOUT_TOOL     = laypnr -exit -no_splash -no_init -threads $(THREADS)
 LAYOUT          = FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) NETLIST=$(SYNTH_DIR)/pfe.v $(LAYOUT_TOOL)
 
 # ---------------------------------------------------------------------------
+# Extraction of routed stages: OpenROAD's, the extractor that sign-off runs
+# ---------------------------------------------------------------------------
+
+# laypnr's own extraction read 4% more wire capacitance than sign-off's on
+# release 2.0's base, and its setup slack 70 ps lower.
+export EXTRACTION = openroad -exit -no_splash -no_init -threads 1
+
+# ---------------------------------------------------------------------------
 # Pictures: OpenROAD's viewer without a display
 # ---------------------------------------------------------------------------
 
