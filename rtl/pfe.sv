@@ -252,6 +252,8 @@ module pfe
   logic        cand_valid;
   logic [8:0]  cand_row;
   logic [9:0]  cand_col;
+  logic [7:0]  cand_group_after;
+  logic [7:0]  cand_group_before;
   logic [19:0] cand_net;
   logic [20:0] cand_background;
   logic        mark_row_end;
@@ -259,26 +261,28 @@ module pfe
   logic        mark_frame_end;
 
   seed_test u_seed_test (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
-    .neighbour_values (neighbour_values),
-    .neighbour_keep   (neighbour_keep),
-    .sum_slot         (sum_slot),
-    .disc_sum         (disc_sum),
-    .disc_count       (disc_count),
-    .ring_sum         (ring_sum),
-    .ring_count       (ring_count),
-    .frame_threshold  (frame_threshold),
-    .frame_factor     (frame_factor),
-    .cand_valid       (cand_valid),
-    .cand_row         (cand_row),
-    .cand_col         (cand_col),
-    .cand_net         (cand_net),
-    .cand_background  (cand_background),
-    .mark_row_end     (mark_row_end),
-    .mark_row         (mark_row),
-    .mark_frame_end   (mark_frame_end)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .neighbour_values  (neighbour_values),
+    .neighbour_keep    (neighbour_keep),
+    .sum_slot          (sum_slot),
+    .disc_sum          (disc_sum),
+    .disc_count        (disc_count),
+    .ring_sum          (ring_sum),
+    .ring_count        (ring_count),
+    .frame_threshold   (frame_threshold),
+    .frame_factor      (frame_factor),
+    .cand_valid        (cand_valid),
+    .cand_row          (cand_row),
+    .cand_col          (cand_col),
+    .cand_group_after  (cand_group_after),
+    .cand_group_before (cand_group_before),
+    .cand_net          (cand_net),
+    .cand_background   (cand_background),
+    .mark_row_end      (mark_row_end),
+    .mark_row          (mark_row),
+    .mark_frame_end    (mark_frame_end)
   );
 
   // ---------------------------------------------------------------------------
@@ -292,22 +296,24 @@ module pfe
   seed_table #(
     .SEED_ENTRIES (SEED_ENTRIES)
   ) u_seed_table (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .cand_valid      (cand_valid),
-    .cand_row        (cand_row),
-    .cand_col        (cand_col),
-    .cand_net        (cand_net),
-    .cand_background (cand_background),
-    .mark_row_end    (mark_row_end),
-    .mark_row        (mark_row),
-    .mark_frame_end  (mark_frame_end),
-    .record          (record),
-    .record_valid    (record_valid),
-    .record_ready    (record_ready),
-    .peak_written    (peak_written),
-    .overflow        (overflow)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .cand_valid        (cand_valid),
+    .cand_row          (cand_row),
+    .cand_col          (cand_col),
+    .cand_group_after  (cand_group_after),
+    .cand_group_before (cand_group_before),
+    .cand_net          (cand_net),
+    .cand_background   (cand_background),
+    .mark_row_end      (mark_row_end),
+    .mark_row          (mark_row),
+    .mark_frame_end    (mark_frame_end),
+    .record            (record),
+    .record_valid      (record_valid),
+    .record_ready      (record_ready),
+    .peak_written      (peak_written),
+    .overflow          (overflow)
   );
 
   peak_fifo u_peak_fifo (

@@ -14,6 +14,8 @@ module seed_table
   input  logic        cand_valid,
   input  logic [8:0]  cand_row,
   input  logic [9:0]  cand_col,
+  input  logic [7:0]  cand_group_after,
+  input  logic [7:0]  cand_group_before,
   input  logic [19:0] cand_net,
   input  logic [20:0] cand_background,
   input  logic        mark_row_end,
@@ -145,52 +147,53 @@ module seed_table
     endcase
   endfunction
 
-  // The comparisons for the next candidate are made one cycle early, so the
-  // loop holds no adder. An entry written in this cycle is compared as the
-  // candidate that it receives.
+  // The comparisons for the next candidate are made one cycle early, with
+  // its valid bit folded in, so the loop holds no adder. The candidate's
+  // neighbouring column groups come from the seed test, so only equality
+  // and magnitude compares against entry fields are made here. An entry
+  // written in this cycle is compared as the candidate that it receives.
   logic [SEED_ENTRIES-1:0] near;
-  logic [SEED_ENTRIES-1:0] at_least;
+  logic [SEED_ENTRIES-1:0] near_at_least;
+  logic [SEED_ENTRIES-1:0] entry_near;
+  logic [SEED_ENTRIES-1:0] entry_at_least;
   logic [SEED_ENTRIES-1:0] near_next;
-  logic [SEED_ENTRIES-1:0] at_least_next;
+  logic [SEED_ENTRIES-1:0] near_at_least_next;
   logic                    new_near;
   logic                    new_at_least;
   logic [SEED_ENTRIES-1:0] write;
 
-  logic [7:0] group_after;
-  logic [7:0] group_before;
-
-  assign group_after = cand_col[9:2] + 8'd1;
-  assign group_before = cand_col[9:2] - 8'd1;
-
   always_comb begin
-    new_near = within_radius(new_row[1:0], new_col, cand_row[1:0], cand_col, group_after, group_before);
-    new_at_least = new_net >= cand_net;
+    new_near = cand_valid & within_radius(new_row[1:0], new_col, cand_row[1:0], cand_col, cand_group_after,
+                                          cand_group_before);
+    new_at_least = new_near & (new_net >= cand_net);
     for (int entry = 0; entry < SEED_ENTRIES; entry++) begin
-      if (write[entry]) begin
-        near_next[entry] = new_near;
-        at_least_next[entry] = new_at_least;
-      end else begin
-        near_next[entry] = within_radius(entry_row[entry][1:0], entry_col[entry], cand_row[1:0], cand_col,
-                                         group_after, group_before);
-        at_least_next[entry] = entry_net[entry] >= cand_net;
-      end
+      entry_near[entry] = cand_valid & within_radius(entry_row[entry][1:0], entry_col[entry], cand_row[1:0], cand_col,
+                                                     cand_group_after, cand_group_before);
+      entry_at_least[entry] = entry_near[entry] & (entry_net[entry] >= cand_net);
     end
+    near_next = (write & {SEED_ENTRIES{new_near}}) | (~write & entry_near);
+    near_at_least_next = (write & {SEED_ENTRIES{new_at_least}}) | (~write & entry_at_least);
   end
 
   always_ff @(posedge clk) begin
-    near     <= near_next;
-    at_least <= at_least_next;
+    near          <= near_next;
+    near_at_least <= near_at_least_next;
   end
 
   // ---------------------------------------------------------------------------
   // Decide, one cycle
   // ---------------------------------------------------------------------------
 
+  // The loop starts at near, near_at_least and entry_pending, which hold
+  // their terms already combined, and the slot is chosen beside the drop
+  // decision, so only the drop gates the write.
+  logic [SEED_ENTRIES-1:0] entry_pending;
   logic [SEED_ENTRIES-1:0] conflict;
   logic [SEED_ENTRIES-1:0] stronger;
   logic [SEED_ENTRIES-1:0] free;
   logic [SEED_ENTRIES-1:0] freed_pick;
   logic [SEED_ENTRIES-1:0] free_pick;
+  logic [SEED_ENTRIES-1:0] place;
   logic [SEED_ENTRIES-1:0] invalidate;
   logic                    drop;
   logic                    any_conflict;
@@ -198,8 +201,8 @@ module seed_table
   logic                    table_full;
 
   always_comb begin
-    conflict = {SEED_ENTRIES{new_valid}} & entry_valid & ~entry_final & near;
-    stronger = conflict & at_least;
+    conflict = entry_pending & near;
+    stronger = entry_pending & near_at_least;
     free = ~entry_valid;
 
     drop = |stronger;
@@ -215,10 +218,11 @@ module seed_table
       free_pick[entry] = free[entry] & ~|(free & lower);
     end
 
-    write = '0;
-    if (new_valid & ~drop) begin
-      write = any_conflict ? freed_pick : free_pick;
+    place = '0;
+    if (new_valid) begin
+      place = any_conflict ? freed_pick : free_pick;
     end
+    write = drop ? '0 : place;
     invalidate = drop ? '0 : conflict;
     table_full = new_valid & ~drop & ~any_conflict & ~any_free;
   end
@@ -267,10 +271,21 @@ module seed_table
   // Entry state
   // ---------------------------------------------------------------------------
 
+  // entry_pending equals valid and not final. It has a flop of its own so
+  // that the decision loop starts at a register.
+  logic [SEED_ENTRIES-1:0] closing;
+
+  always_comb begin
+    for (int entry = 0; entry < SEED_ENTRIES; entry++) begin
+      closing[entry] = new_frame_end | (new_row_end & (entry_row[entry][1:0] == final_class));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_final <= '0;
+      entry_pending <= '0;
     end else begin
       for (int entry = 0; entry < SEED_ENTRIES; entry++) begin
         entry_valid[entry] <= write[entry] | (entry_valid[entry] & ~invalidate[entry] & ~retire[entry]);
@@ -278,8 +293,10 @@ module seed_table
         // candidate first, then the slot's marker
         if (write[entry]) begin
           entry_final[entry] <= new_final;
-        end else if (new_frame_end | (new_row_end & (entry_row[entry][1:0] == final_class))) begin
-          entry_final[entry] <= 1'b1;
+          entry_pending[entry] <= ~new_final;
+        end else begin
+          entry_final[entry] <= entry_final[entry] | closing[entry];
+          entry_pending[entry] <= entry_pending[entry] & ~invalidate[entry] & ~closing[entry];
         end
       end
     end

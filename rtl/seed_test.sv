@@ -24,6 +24,8 @@ module seed_test
   output logic                    cand_valid,
   output logic [8:0]              cand_row,
   output logic [9:0]              cand_col,
+  output logic [7:0]              cand_group_after,
+  output logic [7:0]              cand_group_before,
   output logic [19:0]             cand_net,
   output logic [20:0]             cand_background,
   output logic                    mark_row_end,
@@ -64,24 +66,45 @@ module seed_test
   // Local maximum and threshold
   // ---------------------------------------------------------------------------
 
+  logic [1:0][8:0]               beaten;
+  logic [1:0][8:0]               beaten_q;
   logic [1:0]                    peak;
-  logic [SUMMER_STAGES-1:0][1:0] peak_q;
+  logic [SUMMER_STAGES-1:1][1:0] peak_q;
 
-  // neighbours before the center strictly below it, after it not above
+  // Each neighbour is compared in the first cycle and the results are
+  // combined in the second. Index 4 holds the center's own threshold test.
+  // Neighbours before the center must be strictly below it, after it not above.
   always_comb begin
     for (int center = 0; center < 2; center++) begin
-      peak[center] = neighbour_keep[center][4] && neighbour_values[center][4] > threshold;
-      for (int index = 0; index < 4; index++) begin
-        peak[center] = peak[center] && (!neighbour_keep[center][index] || neighbour_values[center][4] > neighbour_values[center][index]);
-      end
-      for (int index = 5; index < 9; index++) begin
-        peak[center] = peak[center] && (!neighbour_keep[center][index] || neighbour_values[center][4] >= neighbour_values[center][index]);
+      for (int index = 0; index < 9; index++) begin
+        if (index < 4) begin
+          beaten[center][index] = !neighbour_keep[center][index]
+                                || neighbour_values[center][4] > neighbour_values[center][index];
+        end else if (index > 4) begin
+          beaten[center][index] = !neighbour_keep[center][index]
+                                || neighbour_values[center][4] >= neighbour_values[center][index];
+        end else begin
+          beaten[center][index] = neighbour_keep[center][4] && neighbour_values[center][4] > threshold;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    peak_q <= {peak_q[SUMMER_STAGES-2:0], peak};
+    beaten_q <= beaten;
+  end
+
+  always_comb begin
+    for (int center = 0; center < 2; center++) begin
+      peak[center] = &beaten_q[center];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    peak_q[1] <= peak;
+    for (int stage = 2; stage < SUMMER_STAGES; stage++) begin
+      peak_q[stage] <= peak_q[stage-1];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -309,12 +332,16 @@ module seed_test
   end
 
   // A seed has nr * D > nd * R, so D exceeds floor(nd * b / 32) and the
-  // net sum needs no saturation.
+  // net sum needs no saturation. The column groups beside the candidate's
+  // are formed here for the seed table's conflict test. Centers lie in
+  // columns 4 to 1019, so neither group wraps.
   always_ff @(posedge stage_clk[5]) begin
     net_5 <= disc_4 - disc_background_4;
     cand_background <= background_4;
     row_5 <= row_4;
     cand_col <= column_4;
+    cand_group_after <= column_4[9:2] + 8'd1;
+    cand_group_before <= column_4[9:2] - 8'd1;
   end
 
   assign cand_net = net_5;
