@@ -45,3 +45,24 @@ FIFO_RESET_SIMULATION = $(SIMULATOR) --seed $(2) --timescale 1ns/1ps -nospecify 
 # Every register and memory bit of the FIFO starts at a random value of
 # seed $(1) in place of unknown, and the FIFO runs in two states.
 FIFO_RESET_RANDOM_START = --two-state=random:$(1) --two-state-module peak_fifo
+
+# ---------------------------------------------------------------------------
+# Line-buffer read proof: SBY with abc pdr on Yosys's read_slang
+# ---------------------------------------------------------------------------
+
+LINE_BUFFER_READ_SECONDS ?= 900
+
+# $(1) job file to write, $(2) line buffer RTL
+LINE_BUFFER_READ_JOB = sed -e 's|@KIT@|$(KIT)|g' -e 's|@SOURCE@|$(CURDIR)|g' -e 's|@LINE_BUFFER@|$(abspath $(2))|g' \
+                  tools/line_buffer_read.sby > $(1)
+
+# $(1) job file, $(2) prefix of the task folders
+LINE_BUFFER_READ_PROOF = timeout $(LINE_BUFFER_READ_SECONDS) sby -f -j $(OWN_CHECK_THREADS) --prefix $(2) $(1)
+
+# $(1) folder of one task, $(2) task. Prints "TASK STATUS", then "TASK FAIL
+# bank N" for each bank whose property of the task's name failed. A task
+# that left no status prints "TASK MISSING".
+LINE_BUFFER_READ_RESULT = { read -r task_status rest < $(1)/status 2>/dev/null || task_status=MISSING; \
+                  echo "$(2) $$task_status"; sby --status --statusfmt csv --latest $(1) 2>/dev/null | \
+                  awk -F, '$$2 == "$(2)" && $$8 == "FAIL" && match($$5, /\[[0-7]\]\.$(2)$$/) \
+                    { print "$(2) FAIL bank " substr($$5, RSTART + 1, 1) }' | sort -u; }

@@ -45,7 +45,7 @@ EQUIVALENCE_JOB = sed 's|@KIT@|$(KIT)|g' tools/equivalence.yaml > $(EQUIVALENCE_
 # Commands that the flow, the checks and sign-off need on the machine
 # ---------------------------------------------------------------------------
 
-REQUIRED_TOOLS  = signoff gatesyn laypnr eqcheck poppy openroad yosys verilator klayout python3
+REQUIRED_TOOLS  = signoff gatesyn laypnr eqcheck poppy openroad yosys sby verilator klayout python3
 
 .PHONY: tools-check
 
