@@ -31,10 +31,17 @@ FIFO_RESET_RANDOM_ARGS  := +phases=8 +random_resets=300
 
 FIFO_RESET_FAULTS       := settle retire
 
-.PHONY: fifo-reset fifo-reset-four-state fifo-reset-metastable fifo-reset-random-start fifo-reset-fails \
-        $(addprefix fifo-reset-fails-,$(FIFO_RESET_FAULTS))
+# clk periods in ps: C0's first, then B0's. The fault cases run at C0's.
+FIFO_RESET_PERIODS      := 5714 7143
+FIFO_RESET_PERIOD       := $(firstword $(FIFO_RESET_PERIODS))
 
-fifo-reset fifo-reset-four-state fifo-reset-metastable fifo-reset-random-start fifo-reset-fails \
+FIFO_RESET_RUNS         := $(foreach run,four-state metastable random-start, \
+                             $(addprefix fifo-reset-$(run)-,$(FIFO_RESET_PERIODS)))
+
+.PHONY: fifo-reset fifo-reset-four-state fifo-reset-metastable fifo-reset-random-start fifo-reset-fails \
+        $(FIFO_RESET_RUNS) $(addprefix fifo-reset-fails-,$(FIFO_RESET_FAULTS))
+
+fifo-reset fifo-reset-four-state fifo-reset-metastable fifo-reset-random-start fifo-reset-fails $(FIFO_RESET_RUNS) \
 $(addprefix fifo-reset-fails-,$(FIFO_RESET_FAULTS)): OWN_CHECK_SECONDS = $(FIFO_RESET_SECONDS)
 
 # $(1) command, $(2) log. Passes on exit 0 with the bench's PASS line; a
@@ -53,17 +60,21 @@ endef
 
 fifo-reset: fifo-reset-four-state fifo-reset-metastable fifo-reset-random-start
 
+fifo-reset-four-state: $(addprefix fifo-reset-four-state-,$(FIFO_RESET_PERIODS))
+fifo-reset-metastable: $(addprefix fifo-reset-metastable-,$(FIFO_RESET_PERIODS))
+fifo-reset-random-start: $(addprefix fifo-reset-random-start-,$(FIFO_RESET_PERIODS))
+
 # unknown start, the RTL's synchronizers
-fifo-reset-four-state: $(FIFO_RESET_RTL) $(FIFO_RESET_BENCH)
-	$(call fifo_reset_expect_pass,$(call FIFO_RESET_SIMULATION,$(FIFO_RESET_RTL) $(FIFO_RESET_BENCH),1,$(FIFO_RESET_PLUSARGS)),$(FIFO_RESET_DIR)/four_state.log)
+$(addprefix fifo-reset-four-state-,$(FIFO_RESET_PERIODS)): fifo-reset-four-state-%: $(FIFO_RESET_RTL) $(FIFO_RESET_BENCH)
+	$(call fifo_reset_expect_pass,$(call FIFO_RESET_SIMULATION,$(FIFO_RESET_RTL) $(FIFO_RESET_BENCH),1,$(FIFO_RESET_PLUSARGS) +clk_period_ps=$*),$(FIFO_RESET_DIR)/four_state_$*.log)
 
 # unknown start, synchronizers that settle either way near an edge
-fifo-reset-metastable: $(FIFO_RESET_METASTABLE) $(FIFO_RESET_BENCH)
-	$(call fifo_reset_expect_pass,$(call FIFO_RESET_SIMULATION,$(FIFO_RESET_METASTABLE) $(FIFO_RESET_BENCH),2,$(FIFO_RESET_PLUSARGS) $(FIFO_RESET_WINDOW)),$(FIFO_RESET_DIR)/metastable.log)
+$(addprefix fifo-reset-metastable-,$(FIFO_RESET_PERIODS)): fifo-reset-metastable-%: $(FIFO_RESET_METASTABLE) $(FIFO_RESET_BENCH)
+	$(call fifo_reset_expect_pass,$(call FIFO_RESET_SIMULATION,$(FIFO_RESET_METASTABLE) $(FIFO_RESET_BENCH),2,$(FIFO_RESET_PLUSARGS) $(FIFO_RESET_WINDOW) +clk_period_ps=$*),$(FIFO_RESET_DIR)/metastable_$*.log)
 
 # random start of the FIFO's registers and memories
-fifo-reset-random-start: $(FIFO_RESET_RTL) $(FIFO_RESET_BENCH)
-	$(call fifo_reset_expect_pass,$(call FIFO_RESET_SIMULATION,$(FIFO_RESET_RTL) $(FIFO_RESET_BENCH),3,$(call FIFO_RESET_RANDOM_START,3) $(FIFO_RESET_RANDOM_ARGS)),$(FIFO_RESET_DIR)/random_start.log)
+$(addprefix fifo-reset-random-start-,$(FIFO_RESET_PERIODS)): fifo-reset-random-start-%: $(FIFO_RESET_RTL) $(FIFO_RESET_BENCH)
+	$(call fifo_reset_expect_pass,$(call FIFO_RESET_SIMULATION,$(FIFO_RESET_RTL) $(FIFO_RESET_BENCH),3,$(call FIFO_RESET_RANDOM_START,3) $(FIFO_RESET_RANDOM_ARGS) +clk_period_ps=$*),$(FIFO_RESET_DIR)/random_start_$*.log)
 
 # ---------------------------------------------------------------------------
 # Fault cases
@@ -83,7 +94,7 @@ $(addprefix fifo-reset-fails-,$(FIFO_RESET_FAULTS)): fifo-reset-fails-%: $(FIFO_
 	if [ $$changed -ne 1 ]; then echo "$@: the edit changed $$changed lines, not one"; exit 1; fi
 	@log=$(FIFO_RESET_DIR)/fails_$*/test.log; start=$$(date +%s); status=0; \
 	$(call FIFO_RESET_SIMULATION,$(patsubst rtl/peak_fifo.sv,$(FIFO_RESET_DIR)/fails_$*/peak_fifo.sv,$(FIFO_RESET_RTL)) \
-	  $(FIFO_RESET_BENCH),1,$(FIFO_RESET_PLUSARGS)) > $$log 2>&1 || status=$$?; \
+	  $(FIFO_RESET_BENCH),1,$(FIFO_RESET_PLUSARGS) +clk_period_ps=$(FIFO_RESET_PERIOD)) > $$log 2>&1 || status=$$?; \
 	grep -E '^FAULT |^FIFO RESET |^fifo_reset: [0-9]+ faults' $$log | head -n 12; \
 	echo "$@: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	if [ $$status -eq 0 ] || ! grep -qx 'FIFO RESET FAIL' $$log; then echo "$@: the fault was not caught"; exit 1; fi; \

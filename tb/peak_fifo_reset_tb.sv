@@ -12,11 +12,7 @@ module peak_fifo_reset_tb;
   // Periods and limits
   // =========================================================================
 
-  localparam realtime CLK_LOW           = 3.571;
-  localparam realtime CLK_HIGH          = 3.572;
-  localparam realtime CLK_PERIOD        = CLK_LOW + CLK_HIGH;
   localparam realtime RD_PERIOD         = 10.0;
-  localparam realtime CORE_RESET_LENGTH = 4 * CLK_PERIOD;
   localparam realtime READ_RESET_LENGTH = 4 * RD_PERIOD;
   localparam realtime QUIET_DELAY       = 3 * RD_PERIOD;
   localparam int      RESUME_CYCLES     = 12;
@@ -29,6 +25,19 @@ module peak_fifo_reset_tb;
 
   localparam int      FAULTS_SHOWN      = 3;
   localparam int      FAULTS_TO_STOP    = 60;
+
+  // clk period from +clk_period_ps, 5714 by default
+  function automatic int clock_period_ps();
+    int period_ps = 5714;
+    void'($value$plusargs("clk_period_ps=%d", period_ps));
+    return period_ps;
+  endfunction
+
+  int      clk_period_ps     = clock_period_ps();
+  realtime clk_low           = 0.001 * (clock_period_ps() / 2);
+  realtime clk_high          = 0.001 * (clock_period_ps() - clock_period_ps() / 2);
+  realtime clk_period        = 0.001 * clock_period_ps();
+  realtime core_reset_length = 4 * 0.001 * clock_period_ps();
 
   // =========================================================================
   // Block under test
@@ -83,9 +92,9 @@ module peak_fifo_reset_tb;
 
   initial begin
     forever begin
-      #(CLK_LOW);
+      #(clk_low);
       clk = 1'b1;
-      #(CLK_HIGH);
+      #(clk_high);
       clk = 1'b0;
     end
   end
@@ -412,7 +421,7 @@ module peak_fifo_reset_tb;
     // retirement resumes within 12 clk cycles of the later release
     fork
       begin
-        #(RESUME_CYCLES * CLK_PERIOD + SETTLE);
+        #(RESUME_CYCLES * clk_period + SETTLE);
         if (episode == this_episode && accept_count == first_post_index) begin
           fault("write_resume_late", $sformatf("no record taken %0d clk cycles after release", RESUME_CYCLES));
         end
@@ -506,7 +515,7 @@ module peak_fifo_reset_tb;
 
   // kind 0: rst_n, 1: rd_rst_n, 2: both at once
   task automatic start_reset(input int kind, input realtime delay);
-    if (kind != 1) pulse_reset(1'b1, delay, CORE_RESET_LENGTH);
+    if (kind != 1) pulse_reset(1'b1, delay, core_reset_length);
     if (kind != 0) pulse_reset(1'b0, delay, READ_RESET_LENGTH);
   endtask
 
@@ -594,7 +603,7 @@ module peak_fifo_reset_tb;
     @(negedge clk);
     offers_left = 1;
     offer_percent = 100;
-    write_time = $realtime + CLK_LOW + CLK_PERIOD;
+    write_time = $realtime + clk_low + clk_period;
     index = accept_count;
   endtask
 
@@ -692,7 +701,7 @@ module peak_fifo_reset_tb;
     align_read_clock(phase_of[phase_index]);
     sink_mode = SINK_HIGH;
     write_one(write_time, index);
-    since_write = offset * CLK_PERIOD + RESET_OFFSET;
+    since_write = offset * clk_period + RESET_OFFSET;
     stage = stage_of_write(phase_index, since_write);
     stage_cases[kind][stage]++;
     sweep_cases++;
@@ -717,7 +726,7 @@ module peak_fifo_reset_tb;
     @(posedge rd_clk);
     take_time = $realtime + RD_PERIOD;
     sink_mode = SINK_PULSE;
-    since_take = offset * CLK_PERIOD + RESET_OFFSET;
+    since_take = offset * clk_period + RESET_OFFSET;
     stage = stage_of_take(phase_index, since_take);
     stage_cases[kind][stage]++;
     sweep_cases++;
@@ -769,7 +778,7 @@ module peak_fifo_reset_tb;
     end else begin
       wait_clk($urandom_range(20, 700));
     end
-    #(0.001 * $urandom_range(0, 7142));
+    #(0.001 * $urandom_range(0, clk_period_ps - 1));
 
     held = outstanding();
     if (episode_active || first_access) random_overlaps++;
@@ -778,14 +787,14 @@ module peak_fifo_reset_tb;
     else fill_partial++;
 
     kind = $urandom_range(2);
-    core_length = CORE_RESET_LENGTH;
+    core_length = core_reset_length;
     read_length = READ_RESET_LENGTH;
     if ($urandom_range(5) == 0) begin
-      core_length += CLK_PERIOD * $urandom_range(1, 60);
+      core_length += clk_period * $urandom_range(1, 60);
       read_length += RD_PERIOD * $urandom_range(1, 60);
       random_long++;
     end else begin
-      core_length += CLK_PERIOD * $urandom_range(0, 3);
+      core_length += clk_period * $urandom_range(0, 3);
       read_length += RD_PERIOD * $urandom_range(0, 3);
     end
     first_delay = 0.0;
@@ -825,7 +834,7 @@ module peak_fifo_reset_tb;
              deliver_count, lost_count, episode);
     $display("fifo_reset: pk_data unknown at %0d rd_clk edges with pk_valid low", data_unknown_idle);
     $display("fifo_reset: first record taken in at most %0.3f clk cycles after the later release (limit %0d)",
-             write_resume_max / CLK_PERIOD, RESUME_CYCLES);
+             write_resume_max / clk_period, RESUME_CYCLES);
     $display("fifo_reset: first pk_valid at most %0.3f rd_clk cycles after the later release, %0.3f ns %s",
              read_resume_max / RD_PERIOD, read_margin_min, "before its limit at the closest");
     foreach (faults_by_name[name]) $display("fifo_reset: %0d faults %s", faults_by_name[name], name);
@@ -847,10 +856,11 @@ module peak_fifo_reset_tb;
       $display("fifo_reset: synchronizers may resolve either way within %0.3f ns of an edge", sync_window);
     end
     if (phase_count < 1 || phase_count > MAX_PHASES) phase_count = 8;
+    $display("fifo_reset: clk %0.3f ns, rd_clk %0.3f ns", clk_period, RD_PERIOD);
     for (int index = 0; index < phase_count; index++) phase_of[index] = (index + 0.5) * RD_PERIOD / phase_count;
 
     // power-up: clocks first, then both resets from an unknown state
-    #(CLK_PERIOD * $urandom_range(10, 30) + 0.001 * $urandom_range(0, 7142));
+    #(clk_period * $urandom_range(10, 30) + 0.001 * $urandom_range(0, clk_period_ps - 1));
     start_reset(2, 0.0);
     #(SETTLE);
     wait_first_access();
@@ -870,8 +880,8 @@ module peak_fifo_reset_tb;
                $sformatf("take to refill %0.3f ns", refill_latency[index]));
     end
 
-    transfer_offsets = $rtoi((valid_latency_max + RD_PERIOD + refill_latency_max) / CLK_PERIOD) + 2;
-    take_offsets = $rtoi(refill_latency_max / CLK_PERIOD) + 3;
+    transfer_offsets = $rtoi((valid_latency_max + RD_PERIOD + refill_latency_max) / clk_period) + 2;
+    take_offsets = $rtoi(refill_latency_max / clk_period) + 3;
     $display("fifo_reset: transfer offsets -1 to %0d, take offsets -1 to %0d clk cycles", transfer_offsets,
              take_offsets);
 

@@ -1,0 +1,70 @@
+# ===========================================================================
+# line_buffer_read.mk  Proof of the line buffers' two-cycle read
+# ===========================================================================
+
+BUILD                   ?= build
+PDK_ROOT                ?= /opt/pdk
+KIT                     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+ifndef LINE_BUFFER_READ_PROOF
+include tools/own_checks_tools.mk
+endif
+
+LINE_BUFFER_READ_DIR    := $(BUILD)/own_checks/line_buffer_read
+LINE_BUFFER_READ_INPUTS := rtl/pfe_pkg.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv rtl/pixel_input.sv \
+                           rtl/line_buffer.sv tb/line_buffer_read_formal.sv tools/line_buffer_read.sby
+LINE_BUFFER_READ_TASKS  := multicycle first_read read_gap
+LINE_BUFFER_READ_FAULTS := second_beat unread every_beat
+
+.PHONY: line-buffer-read line-buffer-read-fails $(addprefix line-buffer-read-fails-,$(LINE_BUFFER_READ_FAULTS))
+
+# $(1) folder, $(2) line buffer RTL. Runs every task and writes their
+# results to $(1)/result.txt and the proof's exit status to $(1)/exit.txt.
+define line_buffer_read_run
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@$(call LINE_BUFFER_READ_JOB,$(1)/proof.sby,$(2))
+	@start=$$(date +%s); status=0; \
+	$(call LINE_BUFFER_READ_PROOF,$(1)/proof.sby,$(1)/proof) > $(1)/proof.log 2>&1 || status=$$?; \
+	echo $$status > $(1)/exit.txt; \
+	$(foreach task,$(LINE_BUFFER_READ_TASKS),$(call LINE_BUFFER_READ_RESULT,$(1)/proof_$(task),$(task)) >> $(1)/result.txt;) \
+	cat $(1)/result.txt; \
+	echo "$@: $$(( $$(date +%s) - start )) s, exit $$status"
+endef
+
+# ---------------------------------------------------------------------------
+# Proof
+# ---------------------------------------------------------------------------
+
+line-buffer-read: $(LINE_BUFFER_READ_INPUTS)
+	$(call line_buffer_read_run,$(LINE_BUFFER_READ_DIR),rtl/line_buffer.sv)
+	@printf '%s PASS\n' $(LINE_BUFFER_READ_TASKS) > $(LINE_BUFFER_READ_DIR)/expected.txt
+	@if [ "$$(cat $(LINE_BUFFER_READ_DIR)/exit.txt)" -ne 0 ] || \
+	    ! cmp -s $(LINE_BUFFER_READ_DIR)/result.txt $(LINE_BUFFER_READ_DIR)/expected.txt; then \
+	  echo "$@: FAILED, see $(LINE_BUFFER_READ_DIR)/proof.log"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Fault cases
+# ---------------------------------------------------------------------------
+
+# Each case edits exactly one line of a copy of the line buffer with
+# tests/cases/line_buffer_read_NAME.sed. The proof must end non-zero with
+# exactly the results of line_buffer_read_NAME.expected, so a crash, a
+# time-out or an undecided task does not count.
+line-buffer-read-fails: $(addprefix line-buffer-read-fails-,$(LINE_BUFFER_READ_FAULTS))
+
+$(addprefix line-buffer-read-fails-,$(LINE_BUFFER_READ_FAULTS)): line-buffer-read-fails-%: $(LINE_BUFFER_READ_INPUTS) \
+                                                               tests/cases/line_buffer_read_%.sed \
+                                                               tests/cases/line_buffer_read_%.expected
+	@rm -rf $(LINE_BUFFER_READ_DIR)_fails_$*
+	@mkdir -p $(LINE_BUFFER_READ_DIR)_fails_$*
+	sed -f tests/cases/line_buffer_read_$*.sed rtl/line_buffer.sv > $(LINE_BUFFER_READ_DIR)_fails_$*/line_buffer.sv
+	@changed=$$(diff rtl/line_buffer.sv $(LINE_BUFFER_READ_DIR)_fails_$*/line_buffer.sv | grep -c '^<'); \
+	if [ $$changed -ne 1 ]; then echo "$@: the edit changed $$changed lines, not one"; exit 1; fi
+	$(call line_buffer_read_run,$(LINE_BUFFER_READ_DIR)_fails_$*/run,$(LINE_BUFFER_READ_DIR)_fails_$*/line_buffer.sv)
+	@grep -v '^#' tests/cases/line_buffer_read_$*.expected > $(LINE_BUFFER_READ_DIR)_fails_$*/expected.txt
+	@if [ "$$(cat $(LINE_BUFFER_READ_DIR)_fails_$*/run/exit.txt)" -eq 0 ]; then \
+	  echo "$@: the proof passed a line buffer with a fault"; exit 1; fi
+	@if ! diff $(LINE_BUFFER_READ_DIR)_fails_$*/expected.txt $(LINE_BUFFER_READ_DIR)_fails_$*/run/result.txt; then \
+	  echo "$@: the proof did not fail as expected, see $(LINE_BUFFER_READ_DIR)_fails_$*/run/proof.log"; exit 1; fi
+	@echo "$@: failed as expected"
