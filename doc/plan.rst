@@ -781,10 +781,11 @@ routing and the built tree took 0.3 to 0.5 ns from placed figures in B0's trials
 placement, which is +0.8 ns of slack with ideal clocks. Every group of section 13.1 above 4.4 ns is changed:
 
 - the line-buffer read takes two cycles (section 13.4),
-- the summers and the seed test take stages where their placed delay is above 4.4 ns, with the local-maximum compare
-  split over the cycles that it already waits for the sums, and the seed test's last stage prepares the candidate's
-  terms of the conflict test, so that the seed table compares only the candidate against entry fields (section 13.5),
-- the seed-table loop keeps its one cycle and loses the clock gate from its end (section 13.5),
+- the summers and the seed test take stages where their delay stays above the budget once synthesized and repaired
+  for 5.714 ns (none does, section 13.5), the local-maximum compare is split over the cycles that it already waits for
+  the sums, and the seed test's last stage prepares the candidate's terms of the conflict test, so that the seed table
+  compares only the candidate against entry fields,
+- the seed-table loop keeps its one cycle and is shortened by its logic (section 13.5),
 - the window's row select, which fans three bits out to 2,573 registers, and the SRAM write data, which runs along the
   macro rows to all eight DIN buses, are judged at placement and changed if they stay above 4.4 ns.
 
@@ -792,8 +793,8 @@ placement, which is +0.8 ns of slack with ideal clocks. Every group of section 1
 ---------------------
 
 The 256 x 64 SRAM's clock-to-output time is 5.2 to 5.3 ns at the slow corner, and 5.4 to 5.5 ns with the 5% late derate.
-With 171 ps of uncertainty and a flop's setup time, a read into flops at DOUT in one cycle is 0.1 to 0.25 ns short at
-5.714 ns (section 13.1: -0.302 ns). Two ways were weighed:
+With 171 ps of uncertainty and a flop's setup time, a read into flops at DOUT in one cycle is short at 5.714 ns, by
+0.302 ns on B0's layout (section 13.1). Two ways were weighed:
 
 - Delaying the capture flops' clock by about 0.4 ns would need a tree branch of its own for 512 flops at eight macros,
   hold at the fast corner from DOUT (whose minimum clock-to-output is far longer than 0.4 ns, so that is safe), and the
@@ -810,28 +811,43 @@ mouth flops, and the odd bits into 32 capture flops a bank, which feed the mouth
 see the same data on the same beats as in B0, so no latency is added, and 256 capture flops are saved.
 
 Every flop that samples DOUT is timed by ``set_multicycle_path -setup 2 -hold 1`` from the SRAMs' clock pins. The
-condition that makes it true, that no bank reads on the clock edge between its read and the sampling edge, is proved
-on the line buffer and its beat source (``make line-buffer-read``), and the proof fails on B0's one-cycle capture
-(``make line-buffer-read-fails``). The hold check stays that of the same edge: the next read can be sampled on the
-sampling edge itself, and DOUT changes no earlier than the SRAM's minimum clock-to-output after it.
+condition that makes it true is that no bank loads DOUT into a flop in the cycle after a read, so the last read before
+any sampling edge lies two or more edges back, whatever the gaps between beats. It is proved, with two companions (no
+load before a bank's first read after a reset, since DOUT is unknown until then, and no read in two cycles running),
+on pixel_input and line_buffer together with free pixel inputs and resets (``make line-buffer-read``, tb/README.rst).
+The same proof must fail on three one-line faults, one of them B0's capture on the second beat
+(``make line-buffer-read-fails``). On the second beat the mouth's multiplexer still has DOUT at one input, which the
+exception covers too; its select is a register output that is steady by then, so a change of DOUT does not pass.
+The hold check stays that of the same edge: the next read can be sampled on the sampling edge itself, and DOUT changes
+no earlier than the SRAM's minimum clock-to-output after it (1.76 ns at the fast corner with derate).
 
 
 13.5 Center pipeline and seed-table loop
 ----------------------------------------
 
-The summers and the seed test are feed-forward, so they take pipeline stages where section 13.1 shows that they need
-them. Slots move down the free-running pipeline one stage a cycle (section 3.2), so a stage adds one cycle of latency
-and nothing else. The local-maximum compare of the seed test waits for the sums in B0 (two cycles), so it is split over
-those cycles and the extra one. The seed test's settings still load as the frame-start slot leaves its settings stage,
-so the old frame's centers use the old settings and the new frame's the new ones.
+Section 13.1 times B0's netlist, which synthesis and repair built for 7.143 ns. Two trials decided what the summers and
+the seed test need at 5.714 ns. B0's RTL with the two-cycle read, synthesized, placed, routed and repaired at 5.714 ns,
+signs off with +0.794 ns of setup slack at the slow corner, and every group of section 13.1 keeps +0.79 ns or more:
+seed test +0.794, window +0.811, summers +0.861, seed test to seed table +0.950, seed-table loop +1.053 ns (flow
+trial b1, sign-off's timing checks). A third summer stage and a sixth seed-test stage (578 more registers, two cycles of
+latency) gave no placed slack with the stock synthesis settings (window to summers +0.551 against +0.564 ns), because
+synthesis spends the time that a stage frees on area, and gave +0.89 ns only with synthesis aimed at 0.92 of the
+period, at a starting utilization of 49.3% in B0's outline. C0 therefore adds no stage. The frame time and the latency
+of a record are B0's.
+
+The local-maximum compare, which waits two cycles for the sums, is registered before its results are combined. The
+seed test's settings load as in B0, as the frame-start slot leaves stage 2.
 
 The seed table's compare, decision and slot write stay in one cycle, because each accepted candidate must be settled
-against the next. The distances and strengths against the next candidate are already registered a cycle early. In B0 the
-loop ends at the clock-gate enables of the ten entries, which the tree clocks about 0.96 ns before the entry registers
-(section 13.1). In C0 each entry's gate opens on any candidate (``new_valid``, a flop, so the enable leaves the loop),
-and the slot's write select drives a multiplexer at the entry registers' inputs, so the loop ends at register inputs
-that are clocked with the rest of the table. Entries load only in cycles with a candidate, as in B0, so the gate still
-saves their clock power on the workload.
+against the next. The loop is shortened by its logic: the candidate's valid bit is folded into the near and strength
+flags when they are registered a cycle early, valid-and-not-final has its own flop, the slot is chosen beside the drop
+decision so that only the drop gates the write, and the seed test's last stage registers the candidate's neighbouring
+column groups, so the table makes only equality and magnitude compares against entry fields. The loop from its
+registers to an entry's clock-gate enable falls from 14 cells to 10 (3.11 ns placed with ideal clocks). The entry
+registers keep their gates enabled by the write. Opening every entry's gate on any candidate and selecting the write by
+a multiplexer at the registers' inputs would end the loop at registers that the tree clocks with the table, but it
+added 1,594 cells (13,852 um2) in a trial, for a loop that the C0 flow already routes at +1.05 ns. The valid and final
+flags stay on the ungated clock.
 
 13.6 Resets and crossings at 175 MHz
 ------------------------------------
