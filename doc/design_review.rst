@@ -17,7 +17,9 @@ reset-domain crossings of the release 1.1 RTL (silicon revision A0) and two cont
 found with it (specification, sections 4.1 and 11). D14 was found while those sections were rewritten, and D15 and D16
 by the reset crossing script. B1 to B6 come from a review of the plan of silicon revision B0 (specification, section
 12), made on the requirements and the specification, with probes on trial layouts; B7 was found by the peak FIFO reset
-test, and B8 by the comparison of the first release build's pin tables with A1's. The targets of release 1.2 that a row
+test, and B8 by the comparison of the first release build's pin tables with A1's. E1 to E11 come from a review of the plan
+of silicon revision C0 (specification, section 13), made on the requirements, the specification, the interface
+document, the constraints and the kit's data alone, with no run on the design. The targets of release 1.2 that a row
 names for A0 and A1 are in that release's commit.
 
 .. list-table::
@@ -323,3 +325,77 @@ names for A0 and A1 are in that release's commit.
        that the table or the netlist lacks; the release was built again (specification, section 12.2).
      - the comparison of B0's and A1's hand-off pin tables (runs/14_release_2_0.rst); sign-off's frozen pins check on
        the ECO floorplan against the base.
+   * - E1
+     - The stage budget took 0.25 ns of scan-flop setup and 0.15 ns of clock spread, where the slow Liberty gives 0.30
+       to 0.35 ns and section 13.1 measured 0.25 to 0.30 ns; the seed test's path into the table fails at 5.011 ns,
+       under the 5.14 ns that the budget allowed.
+     - high
+     - 4.9 ns at sign-off and 4.4 ns at placement, +0.8 ns of slack with ideal clocks (specification, section 13.3).
+     - sign-off setup slack at the slow corner on both floorplans, by group (``scripts/path_groups.py``), in the C0
+       release record.
+   * - E2
+     - The seed test to seed table group (-0.204 ns) was in no change of section 13.3, and the window's row select
+       (5.122 ns) and the SRAM write data (5.776 ns) were above its own placement figure.
+     - high
+     - The seed test's last stage registers the candidate's neighbouring column groups, so the table compares only
+       against entry fields. The row select and write data are judged on the routed C0 flow: +0.811 and +1.234 ns on
+       flow trial b1 (specification, section 13.5).
+     - sign-off setup by group in the C0 release record.
+   * - E3
+     - The proof condition, no read on the edge between read and sampling edge, holds vacuously for B0's capture one
+       edge after the read, so it could not fail on B0, and it said nothing of gaps or of the mouth's DOUT input on the
+       second beat.
+     - medium
+     - The proof states that no bank loads DOUT in the cycle after a read, none before its first read after a reset, and
+       none reads twice running; the mouth's second-beat input is masked by a steady select (specification, section
+       13.4).
+     - ``make line-buffer-read`` and ``line-buffer-read-fails`` (B0's second-beat capture and two other faults must
+       fail).
+   * - E4
+     - Moving the loop's end from the entry gates to write multiplexers adds a select tree of about 60 loads an entry,
+       the multiplexer and a flop's setup, for about 0.1 ns net, not the nanosecond that the plan implied.
+     - medium
+     - The multiplexers were dropped (a trial added 1,594 cells and 13,852 um2); the loop is shortened by its logic to
+       10 cells from its registers to the gate enable (specification, section 13.5).
+     - sign-off's seed-table loop group in the C0 release record.
+   * - E5
+     - If the valid and final flags sat behind a gate opened only by a candidate, a frame ended by a short row would
+       never retire its entries.
+     - low
+     - The flags stay on the ungated clock; the entry gates open on the write as in B0.
+     - the locked bench's ``framing`` run (short and long rows, start of frame inside a frame) on C0's RTL.
+   * - E6
+     - The plan did not say at which stage the seed test loads its settings after a split, so the old frame's last
+       centers could be tested with the new frame's settings.
+     - low
+     - No stage is added, and the settings load as in B0, as the frame-start slot leaves stage 2 (specification, section
+       13.5).
+     - the locked bench's ``settings`` and ``settings_edge`` runs (back-to-back frames with new THRESHOLD and FACTOR) on
+       C0's RTL.
+   * - E7
+     - Section 13.6 had the crossing's direction backwards, and the 12-cycle resume bound falls to 68.6 ns at 175 MHz; a
+       hand estimate of the handshake gave 11.0 to 12.8 clk cycles.
+     - low
+     - The sentence is corrected and the FIFO reset test measures the resume time against the bound at 5.714 ns
+       (specification, section 13.6).
+     - ``make fifo-reset`` at 5.714 ns: latest write-side resume 9.00 clk cycles, read side 10.70 rd_clk cycles
+       (tb/README.rst).
+   * - E8
+     - A reach derived from a quarter of 5.714 ns needs about 1.9 times B0's clusters, about 3.5% of the cells with
+       seven spares a cluster, against the target of 1% to 2%.
+     - low
+     - Reach 125 um from the same quarter period, and four cells a cluster (specification, section 13.8).
+     - the spare stage: 118 clusters, 472 spares, 1.56% on a C0 placement; the release's spare tables.
+   * - E9
+     - The power goals were not derived from the changes, and the clock network's headroom over B0 scaled (10.15 mW) is
+       about 200 ungated registers.
+     - low
+     - C0 adds no stage: the two-cycle read removes 256 capture flops and the loop and compare changes add 42
+       (specification, section 13.5).
+     - sign-off's ``power_mw`` and ``clock_power_mw`` goals on both floorplans in the C0 release.
+   * - E11
+     - Sections 4.1, 5, 8 and 12.8 give 140 MHz figures, and section 5 says that no other exception is planned, though
+       C0 adds a multicycle path.
+     - low
+     - Section 13.7 gives C0's internal port budgets at 5.714 ns and its one new exception; sections 1 to 12 stay B0's.
+     - sign-off's sdc and exceptions checks on ``pfe_c0`` and ``pfe_eco_c0`` (every exception matches and has a reason).
