@@ -37,6 +37,7 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 22     release 2.0, base   +1.011    0          +0.068    0         0          31866  420,780     14_release_2_0.rst
 23     release 2.0, ECO    +1.011    0          +0.068    0         0          31866  420,780     14_release_2_0.rst
 24     sign-off, timing    -0.375    .          +0.068    .         .          31866  420,780     15_b0_at_175.rst
+25     sign-off, timing    +0.695    0          +0.051    0         .          .      .           16_correlation_c0.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -54,4 +55,5 @@ a tap above the fanout limit. Run 19 is the first whole sign-off run of a B0 bas
 markers by shared tie nets. Run 20 is a later trial's timing, run 21 a trial ECO through sign-off's frozen check. Runs
 22 and 23 are release 2.0 from one clean-clone build. B0's cell counts include its 546 spares and 390 tie cells (560 and
 400 in runs 19 to 21). Run 24 times run 22's layout at C0's
-175 MHz with sign-off's timing checks alone; its TNS was not read.
+175 MHz with sign-off's timing checks alone; its TNS was not read. Run 25 is C0's RTL
+through the whole C0 flow, with sign-off's timing checks alone.
