@@ -240,13 +240,14 @@ signoff: signoff-base signoff-eco
 	$(MAKE) breakdown breakdown-eco breakdown-fails
 
 signoff-base: $(FINAL_GDS) check-targets check-targets-fails scan-shift-routed scan-shift-spare-fails xcheck xcheck-netlist \
+              xcheck-routed \
               equivalence-routed
 	@mkdir -p $(dir $(SIGNOFF_DIR))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 	$(call verdict,$(SIGNOFF_DIR).log,PASS OPEN)
 
 signoff-eco: $(ECO_FINAL_GDS) check-targets-eco check-targets-eco-fails eco-budget eco-budget-fails \
-             eco-equivalence scan-shift-eco
+             eco-equivalence scan-shift-eco xcheck-eco
 	@mkdir -p $(dir $(ECO_SIGNOFF_DIR))
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee $(ECO_SIGNOFF_DIR).log
 	$(call verdict,$(ECO_SIGNOFF_DIR).log,PASS OPEN)

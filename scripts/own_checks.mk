@@ -150,6 +150,22 @@ xcheck-netlist: $(SYNTH_DIR)/pfe.v scripts/xcheck.sv
 	cp $(SYNTH_DIR)/pfe.v $(XCHECK_DIR)_netlist/pfe.v
 	$(call expect_pass,XCHECK,$(call XCHECK_SIMULATION,$(XCHECK_DIR)_netlist/pfe.v,1),$(XCHECK_DIR)_netlist/seed_1.log)
 
+# The same check on the routed netlists of both floorplans, with the clock
+# trees, repair, tie and spare cells that the layout added.
+.PHONY: xcheck-routed xcheck-eco
+
+xcheck-routed: $(ROUTED_DB) scripts/xcheck.sv
+	rm -rf $(XCHECK_DIR)_routed
+	mkdir -p $(XCHECK_DIR)_routed
+	cp $(ROUTED_NETLIST) $(XCHECK_DIR)_routed/pfe.v
+	$(call expect_pass,XCHECK,$(call XCHECK_SIMULATION,$(XCHECK_DIR)_routed/pfe.v,1),$(XCHECK_DIR)_routed/seed_1.log)
+
+xcheck-eco: $(BUILD)/eco/final.odb scripts/xcheck.sv
+	rm -rf $(XCHECK_DIR)_eco
+	mkdir -p $(XCHECK_DIR)_eco
+	cp $(BUILD)/eco/final.v $(XCHECK_DIR)_eco/pfe.v
+	$(call expect_pass,XCHECK,$(call XCHECK_SIMULATION,$(XCHECK_DIR)_eco/pfe.v,1),$(XCHECK_DIR)_eco/seed_1.log)
+
 # ---------------------------------------------------------------------------
 # Top-level bench in the four-state simulator
 # ---------------------------------------------------------------------------
