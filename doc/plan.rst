@@ -712,7 +712,7 @@ slot, and the same frame budget of 280,000 cycles. ``clk`` runs at 5.714 ns and 
 period (171 ps on ``clk``) and hold uncertainty 50 ps. The port budgets stay those of the 140 MHz grade in nanoseconds,
 because the neighbours' output and input times do not shrink with the period, so the share of the cycle left inside the
 block shrinks: 2.34 ns behind the 3.2 ns pixel input budget in the base floorplan and 1.64 ns behind 3.9 ns in the ECO
-floorplan. B0 stays the 140 MHz part.
+floorplan. B0 stays the 140 MHz part. C0's RTL was frozen at commit f9dbae1, before the layout runs of its release.
 
 13.1 B0 at 5.714 ns
 -------------------
