@@ -52,7 +52,7 @@ puts "eco_route: [llength $clashes] nets named as instances"
 # Timing on the routed wires
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $kit_flow/rcx_patterns.rules -for_timing
+extract_routed eco_route
 puts [timing_line "eco_route: routed, extracted"]
 interface_slacks "eco_route: after"
 report_checks -from [get_ports pk_ready] -path_delay max -corner slow -format full_clock_expanded \

@@ -120,9 +120,10 @@ set derate_early        0.95
 set derate_late         1.05
 
 # Setup repair after the tree and at global routing works on every path
-# under 0.8 ns of slack: detailed routing took up to 0.13 ns from the
-# summers' partial sums, and B0 must keep A1's 0.709 ns at sign-off.
-set setup_repair_margin 0.8
+# under 0.15 ns of slack: the most that a later stage took from a repaired
+# path was 0.13 ns, in detailed routing of the summers' partial sums, and
+# the flow now reads sign-off's extraction.
+set setup_repair_margin 0.15
 set worst_path_count    5
 
 # ---------------------------------------------------------------------------
