@@ -917,3 +917,44 @@ inverters, which takes cells of two clusters. The register still has five inputs
 With this cluster the spare stage places 118 clusters, 472 spares (1.56% of the 30,193 placed cells at that stage)
 and 590 tie cells. Every logic cell lies within 125.0 um of a cluster's centre, and every spare within 33.2 um of it,
 inside the 40 um spread that the reach assumes.
+
+13.9 Clock trees, extraction and repair
+---------------------------------------
+
+The routed stages extract their wires with the open extractor on the stage's DEF, with the technology LEF's cut
+resistances, as sign-off does (runs/16_correlation_c0.rst). The flow's worst setup and hold slack then equal
+sign-off's on every layout compared, where the layout tool's own extraction read 4% more wire capacitance and left the
+flow 70 ps low on release 2.0's base. The double-width rule of the trunk and tap nets stays: without it a trial read
+38 ps less, because sign-off prices the wires by the rules' one width a layer and counts the closer neighbours.
+
+The tree cells and leaf clusters of section 12.4 stay at 5.714 ns. A leaf drives at most 8 clock pins, the kit's fanout
+limit. Clock slew costs little at this period: at the slow corner each picosecond of slew at an sg13g2_sdfrbpq_1 clock
+pin adds 0.44 ps of clock-to-output and takes 0.38 ps from its setup time, so a 30 ps sharper edge gains about 2 ps on a
+path, while larger cells would take the clock network over its goal. The skew is set by the gated trees, whose groups
+spread over 0.2 to 0.3 ns, by free sinks that arrive early (the SRAMs' clock pins among them), and by the 5% derate on
+about 1.2 ns of tree below the taps that two registers do not share. Four ways of balancing the gated trees were tried
+(runs/17_clock_trees_c0.rst): bounds on the builder's skew, pads in front of early gates, pads at early leaves, and
+gates copied by region. Each gained 8 to 54 ps at the worst paths once the tree was built and lost 30 to 160 ps after
+routing, with 100 to 380 more hold cells, and the copied gates cannot be proved equal to the RTL by the project's
+equivalence check. C0 keeps B0's tree method, and the skew target stays open (signoff/pending).
+
+Setup repair after the tree and at global routing works on every path under 0.15 ns of slack. B0 used 0.8 ns to keep
+A1's 0.709 ns at sign-off, a goal of B0 alone. The most that a later stage took from a repaired path was 0.13 ns, in
+detailed routing, in B0's trials and on C0; from the tree to global routing it was 0.07 ns. With the flow reading
+sign-off's extraction, 0.15 ns covers that. Hold repair keeps 10, 10 and 35 ps. The cells added by each stage on C0's
+RTL are given in the following table, counted from each stage's DEF without decap and fill.
+
+===========================  ==============  ================  =================
+Stage                        B0, release     C0, margin 0.8    C0, margin 0.15
+===========================  ==============  ================  =================
+placed, spares included      29,238          29,445            29,445
+clock tree                   +1,274          +1,200            +1,200
+repair after the tree        +680            +4,465            +243
+global route repair          +281            +273              +142
+route ECO stage (hold)       +104            +173              +211
+final cells                  31,577          35,556            31,241
+final area, um2              561,673         588,472           548,587
+setup / hold slack, ns       +0.941 / +0.074  +0.695 / +0.051   +0.277 / +0.061
+===========================  ==============  ================  =================
+
+A margin of 0.8 ns would buy 0.42 ns of slack that no target asks for with 4,315 cells and 39,900 um2 (7%).
