@@ -38,6 +38,7 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 23     release 2.0, ECO    +1.011    0          +0.068    0         0          31866  420,780     14_release_2_0.rst
 24     sign-off, timing    -0.375    .          +0.068    .         .          31866  420,780     15_b0_at_175.rst
 25     sign-off, timing    +0.695    0          +0.051    0         .          .      .           16_correlation_c0.rst
+26     sign-off, timing    +0.277    0          +0.061    0         .          31241  .           17_clock_trees_c0.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -56,4 +57,5 @@ markers by shared tie nets. Run 20 is a later trial's timing, run 21 a trial ECO
 22 and 23 are release 2.0 from one clean-clone build. B0's cell counts include its 546 spares and 390 tie cells (560 and
 400 in runs 19 to 21). Run 24 times run 22's layout at C0's
 175 MHz with sign-off's timing checks alone; its TNS was not read. Run 25 is C0's RTL
-through the whole C0 flow, with sign-off's timing checks alone.
+through the whole C0 flow, with sign-off's timing checks alone. Run 26 is the trial
+with the setup repair margin of 0.15 ns (trial m2 of runs/17_clock_trees_c0.rst).
