@@ -393,6 +393,14 @@ names for A0 and A1 are in that release's commit.
      - C0 adds no stage: the two-cycle read removes 256 capture flops and the loop and compare changes add 42
        (specification, section 13.5).
      - sign-off's ``power_mw`` and ``clock_power_mw`` goals on both floorplans in the C0 release.
+   * - E10
+     - The targets for clock skew (unintended skew off the critical paths) and standard-cell area (against B0's, each
+       added cell by its cause) have no number, so no check against them can fail.
+     - low
+     - Skew: the worst path's launch-to-capture clock difference and sign-off's skew are reported, and the target stays
+       open in signoff/pending after four balancing trials failed (specification, section 13.9). Area: no ceiling is
+       set, since the outline is fixed; the breakdown script names the cells that each stage adds against B0's.
+     - runs/17_clock_trees_c0.rst; ``make breakdown`` against B0's figures in the C0 release record.
    * - E11
      - Sections 4.1, 5, 8 and 12.8 give 140 MHz figures, and section 5 says that no other exception is planned, though
        C0 adds a multicycle path.
