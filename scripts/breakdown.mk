@@ -7,7 +7,7 @@ PDK_ROOT               ?= /opt/pdk
 FLOW_HOME              ?= /opt/orfs/flow
 KIT                    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# B0 by default. For another revision give its power table, sign-off
+# C0 by default. For another revision give its power table, sign-off
 # report and final layout, with BREAKDOWN_FINAL_ORIGIN=metal for a metal
 # change on the base layout and BREAKDOWN_EXTRA_STAGES for ECO stages.
 BREAKDOWN_INSTANCES    ?= $(BUILD)/signoff/pfe_c0/power/instances.tsv
@@ -21,8 +21,8 @@ BREAKDOWN_FINAL_ORIGIN ?= finish
 BREAKDOWN_DIR          ?= $(BUILD)/breakdown
 
 # Revision compared against, from its own breakdown run
-BREAKDOWN_BEFORE       ?= A1=$(BUILD)/breakdown_a1
-BREAKDOWN_AFTER        ?= B0=$(BREAKDOWN_DIR)
+BREAKDOWN_BEFORE       ?= B0=$(BUILD)/breakdown_b0
+BREAKDOWN_AFTER        ?= C0=$(BREAKDOWN_DIR)
 
 BREAKDOWN_BAD_DIR      := $(BUILD)/breakdown_fails
 BREAKDOWN_LEFS         := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
