@@ -58,4 +58,5 @@ markers by shared tie nets. Run 20 is a later trial's timing, run 21 a trial ECO
 400 in runs 19 to 21). Run 24 times run 22's layout at C0's
 175 MHz with sign-off's timing checks alone; its TNS was not read. Run 25 is C0's RTL
 through the whole C0 flow, with sign-off's timing checks alone. Run 26 is the trial
-with the setup repair margin of 0.15 ns (trial m2 of runs/17_clock_trees_c0.rst).
+with the setup repair margin of 0.15 ns (trial m2 of runs/17_clock_trees_c0.rst). The RTL trials of C0, judged at
+placement, are in 18_pipeline_c0.rst and have no row.
