@@ -55,7 +55,7 @@ With the stock settings the stages gave nothing back, since synthesis spends the
 they add 578 registers and two cycles of latency. The 0.92 aim reaches the specification's 4.4 ns placement budget
 only with the stages, at 49.3% utilization in B0's outline. Meanwhile B0's RTL with the two-cycle read, routed through
 the C0 flow, signed off at +0.794 ns with every group at +0.79 ns or more (runs/17_clock_trees_c0.rst, trial b1), and
-run 25 signed off C0's RTL at +0.695 ns. No stage was taken.
+sign-off's timing checks read +0.695 ns on C0's RTL in run 25. No stage was taken.
 
 3. Seed-table loop and compares
 ===============================
