@@ -41,6 +41,21 @@ pfe_b0,setup_slack_ns,1.01104
 pfe_b0,synth_cells,24199
 pfe_b0,timed_endpoints,21201
 pfe_b0,wire_length_um,2.20817e+06
+pfe_c0,bench_frame_cycles,262144
+pfe_c0,cell_area_um2,554544
+pfe_c0,core_area_um2,2.83091e+06
+pfe_c0,die_area_um2,2.91705e+06
+pfe_c0,excepted_endpoints,1490
+pfe_c0,exceptions,22
+pfe_c0,hold_slack_ns,0.061486
+pfe_c0,max_delays_ns,67.142
+pfe_c0,multicycles,3
+pfe_c0,period_ns,5.714
+pfe_c0,power_mw,62.7412
+pfe_c0,setup_slack_ns,0.276603
+pfe_c0,synth_cells,24422
+pfe_c0,timed_endpoints,20365
+pfe_c0,wire_length_um,2.24456e+06
 pfe_eco,bench_frame_cycles,262144
 pfe_eco,cell_area_um2,598353
 pfe_eco,core_area_um2,2.83091e+06
@@ -86,3 +101,19 @@ pfe_eco_b0,setup_slack_ns,1.01104
 pfe_eco_b0,synth_cells,24199
 pfe_eco_b0,timed_endpoints,21201
 pfe_eco_b0,wire_length_um,2.24922e+06
+pfe_eco_c0,bench_frame_cycles,262144
+pfe_eco_c0,cell_area_um2,554544
+pfe_eco_c0,core_area_um2,2.83091e+06
+pfe_eco_c0,die_area_um2,2.91705e+06
+pfe_eco_c0,eco_cells_changed_pct,0.208136
+pfe_eco_c0,excepted_endpoints,1490
+pfe_eco_c0,exceptions,22
+pfe_eco_c0,hold_slack_ns,0.061486
+pfe_eco_c0,max_delays_ns,67.142
+pfe_eco_c0,multicycles,3
+pfe_eco_c0,period_ns,5.714
+pfe_eco_c0,power_mw,62.7413
+pfe_eco_c0,setup_slack_ns,0.276603
+pfe_eco_c0,synth_cells,24422
+pfe_eco_c0,timed_endpoints,20365
+pfe_eco_c0,wire_length_um,2.2852e+06
