@@ -8,9 +8,11 @@ Poorwill-PFE integration notes
 
 The peak finder ``pfe`` is handed to chip integration as one hardened block in IHP SG13G2, 2,934.24 x 994.14 um, with
 its supplies on TopMetal1 and TopMetal2 left free. It comes in two floorplan revisions that share the netlist, the clock
-trees, the SRAM placement and every pin but those of the peak bus. Each floorplan comes in three silicon revisions. A0
-and A1 share the base layers and Metal4 to TopMetal1 (section 10), and B0 is a full-layer revision with the same ports,
-pins and outline (section 11). Production uses A1. Release 2.0 signed off B0 of both floorplans for new wafers. Ports,
+trees, the SRAM placement and every pin but those of the peak bus. Each floorplan comes in four silicon revisions. A0
+and A1 share the base layers and Metal4 to TopMetal1 (section 10). B0 is a full-layer revision with the same ports, pins
+and outline (section 11), and C0 is a full-layer revision that closes B0's function at 175 MHz in place of 140 MHz,
+again with the same ports, pins and outline (section 12). Production uses A1. Release 2.0 signed off B0 of both
+floorplans for new wafers. Release 3.0 built C0 of both as the 175 MHz speed grade, and sign-off passed on both. Ports,
 registers and transfer rules are given in the Poorwill-PFE interface document, and the function, floorplan and clocking
 in the Poorwill-PFE peak finder specification.
 
@@ -18,9 +20,11 @@ Figures of the base revision come from its sign-off run (runs/05_signoff.rst), t
 (runs/06_eco.rst), and both from ``make handoff`` on each run's layout and parasitics. The release build of 1.0
 (runs/07_release.rst) made the same layouts byte for byte and gave the same figures and view checks. The figures of
 silicon revision A1 (section 10) come from release 1.2 (runs/10_release_1_2.rst, runs 14 and 15), whose A0 layouts gave
-A0's figures again. The figures of sections 1 to 10 are those of A0 and A1, and section 11 gives where B0 differs. B0's
-figures come from the sign-off runs of release 2.0 (runs/14_release_2_0.rst, run 22 for the base floorplan and run 23
-for the ECO floorplan) and from ``make handoff`` on their layouts, all in the one build of that release.
+A0's figures again. The figures of sections 1 to 10 are those of A0 and A1, section 11 gives where B0 differs from A1,
+and section 12 where C0 differs from B0. B0's figures come from the sign-off runs of release 2.0
+(runs/14_release_2_0.rst, run 22 for the base floorplan and run 23 for the ECO floorplan) and from ``make handoff`` on
+their layouts, all in the one build of that release. C0's figures come in the same way from the build of release 3.0,
+with run 27 for the base floorplan and run 28 for the ECO floorplan.
 
 1. Revisions
 ============
@@ -44,6 +48,18 @@ Sign-off run                  runs/05_signoff.rst          runs/06_eco.rst
 The ECO revision moves the 66 peak bus pins and the 66 port buffers beside them, and adds, removes or resizes no cell
 (run 6). It adds no register, so the scan chains of section 5 hold for both revisions. Silicon revision A1 of either
 floorplan adds one register to chain 14 (section 10).
+
+Each floorplan is built in the silicon revisions of the following table. All four have the same ports, pins, pin order
+and outline, so each takes the same chip slot, and ``axi_clk`` runs at half of ``clk`` in every one of them.
+
+========  =======  ==========  ===========  ===================  ============================  =======
+Revision  Release  clk         ID           Made by              Sign-off runs, base and ECO   Section
+========  =======  ==========  ===========  ===================  ============================  =======
+A0        1.1      140 MHz     0x5046_4501  all layers           10 and 11                     1 to 9
+A1        1.2      140 MHz     0x5046_4502  metal change of A0   14 and 15                     10
+B0        2.0      140 MHz     0x5046_4510  all layers           22 and 23                     11
+C0        3.0      175 MHz     0x5046_4520  all layers           27 and 28                     12
+========  =======  ==========  ===========  ===================  ============================  =======
 
 1.1 Pin map
 -----------
@@ -221,8 +237,9 @@ chains, with their clock and scan pins tied low.
 ========
 
 ``make handoff`` builds the views of each revision from its signed-off database, in ``build/handoff/base`` and
-``build/handoff/eco``. In the current tree these are B0's views (section 11.2). In the commit of release 1.2 they are
-A0's, and A1's are built in ``build/handoff/a1`` and ``build/handoff/eco_a1``. None of them is kept in the repository.
+``build/handoff/eco``. In the current tree these are C0's views (section 12.2), and in the commit of release 2.0 they
+are B0's (section 11.2). In the commit of release 1.2 they are A0's, and A1's are built in ``build/handoff/a1`` and
+``build/handoff/eco_a1``. None of them is kept in the repository.
 They are given in the following table.
 
 ===========================  ==========================================================================================
@@ -421,7 +438,7 @@ scan chains keep their number, clocks and ports, with lengths of their own (sect
 and spare cells are its own as well (sections 11.6 and 11.7). The ECO floorplan is made by the same ECO script on B0's
 routed base (section 11.8).
 
-``make handoff`` in the current tree builds B0's views of both floorplans from their sign-off runs, in
+``make handoff`` in the commit of release 2.0 builds B0's views of both floorplans from their sign-off runs, in
 ``build/handoff/base`` and ``build/handoff/eco``, with the file names of section 6, so a chip library takes them in
 place of A1's. The integration SDC of each view holds B0's own arrivals. The models and the block's own timing take the
 platform's Liberty copies of the cells and of the line-buffer SRAM, which sign-off reads, and the kit's view of the FIFO
@@ -577,9 +594,10 @@ most at the AXI outputs at the slow corner, within the limit of 0.25 ns.
 11.10 Production and earlier revisions
 --------------------------------------
 
-Release 2.0 signed off B0 of both floorplans (runs 22 and 23), and new wafers should use it. The current tree builds B0
-alone. A0 and A1, with their views, are rebuilt from the commit of release 1.2, whose flow built and signed them off.
-It is best checked out in a clone of its own, so that its build folder holds nothing of B0:
+Release 2.0 signed off B0 of both floorplans (runs 22 and 23), and new wafers of the 140 MHz part should use it. The
+commit of release 2.0 builds B0 alone, and the current tree builds C0 alone (section 12.9). A0 and A1, with their
+views, are rebuilt from the commit of release 1.2, whose flow built and signed them off. It is best checked out in a
+clone of its own, so that its build folder holds nothing of a later revision:
 
 ::
 
@@ -601,3 +619,260 @@ A1, ECO floorplan   ``make signoff-pfe_eco_a1``     ``make handoff-eco_a1``     
 ==================  ==============================  ===========================  ==========================
 
 ``make signoff-a1`` runs A1's RTL and netlist checks and then both A1 floorplans.
+
+12. Silicon revision C0
+=======================
+
+Revision C0 (release 3.0) is the 175 MHz speed grade of the block, for detector modules read at 625 frames/s. It is a
+full-layer revision of both floorplans, built from its own RTL, and keeps B0's function, ports, pin map (section 12.3),
+pin order, outline, port sides and grid layers, so it takes the chip slot of A0, A1 and B0. ``clk`` runs at 5.714 ns
+and ``axi_clk`` at 11.428 ns (87.5 MHz), still divided from ``clk`` outside the block, and ``rd_clk`` stays at 100 MHz.
+The line-buffer SRAMs are read over two cycles and the seed-table loop is shortened in its logic, with no pipeline stage
+added (Poorwill-PFE peak finder specification, section 13). ID reads 0x5046_4520. Its low byte is above 0x02, so
+software that checks for the settings fix of A1 finds it in C0 too (interface document, section 3.1).
+
+12.1 Changes at the ports
+-------------------------
+
+The external delays of section 4 stay the same in nanoseconds in C0, because the neighbours' output and input times do
+not shrink with the period. The time left inside the block shrinks instead. The following table gives what an
+integrator sees change from B0 to C0, and every other rule of the interface document holds for both. An internal budget
+is the time left at the slow corner after the external delay and the setup uncertainty of 3% of the period
+(specification, sections 5, 8 and 13.7). The power figures of B0 come from runs 22 and 23, and those of C0 from runs 27
+and 28.
+
+==============================  ====================================  ============================================
+Item                            B0                                    C0
+==============================  ====================================  ============================================
+ID                              0x5046_4510                           0x5046_4520
+clk period                      7.143 ns (140 MHz)                    5.714 ns (175 MHz)
+axi_clk period                  14.286 ns (70 MHz)                    11.428 ns (87.5 MHz)
+rd_clk period                   10.0 ns                               10.0 ns
+rst_n minimum length            4 clk cycles, 28.6 ns                 4 clk cycles, 22.9 ns
+axi_rst_n minimum length        4 axi_clk cycles, 57.2 ns             4 axi_clk cycles, 45.7 ns
+rd_rst_n minimum length         4 rd_clk cycles, 40 ns                4 rd_clk cycles, 40 ns
+FIFO resume bound, core side    12 clk cycles, 85.7 ns                12 clk cycles, 68.6 ns
+Internal budget, pixel inputs   3.7 ns base, 3.0 ns ECO               2.34 ns base, 1.64 ns ECO
+Internal budget, pix_ready      4.4 ns                                3.04 ns
+Internal budget, peak bus       5.7 ns base, 4.2 ns ECO               5.7 ns base, 4.2 ns ECO
+Internal budget, AXI4-Lite      6.7 ns                                3.99 ns
+Latency of a record             B0's number of clk cycles             unchanged in clk cycles
+Workload power, typical corner  51.291 mW in each floorplan (goal     62.741 mW in each floorplan (goal 68.0 mW
+                                55.5 mW or less)                      or less)
+Clock network power             8.123 mW in each floorplan (goal      10.125 mW in each floorplan (goal 10.5 mW
+                                12.5 mW or less)                      or less)
+==============================  ====================================  ============================================
+
+C0 adds no pipeline stage, so the center pipeline takes a record through the same number of clk cycles as in B0. The
+latency itself was not measured in either revision. The readout side of the FIFO resume bound stays 12 rd_clk cycles
+(interface document, section 5.1). Each reset pin keeps the rules of section 3.3 at C0's periods.
+
+12.2 Layout and views
+---------------------
+
+C0's clock trees are built by B0's method, with B0's tree cells and leaf clusters, so its mean clock arrivals and the
+skew window between clk and axi_clk are its own (section 12.4). Its scan chains keep their number, clocks and ports,
+with lengths of their own (section 12.5). Its decap fill, static drop and spare cells differ from B0's as well
+(sections 12.6 and 12.7). The ECO floorplan is made by the same ECO script on C0's routed base (section 12.8).
+Sign-off passed on both floorplans (runs 27 and 28). The specification's target on unintended clock skew is not met
+in C0 and stands as a pending item (specification, section 13.9).
+
+``make handoff`` in the current tree builds C0's views of both floorplans from runs 27 and 28, in
+``build/handoff/base`` and ``build/handoff/eco``, with the file names of section 6. The views are written at 175 MHz.
+The timing models come from C0's functional constraints, and the integration SDC holds ``clk`` at 5.714 ns,
+``axi_clk`` at 11.428 ns and C0's arrivals. Both B0's and C0's views hold the cell ``pfe``, so a chip library takes
+C0's in place of B0's for a 175 MHz part and never holds both. The models and the block's timing take the same Liberty
+copies as B0's (section 11.2).
+
+12.3 Pin map
+------------
+
+C0's pins stand at B0's places, which are A1's. The floorplan places every pin at the centre that its pin table gives,
+as for B0 (section 11.3), and the ECO script moves the peak bus to the east edge as before. The flow's target check now
+compares the pins of each final layout with that table in centre, layer, edge, order and direction on every build, and
+fails on any difference. In the build of release 3.0 it read the following lines, the first from the base layout of
+run 27 and the other two from the ECO layout of run 28.
+
+::
+
+   pins: 240 signal pins against 240 rows of pin_places.csv in centre, layer, edge, order and direction, 0 differ
+   pins: 240 signal pins against 240 rows of pin_places_eco.csv in centre, layer, edge, order and direction, 0 differ
+   pins: peak pins from 21.42 to 48.72 um up the east edge, below 297.68 um (u_line_buffer.g_bank[7].u_sram.u_macro less its halo)
+
+On the damaged layouts of the check's fault cases in the same build, it read 102 differing pins in the base floorplan
+and 67 in the ECO floorplan, and failed. The pin tables (``pfe_pins.csv``) that ``make handoff`` wrote for C0 are
+identical to B0's from the build of release 2.0 in each floorplan, and the pin and supply shapes of C0's abstracts
+(``pfe.lef``) agree with B0's, with only the pins' antenna figures C0's own. That comparison of the two builds' files
+was made once and is not part of the flow. The pin map of section 1.1 therefore holds for C0.
+
+12.4 Clocks
+-----------
+
+The mean clock arrivals of C0, measured as section 3.2 describes by ``make handoff`` on runs 27 (base) and 28 (ECO),
+are given in the following table in ns. The clk and axi_clk figures are the same in both floorplans, and rd_clk moved
+by 0.4 ps at most in the ECO floorplan.
+
+============  ==============================  ==============================  ==============================
+Clock         Slow, mean (early, late)        Typical, mean (early, late)     Fast, mean (early, late)
+============  ==============================  ==============================  ==============================
+clk           1.7156 (1.6298, 1.8014)         1.1191 (1.0631, 1.1750)         0.7737 (0.7350, 0.8124)
+axi_clk       1.7921 (1.7025, 1.8817)         1.1222 (1.0660, 1.1783)         0.7596 (0.7216, 0.7976)
+rd_clk, base  1.4967 (1.4219, 1.5716)         0.9737 (0.9250, 1.0224)         0.6771 (0.6432, 0.7110)
+rd_clk, ECO   1.4963 (1.4215, 1.5711)         0.9734 (0.9248, 1.0221)         0.6770 (0.6431, 0.7108)
+============  ==============================  ==============================  ==============================
+
+The clk figures agree within 0.1 ps with the arrival of the register that sign-off took as reference, the axi_clk
+figures within 3.4 ps and the rd_clk figures within 2.4 ps, inside the 4 ps of section 3.2.
+
+In the same check the hold slack between clk and axi_clk at the fast corner was 0.156 ns (clk to axi_clk) and 0.280 ns
+(axi_clk to clk) in both floorplans, against 0.489 and 0.846 ns at the slow corner. In C0, axi_clk may therefore arrive
+at most 0.156 ns after clk and at most 0.280 ns before it, in place of the windows of sections 3.1 and 11.4. The setup
+slack between the two domains at the slow corner, 3.102 ns (clk to axi_clk) and 2.788 ns (axi_clk to clk), does not
+narrow that window.
+
+12.5 Scan chains
+----------------
+
+C0's chains, as the flow wrote them for the layout of run 27, are given in the following table. The ECO adds no
+register, so they hold for both floorplans. The 114 spare registers (section 12.7) are scan flops outside the chains,
+as in section 5.
+
+===========  =========  ==============================  ==============================
+Chains       Clock      Registers a chain, B0           Registers a chain, C0
+===========  =========  ==============================  ==============================
+0 to 13      clk        311 to 313, 4,364 in all        294 to 299, 4,150 in all
+14           axi_clk    166                             166
+15           rd_clk     251                             251
+===========  =========  ==============================  ==============================
+
+The clk chains hold 214 registers fewer than B0's. The line buffer has 256 fewer, because the two-cycle read needs half
+the capture flops (specification, section 13.4), and the seed test and seed table have 42 more for the shortened loop
+(register lists of both builds' synthesis). The scan shift simulation of the build of release 3.0 shifted
+through all sixteen chains of both routed netlists, 4,567 registers, with no mismatch at ``scan_out``.
+
+12.6 Supplies and decap
+-----------------------
+
+C0 keeps the supply pins of section 2, and the check of the views found 64 VDD and 74 VSS shapes on TopMetal1 in the
+abstract of both floorplans. Its static drop, taken by sign-off with ideal supplies on those shapes as section 2
+describes, is given in the following table. Both floorplans gave the same figures (runs 27 and 28).
+
+==========  ============================  ============================
+Rail        B0 (runs 22 and 23)           C0 (runs 27 and 28)
+==========  ============================  ============================
+VDD         0.061% (0.727 mV)             0.070% (0.834 mV)
+VSS         0.032% (0.384 mV)             0.037% (0.441 mV)
+==========  ============================  ============================
+
+The decap and fill cells of C0, counted in the final layouts of runs 27 and 28, are given in the following table.
+
+==============================  ============================  ============================
+Cell                            Base floorplan                ECO floorplan
+==============================  ============================  ============================
+sg13g2_decap_8                  80,442                        80,453
+sg13g2_decap_4                  7,222                         7,211
+sg13g2_fill_2                   8,158                         8,145
+sg13g2_fill_1                   9,504                         9,497
+==============================  ============================  ============================
+
+The build of release 3.0 did not measure the capacitance of the decap cells or of the idle cells, so the capacitance
+and droop of section 2.1 are A1's and were not worked out again for C0. C0's base floorplan holds 3,609 more
+sg13g2_decap_8 and 232 fewer sg13g2_decap_4 than A1's (740 more and 25 fewer than B0's). At its workload power of
+62.741 mW (run 27) and 175 MHz a clk cycle draws 0.299 nC, against 0.367 nC in A1 and 0.305 nC in B0. By that
+reasoning alone, the droop of section 2.1 should bound C0's as well. The decap, fill and diode cells leak 66.5 uW at the
+typical corner (run 27).
+
+12.7 Spare cells
+----------------
+
+A C0 cluster holds four spare cells, one each of sg13g2_sdfrbpq_1, sg13g2_inv_2, sg13g2_o21ai_1 and sg13g2_a22oi_1. At
+5.714 ns the reach falls to 125 um, and B0's seven-cell cluster at that reach would take more than 2% of the placed
+cells (specification, section 13.8). A NAND2 is made from an OAI21 or AOI22 with one input left on its tie, and a NOR2
+from an OAI21 whose B1 is driven high by the cluster's inverter. An XNOR2 takes an AOI22 and two inverters, which means
+cells of two clusters. The register still has five inputs, so each cluster keeps five tie cells. The following table
+gives the counts, from the flow's spare stage and the spare tables that ``make handoff`` wrote for runs 27 and 28. Both
+floorplans hold the same spares at the same places.
+
+==============================  ==============================  ==============================
+Figure                          B0                              C0
+==============================  ==============================  ==============================
+Cells of a cluster              7                               4
+Clusters                        78                              114
+Spare cells                     546 (468 gates, 78 registers)   456 (342 gates, 114 registers)
+Tie cells of the spares         390                             570
+Reach, logic cell to a cluster  174.7 um                        124.9 um
+Spare to its cluster's centre   34.1 um at most                 37.1 um at most
+Spares used                     none                            none
+==============================  ==============================  ==============================
+
+The 456 spares are 1.53% of the 29,899 standard cells placed when the spares were added, and 1.44% of the 31,710 of the
+final layout. The clusters were placed clear of the clock trunk's strip (y from 172.20 to 232.20 um). A late change that
+routes a path through a spare needs 1.43 ns of setup slack at the slow corner on that path, or a spare nearer than the
+reach. ``make handoff`` found every spare fixed and every spare input on its cluster's tie net in both floorplans, and
+the spare table's fault case failed on its damaged layout with 4 faults. A metal change on C0 starts from C0's layout
+and spare table.
+
+12.8 ECO floorplan
+------------------
+
+The ECO script ran on the routed base of run 27 with C0's clock tree frozen, and sign-off passed on its result in
+run 28.
+Sign-off's check of the frozen database found no change to the ports, outline, logic or clock tree, and none to the
+placement, pins and pin order beyond the 66 of the peak bus that its list of exceptions allows. It counted 66 cells
+moved, none added, removed or resized, and 134 nets routed again. The following table gives the ECO's changes to the
+placed standard cells, without fill, decap and tap cells, from the ECO's budget report.
+
+==============================  ============================  ============================
+Figure                          B0                            C0
+==============================  ============================  ============================
+Placed standard cells           31,866 in base and ECO        31,710 in base and ECO
+Moved (peak bus port buffers)   66                            66
+Added, removed or resized       0                             0
+Added and moved                 0.21% (limit 3%, 955 cells)   0.21% (limit 3%, 951 cells)
+Clock-tree cells                1,313, none changed           1,243, none changed
+Fill and decap cells            132 added, 155 removed        424 added, 444 removed
+==============================  ============================  ============================
+
+The 66 peak bus pins lie on the east edge from 21.42 to 48.72 um, below the halo of the east line-buffer column at
+297.68 um, as in B0 (section 1.1). Every other pin, the SRAMs and the clock tree are those of the base.
+
+12.9 Production and earlier revisions
+-------------------------------------
+
+The part follows the module's frame rate. A module read at 500 frames/s takes a 140 MHz part, B0 for new wafers and A1
+where A0's masks are reused. A module read at 625 frames/s takes C0, since B0 fails setup at 5.714 ns (run 24, -0.375 ns
+at the slow corner). C0's functional mode was timed and passed sign-off at 175 MHz alone, and its views hold that
+clock. No run timed C0 at 140 MHz. Software tells the revisions apart by ID, which reads 0x5046_4501 in A0,
+0x5046_4502 in A1, 0x5046_4510 in B0 and 0x5046_4520 in C0.
+
+The current tree builds C0 alone. B0 and its views are rebuilt from the commit of release 2.0 (tag release-2.0), whose
+flow built and signed them off. It is best checked out in a clone of its own, so that its build folder holds nothing
+of C0:
+
+::
+
+   git checkout 12c91f4
+   make signoff
+
+There, ``make signoff`` builds B0 of both floorplans, runs their two whole sign-off runs and builds the views of both
+in ``build/handoff/base`` and ``build/handoff/eco``. A0 and A1 are rebuilt from the commit of release 1.2 as section
+11.10 describes.
+
+12.10 Check of the views
+------------------------
+
+``make handoff`` checked C0's views of both floorplans as section 7 describes and found no fault. In the same build
+``make handoff-check-fails`` ran the check on the damaged copy of the base views, which failed with 37 faults that name
+each damage of section 7. The following table gives the range of the differences, model minus reference.
+
+==========  ================================  ================================
+Corner      Base floorplan (run 27), ns       ECO floorplan (run 28), ns
+==========  ================================  ================================
+slow        -0.182 to +0.004                  -0.182 to +0.004
+typical     -0.116 to +0.003                  -0.116 to +0.003
+fast        -0.080 to +0.004                  -0.080 to +0.004
+==========  ================================  ================================
+
+The inputs agreed within 0.004 ns at every corner of both floorplans. The outputs read worse by 0.064 to 0.182 ns, the
+most at the AXI outputs at the slow corner, within the limit of 0.25 ns. The items of section 9 were not checked for C0
+either.

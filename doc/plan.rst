@@ -916,7 +916,9 @@ inverters, which takes cells of two clusters. The register still has five inputs
 
 With this cluster the spare stage places 118 clusters, 472 spares (1.56% of the 30,193 placed cells at that stage)
 and 590 tie cells. Every logic cell lies within 125.0 um of a cluster's centre, and every spare within 33.2 um of it,
-inside the 40 um spread that the reach assumes.
+inside the 40 um spread that the reach assumes. On C0's release layout (run 27) the spare stage placed 114 clusters, 456 spares
+(1.53% of the 29,899 cells placed at that stage) and 570 tie cells, with every logic cell within 124.9 um of a
+cluster's centre and every spare within 37.1 um of it.
 
 13.9 Clock trees, extraction and repair
 ---------------------------------------
