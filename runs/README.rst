@@ -37,8 +37,10 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 22     release 2.0, base   +1.011    0          +0.068    0         0          31866  420,780     14_release_2_0.rst
 23     release 2.0, ECO    +1.011    0          +0.068    0         0          31866  420,780     14_release_2_0.rst
 24     sign-off, timing    -0.375    .          +0.068    .         .          31866  420,780     15_b0_at_175.rst
-25     sign-off, timing    +0.695    0          +0.051    0         .          .      .           16_correlation_c0.rst
-26     sign-off, timing    +0.277    0          +0.061    0         .          31241  .           17_clock_trees_c0.rst
+25     sign-off, timing    +0.695    0          +0.051    0         .          .      415,978     16_correlation_c0.rst
+26     sign-off, timing    +0.277    0          +0.061    0         .          .      415,978     17_clock_trees_c0.rst
+27     release 3.0, base   +0.277    0          +0.061    0         0          31710  415,978     19_release_3_0.rst
+28     release 3.0, ECO    +0.277    0          +0.061    0         0          31710  415,978     19_release_3_0.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -59,4 +61,5 @@ markers by shared tie nets. Run 20 is a later trial's timing, run 21 a trial ECO
 175 MHz with sign-off's timing checks alone; its TNS was not read. Run 25 is C0's RTL
 through the whole C0 flow, with sign-off's timing checks alone. Run 26 is the trial
 with the setup repair margin of 0.15 ns (trial m2 of runs/17_clock_trees_c0.rst). The RTL trials of C0, judged at
-placement, are in 18_pipeline_c0.rst and have no row.
+placement, are in 18_pipeline_c0.rst and have no row. Runs 27 and 28 are
+release 3.0 from one clean-clone build; their cell counts include C0's 456 spares and 570 tie cells.
