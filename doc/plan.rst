@@ -946,17 +946,17 @@ detailed routing, in B0's trials and on C0; from the tree to global routing it w
 sign-off's extraction, 0.15 ns covers that. Hold repair keeps 10, 10 and 35 ps. The cells added by each stage on C0's
 RTL are given in the following table, counted from each stage's DEF without decap and fill.
 
-===========================  ==============  ================  =================
-Stage                        B0, release     C0, margin 0.8    C0, margin 0.15
-===========================  ==============  ================  =================
-placed, spares included      29,238          29,445            29,445
-clock tree                   +1,274          +1,200            +1,200
-repair after the tree        +680            +4,465            +243
-global route repair          +281            +273              +142
-route ECO stage (hold)       +104            +173              +211
-final cells                  31,577          35,556            31,241
-final area, um2              561,673         588,472           548,587
-setup / hold slack, ns       +0.941 / +0.074  +0.695 / +0.051   +0.277 / +0.061
-===========================  ==============  ================  =================
+===========================  ================  ================  =================
+Stage                        B0, release       C0, margin 0.8    C0, margin 0.15
+===========================  ================  ================  =================
+placed, spares included      29,238            29,445            29,445
+clock tree                   +1,274            +1,200            +1,200
+repair after the tree        +680              +4,465            +243
+global route repair          +281              +273              +142
+route ECO stage (hold)       +104              +173              +211
+final cells                  31,577            35,556            31,241
+final area, um2              561,673           588,472           548,587
+setup / hold slack, ns       +0.941 / +0.074   +0.695 / +0.051   +0.277 / +0.061
+===========================  ================  ================  =================
 
 A margin of 0.8 ns would buy 0.42 ns of slack that no target asks for with 4,315 cells and 39,900 um2 (7%).

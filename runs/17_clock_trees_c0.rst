@@ -27,16 +27,16 @@ much of it the 5% derates on about 1.2 ns of tree below the taps that two regist
 The trees were compared on one placed database after the tree stage, before repair, which the following table gives
 (setup with the placement estimate, trial folders of the first C0 clone).
 
-=================================================  =========  ===============  ================  ========  ==========
+=================================================  =========  ===============  =================  ========  ==========
 Tree                                               Setup ns   Paths under 0.4  Mean of worst 200  Hold TNS  Tree cells
-=================================================  =========  ===============  ================  ========  ==========
-current                                            -0.424     80               0.379             -14.3     1157
-builder skew bound 0.08 ns                         -0.286     68               0.414             -35.8     1310
-builder skew bound 0.225 ns                        -0.225     69               0.433             -22.6     1159
-pads on early outlier leaves                       -0.424     75               0.387             -24.3     1180
-pads on gates and outliers to the median           -0.303     67               0.409             -28.2     1221
-gates copied by region                             -0.220     82               0.419             -28.2     1163
-=================================================  =========  ===============  ================  ========  ==========
+=================================================  =========  ===============  =================  ========  ==========
+current                                            -0.424     80               0.379              -14.3     1157
+builder skew bound 0.08 ns                         -0.286     68               0.414              -35.8     1310
+builder skew bound 0.225 ns                        -0.225     69               0.433              -22.6     1159
+pads on early outlier leaves                       -0.424     75               0.387              -24.3     1180
+pads on gates and outliers to the median           -0.303     67               0.409              -28.2     1221
+gates copied by region                             -0.220     82               0.419              -28.2     1163
+=================================================  =========  ===============  =================  ========  ==========
 
 Each variant helps the critical end and costs hold, mostly at the SRAM input pins. Routed through the flow, the skew
 bound and padding variants (b5 to b8) read +0.381, +0.245, +0.261 and +0.366 ns against +0.411 ns for the current tree
@@ -63,18 +63,18 @@ almost nothing while larger cells cost clock power.
 The following table gives the cells that each stage added on C0's RTL with the two setup margins, counted from each
 stage's DEF without decap and fill, against release 2.0.
 
-===========================  ==============  ================  =================
-Stage                        B0, release     C0, margin 0.8    C0, margin 0.15
-===========================  ==============  ================  =================
-placed, spares included      29,238          29,445            29,445
-clock tree                   +1,274          +1,200            +1,200
-repair after the tree        +680            +4,465            +243
-global route repair          +281            +273              +142
-route ECO stage (hold)       +104            +173              +211
-final cells                  31,577          35,556            31,241
-final area, um2              561,673         588,472           548,587
-setup / hold slack, ns       +0.941 / +0.074  +0.695 / +0.051   +0.277 / +0.061
-===========================  ==============  ================  =================
+===========================  ================  ================  =================
+Stage                        B0, release       C0, margin 0.8    C0, margin 0.15
+===========================  ================  ================  =================
+placed, spares included      29,238            29,445            29,445
+clock tree                   +1,274            +1,200            +1,200
+repair after the tree        +680              +4,465            +243
+global route repair          +281              +273              +142
+route ECO stage (hold)       +104              +173              +211
+final cells                  31,577            35,556            31,241
+final area, um2              561,673           588,472           548,587
+setup / hold slack, ns       +0.941 / +0.074   +0.695 / +0.051   +0.277 / +0.061
+===========================  ================  ================  =================
 
 The 0.8 ns column is run 25, and the 0.15 ns column trial m2, whose flow and sign-off figures agree to the picosecond on
 both floorplans (+0.277 and +0.061 ns on the ECO floorplan too). On m2 the clk tree has 1.485 to 1.942 ns of insertion
