@@ -656,15 +656,17 @@ Internal budget, pixel inputs   3.7 ns base, 3.0 ns ECO               2.34 ns ba
 Internal budget, pix_ready      4.4 ns                                3.04 ns
 Internal budget, peak bus       5.7 ns base, 4.2 ns ECO               5.7 ns base, 4.2 ns ECO
 Internal budget, AXI4-Lite      6.7 ns                                3.99 ns
-Latency of a record             B0's number of clk cycles             unchanged in clk cycles
+Latency of a record             4,624 clk cycles to the count         4,624 clk cycles to the count
 Workload power, typical corner  51.291 mW in each floorplan (goal     62.741 mW in each floorplan (goal 68.0 mW
                                 55.5 mW or less)                      or less)
 Clock network power             8.123 mW in each floorplan (goal      10.125 mW in each floorplan (goal 10.5 mW
                                 12.5 mW or less)                      or less)
 ==============================  ====================================  ============================================
 
-C0 adds no pipeline stage, so the center pipeline takes a record through the same number of clk cycles as in B0. The
-latency itself was not measured in either revision. The readout side of the FIFO resume bound stays 12 rd_clk cycles
+C0 adds no pipeline stage, so the center pipeline takes a record through the same number of clk cycles as in B0. In
+the bench's ``reset_all`` run the first record of the swept frame is counted 4,624 clk cycles after the frame's first
+beat in both revisions, and offered on ``pk_valid`` 4,631 cycles after it in B0 and 4,633 in C0, whose readout crossing
+sees the other clock ratio (tb/README.rst, section 4.3). The readout side of the FIFO resume bound stays 12 rd_clk cycles
 (interface document, section 5.1). Each reset pin keeps the rules of section 3.3 at C0's periods.
 
 12.2 Layout and views
