@@ -19,12 +19,29 @@ DEFAULT_RTL = ROOT / "rtl" / "pfe.sv"
 DEFAULT_OUT = ROOT / "tests" / "cases"
 
 DEFAULT_SETTINGS = (pfe.THRESHOLD_RESET, pfe.FACTOR_RESET)
+
+# frame size of the cases, set by use_geometry
+geometry = pfe.GEOMETRY_C0
 RETIRE_MARGIN = 16
 FIFO_RECORDS = 260
 
 
 class CaseError(Exception):
     pass
+
+
+def use_geometry(new):
+    global geometry
+    geometry = new
+
+
+def peak_columns():
+    # columns that the scene file can give a peak
+    return min(geometry.columns, sc.PEAK_COLUMN_LIMIT)
+
+
+def wide_frame():
+    return geometry.columns > sc.PEAK_COLUMN_LIMIT
 
 
 def require(condition, message):
@@ -40,8 +57,9 @@ class Builder:
     def __init__(self, seed, base, noise_mask, mask_level=0):
         self.scene = sc.Scene(seed, [], base, noise_mask, mask_level, [])
 
-    def frame(self, threshold=pfe.THRESHOLD_RESET, factor=pfe.FACTOR_RESET, rows=pfe.ROWS, error=sc.END_NORMAL,
+    def frame(self, threshold=pfe.THRESHOLD_RESET, factor=pfe.FACTOR_RESET, rows=None, error=sc.END_NORMAL,
               gap=16):
+        rows = geometry.rows if rows is None else rows
         self.scene.frames.append(sc.FrameSpec(threshold, factor, rows, error, gap))
         return len(self.scene.frames) - 1
 
@@ -52,8 +70,8 @@ class Builder:
 
 def last_center_row(spec):
     # last center row whose row-end marker is sent
-    complete = pfe.ROWS if spec.error == sc.END_NORMAL else spec.rows
-    return min(complete - 1 - pfe.MARGIN, pfe.ROWS - 1 - pfe.MARGIN)
+    complete = geometry.rows if spec.error == sc.END_NORMAL else spec.rows
+    return min(complete - 1 - pfe.MARGIN, geometry.rows - 1 - pfe.MARGIN)
 
 
 def fill_band(builder, frame, top, count, avoid, last_row_limit, amplitude=1500):
@@ -79,13 +97,13 @@ def fill_band(builder, frame, top, count, avoid, last_row_limit, amplitude=1500)
 
 def spread_peaks(builder, frame, rng, count, first_row, last_row, low=400, high=4000):
     for _ in range(count):
-        builder.peak(frame, rng.randint(first_row, last_row), rng.randint(pfe.MARGIN, pfe.COLUMNS - 1 - pfe.MARGIN),
+        builder.peak(frame, rng.randint(first_row, last_row), rng.randint(pfe.MARGIN, peak_columns() - 1 - pfe.MARGIN),
                      rng.randint(low, high))
 
 
 def cluster_rows(builder, frame, rng, rows, per_row, low=600, high=3000):
     # bursts of records: one crowded row in every band of four
-    spacing = (pfe.CENTER_COLUMNS - 16) // per_row
+    spacing = (peak_columns() - 2 * pfe.MARGIN - 16) // per_row
     for row in rows:
         start = pfe.MARGIN + 8 + rng.randint(0, spacing - 16)
         for index in range(per_row):
@@ -97,8 +115,8 @@ def cluster_rows(builder, frame, rng, rows, per_row, low=600, high=3000):
 # ---------------------------------------------------------------------------
 
 def seed_under(scene, frame, row, column, threshold, factor):
-    pixels = sc.frame_pixels(scene, frame, row + pfe.MARGIN + 1)
-    formed = np.ones((pfe.CENTER_ROWS, pfe.CENTER_COLUMNS), dtype=bool)
+    pixels = sc.frame_pixels(scene, frame, row + pfe.MARGIN + 1, geometry)
+    formed = np.ones((geometry.center_rows, geometry.center_columns), dtype=bool)
     return any(s.row == row and s.column == column for s in pfe.find_seeds(pixels, threshold, factor, formed))
 
 
@@ -133,8 +151,8 @@ def positions(expectation, frame):
 
 def census(scene, frame, threshold, factor):
     """Seeds, and centers that pass every condition but significance."""
-    pixels = sc.frame_pixels(scene, frame)
-    formed = np.ones((pfe.CENTER_ROWS, pfe.CENTER_COLUMNS), dtype=bool)
+    pixels = sc.frame_pixels(scene, frame, geometry=geometry)
+    formed = np.ones((geometry.center_rows, geometry.center_columns), dtype=bool)
     seeds = pfe.find_seeds(pixels, threshold, factor, formed)
     loose = pfe.find_seeds(pixels, threshold, factor, formed, significance=False)
     return pixels, seeds, len(loose) - len(seeds)
@@ -153,27 +171,55 @@ def common_checks(expectation, entries):
 class Crowding:
     """Keeps the peaks of any four consecutive rows under a limit."""
 
-    def __init__(self, limit):
+    def __init__(self, limit, rows=pfe.ROWS):
         self.limit = limit
-        self.count = [0] * pfe.ROWS
+        self.rows = rows
+        self.count = [0] * rows
 
     def take(self, rows):
+        if self.limit is None:
+            return True
         trial = self.count[:]
         for row in rows:
             trial[row] += 1
         for row in rows:
-            for top in range(max(0, row - 3), min(row, pfe.ROWS - 4) + 1):
+            for top in range(max(0, row - 3), min(row, self.rows - 4) + 1):
                 if sum(trial[top:top + 4]) > self.limit:
                     return False
         self.count = trial
         return True
 
 
-def build_workload(entries):
-    rng = random.Random(0x5701)
-    builder = Builder(seed=0x0000A5E1, base=40, noise_mask=0x1F, mask_level=2)
-    frame = builder.frame(gap=32)
-    crowding = Crowding(max(6, entries // 2))
+# first draw of the case whose frame meets check_workload, by frame width
+WORKLOAD_CASE_DRAW = {False: 0, True: 3}
+
+# peak mix of C0's workload frame
+WORKLOAD_SINGLES = 260
+WORKLOAD_PAIRS = 40
+WORKLOAD_RINGS = 16
+WORKLOAD_SATURATED = [(0, 0)] * 5 + [(0, 1)] * 3 + [(1, 0)] * 2
+
+
+def build_workload(entries, frame_geometry=None, draw=None, crowded=False, columns=None):
+    """One full frame with C0's peaks per pixel over the columns that may hold peaks.
+
+    Any four consecutive rows hold at most max(6, entries // 2) peaks unless crowded is set. Draw 0
+    with the scene file's column limit is the workload case.
+    """
+    frame_geometry = geometry if frame_geometry is None else frame_geometry
+    rows = frame_geometry.rows
+    columns = min(frame_geometry.columns, sc.PEAK_COLUMN_LIMIT) if columns is None else columns
+    scale = rows * columns / (pfe.ROWS * pfe.COLUMNS)
+
+    def scaled(count):
+        return int(count * scale + 0.5)
+
+    draw = WORKLOAD_CASE_DRAW[wide_frame()] if draw is None else draw
+    rng = random.Random(0x5701 + draw)
+    builder = Builder(seed=0x0000A5E1 + draw, base=40, noise_mask=0x1F, mask_level=2)
+    builder.frame(rows=rows, gap=32)
+    frame = 0
+    crowding = Crowding(None if crowded else max(6, entries // 2), rows)
     attempts = [0]
 
     def place(group):
@@ -187,7 +233,7 @@ def build_workload(entries):
 
     # single peaks, some too faint or off the centers
     placed = 0
-    while placed < 260:
+    while placed < scaled(WORKLOAD_SINGLES):
         pick = rng.random()
         if pick < 0.60:
             amplitude = rng.randint(300, 4000)
@@ -197,31 +243,34 @@ def build_workload(entries):
             amplitude = rng.randint(4000, 20000)
         else:
             amplitude = rng.randint(20000, 0xFFFF)
-        placed += place([(rng.randint(0, pfe.ROWS - 1), rng.randint(0, pfe.COLUMNS - 1), amplitude)])
+        placed += place([(rng.randint(0, rows - 1), rng.randint(0, columns - 1), amplitude)])
 
     # close pairs that conflict
     offsets = [(0, 2), (0, 3), (1, 1), (1, 2), (1, -2), (2, 0), (2, 1), (2, 2), (3, 0), (1, 3), (2, -2)]
     placed = 0
-    while placed < 40:
-        row = rng.randint(pfe.MARGIN, pfe.ROWS - 1 - 2 * pfe.MARGIN)
-        column = rng.randint(pfe.MARGIN, pfe.COLUMNS - 1 - 2 * pfe.MARGIN)
+    while placed < scaled(WORKLOAD_PAIRS):
+        row = rng.randint(pfe.MARGIN, rows - 1 - 2 * pfe.MARGIN)
+        column = rng.randint(pfe.MARGIN, columns - 1 - 2 * pfe.MARGIN)
         dr, dc = rng.choice(offsets)
         placed += place([(row, column, rng.randint(500, 5000)), (row + dr, column + dc, rng.randint(500, 5000))])
 
     # local maxima in a bright ring, mostly not significant
     placed = 0
-    while placed < 16:
-        row = rng.randint(2 * pfe.MARGIN, pfe.ROWS - 1 - 2 * pfe.MARGIN)
-        column = rng.randint(2 * pfe.MARGIN, pfe.COLUMNS - 1 - 2 * pfe.MARGIN)
+    while placed < scaled(WORKLOAD_RINGS):
+        row = rng.randint(2 * pfe.MARGIN, rows - 1 - 2 * pfe.MARGIN)
+        column = rng.randint(2 * pfe.MARGIN, columns - 1 - 2 * pfe.MARGIN)
         group = [(row, column, rng.randint(250, 900))]
         group += [(row + dr, column + dc, rng.randint(800, 3000)) for dr, dc in ((-4, 0), (0, -4), (0, 4), (4, 0))]
         placed += place(group)
 
     # saturated centers, alone and in equal pairs
-    for dr, dc in [(0, 0)] * 5 + [(0, 1)] * 3 + [(1, 0)] * 2:
+    saturated = []
+    for offset in dict.fromkeys(WORKLOAD_SATURATED):
+        saturated += [offset] * scaled(WORKLOAD_SATURATED.count(offset))
+    for dr, dc in saturated:
         while True:
-            row = rng.randint(pfe.MARGIN, pfe.ROWS - 2 - pfe.MARGIN)
-            column = rng.randint(pfe.MARGIN, pfe.COLUMNS - 2 - pfe.MARGIN)
+            row = rng.randint(pfe.MARGIN, rows - 2 - pfe.MARGIN)
+            column = rng.randint(pfe.MARGIN, columns - 2 - pfe.MARGIN)
             group = [(row, column, 0xFFFF)] + ([(row + dr, column + dc, 0xFFFF)] if (dr, dc) != (0, 0) else [])
             if place(group):
                 break
@@ -231,7 +280,8 @@ def build_workload(entries):
 def check_workload(scene, expectation, entries):
     facts = common_checks(expectation, entries)
     require(len(scene.frames) == 1 and scene.frames[0].error == sc.END_NORMAL, "one normal frame")
-    require(len(expectation.records) >= 150, f"only {len(expectation.records)} records")
+    least = 150 * geometry.rows * peak_columns() // (pfe.ROWS * pfe.COLUMNS)
+    require(len(expectation.records) >= least, f"only {len(expectation.records)} records")
     require(expectation.overflow_count == 0 and expectation.frame_error_count == 0, "counters not clean")
     actions = [d.action for d in decisions_of(expectation)]
     require(actions.count("drop") >= 5 and actions.count("replace") >= 5, "too few suppressions")
@@ -346,7 +396,7 @@ def build_framing(entries):
     clean = builder.frame(gap=64)
 
     # random seeds stay clear of the rows of the previous frame's flushed entries
-    clear_until = pfe.ROWS
+    clear_until = geometry.rows
     for frame, (rows, error, after) in zip(frames, FRAMING_BROKEN):
         top, last = flushed_rows(builder.scene.frames[frame])
         for index in range(flush_count):
@@ -360,10 +410,10 @@ def build_framing(entries):
         if error == sc.END_SHORT:
             builder.peak(frame, last, 195, 1200)
             builder.peak(frame, last, 198, 3000)
-        if error == sc.END_LONG:
+        if error == sc.END_LONG and not wide_frame():
             builder.peak(frame, last, 1015, 1200)
             builder.peak(frame, last, 1018, 3000)
-    spread_peaks(builder, clean, rng, 40, 0, pfe.ROWS - 1)
+    spread_peaks(builder, clean, rng, 40, 0, geometry.rows - 1)
     return builder.scene
 
 
@@ -375,7 +425,7 @@ def check_framing(scene, expectation, entries):
     require(expectation.frame_error_count == 5, "five framing errors")
     partial = [(r.complete_rows, r.partial_beats) for r in expectation.frames[:5]]
     stops = [rows for rows, _, _ in FRAMING_BROKEN]
-    wanted = list(zip(stops, [0, sc.SHORT_ROW_LAST_BEAT, pfe.LAST_BEAT, 0])) + [(0, 0)]
+    wanted = list(zip(stops, [0, sc.SHORT_ROW_LAST_BEAT, geometry.last_beat, 0])) + [(0, 0)]
     require(partial == wanted, f"broken frames stop at {partial}")
     for broken, (_, _, after) in enumerate(FRAMING_BROKEN):
         top, _ = flushed_rows(scene.frames[broken])
@@ -405,8 +455,13 @@ def check_framing(scene, expectation, entries):
     long = positions(expectation, 2)
     require((short_row, 195) in short and (short_row, 198) not in short,
             "short row: center formed by beat 99 missing")
-    require((long_row, 1015) in long and (long_row, 1018) not in long, "long row: center of beat 511 formed")
     facts.append(f"short row: center ({short_row}, 195) of beat 99 kept, stronger ({short_row}, 198) never formed")
+    if wide_frame():
+        # the centers of the discarded last beat lie beyond the columns that a scene gives peaks
+        facts.append(f"long row: not checked, the centers of beat {geometry.last_beat} lie beyond column "
+                     f"{sc.PEAK_COLUMN_LIMIT - 1}")
+        return facts
+    require((long_row, 1015) in long and (long_row, 1018) not in long, "long row: center of beat 511 formed")
     facts.append(f"long row: center ({long_row}, 1015) kept, stronger ({long_row}, 1018) of the discarded beat 511 "
                  "never formed")
     return facts
@@ -460,9 +515,13 @@ def table_scene(entries):
     builder.peak(frame, top + 3, 800, 1500)
     builder.peak(frame, top + 3, 900, 1500)
 
-    row, layout["geometry"] = conflict_geometry(builder, frame, TABLE_SECOND + 12, entries)
-    row, layout["slots"] = slot_replacements(builder, frame, row, entries)
-    row, layout["neighbours"] = close_neighbours(builder, frame, row, entries)
+    frame, row, layout["geometry"] = conflict_geometry(builder, frame, TABLE_SECOND + 12, entries)
+    frame, row = room(builder, frame, row, 3 + TABLE_ROW_SPACING + 4)
+    row, slots = slot_replacements(builder, frame, row, entries)
+    layout["slots"] = (frame, slots)
+    frame, row = room(builder, frame, row, TABLE_ROW_SPACING * -(-len(neighbour_clusters()) // neighbour_row(entries)))
+    row, neighbours = close_neighbours(builder, frame, row, entries)
+    layout["neighbours"] = [(frame, *place) for place in neighbours]
     builder.scene.frames[frame].rows = row + pfe.MARGIN + 2
 
     layout["sweep"] = []
@@ -474,6 +533,14 @@ def table_scene(entries):
     return builder.scene, layout
 
 
+def room(builder, frame, row, height):
+    """The frame and row for peaks in `height` rows, in a new table frame if this one is too short."""
+    if row + height + pfe.MARGIN + 2 < geometry.rows:
+        return frame, row
+    builder.scene.frames[frame].rows = row + pfe.MARGIN + 2
+    return builder.frame(rows=64, error=sc.END_START, gap=32), TABLE_TOP
+
+
 def conflict_geometry(builder, frame, top, entries):
     """A full table in one row, each entry met by one weaker candidate at an offset of the window.
 
@@ -483,11 +550,12 @@ def conflict_geometry(builder, frame, top, entries):
     """
     combos = [(offset, residue) for offset in GEOMETRY if offset != (0, 4) for residue in range(4)]
     first_column = 2 * (entries + RETIRE_MARGIN) + 8
-    spacing = 3 * (pfe.COLUMNS - 1 - pfe.MARGIN - 7 - first_column) // (3 * entries - 1)
+    spacing = 3 * (peak_columns() - 1 - pfe.MARGIN - 7 - first_column) // (3 * entries - 1)
     groups = len(combos) + 4
     placed = []
+    row = top
     for group in range(groups):
-        row = top + 4 * group
+        frame, row = room(builder, frame, row, 4)
         for slot in range(entries):
             (dr, dc), residue = combos[(slot + group) % len(combos)]
 
@@ -501,13 +569,14 @@ def conflict_geometry(builder, frame, top, entries):
             amplitude = 1501 if (dr, dc) in ((0, 2), (2, 0)) else 1201
             builder.peak(frame, row, column, 1501)
             builder.peak(frame, row + dr, column + dc, amplitude)
-            placed.append(((row, column), (row + dr, column + dc)))
-    return top + 4 * groups + 4, placed
+            placed.append((frame, (row, column), (row + dr, column + dc)))
+        row += 4
+    return frame, row + 4, placed
 
 
 def slot_replacements(builder, frame, top, entries):
     """A full row of entries, then a stronger candidate three rows below each."""
-    spacing = (pfe.CENTER_COLUMNS - 16) // entries
+    spacing = (peak_columns() - 2 * pfe.MARGIN - 16) // entries
     for index in range(entries):
         builder.peak(frame, top, pfe.MARGIN + 8 + index * spacing, 1500)
     for index in range(entries):
@@ -539,9 +608,13 @@ def neighbour_clusters():
             for relation in NEIGHBOUR_RELATIONS]
 
 
+def neighbour_row(entries):
+    return max(1, min(12, entries - 4))
+
+
 def close_neighbours(builder, frame, top, entries):
     """Centers whose neighbour differs from them in bit 3 alone, or equals them."""
-    per_row = max(1, min(12, entries - 4))
+    per_row = neighbour_row(entries)
     clusters = neighbour_clusters()
     placed = []
     row = top
@@ -647,10 +720,10 @@ def check_table(scene, expectation, entries):
     _, layout = table_scene(entries)
     outcomes = {"conflict": 0, "clear": 0}
     met = set()
-    for first, second in layout["geometry"]:
-        entry = find_decision(expectation, 0, *first)
+    for frame, first, second in layout["geometry"]:
+        entry = find_decision(expectation, frame, *first)
         require(entry.action == "insert", f"entry {first} not inserted")
-        decision = find_decision(expectation, 0, *second)
+        decision = find_decision(expectation, frame, *second)
         offset = (second[0] - first[0], second[1] - first[1])
         if offset[0] ** 2 + offset[1] ** 2 <= pfe.EXCLUSION:
             require(decision.action == "drop" and [o[:2] for o in decision.blockers] == [first],
@@ -669,13 +742,14 @@ def check_table(scene, expectation, entries):
                  f"residue ((0, 4) in the last slot only): {outcomes['conflict']} candidates dropped, "
                  f"{outcomes['clear']} just outside overflow")
 
-    replaced = [d for d in decisions_of(expectation, 0) if d.row == layout["slots"]]
+    frame, row = layout["slots"]
+    replaced = [d for d in decisions_of(expectation, frame) if d.row == row]
     require(all(d.action == "replace" for d in replaced) and sorted(d.slot for d in replaced) == list(range(entries)),
-            f"replacements in row {layout['slots']} miss a slot")
+            f"replacements in row {row} miss a slot")
     facts.append(f"a stronger candidate replaces the entry of every slot, 0 to {entries - 1}")
 
-    found = positions(expectation, 0)
-    for row, column, offset, parity, relation, seed in layout["neighbours"]:
+    for frame, row, column, offset, parity, relation, seed in layout["neighbours"]:
+        found = positions(expectation, frame)
         require(((row, column) in found) == seed, f"center ({row}, {column}) with neighbour {offset} {relation} is "
                                                   f"{'not ' if seed else ''}a seed")
     facts.append(f"{len(layout['neighbours'])} centers whose neighbour is 8 below or 8 above them, differing in bit 3 "
@@ -699,7 +773,7 @@ def build_fifo_full(entries):
     target = FIFO_RECORDS + 1 + entries + 32
     center_rows = -(-target // per_row)
     frame = builder.frame(rows=center_rows + 2 * pfe.MARGIN + 2, error=sc.END_START, gap=64)
-    spacing = pfe.CENTER_COLUMNS // per_row
+    spacing = (peak_columns() - 2 * pfe.MARGIN) // per_row
     for row in range(pfe.MARGIN, pfe.MARGIN + center_rows):
         for index in range(per_row):
             column = pfe.MARGIN + 4 + (37 * row) % (spacing - 8) + index * spacing
@@ -864,11 +938,11 @@ def owned_files(out):
 
 
 def case_files(name, scene, entries, from_frames):
-    expectation = sc.run(scene, entries)
-    files = {f"{name}.scene.hex": sc.to_words(scene), f"{name}.expect.hex": expectation.words()}
+    expectation = sc.run(scene, entries, geometry=geometry)
+    files = {f"{name}.scene.hex": sc.to_words(scene, geometry), f"{name}.expect.hex": expectation.words()}
     if from_frames:
         for first in range(1, len(scene.frames)):
-            partial = sc.run(scene, entries, first)
+            partial = sc.run(scene, entries, first, geometry)
             sliced = [r.word for r in expectation.records if r.frame >= first]
             require([r.word for r in partial.records] == sliced, f"{name}: frames after {first} not independent")
             files[f"{name}_from{first}.expect.hex"] = partial.words()
@@ -889,8 +963,14 @@ def readme(entries, source, rows, facts):
         listing.append(textwrap.fill(f"- {name}: " + "; ".join(lines_of_case) + ".", width=118,
                                      subsequent_indent="  "))
     from_cases = " and ".join(case[0] for case in CASES if case[3])
+    wide = ""
+    if wide_frame():
+        wide = WIDE_NOTE.format(rows=geometry.rows, columns=geometry.columns, limit_last=sc.PEAK_COLUMN_LIMIT - 1)
+    last = geometry.last_beat
     text = README_TEMPLATE.format(entries=entries, source=source, table="\n".join(lines), margin=RETIRE_MARGIN,
-                                  facts="\n".join(listing), from_cases=from_cases)
+                                  facts="\n".join(listing), from_cases=from_cases, rows=geometry.rows, last_beat=last,
+                                  extra_first=2 * (last + 1), extra_last=2 * (last + 1 + sc.LONG_ROW_EXTRA_BEATS) - 1,
+                                  wide=wide, make="``make cases PART=d0``" if wide else "``make cases``")
     return text
 
 
@@ -907,11 +987,11 @@ Test cases
 ==========
 
 The scene and expectation files of the testbench runs (``*.scene.hex`` and ``*.expect.hex``) and this document are
-generated by ``model/make_cases.py`` (``make cases``) from the reference model, and are rewritten by it. They must not
+generated by ``model/make_cases.py`` ({make}) from the reference model, and are rewritten by it. They must not
 be edited by hand. Other files in this folder do not come from the generator. The hex files hold one 32-bit word a
 line with no header or comment, so that ``$readmemh`` reads them unchanged. The current set was made with
 SEED_ENTRIES = {entries}, {source}.
-
+{wide}
 1. Cases
 ========
 
@@ -960,12 +1040,12 @@ the frame's first beat.
 =====  ====================  ==================================================================================
 Error  Ending                Beats sent
 =====  ====================  ==================================================================================
-0      normal                512 rows, each with pix_eor on beat 511 (rows is 512)
+0      normal                {rows} rows, each with pix_eor on beat {last_beat} (rows is {rows})
 1      start of frame        ``rows`` complete rows, then the next frame's first beat; after the last frame, one
                              extra beat with pix_sof (frame F, row 0 of the formula)
 2      short row             ``rows`` complete rows, then row ``rows`` with pix_eor on beat 100
-3      long row              ``rows`` complete rows, then row ``rows`` with no pix_eor on beat 511 and 8 more
-                             beats (columns 1024 to 1039 of the formula, without peaks)
+3      long row              ``rows`` complete rows, then row ``rows`` with no pix_eor on beat {last_beat} and 8 more
+                             beats (columns {extra_first} to {extra_last} of the formula, without peaks)
 4      first beat            one beat with pix_sof and pix_eor (rows is 0, row 0 of the formula), a short row at
                              beat 0; after a frame with code 1 it also ends that frame, so it counts two errors
 =====  ====================  ==================================================================================
@@ -997,6 +1077,13 @@ frame K-1.
 """
 
 
+WIDE_NOTE = """
+The frame is {columns} x {rows} pixels. The scene file gives a peak 10 bits of column, so peaks lie in columns 0 to
+{limit_last}, and the centers of the other columns see the noise of the formula alone. The peak counts of the workload
+frame are scaled to those columns, at the density of C0's workload frame.
+"""
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the testbench scenes and expectations.")
     parser.add_argument("--seed-entries", type=int, help="seed-table size instead of the RTL default")
@@ -1004,6 +1091,7 @@ def main(argv=None):
     parser.add_argument("--out", default=str(DEFAULT_OUT), help="case folder")
     parser.add_argument("--check", action="store_true", help="compare the folder with the model, write nothing")
     parser.add_argument("--cases", help="comma-separated subset of the cases")
+    parser.add_argument("--geometry", choices=sorted(pfe.GEOMETRIES), default="c0", help="frame size of the revision")
     arguments = parser.parse_args(argv)
     selected = CASES
     if arguments.cases:
@@ -1013,6 +1101,7 @@ def main(argv=None):
             parser.error(f"unknown cases {sorted(unknown)}")
         selected = [case for case in CASES if case[0] in names]
     subset = selected is not CASES
+    use_geometry(pfe.GEOMETRIES[arguments.geometry])
 
     try:
         if arguments.seed_entries is not None:

@@ -4,15 +4,25 @@
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_ROOT    := $(patsubst %/,%,$(dir $(abspath $(MODEL_DIR))))
+MODEL_PYTHON  ?= python3
+MODEL_SOURCES := $(filter-out %/test_model.py %/seed_overflow.py,$(wildcard $(MODEL_DIR)/*.py))
+
+# PART=d0 selects the 2048 x 256 derivative and its own case folder
+PART          ?= c0
+D0_ENTRIES    := 16
+
+ifeq ($(PART),d0)
+MODEL_BUILD   := $(MODEL_ROOT)/build/model_d0
+CASES_DIR     := $(MODEL_ROOT)/tests/cases_d0
+CASES_OPTIONS := --geometry d0 --seed-entries $(or $(SEED_ENTRIES),$(D0_ENTRIES))
+else
 MODEL_BUILD   := $(MODEL_ROOT)/build/model
 CASES_DIR     := $(MODEL_ROOT)/tests/cases
-MODEL_PYTHON  ?= python3
-MODEL_SOURCES := $(filter-out %/test_model.py,$(wildcard $(MODEL_DIR)/*.py))
-
 # SEED_ENTRIES on the command line overrides the RTL default
 CASES_OPTIONS := $(if $(SEED_ENTRIES),--seed-entries $(SEED_ENTRIES),--rtl $(MODEL_ROOT)/rtl/pfe.sv)
+endif
 
-.PHONY: model-test cases cases-check model-force
+.PHONY: model-test cases cases-check seed-overflow model-force
 
 model-test:
 	cd $(MODEL_DIR) && PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) test_model.py
@@ -21,6 +31,12 @@ cases: $(MODEL_BUILD)/cases.stamp
 
 cases-check:
 	cd $(MODEL_DIR) && PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) make_cases.py $(CASES_OPTIONS) --out $(CASES_DIR) --check
+
+# seed-table overflow of C0 and D0 workload frames, four threads
+seed-overflow:
+	@mkdir -p $(MODEL_ROOT)/build/model
+	cd $(MODEL_DIR) && PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) seed_overflow.py --draws 2000 --threads 4 \
+	    --out $(MODEL_ROOT)/build/model/seed_overflow.txt
 
 # regenerate when the model, the RTL default or the options change
 $(MODEL_BUILD)/cases.options: model-force

@@ -6,16 +6,67 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-# frame geometry
-ROWS = 512
-COLUMNS = 1024
-BEATS = COLUMNS // 2
-LAST_BEAT = BEATS - 1
 MASK_CODE = 0xFFFF
 MARGIN = 4
-CENTER_ROWS = ROWS - 2 * MARGIN
-CENTER_COLUMNS = COLUMNS - 2 * MARGIN
 EXCLUSION = 9
+RECORD_POSITION_BITS = 19
+RECORD_COLUMN_SHIFT = 45
+
+
+@dataclass(frozen=True)
+class Geometry:
+    """Frame size; row and column share the 19 record bits above the net sum."""
+
+    rows: int
+    columns: int
+
+    def __post_init__(self):
+        if self.rows < 2 * MARGIN + 1 or self.columns < 2 * MARGIN + 1 or self.columns % 2:
+            raise ValueError(f"frame of {self.rows} x {self.columns} pixels")
+        if self.row_bits + self.column_bits > RECORD_POSITION_BITS:
+            raise ValueError(f"rows {self.rows} and columns {self.columns} do not fit the record")
+
+    @property
+    def beats(self):
+        return self.columns // 2
+
+    @property
+    def last_beat(self):
+        return self.beats - 1
+
+    @property
+    def center_rows(self):
+        return self.rows - 2 * MARGIN
+
+    @property
+    def center_columns(self):
+        return self.columns - 2 * MARGIN
+
+    @property
+    def row_bits(self):
+        return (self.rows - 1).bit_length()
+
+    @property
+    def column_bits(self):
+        return (self.columns - 1).bit_length()
+
+    @property
+    def row_shift(self):
+        return RECORD_COLUMN_SHIFT + RECORD_POSITION_BITS - self.row_bits
+
+
+# revision geometries
+GEOMETRY_C0 = Geometry(512, 1024)
+GEOMETRY_D0 = Geometry(256, 2048)
+GEOMETRIES = {"c0": GEOMETRY_C0, "d0": GEOMETRY_D0}
+
+# C0 frame geometry, the default throughout
+ROWS = GEOMETRY_C0.rows
+COLUMNS = GEOMETRY_C0.columns
+BEATS = GEOMETRY_C0.beats
+LAST_BEAT = GEOMETRY_C0.last_beat
+CENTER_ROWS = GEOMETRY_C0.center_rows
+CENTER_COLUMNS = GEOMETRY_C0.center_columns
 
 # register map
 REGISTER_ID = 0x00
@@ -62,10 +113,12 @@ class Record:
     column: int
     net: int
     background: int
+    geometry: Geometry = GEOMETRY_C0
 
     @property
     def word(self):
-        return (self.row << 55) | (self.column << 45) | (self.net << 21) | self.background
+        return (self.row << self.geometry.row_shift) | (self.column << RECORD_COLUMN_SHIFT) | (self.net << 21) \
+            | self.background
 
 
 @dataclass
@@ -106,23 +159,24 @@ def record_fields(disc, disc_count, ring, ring_count):
     return max(net, 0), background
 
 
-def formed_centers(complete_rows, partial_beats):
+def formed_centers(complete_rows, partial_beats, geometry=GEOMETRY_C0):
     # Beat b of input row r completes the centers of row r - 4 at columns
     # 2b - 4 and 2b - 3, so a center (cr, cc) is formed once beat
     # (cc + 4) // 2 of row cr + 4 has been used.
-    formed = np.zeros((CENTER_ROWS, CENTER_COLUMNS), dtype=bool)
-    full = min(max(complete_rows - 2 * MARGIN, 0), CENTER_ROWS)
+    formed = np.zeros((geometry.center_rows, geometry.center_columns), dtype=bool)
+    full = min(max(complete_rows - 2 * MARGIN, 0), geometry.center_rows)
     formed[:full, :] = True
-    if complete_rows < ROWS and complete_rows - 2 * MARGIN >= 0 and full < CENTER_ROWS:
-        columns = np.arange(MARGIN, COLUMNS - MARGIN)
+    if complete_rows < geometry.rows and complete_rows - 2 * MARGIN >= 0 and full < geometry.center_rows:
+        columns = np.arange(MARGIN, geometry.columns - MARGIN)
         formed[full, :] = (columns + MARGIN) // 2 < partial_beats
     return formed
 
 
 def find_seeds(pixels, threshold, factor, formed, significance=True):
-    """Seeds of one frame in raster order; pixels is (n, 1024) uint16."""
-    rows = pixels.shape[0]
-    height = min(rows - 2 * MARGIN, CENTER_ROWS)
+    """Seeds of one frame in raster order; pixels is (rows, columns) uint16."""
+    rows, columns = pixels.shape
+    center_columns = columns - 2 * MARGIN
+    height = min(rows - 2 * MARGIN, formed.shape[0])
     if height <= 0:
         return []
     formed = formed[:height]
@@ -135,7 +189,7 @@ def find_seeds(pixels, threshold, factor, formed, significance=True):
     kept = (~masked).astype(np.int64)
 
     def view(array, dr, dc):
-        return array[MARGIN + dr:MARGIN + dr + height, MARGIN + dc:MARGIN + dc + CENTER_COLUMNS]
+        return array[MARGIN + dr:MARGIN + dr + height, MARGIN + dc:MARGIN + dc + center_columns]
 
     # center conditions
     center = view(image, 0, 0)
@@ -242,14 +296,22 @@ class SeedTable:
         return decision
 
 
-def evaluate_frame(pixels, complete_rows, partial_beats, threshold, factor, capacity, frame=0):
+def evaluate_frame(pixels, complete_rows, partial_beats, threshold, factor, capacity, frame=0,
+                   geometry=GEOMETRY_C0):
     """Records, overflow count and table decisions of one ended frame."""
-    formed = formed_centers(complete_rows, partial_beats)
+    formed = formed_centers(complete_rows, partial_beats, geometry)
+    output, overflows, decisions = run_table(find_seeds(pixels, threshold, factor, formed), capacity, frame)
+    records = [Record(frame, entry.row, entry.column, entry.net, entry.background, geometry) for entry in output]
+    return records, overflows, decisions
+
+
+def run_table(candidates, capacity, frame=0):
+    """Entries in output order, overflow count and decisions for a frame's candidates."""
     table = SeedTable(capacity)
     output = []
     decisions = []
     overflows = 0
-    for candidate in find_seeds(pixels, threshold, factor, formed):
+    for candidate in candidates:
         # every center row above has seen its row-end marker
         output.extend(table.retire_through(candidate.row - 4))
         decision = table.offer(candidate, frame)
@@ -257,8 +319,7 @@ def evaluate_frame(pixels, complete_rows, partial_beats, threshold, factor, capa
         if decision.action == "overflow":
             overflows += 1
     output.extend(table.flush())
-    records = [Record(frame, entry.row, entry.column, entry.net, entry.background) for entry in output]
-    return records, overflows, decisions
+    return output, overflows, decisions
 
 
 # ---------------------------------------------------------------------------
@@ -266,22 +327,23 @@ def evaluate_frame(pixels, complete_rows, partial_beats, threshold, factor, capa
 # ---------------------------------------------------------------------------
 
 class _Frame:
-    def __init__(self, index, threshold, factor):
+    def __init__(self, index, threshold, factor, geometry):
         self.index = index
         self.threshold = threshold
         self.factor = factor
         self.row = 0
         self.beat = 0
-        self.words = np.zeros(ROWS * BEATS, dtype=np.uint32)
+        self.words = np.zeros(geometry.rows * geometry.beats, dtype=np.uint32)
 
 
 class PeakFinder:
     """The pfe block at the level of accepted beats and register accesses."""
 
-    def __init__(self, seed_entries=16):
+    def __init__(self, seed_entries=16, geometry=GEOMETRY_C0):
         if not SEED_ENTRIES_MIN <= seed_entries <= SEED_ENTRIES_MAX:
             raise ValueError(f"SEED_ENTRIES {seed_entries} outside {SEED_ENTRIES_MIN} to {SEED_ENTRIES_MAX}")
         self.seed_entries = seed_entries
+        self.geometry = geometry
         self.threshold = THRESHOLD_RESET
         self.factor = FACTOR_RESET
         self.records = []
@@ -351,6 +413,7 @@ class PeakFinder:
         next_start = 0
         index = 0
         starting = False
+        last_beat = self.geometry.last_beat
         while index < count:
             frame = self._frame
 
@@ -372,28 +435,28 @@ class PeakFinder:
                 continue
             starting = False
             beat = frame.beat
-            if eor_list[index] and beat < LAST_BEAT:
+            if eor_list[index] and beat < last_beat:
                 self._end_frame("short")
                 index += 1
                 continue
-            if not eor_list[index] and beat == LAST_BEAT:
+            if not eor_list[index] and beat == last_beat:
                 self._end_frame("long")
                 index += 1
                 continue
 
             # used beat
-            frame.words[frame.row * BEATS + beat] = data[index]
-            if beat == LAST_BEAT:
+            frame.words[frame.row * self.geometry.beats + beat] = data[index]
+            if beat == last_beat:
                 frame.row += 1
                 frame.beat = 0
-                if frame.row == ROWS:
+                if frame.row == self.geometry.rows:
                     self._end_frame("normal")
             else:
                 frame.beat = beat + 1
             index += 1
 
     def _start_frame(self):
-        self._frame = _Frame(self.frame_count, self.threshold, self.factor)
+        self._frame = _Frame(self.frame_count, self.threshold, self.factor, self.geometry)
         self.frame_count += 1
         return self._frame
 
@@ -404,13 +467,14 @@ class PeakFinder:
         if end != "normal":
             result.errors = 1
             self.frame_error_count += 1
-        rows = min(frame.row + (1 if frame.beat > 0 else 0), ROWS)
-        words = frame.words[:rows * BEATS].reshape(rows, BEATS)
-        pixels = np.empty((rows, COLUMNS), dtype=np.uint16)
+        geometry = self.geometry
+        rows = min(frame.row + (1 if frame.beat > 0 else 0), geometry.rows)
+        words = frame.words[:rows * geometry.beats].reshape(rows, geometry.beats)
+        pixels = np.empty((rows, geometry.columns), dtype=np.uint16)
         pixels[:, 0::2] = words & 0xFFFF
         pixels[:, 1::2] = words >> 16
         records, overflows, decisions = evaluate_frame(pixels, frame.row, frame.beat, frame.threshold,
-                                                       frame.factor, self.seed_entries, frame.index)
+                                                       frame.factor, self.seed_entries, frame.index, geometry)
         result.records = records
         result.overflows = overflows
         result.decisions = decisions

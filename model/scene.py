@@ -27,6 +27,11 @@ END_FIRST_BEAT = 4
 SHORT_ROW_LAST_BEAT = 100
 LONG_ROW_EXTRA_BEATS = 8
 
+# Peak fields of the file are 9 bits of row and 10 of column, so a scene of a
+# wider frame can place peaks in its first 1024 columns only.
+PEAK_ROW_LIMIT = 1 << 9
+PEAK_COLUMN_LIMIT = 1 << 10
+
 
 @dataclass
 class FrameSpec:
@@ -63,7 +68,8 @@ class SceneError(ValueError):
 # File format
 # ---------------------------------------------------------------------------
 
-def check(scene):
+def check(scene, geometry=pfe.GEOMETRY_C0):
+    rows = geometry.rows
     count = len(scene.frames)
     if not 1 <= count <= FRAMES_MAX:
         raise SceneError(f"frame count {count} outside 1 to {FRAMES_MAX}")
@@ -76,24 +82,24 @@ def check(scene):
             raise SceneError(f"frame {index}: settings out of range")
         if not 0 <= frame.gap <= 0xFFFF:
             raise SceneError(f"frame {index}: gap {frame.gap} out of range")
-        if frame.error == END_NORMAL and frame.rows != pfe.ROWS:
-            raise SceneError(f"frame {index}: a normal frame sends {pfe.ROWS} rows, not {frame.rows}")
-        if frame.error == END_START and not 1 <= frame.rows < pfe.ROWS:
+        if frame.error == END_NORMAL and frame.rows != rows:
+            raise SceneError(f"frame {index}: a normal frame sends {rows} rows, not {frame.rows}")
+        if frame.error == END_START and not 1 <= frame.rows < rows:
             raise SceneError(f"frame {index}: start-of-frame error after {frame.rows} rows")
-        if frame.error in (END_SHORT, END_LONG) and not 0 <= frame.rows < pfe.ROWS:
+        if frame.error in (END_SHORT, END_LONG) and not 0 <= frame.rows < rows:
             raise SceneError(f"frame {index}: broken row {frame.rows} outside the frame")
         if frame.error == END_FIRST_BEAT and frame.rows != 0:
             raise SceneError(f"frame {index}: a frame that ends at its first beat has no rows, not {frame.rows}")
         if frame.error not in (END_NORMAL, END_START, END_SHORT, END_LONG, END_FIRST_BEAT):
             raise SceneError(f"frame {index}: unknown error code {frame.error}")
     for peak in scene.peaks:
-        if not (0 <= peak.frame < count and 0 <= peak.row < pfe.ROWS and 0 <= peak.column < pfe.COLUMNS
-                and 0 <= peak.amplitude <= 0xFFFF):
+        if not (0 <= peak.frame < count and 0 <= peak.row < min(rows, PEAK_ROW_LIMIT)
+                and 0 <= peak.column < min(geometry.columns, PEAK_COLUMN_LIMIT) and 0 <= peak.amplitude <= 0xFFFF):
             raise SceneError(f"peak {peak} outside the scene")
 
 
-def to_words(scene):
-    check(scene)
+def to_words(scene, geometry=pfe.GEOMETRY_C0):
+    check(scene, geometry)
     words = [MAGIC, scene.seed, len(scene.frames), scene.base, scene.noise_mask, scene.mask_level,
              len(scene.peaks)]
     words += [(frame.factor << 24) | frame.threshold for frame in scene.frames]
@@ -104,7 +110,7 @@ def to_words(scene):
     return words
 
 
-def from_words(words):
+def from_words(words, geometry=pfe.GEOMETRY_C0):
     if len(words) < 7 or words[0] != MAGIC:
         raise SceneError("not a scene: magic word missing")
     count = words[2]
@@ -129,7 +135,7 @@ def from_words(words):
             raise SceneError(f"peak {index}: reserved bits set")
         peaks.append(Peak(place >> 24, (place >> 12) & 0x1FF, place & 0x3FF, amplitude))
     scene = Scene(words[1], frames, words[3], words[4], words[5], peaks)
-    check(scene)
+    check(scene, geometry)
     return scene
 
 
@@ -153,8 +159,8 @@ def write_hex(path, words):
     Path(path).write_text("".join(f"{word:08x}\n" for word in words))
 
 
-def read(path):
-    return from_words(read_hex(path))
+def read(path, geometry=pfe.GEOMETRY_C0):
+    return from_words(read_hex(path), geometry)
 
 
 # ---------------------------------------------------------------------------
@@ -203,8 +209,10 @@ def pixel(scene, frame, row, column):
     return value
 
 
-def frame_pixels(scene, frame, rows=pfe.ROWS, columns=pfe.COLUMNS):
+def frame_pixels(scene, frame, rows=None, geometry=pfe.GEOMETRY_C0):
     """Rows 0 to rows-1 of a frame as a (rows, columns) uint16 array."""
+    rows = geometry.rows if rows is None else rows
+    columns = geometry.columns
     h = hash_array(scene.seed, frame, np.arange(rows), np.arange(columns))
     value = np.int64(scene.base) + (h & np.uint64(scene.noise_mask)).astype(np.int64)
     for peak in scene.peaks:
@@ -237,19 +245,21 @@ def discarded_beats(scene, frame, row, first_beat, count):
     return pack(value.astype(np.uint16))
 
 
-def frame_stream(scene, index):
+def frame_stream(scene, index, geometry=pfe.GEOMETRY_C0):
     """Beats of one scene frame as (data, sof, eor) arrays."""
+    beats = geometry.beats
+    last_beat = geometry.last_beat
     spec = scene.frames[index]
     if spec.error == END_FIRST_BEAT:
         # one beat with pix_sof and pix_eor, a short row at beat 0
         return discarded_beats(scene, index, 0, 0, 1), np.ones(1, dtype=bool), np.ones(1, dtype=bool)
-    complete = spec.rows if spec.error != END_NORMAL else pfe.ROWS
+    complete = spec.rows if spec.error != END_NORMAL else geometry.rows
     broken = spec.error in (END_SHORT, END_LONG)
-    pixels = frame_pixels(scene, index, complete + (1 if broken else 0))
+    pixels = frame_pixels(scene, index, complete + (1 if broken else 0), geometry)
     words = pack(pixels)
     data = [words[:complete].ravel()]
-    eor = np.zeros((complete, pfe.BEATS), dtype=bool)
-    eor[:, pfe.LAST_BEAT] = True
+    eor = np.zeros((complete, beats), dtype=bool)
+    eor[:, last_beat] = True
     eor = [eor.ravel()]
     if spec.error == END_SHORT:
         data.append(words[complete, :SHORT_ROW_LAST_BEAT + 1])
@@ -258,8 +268,8 @@ def frame_stream(scene, index):
         eor.append(row_end)
     elif spec.error == END_LONG:
         data.append(words[complete])
-        data.append(discarded_beats(scene, index, complete, pfe.BEATS, LONG_ROW_EXTRA_BEATS))
-        eor.append(np.zeros(pfe.BEATS + LONG_ROW_EXTRA_BEATS, dtype=bool))
+        data.append(discarded_beats(scene, index, complete, beats, LONG_ROW_EXTRA_BEATS))
+        eor.append(np.zeros(beats + LONG_ROW_EXTRA_BEATS, dtype=bool))
     elif spec.error == END_START and index == len(scene.frames) - 1:
         # closing start of frame after the last frame
         data.append(discarded_beats(scene, index + 1, 0, 0, 1))
@@ -295,15 +305,15 @@ class Expectation:
         return words
 
 
-def run(scene, seed_entries, first=0):
+def run(scene, seed_entries, first=0, geometry=pfe.GEOMETRY_C0):
     """Model results of the scene from frame `first` on, with no reset."""
-    check(scene)
-    block = pfe.PeakFinder(seed_entries)
+    check(scene, geometry)
+    block = pfe.PeakFinder(seed_entries, geometry)
     for index in range(first, len(scene.frames)):
         spec = scene.frames[index]
         block.write(pfe.REGISTER_THRESHOLD, spec.threshold)
         block.write(pfe.REGISTER_FACTOR, spec.factor)
-        block.beats(*frame_stream(scene, index))
+        block.beats(*frame_stream(scene, index, geometry))
     count = len(scene.frames) - first
     if len(block.frames) != count:
         raise SceneError(f"{len(block.frames)} frames ended, scene has {count}")
@@ -322,8 +332,10 @@ def main(argv=None):
     parser.add_argument("scene", help="NAME.scene.hex")
     parser.add_argument("--seed-entries", type=int, default=16)
     parser.add_argument("--first", type=int, default=0, help="first frame sent")
+    parser.add_argument("--geometry", choices=sorted(pfe.GEOMETRIES), default="c0", help="frame size of the revision")
     arguments = parser.parse_args(argv)
-    expectation = run(read(arguments.scene), arguments.seed_entries, arguments.first)
+    geometry = pfe.GEOMETRIES[arguments.geometry]
+    expectation = run(read(arguments.scene, geometry), arguments.seed_entries, arguments.first, geometry)
     for number, record in enumerate(expectation.records):
         print(f"{number:5d}  frame {record.frame:2d}  row {record.row:3d}  column {record.column:4d}  "
               f"net {record.net:8d}  background {record.background:7d}  {record.word:016x}")

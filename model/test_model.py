@@ -492,6 +492,69 @@ class Scenes(unittest.TestCase):
                 make_cases.read_seed_entries(Path(folder) / "missing.sv")
 
 
+
+class WideFrame(unittest.TestCase):
+    geometry = pfe.GEOMETRY_D0
+
+    def test_record_fields(self):
+        record = pfe.Record(0, 251, 2043, 0x12345, 0x54321, self.geometry)
+        self.assertEqual(record.word >> 56, 251)
+        self.assertEqual((record.word >> 45) & 0x7FF, 2043)
+        self.assertEqual(pfe.Record(0, 507, 1019, 1, 2).word >> 55, 507)
+        with self.assertRaises(ValueError):
+            pfe.Geometry(512, 2048)
+
+    def test_seeds_across_the_row(self):
+        # peaks past column 1023 reach the model only through its pixel arrays
+        scene = sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256)], 100, 0, 0,
+                         [sc.Peak(0, 10, 2043, 3000), sc.Peak(0, 10, 1500, 3000), sc.Peak(0, 251, 4, 3000)])
+        pixels = sc.frame_pixels(scene, 0, geometry=self.geometry)
+        records, overflows, _ = pfe.evaluate_frame(pixels, 256, 0, 0x100, 0x50, 16, 0, self.geometry)
+        self.assertEqual([(r.row, r.column) for r in records], [(10, 1500), (10, 2043), (251, 4)])
+        self.assertEqual(overflows, 0)
+
+        # the beat path gives the same records
+        block = pfe.PeakFinder(16, self.geometry)
+        words = sc.pack(pixels).ravel()
+        eor = np.zeros((256, self.geometry.beats), dtype=bool)
+        eor[:, -1] = True
+        sof = np.zeros(words.size, dtype=bool)
+        sof[0] = True
+        block.beats(words, sof, eor.ravel())
+        self.assertEqual([r.word for r in block.records], [r.word for r in records])
+
+    def test_framing_at_its_own_row_length(self):
+        block = pfe.PeakFinder(16, self.geometry)
+        data, sof, eor = stream(3)
+        block.beats(data, sof, eor)
+        self.assertEqual(block.frame_error_count, 1)
+        eor = np.zeros(self.geometry.beats * 256, dtype=bool)
+        eor[self.geometry.last_beat::self.geometry.beats] = True
+        sof = np.zeros(eor.size, dtype=bool)
+        sof[0] = True
+        block.beats(np.zeros(eor.size, dtype=np.uint32), sof, eor)
+        self.assertEqual([r.end for r in block.frames], ["short", "normal"])
+
+    def test_scene_limits(self):
+        good = sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256)], peaks=[sc.Peak(0, 255, 1023, 1)])
+        sc.check(good, self.geometry)
+        with self.assertRaises(sc.SceneError):
+            sc.check(good)
+        with self.assertRaises(sc.SceneError):
+            sc.check(sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256)], peaks=[sc.Peak(0, 10, 1024, 1)]), self.geometry)
+        with self.assertRaises(sc.SceneError):
+            sc.check(sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256, sc.END_START)]), self.geometry)
+
+    def test_case_subset(self):
+        with tempfile.TemporaryDirectory() as folder:
+            arguments = ["--geometry", "d0", "--seed-entries", "16", "--out", folder, "--cases", "workload,table"]
+            self.assertEqual(make_cases.main(arguments), 0)
+            self.assertEqual(make_cases.main(arguments + ["--check"]), 0)
+            words = sc.read_hex(Path(folder) / "workload.expect.hex")
+            self.assertTrue(all(words[1 + 2 * i] >> 24 <= 251 for i in range(words[0])))
+        make_cases.use_geometry(pfe.GEOMETRY_C0)
+
+
 def main():
     suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
     result = unittest.TextTestRunner(verbosity=2).run(suite)
