@@ -16,8 +16,9 @@ set cell_lib $kit_flow/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # The platform's copies, which the layout flow and sign-off read too.
 # The first library sets the time unit, so the macros come last.
+# The part's line-buffer SRAM comes from the make's environment.
 read_liberty $cell_lib
-read_liberty $kit_flow/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit_flow/lib/$env(LINE_BUFFER_MASTER)_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # The technology LEF gives the wire estimate; without it the library's wire

@@ -39,7 +39,7 @@ EQUIVALENCE_REFERENCE = gatesyn ref --top pfe --remove-port scan_out \
                   $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -o $(EQUIVALENCE_DIR)/inputs/reference.v \
                   --findings $(EQUIVALENCE_DIR)/reference_findings.txt $(RTL_FILES)
 EQUIVALENCE     = cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml
-EQUIVALENCE_JOB = sed 's|@KIT@|$(KIT)|g' tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+EQUIVALENCE_JOB = sed -e 's|@KIT@|$(KIT)|g' -e 's|@LINE_BUFFER@|$(LINE_BUFFER_MASTER)|g' tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
 
 # ---------------------------------------------------------------------------
 # Commands that the flow, the checks and sign-off need on the machine
