@@ -9,17 +9,57 @@ SHELL          := /bin/bash
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-DESIGN_JSON    ?= design_c0.json
-SDC            ?= constraints/pfe_func.sdc
+# ---------------------------------------------------------------------------
+# Part
+# ---------------------------------------------------------------------------
+
+# C0 by default. PART=d0 builds the 2048 x 256 derivative in a build folder
+# of its own, with its larger line buffers and without the ECO floorplan.
+PART           ?= c0
 BUILD          ?= build
+BUILD_ROOT     := $(BUILD)
+FIFO_MASTER    := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+ifeq ($(PART),c0)
+DESIGN_JSON    ?= design_c0.json
+SIGNOFF_CONFIG := signoff/pfe_c0.toml
+LINE_BUFFER_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
+PIN_TABLE      := flow/pin_places.csv
+TARGET_OUTLINE :=
+REVISIONS      := base eco
+else ifeq ($(PART),d0)
+DESIGN_JSON    ?= design_d0.json
+SIGNOFF_CONFIG := signoff/pfe_d0.toml
+LINE_BUFFER_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+PIN_TABLE      := flow/pin_places_d0.csv
+TARGET_OUTLINE := --die-area-goal $(SIGNOFF_CONFIG)
+REVISIONS      := base
+override BUILD := $(BUILD)/d0
+BREAKDOWN_BEFORE := C0=$(BUILD_ROOT)/breakdown
+BREAKDOWN_AFTER  := D0=$(BUILD)/breakdown
+else
+$(error PART=$(PART): the parts are c0 and d0)
+endif
+
+# The stage scripts take the part's settings from flow/settings.tcl.
+export PART LINE_BUFFER_MASTER
+
+SIGNOFF_DIR     = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+BREAKDOWN_SIGNOFF = $(SIGNOFF_DIR)
+
+# Sign-off runs started by the top-level signoff target, up to three side by
+# side under make -j3, take five threads each, the layout stages their own.
+SIGNOFF_THREADS ?= $(THREADS)
+
+SDC            ?= constraints/pfe_func.sdc
 KIT            ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 SYNTH_DIR      := $(BUILD)/synth
 FLOW_DIR       := $(BUILD)/flow
 EQUIVALENCE_DIR = $(shell realpath -m $(BUILD))/equivalence
 EQUIVALENCE_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+                   $(KIT)/sg13g2_sram/lib/$(LINE_BUFFER_MASTER)_slow_1p08V_125C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(FIFO_MASTER)_slow_1p08V_125C.lib
 
 RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                     $(DESIGN_JSON) 2>/dev/null)
@@ -58,7 +98,6 @@ endif
 # Sign-off runs
 # ---------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/pfe_c0.toml
 BENCH_DIR      := $(BUILD)/signoff/bench
 EARLY_DIR      := $(FLOW_DIR)/early
 
@@ -73,11 +112,11 @@ endef
 
 bench:
 	@mkdir -p $(dir $(BENCH_DIR))
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BENCH_DIR) 2>&1 | tee $(BENCH_DIR).log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(BENCH_DIR) 2>&1 | tee $(BENCH_DIR).log
 	$(call verdict,$(BENCH_DIR).log,PASS PARTIAL)
 
 early: $(FLOW_DIR)/place_detail.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place_detail.def --out $(EARLY_DIR) 2>&1 | tee $(EARLY_DIR).log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_DIR)/place_detail.def --out $(EARLY_DIR) 2>&1 | tee $(EARLY_DIR).log
 	$(call verdict,$(EARLY_DIR).log,PARTIAL)
 
 signoff-early: early
@@ -117,7 +156,7 @@ synth: $(SYNTH_DIR)/pfe.v
 # ---------------------------------------------------------------------------
 
 # Procedure files that a stage sources besides the settings
-STAGE_FILES_floorplan     := flow/pin_places.csv
+STAGE_FILES_floorplan     := $(sort flow/pin_places.csv $(wildcard $(PIN_TABLE)))
 STAGE_FILES_place_detail  := flow/reset_tree.tcl flow/ties.tcl
 
 # $(1) stage, $(2) its input, $(3) its main output. Every stage reads the
@@ -225,31 +264,45 @@ include scripts/fifo_reset.mk
 include scripts/line_buffer_read.mk
 include scripts/breakdown.mk
 
-SIGNOFF_DIR    := $(BUILD)/signoff/pfe_c0
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco_c0
 
-.PHONY: signoff-base signoff-eco breakdown-eco
+.PHONY: signoff-part signoff-c0 signoff-d0 signoff-base signoff-eco breakdown-eco
 
-# Both floorplans to GDS, each with the project's own checks and then the
-# whole sign-off run, one run at a time; then the hand-off views, the port
-# slack of each interface, which reads both floorplans, and the power, cell
-# and area breakdown of each.
-signoff: signoff-base signoff-eco
+# Every part to GDS and through sign-off: C0 of both floorplans and D0, each
+# part in a make of its own.
+signoff: export SIGNOFF_THREADS := 5
+signoff: signoff-c0 signoff-d0
+
+signoff-c0 signoff-d0: signoff-%:
+	$(MAKE) PART=$* signoff-part
+
+# Each floorplan of the part to GDS, with the project's own checks and then
+# the whole sign-off run; then the hand-off views, the port slack of each
+# interface, which reads every floorplan, and the power, cell and area
+# breakdown of each.
+ifeq ($(PART),c0)
+signoff-part: signoff-base signoff-eco
 	$(MAKE) handoff
 	$(MAKE) port-slack port-slack-fails
 	$(MAKE) breakdown breakdown-eco breakdown-fails
+else
+signoff-part: signoff-base
+	$(MAKE) handoff
+	$(MAKE) port-slack port-slack-fails
+	$(MAKE) breakdown breakdown-fails
+endif
 
 signoff-base: $(FINAL_GDS) check-targets check-targets-fails scan-shift-routed scan-shift-spare-fails xcheck xcheck-netlist \
               xcheck-routed \
               equivalence-routed
 	@mkdir -p $(dir $(SIGNOFF_DIR))
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 	$(call verdict,$(SIGNOFF_DIR).log,PASS OPEN)
 
 signoff-eco: $(ECO_FINAL_GDS) check-targets-eco check-targets-eco-fails eco-budget eco-budget-fails \
              eco-equivalence scan-shift-eco xcheck-eco
 	@mkdir -p $(dir $(ECO_SIGNOFF_DIR))
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee $(ECO_SIGNOFF_DIR).log
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee $(ECO_SIGNOFF_DIR).log
 	$(call verdict,$(ECO_SIGNOFF_DIR).log,PASS OPEN)
 
 # The ECO floorplan's breakdown: its stages follow the base layout's.

@@ -54,11 +54,11 @@ $(FINAL_DEF): $(BACKEND_DIR)/final.odb
 # ---------------------------------------------------------------------------
 
 KIT_LEFS       := $(KIT_FLOW)/lef/sg13g2_tech.lef $(KIT_FLOW)/lef/sg13g2_stdcell.lef \
-                  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-                  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+                  $(KIT)/sg13g2_sram/lef/$(LINE_BUFFER_MASTER).lef \
+                  $(KIT)/sg13g2_sram/lef/$(FIFO_MASTER).lef
 KIT_GDS        := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-                  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
-                  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+                  $(KIT)/sg13g2_sram/gds/$(LINE_BUFFER_MASTER).gds \
+                  $(KIT)/sg13g2_sram/gds/$(FIFO_MASTER).gds
 LAYER_MAP      := $(KIT_FLOW)/sg13g2.map
 
 # The SRAM layouts hold bit-cell placeholders that are empty by design.
@@ -93,8 +93,8 @@ $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call 
 
 clock-reports: $(CLOCK_REPORTS)
 
-TARGET_ARGUMENTS = --lef $(KIT_LEFS) --map $(LAYER_MAP) --corners $(REPORT_CORNERS)
-PIN_TABLE      := flow/pin_places.csv
+TARGET_ARGUMENTS = --lef $(KIT_LEFS) --map $(LAYER_MAP) --corners $(REPORT_CORNERS) $(TARGET_OUTLINE)
+PIN_TABLE      ?= flow/pin_places.csv
 
 check-targets: $(CLOCK_REPORTS) $(FINAL_GDS) $(PIN_TABLE)
 	$(TARGET_CHECK) $(TARGET_ARGUMENTS) --pin-table $(PIN_TABLE) --floorplan $(FLOORPLAN_DEF) --final $(FINAL_DEF) \

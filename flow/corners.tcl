@@ -11,16 +11,16 @@ set backend_dir $env(BACKEND_DIR)
 set corner_libs [dict create \
   slow [list \
     $kit_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit_libs/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+    $kit_libs/${line_buffer_master}_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${fifo_master}_slow_1p08V_125C.lib] \
   typ [list \
     $kit_libs/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_libs/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
+    $kit_libs/${line_buffer_master}_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${fifo_master}_typ_1p20V_25C.lib] \
   fast [list \
     $kit_libs/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit_libs/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+    $kit_libs/${line_buffer_master}_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/${fifo_master}_fast_1p32V_m55C.lib]]
 
 # ---------------------------------------------------------------------------
 # Cells

@@ -234,13 +234,13 @@ foreach group [list $north_pins $south_pins $west_pins] {
 # Every pin stands where the block's earlier revisions have it, so that a
 # revision drops into the same chip slot: the placer's own choice moved
 # whole edges by up to 63 um with a changed netlist.
-set pin_file [open [file join [file dirname [info script]] pin_places.csv]]
+set pin_file [open $pin_table]
 set placed 0
 foreach line [split [read $pin_file] \n] {
   if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
   lassign [split $line ,] name direction edge order layer x y
   if {[$block findBTerm $name] eq "NULL"} {
-    error "floorplan: pin_places.csv names $name, which the netlist lacks"
+    error "floorplan: [file tail $pin_table] names $name, which the netlist lacks"
   }
   set size [expr {$layer eq $pin_hor_layer ? {0.72 0.2} : {0.2 0.72}}]
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
@@ -248,7 +248,7 @@ foreach line [split [read $pin_file] \n] {
 }
 close $pin_file
 if {$placed != [llength [$block getBTerms]]} {
-  error "floorplan: pin_places.csv places $placed pins of [llength [$block getBTerms]]"
+  error "floorplan: [file tail $pin_table] places $placed pins of [llength [$block getBTerms]]"
 }
 
 # ---------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 include tools/handoff_tools.mk
 
 HANDOFF_ROOT      ?= $(BUILD)/handoff
-HANDOFF_REVISIONS ?= base eco
+HANDOFF_REVISIONS ?= $(REVISIONS)
 HANDOFF_CORNERS   := slow typ fast
 HANDOFF_MODES     := func shift
 
@@ -17,21 +17,21 @@ CORNER_NAME_fast  := fast_1p32V_m40C
 # the kit's view of the FIFO SRAM, which the platform lacks
 SRAM_LIB_DIR      := $(KIT)/sg13g2_sram/lib
 HANDOFF_LIBS_slow := $(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                     $(KIT_FLOW)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-                     $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+                     $(KIT_FLOW)/lib/$(LINE_BUFFER_MASTER)_slow_1p08V_125C.lib \
+                     $(SRAM_LIB_DIR)/$(FIFO_MASTER)_slow_1p08V_125C.lib
 HANDOFF_LIBS_typ  := $(KIT_FLOW)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                     $(KIT_FLOW)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
-                     $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+                     $(KIT_FLOW)/lib/$(LINE_BUFFER_MASTER)_typ_1p20V_25C.lib \
+                     $(SRAM_LIB_DIR)/$(FIFO_MASTER)_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast := $(KIT_FLOW)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                     $(KIT_FLOW)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
-                     $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+                     $(KIT_FLOW)/lib/$(LINE_BUFFER_MASTER)_fast_1p32V_m55C.lib \
+                     $(SRAM_LIB_DIR)/$(FIFO_MASTER)_fast_1p32V_m55C.lib
 
 # Each revision's signed-off layout, func constraints and sign-off run. The
 # layouts and runs are named by absolute paths, so make takes them as plain
 # files and never reruns a stage of the flow for them.
 HANDOFF_LAYOUT_base  := $(abspath $(BUILD))/backend
 HANDOFF_LAYOUT_eco   := $(abspath $(BUILD))/eco
-HANDOFF_SIGNOFF_base := $(abspath $(BUILD))/signoff/pfe_c0
+HANDOFF_SIGNOFF_base := $(abspath $(SIGNOFF_DIR))
 HANDOFF_SIGNOFF_eco  := $(abspath $(BUILD))/signoff/pfe_eco_c0
 HANDOFF_FUNC_base    := constraints/pfe_func.sdc
 HANDOFF_FUNC_eco     := constraints/pfe_eco_func.sdc

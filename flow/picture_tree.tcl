@@ -7,7 +7,7 @@ set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_flow $env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $kit_flow/lef/sg13g2_tech.lef
 read_lef $kit_flow/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$env(LINE_BUFFER_MASTER).lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_def $env(DEF_FILE)
 

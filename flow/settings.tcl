@@ -3,6 +3,7 @@
 # ===========================================================================
 
 set design      pfe
+set part        [expr {[info exists env(PART)] ? $env(PART) : "c0"}]
 set flow_dir    $env(FLOW_DIR)
 set sdc_file    $env(SDC_FILE)
 set kit         $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -15,21 +16,27 @@ set kit_flow    $env(FLOW_HOME)/platforms/ihp-sg13g2
 # The platform's technology and cell LEFs are those that sign-off reads, so
 # every DEF of the flow names only vias and rules that sign-off knows.
 set tech_lef    $kit_flow/lef/sg13g2_tech.lef
+
+# Line-buffer SRAM of each part; both parts share the FIFO SRAM.
+set line_buffer_masters {
+  c0  RM_IHPSG13_1P_256x64_c2_bm_bist
+  d0  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set line_buffer_master  [dict get $line_buffer_masters $part]
+set fifo_master         RM_IHPSG13_2P_256x32_c2_bm_bist
+
 set cell_lefs   [list \
     $kit_flow/lef/sg13g2_stdcell.lef \
-    $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-    $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+    $kit/sg13g2_sram/lef/$line_buffer_master.lef \
+    $kit/sg13g2_sram/lef/$fifo_master.lef]
 # Cell timing comes from the platform's copies of the kit's Liberty files,
 # the ones that sign-off reads, so that the flow repairs against sign-off's
 # view. The platform holds no two-port SRAM view, which stays the kit's.
 set kit_libs    $kit_flow/lib
 set slow_libs   [list \
     $kit_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit_libs/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
-
-set line_buffer_master  RM_IHPSG13_1P_256x64_c2_bm_bist
-set fifo_master         RM_IHPSG13_2P_256x32_c2_bm_bist
+    $kit_libs/${line_buffer_master}_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${fifo_master}_slow_1p08V_125C.lib]
 
 # Repair never adds latches, tri-state drivers or clock-gate cells. The
 # delay cells (sg13g2_dlygate*) stay free for hold repair.
@@ -45,9 +52,20 @@ set core_aspect         3.0
 set core_margin_x       10.08
 set core_margin_y       11.34
 
-# Outline frozen at RTL freeze: 48.0% of the frozen netlist, 3:1
-set frozen_core_width   2914.08
-set frozen_core_height  971.46
+# Outline frozen at RTL freeze: 48.0% of the frozen netlist, 3:1. D0's
+# outline follows from its netlist until its RTL is frozen.
+set frozen_outlines {
+  c0  {2914.08 971.46}
+  d0  {}
+}
+lassign [dict get $frozen_outlines $part] frozen_core_width frozen_core_height
+
+# Pin table of each part
+set pin_tables {
+  c0  pin_places.csv
+  d0  pin_places_d0.csv
+}
+set pin_table           [file join [file dirname [info script]] [dict get $pin_tables $part]]
 
 set line_buffer_halo    10.0
 set line_buffer_channel 80.0

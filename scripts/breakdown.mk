@@ -6,12 +6,15 @@ BUILD                  ?= build
 PDK_ROOT               ?= /opt/pdk
 FLOW_HOME              ?= /opt/orfs/flow
 KIT                    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LINE_BUFFER_MASTER     ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+FIFO_MASTER            ?= RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # C0 by default. For another revision give its power table, sign-off
 # report and final layout, with BREAKDOWN_FINAL_ORIGIN=metal for a metal
 # change on the base layout and BREAKDOWN_EXTRA_STAGES for ECO stages.
-BREAKDOWN_INSTANCES    ?= $(BUILD)/signoff/pfe_c0/power/instances.tsv
-BREAKDOWN_REPORT       ?= $(BUILD)/signoff/pfe_c0/report.json
+BREAKDOWN_SIGNOFF      ?= $(BUILD)/signoff/pfe_c0
+BREAKDOWN_INSTANCES    ?= $(BREAKDOWN_SIGNOFF)/power/instances.tsv
+BREAKDOWN_REPORT       ?= $(BREAKDOWN_SIGNOFF)/report.json
 BREAKDOWN_DEF          ?= $(BUILD)/backend/final.def
 BREAKDOWN_NETLIST      ?= $(BUILD)/synth/pfe.v
 BREAKDOWN_FLOW         ?= $(BUILD)/flow
@@ -26,8 +29,8 @@ BREAKDOWN_AFTER        ?= C0=$(BREAKDOWN_DIR)
 
 BREAKDOWN_BAD_DIR      := $(BUILD)/breakdown_fails
 BREAKDOWN_LEFS         := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-                          $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-                          $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+                          $(KIT)/sg13g2_sram/lef/$(LINE_BUFFER_MASTER).lef \
+                          $(KIT)/sg13g2_sram/lef/$(FIFO_MASTER).lef
 
 # Stage layouts in flow order, each with the origin of what it adds
 BREAKDOWN_STAGES       := floorplan=$(BREAKDOWN_FLOW)/floorplan.def \

@@ -2,13 +2,18 @@
 # ===========================================================================
 # check_targets.py  Final pfe layout held to targets sign-off leaves
 # ===========================================================================
-"""Usage: check_targets.py [--revision base|eco] [--base-final DEF] --pin-table CSV --floorplan DEF --final DEF --gds GDS
-                        --lef LEF... --map MAP --reports DIR --mode NAME=SDC... --corners NAME..."""
+"""Usage: check_targets.py [--revision base|eco] [--base-final DEF] [--die-area-goal TOML] --pin-table CSV
+                        --floorplan DEF --final DEF --gds GDS --lef LEF... --map MAP --reports DIR
+                        --mode NAME=SDC... --corners NAME...
+
+Without --die-area-goal the die must be B0's; with it, the die area must lie
+within the die_area_um2 goal of that sign-off configuration."""
 
 import argparse
 import os
 import re
 import sys
+import tomllib
 from decimal import Decimal, InvalidOperation
 
 # ---------------------------------------------------------------------------
@@ -428,12 +433,37 @@ def check_pin_table(final, path):
                                                                    for text in lines})))
 
 
-def check_die_and_grid(final):
-    want = [int(Decimal(value) * Decimal(int(final.scale))) for value in B0_DIE_AREA]
-    if final.die_units != want:
-        fault('outline: die area ( %d %d ) ( %d %d ), B0\'s ( %d %d ) ( %d %d )' % tuple(final.die_units + want))
-    print('outline: die %.2f x %.2f um, B0\'s %s x %s um'
-          % (final.die[2] - final.die[0], final.die[3] - final.die[1], B0_DIE_AREA[2], B0_DIE_AREA[3]))
+def die_area_goal(path):
+    """(min, max) of the die_area_um2 goal of a sign-off configuration."""
+    try:
+        with open(path, 'rb') as config:
+            goals = [goal for goal in tomllib.load(config).get('goal', []) if goal.get('figure') == 'die_area_um2']
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fault('outline: %s unread: %s' % (path, error))
+        return None
+    if len(goals) != 1 or not isinstance(goals[0].get('min'), (int, float)) \
+            or not isinstance(goals[0].get('max'), (int, float)):
+        fault('outline: %s holds %d die_area_um2 goals, expected one with min and max, so the outline is not frozen'
+              % (path, len(goals)))
+        return None
+    return goals[0]['min'], goals[0]['max']
+
+
+def check_die_and_grid(final, area_goal_path):
+    width, height = final.die[2] - final.die[0], final.die[3] - final.die[1]
+    if area_goal_path is None:
+        want = [int(Decimal(value) * Decimal(int(final.scale))) for value in B0_DIE_AREA]
+        if final.die_units != want:
+            fault('outline: die area ( %d %d ) ( %d %d ), B0\'s ( %d %d ) ( %d %d )' % tuple(final.die_units + want))
+        print('outline: die %.2f x %.2f um, B0\'s %s x %s um' % (width, height, B0_DIE_AREA[2], B0_DIE_AREA[3]))
+    else:
+        goal = die_area_goal(area_goal_path)
+        if goal is not None:
+            if final.die[0] != 0 or final.die[1] != 0 or not goal[0] <= width * height <= goal[1]:
+                fault('outline: die ( %.2f %.2f ) ( %.2f %.2f ), %.0f um2, goal %s to %s um2 of %s'
+                      % tuple(final.die + [width * height, goal[0], goal[1], os.path.basename(area_goal_path)]))
+            print('outline: die %.2f x %.2f um, %.0f um2, goal %s to %s um2'
+                  % (width, height, width * height, goal[0], goal[1]))
 
     # A strap is a stripe of some width between two points, a rail a
     # followpin; vias and patches at macro pins are neither.
@@ -894,6 +924,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--revision', choices=sorted(SIDES), default='base')
     parser.add_argument('--base-final', help='final DEF of the base revision, for the ECO revision')
+    parser.add_argument('--die-area-goal', help='sign-off configuration whose die_area_um2 goal holds the die')
     parser.add_argument('--pin-table', required=True, help='pin centres of the floorplan, as the hand-off writes them')
     parser.add_argument('--floorplan', required=True)
     parser.add_argument('--final', required=True)
@@ -929,7 +960,7 @@ def main():
     check_outline(floorplan, library.sizes)
     check_pins(final, arguments.revision)
     check_pin_table(final, arguments.pin_table)
-    check_die_and_grid(final)
+    check_die_and_grid(final, arguments.die_area_goal)
     check_port_budgets(final, functional[0], arguments.revision)
     if arguments.base_final:
         check_frozen(final, Layout(arguments.base_final, library), library)

@@ -76,7 +76,7 @@ PORT_SLACK        = python3 scripts/port_slack.py
 BAD_PORT_SLACK   := $(ECO_CHECKS_DIR)/bad_port_slack
 SLOW_TABLE       := timing/func/slow_1p08V_125C/sta.tsv
 FAST_TABLE       := timing/func/fast_1p32V_m40C/sta.tsv
-PORT_SLACK_RUNS  := base=$(BUILD)/signoff/pfe_c0 eco=$(BUILD)/signoff/pfe_eco_c0
+PORT_SLACK_RUNS  := $(filter $(addsuffix =%,$(REVISIONS)),base=$(SIGNOFF_DIR) eco=$(BUILD)/signoff/pfe_eco_c0)
 
 # Outputs from the sign-off run, inputs from the hand-off block session
 port-slack:
@@ -91,8 +91,8 @@ port-slack:
 port-slack-fails:
 	@rm -rf $(BAD_PORT_SLACK) && mkdir -p $(dir $(BAD_PORT_SLACK)/run/$(SLOW_TABLE)) \
 	  $(dir $(BAD_PORT_SLACK)/run/$(FAST_TABLE)) $(BAD_PORT_SLACK)/block/check
-	sed -f tests/cases/port_slack_faults.sed $(BUILD)/signoff/pfe_c0/$(SLOW_TABLE) > $(BAD_PORT_SLACK)/run/$(SLOW_TABLE)
-	cp $(BUILD)/signoff/pfe_c0/$(FAST_TABLE) $(BAD_PORT_SLACK)/run/$(FAST_TABLE)
+	sed -f tests/cases/port_slack_faults.sed $(SIGNOFF_DIR)/$(SLOW_TABLE) > $(BAD_PORT_SLACK)/run/$(SLOW_TABLE)
+	cp $(SIGNOFF_DIR)/$(FAST_TABLE) $(BAD_PORT_SLACK)/run/$(FAST_TABLE)
 	cp $(BUILD)/handoff/base/check/block_slow.tsv $(BAD_PORT_SLACK)/block/check/
 	@if $(PORT_SLACK) $(BAD_PORT_SLACK)/run $(BAD_PORT_SLACK)/block > $(BAD_PORT_SLACK)/check.txt 2>&1; then \
 	  echo "$@: the script passed a damaged run"; exit 1; fi

@@ -6,6 +6,8 @@ BUILD          ?= build
 FLOW_DIR       ?= $(BUILD)/flow
 SYNTH_DIR      ?= $(BUILD)/synth
 KIT            ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LINE_BUFFER_MASTER?= RM_IHPSG13_1P_256x64_c2_bm_bist
+FIFO_MASTER    ?= RM_IHPSG13_2P_256x32_c2_bm_bist
 DESIGN_JSON    ?= design_c0.json
 RTL_FILES      ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                     $(DESIGN_JSON) 2>/dev/null)
@@ -14,9 +16,9 @@ OWN_CHECKS_DIR := $(BUILD)/own_checks
 
 KIT_CELL_PRIMITIVES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_CELL_MODELS     := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-KIT_SRAM_MODELS     := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+KIT_SRAM_MODELS     := $(KIT)/sg13g2_sram/verilog/$(LINE_BUFFER_MASTER).v \
                        $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                       $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                       $(KIT)/sg13g2_sram/verilog/$(FIFO_MASTER).v \
                        $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 include tools/own_checks_tools.mk

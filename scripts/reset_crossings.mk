@@ -5,6 +5,8 @@
 BUILD                   ?= build
 PDK_ROOT                ?= /opt/pdk
 KIT                     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LINE_BUFFER_MASTER      ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+FIFO_MASTER             ?= RM_IHPSG13_2P_256x32_c2_bm_bist
 DESIGN_JSON             ?= design_c0.json
 
 # The synthesized netlist by default. Any routed netlist can be given,
@@ -13,8 +15,8 @@ NETLIST                 ?= $(BUILD)/synth/pfe.v
 
 RESET_CROSSINGS_DIR     := $(BUILD)/reset_crossings
 RESET_CROSSINGS_LIBS    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-                           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+                           $(KIT)/sg13g2_sram/lib/$(LINE_BUFFER_MASTER)_slow_1p08V_125C.lib \
+                           $(KIT)/sg13g2_sram/lib/$(FIFO_MASTER)_slow_1p08V_125C.lib
 
 # $(1) netlist, $(2) accepted paths
 RESET_CROSSINGS_RUN = python3 scripts/reset_crossings.py --netlist $(1) --accepted $(2) \
