@@ -67,7 +67,7 @@ RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load
 include tools/tools.mk
 
 .PHONY: all synth signoff floorplan scan_swap power_grid place_global scan_stitch place_detail timing spares \
-        ci-flow check-floorplan check-floorplan-fails check-constraints-fails equivalence picture \
+        ci-flow check-floorplan check-floorplan-fails check-constraints-fails equivalence picture floorplan-trial \
         early signoff-early bench ci-targets model-test cases-check clean-flow FORCE
 
 .DEFAULT_GOAL := all
@@ -237,6 +237,22 @@ equivalence: $(FLOW_DIR)/place_detail.odb
 	$(EQUIVALENCE_REFERENCE)
 	$(EQUIVALENCE_JOB)
 	$(EQUIVALENCE)
+
+# ---------------------------------------------------------------------------
+# Floorplan trial
+# ---------------------------------------------------------------------------
+
+# The placed layout routed globally with ideal clocks, with the bus lengths
+# of every line buffer, for comparing macro arrangements. Another
+# arrangement than the part's is named by MACRO_ARRANGEMENT in the
+# environment, in a build folder of its own.
+FLOORPLAN_TRIAL_DIR := $(BUILD)/floorplan_trial
+
+floorplan-trial: $(FLOW_DIR)/spares.odb
+	@mkdir -p $(FLOORPLAN_TRIAL_DIR)
+	BACKEND_DIR=$(FLOORPLAN_TRIAL_DIR) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLACED_DB=$(FLOW_DIR)/spares.odb \
+	  $(LAYOUT_TOOL) flow/floorplan_trial.tcl 2>&1 | tee $(FLOORPLAN_TRIAL_DIR)/trial.log | grep '^trial: '
+	@grep -h 'GRT-0018\|GRT-9010' $(FLOORPLAN_TRIAL_DIR)/trial.log || true
 
 # ---------------------------------------------------------------------------
 # Picture

@@ -60,15 +60,35 @@ set lb_height   [microns [$lb_master getHeight]]
 set fifo_width  [microns [$fifo_master_db getWidth]]
 set fifo_height [microns [$fifo_master_db getHeight]]
 set column_height [expr {4 * $lb_height + 2 * $line_buffer_channel + $line_buffer_joint}]
-set least_height  [expr {$column_height + $line_buffer_halo + $fifo_channel + $fifo_halo + $fifo_height}]
-set least_width   [expr {max(2 * ($lb_width + $line_buffer_halo), 2 * ($fifo_width + $fifo_halo))}]
+set fifo_stack    [expr {$fifo_height + $fifo_halo + $fifo_channel}]
+set fifo_pair     [expr {2 * $fifo_width + 4 * $fifo_halo}]
+
+switch $macro_arrangement {
+  columns_fifo_under {
+    set least_height [expr {$column_height + $line_buffer_halo + $fifo_channel + $fifo_halo + $fifo_height}]
+    set least_width  [expr {max(2 * ($lb_width + $line_buffer_halo), 2 * ($fifo_width + $fifo_halo))}]
+    set fit_rule     "a line-buffer column over the FIFO channel and a FIFO SRAM, and two columns or two FIFO SRAMs wide"
+  }
+  columns_fifo_between {
+    set least_height [expr {max($column_height + $line_buffer_halo, $fifo_stack)}]
+    set least_width  [expr {2 * ($lb_width + $line_buffer_halo) + $fifo_pair}]
+    set fit_rule     "a line-buffer column, and two columns with the FIFO pair between them"
+  }
+  stacks {
+    set least_height [expr {$lb_width + $line_buffer_halo + $fifo_stack}]
+    set least_width  [expr {max(2 * ($column_height + $line_buffer_halo), $fifo_pair)}]
+    set fit_rule     "a turned line buffer over the FIFO channel, and two stacks or the FIFO pair wide"
+  }
+  default {
+    error "floorplan: no macro arrangement $macro_arrangement"
+  }
+}
 
 puts [format "floorplan: core %.2f x %.2f um; the macros need at least %.2f x %.2f um" \
         $core_width $core_height $least_width $least_height]
 if {$core_height < $least_height || $core_width < $least_width} {
-  error [format "floorplan: the macros do not fit a %.2f x %.2f um core, which must be %.2f um high for a\
- line-buffer column over the FIFO channel and a FIFO SRAM, and %.2f um wide for two columns or two FIFO SRAMs" \
-    $core_width $core_height $least_height $least_width]
+  error [format "floorplan: the macros do not fit a %.2f x %.2f um core, which must be %.2f um high and %.2f um\
+ wide for %s" $core_width $core_height $least_height $least_width $fit_rule]
 }
 
 set core_x0 $core_margin_x
@@ -120,14 +140,35 @@ set bank_offsets [list \
   [expr {4 * $lb_height + 2 * $line_buffer_channel + $line_buffer_joint}]]
 set bank_orients {R0 MX R0 MX}
 
+# Stacks: the SRAMs turned upright and side by side, flush with the north
+# edge, banks 0-3 west and 4-7 east from the outer edge in. The left SRAM
+# of a pair is R90 with its pins east, the right one R270 with its pins
+# west, so both face the 80 um channel between them, which opens south.
+set stack_width   $column_height
+set stack_offsets [list \
+  0.0 \
+  [expr {$lb_height + $line_buffer_channel}] \
+  [expr {2 * $lb_height + $line_buffer_channel + $line_buffer_joint}] \
+  [expr {3 * $lb_height + 2 * $line_buffer_channel + $line_buffer_joint}]]
+set stack_orients {R90 R270 R90 R270}
+
 foreach inst $line_buffers {
   if {![regexp {g_bank\W*(\d+)} [$inst getName] -> bank]} {
     error "no bank number in [$inst getName]"
   }
   set row [expr {$bank % 4}]
-  set x [expr {$bank < 4 ? $core_x0 : $core_x1 - $lb_width}]
-  set y [expr {$core_y1 - [lindex $bank_offsets $row]}]
-  $inst setOrient [lindex $bank_orients $row]
+  if {$macro_arrangement eq "stacks"} {
+    set west_x [expr {$core_x0 + [lindex $stack_offsets $row]}]
+    set east_x [expr {$core_x1 - [lindex $stack_offsets $row] - $lb_height}]
+    set x [expr {$bank < 4 ? $west_x : $east_x}]
+    set y [expr {$core_y1 - $lb_width}]
+    set orient [lindex $stack_orients [expr {$bank < 4 ? $row : 3 - $row}]]
+  } else {
+    set x [expr {$bank < 4 ? $core_x0 : $core_x1 - $lb_width}]
+    set y [expr {$core_y1 - [lindex $bank_offsets $row]}]
+    set orient [lindex $bank_orients $row]
+  }
+  $inst setOrient $orient
   $inst setLocation [dbu [on_grid $x]] [dbu [on_grid $y]]
   $inst setPlacementStatus FIRM
 }
@@ -175,24 +216,46 @@ foreach inst [concat $line_buffers $fifos] {
     [expr {min($core_x1, [microns [$box xMax]] + $halo)}] [expr {min($core_y1, [microns [$box yMax]] + $halo)}]
 }
 
-# The joints hold no pins, so no cells either.
-set joint_top [expr {$core_y1 - [lindex $bank_offsets 1]}]
-hard_blockage $core_x0 [expr {$joint_top - $line_buffer_joint}] \
-  [expr {$core_x0 + $lb_width + $line_buffer_halo}] $joint_top
-hard_blockage [expr {$core_x1 - $lb_width - $line_buffer_halo}] [expr {$joint_top - $line_buffer_joint}] \
-  $core_x1 $joint_top
+if {$macro_arrangement eq "stacks"} {
+  # The joints hold no pins, so no cells either.
+  set stack_bottom [expr {$core_y1 - $lb_width}]
+  set joint_x0 [expr {$core_x0 + [lindex $stack_offsets 2] - $line_buffer_joint}]
+  hard_blockage $joint_x0 [expr {$stack_bottom - $line_buffer_halo}] [expr {$joint_x0 + $line_buffer_joint}] $core_y1
+  set joint_x1 [expr {$core_x1 - [lindex $stack_offsets 2] + $line_buffer_joint}]
+  hard_blockage [expr {$joint_x1 - $line_buffer_joint}] [expr {$stack_bottom - $line_buffer_halo}] $joint_x1 $core_y1
 
-# Soft blockages at the open end of each pin channel keep unrelated logic
-# out, since a full channel overflows at its mouth.
-foreach row {0 2} {
-  set channel_top    [expr {$core_y1 - [lindex $bank_offsets $row] - $line_buffer_halo}]
-  set channel_bottom [expr {$core_y1 - [lindex $bank_offsets [expr {$row + 1}]] + $lb_height + $line_buffer_halo}]
-  set west_mouth [expr {$core_x0 + $lb_width}]
-  soft_blockage [expr {$west_mouth - $channel_mouth}] $channel_bottom \
-    [expr {$west_mouth + $line_buffer_halo}] $channel_top
-  set east_mouth [expr {$core_x1 - $lb_width}]
-  soft_blockage [expr {$east_mouth - $line_buffer_halo}] $channel_bottom \
-    [expr {$east_mouth + $channel_mouth}] $channel_top
+  # Soft blockages at the open end of each pin channel keep unrelated
+  # logic out, since a full channel overflows at its mouth.
+  foreach row {0 2} {
+    set west_left  [expr {$core_x0 + [lindex $stack_offsets $row] + $lb_height + $line_buffer_halo}]
+    set west_right [expr {$core_x0 + [lindex $stack_offsets [expr {$row + 1}]] - $line_buffer_halo}]
+    soft_blockage $west_left [expr {$stack_bottom - $line_buffer_halo}] $west_right \
+      [expr {$stack_bottom + $channel_mouth}]
+    set east_left  [expr {$core_x1 - [lindex $stack_offsets [expr {$row + 1}]] + $line_buffer_halo}]
+    set east_right [expr {$core_x1 - [lindex $stack_offsets $row] - $lb_height - $line_buffer_halo}]
+    soft_blockage $east_left [expr {$stack_bottom - $line_buffer_halo}] $east_right \
+      [expr {$stack_bottom + $channel_mouth}]
+  }
+} else {
+  # The joints hold no pins, so no cells either.
+  set joint_top [expr {$core_y1 - [lindex $bank_offsets 1]}]
+  hard_blockage $core_x0 [expr {$joint_top - $line_buffer_joint}] \
+    [expr {$core_x0 + $lb_width + $line_buffer_halo}] $joint_top
+  hard_blockage [expr {$core_x1 - $lb_width - $line_buffer_halo}] [expr {$joint_top - $line_buffer_joint}] \
+    $core_x1 $joint_top
+
+  # Soft blockages at the open end of each pin channel keep unrelated
+  # logic out, since a full channel overflows at its mouth.
+  foreach row {0 2} {
+    set channel_top    [expr {$core_y1 - [lindex $bank_offsets $row] - $line_buffer_halo}]
+    set channel_bottom [expr {$core_y1 - [lindex $bank_offsets [expr {$row + 1}]] + $lb_height + $line_buffer_halo}]
+    set west_mouth [expr {$core_x0 + $lb_width}]
+    soft_blockage [expr {$west_mouth - $channel_mouth}] $channel_bottom \
+      [expr {$west_mouth + $line_buffer_halo}] $channel_top
+    set east_mouth [expr {$core_x1 - $lb_width}]
+    soft_blockage [expr {$east_mouth - $line_buffer_halo}] $channel_bottom \
+      [expr {$east_mouth + $channel_mouth}] $channel_top
+  }
 }
 
 cut_rows -halo_width_x $line_buffer_halo -halo_width_y $line_buffer_halo
@@ -210,12 +273,75 @@ proc port_bits {patterns {taken {}}} {
   return [lsort -dictionary $names]
 }
 
+# Until a part's outline is frozen, its pins are C0's, each edge moved as
+# a whole by whole tracks: the north and south edges keep their distance
+# from the die's middle, and the west edge stays, or is centred under the
+# line buffers where they come lower. The table that this writes is frozen
+# with the outline.
+proc derive_pin_table {source target west_top} {
+  global core_x0 core_x1 core_y0 core_y1 core_margin_x core_margin_y track_x_pitch track_y_pitch frozen_outlines
+  lassign [dict get $frozen_outlines c0] source_core_width source_core_height
+  set source_width  [expr {$source_core_width + 2 * $core_margin_x}]
+  set source_height [expr {$source_core_height + 2 * $core_margin_y}]
+  set die_width     [expr {$core_x1 + $core_margin_x}]
+  set die_height    [expr {$core_y1 + $core_margin_y}]
+
+  set rows {}
+  set west_low  1e9
+  set west_high -1e9
+  set input [open $source]
+  foreach line [split [read $input] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lappend rows [split $line ,]
+    lassign [lindex $rows end] name direction edge order layer x y
+    if {$edge eq "west"} {
+      set west_low  [expr {min($west_low, $y)}]
+      set west_high [expr {max($west_high, $y)}]
+    }
+  }
+  close $input
+
+  set shift_x [expr {round(($die_width - $source_width) / 2.0 / $track_x_pitch) * $track_x_pitch}]
+  set shift_y 0.0
+  if {$west_high > $west_top} {
+    set west_middle [expr {($core_y0 + 10.0 + $west_top) / 2.0}]
+    set shift_y [expr {round(($west_middle - ($west_low + $west_high) / 2.0) / $track_y_pitch) * $track_y_pitch}]
+  }
+  if {$west_low + $shift_y < $core_y0 + 10.0 || $west_high + $shift_y > $west_top} {
+    error [format "floorplan: the west pins, %.2f um of them, do not fit between %.2f and %.2f um" \
+      [expr {$west_high - $west_low}] [expr {$core_y0 + 10.0}] $west_top]
+  }
+
+  set output [open $target w]
+  puts $output "# [file tail $target]  Pin centres of pfe, derived by the floorplan stage from [file tail $source]"
+  puts $output [format "# for a die of %.2f x %.2f um, whose outline is not frozen yet" $die_width $die_height]
+  puts $output "pin,direction,edge,order,layer,x,y"
+  foreach row $rows {
+    lassign $row name direction edge order layer x y
+    switch $edge {
+      north   { set x [expr {$x + $shift_x}]; set y [expr {$y - $source_height + $die_height}] }
+      south   { set x [expr {$x + $shift_x}] }
+      west    { set y [expr {$y + $shift_y}] }
+      default { error "floorplan: [file tail $source] puts $name on the $edge edge" }
+    }
+    puts $output [format "%s,%s,%s,%s,%s,%.3f,%.3f" $name $direction $edge $order $layer $x $y]
+  }
+  close $output
+  return $target
+}
+
 # Pixel pins over the compute core, peak pins under the readout output
 # stage east of the FIFO SRAMs, the rest on the west edge under the column.
-set compute_x0 [expr {$core_x0 + $lb_width + $line_buffer_halo}]
-set compute_x1 [expr {$core_x1 - $lb_width - $line_buffer_halo}]
+if {$macro_arrangement eq "stacks"} {
+  set compute_x0 [expr {$core_x0 + $stack_width + $line_buffer_halo}]
+  set compute_x1 [expr {$core_x1 - $stack_width - $line_buffer_halo}]
+  set column_bottom [expr {$core_y1 - $lb_width - $line_buffer_halo}]
+} else {
+  set compute_x0 [expr {$core_x0 + $lb_width + $line_buffer_halo}]
+  set compute_x1 [expr {$core_x1 - $lb_width - $line_buffer_halo}]
+  set column_bottom [expr {$core_y1 - $column_height - $line_buffer_halo}]
+}
 set readout_x0 [expr {$core_middle + $fifo_halo + $fifo_width + $fifo_halo}]
-set column_bottom [expr {$core_y1 - $column_height - $line_buffer_halo}]
 
 set north_pins [port_bits pix_*]
 set south_pins [concat [port_bits pk_data*] [port_bits pk_valid] [port_bits pk_ready]]
@@ -234,6 +360,10 @@ foreach group [list $north_pins $south_pins $west_pins] {
 # Every pin stands where the block's earlier revisions have it, so that a
 # revision drops into the same chip slot: the placer's own choice moved
 # whole edges by up to 63 um with a changed netlist.
+if {$frozen_core_width eq ""} {
+  set pin_table [derive_pin_table [file join [file dirname [info script]] pin_places.csv] \
+    $flow_dir/[file tail $pin_table] $column_bottom]
+}
 set pin_file [open $pin_table]
 set placed 0
 foreach line [split [read $pin_file] \n] {

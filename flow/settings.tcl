@@ -60,7 +60,17 @@ set frozen_outlines {
 }
 lassign [dict get $frozen_outlines $part] frozen_core_width frozen_core_height
 
-# Pin table of each part
+# Macro arrangement and pin table of each part
+set macro_arrangements {
+  c0  columns_fifo_under
+  d0  stacks
+}
+set macro_arrangement   [dict get $macro_arrangements $part]
+
+# A floorplan trial names another arrangement in the environment.
+if {[info exists env(MACRO_ARRANGEMENT)]} {
+  set macro_arrangement $env(MACRO_ARRANGEMENT)
+}
 set pin_tables {
   c0  pin_places.csv
   d0  pin_places_d0.csv
