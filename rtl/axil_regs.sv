@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module axil_regs #(
-  parameter int SEED_ENTRIES = 16
+  parameter int SEED_ENTRIES = pfe_part_pkg::SEED_ENTRIES
 ) (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -44,7 +44,7 @@ module axil_regs #(
   localparam logic [5:0] ADDRESS_FRAME_ERROR = 6'h05;
   localparam logic [5:0] ADDRESS_CONFIG      = 6'h06;
 
-  localparam logic [31:0] IDENTIFICATION = 32'h5046_4520;
+  localparam logic [31:0] IDENTIFICATION = pfe_part_pkg::IDENTIFICATION;
 
   // every response is OKAY
   assign axi_bresp = 2'b00;

@@ -5,23 +5,23 @@
 module line_buffer
   import pfe_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
 
-  input  logic             beat_valid,
-  input  logic             beat_window,
-  input  logic             beat_fetch,
-  input  logic [31:0]      beat_pixels,
-  input  logic [8:0]       beat_index,
-  input  logic [2:0]       beat_bank,
-  input  slot_t            slot,
+  input  logic                 beat_valid,
+  input  logic                 beat_window,
+  input  logic                 beat_fetch,
+  input  logic [31:0]          beat_pixels,
+  input  logic [BEAT_BITS-1:0] beat_index,
+  input  logic [2:0]           beat_bank,
+  input  slot_t                slot,
 
-  output logic             window_beat_valid,
-  output logic [31:0]      window_beat_pixels,
-  output logic [7:0][31:0] bank_pixels,
-  output logic [2:0]       bank_of_row,
-  output slot_t            window_slot
+  output logic                 window_beat_valid,
+  output logic [31:0]          window_beat_pixels,
+  output logic [7:0][31:0]     bank_pixels,
+  output logic [2:0]           bank_of_row,
+  output slot_t                window_slot
 );
 
   // ---------------------------------------------------------------------------
@@ -29,24 +29,24 @@ module line_buffer
   // ---------------------------------------------------------------------------
 
   // Beats 2w and 2w+1 form word w. The first beat reads word w+1 from all
-  // banks (word 0 of the next row at beat 510). The second writes word w
+  // banks (word 0 of the next row on the last word). The second writes word w
   // into the bank of the beat's row, whose old word w was read two beats
   // before, and keeps the read enable low. The read data is taken from DOUT
   // on the first beat of word w+1.
-  logic       first_beat;
-  logic       second_beat;
-  logic       word_read;
-  logic       word_load;
-  logic [7:0] word;
-  logic [7:0] access_address;
+  logic                 first_beat;
+  logic                 second_beat;
+  logic                 word_read;
+  logic                 word_load;
+  logic [WORD_BITS-1:0] word;
+  logic [WORD_BITS-1:0] access_address;
 
   always_comb begin
     first_beat = beat_valid & ~beat_index[0];
     second_beat = beat_valid & beat_index[0];
     word_read = beat_fetch & ~beat_index[0];
     word_load = beat_window & ~beat_index[0];
-    word = beat_index[8:1];
-    access_address = beat_index[0] ? word : word + 8'd1;
+    word = beat_index[BEAT_BITS-1:1];
+    access_address = beat_index[0] ? word : word + WORD_BITS'(1);
   end
 
   // first beat of the word
@@ -93,15 +93,28 @@ module line_buffer
     assign bank_read = word_read;
     assign bank_enable = bank_read | bank_write;
 
-    sram_1p_256x64 u_sram (
-      .clk        (clk),
-      .enable     (bank_enable),
-      .write      (bank_write),
-      .read       (bank_read),
-      .address    (access_address),
-      .write_data (word_data),
-      .read_data  (read_data)
-    );
+    // one row of the part in each memory
+    if (LINE_WORDS == 512) begin : g_memory
+      sram_1p_512x64 u_sram (
+        .clk        (clk),
+        .enable     (bank_enable),
+        .write      (bank_write),
+        .read       (bank_read),
+        .address    (access_address),
+        .write_data (word_data),
+        .read_data  (read_data)
+      );
+    end else begin : g_memory
+      sram_1p_256x64 u_sram (
+        .clk        (clk),
+        .enable     (bank_enable),
+        .write      (bank_write),
+        .read       (bank_read),
+        .address    (access_address),
+        .write_data (word_data),
+        .read_data  (read_data)
+      );
+    end
 
     // DOUT is sampled only on the first beat of the next word, two or more
     // edges after the read, because clock to output is 5.4 ns at the slow
@@ -149,12 +162,12 @@ module line_buffer
   // Beat and slot, aligned with the bank data
   // ---------------------------------------------------------------------------
 
-  logic       held_frame_start;
-  logic [1:0] held_center_valid;
-  logic       held_row_end;
-  logic       held_frame_end;
-  logic [8:0] held_center_row;
-  logic [9:0] held_center_col;
+  logic                   held_frame_start;
+  logic [1:0]             held_center_valid;
+  logic                   held_row_end;
+  logic                   held_frame_end;
+  logic [ROW_BITS-1:0]    held_center_row;
+  logic [COLUMN_BITS-1:0] held_center_col;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,7 +5,7 @@
 module pfe
   import pfe_pkg::*;
 #(
-  parameter int SEED_ENTRIES = 10
+  parameter int SEED_ENTRIES = pfe_part_pkg::SEED_ENTRIES
 ) (
   input  logic        clk,
   input  logic        axi_clk,
@@ -140,15 +140,15 @@ module pfe
   // Pixel input and line buffers
   // ---------------------------------------------------------------------------
 
-  logic [15:0] frame_threshold;
-  logic [7:0]  frame_factor;
-  logic        beat_valid;
-  logic        beat_window;
-  logic        beat_fetch;
-  logic [31:0] beat_pixels;
-  logic [8:0]  beat_index;
-  logic [2:0]  beat_bank;
-  slot_t       input_slot;
+  logic [15:0]          frame_threshold;
+  logic [7:0]           frame_factor;
+  logic                 beat_valid;
+  logic                 beat_window;
+  logic                 beat_fetch;
+  logic [31:0]          beat_pixels;
+  logic [BEAT_BITS-1:0] beat_index;
+  logic [2:0]           beat_bank;
+  slot_t                input_slot;
 
   pixel_input u_pixel_input (
     .clk             (clk),
@@ -249,16 +249,16 @@ module pfe
     .ring_count  (ring_count)
   );
 
-  logic        cand_valid;
-  logic [8:0]  cand_row;
-  logic [9:0]  cand_col;
-  logic [7:0]  cand_group_after;
-  logic [7:0]  cand_group_before;
-  logic [19:0] cand_net;
-  logic [20:0] cand_background;
-  logic        mark_row_end;
-  logic [1:0]  mark_row;
-  logic        mark_frame_end;
+  logic                   cand_valid;
+  logic [ROW_BITS-1:0]    cand_row;
+  logic [COLUMN_BITS-1:0] cand_col;
+  logic [GROUP_BITS-1:0]  cand_group_after;
+  logic [GROUP_BITS-1:0]  cand_group_before;
+  logic [19:0]            cand_net;
+  logic [20:0]            cand_background;
+  logic                   mark_row_end;
+  logic [1:0]             mark_row;
+  logic                   mark_frame_end;
 
   seed_test u_seed_test (
     .clk               (clk),

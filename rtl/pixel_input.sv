@@ -5,34 +5,34 @@
 module pixel_input
   import pfe_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
 
-  input  logic [31:0] pix_data,
-  input  logic        pix_valid,
-  input  logic        pix_sof,
-  input  logic        pix_eor,
-  output logic        pix_ready,
+  input  logic [31:0]          pix_data,
+  input  logic                 pix_valid,
+  input  logic                 pix_sof,
+  input  logic                 pix_eor,
+  output logic                 pix_ready,
 
-  input  logic [15:0] threshold,
-  input  logic [7:0]  factor,
-  output logic [15:0] frame_threshold,
-  output logic [7:0]  frame_factor,
+  input  logic [15:0]          threshold,
+  input  logic [7:0]           factor,
+  output logic [15:0]          frame_threshold,
+  output logic [7:0]           frame_factor,
 
-  output logic        beat_valid,
-  output logic        beat_window,
-  output logic        beat_fetch,
-  output logic [31:0] beat_pixels,
-  output logic [8:0]  beat_index,
-  output logic [2:0]  beat_bank,
-  output slot_t       slot,
+  output logic                 beat_valid,
+  output logic                 beat_window,
+  output logic                 beat_fetch,
+  output logic [31:0]          beat_pixels,
+  output logic [BEAT_BITS-1:0] beat_index,
+  output logic [2:0]           beat_bank,
+  output slot_t                slot,
 
-  output logic        frame_error
+  output logic                 frame_error
 );
 
-  localparam logic [8:0] LAST_BEAT = 9'(BEATS - 1);
-  localparam logic [8:0] LAST_ROW  = 9'(ROWS - 1);
+  localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(BEATS - 1);
+  localparam logic [ROW_BITS-1:0]  LAST_ROW  = ROW_BITS'(ROWS - 1);
 
   // ---------------------------------------------------------------------------
   // Pin flops
@@ -79,26 +79,26 @@ module pixel_input
   // Framing checks
   // ---------------------------------------------------------------------------
 
-  logic       in_frame;
-  logic [8:0] beat_count;
-  logic [8:0] row_count;
-  logic       beat_count_last;
-  logic       row_count_last;
-  logic       error_pending;
+  logic                 in_frame;
+  logic [BEAT_BITS-1:0] beat_count;
+  logic [ROW_BITS-1:0]  row_count;
+  logic                 beat_count_last;
+  logic                 row_count_last;
+  logic                 error_pending;
 
-  logic       start;
-  logic       restart;
-  logic       active;
-  logic [8:0] beat;
-  logic [8:0] row;
-  logic       last_beat;
-  logic       last_row;
-  logic       short_row;
-  logic       long_row;
-  logic       used;
-  logic       row_done;
-  logic       frame_done;
-  logic [1:0] error_events;
+  logic                 start;
+  logic                 restart;
+  logic                 active;
+  logic [BEAT_BITS-1:0] beat;
+  logic [ROW_BITS-1:0]  row;
+  logic                 last_beat;
+  logic                 last_row;
+  logic                 short_row;
+  logic                 long_row;
+  logic                 used;
+  logic                 row_done;
+  logic                 frame_done;
+  logic [1:0]           error_events;
 
   // The last beat and last row flags are kept beside the counters, so no
   // compare follows the start-of-frame choice.
@@ -108,8 +108,8 @@ module pixel_input
     active = pin_taken & (in_frame | pin_sof);
 
     // a starting beat is checked as row 0, beat 0
-    beat = start ? 9'd0 : beat_count;
-    row = start ? 9'd0 : row_count;
+    beat = start ? '0 : beat_count;
+    row = start ? '0 : row_count;
     last_beat = ~start & beat_count_last;
     last_row = ~start & row_count_last;
 
@@ -129,8 +129,8 @@ module pixel_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame        <= 1'b0;
-      beat_count      <= 9'd0;
-      row_count       <= 9'd0;
+      beat_count      <= '0;
+      row_count       <= '0;
       beat_count_last <= 1'b0;
       row_count_last  <= 1'b0;
       error_pending   <= 1'b0;
@@ -143,13 +143,13 @@ module pixel_input
       // a row ends on a beat that never starts a frame
       if (used) begin
         if (row_done) begin
-          beat_count      <= 9'd0;
+          beat_count      <= '0;
           beat_count_last <= 1'b0;
-          row_count       <= row_count + 9'd1;
-          row_count_last  <= row_count == LAST_ROW - 9'd1;
+          row_count       <= row_count + ROW_BITS'(1);
+          row_count_last  <= row_count == LAST_ROW - ROW_BITS'(1);
         end else begin
-          beat_count      <= beat + 9'd1;
-          beat_count_last <= ~start & (beat_count == LAST_BEAT - 9'd1);
+          beat_count      <= beat + BEAT_BITS'(1);
+          beat_count_last <= ~start & (beat_count == LAST_BEAT - BEAT_BITS'(1));
           row_count       <= row;
           row_count_last  <= last_row;
         end
@@ -186,20 +186,20 @@ module pixel_input
   logic window_row;
   logic fetch_row;
 
-  assign has_centers = used & (row >= 9'd8) & (beat >= 9'd4);
+  assign has_centers = used & (row >= ROW_BITS'(8)) & (beat >= BEAT_BITS'(4));
 
   // Rows 0 to 7 of a frame reach no center, so the line buffers skip their
-  // reads and the window holds. Beats 510 and 511 fetch word 0 of the next
-  // row, which the last row does not have.
-  assign window_row = row >= 9'd8;
-  assign fetch_row = (beat[8:1] == 8'hFF) ? (row >= 9'd7) & ~last_row : window_row;
+  // reads and the window holds. The last two beats of a row fetch word 0 of
+  // the next row, which the last row does not have.
+  assign window_row = row >= ROW_BITS'(8);
+  assign fetch_row = (&beat[BEAT_BITS-1:1]) ? (row >= ROW_BITS'(7)) & ~last_row : window_row;
 
-  logic       slot_frame_start;
-  logic [1:0] slot_center_valid;
-  logic       slot_row_end;
-  logic       slot_frame_end;
-  logic [8:0] slot_center_row;
-  logic [9:0] slot_center_col;
+  logic                   slot_frame_start;
+  logic [1:0]             slot_center_valid;
+  logic                   slot_row_end;
+  logic                   slot_frame_end;
+  logic [ROW_BITS-1:0]    slot_center_row;
+  logic [COLUMN_BITS-1:0] slot_center_col;
 
   // The frame end of a start of frame inside a frame rides on the new
   // frame's first slot and closes the old frame before it. That slot has
@@ -219,7 +219,7 @@ module pixel_input
       beat_fetch        <= used & fetch_row;
       slot_frame_start  <= used & start;
       slot_center_valid <= {2{has_centers}};
-      slot_row_end      <= row_done & (row >= 9'd8);
+      slot_row_end      <= row_done & (row >= ROW_BITS'(8));
       slot_frame_end    <= frame_done | restart | short_row | long_row;
     end
   end
@@ -228,8 +228,8 @@ module pixel_input
     beat_pixels     <= pin_data;
     beat_index      <= beat;
     beat_bank       <= row[2:0];
-    slot_center_row <= row - 9'd4;
-    slot_center_col <= {beat, 1'b0} - 10'd4;
+    slot_center_row <= row - ROW_BITS'(4);
+    slot_center_col <= {beat, 1'b0} - COLUMN_BITS'(4);
   end
 
   always_comb begin

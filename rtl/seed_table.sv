@@ -5,32 +5,33 @@
 module seed_table
   import pfe_pkg::*;
 #(
-  parameter int SEED_ENTRIES = 16
+  parameter int SEED_ENTRIES = pfe_part_pkg::SEED_ENTRIES
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic        cand_valid,
-  input  logic [8:0]  cand_row,
-  input  logic [9:0]  cand_col,
-  input  logic [7:0]  cand_group_after,
-  input  logic [7:0]  cand_group_before,
-  input  logic [19:0] cand_net,
-  input  logic [20:0] cand_background,
-  input  logic        mark_row_end,
-  input  logic [1:0]  mark_row,
-  input  logic        mark_frame_end,
+  input  logic                   cand_valid,
+  input  logic [ROW_BITS-1:0]    cand_row,
+  input  logic [COLUMN_BITS-1:0] cand_col,
+  input  logic [GROUP_BITS-1:0]  cand_group_after,
+  input  logic [GROUP_BITS-1:0]  cand_group_before,
+  input  logic [19:0]            cand_net,
+  input  logic [20:0]            cand_background,
+  input  logic                   mark_row_end,
+  input  logic [1:0]             mark_row,
+  input  logic                   mark_frame_end,
 
-  output record_t     record,
-  output logic        record_valid,
-  input  logic        record_ready,
+  output record_t                record,
+  output logic                   record_valid,
+  input  logic                   record_ready,
 
-  output logic        peak_written,
-  output logic        overflow
+  output logic                   peak_written,
+  output logic                   overflow
 );
 
-  localparam int PAIRS = SEED_ENTRIES * (SEED_ENTRIES - 1) / 2;
+  localparam int PAIRS     = SEED_ENTRIES * (SEED_ENTRIES - 1) / 2;
+  localparam int HELD_BITS = $bits(record_t) - 4;
 
   // bit of the ordered pair (first < second)
   function automatic int pair_index(input int first, input int second);
@@ -41,17 +42,17 @@ module seed_table
   // Candidate stage
   // ---------------------------------------------------------------------------
 
-  logic        new_valid;
-  logic [8:0]  new_row;
-  logic [9:0]  new_col;
-  logic [19:0] new_net;
-  logic [20:0] new_background;
-  logic        new_row_end;
-  logic        new_frame_end;
-  logic [1:0]  final_class;
-  logic        new_final;
-  logic        candidate_clk;
-  logic [1:0]  closing_class;
+  logic                   new_valid;
+  logic [ROW_BITS-1:0]    new_row;
+  logic [COLUMN_BITS-1:0] new_col;
+  logic [19:0]            new_net;
+  logic [20:0]            new_background;
+  logic                   new_row_end;
+  logic                   new_frame_end;
+  logic [1:0]             final_class;
+  logic                   new_final;
+  logic                   candidate_clk;
+  logic [1:0]             closing_class;
 
   assign closing_class = mark_row + 2'd1;
 
@@ -92,8 +93,8 @@ module seed_table
 
   logic [SEED_ENTRIES-1:0] entry_valid;
   logic [SEED_ENTRIES-1:0] entry_final;
-  logic [8:0]              entry_row        [SEED_ENTRIES];
-  logic [9:0]              entry_col        [SEED_ENTRIES];
+  logic [ROW_BITS-1:0]     entry_row        [SEED_ENTRIES];
+  logic [COLUMN_BITS-1:0]  entry_col        [SEED_ENTRIES];
   logic [19:0]             entry_net        [SEED_ENTRIES];
   logic [20:0]             entry_background [SEED_ENTRIES];
   logic [PAIRS-1:0]        first_older;
@@ -109,11 +110,13 @@ module seed_table
   // rows modulo 4, and two row bits suffice.
   // Columns compare by groups of four: an entry in the candidate's group,
   // or in the group just before or after it, is near enough when the two
-  // low bits agree. Centers lie in columns 4 to 1019, so the groups next to
-  // the candidate's never wrap.
-  function automatic logic within_radius(input logic [1:0] entry_row_bits, input logic [9:0] entry_col_value,
-                                         input logic [1:0] row_bits, input logic [9:0] col,
-                                         input logic [7:0] group_after, input logic [7:0] group_before);
+  // low bits agree. Centers lie four columns or more inside the row, so the
+  // groups next to the candidate's never wrap.
+  function automatic logic within_radius(input logic [1:0] entry_row_bits,
+                                         input logic [COLUMN_BITS-1:0] entry_col_value,
+                                         input logic [1:0] row_bits, input logic [COLUMN_BITS-1:0] col,
+                                         input logic [GROUP_BITS-1:0] group_after,
+                                         input logic [GROUP_BITS-1:0] group_before);
     logic [1:0] row_offset;
     logic [1:0] entry_low;
     logic [1:0] low;
@@ -127,9 +130,9 @@ module seed_table
     row_offset = row_bits - entry_row_bits;
     entry_low = entry_col_value[1:0];
     low = col[1:0];
-    same_group = entry_col_value[9:2] == col[9:2];
-    next_group = entry_col_value[9:2] == group_after;
-    previous_group = entry_col_value[9:2] == group_before;
+    same_group = entry_col_value[COLUMN_BITS-1:2] == col[COLUMN_BITS-1:2];
+    next_group = entry_col_value[COLUMN_BITS-1:2] == group_after;
+    previous_group = entry_col_value[COLUMN_BITS-1:2] == group_before;
 
     // offset 4 + entry_low - low, or -4 + entry_low - low, for the neighbours
     within_three = same_group | (next_group & (entry_low < low)) | (previous_group & (entry_low > low));
@@ -236,7 +239,7 @@ module seed_table
   logic [SEED_ENTRIES-1:0] retire;
   logic                    any_ready;
   logic                    record_load;
-  logic [59:0]             oldest_record;
+  logic [HELD_BITS-1:0]    oldest_record;
 
   always_comb begin
     ready = entry_valid & entry_final;
@@ -331,11 +334,11 @@ module seed_table
   end
 
   for (genvar entry = 0; entry < SEED_ENTRIES; entry++) begin : g_entry
-    logic        entry_clk;
-    logic [8:0]  row_value;
-    logic [9:0]  col_value;
-    logic [19:0] net_value;
-    logic [20:0] background_value;
+    logic                   entry_clk;
+    logic [ROW_BITS-1:0]    row_value;
+    logic [COLUMN_BITS-1:0] col_value;
+    logic [19:0]            net_value;
+    logic [20:0]            background_value;
 
     clock_gate u_entry_gate (
       .clk       (clk),
@@ -375,13 +378,13 @@ module seed_table
 
   // The net sum of a disc of 13 pixels is below 2^20, so the record's four
   // upper net bits are zero and held in no flop.
-  logic [59:0] record_held;
+  logic [HELD_BITS-1:0] record_held;
 
   always_ff @(posedge record_clk) begin
     record_held <= oldest_record;
   end
 
-  assign record = {record_held[59:41], 4'd0, record_held[40:0]};
+  assign record = {record_held[HELD_BITS-1:41], 4'd0, record_held[40:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

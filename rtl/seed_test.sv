@@ -5,32 +5,32 @@
 module seed_test
   import pfe_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic [1:0][8:0][15:0]   neighbour_values,
-  input  logic [1:0][8:0]         neighbour_keep,
+  input  logic [1:0][8:0][15:0]  neighbour_values,
+  input  logic [1:0][8:0]        neighbour_keep,
 
-  input  slot_t                   sum_slot,
-  input  logic [1:0][19:0]        disc_sum,
-  input  logic [1:0][3:0]         disc_count,
-  input  logic [1:0][20:0]        ring_sum,
-  input  logic [1:0][4:0]         ring_count,
+  input  slot_t                  sum_slot,
+  input  logic [1:0][19:0]       disc_sum,
+  input  logic [1:0][3:0]        disc_count,
+  input  logic [1:0][20:0]       ring_sum,
+  input  logic [1:0][4:0]        ring_count,
 
-  input  logic [15:0]             frame_threshold,
-  input  logic [7:0]              frame_factor,
+  input  logic [15:0]            frame_threshold,
+  input  logic [7:0]             frame_factor,
 
-  output logic                    cand_valid,
-  output logic [8:0]              cand_row,
-  output logic [9:0]              cand_col,
-  output logic [7:0]              cand_group_after,
-  output logic [7:0]              cand_group_before,
-  output logic [19:0]             cand_net,
-  output logic [20:0]             cand_background,
-  output logic                    mark_row_end,
-  output logic [1:0]              mark_row,
-  output logic                    mark_frame_end
+  output logic                   cand_valid,
+  output logic [ROW_BITS-1:0]    cand_row,
+  output logic [COLUMN_BITS-1:0] cand_col,
+  output logic [GROUP_BITS-1:0]  cand_group_after,
+  output logic [GROUP_BITS-1:0]  cand_group_before,
+  output logic [19:0]            cand_net,
+  output logic [20:0]            cand_background,
+  output logic                   mark_row_end,
+  output logic [1:0]             mark_row,
+  output logic                   mark_frame_end
 );
 
   // The neighbourhoods come straight from the window, two cycles ahead of
@@ -164,16 +164,16 @@ module seed_test
   // Stage 1: select the center
   // ---------------------------------------------------------------------------
 
-  logic [19:0] disc_1;
-  logic [3:0]  disc_count_1;
-  logic [20:0] ring_1;
-  logic [4:0]  ring_count_1;
-  logic [8:0]  count_product_1;
-  logic [30:0] reciprocal_1;
-  logic [8:0]  row_1;
-  logic [9:0]  column_1;
-  logic [4:0]  selected_ring_count;
-  logic [30:0] reciprocal;
+  logic [19:0]            disc_1;
+  logic [3:0]             disc_count_1;
+  logic [20:0]            ring_1;
+  logic [4:0]             ring_count_1;
+  logic [8:0]             count_product_1;
+  logic [30:0]            reciprocal_1;
+  logic [ROW_BITS-1:0]    row_1;
+  logic [COLUMN_BITS-1:0] column_1;
+  logic [4:0]             selected_ring_count;
+  logic [30:0]            reciprocal;
 
   assign selected_ring_count = ring_count[select];
 
@@ -212,21 +212,21 @@ module seed_test
     count_product_1 <= disc_count[select] * selected_ring_count;
     reciprocal_1 <= reciprocal;
     row_1 <= sum_slot.center_row;
-    column_1 <= sum_slot.center_col + 10'(select);
+    column_1 <= sum_slot.center_col + COLUMN_BITS'(select);
   end
 
   // ---------------------------------------------------------------------------
   // Stage 2: cross products
   // ---------------------------------------------------------------------------
 
-  logic [25:0] excess_2;
-  logic [28:0] variance_2;
-  logic [35:0] background_high_2;
-  logic [36:0] background_low_2;
-  logic [19:0] disc_2;
-  logic [3:0]  disc_count_2;
-  logic [8:0]  row_2;
-  logic [9:0]  column_2;
+  logic [25:0]            excess_2;
+  logic [28:0]            variance_2;
+  logic [35:0]            background_high_2;
+  logic [36:0]            background_low_2;
+  logic [19:0]            disc_2;
+  logic [3:0]             disc_count_2;
+  logic [ROW_BITS-1:0]    row_2;
+  logic [COLUMN_BITS-1:0] column_2;
 
   // nr * D and nd * R are below 2^25, so bit 25 is the sign
   always_ff @(posedge stage_clk[2]) begin
@@ -244,20 +244,20 @@ module seed_test
   // Stage 3: squares, noise products, background
   // ---------------------------------------------------------------------------
 
-  logic        positive_3;
-  logic        large_3;
-  logic [17:0] square_high_3;
-  logic [18:0] square_cross_3;
-  logic [19:0] square_low_3;
-  logic [36:0] noise_high_3;
-  logic [28:0] noise_low_3;
-  logic [20:0] background_3;
-  logic [19:0] disc_3;
-  logic [3:0]  disc_count_3;
-  logic [8:0]  row_3;
-  logic [9:0]  column_3;
-  logic [51:0] background_product;
-  logic [36:0] noise_low;
+  logic                   positive_3;
+  logic                   large_3;
+  logic [17:0]            square_high_3;
+  logic [18:0]            square_cross_3;
+  logic [19:0]            square_low_3;
+  logic [36:0]            noise_high_3;
+  logic [28:0]            noise_low_3;
+  logic [20:0]            background_3;
+  logic [19:0]            disc_3;
+  logic [3:0]             disc_count_3;
+  logic [ROW_BITS-1:0]    row_3;
+  logic [COLUMN_BITS-1:0] column_3;
+  logic [51:0]            background_product;
+  logic [36:0]            noise_low;
 
   assign background_product = {background_high_2, 16'd0} + 52'(background_low_2);
   assign noise_low = variance_2 * factor_square[7:0];
@@ -283,16 +283,16 @@ module seed_test
   // Stage 4: both sides of the significance test
   // ---------------------------------------------------------------------------
 
-  logic        positive_4;
-  logic        large_4;
-  logic [37:0] excess_square_4;
-  logic [36:0] noise_4;
-  logic [19:0] disc_background_4;
-  logic [20:0] background_4;
-  logic [19:0] disc_4;
-  logic [8:0]  row_4;
-  logic [9:0]  column_4;
-  logic [24:0] disc_background;
+  logic                   positive_4;
+  logic                   large_4;
+  logic [37:0]            excess_square_4;
+  logic [36:0]            noise_4;
+  logic [19:0]            disc_background_4;
+  logic [20:0]            background_4;
+  logic [19:0]            disc_4;
+  logic [ROW_BITS-1:0]    row_4;
+  logic [COLUMN_BITS-1:0] column_4;
+  logic [24:0]            disc_background;
 
   assign disc_background = disc_count_3 * background_3;
 
@@ -313,9 +313,9 @@ module seed_test
   // Stage 5: candidate and markers
   // ---------------------------------------------------------------------------
 
-  logic        significant;
-  logic [19:0] net_5;
-  logic [8:0]  row_5;
+  logic                significant;
+  logic [19:0]         net_5;
+  logic [ROW_BITS-1:0] row_5;
 
   assign significant = large_4 || excess_square_4 > 38'(noise_4);
 
@@ -333,15 +333,15 @@ module seed_test
 
   // A seed has nr * D > nd * R, so D exceeds floor(nd * b / 32) and the
   // net sum needs no saturation. The column groups beside the candidate's
-  // are formed here for the seed table's conflict test. Centers lie in
-  // columns 4 to 1019, so neither group wraps.
+  // are formed here for the seed table's conflict test. Centers lie four
+  // columns or more inside the row, so neither group wraps.
   always_ff @(posedge stage_clk[5]) begin
     net_5 <= disc_4 - disc_background_4;
     cand_background <= background_4;
     row_5 <= row_4;
     cand_col <= column_4;
-    cand_group_after <= column_4[9:2] + 8'd1;
-    cand_group_before <= column_4[9:2] - 8'd1;
+    cand_group_after <= column_4[COLUMN_BITS-1:2] + GROUP_BITS'(1);
+    cand_group_before <= column_4[COLUMN_BITS-1:2] - GROUP_BITS'(1);
   end
 
   assign cand_net = net_5;

@@ -26,12 +26,12 @@ module summer
   // Slot pipeline
   // ---------------------------------------------------------------------------
 
-  logic [1:0]      frame_start_q;
-  logic [1:0][1:0] center_valid_q;
-  logic [1:0]      row_end_q;
-  logic [1:0]      frame_end_q;
-  logic [1:0][8:0] center_row_q;
-  logic [1:0][9:0] center_col_q;
+  logic [1:0]                  frame_start_q;
+  logic [1:0][1:0]             center_valid_q;
+  logic [1:0]                  row_end_q;
+  logic [1:0]                  frame_end_q;
+  logic [1:0][ROW_BITS-1:0]    center_row_q;
+  logic [1:0][COLUMN_BITS-1:0] center_col_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -113,12 +113,12 @@ module window
   // Slot
   // ---------------------------------------------------------------------------
 
-  logic       frame_start_q;
-  logic [1:0] center_valid_q;
-  logic       row_end_q;
-  logic       frame_end_q;
-  logic [8:0] center_row_q;
-  logic [9:0] center_col_q;
+  logic                   frame_start_q;
+  logic [1:0]             center_valid_q;
+  logic                   row_end_q;
+  logic                   frame_end_q;
+  logic [ROW_BITS-1:0]    center_row_q;
+  logic [COLUMN_BITS-1:0] center_col_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

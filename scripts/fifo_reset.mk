@@ -18,8 +18,8 @@ KIT_CELL_MODELS         ?= $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 FIFO_RESET_SRAM_MODELS  := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-FIFO_RESET_RTL          := rtl/pfe_pkg.sv rtl/clock_gate.sv rtl/synchronizer.sv rtl/reset_sync.sv \
-                           rtl/sram_2p_256x32.sv rtl/peak_fifo.sv
+FIFO_RESET_RTL          := rtl/pfe_part_c0.sv rtl/pfe_pkg.sv rtl/clock_gate.sv rtl/synchronizer.sv \
+                           rtl/reset_sync.sv rtl/sram_2p_256x32.sv rtl/peak_fifo.sv
 FIFO_RESET_BENCH        := tb/peak_fifo_reset_tb.sv
 FIFO_RESET_METASTABLE   := $(patsubst rtl/synchronizer.sv,tb/synchronizer_metastable.sv,$(FIFO_RESET_RTL))
 

@@ -19,22 +19,22 @@ module line_buffer_read_formal
   // Pixel input and line buffer, connected as in pfe
   // ---------------------------------------------------------------------------
 
-  logic             pix_ready;
-  logic [15:0]      frame_threshold;
-  logic [7:0]       frame_factor;
-  logic             beat_valid;
-  logic             beat_window;
-  logic             beat_fetch;
-  logic [31:0]      beat_pixels;
-  logic [8:0]       beat_index;
-  logic [2:0]       beat_bank;
-  slot_t            input_slot;
-  logic             frame_error;
-  logic             window_beat_valid;
-  logic [31:0]      window_beat_pixels;
-  logic [7:0][31:0] bank_pixels;
-  logic [2:0]       bank_of_row;
-  slot_t            buffer_slot;
+  logic                 pix_ready;
+  logic [15:0]          frame_threshold;
+  logic [7:0]           frame_factor;
+  logic                 beat_valid;
+  logic                 beat_window;
+  logic                 beat_fetch;
+  logic [31:0]          beat_pixels;
+  logic [BEAT_BITS-1:0] beat_index;
+  logic [2:0]           beat_bank;
+  slot_t                input_slot;
+  logic                 frame_error;
+  logic                 window_beat_valid;
+  logic [31:0]          window_beat_pixels;
+  logic [7:0][31:0]     bank_pixels;
+  logic [2:0]           bank_of_row;
+  slot_t                buffer_slot;
 
   pixel_input u_pixel_input (
     .clk             (clk),
@@ -89,8 +89,8 @@ module line_buffer_read_formal
   logic [7:0] bank_load;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_access
-    assign bank_read[bank] = u_line_buffer.g_bank[bank].u_sram.enable
-                           & u_line_buffer.g_bank[bank].u_sram.read;
+    assign bank_read[bank] = u_line_buffer.g_bank[bank].g_memory.u_sram.enable
+                           & u_line_buffer.g_bank[bank].g_memory.u_sram.read;
     assign bank_load[bank] = u_line_buffer.g_bank[bank].u_capture_gate.enable
                            | (u_line_buffer.g_bank[bank].u_mouth_gate.enable & ~beat_index[0]);
   end
