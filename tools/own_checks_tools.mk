@@ -54,7 +54,8 @@ LINE_BUFFER_READ_SECONDS ?= 900
 
 # $(1) job file to write, $(2) line buffer RTL
 LINE_BUFFER_READ_JOB = sed -e 's|@KIT@|$(KIT)|g' -e 's|@SOURCE@|$(CURDIR)|g' -e 's|@LINE_BUFFER@|$(abspath $(2))|g' \
-                  tools/line_buffer_read.sby > $(1)
+                  -e 's|@PART_FILE@|$(LINE_BUFFER_READ_PART_FILE)|g' -e 's|@MEMORY_FILE@|$(LINE_BUFFER_READ_MEMORY_FILE)|g' \
+                  -e 's|@MEMORY_MACRO@|$(LINE_BUFFER_READ_MEMORY_MACRO)|g' tools/line_buffer_read.sby > $(1)
 
 # $(1) job file, $(2) prefix of the task folders
 LINE_BUFFER_READ_PROOF = timeout $(LINE_BUFFER_READ_SECONDS) sby -f -j $(OWN_CHECK_THREADS) --prefix $(2) $(1)
