@@ -41,7 +41,7 @@ all: ci-flow
 # The targets that CI runs, in order.
 CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
                   xcheck xcheck-fails reset-crossings reset-crossings-fails fifo-reset fifo-reset-fails \
-                  line-buffer-read line-buffer-read-fails
+                  line-buffer-read line-buffer-read-fails rtl-equivalence rtl-equivalence-fails
 
 ci-targets:
 	@echo $(CI_TARGETS)
@@ -223,6 +223,7 @@ include scripts/capacitance.mk
 include scripts/reset_crossings.mk
 include scripts/fifo_reset.mk
 include scripts/line_buffer_read.mk
+include scripts/rtl_equivalence.mk
 include scripts/breakdown.mk
 
 SIGNOFF_DIR    := $(BUILD)/signoff/pfe_c0

@@ -10,9 +10,25 @@ ifndef LINE_BUFFER_READ_PROOF
 include tools/own_checks_tools.mk
 endif
 
-LINE_BUFFER_READ_DIR    := $(BUILD)/own_checks/line_buffer_read
-LINE_BUFFER_READ_INPUTS := rtl/pfe_pkg.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv rtl/pixel_input.sv \
-                           rtl/line_buffer.sv tb/line_buffer_read_formal.sv tools/line_buffer_read.sby
+# PART=d0 proves the wide-row part with its own package and line memory.
+PART                    ?= c0
+
+LINE_BUFFER_READ_MEMORY_c0 := 256x64
+LINE_BUFFER_READ_MEMORY_d0 := 512x64
+
+LINE_BUFFER_READ_MEMORY := $(LINE_BUFFER_READ_MEMORY_$(PART))
+ifeq ($(LINE_BUFFER_READ_MEMORY),)
+$(error PART is $(PART), not c0 or d0)
+endif
+
+LINE_BUFFER_READ_PART_FILE    := rtl/pfe_part_$(PART).sv
+LINE_BUFFER_READ_MEMORY_FILE  := rtl/sram_1p_$(LINE_BUFFER_READ_MEMORY).sv
+LINE_BUFFER_READ_MEMORY_MACRO := RM_IHPSG13_1P_$(LINE_BUFFER_READ_MEMORY)_c2_bm_bist
+
+LINE_BUFFER_READ_DIR    := $(BUILD)/own_checks/line_buffer_read$(if $(filter-out c0,$(PART)),_$(PART))
+LINE_BUFFER_READ_INPUTS := $(LINE_BUFFER_READ_PART_FILE) rtl/pfe_pkg.sv rtl/clock_gate.sv \
+                           $(LINE_BUFFER_READ_MEMORY_FILE) rtl/pixel_input.sv rtl/line_buffer.sv \
+                           tb/line_buffer_read_formal.sv tools/line_buffer_read.sby
 LINE_BUFFER_READ_TASKS  := multicycle first_read read_gap
 LINE_BUFFER_READ_FAULTS := second_beat unread every_beat
 
