@@ -67,3 +67,15 @@ LINE_BUFFER_READ_RESULT = { read -r task_status rest < $(1)/status 2>/dev/null |
                   echo "$(2) $$task_status"; sby --status --statusfmt csv --latest $(1) 2>/dev/null | \
                   awk -F, '$$2 == "$(2)" && $$8 == "FAIL" && match($$5, /\[[0-7]\]\.$(2)$$/) \
                     { print "$(2) FAIL bank " substr($$5, RSTART + 1, 1) }' | sort -u; }
+
+# ---------------------------------------------------------------------------
+# Line-memory DOUT hold: SBY with smtbmc on the kit's functional model
+# ---------------------------------------------------------------------------
+
+# $(1) job file to write, $(2) behavioral core model of the kit, or a copy
+LINE_MEMORY_HOLD_JOB = sed -e 's|@KIT@|$(KIT)|g' -e 's|@SOURCE@|$(CURDIR)|g' -e 's|@MEMORY_CORE@|$(abspath $(2))|g' \
+                  -e 's|@PART_FILE@|$(LINE_BUFFER_READ_PART_FILE)|g' -e 's|@MEMORY_FILE@|$(LINE_BUFFER_READ_MEMORY_FILE)|g' \
+                  -e 's|@MEMORY_MACRO@|$(LINE_BUFFER_READ_MEMORY_MACRO)|g' tools/line_memory_hold.sby > $(1)
+
+# $(1) job file, $(2) prefix of the task folder
+LINE_MEMORY_HOLD_PROOF = timeout $(LINE_BUFFER_READ_SECONDS) sby -f -j $(OWN_CHECK_THREADS) --prefix $(2) $(1)
