@@ -84,3 +84,43 @@ $(addprefix line-buffer-read-fails-,$(LINE_BUFFER_READ_FAULTS)): line-buffer-rea
 	@if ! diff $(LINE_BUFFER_READ_DIR)_fails_$*/expected.txt $(LINE_BUFFER_READ_DIR)_fails_$*/run/result.txt; then \
 	  echo "$@: the proof did not fail as expected, see $(LINE_BUFFER_READ_DIR)_fails_$*/run/proof.log"; exit 1; fi
 	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
+# DOUT held by the kit's model through a write with the read enable low
+# ---------------------------------------------------------------------------
+
+LINE_MEMORY_HOLD_DIR    := $(BUILD)/own_checks/line_memory_hold_$(PART)
+LINE_MEMORY_HOLD_CORE   := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LINE_MEMORY_HOLD_INPUTS := $(LINE_BUFFER_READ_PART_FILE) rtl/pfe_pkg.sv $(LINE_BUFFER_READ_MEMORY_FILE) \
+                           tb/line_memory_hold_formal.sv tools/line_memory_hold.sby
+
+.PHONY: line-memory-hold line-memory-hold-fails
+
+# $(1) folder, $(2) core model. Leaves the proof's status in $(1)/status.txt.
+define line_memory_hold_run
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@$(call LINE_MEMORY_HOLD_JOB,$(1)/proof.sby,$(2))
+	@status=0; $(call LINE_MEMORY_HOLD_PROOF,$(1)/proof.sby,$(1)/proof) > $(1)/proof.log 2>&1 || status=$$?; \
+	read -r result rest < $(1)/proof/status 2>/dev/null || result=MISSING; \
+	echo "$$result $$status" > $(1)/status.txt; echo "$@: $$result, exit $$status"
+endef
+
+line-memory-hold: $(LINE_MEMORY_HOLD_INPUTS)
+	$(call line_memory_hold_run,$(LINE_MEMORY_HOLD_DIR),$(LINE_MEMORY_HOLD_CORE))
+	@if [ "$$(cat $(LINE_MEMORY_HOLD_DIR)/status.txt)" != "PASS 0" ]; then \
+	  echo "$@: FAILED, see $(LINE_MEMORY_HOLD_DIR)/proof.log"; exit 1; fi
+
+# The same proof on a copy of the core model with the fault of the test
+# case must end in FAIL, not in an error or a time-out.
+line-memory-hold-fails: $(LINE_MEMORY_HOLD_INPUTS) tests/cases/line_memory_hold_fault.sed
+	@mkdir -p $(LINE_MEMORY_HOLD_DIR)_fails
+	sed -f tests/cases/line_memory_hold_fault.sed $(LINE_MEMORY_HOLD_CORE) > $(LINE_MEMORY_HOLD_DIR)_fails/core.v
+	@changed=$$(diff $(LINE_MEMORY_HOLD_CORE) $(LINE_MEMORY_HOLD_DIR)_fails/core.v | grep -c '^<'); \
+	if [ $$changed -ne 1 ]; then echo "$@: the edit changed $$changed lines, not one"; exit 1; fi
+	$(call line_memory_hold_run,$(LINE_MEMORY_HOLD_DIR)_fails/run,$(LINE_MEMORY_HOLD_DIR)_fails/core.v)
+	@read -r result status < $(LINE_MEMORY_HOLD_DIR)_fails/run/status.txt; \
+	if [ "$$result" != FAIL ] || [ "$$status" -eq 0 ]; then \
+	  echo "$@: the proof did not fail on the broken model, see $(LINE_MEMORY_HOLD_DIR)_fails/run/proof.log"; exit 1; fi
+	@grep -h "Assert failed" $(LINE_MEMORY_HOLD_DIR)_fails/run/proof.log | head -2
+	@echo "$@: failed as expected"
