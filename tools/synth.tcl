@@ -16,8 +16,11 @@ set cell_lib $kit_flow/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # The platform's copies, which the layout flow and sign-off read too.
 # The first library sets the time unit, so the macros come last.
+# The line memory follows the part's wrapper in the file list.
+set line_memory [expr {[lsearch -glob $rtl_files *sram_1p_512x64.sv] >= 0 ? "512x64" : "256x64"}]
+
 read_liberty $cell_lib
-read_liberty $kit_flow/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit_flow/lib/RM_IHPSG13_1P_${line_memory}_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # The technology LEF gives the wire estimate; without it the library's wire
