@@ -41,7 +41,8 @@ all: ci-flow
 # The targets that CI runs, in order.
 CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
                   xcheck xcheck-fails reset-crossings reset-crossings-fails fifo-reset fifo-reset-fails \
-                  line-buffer-read line-buffer-read-fails rtl-equivalence rtl-equivalence-fails
+                  line-buffer-read line-buffer-read-fails line-memory-hold line-memory-hold-fails rtl-equivalence \
+                  rtl-equivalence-fails
 
 ci-targets:
 	@echo $(CI_TARGETS)
