@@ -95,10 +95,15 @@ all: ci-flow
 CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
                   xcheck xcheck-fails reset-crossings reset-crossings-fails fifo-reset fifo-reset-fails \
                   line-buffer-read line-buffer-read-fails line-memory-hold line-memory-hold-fails rtl-equivalence \
-                  rtl-equivalence-fails
+                  rtl-equivalence-fails d0-cases-check d0-bench d0-line-buffer-read d0-signoff-early d0-equivalence
 
 ci-targets:
 	@echo $(CI_TARGETS)
+
+# A target of D0 from the default part, as CI calls it: d0-bench is
+# make PART=d0 bench.
+d0-%:
+	$(MAKE) PART=d0 $*
 
 # Reference model tests and the check of the committed cases against it.
 ifneq ($(wildcard model/model.mk),)

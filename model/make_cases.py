@@ -919,7 +919,7 @@ def read_seed_entries(path):
     path = Path(path)
     if not path.is_file():
         raise CaseError(f"{path} not found: give --seed-entries or write the RTL top first")
-    found = re.findall(r"parameter\s+int\s+(?:unsigned\s+)?SEED_ENTRIES\s*=\s*(\d+)", path.read_text())
+    found = re.findall(r"(?:local)?param(?:eter)?\s+int\s+(?:unsigned\s+)?SEED_ENTRIES\s*=\s*(\d+)", path.read_text())
     if len(found) != 1:
         raise CaseError(f"{path}: expected one default of SEED_ENTRIES, found {len(found)}")
     return int(found[0])
@@ -1109,7 +1109,7 @@ def main(argv=None):
             source = "given on the command line"
         else:
             entries = read_seed_entries(arguments.rtl)
-            source = "the default of the parameter in rtl/pfe.sv"
+            source = f"the part constant in rtl/{Path(arguments.rtl).name}"
         require(pfe.SEED_ENTRIES_MIN <= entries <= pfe.SEED_ENTRIES_MAX, f"SEED_ENTRIES {entries} out of range")
         out = Path(arguments.out)
 

@@ -7,19 +7,18 @@ MODEL_ROOT    := $(patsubst %/,%,$(dir $(abspath $(MODEL_DIR))))
 MODEL_PYTHON  ?= python3
 MODEL_SOURCES := $(filter-out %/test_model.py %/seed_overflow.py,$(wildcard $(MODEL_DIR)/*.py))
 
-# PART=d0 selects the 2048 x 256 derivative and its own case folder
+# PART=d0 selects the 2048 x 256 derivative and its own case folder. The
+# table size is the part file's unless SEED_ENTRIES is given.
 PART          ?= c0
-D0_ENTRIES    := 16
 
 ifeq ($(PART),d0)
 MODEL_BUILD   := $(MODEL_ROOT)/build/model_d0
 CASES_DIR     := $(MODEL_ROOT)/tests/cases_d0
-CASES_OPTIONS := --geometry d0 --seed-entries $(or $(SEED_ENTRIES),$(D0_ENTRIES))
+CASES_OPTIONS := --geometry d0 $(if $(SEED_ENTRIES),--seed-entries $(SEED_ENTRIES),--rtl $(MODEL_ROOT)/rtl/pfe_part_d0.sv)
 else
 MODEL_BUILD   := $(MODEL_ROOT)/build/model
 CASES_DIR     := $(MODEL_ROOT)/tests/cases
-# SEED_ENTRIES on the command line overrides the RTL default
-CASES_OPTIONS := $(if $(SEED_ENTRIES),--seed-entries $(SEED_ENTRIES),--rtl $(MODEL_ROOT)/rtl/pfe.sv)
+CASES_OPTIONS := $(if $(SEED_ENTRIES),--seed-entries $(SEED_ENTRIES),--rtl $(MODEL_ROOT)/rtl/pfe_part_c0.sv)
 endif
 
 .PHONY: model-test cases cases-check seed-overflow model-force
@@ -43,6 +42,6 @@ $(MODEL_BUILD)/cases.options: model-force
 	@mkdir -p $(@D)
 	@echo '$(CASES_OPTIONS)' | cmp -s - $@ || echo '$(CASES_OPTIONS)' > $@
 
-$(MODEL_BUILD)/cases.stamp: $(MODEL_SOURCES) $(wildcard $(MODEL_ROOT)/rtl/pfe.sv) $(MODEL_BUILD)/cases.options
+$(MODEL_BUILD)/cases.stamp: $(MODEL_SOURCES) $(wildcard $(MODEL_ROOT)/rtl/pfe_part_*.sv) $(MODEL_BUILD)/cases.options
 	cd $(MODEL_DIR) && PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) make_cases.py $(CASES_OPTIONS) --out $(CASES_DIR)
 	touch $@
