@@ -127,8 +127,10 @@ axil_regs       AXI4-Lite slave, THRESHOLD and FACTOR, counter reads, two-entry 
 pfe_counters    PEAK_COUNT, OVERFLOW_COUNT and FRAME_ERROR_COUNT in the core domain
 ==============  ==================================================================================================
 
-Wrappers stand around every kit cell that the RTL names: ``sram_1p_256x64``, ``sram_2p_256x32``, ``clock_gate``
-(sg13g2_slgcp_1), ``synchronizer`` (two flops) and ``reset_sync`` (two flops with the ``test_mode`` bypass).
+Wrappers stand around every kit cell that the RTL names: ``line_memory``, ``sram_2p_256x32``, ``clock_gate``
+(sg13g2_slgcp_1), ``synchronizer`` (two flops) and ``reset_sync`` (two flops with the ``test_mode`` bypass). The part
+file holds ``line_memory`` beside the part's package, with the part's single-port macro (256 x 64 in C0), so that every
+line memory is ``u_line_buffer.g_bank[N].u_sram.u_macro`` in either part.
 
 3.1 Line buffers
 ----------------

@@ -93,28 +93,16 @@ module line_buffer
     assign bank_read = word_read;
     assign bank_enable = bank_read | bank_write;
 
-    // one row of the part in each memory
-    if (LINE_WORDS == 512) begin : g_memory
-      sram_1p_512x64 u_sram (
-        .clk        (clk),
-        .enable     (bank_enable),
-        .write      (bank_write),
-        .read       (bank_read),
-        .address    (access_address),
-        .write_data (word_data),
-        .read_data  (read_data)
-      );
-    end else begin : g_memory
-      sram_1p_256x64 u_sram (
-        .clk        (clk),
-        .enable     (bank_enable),
-        .write      (bank_write),
-        .read       (bank_read),
-        .address    (access_address),
-        .write_data (word_data),
-        .read_data  (read_data)
-      );
-    end
+    // one row in each line memory, defined in the part file
+    line_memory u_sram (
+      .clk        (clk),
+      .enable     (bank_enable),
+      .write      (bank_write),
+      .read       (bank_read),
+      .address    (access_address),
+      .write_data (word_data),
+      .read_data  (read_data)
+    );
 
     // DOUT is sampled only on the first beat of the next word, two or more
     // edges after the read, because clock to output is 5.4 ns at the slow

@@ -1,5 +1,5 @@
 // ===========================================================================
-// pfe_part_c0.sv  Part constants of silicon revision C0
+// pfe_part_c0.sv  Part constants and line memory of revision C0
 // ===========================================================================
 
 package pfe_part_pkg;
@@ -15,3 +15,39 @@ package pfe_part_pkg;
   localparam logic [31:0] IDENTIFICATION = 32'h5046_4520;
 
 endpackage
+
+// ---------------------------------------------------------------------------
+// Line memory, one row of the part
+// ---------------------------------------------------------------------------
+
+module line_memory (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic        read,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule

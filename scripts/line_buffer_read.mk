@@ -10,7 +10,8 @@ ifndef LINE_BUFFER_READ_PROOF
 include tools/own_checks_tools.mk
 endif
 
-# PART=d0 proves the wide-row part with its own package and line memory.
+# PART=d0 proves the wide-row part with its own part file, which holds its
+# package and line memory.
 PART                    ?= c0
 
 LINE_BUFFER_READ_MEMORY_c0 := 256x64
@@ -22,13 +23,11 @@ $(error PART is $(PART), not c0 or d0)
 endif
 
 LINE_BUFFER_READ_PART_FILE    := rtl/pfe_part_$(PART).sv
-LINE_BUFFER_READ_MEMORY_FILE  := rtl/sram_1p_$(LINE_BUFFER_READ_MEMORY).sv
 LINE_BUFFER_READ_MEMORY_MACRO := RM_IHPSG13_1P_$(LINE_BUFFER_READ_MEMORY)_c2_bm_bist
 
 LINE_BUFFER_READ_DIR    := $(BUILD)/own_checks/line_buffer_read$(if $(filter-out c0,$(PART)),_$(PART))
-LINE_BUFFER_READ_INPUTS := $(LINE_BUFFER_READ_PART_FILE) rtl/pfe_pkg.sv rtl/clock_gate.sv \
-                           $(LINE_BUFFER_READ_MEMORY_FILE) rtl/pixel_input.sv rtl/line_buffer.sv \
-                           tb/line_buffer_read_formal.sv tools/line_buffer_read.sby
+LINE_BUFFER_READ_INPUTS := $(LINE_BUFFER_READ_PART_FILE) rtl/pfe_pkg.sv rtl/clock_gate.sv rtl/pixel_input.sv \
+                           rtl/line_buffer.sv tb/line_buffer_read_formal.sv tools/line_buffer_read.sby
 LINE_BUFFER_READ_TASKS  := multicycle first_read read_gap
 LINE_BUFFER_READ_FAULTS := second_beat unread every_beat
 
@@ -91,8 +90,8 @@ $(addprefix line-buffer-read-fails-,$(LINE_BUFFER_READ_FAULTS)): line-buffer-rea
 
 LINE_MEMORY_HOLD_DIR    := $(BUILD)/own_checks/line_memory_hold_$(PART)
 LINE_MEMORY_HOLD_CORE   := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-LINE_MEMORY_HOLD_INPUTS := $(LINE_BUFFER_READ_PART_FILE) rtl/pfe_pkg.sv $(LINE_BUFFER_READ_MEMORY_FILE) \
-                           tb/line_memory_hold_formal.sv tools/line_memory_hold.sby
+LINE_MEMORY_HOLD_INPUTS := $(LINE_BUFFER_READ_PART_FILE) rtl/pfe_pkg.sv tb/line_memory_hold_formal.sv \
+                           tools/line_memory_hold.sby
 
 .PHONY: line-memory-hold line-memory-hold-fails
 

@@ -16,9 +16,6 @@ RTL_EQUIVALENCE_INPUTS := design_c0.json $(RTL_EQUIVALENCE_FILES) tools/rtl_equi
 # file, or nothing. Writes both references, runs the check and leaves its
 # exit status in $(1)/exit.txt. CI clones carry the whole history; a shallow
 # clone lacks the frozen commit and stops here.
-# The line memories now sit in a generate block that picks the part's
-# macro, so their paths gain g_memory. The current design's paths are
-# mapped back to the frozen ones, so that the check pairs the macros by name.
 define rtl_equivalence_run
 	@rm -rf $(1)
 	@mkdir -p $(1)/frozen $(1)/current $(1)/run/inputs
@@ -42,8 +39,7 @@ define rtl_equivalence_run
 	  > $(1)/frozen.log 2>&1
 	$(call RTL_EQUIVALENCE_REFERENCE,$(1)/current,$(1)/current.v,$(RTL_EQUIVALENCE_FILES)) > $(1)/current.log 2>&1
 	cp $(1)/current.v.boxes $(1)/run/inputs/current.v.boxes
-	$(call RTL_EQUIVALENCE_LOWER,$(1)/current.v,$(1)/current_gates.v) > $(1)/lower.log 2>&1
-	sed 's/\.g_memory\.u_sram\./.u_sram./g' $(1)/current_gates.v > $(1)/run/inputs/current.v
+	$(call RTL_EQUIVALENCE_LOWER,$(1)/current.v,$(1)/run/inputs/current.v) > $(1)/lower.log 2>&1
 	@$(call RTL_EQUIVALENCE_JOB,$(1)/run)
 	@status=0; ( $(call RTL_EQUIVALENCE,$(1)/run) ) > $(1)/check.log 2>&1 || status=$$?; \
 	echo $$status > $(1)/exit.txt; grep -h "Verdict" $(1)/check.log | tail -1; echo "$@: exit $$status"

@@ -89,8 +89,8 @@ module line_buffer_read_formal
   logic [7:0] bank_load;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_access
-    assign bank_read[bank] = u_line_buffer.g_bank[bank].g_memory.u_sram.enable
-                           & u_line_buffer.g_bank[bank].g_memory.u_sram.read;
+    assign bank_read[bank] = u_line_buffer.g_bank[bank].u_sram.enable
+                           & u_line_buffer.g_bank[bank].u_sram.read;
     assign bank_load[bank] = u_line_buffer.g_bank[bank].u_capture_gate.enable
                            | (u_line_buffer.g_bank[bank].u_mouth_gate.enable & ~beat_index[0]);
   end

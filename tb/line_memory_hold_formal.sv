@@ -15,27 +15,15 @@ module line_memory_hold_formal
 
   logic [63:0] read_data;
 
-  if (LINE_WORDS == 512) begin : g_memory
-    sram_1p_512x64 u_sram (
-      .clk        (clk),
-      .enable     (enable),
-      .write      (write),
-      .read       (read),
-      .address    (address),
-      .write_data (write_data),
-      .read_data  (read_data)
-    );
-  end else begin : g_memory
-    sram_1p_256x64 u_sram (
-      .clk        (clk),
-      .enable     (enable),
-      .write      (write),
-      .read       (read),
-      .address    (address),
-      .write_data (write_data),
-      .read_data  (read_data)
-    );
-  end
+  line_memory u_sram (
+    .clk        (clk),
+    .enable     (enable),
+    .write      (write),
+    .read       (read),
+    .address    (address),
+    .write_data (write_data),
+    .read_data  (read_data)
+  );
 
   // ---------------------------------------------------------------------------
   // Observer
