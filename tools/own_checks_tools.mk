@@ -54,7 +54,7 @@ LINE_BUFFER_READ_SECONDS ?= 900
 
 # $(1) job file to write, $(2) line buffer RTL
 LINE_BUFFER_READ_JOB = sed -e 's|@KIT@|$(KIT)|g' -e 's|@SOURCE@|$(CURDIR)|g' -e 's|@LINE_BUFFER@|$(abspath $(2))|g' \
-                  -e 's|@PART_FILE@|$(LINE_BUFFER_READ_PART_FILE)|g' -e 's|@MEMORY_FILE@|$(LINE_BUFFER_READ_MEMORY_FILE)|g' \
+                  -e 's|@PART_FILE@|$(LINE_BUFFER_READ_PART_FILE)|g' \
                   -e 's|@MEMORY_MACRO@|$(LINE_BUFFER_READ_MEMORY_MACRO)|g' tools/line_buffer_read.sby > $(1)
 
 # $(1) job file, $(2) prefix of the task folders
@@ -74,7 +74,7 @@ LINE_BUFFER_READ_RESULT = { read -r task_status rest < $(1)/status 2>/dev/null |
 
 # $(1) job file to write, $(2) behavioral core model of the kit, or a copy
 LINE_MEMORY_HOLD_JOB = sed -e 's|@KIT@|$(KIT)|g' -e 's|@SOURCE@|$(CURDIR)|g' -e 's|@MEMORY_CORE@|$(abspath $(2))|g' \
-                  -e 's|@PART_FILE@|$(LINE_BUFFER_READ_PART_FILE)|g' -e 's|@MEMORY_FILE@|$(LINE_BUFFER_READ_MEMORY_FILE)|g' \
+                  -e 's|@PART_FILE@|$(LINE_BUFFER_READ_PART_FILE)|g' \
                   -e 's|@MEMORY_MACRO@|$(LINE_BUFFER_READ_MEMORY_MACRO)|g' tools/line_memory_hold.sby > $(1)
 
 # $(1) job file, $(2) prefix of the task folder
