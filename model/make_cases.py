@@ -376,6 +376,14 @@ def check_settings(scene, expectation, entries):
 FRAMING_BROKEN = [(24, sc.END_START, 1), (36, sc.END_SHORT, 2), (48, sc.END_LONG, 3), (56, sc.END_START, 5)]
 FRAMING_ENDS = ["start", "short", "long", "start", "short", "normal"]
 
+# first draw of the framing case whose clean frame meets check_noise_frame, by frame width
+FRAMING_CASE_DRAW = {False: 0, True: 432}
+
+# settings of a wide frame's clean frame: only the top noise value passes the threshold
+NOISE_LEVEL = 30
+NOISE_FACTOR = 0x2C
+ROW_END_COLUMNS = 16
+
 
 def flushed_rows(spec):
     last = spec.rows - 1 - pfe.MARGIN if spec.error == sc.END_START else spec.rows - pfe.MARGIN
@@ -389,11 +397,18 @@ def build_framing(entries):
     with centers holds weaker seeds at the same places.
     """
     rng = random.Random(0x5704)
-    builder = Builder(seed=0x0000A5E4, base=80, noise_mask=0x1F)
+    draw = FRAMING_CASE_DRAW[wide_frame()]
+    builder = Builder(seed=0x0000A5E4 + draw, base=80, noise_mask=0x1F)
     flush_count = max(4, min(12, entries - 3))
     frames = [builder.frame(rows=rows, error=error, gap=64) for rows, error, _ in FRAMING_BROKEN]
     builder.frame(rows=0, error=sc.END_FIRST_BEAT, gap=16)
-    clean = builder.frame(gap=64)
+
+    # Peaks cannot be placed past the scene file's column limit, so the clean
+    # frame of a wide frame takes a threshold that noise alone exceeds.
+    if wide_frame():
+        clean = builder.frame(builder.scene.base + NOISE_LEVEL, NOISE_FACTOR, gap=64)
+    else:
+        clean = builder.frame(gap=64)
 
     # random seeds stay clear of the rows of the previous frame's flushed entries
     clear_until = geometry.rows
@@ -460,10 +475,43 @@ def check_framing(scene, expectation, entries):
         # the centers of the discarded last beat lie beyond the columns that a scene gives peaks
         facts.append(f"long row: not checked, the centers of beat {geometry.last_beat} lie beyond column "
                      f"{sc.PEAK_COLUMN_LIMIT - 1}")
+        facts += check_noise_frame(expectation, len(scene.frames) - 1)
         return facts
     require((long_row, 1015) in long and (long_row, 1018) not in long, "long row: center of beat 511 formed")
     facts.append(f"long row: center ({long_row}, 1015) kept, stronger ({long_row}, 1018) of the discarded beat 511 "
                  "never formed")
+    return facts
+
+
+def check_noise_frame(expectation, frame):
+    """Records that noise alone makes past the peak columns, up to the last center row and column."""
+    last_row = geometry.rows - 1 - pfe.MARGIN
+    last_column = geometry.columns - 1 - pfe.MARGIN
+    row_end = last_column - ROW_END_COLUMNS
+    records = [r for r in expectation.records if r.frame == frame]
+    wide = [r for r in records if r.column >= sc.PEAK_COLUMN_LIMIT]
+    require(len(wide) >= 100, f"frame {frame}: only {len(wide)} records past column {sc.PEAK_COLUMN_LIMIT - 1}")
+    require(any(r.column == last_column for r in records), f"frame {frame}: no record in column {last_column}")
+    require(any(r.row == last_row for r in records), f"frame {frame}: no record in row {last_row}")
+
+    # conflicts between rows, so a row-end marker passes between entry and candidate
+    across = []
+    for decision in decisions_of(expectation, frame):
+        if decision.action in ("drop", "replace") and decision.column >= sc.PEAK_COLUMN_LIMIT:
+            others = [o for o in decision.blockers + decision.victims if o[0] != decision.row]
+            if others:
+                across.append((decision, others))
+    ends = [(d, o) for d, others in across for o in others if d.column > row_end and o[1] > row_end]
+    require(ends, f"frame {frame}: no conflict between rows in the last {ROW_END_COLUMNS} columns")
+    decision, other = ends[0]
+    in_column = sum(r.column == last_column for r in records)
+    in_row = sum(r.row == last_row for r in records)
+    facts = [f"frame {frame}: {len(wide)} of its {len(records)} records in columns {sc.PEAK_COLUMN_LIMIT} to "
+             f"{max(r.column for r in records)}, largest row {max(r.row for r in records)}",
+             f"{in_column} record{'' if in_column == 1 else 's'} in column {last_column} and {in_row} in row {last_row}",
+             f"{len(across)} candidates past column {sc.PEAK_COLUMN_LIMIT - 1} meet an entry of an earlier row, "
+             f"{len(ends)} in the last {ROW_END_COLUMNS} columns (({decision.row}, {decision.column}) "
+             f"{'dropped by' if decision.action == 'drop' else 'replaces'} ({other[0]}, {other[1]}))"]
     return facts
 
 
@@ -965,7 +1013,11 @@ def readme(entries, source, rows, facts):
     from_cases = " and ".join(case[0] for case in CASES if case[3])
     wide = ""
     if wide_frame():
-        wide = WIDE_NOTE.format(rows=geometry.rows, columns=geometry.columns, limit_last=sc.PEAK_COLUMN_LIMIT - 1)
+        wide = WIDE_NOTE.format(rows=geometry.rows, columns=geometry.columns, limit=sc.PEAK_COLUMN_LIMIT,
+                                limit_last=sc.PEAK_COLUMN_LIMIT - 1, noise_level=NOISE_LEVEL,
+                                noise_factor=NOISE_FACTOR, row_end=ROW_END_COLUMNS)
+        paragraphs = [" ".join(block.split()) for block in wide.strip().split("\n\n")]
+        wide = "\n" + "\n\n".join(textwrap.fill(block, width=118) for block in paragraphs) + "\n"
     last = geometry.last_beat
     text = README_TEMPLATE.format(entries=entries, source=source, table="\n".join(lines), margin=RETIRE_MARGIN,
                                   facts="\n".join(listing), from_cases=from_cases, rows=geometry.rows, last_beat=last,
@@ -1081,6 +1133,15 @@ WIDE_NOTE = """
 The frame is {columns} x {rows} pixels. The scene file gives a peak 10 bits of column, so peaks lie in columns 0 to
 {limit_last}, and the centers of the other columns see the noise of the formula alone. The peak counts of the workload
 frame are scaled to those columns, at the density of C0's workload frame.
+
+The clean frame of the framing case sets THRESHOLD to the base level plus {noise_level} and FACTOR to 0x{noise_factor:02X},
+so noise alone makes seeds over the whole row, up to the last center row and column. Its seed is the first draw whose
+frame holds a record in both and a conflict between rows in the last {row_end} columns, as listed in section 1. Every
+placed peak, and so every constructed condition, still lies in columns 0 to {limit_last}: the table's offsets, slots,
+neighbour values and significance sweep, the workload's saturated and ring peaks, the settings run's pairs across row
+ends and the discarded centers of the long row. Because the hash takes (row << 10) ^ column, the noise of column
+c + {limit} in row r equals that of column c in row r ^ 1, so the right half of a frame repeats the noise of the left
+half with each pair of rows swapped.
 """
 
 

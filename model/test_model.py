@@ -545,6 +545,27 @@ class WideFrame(unittest.TestCase):
         with self.assertRaises(sc.SceneError):
             sc.check(sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256, sc.END_START)]), self.geometry)
 
+    def test_noise_frame(self):
+        make_cases.use_geometry(self.geometry)
+        draw = make_cases.FRAMING_CASE_DRAW[True]
+        try:
+            scene = make_cases.build_framing(16)
+            clean = len(scene.frames) - 1
+            facts = make_cases.check_noise_frame(sc.run(scene, 16, geometry=self.geometry), clean)
+            self.assertIn("largest row 251", facts[0])
+
+            # noise under the threshold, and the draw before the chosen one
+            quiet = sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256)], 60, 0x1F, 0, [])
+            with self.assertRaises(make_cases.CaseError):
+                make_cases.check_noise_frame(sc.run(quiet, 16, geometry=self.geometry), 0)
+            make_cases.FRAMING_CASE_DRAW[True] -= 1
+            scene = make_cases.build_framing(16)
+            with self.assertRaises(make_cases.CaseError):
+                make_cases.check_noise_frame(sc.run(scene, 16, geometry=self.geometry), clean)
+        finally:
+            make_cases.FRAMING_CASE_DRAW[True] = draw
+            make_cases.use_geometry(pfe.GEOMETRY_C0)
+
     def test_case_subset(self):
         with tempfile.TemporaryDirectory() as folder:
             arguments = ["--geometry", "d0", "--seed-entries", "16", "--out", folder, "--cases", "workload,table"]
