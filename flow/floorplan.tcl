@@ -63,11 +63,21 @@ set column_height [expr {4 * $lb_height + 2 * $line_buffer_channel + $line_buffe
 set fifo_stack    [expr {$fifo_height + $fifo_halo + $fifo_channel}]
 set fifo_pair     [expr {2 * $fifo_width + 4 * $fifo_halo}]
 
+# Columns flush with the south edge leave the west pins and the clock trunks
+# a strip along the north edge: 60 um of west pins, three trunk lines 15 um
+# apart and a margin of 10 um at each end.
+set west_strip    120.0
+
 switch $macro_arrangement {
   columns_fifo_under {
     set least_height [expr {$column_height + $line_buffer_halo + $fifo_channel + $fifo_halo + $fifo_height}]
     set least_width  [expr {max(2 * ($lb_width + $line_buffer_halo), 2 * ($fifo_width + $fifo_halo))}]
     set fit_rule     "a line-buffer column over the FIFO channel and a FIFO SRAM, and two columns or two FIFO SRAMs wide"
+  }
+  columns_south {
+    set least_height [expr {max($column_height + $line_buffer_halo + $west_strip, $fifo_stack)}]
+    set least_width  [expr {2 * ($lb_width + $line_buffer_halo) + $fifo_pair}]
+    set fit_rule     "a line-buffer column under the west pins and the clock trunks, and two columns with the FIFO pair between them"
   }
   columns_fifo_between {
     set least_height [expr {max($column_height + $line_buffer_halo, $fifo_stack)}]
@@ -132,7 +142,14 @@ if {[llength $line_buffers] != 8 || [llength $fifos] != 2} {
   error "expected 8 line buffers and 2 FIFO SRAMs, found [llength $line_buffers] and [llength $fifos]"
 }
 
-# Distance from the core top to the bottom of each row of a column.
+# Distance from the column's top to the bottom of each row of a column.
+# The columns stand flush with the north edge, or with the south edge in
+# the columns_south arrangement.
+if {$macro_arrangement eq "columns_south"} {
+  set column_top [expr {$core_y0 + $column_height}]
+} else {
+  set column_top $core_y1
+}
 set bank_offsets [list \
   [expr {$lb_height}] \
   [expr {2 * $lb_height + $line_buffer_channel}] \
@@ -165,7 +182,7 @@ foreach inst $line_buffers {
     set orient [lindex $stack_orients [expr {$bank < 4 ? $row : 3 - $row}]]
   } else {
     set x [expr {$bank < 4 ? $core_x0 : $core_x1 - $lb_width}]
-    set y [expr {$core_y1 - [lindex $bank_offsets $row]}]
+    set y [expr {$column_top - [lindex $bank_offsets $row]}]
     set orient [lindex $bank_orients $row]
   }
   $inst setOrient $orient
@@ -238,7 +255,7 @@ if {$macro_arrangement eq "stacks"} {
   }
 } else {
   # The joints hold no pins, so no cells either.
-  set joint_top [expr {$core_y1 - [lindex $bank_offsets 1]}]
+  set joint_top [expr {$column_top - [lindex $bank_offsets 1]}]
   hard_blockage $core_x0 [expr {$joint_top - $line_buffer_joint}] \
     [expr {$core_x0 + $lb_width + $line_buffer_halo}] $joint_top
   hard_blockage [expr {$core_x1 - $lb_width - $line_buffer_halo}] [expr {$joint_top - $line_buffer_joint}] \
@@ -247,8 +264,8 @@ if {$macro_arrangement eq "stacks"} {
   # Soft blockages at the open end of each pin channel keep unrelated
   # logic out, since a full channel overflows at its mouth.
   foreach row {0 2} {
-    set channel_top    [expr {$core_y1 - [lindex $bank_offsets $row] - $line_buffer_halo}]
-    set channel_bottom [expr {$core_y1 - [lindex $bank_offsets [expr {$row + 1}]] + $lb_height + $line_buffer_halo}]
+    set channel_top    [expr {$column_top - [lindex $bank_offsets $row] - $line_buffer_halo}]
+    set channel_bottom [expr {$column_top - [lindex $bank_offsets [expr {$row + 1}]] + $lb_height + $line_buffer_halo}]
     set west_mouth [expr {$core_x0 + $lb_width}]
     soft_blockage [expr {$west_mouth - $channel_mouth}] $channel_bottom \
       [expr {$west_mouth + $line_buffer_halo}] $channel_top
@@ -278,7 +295,7 @@ proc port_bits {patterns {taken {}}} {
 # from the die's middle, and the west edge stays, or is centred under the
 # line buffers where they come lower. The table that this writes is frozen
 # with the outline.
-proc derive_pin_table {source target west_top} {
+proc derive_pin_table {source target west_bottom west_top} {
   global core_x0 core_x1 core_y0 core_y1 core_margin_x core_margin_y track_x_pitch track_y_pitch frozen_outlines
   lassign [dict get $frozen_outlines c0] source_core_width source_core_height
   set source_width  [expr {$source_core_width + 2 * $core_margin_x}]
@@ -303,13 +320,13 @@ proc derive_pin_table {source target west_top} {
 
   set shift_x [expr {round(($die_width - $source_width) / 2.0 / $track_x_pitch) * $track_x_pitch}]
   set shift_y 0.0
-  if {$west_high > $west_top} {
-    set west_middle [expr {($core_y0 + 10.0 + $west_top) / 2.0}]
+  if {$west_high > $west_top || $west_low < $west_bottom} {
+    set west_middle [expr {($west_bottom + $west_top) / 2.0}]
     set shift_y [expr {round(($west_middle - ($west_low + $west_high) / 2.0) / $track_y_pitch) * $track_y_pitch}]
   }
-  if {$west_low + $shift_y < $core_y0 + 10.0 || $west_high + $shift_y > $west_top} {
+  if {$west_low + $shift_y < $west_bottom || $west_high + $shift_y > $west_top} {
     error [format "floorplan: the west pins, %.2f um of them, do not fit between %.2f and %.2f um" \
-      [expr {$west_high - $west_low}] [expr {$core_y0 + 10.0}] $west_top]
+      [expr {$west_high - $west_low}] $west_bottom $west_top]
   }
 
   set output [open $target w]
@@ -341,6 +358,14 @@ if {$macro_arrangement eq "stacks"} {
   set compute_x1 [expr {$core_x1 - $lb_width - $line_buffer_halo}]
   set column_bottom [expr {$core_y1 - $column_height - $line_buffer_halo}]
 }
+
+# West pins under the columns, or over them where the columns stand south.
+set west_bottom [expr {$core_y0 + 10}]
+set west_top    $column_bottom
+if {$macro_arrangement eq "columns_south"} {
+  set west_bottom [expr {$column_top + $line_buffer_halo + 10}]
+  set west_top    [expr {$core_y1 - 10}]
+}
 set readout_x0 [expr {$core_middle + $fifo_halo + $fifo_width + $fifo_halo}]
 
 set north_pins [port_bits pix_*]
@@ -352,7 +377,7 @@ set west_pins  [concat $clock_pins \
 
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $compute_x0 $compute_x1] -pin_names $north_pins
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $readout_x0 [expr {$core_x1 - 20}]] -pin_names $south_pins
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$core_y0 + 10}] $column_bottom] -pin_names $west_pins
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $west_bottom $west_top] -pin_names $west_pins
 foreach group [list $north_pins $south_pins $west_pins] {
   set_io_pin_constraint -group -order -pin_names $group
 }
@@ -362,7 +387,7 @@ foreach group [list $north_pins $south_pins $west_pins] {
 # whole edges by up to 63 um with a changed netlist.
 if {$frozen_core_width eq ""} {
   set pin_table [derive_pin_table [file join [file dirname [info script]] pin_places.csv] \
-    $flow_dir/[file tail $pin_table] $column_bottom]
+    $flow_dir/[file tail $pin_table] $west_bottom $west_top]
 }
 set pin_file [open $pin_table]
 set placed 0

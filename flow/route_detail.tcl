@@ -33,6 +33,28 @@ detailed_route -output_drc $backend_dir/route_drc.rpt -droute_time_limit $route_
 detailed_route -check_only -output_drc $backend_dir/route_drc.rpt
 set violations [count_markers $backend_dir/route_drc.rpt]
 set antennas [check_antennas -report_file $backend_dir/antenna_detail.rpt]
+
+# Antenna and rule repair rounds
+# Detailed routing can pile long Metal4 runs onto a gate that global
+# routing had kept short, most of all on D0's upright SRAM stacks. Diodes
+# then need free sites, so the fill leaves and comes back around them,
+# and the router goes on from its own wires.
+set route_rounds 0
+while {($violations > 0 || $antennas > 0) && $route_rounds < 3} {
+  incr route_rounds
+  if {$antennas > 0} {
+    remove_fillers
+    set diodes [repair_antennas sg13g2_antennanp]
+    filler_placement -prefix FILLER_ $fill_cells
+    global_connect
+    puts "route_detail: round $route_rounds, [llength $diodes] antenna diodes"
+  }
+  detailed_route -output_drc $backend_dir/route_drc.rpt -droute_time_limit $route_limit -verbose 1
+  detailed_route -check_only -output_drc $backend_dir/route_drc.rpt
+  set violations [count_markers $backend_dir/route_drc.rpt]
+  set antennas [check_antennas -report_file $backend_dir/antenna_detail.rpt]
+  puts "route_detail: round $route_rounds, $violations rule violations, $antennas antenna violations"
+}
 lassign [wiring_faults] wiring loops
 puts "route_detail: $violations rule violations, $antennas antenna violations, $wiring wiring faults, $loops rings"
 
