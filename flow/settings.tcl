@@ -52,18 +52,17 @@ set core_aspect         3.0
 set core_margin_x       10.08
 set core_margin_y       11.34
 
-# Outline frozen at RTL freeze: 48.0% of the frozen netlist, 3:1. D0's
-# outline follows from its netlist until its RTL is frozen.
+# Outline frozen at each part's RTL freeze: 48.0% of the frozen netlist, 3:1
 set frozen_outlines {
   c0  {2914.08 971.46}
-  d0  {}
+  d0  {3398.88 1134.00}
 }
 lassign [dict get $frozen_outlines $part] frozen_core_width frozen_core_height
 
 # Macro arrangement and pin table of each part
 set macro_arrangements {
   c0  columns_fifo_under
-  d0  stacks
+  d0  columns_south
 }
 set macro_arrangement   [dict get $macro_arrangements $part]
 

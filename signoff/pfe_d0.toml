@@ -46,6 +46,13 @@ max    = 75.0
 figure = "clock_power_mw"
 max    = 11.5
 
+# Outline frozen with D0's RTL: 48.0% of the frozen netlist in a 3:1 core,
+# a die of 3,419.04 x 1,156.68 um
+[[goal]]
+figure = "die_area_um2"
+min    = 3954735.0
+max    = 3954736.0
+
 # ---------------------------------------------------------------------------
 # Ports
 # ---------------------------------------------------------------------------
