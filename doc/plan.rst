@@ -962,3 +962,198 @@ setup / hold slack, ns       +0.941 / +0.074   +0.695 / +0.051   +0.277 / +0.061
 ===========================  ================  ================  =================
 
 A margin of 0.8 ns would buy 0.42 ns of slack that no target asks for with 4,315 cells and 39,900 um2 (7%).
+
+14. Wide-row derivative D0
+==========================
+
+D0 is the peak finder for detector modules of 2048 x 256 pixels, eight readout chips in one row, read at 625 frames/s.
+The pixel rate and the frame time are C0's, and the rows are twice as long. D0 has C0's function, ports, clocks,
+constraints and interface budgets. Its line buffers hold a 2048-pixel row each, on the 512 x 64 SRAM
+(RM_IHPSG13_1P_512x64_c2_bm_bist), its seed table is sized for the longer band, and it has an outline of its own in
+the same kind of strip, with one floorplan. C0 stays the 1024 x 512 part. One RTL serves both: the part file
+(rtl/pfe_part_c0.sv or rtl/pfe_part_d0.sv, listed first in the part's design description) gives the row length, the
+row count, the seed-table size, the ID and the line-buffer memory, and every width follows from it. C0's elaboration is
+proved equal to C0's frozen RTL (commit f9dbae1) on every CI run.
+
+14.1 Targets
+------------
+
+D0 must meet the targets of the following table, besides every target of sections 5 to 10 at C0's budgets. The power
+figures stand as goals in D0's sign-off configuration, and the project's own scripts measure the rest.
+
+=================================================  =======================  =============================================
+Item                                               C0, release 3.0, base    D0 target
+=================================================  =======================  =============================================
+setup slack, slow corner, 5% OCV, both modes       +0.277 ns at 5.714 ns    0 or more at 5.714 ns, with the frequency
+                                                                            limit
+hold slack, fast and slow corners, both modes      +0.061 ns                0 or more, with the 50 ps uncertainty
+flow's slack against sign-off's, same layout       0 ps                     within 30 ps
+port budgets                                       met                      met at the specification's budgets
+insertion delay                                    1.94 ns                  3.0 ns or less over the longer strip
+clock-pin slew, every corner and mode              124 ps (slow)            150 ps or less
+skew lost by the worst setup path                  0.34 ns                  0.15 ns or less, or skew placed on purpose
+IR drop per rail, DRC, LVS, routing loops          0.070% / 0.037%, 0,      3% or less, 0, clean, 0
+                                                   clean, 0
+outline                                            2,917,045 um2, 3:1, 48%  48% starting utilization in a 3:1 core,
+                                                                            frozen with the RTL as ``die_area_um2``
+pins                                               C0's edges and order     C0's edges and order, D0's own pin table
+workload power (``power_mw``)                      62.741 mW                75.0 mW or less
+clock network power (``clock_power_mw``)           10.125 mW                11.5 mW or less
+placed cells                                       31,710 (30,684           about 35,000, area and instances by origin
+                                                   functional)              against C0's
+spare cells                                        456 (1.53%), 114         1% to 2%, reach derived for D0's layout
+frame time                                         262,144 cycles           280,000 cycles or fewer
+=================================================  =======================  =============================================
+
+14.2 Geometry, identification and record
+----------------------------------------
+
+A D0 frame has 256 rows of 1024 beats. Centers lie at rows 4 to 251 and columns 4 to 2043, and the framing rules of
+section 2 hold with these counts: a row ends at its 1024th beat and a frame at its 256th row. The record keeps 64 bits,
+with net and background at C0's bits and the center in the 19 bits above them, as the following table gives.
+
+=========  ==============  ==============
+Field      C0              D0
+=========  ==============  ==============
+row        63:55 (9 bits)  63:56 (8 bits)
+column     54:45 (10 bits) 55:45 (11 bits)
+net        44:21           44:21
+background 20:0            20:0
+=========  ==============  ==============
+
+ID reads 0x5046_4530 on D0. Its low byte is the silicon revision as on the earlier parts, so software tells D0 from A0
+to C0 (0x01, 0x02, 0x10, 0x20) by revision 0x30, which also passes the check for 0x02 or above of section 3.1 of the
+interface document. CONFIG bits 5:0 give the seed-table size (16 on D0), and every other bit reads 0 on both parts. A
+row-length field in CONFIG, which C0 would read as 0, is not built: the testbench that judges both parts fails any
+CONFIG read with bits 31:6 set and ends the run there, so the field would leave D0 unjudged. The item stands open in
+signoff/pending.
+
+14.3 Seed-table size
+--------------------
+
+A four-row band of a 2048-pixel row holds twice the pixels of C0's, so the table needs more entries to drop no more
+candidates. The count was set with the reference model (model/seed_overflow.py, make seed-overflow): 2000 workload
+frames of each geometry with C0's peak mix (260 single peaks, 40 conflicting pairs, 16 bright rings of five and 10
+saturated groups) at the same peaks per pixel, without the case generator's band cap. The following table gives the
+overflows against C0's 10 entries on C0's frames.
+
+======================  =====================  ======================  ===========
+Geometry and entries    Overflows per frame    Per 1000 candidates     Worst frame
+======================  =====================  ======================  ===========
+C0, 10                  0.091                  0.262                   4
+D0, 14                  0.210                  0.611                   8
+D0, 15                  0.086                  0.250                   7
+D0, 16                  0.035                  0.102                   6
+D0, 18                  0.005                  0.015                   4
+======================  =====================  ======================  ===========
+
+15 entries are under C0 by 0.005 overflows a frame, less than the sampling error of about 0.01, and over it on the
+first 500 frames alone (0.086 against 0.080). The rule that the script applies therefore counts the sampling error: D0's
+count is the smallest whose overflows per frame and per candidate, plus two standard errors of the difference from C0's,
+stay at or below C0's. 16 entries meet it, under C0 on both samples by a factor of 2.6, and D0 has 16 entries. The
+compare, decision and slot write stay in one cycle. At 16 entries the loop from its registers to an entry's clock-gate
+enable is 17 cells (2.90 ns on the synthesized netlist with ideal clocks and no wires, against 12 cells and 2.29 ns for
+C0). The enable is timed against its gate's own clock pin, which the tree reaches about 0.97 ns before the registers
+that launch the loop (section 13.1), so the loop has less room than the 4.4 ns of section 13.3. On the first routed
+layout of D0 the seed-table loop keeps +0.587 ns at sign-off, and no change of the loop's logic is needed. The table
+grows from 3,043 to 5,054 cells and from 823 to 1,288 registers, so that D0 synthesizes to 26,734 cells (456,635 um2)
+against C0's 24,422 (415,978 um2), and about 35,000 placed cells follow with the tree, repair, spares and ties.
+
+14.4 Line-buffer read
+---------------------
+
+The 512 x 64 SRAM's clock-to-output time at the slow corner is 6.31 to 6.73 ns over the Liberty's slew and load range,
+6.6 to 7.1 ns with the 5% late derate, so D0 keeps C0's two-cycle read (section 13.4). Two clk periods less the
+171 ps uncertainty and a flop's setup time leave about 10.9 ns, so the read keeps about 3.8 ns for wires and skew. The
+multicycle path of section 13.7 names the SRAMs' clock pins by instance, which D0 shares with C0. The proof of the
+two-cycle condition runs on D0's RTL (make line-buffer-read PART=d0), and a second proof shows on the kit's model of
+each part's SRAM that a write with the read enable low, or a cycle without enable, leaves DOUT unchanged (make
+line-memory-hold). The macro's timing view cannot show that behaviour, so the read rests on the model.
+
+14.5 Macro arrangement
+----------------------
+
+The core follows from 48% starting utilization in a 3:1 rectangle as in section 6: D0's synthesized cells (456,732
+um2 at the floorplan, with the tie and port cells that the synthesis count of section 14.3 leaves out) and macros (eight
+512 x 64 SRAMs of 784.48 x 191.34 um and the two FIFO SRAMs, 1,393,352 um2) give a core of 3,398.88 x 1,134.00 um and
+a die of 3,419.04 x 1,156.68 um (3,954,735 um2). C0's arrangement does not fit it. A column of four SRAMs with two
+80 um pin channels and a 40 um joint is 4 x 191.34 + 2 x 80 + 40 = 965 um tall, and with C0's FIFO SRAM, its 80 um
+channel and the halos under it the west and east edges would need about 1,212 um.
+
+The arrangement was derived from the data flow. Each of the eight SRAMs sends a 64-bit read bus to the window and takes
+its write data from the pixel input, which sits under the pixel pins in the middle of the north edge. The FIFO belongs
+at the peak pins in the middle of the south edge. The clock trunks of section 7 run east from the clock pins on the
+west edge along a free strip that crosses the whole core. Three arrangements were weighed:
+
+- Columns north (A): C0's columns, flush with the north edge at the west and east core edges, with the FIFO pair side
+  by side at the south middle between them (1,810 um between the columns, 1,486 um needed).
+- Stacks (B): the four SRAMs of each side turned upright (R90 and R270 pairs facing vertical 80 um channels, with a
+  40 um joint), 965 um wide and 784 um tall, flush with the north edge in the west and east corners. Their channels
+  open south into the rows under the stacks, with soft blockages at the mouths, and the FIFO pair stands at the south
+  middle as in C0.
+- Columns south (C): C0's columns flush with the south edge at the west and east core edges, the FIFO pair between
+  them at the south middle as in A. The 159 um strip over the columns along the north edge takes the west pins and
+  the clock trunks.
+
+A and B were first placed and routed globally on a proxy netlist (C0's netlist on the 512 x 64 SRAM, ideal clocks),
+where A gave -0.170 ns after global placement against +0.407 ns for B, +0.585 against +0.562 ns at global route,
+4 overflowing tracks against none, and shorter buses (read path 427 against 458 mm, write buses 47 against 85 mm). A
+leaves no straight strip across the core, since its columns come down to 157 um above the core's bottom edge and the
+FIFO pair rises to 168 um with its halo, so C0's trunks cannot run, and A was not carried further. B and C were then
+built on D0's frozen netlist through the tree, repair and global route, as the following table gives.
+
+==========================================  ==========================  ==========================
+Figure (D0's netlist, flow's timing)        Stacks (B)                  Columns south (C)
+==========================================  ==========================  ==========================
+setup after the tree, before repair         +0.159 ns                   -0.704 ns
+setup and hold at global route, repaired    +0.487 ns, +0.034 ns        +0.487 ns, +0.012 ns
+gcell edges over the adjusted capacity      5 (free tracks left)        4 (free tracks left)
+total wire length at global route           3.302 m                     3.342 m
+detailed route                              8 Metal2 spacing faults     clean
+setup and hold, routed and extracted        not reached                 +0.363 ns, +0.046 ns
+==========================================  ==========================  ==========================
+
+B fails in detailed routing and in the grid. A turned SRAM has its 348 pins on Metal2 along a vertical edge, at a
+pitch down to 0.51 um, which the Metal3 tracks (0.42 um) do not line up with, and the router left 8 spacing faults
+between a data output and the shared tie net of the byte-mask pins beside it, through three repair rounds. Its Metal4
+supply pins lie along the Metal5 straps of section 6, which then cross them only in part (139 crossings without a via against 38 in C and 12 in C0, where those of C and C0 are slivers under 0.5 um wide at the edge of a strap).
+C routes clean with C0's pin access and grid, keeps the channel mouths free of overflow, and reaches the same slack at
+global route, so D0 uses C. Its read buses run from the channel mouths on the columns' inner edges to the window in the
+middle, and the write data from the pixel input down into the channels.
+
+14.6 Clock trees
+----------------
+
+The trunks, taps and leaves of section 13.9 stay. The trunks run along the north strip at 1,052 to 1,082 um, and the
+tap sites stand at the middle of each column and of each FIFO SRAM and at the core's east end, as in C0. The strip is
+3,399 um long against 2,914 um, which adds about 0.2 ns at the far end, within the 3.0 ns insertion target; on the
+first routed layout of C the latest clk register is clocked at 2.14 ns at the slow corner. C0's worst path lost 0.34 ns
+to skew because the seed test's stage-5 gated tree arrived late against the seed table's registers. On D0's first
+routed layout the worst path runs inside the seed test from stage 1 to stage 2, and its launch register, five tree
+levels behind the stage-1 gate, is clocked at 2.170 ns (late derate) against 1.820 ns (early derate) for the capture
+register, so it loses 0.350 ns, 0.151 ns of it nominal and the rest the 5% derates on the trees below the tap that the
+two registers do not share. Section 14.10 gives the measures taken against it.
+
+14.7 Power and size
+-------------------
+
+C0 draws 62.741 mW on its workload, 23.704 mW of it in the SRAMs (run 27). The 512 x 64 SRAM's access energy is 1.26
+times the 256 x 64's, and D0 makes the same accesses a second, so the line buffers add about a quarter of their share,
+some 5 to 6 mW. The seed table's 465 more registers, mostly gated by entry writes, add under 1 mW. The plan is 69 to 70
+mW against the goal of 75.0 mW, and about 10.5 mW of clock network against 11.5 mW, with the longer trunks and the
+larger table.
+
+14.8 Spare cells
+----------------
+
+The clock period is C0's, so the reach of section 13.8 stands: 125 um, the distance that a detour through a spare
+covers in a quarter of the 5.714 ns period. D0's core is 1.17 times C0's in width and 1.17 times in height, so the
+lattice needs more clusters. On the first placed trial of D0's RTL the spare stage placed 153 clusters, 612 spares, 1.85%
+of the 33,116 placed cells, with every logic cell within 124.9 um of a cluster's centre. That is inside the 1% to 2% of
+the target and keeps C0's four-cell cluster.
+
+14.9 Constraints
+----------------
+
+D0 reads C0's constraints unchanged: the clocks, uncertainties and port budgets of D0's limits are C0's, and the
+exceptions name instances that both parts share, the two-cycle read among them.
