@@ -9,8 +9,9 @@ Poorwill-PFE interface
 The block ``pfe`` has three clock domains, one AXI4-Lite slave, one pixel input stream and one peak output stream.
 This document gives what is seen at the ports and through the registers of silicon revision A1. Revision A0 differs
 only in the ID value and the settings write, as section 3.1 gives. Revisions B0 and C0 differ only where sections 3.1
-and 5 say so; C0 is B0 at 175 MHz. The function behind it is in the plan (Poorwill-PFE
-specification).
+and 5 say so, and C0 is B0 at 175 MHz. D0 is the wide-row part, made from C0 with the same function, ports, clocks,
+transfer rules, resets and peak FIFO. It differs from C0 only in the frame of section 2, the ID and CONFIG values of
+section 3.1 and the record fields of section 4. The function behind it is in the plan (Poorwill-PFE specification).
 
 1. Ports
 ========
@@ -24,7 +25,7 @@ and ``pk_ready`` reaches their load enables through it, which the ECO revision's
 ================  ===  =====  ========  =====  ==================================================================
 Port              Dir  Width  Clock     Edge   Function
 ================  ===  =====  ========  =====  ==================================================================
-clk               in   1      .         west   core clock, 140 MHz (B0) or 175 MHz (C0)
+clk               in   1      .         west   core clock, 140 MHz (B0) or 175 MHz (C0 and D0)
 axi_clk           in   1      .         west   AXI4-Lite clock, half of clk, rising edges on every other clk edge
 rd_clk            in   1      .         west   readout clock, 100 MHz, asynchronous
 rst_n             in   1      async     west   core reset, asserted low
@@ -72,9 +73,21 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. ``scan_out`` car
 2. Pixel input stream
 =====================
 
-A frame is 512 rows of 1024 pixels, sent as 512 beats a row in raster order. A beat carries the pixels of columns 2b
-(``pix_data[15:0]``) and 2b+1 (``pix_data[31:16]``), where b is the beat's index in its row, 0 to 511. The first beat of
-a frame has ``pix_sof`` high and the last beat of every row has ``pix_eor`` high. A pixel value of 0xFFFF is the mask code.
+A frame is sent in raster order, two pixels a beat. A beat carries the pixels of columns 2b (``pix_data[15:0]``) and
+2b+1 (``pix_data[31:16]``), where b is the beat's index in its row, from 0 to n-1 for a row of n beats. The first beat
+of a frame has ``pix_sof`` high and the last beat of every row has ``pix_eor`` high. A pixel value of 0xFFFF is the mask
+code. The frame of each part is given in the following table.
+
+========  ============  ============  ================  ================
+Part      Rows (m)      Pixels a row  Beats a row (n)   Beats a frame
+========  ============  ============  ================  ================
+A0 to C0  512           1024          512               262,144
+D0        256           2048          1024              262,144
+========  ============  ============  ================  ================
+
+C0 is used in detector modules of 1024 x 512 pixels read at 625 frames/s. D0 is used in modules of 2048 x 256 pixels,
+eight readout chips in a row, read at 625 frames/s. A D0 frame has as many beats as a C0 frame, so both parts take
+their pixels at the same rate.
 
 ``pix_ready`` is high whenever the core domain is out of reset. The block never back-pressures the stream, so it takes a
 beat in every cycle that offers one, and gaps between beats are allowed anywhere.
@@ -84,21 +97,22 @@ beat in every cycle that offers one, and gaps between beats are allowed anywhere
 
 The pixel input follows the frame with a beat index b and a row index r. Between frames it waits for a beat with
 ``pix_sof``. Beats accepted while it waits and without ``pix_sof`` are discarded and are not counted. The following table
-gives the outcome of each accepted beat inside a frame, checked in the order given.
+gives the outcome of each accepted beat inside a frame, checked in the order given, with the part's n beats a row and
+m rows of section 2.
 
-====================================  ==============================  ================================================
-Condition of the beat                 Name                            Outcome
-====================================  ==============================  ================================================
-``pix_sof`` high                      start of frame inside a frame   framing error; the frame ends; this beat starts
-                                                                      a new frame as its row 0, beat 0
-``pix_eor`` high and b < 511          short row                       framing error; the frame ends; beat discarded
-``pix_eor`` low and b = 511           long row or missing end of row  framing error; the frame ends; beat discarded
-``pix_eor`` high, b = 511, r = 511    end of frame                    beat used; the frame ends normally
-``pix_eor`` high, b = 511, r < 511    end of row                      beat used; next beat is row r+1, beat 0
-otherwise                             pixel beat                      beat used; next beat is b+1
-====================================  ==============================  ================================================
+======================================  ==============================  ==============================================
+Condition of the beat                   Name                            Outcome
+======================================  ==============================  ==============================================
+``pix_sof`` high                        start of frame inside a frame   framing error; the frame ends; this beat
+                                                                        starts a new frame as its row 0, beat 0
+``pix_eor`` high and b < n-1            short row                       framing error; the frame ends; beat discarded
+``pix_eor`` low and b = n-1             long row or missing end of row  framing error; the frame ends; beat discarded
+``pix_eor`` high, b = n-1, r = m-1      end of frame                    beat used; the frame ends normally
+``pix_eor`` high, b = n-1, r < m-1      end of row                      beat used; next beat is row r+1, beat 0
+otherwise                               pixel beat                      beat used; next beat is b+1
+======================================  ==============================  ==============================================
 
-A long row and a missing end of row are the same event: the beat with index 511 has no ``pix_eor``. It is counted once.
+A long row and a missing end of row are the same event: the beat with index n-1 has no ``pix_eor``. It is counted once.
 A beat that starts a frame is itself checked against the rows of the table for row 0, beat 0, so a beat with both
 ``pix_sof`` and ``pix_eor`` high is a short row. When a frame ends by a framing error, every center already formed from
 its beats is still tested, and everything pending in the seed table is sent as if the frame had ended normally. Nothing
@@ -127,36 +141,39 @@ axi_clk cycles, and with ``axi_rready`` low three reads are accepted: two in the
 3.1 Registers
 -------------
 
-The registers are listed in the following table. Reads of unlisted addresses return 0. Writes to read-only or unlisted
-addresses are ignored. Both return OKAY.
+The registers are listed in the following table with their reset values in C0 and D0. Reads of unlisted addresses
+return 0. Writes to read-only or unlisted addresses are ignored. Both return OKAY.
 
-=======  =================  ======  =============  ========================================================
-Offset   Name               Access  Reset          Content
-=======  =================  ======  =============  ========================================================
-0x00     ID                 RO      0x5046_4520    block identification, bits 7:0 the silicon revision
-0x04     THRESHOLD          RW      0x0000_0100    bits 15:0 threshold T; a seed center must exceed it
-0x08     FACTOR             RW      0x0000_0050    bits 7:0 significance factor k, unsigned 4.4 (0x50 = 5.0)
-0x0C     PEAK_COUNT         RO      0              records written into the peak FIFO
-0x10     OVERFLOW_COUNT     RO      0              candidates dropped because the seed table had no free slot
-0x14     FRAME_ERROR_COUNT  RO      0              framing errors (section 2.1)
-0x18     CONFIG             RO      SEED_ENTRIES   bits 5:0 the number of seed-table entries
-=======  =================  ======  =============  ========================================================
+=======  =================  ======  ===========  ===========  ==========================================================
+Offset   Name               Access  Reset C0     Reset D0     Content
+=======  =================  ======  ===========  ===========  ==========================================================
+0x00     ID                 RO      0x5046_4520  0x5046_4530  block identification, bits 7:0 the silicon revision
+0x04     THRESHOLD          RW      0x0000_0100  0x0000_0100  bits 15:0 threshold T; a seed center must exceed it
+0x08     FACTOR             RW      0x0000_0050  0x0000_0050  bits 7:0 significance factor k, unsigned 4.4 (0x50 = 5.0)
+0x0C     PEAK_COUNT         RO      0            0            records written into the peak FIFO
+0x10     OVERFLOW_COUNT     RO      0            0            candidates dropped because the seed table had no free slot
+0x14     FRAME_ERROR_COUNT  RO      0            0            framing errors (section 2.1)
+0x18     CONFIG             RO      0x0000_000A  0x0000_0010  bits 5:0 SEED_ENTRIES, the number of seed-table entries
+=======  =================  ======  ===========  ===========  ==========================================================
 
-ID reads 0x5046_4501 in silicon revision A0, 0x5046_4502 in A1, 0x5046_4510 in B0 and 0x5046_4520 in C0, and its low
-byte is the silicon revision. A0 differs from the later revisions in a write of THRESHOLD or FACTOR that meets an AXI
-reset. In A1, B0 and C0 the
-write is done whole or not at all (section 5). In A0, a reset asserted just before the axi_clk edge at which the write takes effect can leave each bit of
-the register at its old or its new value until the reset clears it, and a frame whose first beat is accepted in that time
-uses a value that was never written. Software that depends on the fix reads ID and checks for a low byte of 0x02 or
-above.
+ID reads 0x5046_4501 in silicon revision A0, 0x5046_4502 in A1, 0x5046_4510 in B0, 0x5046_4520 in C0 and 0x5046_4530
+in D0, and its low byte is the silicon revision. Revision 0x30 is D0, the wide-row part. No register holds the frame
+size, so software tells the part, and with it the frame of section 2 and the record fields of section 4, from the
+revision byte. CONFIG reads SEED_ENTRIES in bits 5:0 (10 in C0, 16 in D0) and 0 in every other bit on both parts.
 
-Unused bits of each register read as 0. The three counters are 32 bits wide and wrap. They live in the core domain and are
-cleared by the core reset only. In silicon revisions B0 and C0 a counter adds an event one clk cycle after the edge at which it
-occurs. A counter read whose value is taken (at the axi_clk edge after the one that accepts its address) between the
-assertion of a core reset and the counters' clear, at most 4 clk cycles later, returns an undefined value in A0 and A1.
-In B0 and C0 such a read returns the value that it would return without the reset, less the events after the assertion. An
-event at the clk edge at which the assertion arrives may be counted or not. Once the clear has taken effect the read
-returns 0. THRESHOLD and FACTOR are cleared to their reset values by the AXI reset only.
+A0 differs from the later revisions in a write of THRESHOLD or FACTOR that meets an AXI reset. In A1, B0, C0 and D0 the
+write is done whole or not at all (section 5). In A0, a reset asserted just before the axi_clk edge at which the write
+takes effect can leave each bit of the register at its old or its new value until the reset clears it, and a frame whose
+first beat is accepted in that time uses a value that was never written. Software that depends on the fix reads ID and
+checks for a low byte of 0x02 or above. D0's revision byte, 0x30, passes that check.
+
+Unused bits of each register read as 0. The three counters are 32 bits wide and wrap. They live in the core domain and
+are cleared by the core reset only. In silicon revisions B0, C0 and D0 a counter adds an event one clk cycle after the
+edge at which it occurs. A counter read whose value is taken (at the axi_clk edge after the one that accepts its
+address) between the assertion of a core reset and the counters' clear, at most 4 clk cycles later, returns an undefined
+value in A0 and A1. In B0, C0 and D0 such a read returns the value that it would return without the reset, less the
+events after the assertion. An event at the clk edge at which the assertion arrives may be counted or not. Once the
+clear has taken effect the read returns 0. THRESHOLD and FACTOR are cleared to their reset values by the AXI reset only.
 
 3.2 Requests that meet
 ----------------------
@@ -194,16 +211,17 @@ Start of frame while the last frame is flushed     The new frame's centers come 
 =====================
 
 Each record is one transfer of ``pk_data`` on ``rd_clk``. Records leave in raster order of their centers within a frame,
-and frames in order. The fields are given in the following table.
+and frames in order. The fields are given in the following table with their bits in each part, and the revisions
+before C0 have C0's fields.
 
-=======  ==============  =========================================================
-Bits     Field           Content
-=======  ==============  =========================================================
-63:55    row             center row, 4 to 507
-54:45    column          center column, 4 to 1019
-44:21    net disc sum    D - floor(nd * b / 32), saturated at 0, in counts; bits 44:41 are always 0
-20:0     background      b = floor(32 * R / nr), ring mean in 1/32 count
-=======  ==============  =========================================================
+==============  ========  ========  ========================================================================
+Field           C0 bits   D0 bits   Content
+==============  ========  ========  ========================================================================
+row             63:55     63:56     center row, 4 to 507 in C0 and 4 to 251 in D0
+column          54:45     55:45     center column, 4 to 1019 in C0 and 4 to 2043 in D0
+net disc sum    44:21     44:21     D - floor(nd * b / 32), saturated at 0, in counts, with bits 44:41 always 0
+background      20:0      20:0      b = floor(32 * R / nr), ring mean in 1/32 count
+==============  ========  ========  ========================================================================
 
 The peak FIFO holds 260 records: 256 in its SRAMs and four in its read pipeline and output stage. A record leaves the
 seed table through a one-record retire register, and PEAK_COUNT counts it when it is written into the FIFO. When the FIFO
@@ -223,11 +241,11 @@ each reset clears and its minimum length.
 Reset         Clears                                           Minimum length           Ports idle until
 ============  ===============================================  =======================  ==========================
 rst_n         pixel input, line-buffer schedule, window,       4 clk cycles (28.6 ns    ``pix_ready`` high 3 clk
-              summers, seed test, seed table, counters, FIFO   in B0, 22.9 ns in C0)    cycles after release
-              write side; also empties the peak FIFO
+              summers, seed test, seed table, counters, FIFO   in B0, 22.9 ns in C0     cycles after release
+              write side; also empties the peak FIFO           and D0)
 axi_rst_n     AXI slave, output stages, THRESHOLD, FACTOR      4 axi_clk cycles         ready outputs high 3
                                                                (57.2 ns in B0, 45.7 ns  axi_clk cycles after release
-                                                               in C0)
+                                                               in C0 and D0)
 rd_rst_n      FIFO read side and output stage; also empties    4 rd_clk cycles (40 ns)  see 5.1
               the peak FIFO
 ============  ===============================================  =======================  ==========================
