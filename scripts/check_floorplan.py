@@ -2,7 +2,7 @@
 # ===========================================================================
 # check_floorplan.py  Placed pfe held to its floorplan and scan targets
 # ===========================================================================
-"""Usage: check_floorplan.py --settings TCL --lef-dir KIT --floorplan DEF --placed DEF --chains TSV"""
+"""Usage: check_floorplan.py --settings TCL --lef-dir KIT --floorplan DEF --placed DEF --chains TSV [--part PART]"""
 
 import argparse
 import glob
@@ -30,8 +30,17 @@ SCAN_CHAINS = 16
 SIGNAL_LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
 SUPPLY_PIN_LAYERS = ['TopMetal1']
 MANUFACTURING_GRID = 0.005
-LINE_BUFFER = 'RM_IHPSG13_1P_256x64_c2_bm_bist'
-FIFO = 'RM_IHPSG13_2P_256x32_c2_bm_bist'
+OUTLINE_TOLERANCE = 0.005
+PIN_TOLERANCE = 0.005
+
+# Strip along the north edge of columns_south, over the columns and their
+# halo: 60 um of west pins, three trunk lines 15 um apart and 10 um margins.
+WEST_STRIP = 120.0
+ARRANGEMENTS = ('columns_fifo_under', 'columns_south')
+
+# Set from the part's settings
+LINE_BUFFER = None
+FIFO = None
 WEST_PINS = ('clk', 'axi_clk', 'rd_clk', 'rst_n', 'axi_rst_n', 'rd_rst_n', 'axi_', 'scan_', 'test_mode')
 
 faults = []
@@ -46,13 +55,67 @@ def fault(text):
 # ---------------------------------------------------------------------------
 
 def read_settings(path):
+    """Plain values, and tables of one entry a line between braces."""
     settings = {}
+    table = None
     with open(path) as tcl:
         for line in tcl:
+            if table is not None:
+                if line.strip() == '}':
+                    settings[table[0]] = table[1]
+                    table = None
+                    continue
+                found = re.match(r'^\s*(\w+)\s+(.+?)\s*$', line)
+                if not found:
+                    sys.exit('check_floorplan: unreadable line in the table %s of %s: %s' % (
+                        table[0], path, line.strip()))
+                table[1][found.group(1)] = found.group(2).strip('"{}')
+                continue
+            found = re.match(r'^set\s+(\w+)\s+\{\s*$', line)
+            if found:
+                table = (found.group(1), {})
+                continue
             found = re.match(r'^set\s+(\w+)\s+(\S+)\s*$', line)
             if found:
                 settings[found.group(1)] = found.group(2).strip('"{}')
+    if table is not None:
+        sys.exit('check_floorplan: the table %s of %s is not closed' % (table[0], path))
     return settings
+
+
+def part_settings(settings, part):
+    """The part's entry of each table that the floorplan stage reads."""
+    chosen = {}
+    for name, key in (('line_buffer_masters', 'line_buffer_master'), ('macro_arrangements', 'macro_arrangement'),
+                      ('frozen_outlines', 'frozen_outline'), ('pin_tables', 'pin_table')):
+        table = settings.get(name)
+        if not isinstance(table, dict):
+            sys.exit('check_floorplan: no table %s in the settings' % name)
+        if part not in table:
+            sys.exit('check_floorplan: the table %s of the settings has no part %s' % (name, part))
+        chosen[key] = table[part]
+    if 'fifo_master' not in settings:
+        sys.exit('check_floorplan: no fifo_master in the settings')
+    chosen['fifo_master'] = settings['fifo_master']
+    return chosen
+
+
+def read_pin_table(path):
+    places = {}
+    try:
+        with open(path) as table:
+            lines = [line.strip() for line in table if line.strip() and not line.startswith('#')]
+    except OSError as error:
+        sys.exit('check_floorplan: cannot read the pin table %s (%s)' % (path, error.strerror))
+    if not lines or not lines[0].startswith('pin,direction,edge,order,layer,x,y'):
+        sys.exit('check_floorplan: %s has no header line' % path)
+    for line in lines[1:]:
+        fields = line.split(',')
+        try:
+            places[fields[0]] = (fields[2], fields[4], float(fields[5]), float(fields[6]))
+        except (IndexError, ValueError):
+            sys.exit('check_floorplan: unreadable line in %s: %s' % (path, line))
+    return places
 
 
 def read_lef_sizes(kit):
@@ -217,17 +280,41 @@ def check_settings(settings):
             fault('settings: %s is %s, outside %s' % (name, settings.get(name), expected))
 
 
-def check_outline(floorplan, sizes, settings):
+def check_outline(floorplan, sizes, settings, arrangement, frozen):
     core = floorplan.core
     width, height = core[2] - core[0], core[3] - core[1]
-
-    # A line-buffer column and its halo over the FIFO channel, the FIFO
-    # halo and a FIFO SRAM on the south edge.
+    line_buffer_halo = float(settings.get('line_buffer_halo', 0))
     column = 4 * sizes[LINE_BUFFER][1] + 2 * PIN_CHANNEL + JOINT
-    least = column + float(settings.get('line_buffer_halo', 0)) + FIFO_CHANNEL + FIFO_HALO + sizes[FIFO][1]
-    if height < least - 1e-6:
-        fault('outline: core height %.1f um, below the %.1f um of a line-buffer column, the FIFO channel and a FIFO'
-              ' SRAM' % (height, least))
+
+    # C0: a line-buffer column and its halo over the FIFO channel, the FIFO
+    # halo and a FIFO SRAM on the south edge.
+    if arrangement == 'columns_fifo_under':
+        least = column + line_buffer_halo + FIFO_CHANNEL + FIFO_HALO + sizes[FIFO][1]
+        if height < least - 1e-6:
+            fault('outline: core height %.1f um, below the %.1f um of a line-buffer column, the FIFO channel and a'
+                  ' FIFO SRAM' % (height, least))
+
+    # D0: a column and its halo under the north strip, and two columns
+    # with the FIFO pair and its halos between them.
+    if arrangement == 'columns_south':
+        least = max(column + line_buffer_halo + WEST_STRIP, sizes[FIFO][1] + FIFO_HALO + FIFO_CHANNEL)
+        if height < least - 1e-6:
+            fault('outline: core height %.1f um, below the %.1f um of a line-buffer column under the west pins and'
+                  ' the clock trunks' % (height, least))
+        least = 2 * (sizes[LINE_BUFFER][0] + line_buffer_halo) + 2 * (sizes[FIFO][0] + 2 * FIFO_HALO)
+        if width < least - 1e-6:
+            fault('outline: core width %.1f um, below the %.1f um of two line-buffer columns with the FIFO pair'
+                  ' between them' % (width, least))
+
+    try:
+        frozen_width, frozen_height = (float(value) for value in frozen.split())
+    except ValueError:
+        frozen_width = frozen_height = None
+        fault('settings: frozen outline "%s" is not a width and a height' % frozen)
+    if frozen_width is not None and (abs(width - frozen_width) > OUTLINE_TOLERANCE or
+                                     abs(height - frozen_height) > OUTLINE_TOLERANCE):
+        fault('outline: core %.2f x %.2f um, frozen at %.2f x %.2f um' % (width, height, frozen_width, frozen_height))
+
     aspect = width / height
     if abs(aspect - CORE_ASPECT) > ASPECT_TOLERANCE * CORE_ASPECT:
         fault('outline: core aspect %.3f (%.1f x %.1f um), target %.1f' % (aspect, width, height, CORE_ASPECT))
@@ -236,7 +323,6 @@ def check_outline(floorplan, sizes, settings):
     if abs(utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
         fault('outline: starting utilization %.1f%%, target %.0f%%' % (100 * utilization, 100 * START_UTILIZATION))
     return utilization
-
 
 def macros_of(layout):
     line_buffers = {}
@@ -253,7 +339,7 @@ def macros_of(layout):
     return line_buffers, fifos
 
 
-def check_macros(layout, settings):
+def check_macros(layout, settings, arrangement):
     line_buffers, fifos = macros_of(layout)
     if sorted(line_buffers) != list(range(8)):
         fault('macros: line-buffer banks %s, target 0 to 7' % sorted(line_buffers))
@@ -298,6 +384,21 @@ def check_macros(layout, settings):
                 fault('macros: %s between banks %d and %d is %.1f um, target %.0f um' % (
                     kind, members[position][0], members[position + 1][0], gap, target))
 
+        # Flush with its side of the core, and with the north edge, or the
+        # south edge in columns_south.
+        boxes = [component['box'] for _, component in members]
+        offset = min(box[0] for box in boxes) - core[0] if side == 'west' else core[2] - max(box[2] for box in boxes)
+        if offset > MANUFACTURING_GRID + 1e-6:
+            fault('macros: the %s column stands %.1f um in from the %s edge of the core' % (side, offset, side))
+        if arrangement == 'columns_south':
+            offset = boxes[-1][1] - core[1]
+            if offset > MANUFACTURING_GRID + 1e-6:
+                fault('macros: the %s column stands %.1f um above the south edge of the core' % (side, offset))
+        else:
+            offset = core[3] - boxes[0][3]
+            if offset > MANUFACTURING_GRID + 1e-6:
+                fault('macros: the %s column stands %.1f um below the north edge of the core' % (side, offset))
+
     fifo_boxes = []
     for name, component in fifos.items():
         if component['orient'] != 'FS':
@@ -306,16 +407,35 @@ def check_macros(layout, settings):
             fault('macros: FIFO SRAM %s stands %.1f um above the south edge of the core' % (
                 name, component['box'][1] - core[1]))
         fifo_boxes.append(component['box'])
+    line_buffer_halo = float(settings.get('line_buffer_halo', 0))
     if len(fifo_boxes) == 2:
         if abs(fifo_boxes[0][1] - fifo_boxes[1][1]) > 1e-6:
             fault('macros: the FIFO SRAMs do not stand side by side')
-        lowest_bank = min((component['box'][1] for _, component in line_buffers.values()), default=core[3])
-        free = lowest_bank - float(settings.get('line_buffer_halo', 0)) - FIFO_HALO - max(box[3] for box in fifo_boxes)
-        if free < FIFO_CHANNEL - 1e-6:
-            fault('macros: %.1f um between the FIFO SRAMs and the line-buffer columns, less halos, target a %.0f um'
-                  ' channel' % (free, FIFO_CHANNEL))
-    return line_buffers, fifos
+        if arrangement == 'columns_fifo_under':
+            lowest_bank = min((component['box'][1] for _, component in line_buffers.values()), default=core[3])
+            free = lowest_bank - line_buffer_halo - FIFO_HALO - max(box[3] for box in fifo_boxes)
+            if free < FIFO_CHANNEL - 1e-6:
+                fault('macros: %.1f um between the FIFO SRAMs and the line-buffer columns, less halos, target a %.0f um'
+                      ' channel' % (free, FIFO_CHANNEL))
 
+    # columns_south: the pair stands between the columns, each SRAM's halo
+    # clear of the column's, with its channel free up to the north strip.
+    if arrangement == 'columns_south' and fifo_boxes:
+        west_edge = max((box[2] for box in (component['box'] for _, component in columns['west'])), default=core[0])
+        east_edge = min((box[0] for box in (component['box'] for _, component in columns['east'])), default=core[2])
+        free = {'west': min(box[0] for box in fifo_boxes) - west_edge,
+                'east': east_edge - max(box[2] for box in fifo_boxes)}
+        for side, distance in free.items():
+            if distance < line_buffer_halo + FIFO_HALO - 1e-6:
+                fault('macros: the FIFO pair stands %.1f um from the %s column, target its %.0f um halo and the'
+                      ' column\'s %.0f um' % (distance, side, FIFO_HALO, line_buffer_halo))
+        free = core[3] - max(box[3] for box in fifo_boxes) - FIFO_HALO
+        if free < FIFO_CHANNEL - 1e-6:
+            fault('macros: %.1f um over the FIFO SRAMs, less their halo, target a %.0f um channel' % (free, FIFO_CHANNEL))
+        centre = (min(box[0] for box in fifo_boxes) + max(box[2] for box in fifo_boxes)) / 2
+        if abs(centre - middle) > FIFO_HALO:
+            fault('macros: the FIFO pair is centred %.1f um off the middle of the core' % (centre - middle))
+    return line_buffers, fifos
 
 def check_keepouts(layout, settings, line_buffers, fifos):
     line_buffer_halo = float(settings.get('line_buffer_halo', 0))
@@ -347,11 +467,14 @@ def check_keepouts(layout, settings, line_buffers, fifos):
                 fault('keep-out: no soft blockage at the mouth of the %s pin channel %d' % (side, upper // 2))
 
 
-def check_pins(layout, line_buffers, fifos):
+def check_pins(layout, line_buffers, fifos, settings, arrangement, table):
     die = layout.die
     west_column = [component['box'][2] for _, component in line_buffers.values() if component['box'][0] < die[2] / 2]
     east_column = [component['box'][0] for _, component in line_buffers.values() if component['box'][0] >= die[2] / 2]
     fifo_east = max((component['box'][2] for component in fifos.values()), default=die[0])
+    line_buffer_halo = float(settings.get('line_buffer_halo', 0))
+    column_top = max((component['box'][3] for _, component in line_buffers.values()), default=die[1])
+    column_bottom = min((component['box'][1] for _, component in line_buffers.values()), default=die[3])
     for name, pin in layout.pins.items():
         if pin['special']:
             bad = [layer for layer in pin['layers'] if layer not in SUPPLY_PIN_LAYERS]
@@ -368,6 +491,16 @@ def check_pins(layout, line_buffers, fifos):
         reach = pin['reach'] + 1e-6
         edge = ('west' if abs(x - die[0]) <= reach else 'east' if abs(x - die[2]) <= reach else
                 'south' if abs(y - die[1]) <= reach else 'north' if abs(y - die[3]) <= reach else 'inside')
+
+        if name not in table:
+            fault('pins: %s is missing from the pin table' % name)
+        else:
+            table_edge, table_layer, table_x, table_y = table[name]
+            if (abs(x - table_x) > PIN_TOLERANCE or abs(y - table_y) > PIN_TOLERANCE or
+                    pin['layers'] != [table_layer]):
+                fault('pins: %s at (%.3f, %.3f) um on %s, the pin table has (%.3f, %.3f) um on %s' % (
+                    name, x, y, ','.join(pin['layers']), table_x, table_y, table_layer))
+
         if name.startswith('pix_'):
             wanted = 'north'
             if edge == wanted and west_column and east_column and not (max(west_column) <= x <= min(east_column)):
@@ -378,12 +511,18 @@ def check_pins(layout, line_buffers, fifos):
                 fault('pins: %s at x %.1f um is not east of the FIFO SRAMs, under the readout stage' % (name, x))
         elif name.startswith(WEST_PINS):
             wanted = 'west'
+            if edge == wanted and line_buffers:
+                if arrangement == 'columns_south' and y < column_top + line_buffer_halo:
+                    fault('pins: %s at y %.1f um is not in the strip over the line-buffer columns' % (name, y))
+                if arrangement == 'columns_fifo_under' and y > column_bottom - line_buffer_halo:
+                    fault('pins: %s at y %.1f um is not under the line-buffer column' % (name, y))
         else:
             fault('pins: %s belongs to no interface' % name)
             continue
         if edge != wanted:
             fault('pins: %s on the %s edge, must be %s' % (name, edge, wanted))
-
+    for name in sorted(set(table) - set(layout.pins)):
+        fault('pins: %s of the pin table is not in the layout' % name)
 
 def check_layers(layout):
     if 'TopMetal2' in layout.text:
@@ -556,9 +695,20 @@ def main():
     parser.add_argument('--floorplan', required=True)
     parser.add_argument('--placed', required=True)
     parser.add_argument('--chains', required=True)
+    parser.add_argument('--part', default=os.environ.get('PART', 'c0'))
+    parser.add_argument('--pin-table', help='the part\'s pin table, by default beside the settings')
     options = parser.parse_args()
 
+    global LINE_BUFFER, FIFO
     settings = read_settings(options.settings)
+    chosen = part_settings(settings, options.part)
+    LINE_BUFFER = chosen['line_buffer_master']
+    FIFO = chosen['fifo_master']
+    arrangement = chosen['macro_arrangement']
+    if arrangement not in ARRANGEMENTS:
+        sys.exit('check_floorplan: no rules for the macro arrangement %s of part %s' % (arrangement, options.part))
+    pin_table = options.pin_table or os.path.join(os.path.dirname(options.settings), chosen['pin_table'])
+    table = read_pin_table(pin_table)
     sizes = read_lef_sizes(options.lef_dir)
     floorplan = Layout(options.floorplan, sizes)
     placed = Layout(options.placed, sizes)
@@ -566,16 +716,16 @@ def main():
     check_settings(settings)
     if placed.unplaced:
         fault('placement: %d cells are not placed, such as %s' % (len(placed.unplaced), placed.unplaced[0]))
-    utilization = check_outline(floorplan, sizes, settings)
-    line_buffers, fifos = check_macros(placed, settings)
+    utilization = check_outline(floorplan, sizes, settings, arrangement, chosen['frozen_outline'])
+    line_buffers, fifos = check_macros(placed, settings, arrangement)
     check_keepouts(placed, settings, line_buffers, fifos)
-    check_pins(placed, line_buffers, fifos)
+    check_pins(placed, line_buffers, fifos, settings, arrangement, table)
     check_layers(placed)
     check_chains(placed, options.chains)
 
     core = placed.core
-    print('check_floorplan: core %.2f x %.2f um, starting utilization %.1f%%, %d cells placed' % (
-        core[2] - core[0], core[3] - core[1], 100 * utilization, len(placed.components)))
+    print('check_floorplan: part %s, %s, core %.2f x %.2f um, starting utilization %.1f%%, %d cells placed' % (
+        options.part, arrangement, core[2] - core[0], core[3] - core[1], 100 * utilization, len(placed.components)))
     for text in faults:
         print('FAULT ' + text)
     if faults:
