@@ -27,6 +27,7 @@ LINE_BUFFER_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
 PIN_TABLE      := flow/pin_places.csv
 TARGET_OUTLINE :=
 REVISIONS      := base eco
+FLOORPLAN_FAULTS := tests/cases/floorplan_faults
 else ifeq ($(PART),d0)
 DESIGN_JSON    ?= design_d0.json
 SIGNOFF_CONFIG := signoff/pfe_d0.toml
@@ -34,6 +35,7 @@ LINE_BUFFER_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 PIN_TABLE      := flow/pin_places_d0.csv
 TARGET_OUTLINE := --die-area-goal $(SIGNOFF_CONFIG)
 REVISIONS      := base
+FLOORPLAN_FAULTS := tests/cases/floorplan_faults_d0
 override BUILD := $(BUILD)/d0
 BREAKDOWN_BEFORE := C0=$(BUILD_ROOT)/breakdown
 BREAKDOWN_AFTER  := D0=$(BUILD)/breakdown
@@ -95,7 +97,8 @@ all: ci-flow
 CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
                   xcheck xcheck-fails reset-crossings reset-crossings-fails fifo-reset fifo-reset-fails \
                   line-buffer-read line-buffer-read-fails line-memory-hold line-memory-hold-fails rtl-equivalence \
-                  rtl-equivalence-fails d0-cases-check d0-bench d0-line-buffer-read d0-signoff-early d0-equivalence
+                  rtl-equivalence-fails d0-cases-check d0-bench d0-line-buffer-read d0-signoff-early \
+                  d0-check-floorplan d0-check-floorplan-fails d0-equivalence
 
 ci-targets:
 	@echo $(CI_TARGETS)
@@ -225,29 +228,29 @@ $(eval $(call layout_stage,spares,$(FLOW_DIR)/place_detail.odb,$(FLOW_DIR)/spare
 # Floorplan and scan check
 # ---------------------------------------------------------------------------
 
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(KIT)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --part $(PART) --pin-table $(PIN_TABLE) --lef-dir $(KIT)
 
 check-floorplan: $(FLOW_DIR)/place_detail.odb
-	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/place_detail.def \
-	  --chains $(FLOW_DIR)/scan_chains.tsv
+	$(FLOORPLAN_CHECK) --settings flow/settings.tcl --floorplan $(FLOW_DIR)/floorplan.def \
+	  --placed $(FLOW_DIR)/place_detail.def --chains $(FLOW_DIR)/scan_chains.tsv
 
-# The same check on a copy of the layout with the faults of the test case
-# applied; it passes only when the check fails and names every fault.
+# The same check on a copy of the layout with the faults of the part's test
+# case applied; it passes only when the check fails and names every fault.
 check-floorplan-fails: $(FLOW_DIR)/place_detail.odb
 	@mkdir -p $(FLOW_DIR)/bad_case
-	sed -f tests/cases/floorplan_faults.def.sed -f tests/cases/floorplan_faults.outline.sed $(FLOW_DIR)/floorplan.def \
+	sed -f $(FLOORPLAN_FAULTS).def.sed -f $(FLOORPLAN_FAULTS).outline.sed $(FLOW_DIR)/floorplan.def \
 	  > $(FLOW_DIR)/bad_case/floorplan.def
-	sed -f tests/cases/floorplan_faults.def.sed $(FLOW_DIR)/place_detail.def > $(FLOW_DIR)/bad_case/place_detail.def
-	sed -f tests/cases/floorplan_faults.chains.sed $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/bad_case/scan_chains.tsv
-	sed -f tests/cases/floorplan_faults.settings.sed flow/settings.tcl > $(FLOW_DIR)/bad_case/settings.tcl
-	@if python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/bad_case/settings.tcl --lef-dir $(KIT) \
+	sed -f $(FLOORPLAN_FAULTS).def.sed $(FLOW_DIR)/place_detail.def > $(FLOW_DIR)/bad_case/place_detail.def
+	sed -f $(FLOORPLAN_FAULTS).chains.sed $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/bad_case/scan_chains.tsv
+	sed -f $(FLOORPLAN_FAULTS).settings.sed flow/settings.tcl > $(FLOW_DIR)/bad_case/settings.tcl
+	@if $(FLOORPLAN_CHECK) --settings $(FLOW_DIR)/bad_case/settings.tcl \
 	     --floorplan $(FLOW_DIR)/bad_case/floorplan.def --placed $(FLOW_DIR)/bad_case/place_detail.def \
 	     --chains $(FLOW_DIR)/bad_case/scan_chains.tsv > $(FLOW_DIR)/bad_case/check.txt 2>&1; then \
 	  echo "check-floorplan-fails: the check passed a layout with faults"; exit 1; fi
 	@missing=0; while read -r expected; do \
 	  if [[ -n "$$expected" && "$$expected" != \#* ]]; then \
 	    grep -qF -- "$$expected" $(FLOW_DIR)/bad_case/check.txt || { echo "not reported: $$expected"; missing=1; }; \
-	  fi; done < tests/cases/floorplan_faults.expected; \
+	  fi; done < $(FLOORPLAN_FAULTS).expected; \
 	cat $(FLOW_DIR)/bad_case/check.txt; exit $$missing
 
 # The floorplan stage with constraints that name a missing port must stop.
