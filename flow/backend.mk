@@ -104,13 +104,18 @@ check-targets: $(CLOCK_REPORTS) $(FINAL_GDS) $(PIN_TABLE)
 # when the check fails and names every fault.
 BAD_TARGETS    := $(BACKEND_DIR)/bad_targets
 
+# The faults name pin places and the die, so each part has its own set.
+TARGET_FAULTS_c0 := tests/cases/targets_faults
+TARGET_FAULTS_d0 := tests/cases/targets_faults_d0
+TARGET_FAULTS  := $(TARGET_FAULTS_$(PART))
+
 check-targets-fails: $(CLOCK_REPORTS) $(FINAL_GDS) $(PIN_TABLE)
 	@rm -rf $(BAD_TARGETS) && mkdir -p $(BAD_TARGETS)/clocks
 	cp $(CLOCK_REPORTS) $(BAD_TARGETS)/clocks/
 	sed -f tests/cases/targets_faults.report.sed $(BACKEND_DIR)/clocks/func_slow.rpt > $(BAD_TARGETS)/clocks/func_slow.rpt
 	sed -e '/^end /d' $(BACKEND_DIR)/clocks/shift_typ.rpt > $(BAD_TARGETS)/clocks/shift_typ.rpt
 	rm $(BAD_TARGETS)/clocks/shift_fast.rpt
-	sed -f tests/cases/targets_faults.def.sed $(FINAL_DEF) > $(BAD_TARGETS)/final.def
+	sed -f $(TARGET_FAULTS).def.sed $(FINAL_DEF) > $(BAD_TARGETS)/final.def
 	sed -f tests/cases/targets_faults.floorplan.sed $(FLOORPLAN_DEF) > $(BAD_TARGETS)/floorplan.def
 	cat $(SDC) tests/cases/targets_faults.sdc > $(BAD_TARGETS)/func.sdc
 	@if $(TARGET_CHECK) $(TARGET_ARGUMENTS) --pin-table $(PIN_TABLE) --floorplan $(BAD_TARGETS)/floorplan.def \
@@ -121,7 +126,7 @@ check-targets-fails: $(CLOCK_REPORTS) $(FINAL_GDS) $(PIN_TABLE)
 	@missing=0; while read -r expected; do \
 	  if [[ -n "$$expected" && "$$expected" != \#* ]]; then \
 	    grep -qF -- "$$expected" $(BAD_TARGETS)/check.txt || { echo "not reported: $$expected"; missing=1; }; \
-	  fi; done < tests/cases/targets_faults.expected; \
+	  fi; done < $(TARGET_FAULTS).expected; \
 	grep '^FAULT\|^check_targets' $(BAD_TARGETS)/check.txt; exit $$missing
 
 # ---------------------------------------------------------------------------
