@@ -19,8 +19,11 @@ by the reset crossing script. B1 to B6 come from a review of the plan of silicon
 12), made on the requirements and the specification, with probes on trial layouts; B7 was found by the peak FIFO reset
 test, and B8 by the comparison of the first release build's pin tables with A1's. E1 to E11 come from a review of the plan
 of silicon revision C0 (specification, section 13), made on the requirements, the specification, the interface
-document, the constraints and the kit's data alone, with no run on the design. The targets of release 1.2 that a row
-names for A0 and A1 are in that release's commit.
+document, the constraints and the kit's data alone, with no run on the design. W1 to W8 come from a review of the plan of the
+wide-row derivative D0 (specification, section 14), made on the requirements, the specification, the interface
+document, the RTL, the constraints, the flow scripts and the kit's data, with static timing on a first layout of D0
+and the seed-table script run again. The targets of release 1.2 that a row names for A0 and A1 are in that release's
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -407,3 +410,57 @@ names for A0 and A1 are in that release's commit.
      - low
      - Section 13.7 gives C0's internal port budgets at 5.714 ns and its one new exception; sections 1 to 12 stay B0's.
      - sign-off's sdc and exceptions checks on ``pfe_c0`` and ``pfe_eco_c0`` (every exception matches and has a reason).
+   * - W1
+     - D0's cases hold no record with a column of 1024 or more, so record bit 55 and every fault confined to the right
+       half of a row (line-buffer address bit 8, the seed table's compare across column groups 255 and 256) pass every
+       run. The scene format gives a placed peak only 10 bits of column.
+     - high
+     - The framing case's last full frame makes seeds by noise alone over the whole row: 189 of its 394 records lie in
+       columns 1024 to 2043, with centers at column 2043 and row 251 and two conflicts past column 1023
+       (tests/cases_d0/README.rst). Placed peaks still reach columns 0 to 1023 only (tb/README.rst, section 3.1).
+     - ``make d0-bench`` (twelve runs); ``make d0-record-column-fails``: the bench fails on an RTL copy whose record bit
+       55 is held at 0.
+   * - W2
+     - The turned SRAM stacks leave 8 Metal2 spacing faults at pins 0.51 um apart (a data output beside the byte-mask
+       tie), and their Metal4 supplies lie along the Metal5 straps.
+     - high
+     - D0 stands C0's columns on the south edge (columns south, section 14.5), with C0's pin access and grid.
+     - D0's detailed route stage ends with 0 rule and 0 antenna violations; sign-off's drc, macros, grid and ir checks
+       on ``pfe_d0``.
+   * - W3
+     - model/seed_overflow.py chose 15 entries by its own rule, while the plan chose 16 on the sampling error, which the
+       script did not count; at 40 frames the same script chose 16.
+     - medium
+     - The script applies the plan's rule with the sampling error (section 14.3) and compares its verdict with the
+       part file.
+     - ``make seed-overflow``: passes with 16 in rtl/pfe_part_d0.sv and fails with 15 given on the command line.
+   * - W4
+     - The loop budget compared 2.90 ns of loop with the 4.4 ns of section 13.3, but the loop ends at a clock-gate enable
+       whose clock arrives about 0.97 ns before the launching registers', and D0's first layout gave the loop +0.538 ns
+       at global route with placement wires.
+     - medium
+     - Section 14.3 counts the gate's early clock and gives the routed figure.
+     - sign-off's slack on ``pfe_d0``, seed-table loop group of ``scripts/path_groups.py`` (runs/ D0 release record).
+   * - W5
+     - The interface document gives only C0's frame, framing counts, ID, CONFIG and record fields.
+     - medium
+     - The interface document gives both parts' frames, framing counts, register values and record fields.
+     - reading of the interface document against rtl/pfe_part_d0.sv and tb/pfe_tb_pkg_d0.sv; D0's bench checks the
+       record fields, ID and CONFIG.
+   * - W6
+     - The floorplan check knew only C0's SRAM and arrangement and stopped on D0.
+     - medium
+     - The check takes the part's SRAM, arrangement, frozen outline and pin table from the settings.
+     - ``make d0-check-floorplan`` and ``make d0-check-floorplan-fails`` in CI.
+   * - W7
+     - On the stacks, the tree builder made a tap site at every SRAM (11 sites, three clk taps with two loads), and 1,520
+       tree cells against C0's 1,200.
+     - low
+     - The columns south give C0's tap sites, one a column, one a FIFO SRAM and the east end (section 14.6).
+     - the tree stage's log and the target check's insertion delay and slew on D0's release layout.
+   * - W8
+     - Section 14.6 named a section 14.10 that did not exist, section 14.5 cited section 8 for the utilization rule, and
+       14.3 and 14.5 gave two synthesized areas.
+     - low
+     - References and figures corrected; the two areas are named for what each counts.
+     - reading of section 14.
