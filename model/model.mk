@@ -31,11 +31,14 @@ cases: $(MODEL_BUILD)/cases.stamp
 cases-check:
 	cd $(MODEL_DIR) && PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) make_cases.py $(CASES_OPTIONS) --out $(CASES_DIR) --check
 
-# seed-table overflow of C0 and D0 workload frames, four threads
+# Seed-table overflow of C0 and D0 workload frames, four threads. Fails when
+# the rule's count for D0 differs from its part file, or from SEED_ENTRIES.
+SEED_OVERFLOW_EXPECTED := $(if $(SEED_ENTRIES),--seed-entries $(SEED_ENTRIES),--rtl $(MODEL_ROOT)/rtl/pfe_part_d0.sv)
+
 seed-overflow:
 	@mkdir -p $(MODEL_ROOT)/build/model
 	cd $(MODEL_DIR) && PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) seed_overflow.py --draws 2000 --threads 4 \
-	    --out $(MODEL_ROOT)/build/model/seed_overflow.txt
+	    $(SEED_OVERFLOW_EXPECTED) --out $(MODEL_ROOT)/build/model/seed_overflow.txt
 
 # regenerate when the model, the RTL default or the options change
 $(MODEL_BUILD)/cases.options: model-force

@@ -14,6 +14,9 @@ import pfe_model as pfe
 import scene as sc
 
 REFERENCE_ENTRIES = 10
+ERRORS = 2
+RULE = (f"the smallest count whose mean overflows per frame and per candidate, each plus {ERRORS} standard errors of "
+        f"its difference from C0's, stay at or below C0's at {REFERENCE_ENTRIES} entries")
 SETTINGS = (pfe.THRESHOLD_RESET, pfe.FACTOR_RESET)
 
 
@@ -53,24 +56,48 @@ def measure(job):
 class Series:
     def __init__(self, results, size):
         self.frames = len(results)
-        self.counts = [result[4][size] for result in results]
-        self.candidates = sum(result[2] for result in results)
-        self.mean = sum(self.counts) / self.frames
-        self.worst = max(self.counts)
-        self.rate = sum(self.counts) / self.candidates
-        self.hit = sum(count > 0 for count in self.counts)
+        counts = np.array([result[4][size] for result in results], dtype=float)
+        candidates = np.array([result[2] for result in results], dtype=float)
+        self.candidates = int(candidates.sum())
+        self.mean = counts.mean()
+        self.worst = int(counts.max())
+        self.rate = counts.sum() / candidates.sum()
+        self.hit = int((counts > 0).sum())
+
+        # standard errors of the mean and of the ratio estimate of the rate
+        self.mean_error = counts.std(ddof=1) / np.sqrt(self.frames)
+        residuals = counts - self.rate * candidates
+        self.rate_error = residuals.std(ddof=1) / np.sqrt(self.frames) / candidates.mean()
+
+    def bounds(self, other):
+        """Own mean and rate, each plus ERRORS standard errors of its difference from the other's."""
+        frame = self.mean + ERRORS * np.hypot(self.mean_error, other.mean_error)
+        rate = self.rate + ERRORS * np.hypot(self.rate_error, other.rate_error)
+        return frame, rate
 
     def no_worse_than(self, other, worst=False):
-        return self.mean <= other.mean and self.rate <= other.rate and (not worst or self.worst <= other.worst)
+        frame, rate = self.bounds(other)
+        return frame <= other.mean and rate <= other.rate and (not worst or self.worst <= other.worst)
 
-    def row(self, label):
-        return (f"{label:<22}{self.frames:>7}{self.candidates / self.frames:>12.1f}{self.mean:>11.3f}{self.worst:>8}"
-                f"{self.rate * 1e3:>16.3f}{self.hit:>10}")
+    def plainly_no_worse_than(self, other):
+        return self.mean <= other.mean and self.rate <= other.rate
+
+    def row(self, label, other=None):
+        text = (f"{label:<22}{self.frames:>7}{self.candidates / self.frames:>12.1f}{self.mean:>11.3f}"
+                f"{self.mean_error:>8.3f}{self.worst:>7}{self.rate * 1e3:>12.3f}{self.rate_error * 1e3:>8.3f}"
+                f"{self.hit:>10}")
+        if other is not None:
+            frame, rate = self.bounds(other)
+            text += f"{frame:>10.3f}{rate * 1e3:>12.3f}"
+        return text
 
 
-HEADER = (f"{'Geometry, entries':<22}{'Frames':>7}{'Candidates':>12}{'Overflows':>11}{'Worst':>8}"
-          f"{'Overflows per':>16}{'Frames':>10}\n{'':<22}{'':>7}{'per frame':>12}{'per frame':>11}{'frame':>8}"
-          f"{'1000 cand.':>16}{'with any':>10}")
+# Overflows per frame, mean and its standard error, per 1000 candidates,
+# rate and its standard error, then D0's bounds against C0.
+HEADER = (f"{'Geometry, entries':<22}{'Frames':>7}{'Candidates':>12}{'Overflows':>11}{'Error':>8}{'Worst':>7}"
+          f"{'Overflows':>12}{'Error':>8}{'Frames':>10}{'Bound':>10}{'Bound':>12}\n"
+          f"{'':<22}{'':>7}{'per frame':>12}{'per frame':>11}{'':>8}{'frame':>7}"
+          f"{'per 1000':>12}{'':>8}{'with any':>10}{'per frame':>10}{'per 1000':>12}")
 
 
 def capped_workload(size):
@@ -95,18 +122,29 @@ def main(argv=None):
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--cases", default=str(make_cases.DEFAULT_OUT), help="folder of C0's workload case")
     parser.add_argument("--out", help="file for the table")
+    parser.add_argument("--rtl", help="D0 part file whose SEED_ENTRIES the verdict must equal")
+    parser.add_argument("--seed-entries", type=int, help="D0 count the verdict must equal, instead of --rtl")
     arguments = parser.parse_args(argv)
+    if arguments.draws < 2:
+        parser.error("standard errors need two draws or more")
     sizes = list(range(pfe.SEED_ENTRIES_MIN, pfe.SEED_ENTRIES_MAX + 1))
+    if arguments.seed_entries is not None:
+        expected, source = arguments.seed_entries, "--seed-entries"
+    elif arguments.rtl:
+        expected, source = make_cases.read_seed_entries(Path(arguments.rtl)), Path(arguments.rtl).name
+    else:
+        expected, source = None, None
 
     jobs = [(name, draw, sizes) for name in ("c0", "d0") for draw in range(arguments.draws)]
     with Pool(arguments.threads) as pool:
         results = pool.map(measure, jobs, chunksize=1)
     by_name = {name: [r for r in results if r[0] == name] for name in ("c0", "d0")}
 
-    # smallest D0 size no worse than C0 at its own size
+    # smallest D0 size no worse than C0 at its own size, with the sampling error counted
     reference = Series(by_name["c0"], REFERENCE_ENTRIES)
     series = {size: Series(by_name["d0"], size) for size in sizes}
     chosen = next((size for size in sizes if series[size].no_worse_than(reference)), None)
+    plain = next((size for size in sizes if series[size].plainly_no_worse_than(reference)), None)
     strict = next((size for size in sizes if series[size].no_worse_than(reference, worst=True)), None)
     with Pool(arguments.threads) as pool:
         capped = dict(zip(sizes, pool.map(capped_workload, sizes)))
@@ -123,23 +161,31 @@ def main(argv=None):
     lines.append("")
     lines.append(HEADER)
     lines.append(reference.row(f"C0, {REFERENCE_ENTRIES}"))
+    marks = {strict: "worst frame too", plain: "means alone", chosen: "chosen"}
     for size in sizes:
-        mark = "  <- chosen" if size == chosen else ("  <- worst frame too" if size == strict else "")
-        lines.append(series[size].row(f"D0, {size}") + mark)
+        mark = f"  <- {marks[size]}" if size in marks else ""
+        lines.append(series[size].row(f"D0, {size}", reference) + mark)
     lines.append("")
     fitted = [size for size in sizes if capped[size] is not None]
     lines.append("Case generator with its band cap of max(6, entries / 2) peaks, D0 draw 0: "
                  + (f"peaks fit from {fitted[0]} entries on, overflows {[capped[size] for size in fitted]}"
                     if fitted else "peaks never fit"))
     lines.append("")
-    lines.append(f"D0 SEED_ENTRIES = {chosen if chosen is not None else 'none from 8 to 32'} "
-                 "(mean overflows per frame and per candidate no worse than C0 at 10)")
-    lines.append(f"With the worst frame no worse as well: {strict if strict is not None else 'none from 8 to 32'}")
+    none = "none from 8 to 32"
+    lines.append(f"Rule: D0 takes {RULE}. The bound columns give D0's side of each comparison.")
+    lines.append(f"D0 SEED_ENTRIES by the rule: {chosen if chosen is not None else none}")
+    lines.append(f"By the means alone: {plain if plain is not None else none}")
+    lines.append(f"With the worst frame no worse as well: {strict if strict is not None else none}")
+    if expected is not None:
+        verdict = "agrees" if expected == chosen else "DIFFERS"
+        lines.append(f"SEED_ENTRIES in {source}: {expected}, {verdict}")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if arguments.out:
         Path(arguments.out).write_text(text)
-    return 0 if chosen is not None else 1
+    if chosen is None:
+        return 1
+    return 0 if expected is None or expected == chosen else 1
 
 
 if __name__ == "__main__":
