@@ -24,7 +24,7 @@ SCAN_SHIFT_SIMULATION = $(SIMULATOR) --seed 1 --timescale 1ns/10ps -nospecify +i
 
 # $(1) design files, $(2) seed
 XCHECK_SIMULATION = $(SIMULATOR) --seed $(2) --timescale 1ns/1ps -nospecify --top xcheck_tb \
-                  scripts/xcheck.sv $(1) $(KIT_CELL_PRIMITIVES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS)
+                  $(XCHECK_GEOMETRY) scripts/xcheck.sv $(1) $(KIT_CELL_PRIMITIVES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS)
 
 # ---------------------------------------------------------------------------
 # Top-level bench in four states: RTL with the kit's cell and SRAM models
