@@ -114,6 +114,7 @@ scan-shift-spare-fails: $(ROUTED_DB)
 XCHECK_DIR       := $(OWN_CHECKS_DIR)/xcheck
 XCHECK_BAD_DIR   := $(OWN_CHECKS_DIR)/xcheck_fails
 XCHECK_SEEDS     ?= 1 2 3
+XCHECK_GEOMETRY  := scripts/xcheck_geometry_$(PART).sv
 
 # Each seed draws other reset offsets and traffic.
 XCHECK_RUNS      := $(addprefix xcheck-seed-,$(XCHECK_SEEDS))
@@ -122,7 +123,7 @@ XCHECK_RUNS      := $(addprefix xcheck-seed-,$(XCHECK_SEEDS))
 
 xcheck: $(XCHECK_RUNS)
 
-$(XCHECK_RUNS): xcheck-seed-%: $(RTL_FILES) scripts/xcheck.sv
+$(XCHECK_RUNS): xcheck-seed-%: $(RTL_FILES) scripts/xcheck.sv $(XCHECK_GEOMETRY)
 	@test -n "$(RTL_FILES)" || { echo "$@: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)
 	@rm -f $(XCHECK_DIR)/seed_$*.log
@@ -134,7 +135,7 @@ XCHECK_BAD_FILE  := rtl/axil_regs.sv
 XCHECK_BAD_EDIT  := /^ *read_second <= 1'b0;$$/d
 XCHECK_BAD_RTL   := $(patsubst $(XCHECK_BAD_FILE),$(XCHECK_BAD_DIR)/$(XCHECK_BAD_FILE),$(RTL_FILES))
 
-xcheck-fails: $(RTL_FILES) scripts/xcheck.sv
+xcheck-fails: $(RTL_FILES) scripts/xcheck.sv $(XCHECK_GEOMETRY)
 	rm -rf $(XCHECK_BAD_DIR)
 	mkdir -p $(XCHECK_BAD_DIR)/rtl
 	sed "$(XCHECK_BAD_EDIT)" $(XCHECK_BAD_FILE) > $(XCHECK_BAD_DIR)/$(XCHECK_BAD_FILE)
@@ -146,7 +147,7 @@ xcheck-fails: $(RTL_FILES) scripts/xcheck.sv
 
 # The same check on the synthesized netlist, whose gates pass on unknowns
 # that an if statement of the RTL resolves.
-xcheck-netlist: $(SYNTH_DIR)/pfe.v scripts/xcheck.sv
+xcheck-netlist: $(SYNTH_DIR)/pfe.v scripts/xcheck.sv $(XCHECK_GEOMETRY)
 	rm -rf $(XCHECK_DIR)_netlist
 	mkdir -p $(XCHECK_DIR)_netlist
 	cp $(SYNTH_DIR)/pfe.v $(XCHECK_DIR)_netlist/pfe.v
@@ -156,13 +157,13 @@ xcheck-netlist: $(SYNTH_DIR)/pfe.v scripts/xcheck.sv
 # trees, repair, tie and spare cells that the layout added.
 .PHONY: xcheck-routed xcheck-eco
 
-xcheck-routed: $(ROUTED_DB) scripts/xcheck.sv
+xcheck-routed: $(ROUTED_DB) scripts/xcheck.sv $(XCHECK_GEOMETRY)
 	rm -rf $(XCHECK_DIR)_routed
 	mkdir -p $(XCHECK_DIR)_routed
 	cp $(ROUTED_NETLIST) $(XCHECK_DIR)_routed/pfe.v
 	$(call expect_pass,XCHECK,$(call XCHECK_SIMULATION,$(XCHECK_DIR)_routed/pfe.v,1),$(XCHECK_DIR)_routed/seed_1.log)
 
-xcheck-eco: $(BUILD)/eco/final.odb scripts/xcheck.sv
+xcheck-eco: $(BUILD)/eco/final.odb scripts/xcheck.sv $(XCHECK_GEOMETRY)
 	rm -rf $(XCHECK_DIR)_eco
 	mkdir -p $(XCHECK_DIR)_eco
 	cp $(BUILD)/eco/final.v $(XCHECK_DIR)_eco/pfe.v

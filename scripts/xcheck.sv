@@ -244,7 +244,7 @@ module xcheck_tb;
 
   // A frame of background with two bright pixels, cut short by a start of
   // frame after row 15 so that its candidates are flushed into records.
-  localparam int BEATS = 512;
+  localparam int BEATS = xcheck_geometry_pkg::BEATS;
   localparam int ROWS = 16;
 
   function automatic logic [15:0] pixel(int row, int column);
@@ -288,7 +288,7 @@ module xcheck_tb;
   always @(posedge rd_clk) begin
     if (pk_valid === 1'b1 && pk_ready === 1'b1) begin
       records++;
-      $display("xcheck: record %0d: row %0d, column %0d", records, pk_data[63:55], pk_data[54:45]);
+      $display("xcheck: record %0d: %016h", records, pk_data);
     end
     pk_ready <= read_running && $urandom_range(0, 3) != 0;
   end
