@@ -246,3 +246,87 @@ proc wiring_faults {} {
   set loops [regexp -all -line {^Loop } $text]
   return [list [expr {$total - $loops}] $loops]
 }
+
+# ---------------------------------------------------------------------------
+# Skew on the worst paths
+# ---------------------------------------------------------------------------
+
+# Launch clock arrival less capture clock arrival at the slow corner, each
+# under its own derate and before the common-path credit, for the worst
+# setup path of each of the worst clk endpoints. A path from a port has no
+# launch clock and is left out of the mean. A report that holds no path the
+# procedure can read stops the stage. A report text may be given instead,
+# to see the procedure fail on a broken one.
+proc write_path_skew {path count {text ""}} {
+  if {$text eq ""} {
+    utl::teeStringBegin
+    report_checks -corner slow -path_delay max -path_group clk -group_path_count $count -endpoint_path_count 1 \
+      -format full_clock_expanded -digits 3
+    set text [utl::teeStringEnd]
+  }
+  set out [open $path w]
+  puts $out [format "%-8s %8s %8s %8s %8s  %s" slack launch capture lost credit "startpoint -> endpoint"]
+  set lost_values {}
+  foreach block [lrange [regexp -all -inline -indices {Startpoint: } $text] 0 end] {
+    lappend starts [lindex $block 0]
+  }
+  lappend starts [string length $text]
+  for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+    set report [string range $text [lindex $starts $index] [expr {[lindex $starts $index+1] - 1}]]
+    if {![regexp {Startpoint: (\S+)} $report -> start] || ![regexp {Endpoint: (\S+)} $report -> end]
+        || ![regexp -line {^\s*(-?[\d.]+)\s+slack} $report -> slack]} {
+      close $out
+      error "write_path_skew: a path of the report cannot be read"
+    }
+    set edges [regexp -all -line -inline {^\s+[\d.]+\s+([\d.]+)\s+clock clk \(rise edge\)} $report]
+    set credit [expr {[regexp -line {^\s+(-?[\d.]+)\s+[\d.]+\s+clock reconvergence pessimism} $report -> value] ? $value : 0.0}]
+    set launch ""
+    set capture ""
+    set half [string first "data arrival time" $report]
+    foreach line [split [string range $report 0 $half] "\n"] {
+      if {$launch eq "" && [string first " $start/" $line] >= 0} { set launch [lindex $line 1] }
+    }
+    foreach line [split [string range $report $half end] "\n"] {
+      if {$capture eq "" && [string first " $end/" $line] >= 0} { set capture [lindex $line 1] }
+    }
+    if {[llength $edges] != 4 || $capture eq ""} {
+      close $out
+      error "write_path_skew: no capture clock on the path to $end"
+    }
+    set capture [expr {$capture - [lindex $edges 3]}]
+    if {$launch eq ""} {
+      puts $out [format "%8.3f %8s %8.3f %8s %8.3f  %s -> %s" $slack port $capture - $credit $start $end]
+      continue
+    }
+    set launch [expr {$launch - [lindex $edges 1]}]
+    set lost [expr {$launch - $capture}]
+    lappend lost_values $lost
+    puts $out [format "%8.3f %8.3f %8.3f %8.3f %8.3f  %s -> %s" $slack $launch $capture $lost $credit $start $end]
+  }
+  if {[llength $lost_values] == 0} {
+    close $out
+    error "write_path_skew: no register path in the report"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$lost_values] / [llength $lost_values]}]
+  set worst [tcl::mathfunc::max {*}$lost_values]
+  puts $out [format "# %d register paths, skew lost %.3f ns on the worst, %.3f ns on average, %.3f ns at most" \
+               [llength $lost_values] [lindex $lost_values 0] $mean $worst]
+  close $out
+  return [list [lindex $lost_values 0] $mean $worst]
+}
+
+# Skew, insertion delay and cell counts of a stage, in one line of its log
+proc clock_line {stage path} {
+  lassign [write_path_skew $path 20] worst mean most
+  set arrivals {}
+  foreach iterm [lindex [clock_network [[[ord::get_db_block] findBTerm clk] getNet]] 0] {
+    lappend arrivals [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  }
+  set tree 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match *_pad_* [$inst getName]]} { incr tree }
+  }
+  return [format "%s: skew lost %.3f ns on the worst path, %.3f ns on the worst 20, clk insertion %.3f to %.3f ns,\
+ %d tree cells, %d hold cells" $stage $worst $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    $tree [hold_cell_count]]
+}

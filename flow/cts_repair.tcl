@@ -13,6 +13,7 @@ set_routing_layers -signal $signal_layers
 
 estimate_parasitics -placement
 puts [timing_line "cts_repair: with the tree"]
+puts [clock_line "cts_repair: with the tree" $backend_dir/cts_tree_skew.rpt]
 
 # ---------------------------------------------------------------------------
 # Clock tree figures
@@ -71,6 +72,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 puts [timing_line "cts_repair: after repair"]
+puts [clock_line "cts_repair: after repair" $backend_dir/cts_skew.rpt]
 puts "cts_repair: $design_buffers buffers from electrical repair, $setup_buffers from setup repair,\
  $hold_cells hold cells"
 write_clock_figures $backend_dir/cts_clocks.rpt

@@ -93,6 +93,7 @@ puts "route_global: [expr {[cell_count $buffer_pattern] - $buffers}] buffers and
 
 estimate_parasitics -global_routing
 puts [timing_line "route_global: repaired"]
+puts [clock_line "route_global: repaired" $backend_dir/route_global_skew.rpt]
 
 # ---------------------------------------------------------------------------
 # Antennas
