@@ -47,6 +47,71 @@ foreach bterm [$block getBTerms] {
 puts "cts: $port_buffers ports buffered"
 
 # ---------------------------------------------------------------------------
+# Gated groups drawn together
+# ---------------------------------------------------------------------------
+
+# Under the compact_groups scheme, a gate whose registers span more than
+# group_span along the strip keeps the window of that width that holds most
+# of them. Each register outside it with group_slack or more of setup slack
+# at D and Q (ideal clocks) moves to the window's nearest edge.
+if {$clock_tree_scheme eq "compact_groups"} {
+  estimate_parasitics -placement
+  set pulled 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list [microns $x] [microns $y] [$iterm getInst]]
+    }
+    set sinks [lsort -real -index 0 $sinks]
+
+    # Window with the most registers
+    set best_first 0
+    set best_count 0
+    set last 0
+    for {set first 0} {$first < [llength $sinks]} {incr first} {
+      while {$last < [llength $sinks] && [lindex $sinks $last 0] - [lindex $sinks $first 0] <= $group_span} { incr last }
+      if {$last - $first > $best_count} {
+        set best_first $first
+        set best_count [expr {$last - $first}]
+      }
+    }
+    if {$best_count == [llength $sinks]} continue
+    set members [lrange $sinks $best_first [expr {$best_first + $best_count - 1}]]
+    set x0 [lindex $members 0 0]
+    set x1 [lindex $members end 0]
+    set ys [lmap member $members {lindex $member 1}]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+
+    # Registers outside it
+    foreach sink $sinks {
+      lassign $sink x y register
+      if {$x >= $x0 && $x <= $x1} continue
+      set slack 1e30
+      foreach pin {D Q} {
+        set found [$register findITerm $pin]
+        if {$found eq "NULL"} continue
+        set value [get_property [get_pins [pin_name $found]] slack_max]
+        if {$value ne "INF" && $value ne ""} { set slack [expr {min($slack, $value)}] }
+      }
+      if {$slack < $group_slack} {
+        incr kept
+        continue
+      }
+      $register setLocation [dbu [expr {$x < $x0 ? $x0 : $x1}]] [dbu [expr {min(max($y, $y0), $y1)}]]
+      $register setPlacementStatus PLACED
+      incr pulled
+    }
+  }
+  detailed_placement
+  puts "cts: $pulled registers drawn into their gate's window, $kept left for their slack"
+}
+
+# ---------------------------------------------------------------------------
 # Clock gates among their sinks
 # ---------------------------------------------------------------------------
 

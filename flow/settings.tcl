@@ -107,6 +107,29 @@ set place_density       0.60
 set place_by_timing     1
 set scan_chain_count    16
 
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# Clock tree scheme of each part. Both keep the balanced trees of release
+# 3.0. compact_groups first draws each clock gate's registers into one
+# window of group_span along the strip; it balanced D0's trees better but
+# lost setup slack in the seed table after routing. A layout trial names
+# a scheme in the environment.
+set clock_tree_schemes {
+  c0  balanced
+  d0  balanced
+}
+set clock_tree_scheme   [dict get $clock_tree_schemes $part]
+if {[info exists env(CLOCK_TREE_SCHEME)]} {
+  set clock_tree_scheme $env(CLOCK_TREE_SCHEME)
+}
+if {$clock_tree_scheme ni {balanced compact_groups}} {
+  error "settings: clock tree scheme $clock_tree_scheme is neither balanced nor compact_groups"
+}
+set group_span          600.0
+set group_slack         1.0
+
 # Cells that placement and repair add or remove, counted apart.
 set buffer_pattern      {sg13g2_buf_*}
 set inverter_pattern    {sg13g2_inv_*}
