@@ -41,8 +41,9 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 26     sign-off, timing    +0.277    0          +0.061    0         .          .      415,978     17_clock_trees_c0.rst
 27     release 3.0, base   +0.277    0          +0.061    0         0          31710  415,978     19_release_3_0.rst
 28     release 3.0, ECO    +0.277    0          +0.061    0         0          31710  415,978     19_release_3_0.rst
-29     sign-off, timing    +0.363    0          +0.046    0         .          36769  456,635     20_clock_trees_d0.rst
-30     sign-off, timing    +0.167    0          +0.042    0         .          35959  456,635     20_clock_trees_d0.rst
+29     detailed route      .         .          .         0         8          .      456,635     21_d0_arrangement.rst
+30     sign-off, timing    +0.363    0          +0.046    0         .          36769  456,635     21_d0_arrangement.rst
+31     sign-off, timing    +0.167    0          +0.042    0         .          35959  456,635     22_clock_trees_d0.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -64,6 +65,8 @@ markers by shared tie nets. Run 20 is a later trial's timing, run 21 a trial ECO
 through the whole C0 flow, with sign-off's timing checks alone. Run 26 is the trial
 with the setup repair margin of 0.15 ns (trial m2 of runs/17_clock_trees_c0.rst). The RTL trials of C0, judged at
 placement, are in 18_pipeline_c0.rst and have no row. Runs 27 and 28 are
-release 3.0 from one clean-clone build; their cell counts include C0's 456 spares and 570 tie cells. Runs 29 and 30 are
-D0, the 2048 x 256 part, with the release tree and with the compact_groups clock-tree trial, through sign-off's timing
-checks alone; their area is D0's synthesized standard-cell area.
+release 3.0 from one clean-clone build; their cell counts include C0's 456 spares and 570 tie cells. Runs 29 to 31 are
+D0, the 2048 x 256 part, whose area is its synthesized standard-cell area: run 29 the turned SRAM stacks, stopped by
+the router's spacing faults, run 30 the columns south with the tree that D0 keeps and run 31 the compact_groups
+clock-tree trial, both through sign-off's timing checks alone. The seed-table size of D0 came from the model
+(20_d0_seed_table.rst) and has no row.

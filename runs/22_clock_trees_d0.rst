@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 20_clock_trees_d0.rst  Gated clock-tree trials of D0
+.. 22_clock_trees_d0.rst  Gated clock-tree trials of D0
 .. ===========================================================================
 
 =========================
