@@ -329,9 +329,11 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco_c0
 .PHONY: signoff-part signoff-c0 signoff-d0 signoff-base signoff-eco breakdown-eco
 
 # Every part to GDS and through sign-off: C0 of both floorplans and D0, each
-# part in a make of its own.
+# part in a make of its own. The comparison of D0's breakdown with C0's
+# waits for both.
 signoff: export SIGNOFF_THREADS := 5
 signoff: signoff-c0 signoff-d0
+	$(MAKE) PART=d0 breakdown-compare
 
 signoff-c0 signoff-d0: signoff-%:
 	$(MAKE) PART=$* signoff-part
