@@ -1157,3 +1157,27 @@ the target and keeps C0's four-cell cluster.
 
 D0 reads C0's constraints unchanged: the clocks, uncertainties and port budgets of D0's limits are C0's, and the
 exceptions name instances that both parts share, the two-cycle read among them.
+
+14.10 Skew on the worst paths
+-----------------------------
+
+Under 5% OCV a path whose launch and capture registers share none of the tree below a tap loses a tenth of that depth
+to the derates, even with no nominal skew. D0's clk registers sit at 1.9 to 2.1 ns at the slow corner, of which 1.4 to
+1.7 ns lie below the last shared cell on the worst paths, so balanced trees lose 0.14 to 0.2 ns there and the target
+of 0.15 ns asks for shallower unshared trees or for skew placed on purpose. The seed test's stage gates each drive 78
+to 189 registers over 1.1 to 1.4 mm, because each stage's row, column and flag delay lines run out towards the seed
+table, and 0.88 to 1.20 ns of tree stands behind each gate. Three measures were tried on D0's frozen RTL and outline
+(runs/22_clock_trees_d0.rst):
+
+- the tree builder's own gate copies and useful skew, which placed nothing: under the skew bound of 0.15 ns it keeps its
+  budget for routing, and with the bound at 0.35 ns it found the paths' wishes larger than the skew it may place;
+- compacting each gate's registers before the tree is built, moving every register outside the densest 600 um window
+  of its gate's registers to the window's edge where it has 1.0 ns of slack at both pins, which took the nominal skew of
+  the worst path to 4 ps and its loss to 0.215 ns, and cost 0.196 ns of setup at sign-off through the moved registers'
+  longer wires;
+- the same on parts of the design (the seed test and summers alone, every gate but the seed table's), which kept the
+  loss at 0.26 to 0.35 ns.
+
+D0 keeps C0's tree. Its worst path loses 0.350 ns (0.151 ns nominal) on the release layout and the target stays open
+in signoff/pending. A schedule of gate latencies that rises along the center pipeline, about 0.06 ns a stage and 0.5 ns
+from the window to the seed table, would place the skew on purpose; it was derived and not built.
