@@ -12,9 +12,10 @@ trees, the SRAM placement and every pin but those of the peak bus. Each floorpla
 and A1 share the base layers and Metal4 to TopMetal1 (section 10). B0 is a full-layer revision with the same ports, pins
 and outline (section 11), and C0 is a full-layer revision that closes B0's function at 175 MHz in place of 140 MHz,
 again with the same ports, pins and outline (section 12). Production uses A1. Release 2.0 signed off B0 of both
-floorplans for new wafers. Release 3.0 built C0 of both as the 175 MHz speed grade, and sign-off passed on both. Ports,
-registers and transfer rules are given in the Poorwill-PFE interface document, and the function, floorplan and clocking
-in the Poorwill-PFE peak finder specification.
+floorplans for new wafers. Release 3.0 built C0 of both as the 175 MHz speed grade, and sign-off passed on both. D0 is
+the wide-row part of the block, for modules of 2048 x 256 pixels, with an outline, pins and one floorplan of its own
+(section 13). Ports, registers and transfer rules are given in the Poorwill-PFE interface document, and the function,
+floorplan and clocking in the Poorwill-PFE peak finder specification.
 
 Figures of the base revision come from its sign-off run (runs/05_signoff.rst), those of the ECO revision from its own
 (runs/06_eco.rst), and both from ``make handoff`` on each run's layout and parasitics. The release build of 1.0
@@ -25,6 +26,11 @@ and section 12 where C0 differs from B0. B0's figures come from the sign-off run
 (runs/14_release_2_0.rst, run 22 for the base floorplan and run 23 for the ECO floorplan) and from ``make handoff`` on
 their layouts, all in the one build of that release. C0's figures come in the same way from the build of release 3.0,
 with run 27 for the base floorplan and run 28 for the ECO floorplan.
+
+Section 13 gives where D0 differs from C0. D0's figures come from one build of D0 on the RTL frozen at commit 113a201:
+its layout, whose 36,769 placed cells and sign-off slack are those of run 30, the whole sign-off run on that layout,
+``make PART=d0 handoff`` and the port-slack table. The build of release 4.0 (run 34) was still running when they were
+taken, so its layout and figures have not been compared with these.
 
 1. Revisions
 ============
@@ -878,3 +884,250 @@ fast        -0.080 to +0.004                  -0.080 to +0.004
 The inputs agreed within 0.004 ns at every corner of both floorplans. The outputs read worse by 0.064 to 0.182 ns, the
 most at the AXI outputs at the slow corner, within the limit of 0.25 ns. The items of section 9 were not checked for C0
 either.
+
+13. Wide-row part D0
+====================
+
+D0 is the peak finder of detector modules of 2048 x 256 pixels, eight readout chips in a row, read at 625 frames/s. It
+takes C0's pixel rate and frame time with rows twice as long, and keeps C0's function, ports, clocks, constraints, port
+budgets, resets and peak FIFO. Its line buffers hold a 2048-pixel row each in the 512 x 64 SRAM
+(RM_IHPSG13_1P_512x64_c2_bm_bist), its seed table has 16 entries, and it has an outline, a pin table and one floorplan
+of its own (Poorwill-PFE peak finder specification, section 14). C0 stays the part for modules of 1024 x 512 pixels.
+Both parts are built from one RTL, whose part file sets the row length, the row count, the seed-table size, the ID and
+the line-buffer SRAM. D0 does not fit C0's chip slot, because its die is larger and its pins stand elsewhere. The low
+byte of its ID, 0x30, tells D0 from every earlier revision and is above 0x02, so software that checks for the settings
+fix of A1 finds it in D0 too (interface document, section 3.1).
+
+13.1 Changes at the ports
+-------------------------
+
+The following table gives what an integrator sees change from C0 to D0. Every other rule of the interface document
+holds for both. D0 reads C0's constraints unchanged, so the clock periods, reset lengths, FIFO resume bounds, external
+delays and internal budgets of section 12.1 hold for D0 as well. No register gives the frame size, so software tells
+the part, and with it the frame and the record fields, from the revision byte of ID. The figures of C0 come from run 27
+and those of D0 from D0's sign-off run (bench and power).
+
+==============================  ====================================  ============================================
+Item                            C0                                    D0
+==============================  ====================================  ============================================
+ID                              0x5046_4520                           0x5046_4530
+CONFIG (SEED_ENTRIES)           0x0000_000A (10)                      0x0000_0010 (16)
+Frame                           1024 x 512 pixels                     2048 x 256 pixels
+Beats a row, rows a frame       512, 512                              1024, 256
+Beats a frame                   262,144                               262,144
+Record field row                bits 63:55, rows 4 to 507             bits 63:56, rows 4 to 251
+Record field column             bits 54:45, columns 4 to 1019         bits 55:45, columns 4 to 2043
+Net disc sum, background        bits 44:21 and 20:0                   bits 44:21 and 20:0
+Frame time on the workload      262,144 clk cycles                    262,144 clk cycles
+Latency of a record             4,624 clk cycles to the count         9,232 clk cycles to the count
+Workload power, typical corner  62.741 mW (goal 68.0 mW or less)      70.640 mW (goal 75.0 mW or less)
+Clock network power             10.125 mW (goal 10.5 mW or less)      10.433 mW (goal 11.5 mW or less)
+==============================  ====================================  ============================================
+
+The framing rules of the interface document, section 2.1, count a D0 row to its 1024th beat and a D0 frame to its
+256th row, so a beat with ``pix_eor`` before beat 1023 is a short row. In the bench's ``reset_all`` run the first
+record of the swept frame is counted 9,232 clk cycles after the frame's first beat and offered on ``pk_valid`` 9,242
+cycles after it, against 4,624 and 4,633 in C0. The count runs from the frame's first beat, so it grows with the row
+length.
+
+The worst port slacks of D0 (``scripts/port_slack.py`` on D0's sign-off timing) are given in the following table with
+C0's of run 27, setup at the slow corner and hold at the fast corner, in ns.
+
+================  ======================  ======================
+Interface         C0, run 27              D0
+================  ======================  ======================
+pix_* in          +1.159 / +0.092         +1.363 / +0.080
+pix_ready out     +2.149 / +0.242         +2.366 / +0.180
+pk_* out          +4.804 / +0.131         +4.658 / +0.145
+pk_ready in       +3.728 / +0.195         +3.531 / +0.205
+axi_* in          +2.462 / +0.061         +2.343 / +0.046
+axi_* out         +3.264 / +0.156         +3.259 / +0.155
+================  ======================  ======================
+
+13.2 Layout and views
+---------------------
+
+D0 has one floorplan, with the peak bus on the south edge, and no ECO floorplan. Its die is 3,419.04 x 1,156.68 um
+(3,954,735 um2) around a core of 3,398.88 x 1,134.00 um, which the synthesized cells and macros fill to 48.0% at the
+floorplan, and the outline was frozen with D0's RTL. The eight line-buffer SRAMs stand in two columns of four at the
+west and east ends of the core, flush with its south edge, and the two FIFO SRAMs stand between the columns at the
+middle of the south edge. The strip above the columns along the north edge holds the west pins and the clock trunks,
+whose band (y from 1,033.62 to 1,093.62 um) is kept free of spare cells. The specification, section 14.5, gives the
+reasons for this arrangement.
+
+The clock trees are built by C0's method, with its trunks, taps and leaves, along the longer strip (section 13.4). D0's
+worst setup path loses 0.350 ns to skew, and the specification's target on unintended clock skew stands as a pending
+item for D0 as well (specification, section 14.10). Sign-off's timing of D0's layout read +0.363 ns of setup slack at
+the slow corner and +0.046 ns of hold slack at the fast corner. Sign-off read a clock skew of 0.612 ns. D0's whole
+sign-off run passed 28 checks, among them timing, DRC, LVS, the grid, static drop, power and the bench, and ended
+SIGNOFF FAIL on its record check alone, because the project's record of sign-off figures (runs/signoff.csv) holds no row
+of D0 yet. D0 is therefore not signed off by that run.
+
+``make PART=d0 handoff`` builds D0's views in ``build/d0/handoff/base`` with the file names and content of section 6.
+The views are written at 175 MHz. The timing models come from the functional constraints, and the integration SDC
+holds ``clk`` at 5.714 ns, ``axi_clk`` at 11.428 ns and D0's arrivals. The abstract measures 3,419.04 x 1,156.68 um.
+The models and the block's timing take the Liberty sources of C0, with the 512 x 64 SRAM's in place of the 256 x 64
+SRAM's. The SPEF files are those of D0's sign-off run, whose layout matches the build's final DEF byte for byte. D0's
+views hold the cell ``pfe``, as C0's do, so a chip library holds the views of one part and never of both.
+
+13.3 Pin map
+------------
+
+D0's pins keep C0's names, directions, edges, layers and order along each edge, and the pitches of section 1.1. Their
+positions are those of D0's own pin table (``flow/pin_places_d0.csv``), which the floorplan stage derived from C0's
+for D0's die. The following table gives the pin map by edge. Order counts along each edge from its south or west end,
+and positions are pin centres in um from the die's south-west corner.
+
+=====  =======  ======  =========================================================  =======================
+Edge   Order    Layer   Pins                                                       Position, um
+=====  =======  ======  =========================================================  =======================
+west   1-6      Metal3  axi_clk, axi_rst_n, clk, rd_clk, rd_rst_n, rst_n           y 1,037.40 to 1,039.50
+west   7-104    Metal3  the 98 AXI4-Lite pins, by name (axi_araddr[0] first)       y 1,039.92 to 1,080.66
+west   105-106  Metal3  scan_en, test_mode                                         y 1,081.08 to 1,081.50
+west   107-122  Metal3  scan_in[0] to scan_in[15]                                  y 1,081.92 to 1,088.22
+west   123-138  Metal3  scan_out[0] to scan_out[15]                                y 1,088.64 to 1,094.94
+north  1-36     Metal2  pix_data[0] to pix_data[31], pix_eor, pix_ready, pix_sof,  x 1,983.36 to 2,000.16
+                        pix_valid
+south  1-66     Metal2  pk_data[0] to pk_data[63], pk_valid, pk_ready              x 2,480.16 to 2,511.36
+=====  =======  ======  =========================================================  =======================
+
+The west pins stand beside the clock trunks near the north end of the west edge. The target check compares the pins
+of the final layout with D0's pin table in centre, layer, edge, order and direction, and fails on any difference. On
+D0's layout it read the following line.
+
+::
+
+   pins: 240 signal pins against 240 rows of pin_places_d0.csv in centre, layer, edge, order and direction, 0 differ
+
+On the damaged layout of its fault case the check failed with 34 faults, among them one pin on the wrong edge, three
+pins off their centres, 239 pins out of order and a die 0.48 um too wide. The pin table that ``make handoff`` wrote
+(``pfe_pins.csv``) holds the same 240 rows as D0's pin table.
+
+13.4 Clocks
+-----------
+
+The mean clock arrivals of D0, measured as section 3.2 describes by ``make handoff`` on D0's layout, are given in the
+following table in ns.
+
+============  ==============================  ==============================  ==============================
+Clock         Slow, mean (early, late)        Typical, mean (early, late)     Fast, mean (early, late)
+============  ==============================  ==============================  ==============================
+clk           1.9524 (1.8548, 2.0500)         1.2586 (1.1957, 1.3216)         0.8587 (0.8158, 0.9017)
+axi_clk       2.1021 (1.9970, 2.2072)         1.3170 (1.2511, 1.3828)         0.8944 (0.8497, 0.9392)
+rd_clk        1.5265 (1.4501, 1.6028)         0.9977 (0.9478, 1.0476)         0.6949 (0.6602, 0.7297)
+============  ==============================  ==============================  ==============================
+
+The clk figures agree within 0.1 ps with the arrival of the register that sign-off took as reference, the axi_clk
+figures within 2.9 ps and the rd_clk figures within 0.3 ps, inside the 4 ps of section 3.2. The clk arrivals lie
+about 0.24 ns later than C0's at the slow corner. The target check read a clk insertion delay of 1.602 to 2.244 ns at
+the slow corner, under the 3.0 ns of the target, and a largest clock-pin slew of 123 ps (slow), 81 ps (typical) and
+54 ps (fast).
+
+In the same check the hold slack between clk and axi_clk at the fast corner was 0.146 ns (clk to axi_clk) and
+0.240 ns (axi_clk to clk), against 0.491 and 0.695 ns at the slow corner. In D0, axi_clk may therefore arrive at most
+0.146 ns after clk and at most 0.240 ns before it, in place of the windows of sections 3.1 and 12.4. The setup slack
+between the two domains at the slow corner, 2.860 ns (clk to axi_clk) and 3.185 ns (axi_clk to clk), does not narrow
+that window.
+
+13.5 Scan chains
+----------------
+
+D0's chains, as the flow wrote them for D0's layout, are given in the following table. The 153 spare registers
+(section 13.7) are scan flops outside the chains, as in section 5.
+
+===========  =========  ==============================  ==============================
+Chains       Clock      Registers a chain, C0           Registers a chain, D0
+===========  =========  ==============================  ==============================
+0 to 13      clk        294 to 299, 4,150 in all        329 to 331, 4,618 in all
+14           axi_clk    166                             166
+15           rd_clk     251                             251
+===========  =========  ==============================  ==============================
+
+The clk chains hold 468 registers more than C0's, 465 of them in the seed table with its 16 entries (specification,
+section 14.3). The scan shift simulation of D0's build shifted through all sixteen chains of the routed netlist, 5,035
+registers, and compared 81,866 bits at ``scan_out`` with no mismatch.
+
+13.6 Supplies and decap
+-----------------------
+
+D0 has the supply pair and the grid layers of section 2, and the check of the views found 75 VDD and 75 VSS shapes on
+TopMetal1 in D0's abstract, the stripes of D0's own grid. Its static drop, taken by sign-off with ideal supplies on
+those shapes as section 2 describes, is given in the following table with C0's. D0's VDD drop is sign-off's figure of
+the worst rail, and the VSS drop comes from the log of the same check.
+
+==========  ============================  ============================
+Rail        C0 (runs 27 and 28)           D0
+==========  ============================  ============================
+VDD         0.070% (0.834 mV)             0.161% (1.931 mV)
+VSS         0.037% (0.441 mV)             0.061% (0.732 mV)
+==========  ============================  ============================
+
+The decap and fill cells of D0, counted in its final layout, are given in the following table with those of C0's base
+floorplan (run 27).
+
+==============================  ============================  ============================
+Cell                            C0, base floorplan            D0
+==============================  ============================  ============================
+sg13g2_decap_8                  80,442                        118,306
+sg13g2_decap_4                  7,222                         8,338
+sg13g2_fill_2                   8,158                         9,135
+sg13g2_fill_1                   9,504                         10,955
+==============================  ============================  ============================
+
+The capacitance of the decap and idle cells was not measured for D0, and the droop of section 2.1 was not worked out
+again. D0 holds 41,473 more sg13g2_decap_8 and 884 more sg13g2_decap_4 than A1's base floorplan. At its workload power
+of 70.640 mW and 175 MHz a clk cycle draws 0.336 nC, against 0.367 nC in A1 and 0.299 nC in C0. By that reasoning alone,
+the droop of section 2.1 should bound D0's as well.
+
+13.7 Spare cells
+----------------
+
+D0 keeps C0's four-cell cluster (section 12.7) and its reach of 125 um, since the clock period is the same. The larger
+core takes more clusters. The following table gives the counts, from the flow's spare stage and the spare table that
+``make handoff`` wrote for D0's layout.
+
+==============================  ==============================  ==============================
+Figure                          C0                              D0
+==============================  ==============================  ==============================
+Cells of a cluster              4                               4
+Clusters                        114                             153
+Spare cells                     456 (342 gates, 114 registers)  612 (459 gates, 153 registers)
+Tie cells of the spares         570                             765
+Reach, logic cell to a cluster  124.9 um                        124.9 um
+Spares used                     none                            none
+==============================  ==============================  ==============================
+
+The 612 spares are 1.85% of the 33,123 standard cells placed when the spares were added, and 1.66% of the 36,769 of
+the final layout. Every spare lies within 28.3 um of its cluster's centre. A late change that routes a path through a
+spare needs 1.43 ns of setup slack at the slow corner on that path, as in C0, or a spare nearer than the reach. ``make
+handoff`` found every spare fixed and every spare input on its cluster's tie net, and the spare table's fault case
+failed on its damaged layout with 4 faults. A metal change on D0 starts from D0's layout and spare table.
+
+13.8 Production
+---------------
+
+A module of 2048 x 256 pixels read at 625 frames/s takes D0. D0's functional mode was timed at 175 MHz alone, and no
+run timed it at 140 MHz. The current tree builds both parts, D0 in ``build/d0``. ``make signoff-d0``, which is
+``make PART=d0 signoff-part``, builds D0 from synthesis to GDS, runs the project's own checks and the whole sign-off
+run, then builds and checks the views in ``build/d0/handoff/base`` and writes the port-slack table and the breakdown.
+``make signoff`` does the same for C0 and D0 and then compares D0's breakdown with C0's. Single steps of D0 take
+``PART=d0`` with the targets of the README, such as ``make PART=d0 handoff`` for the views of a finished sign-off run.
+D0 has no ECO floorplan, so the ECO targets and ``build/handoff/eco`` belong to C0 alone.
+
+13.9 Check of the views
+-----------------------
+
+``make PART=d0 handoff`` checked D0's views as section 7 describes and found no fault. In the same build ``make
+handoff-check-fails`` ran the check on the damaged copy of D0's views, which failed with 37 faults that name each
+damage of section 7. The following table gives the range of the differences, model minus reference.
+
+==========  ================================
+Corner      D0, ns
+==========  ================================
+slow        -0.213 to +0.002
+typical     -0.132 to +0.002
+fast        -0.093 to +0.002
+==========  ================================
+
+The inputs agreed within 0.003 ns at every corner. The outputs read worse by 0.068 to 0.213 ns, the most at the AXI
+outputs at the slow corner, within the limit of 0.25 ns. The items of section 9 were not checked for D0 either.
