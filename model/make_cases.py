@@ -191,7 +191,12 @@ class Crowding:
 
 
 # first draw of the case whose frame meets check_workload, by frame width
-WORKLOAD_CASE_DRAW = {False: 0, True: 3}
+WORKLOAD_CASE_DRAW = {False: 0, True: 1}
+
+# ring count of the wide frame's seed with five masked ring pixels
+WORKLOAD_RING_COUNT = 15
+WORKLOAD_RING_AMPLITUDE = 2000
+WORKLOAD_RING_CLEARANCE = 8
 
 # peak mix of C0's workload frame
 WORKLOAD_SINGLES = 260
@@ -200,11 +205,12 @@ WORKLOAD_RINGS = 16
 WORKLOAD_SATURATED = [(0, 0)] * 5 + [(0, 1)] * 3 + [(1, 0)] * 2
 
 
-def build_workload(entries, frame_geometry=None, draw=None, crowded=False, columns=None):
+def build_workload(entries, frame_geometry=None, draw=None, crowded=False, columns=None, masked_ring=None):
     """One full frame with C0's peaks per pixel over the columns that may hold peaks.
 
     Any four consecutive rows hold at most max(6, entries // 2) peaks unless crowded is set. Draw 0
-    with the scene file's column limit is the workload case.
+    with the scene file's column limit is the workload case. On a wide frame the case also holds a
+    seed whose ring has exactly five masked pixels, unless masked_ring is False.
     """
     frame_geometry = geometry if frame_geometry is None else frame_geometry
     rows = frame_geometry.rows
@@ -274,7 +280,41 @@ def build_workload(entries, frame_geometry=None, draw=None, crowded=False, colum
             group = [(row, column, 0xFFFF)] + ([(row + dr, column + dc, 0xFFFF)] if (dr, dc) != (0, 0) else [])
             if place(group):
                 break
+
+    # seed on a ring with five masked pixels
+    if wide_frame() if masked_ring is None else masked_ring:
+        row, column = masked_ring_center(builder.scene, frame, frame_geometry, columns)
+        require(place([(row, column, WORKLOAD_RING_AMPLITUDE)]), f"no room for a seed at ({row}, {column})")
     return builder.scene
+
+
+def masked_ring_center(scene, frame, frame_geometry, columns):
+    """First center, clear of placed peaks, whose ring keeps WORKLOAD_RING_COUNT pixels.
+
+    Masked pixels come from the hash alone, so the center and its 3 x 3 neighbours must be unmasked
+    for a peak there to make a seed.
+    """
+    rows = frame_geometry.rows
+    hashes = sc.hash_array(scene.seed, frame, np.arange(rows), np.arange(frame_geometry.columns))
+    masked = (hashes >> np.uint64(24)) < np.uint64(scene.mask_level)
+    height = rows - 2 * pfe.MARGIN
+    width = columns - 2 * pfe.MARGIN
+
+    def view(dr, dc):
+        return masked[pfe.MARGIN + dr:pfe.MARGIN + dr + height, pfe.MARGIN + dc:pfe.MARGIN + dc + width]
+
+    ring_count = sum((~view(dr, dc)).astype(int) for dr, dc in pfe.RING)
+    clear = ~view(0, 0)
+    for dr, dc in pfe.PRECEDING + pfe.FOLLOWING:
+        clear &= ~view(dr, dc)
+    peaks = [(p.row, p.column) for p in scene.peaks if p.frame == frame]
+    reach = WORKLOAD_RING_CLEARANCE
+    for row, column in zip(*np.nonzero(clear & (ring_count == WORKLOAD_RING_COUNT))):
+        row = int(row) + pfe.MARGIN
+        column = int(column) + pfe.MARGIN
+        if all(abs(row - peak_row) > reach or abs(column - peak_column) > reach for peak_row, peak_column in peaks):
+            return row, column
+    raise CaseError(f"no center clear of peaks whose ring keeps {WORKLOAD_RING_COUNT} pixels")
 
 
 def check_workload(scene, expectation, entries):
@@ -294,6 +334,15 @@ def check_workload(scene, expectation, entries):
     facts.append(f"{actions.count('drop')} candidates dropped and {actions.count('replace')} replacing weaker entries")
     facts.append(f"{masked} seeds with masked pixels in disc or ring, {saturated} on saturated pixels")
     facts.append(f"{rejected} local maxima over threshold rejected by significance")
+
+    # C0's frame is fixed, and its noise alone gives a ring of 15 only to a center that is no candidate
+    if wide_frame():
+        found = positions(expectation, 0)
+        kept = [s for s in seeds if s.ring_count == WORKLOAD_RING_COUNT and (s.row, s.column) in found]
+        require(kept, f"no record of a seed whose ring keeps {WORKLOAD_RING_COUNT} pixels")
+        seed = kept[0]
+        facts.append(f"the record of ({seed.row}, {seed.column}) comes from a ring of {seed.ring_count} unmasked "
+                     f"pixels, background {found[(seed.row, seed.column)].background}")
     return facts
 
 
@@ -1015,7 +1064,9 @@ def readme(entries, source, rows, facts):
     if wide_frame():
         wide = WIDE_NOTE.format(rows=geometry.rows, columns=geometry.columns, limit=sc.PEAK_COLUMN_LIMIT,
                                 limit_last=sc.PEAK_COLUMN_LIMIT - 1, noise_level=NOISE_LEVEL,
-                                noise_factor=NOISE_FACTOR, row_end=ROW_END_COLUMNS)
+                                noise_factor=NOISE_FACTOR, row_end=ROW_END_COLUMNS,
+                                ring_count=WORKLOAD_RING_COUNT, ring_masked=len(pfe.RING) - WORKLOAD_RING_COUNT,
+                                clearance=WORKLOAD_RING_CLEARANCE + 1, ring_amplitude=WORKLOAD_RING_AMPLITUDE)
         paragraphs = [" ".join(block.split()) for block in wide.strip().split("\n\n")]
         wide = "\n" + "\n\n".join(textwrap.fill(block, width=118) for block in paragraphs) + "\n"
     last = geometry.last_beat
@@ -1138,10 +1189,16 @@ The clean frame of the framing case sets THRESHOLD to the base level plus {noise
 so noise alone makes seeds over the whole row, up to the last center row and column. Its seed is the first draw whose
 frame holds a record in both and a conflict between rows in the last {row_end} columns, as listed in section 1. Every
 placed peak, and so every constructed condition, still lies in columns 0 to {limit_last}: the table's offsets, slots,
-neighbour values and significance sweep, the workload's saturated and ring peaks, the settings run's pairs across row
-ends and the discarded centers of the long row. Because the hash takes (row << 10) ^ column, the noise of column
-c + {limit} in row r equals that of column c in row r ^ 1, so the right half of a frame repeats the noise of the left
-half with each pair of rows swapped.
+neighbour values and significance sweep, the workload's saturated and ring peaks and its seed on a ring with masked
+pixels, the settings run's pairs across row ends and the discarded centers of the long row. Because the hash takes
+(row << 10) ^ column, the noise of column c + {limit} in row r equals that of column c in row r ^ 1, so the right half
+of a frame repeats the noise of the left half with each pair of rows swapped.
+
+The workload frame takes the first draw that meets the checks of section 1, which on this frame include a record of a
+seed whose ring keeps {ring_count} of its 20 pixels, so that its background is formed with the reciprocal of
+{ring_count}. Masked pixels follow from the hash alone. The generator therefore takes the first center in columns 0 to
+{limit_last}, at least {clearance} rows or columns from every other peak, whose ring holds exactly {ring_masked} masked
+pixels and whose 3 x 3 neighbourhood holds none, and places a peak of {ring_amplitude} there.
 """
 
 

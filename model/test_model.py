@@ -566,6 +566,20 @@ class WideFrame(unittest.TestCase):
             make_cases.FRAMING_CASE_DRAW[True] = draw
             make_cases.use_geometry(pfe.GEOMETRY_C0)
 
+    def test_masked_ring_seed(self):
+        make_cases.use_geometry(self.geometry)
+        try:
+            scene = make_cases.build_workload(16)
+            facts = make_cases.check_workload(scene, sc.run(scene, 16, geometry=self.geometry), 16)
+            self.assertIn("ring of 15 unmasked pixels", facts[-1])
+
+            # the same draw without its placed seed
+            scene = make_cases.build_workload(16, masked_ring=False)
+            with self.assertRaises(make_cases.CaseError):
+                make_cases.check_workload(scene, sc.run(scene, 16, geometry=self.geometry), 16)
+        finally:
+            make_cases.use_geometry(pfe.GEOMETRY_C0)
+
     def test_case_subset(self):
         with tempfile.TemporaryDirectory() as folder:
             arguments = ["--geometry", "d0", "--seed-entries", "16", "--out", folder, "--cases", "workload,table"]
