@@ -56,6 +56,21 @@ pfe_c0,setup_slack_ns,0.276603
 pfe_c0,synth_cells,24422
 pfe_c0,timed_endpoints,20365
 pfe_c0,wire_length_um,2.24456e+06
+pfe_d0,bench_frame_cycles,262144
+pfe_d0,cell_area_um2,626075
+pfe_d0,core_area_um2,3.85433e+06
+pfe_d0,die_area_um2,3.95474e+06
+pfe_d0,excepted_endpoints,1676
+pfe_d0,exceptions,22
+pfe_d0,hold_slack_ns,0.046233
+pfe_d0,max_delays_ns,67.142
+pfe_d0,multicycles,3
+pfe_d0,period_ns,5.714
+pfe_d0,power_mw,70.6404
+pfe_d0,setup_slack_ns,0.363224
+pfe_d0,synth_cells,26734
+pfe_d0,timed_endpoints,22451
+pfe_d0,wire_length_um,2.59953e+06
 pfe_eco,bench_frame_cycles,262144
 pfe_eco,cell_area_um2,598353
 pfe_eco,core_area_um2,2.83091e+06
