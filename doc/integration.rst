@@ -27,10 +27,9 @@ and section 12 where C0 differs from B0. B0's figures come from the sign-off run
 their layouts, all in the one build of that release. C0's figures come in the same way from the build of release 3.0,
 with run 27 for the base floorplan and run 28 for the ECO floorplan.
 
-Section 13 gives where D0 differs from C0. D0's figures come from one build of D0 on the RTL frozen at commit 113a201:
-its layout, whose 36,769 placed cells and sign-off slack are those of run 30, the whole sign-off run on that layout,
-``make PART=d0 handoff`` and the port-slack table. The build of release 4.0 (run 34) was still running when they were
-taken, so its layout and figures have not been compared with these.
+Section 13 gives where D0 differs from C0. D0's figures come from the build of release 4.0 in the same way, run 34,
+on the RTL frozen at commit 113a201. Its layout, hand-off views, target check, port slacks and sign-off figures are
+those of an earlier build of the same commit's flow (run 30), compared file by file.
 
 1. Revisions
 ============
@@ -959,9 +958,8 @@ The clock trees are built by C0's method, with its trunks, taps and leaves, alon
 worst setup path loses 0.350 ns to skew, and the specification's target on unintended clock skew stands as a pending
 item for D0 as well (specification, section 14.10). Sign-off's timing of D0's layout read +0.363 ns of setup slack at
 the slow corner and +0.046 ns of hold slack at the fast corner. Sign-off read a clock skew of 0.612 ns. D0's whole
-sign-off run passed 28 checks, among them timing, DRC, LVS, the grid, static drop, power and the bench, and ended
-SIGNOFF FAIL on its record check alone, because the project's record of sign-off figures (runs/signoff.csv) holds no row
-of D0 yet. D0 is therefore not signed off by that run.
+sign-off run in the build of release 4.0 (run 34) gave SIGNOFF PASS with 28 checks passed, among them timing, DRC,
+LVS, the grid, static drop, power and the bench, and wrote D0's figures into runs/signoff.csv (``--record``).
 
 ``make PART=d0 handoff`` builds D0's views in ``build/d0/handoff/base`` with the file names and content of section 6.
 The views are written at 175 MHz. The timing models come from the functional constraints, and the integration SDC

@@ -44,6 +44,10 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 29     detailed route      .         .          .         0         8          .      456,635     21_d0_arrangement.rst
 30     sign-off, timing    +0.363    0          +0.046    0         .          36769  456,635     21_d0_arrangement.rst
 31     sign-off, timing    +0.167    0          +0.042    0         .          35959  456,635     22_clock_trees_d0.rst
+32     release 4.0, base   +0.277    0          +0.061    0         0          31710  415,978     23_release_4_0.rst
+33     release 4.0, ECO    +0.277    0          +0.061    0         0          31710  415,978     23_release_4_0.rst
+34     release 4.0, D0     +0.363    0          +0.046    0         0          36769  456,635     23_release_4_0.rst
+35     bench, coverage     .         .          .         .         .          .      456,635     23_release_4_0.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -69,4 +73,6 @@ release 3.0 from one clean-clone build; their cell counts include C0's 456 spare
 D0, the 2048 x 256 part, whose area is its synthesized standard-cell area: run 29 the turned SRAM stacks, stopped by
 the router's spacing faults, run 30 the columns south with the tree that D0 keeps and run 31 the compact_groups
 clock-tree trial, both through sign-off's timing checks alone. The seed-table size of D0 came from the model
-(20_d0_seed_table.rst) and has no row.
+(20_d0_seed_table.rst) and has no row. Runs 32 to 34 are release 4.0 from one clean-clone build; C0's layouts are
+those of runs 27 and 28, and D0's that of run 30. Run 35 is sign-off's design, bench and coverage checks on D0's cases
+after the release, with the workload seed that reaches the reciprocal of a 15-pixel ring.
