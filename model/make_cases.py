@@ -7,6 +7,7 @@ import random
 import re
 import sys
 import textwrap
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
@@ -36,12 +37,16 @@ def use_geometry(new):
 
 
 def peak_columns():
-    # columns that the scene file can give a peak
-    return min(geometry.columns, sc.PEAK_COLUMN_LIMIT)
+    return geometry.columns
 
 
 def wide_frame():
-    return geometry.columns > sc.PEAK_COLUMN_LIMIT
+    return geometry.columns > pfe.COLUMNS
+
+
+def right_half():
+    # first column of the right half of the row
+    return geometry.columns // 2
 
 
 def require(condition, message):
@@ -74,12 +79,12 @@ def last_center_row(spec):
     return min(complete - 1 - pfe.MARGIN, geometry.rows - 1 - pfe.MARGIN)
 
 
-def fill_band(builder, frame, top, count, avoid, last_row_limit, amplitude=1500):
-    """Non-conflicting peaks in rows top to top+3, last row left of a limit."""
+def fill_band(builder, frame, top, count, avoid, last_row_limit, amplitude=1500, shift=0):
+    """Non-conflicting peaks in rows top to top+3 from column shift on, last row left of a limit."""
     slots = {offset: [] for offset in range(4)}
     for offset in range(4):
-        column = 24 + 14 * offset
-        while column <= 1000:
+        column = shift + 24 + 14 * offset
+        while column <= shift + 1000:
             clear = all(abs(column - other) > 10 for other in avoid)
             if clear and (offset < 3 or column < last_row_limit):
                 slots[offset].append(column)
@@ -158,6 +163,35 @@ def census(scene, frame, threshold, factor):
     return pixels, seeds, len(loose) - len(seeds)
 
 
+@dataclass
+class Half:
+    name: str
+    first: int
+    end: int
+    peaks: int = 0
+    records: int = 0
+    overflows: int = 0
+    drops: int = 0
+    replaces: int = 0
+
+    def holds(self, column):
+        return self.first <= column < self.end
+
+
+def halves(scene, expectation):
+    """Placed peaks, records and table outcomes of the scene in each half of the row."""
+    split = [Half("left", 0, right_half()), Half("right", right_half(), geometry.columns)]
+    for half in split:
+        half.peaks = sum(half.holds(p.column) for p in scene.peaks)
+        half.records = sum(half.holds(r.column) for r in expectation.records)
+        decisions = [d for d in decisions_of(expectation) if half.holds(d.column)]
+        half.overflows = sum(d.action == "overflow" for d in decisions)
+        half.drops = sum(d.action == "drop" for d in decisions)
+        half.replaces = sum(d.action == "replace" for d in decisions)
+    require(sum(h.overflows for h in split) == expectation.overflow_count, "overflows outside the row")
+    return split
+
+
 def common_checks(expectation, entries):
     hazards = waiting_hazards(expectation, entries)
     require(not hazards, f"candidates near waiting final entries: {hazards[:3]}")
@@ -190,13 +224,16 @@ class Crowding:
         return True
 
 
-# first draw of the case whose frame meets check_workload, by frame width
-WORKLOAD_CASE_DRAW = {False: 0, True: 1}
+# first draw of the case whose frame meets check_workload, on either part
+WORKLOAD_CASE_DRAW = 0
 
 # ring count of the wide frame's seed with five masked ring pixels
 WORKLOAD_RING_COUNT = 15
 WORKLOAD_RING_AMPLITUDE = 2000
 WORKLOAD_RING_CLEARANCE = 8
+
+# placed peaks by which the halves of a wide workload frame may differ
+WORKLOAD_HALF_SLACK = 2
 
 # peak mix of C0's workload frame
 WORKLOAD_SINGLES = 260
@@ -206,32 +243,40 @@ WORKLOAD_SATURATED = [(0, 0)] * 5 + [(0, 1)] * 3 + [(1, 0)] * 2
 
 
 def build_workload(entries, frame_geometry=None, draw=None, crowded=False, columns=None, masked_ring=None):
-    """One full frame with C0's peaks per pixel over the columns that may hold peaks.
+    """One full frame with C0's peaks per pixel over the first `columns` columns, by default all.
 
-    Any four consecutive rows hold at most max(6, entries // 2) peaks unless crowded is set. Draw 0
-    with the scene file's column limit is the workload case. On a wide frame the case also holds a
-    seed whose ring has exactly five masked pixels, unless masked_ring is False.
+    Any four consecutive rows hold at most max(6, entries // 2) peaks unless crowded is set. Without
+    `columns` a wide frame is the workload case: its groups of peaks go to the two halves of the row
+    in turn, the limit holds in each half, and it also holds a seed whose ring has exactly five
+    masked pixels, unless masked_ring is False.
     """
     frame_geometry = geometry if frame_geometry is None else frame_geometry
     rows = frame_geometry.rows
-    columns = min(frame_geometry.columns, sc.PEAK_COLUMN_LIMIT) if columns is None else columns
+    balanced = columns is None and frame_geometry.columns > pfe.COLUMNS
+    columns = frame_geometry.columns if columns is None else columns
     scale = rows * columns / (pfe.ROWS * pfe.COLUMNS)
+    spans = [(0, columns // 2), (columns // 2, columns)] if balanced else [(0, columns)]
+
+    def span(index):
+        # first column and width of the span that takes group `index`
+        first, end = spans[index % len(spans)]
+        return first, end - first
 
     def scaled(count):
         return int(count * scale + 0.5)
 
-    draw = WORKLOAD_CASE_DRAW[wide_frame()] if draw is None else draw
+    draw = WORKLOAD_CASE_DRAW if draw is None else draw
     rng = random.Random(0x5701 + draw)
     builder = Builder(seed=0x0000A5E1 + draw, base=40, noise_mask=0x1F, mask_level=2)
     builder.frame(rows=rows, gap=32)
     frame = 0
-    crowding = Crowding(None if crowded else max(6, entries // 2), rows)
+    crowding = [Crowding(None if crowded else max(6, entries // 2), rows) for _ in spans]
     attempts = [0]
 
-    def place(group):
+    def place(group, index=0):
         attempts[0] += 1
         require(attempts[0] < 10000, "workload peaks do not fit the crowding limit")
-        if crowding.take([row for row, _, _ in group]):
+        if crowding[index % len(spans)].take([row for row, _, _ in group]):
             for row, column, amplitude in group:
                 builder.peak(frame, row, column, amplitude)
             return True
@@ -249,42 +294,48 @@ def build_workload(entries, frame_geometry=None, draw=None, crowded=False, colum
             amplitude = rng.randint(4000, 20000)
         else:
             amplitude = rng.randint(20000, 0xFFFF)
-        placed += place([(rng.randint(0, rows - 1), rng.randint(0, columns - 1), amplitude)])
+        first, width = span(placed)
+        placed += place([(rng.randint(0, rows - 1), first + rng.randint(0, width - 1), amplitude)], placed)
 
     # close pairs that conflict
     offsets = [(0, 2), (0, 3), (1, 1), (1, 2), (1, -2), (2, 0), (2, 1), (2, 2), (3, 0), (1, 3), (2, -2)]
     placed = 0
     while placed < scaled(WORKLOAD_PAIRS):
+        first, width = span(placed)
         row = rng.randint(pfe.MARGIN, rows - 1 - 2 * pfe.MARGIN)
-        column = rng.randint(pfe.MARGIN, columns - 1 - 2 * pfe.MARGIN)
+        column = first + rng.randint(pfe.MARGIN, width - 1 - 2 * pfe.MARGIN)
         dr, dc = rng.choice(offsets)
-        placed += place([(row, column, rng.randint(500, 5000)), (row + dr, column + dc, rng.randint(500, 5000))])
+        group = [(row, column, rng.randint(500, 5000)), (row + dr, column + dc, rng.randint(500, 5000))]
+        placed += place(group, placed)
 
     # local maxima in a bright ring, mostly not significant
     placed = 0
     while placed < scaled(WORKLOAD_RINGS):
+        first, width = span(placed)
         row = rng.randint(2 * pfe.MARGIN, rows - 1 - 2 * pfe.MARGIN)
-        column = rng.randint(2 * pfe.MARGIN, columns - 1 - 2 * pfe.MARGIN)
+        column = first + rng.randint(2 * pfe.MARGIN, width - 1 - 2 * pfe.MARGIN)
         group = [(row, column, rng.randint(250, 900))]
         group += [(row + dr, column + dc, rng.randint(800, 3000)) for dr, dc in ((-4, 0), (0, -4), (0, 4), (4, 0))]
-        placed += place(group)
+        placed += place(group, placed)
 
     # saturated centers, alone and in equal pairs
     saturated = []
     for offset in dict.fromkeys(WORKLOAD_SATURATED):
         saturated += [offset] * scaled(WORKLOAD_SATURATED.count(offset))
-    for dr, dc in saturated:
+    for index, (dr, dc) in enumerate(saturated):
+        first, width = span(index)
         while True:
             row = rng.randint(pfe.MARGIN, rows - 2 - pfe.MARGIN)
-            column = rng.randint(pfe.MARGIN, columns - 2 - pfe.MARGIN)
+            column = first + rng.randint(pfe.MARGIN, width - 2 - pfe.MARGIN)
             group = [(row, column, 0xFFFF)] + ([(row + dr, column + dc, 0xFFFF)] if (dr, dc) != (0, 0) else [])
-            if place(group):
+            if place(group, index):
                 break
 
     # seed on a ring with five masked pixels
     if wide_frame() if masked_ring is None else masked_ring:
         row, column = masked_ring_center(builder.scene, frame, frame_geometry, columns)
-        require(place([(row, column, WORKLOAD_RING_AMPLITUDE)]), f"no room for a seed at ({row}, {column})")
+        half = sum(column >= first for first, _ in spans) - 1
+        require(place([(row, column, WORKLOAD_RING_AMPLITUDE)], half), f"no room for a seed at ({row}, {column})")
     return builder.scene
 
 
@@ -343,7 +394,25 @@ def check_workload(scene, expectation, entries):
         seed = kept[0]
         facts.append(f"the record of ({seed.row}, {seed.column}) comes from a ring of {seed.ring_count} unmasked "
                      f"pixels, background {found[(seed.row, seed.column)].background}")
+        facts += check_workload_halves(scene, expectation, seeds, pixels, least)
     return facts
+
+
+def check_workload_halves(scene, expectation, seeds, pixels, least):
+    """Both halves of a wide row at the same peak density, each with its own share of every outcome."""
+    split = halves(scene, expectation)
+    left, right = split
+    require(abs(left.peaks - right.peaks) <= WORKLOAD_HALF_SLACK,
+            f"placed peaks per half {left.peaks} and {right.peaks}, not the same density")
+    for half in split:
+        masked = sum(half.holds(s.column) and (s.disc_count < 13 or s.ring_count < 20) for s in seeds)
+        saturated = sum(half.holds(s.column) and pixels[s.row, s.column] == sc.SATURATION for s in seeds)
+        require(half.records >= least // 2, f"{half.name} half: only {half.records} records")
+        require(half.drops >= 2 and half.replaces >= 2, f"{half.name} half: too few suppressions")
+        require(masked >= 1 and saturated >= 1, f"{half.name} half: no seed with masked pixels or on saturation")
+    return [f"placed peaks per half {left.peaks} and {right.peaks}, records {left.records} and {right.records}, "
+            f"overflows {left.overflows} and {right.overflows}, drops {left.drops} and {right.drops}, replacements "
+            f"{left.replaces} and {right.replaces}"]
 
 
 def build_ready(entries):
@@ -425,7 +494,7 @@ def check_settings(scene, expectation, entries):
 FRAMING_BROKEN = [(24, sc.END_START, 1), (36, sc.END_SHORT, 2), (48, sc.END_LONG, 3), (56, sc.END_START, 5)]
 FRAMING_ENDS = ["start", "short", "long", "start", "short", "normal"]
 
-# first draw of the framing case whose clean frame meets check_noise_frame, by frame width
+# first draw of the framing case that meets check_framing, by frame width
 FRAMING_CASE_DRAW = {False: 0, True: 432}
 
 # settings of a wide frame's clean frame: only the top noise value passes the threshold
@@ -474,9 +543,9 @@ def build_framing(entries):
         if error == sc.END_SHORT:
             builder.peak(frame, last, 195, 1200)
             builder.peak(frame, last, 198, 3000)
-        if error == sc.END_LONG and not wide_frame():
-            builder.peak(frame, last, 1015, 1200)
-            builder.peak(frame, last, 1018, 3000)
+        if error == sc.END_LONG:
+            builder.peak(frame, last, geometry.columns - 9, 1200)
+            builder.peak(frame, last, geometry.columns - 6, 3000)
     spread_peaks(builder, clean, rng, 40, 0, geometry.rows - 1)
     return builder.scene
 
@@ -520,15 +589,14 @@ def check_framing(scene, expectation, entries):
     require((short_row, 195) in short and (short_row, 198) not in short,
             "short row: center formed by beat 99 missing")
     facts.append(f"short row: center ({short_row}, 195) of beat 99 kept, stronger ({short_row}, 198) never formed")
+    kept = geometry.columns - 9
+    lost = geometry.columns - 6
+    last = geometry.last_beat
+    require((long_row, kept) in long and (long_row, lost) not in long, f"long row: center of beat {last} formed")
+    facts.append(f"long row: center ({long_row}, {kept}) kept, stronger ({long_row}, {lost}) of the discarded beat "
+                 f"{last} never formed")
     if wide_frame():
-        # the centers of the discarded last beat lie beyond the columns that a scene gives peaks
-        facts.append(f"long row: not checked, the centers of beat {geometry.last_beat} lie beyond column "
-                     f"{sc.PEAK_COLUMN_LIMIT - 1}")
         facts += check_noise_frame(expectation, len(scene.frames) - 1)
-        return facts
-    require((long_row, 1015) in long and (long_row, 1018) not in long, "long row: center of beat 511 formed")
-    facts.append(f"long row: center ({long_row}, 1015) kept, stronger ({long_row}, 1018) of the discarded beat 511 "
-                 "never formed")
     return facts
 
 
@@ -538,15 +606,15 @@ def check_noise_frame(expectation, frame):
     last_column = geometry.columns - 1 - pfe.MARGIN
     row_end = last_column - ROW_END_COLUMNS
     records = [r for r in expectation.records if r.frame == frame]
-    wide = [r for r in records if r.column >= sc.PEAK_COLUMN_LIMIT]
-    require(len(wide) >= 100, f"frame {frame}: only {len(wide)} records past column {sc.PEAK_COLUMN_LIMIT - 1}")
+    wide = [r for r in records if r.column >= right_half()]
+    require(len(wide) >= 100, f"frame {frame}: only {len(wide)} records past column {right_half() - 1}")
     require(any(r.column == last_column for r in records), f"frame {frame}: no record in column {last_column}")
     require(any(r.row == last_row for r in records), f"frame {frame}: no record in row {last_row}")
 
     # conflicts between rows, so a row-end marker passes between entry and candidate
     across = []
     for decision in decisions_of(expectation, frame):
-        if decision.action in ("drop", "replace") and decision.column >= sc.PEAK_COLUMN_LIMIT:
+        if decision.action in ("drop", "replace") and decision.column >= right_half():
             others = [o for o in decision.blockers + decision.victims if o[0] != decision.row]
             if others:
                 across.append((decision, others))
@@ -555,10 +623,10 @@ def check_noise_frame(expectation, frame):
     decision, other = ends[0]
     in_column = sum(r.column == last_column for r in records)
     in_row = sum(r.row == last_row for r in records)
-    facts = [f"frame {frame}: {len(wide)} of its {len(records)} records in columns {sc.PEAK_COLUMN_LIMIT} to "
+    facts = [f"frame {frame}: {len(wide)} of its {len(records)} records in columns {right_half()} to "
              f"{max(r.column for r in records)}, largest row {max(r.row for r in records)}",
              f"{in_column} record{'' if in_column == 1 else 's'} in column {last_column} and {in_row} in row {last_row}",
-             f"{len(across)} candidates past column {sc.PEAK_COLUMN_LIMIT - 1} meet an entry of an earlier row, "
+             f"{len(across)} candidates past column {right_half() - 1} meet an entry of an earlier row, "
              f"{len(ends)} in the last {ROW_END_COLUMNS} columns (({decision.row}, {decision.column}) "
              f"{'dropped by' if decision.action == 'drop' else 'replaces'} ({other[0]}, {other[1]}))"]
     return facts
@@ -627,7 +695,75 @@ def table_scene(entries):
         row, points = significance_sweep(builder, frame, factor, entries)
         layout["sweep"] += points
         builder.scene.frames[frame].rows = row + pfe.MARGIN + 2
+
+    # the halves of a wide row: conflicts across them, pairs apart by column bit 10, a full table in the right
+    if wide_frame():
+        frame = builder.frame(rows=geometry.rows, error=sc.END_START, gap=32)
+        row, layout["across"] = across_halves(builder, frame, TABLE_TOP)
+        row, layout["bit_ten"] = bit_ten_pairs(builder, frame, row)
+        builder.scene.frames[frame].rows = row + pfe.MARGIN + 2
+        frame = builder.frame(rows=RIGHT_TABLE_ROWS, error=sc.END_START, gap=32)
+        layout["right"] = right_table(builder, frame, entries)
     return builder.scene, layout
+
+
+# pairs across the halves, (dr, dc) of the second from the first, with the first's column
+ACROSS = [(0, 3, 1022), (2, -1, 1024), (2, 1, 1023), (2, -2, 1025), (2, 2, 1022)]
+STRONG = 2000
+WEAK = 1600
+
+# pairs of columns that differ in bit 10 alone
+BIT_TEN = [(300, 1324), (1019, 2043)]
+
+RIGHT_TABLE_ROWS = 64
+RIGHT_FLUSH = [(-2, 100), (-2, 300), (-1, 500), (-1, 700), (0, 900), (0, 975)]
+
+
+def across_halves(builder, frame, top):
+    """Conflicting pairs on both sides of the first column of the right half, each side the stronger once."""
+    placed = []
+    row = top
+    for dr, dc, column in ACROSS:
+        for first_strong in (True, False):
+            first = builder.peak(frame, row, column, STRONG if first_strong else WEAK)
+            second = builder.peak(frame, row + dr, column + dc, WEAK if first_strong else STRONG)
+            placed.append((frame, first, second, first_strong))
+            row += TABLE_ROW_SPACING
+    return row, placed
+
+
+def bit_ten_pairs(builder, frame, top):
+    """Pairs within three rows whose columns differ in bit 10 alone, the earlier weaker or stronger."""
+    placed = []
+    row = top
+    for dr in range(4):
+        for first_strong in (False, True):
+            for low, high in BIT_TEN:
+                # in one row the left peak comes first, otherwise the upper one is taken from either half
+                upper, lower = (high, low) if dr and first_strong else (low, high)
+                first = builder.peak(frame, row, upper, STRONG if first_strong else WEAK)
+                second = builder.peak(frame, row + dr, lower, WEAK if first_strong else STRONG)
+                placed.append((frame, first, second))
+            row += TABLE_ROW_SPACING
+    return row, placed
+
+
+def right_table(builder, frame, entries):
+    """Band one moved into the right half, then entries pending in the last center rows at the frame's end."""
+    shift = right_half()
+    top = TABLE_TOP
+    for column in (700, 760, 820):
+        builder.peak(frame, top, shift + column, 2000)
+    avoid = [shift + column for column in (640, 700, 760, 820, 940)]
+    fill_band(builder, frame, top, entries - 3, avoid, shift + 600, shift=shift)
+    builder.peak(frame, top + 3, shift + 640, 1500)
+    builder.peak(frame, top + 3, shift + 700, 6000)
+    builder.peak(frame, top + 3, shift + 760, 2000)
+    builder.peak(frame, top + 3, shift + 820, 500)
+    builder.peak(frame, top + 3, shift + 940, 1500)
+    last = last_center_row(builder.scene.frames[frame])
+    flush = [builder.peak(frame, last + dr, shift + column, 1500) for dr, column in RIGHT_FLUSH]
+    return frame, top, last, flush
 
 
 def room(builder, frame, row, height):
@@ -834,7 +970,9 @@ def check_table(scene, expectation, entries):
     wanted = {(slot, offset, residue) for slot in range(entries) for offset in GEOMETRY for residue in range(4)
               if offset != (0, 4) or slot == entries - 1}
     require(wanted <= met, f"{len(wanted - met)} slot, offset and residue cases not met")
-    require(expectation.overflow_count == 3 + outcomes["clear"], f"overflow count {expectation.overflow_count}")
+    right = expectation.frames[layout["right"][0]].overflows if "right" in layout else 0
+    require(expectation.overflow_count == 3 + outcomes["clear"] + right,
+            f"overflow count {expectation.overflow_count}")
     facts.append(f"every slot meets each of {len(GEOMETRY) - 1} offsets of the exclusion window from each column "
                  f"residue ((0, 4) in the last slot only): {outcomes['conflict']} candidates dropped, "
                  f"{outcomes['clear']} just outside overflow")
@@ -860,7 +998,77 @@ def check_table(scene, expectation, entries):
     facts.append(f"{len(layout['sweep'])} centers just above and just below significance, factors "
                  f"{', '.join(f'0x{f:02X}' for f in SWEEP_FACTORS)}, noise terms of {min(noise_bits)} to "
                  f"{max(noise_bits)} bits")
+    if wide_frame():
+        facts += check_across_halves(expectation, layout["across"])
+        facts += check_bit_ten(expectation, layout["bit_ten"])
+        facts += check_right_table(expectation, entries, *layout["right"])
     return facts
+
+
+def check_across_halves(expectation, placed):
+    sides = set()
+    for frame, first, second, first_strong in placed:
+        entry = find_decision(expectation, frame, *first)
+        candidate = find_decision(expectation, frame, *second)
+        found = positions(expectation, frame)
+        require(entry.action == "insert", f"entry {first} not inserted")
+        require((entry.net > candidate.net) == first_strong, f"pair {first}, {second}: net not as placed")
+        stronger, weaker = (first, second) if first_strong else (second, first)
+        require(stronger in found and weaker not in found, f"pair {first}, {second}: weaker {weaker} not suppressed")
+        if first_strong:
+            require(candidate.action == "drop" and [b[:2] for b in candidate.blockers] == [first],
+                    f"candidate {second} not dropped by {first}")
+        else:
+            require(candidate.action == "replace" and [v[:2] for v in candidate.victims] == [first],
+                    f"candidate {second} does not replace {first}")
+        sides.add((stronger[1] >= right_half(), first_strong))
+    require(len(sides) == 4, f"stronger side and arrival order not all met: {sorted(sides)}")
+    half = right_half()
+    return [f"{len(placed)} conflicting pairs across columns {half - 1} and {half}, the weaker suppressed with the "
+            "stronger in either half, arriving first (the later one dropped) or second (replacing the entry)"]
+
+
+def check_bit_ten(expectation, placed):
+    for frame, first, second in placed:
+        found = positions(expectation, frame)
+        require(first in found and second in found, f"pair {first}, {second} apart by column bit 10 not both kept")
+        entry = find_decision(expectation, frame, *first)
+        candidate = find_decision(expectation, frame, *second)
+        require(entry.action == "insert" and candidate.action == "insert" and second[0] - first[0] < 4,
+                f"candidate {second} did not meet its pair {first} pending in the table")
+    rows = sorted({second[0] - first[0] for _, first, second in placed})
+    return [f"{len(placed)} pairs in one four-row band ({rows[0]} to {rows[-1]} rows apart) whose columns differ in "
+            f"bit 10 alone ({', '.join(f'{low} and {high}' for low, high in BIT_TEN)}), both kept"]
+
+
+def check_right_table(expectation, entries, frame, top, last, flush):
+    half = right_half()
+    decisions = decisions_of(expectation, frame)
+    require(all(d.column >= half for d in decisions), "a candidate of the right-half table frame in the left half")
+    band = [d for d in decisions if top <= d.row <= top + 3]
+    inserted = [d for d in band if d.action == "insert"]
+    require(len(inserted) == entries, f"right band holds {len(inserted)} entries, not {entries}")
+    overflows = [d for d in decisions if d.action == "overflow"]
+    require(len(overflows) == 2 and all(d.pending == entries for d in overflows), "right band overflows missing")
+    require(expectation.frames[frame].overflows == len(overflows), "right band overflows not counted")
+    replace = find_decision(expectation, frame, top + 3, half + 700)
+    equal = find_decision(expectation, frame, top + 3, half + 760)
+    weaker = find_decision(expectation, frame, top + 3, half + 820)
+    require(replace.action == "replace" and [v[:2] for v in replace.victims] == [(top, half + 700)],
+            "right band: no replacement")
+    require(equal.action == "drop" and weaker.action == "drop", "right band: no suppression on arrival")
+
+    # band entries become final at row ends; entries of the last three center rows only at the frame's end
+    found = positions(expectation, frame)
+    kept = [(d.row, d.column) for d in band if d.action in ("insert", "replace")
+            and (d.row, d.column) != (top, half + 700)]
+    require(all(place in found for place in kept), "right band: an entry not retired")
+    require(all(place in found and place[0] > last - 3 for place in flush), "right flush: an entry not flushed")
+    require(expectation.frames[frame].end == "start", "right-half frame not ended by a start of frame")
+    return [f"right half: {entries} entries in rows {top} to {top + 3}, columns {min(d.column for d in inserted)} to "
+            f"{max(d.column for d in inserted)}; {len(overflows)} overflows counted, a replacement of "
+            f"({top}, {half + 700}), an equal and a weaker candidate dropped on arrival, {len(kept)} entries "
+            f"retired after row ends and {len(flush)} flushed at the frame's end from rows {last - 2} to {last}"]
 
 
 def build_fifo_full(entries):
@@ -870,10 +1078,13 @@ def build_fifo_full(entries):
     target = FIFO_RECORDS + 1 + entries + 32
     center_rows = -(-target // per_row)
     frame = builder.frame(rows=center_rows + 2 * pfe.MARGIN + 2, error=sc.END_START, gap=64)
-    spacing = (peak_columns() - 2 * pfe.MARGIN) // per_row
+
+    # a wide frame fills the FIFO from the right half of its rows
+    first = right_half() if wide_frame() else 0
+    spacing = (peak_columns() - first - 2 * pfe.MARGIN) // per_row
     for row in range(pfe.MARGIN, pfe.MARGIN + center_rows):
         for index in range(per_row):
-            column = pfe.MARGIN + 4 + (37 * row) % (spacing - 8) + index * spacing
+            column = first + pfe.MARGIN + 4 + (37 * row) % (spacing - 8) + index * spacing
             builder.peak(frame, row, column, rng.randint(400, 3000))
     frame = builder.frame(rows=48, error=sc.END_START, gap=64)
     spread_peaks(builder, frame, rng, 15, 6, 42)
@@ -887,6 +1098,11 @@ def check_fifo_full(scene, expectation, entries):
     require(expectation.overflow_count == 0, "the model overflows without a stall")
     facts.append(f"frame 0 writes {expectation.frame_records[0]} records, more than the FIFO ({FIFO_RECORDS}), the "
                  f"retire register and the table ({entries}) hold; exact only while the readout keeps up")
+    if wide_frame():
+        columns = [r.column for r in expectation.records if r.frame == 0]
+        require(min(columns) >= right_half(), f"frame 0 has a record in column {min(columns)}, left of the half")
+        facts.append(f"every record of frame 0 lies in columns {min(columns)} to {max(columns)}, so the FIFO fills "
+                     "and stalls with records of the right half")
     return facts
 
 
@@ -963,6 +1179,169 @@ def build_reset_all(entries):
     return builder.scene
 
 
+# boundary case of a wide row: half of all pixels are masked, by the hash
+BOUNDARY_MASK_LEVEL = 128
+BOUNDARY_AMPLITUDE = 3000
+BOUNDARY_SPACING = 8
+BOUNDARY_REACH = 5
+BOUNDARY_FIRST_ROW = 8
+
+# first draw of the case whose masks give every pattern that check_boundary asks for
+BOUNDARY_CASE_DRAW = 79
+
+# rows and columns of the edge peaks, as offsets from the first and last center
+BOUNDARY_EDGE_SPOTS = [0, 508, 1532, -1]
+BOUNDARY_SIDE_ROWS = [124]
+
+
+def boundary_columns():
+    # centers whose neighbourhood the first column of the right half cuts, and one more on each side
+    half = right_half()
+    return range(half - BOUNDARY_REACH, half + BOUNDARY_REACH)
+
+
+def half_masked_columns():
+    # centers whose ring the boundary cuts into two parts of 7 or 9 pixels
+    half = right_half()
+    return range(half - 2, half + 2)
+
+
+def boundary_sides(column):
+    """Disc and ring offsets of a center on each side of the first column of the right half."""
+    half = right_half()
+    near = lambda dc: (column + dc >= half) == (column >= half)
+    return {
+        "disc_near": [(dr, dc) for dr, dc in pfe.DISC if near(dc)],
+        "disc_far": [(dr, dc) for dr, dc in pfe.DISC if not near(dc)],
+        "ring_near": [(dr, dc) for dr, dc in pfe.RING if near(dc)],
+        "ring_far": [(dr, dc) for dr, dc in pfe.RING if not near(dc)],
+    }
+
+
+def boundary_center(masked, column, used, half_masked):
+    """First free row whose center at `column` is unmasked, with masked pixels as the case asks.
+
+    With half_masked the ring pixels across the boundary are all masked and those on the center's
+    side are not. Otherwise the disc and ring hold masked pixels on each side that they reach.
+    """
+    sides = boundary_sides(column)
+    last_row = geometry.rows - 1 - pfe.MARGIN - BOUNDARY_SPACING
+    for row in range(BOUNDARY_FIRST_ROW, last_row + 1):
+        if masked[row, column] or any(abs(row - other) < BOUNDARY_SPACING for other in used):
+            continue
+        count = {name: sum(bool(masked[row + dr, column + dc]) for dr, dc in offsets)
+                 for name, offsets in sides.items()}
+        if half_masked:
+            if count["ring_far"] == len(sides["ring_far"]) and count["ring_near"] < len(sides["ring_near"]):
+                return row
+        elif count["disc_near"] + count["ring_near"] and (count["disc_far"] + count["ring_far"]
+                                                          or not sides["ring_far"]):
+            return row
+    return None
+
+
+def boundary_scene(entries, draw=None):
+    """Two full frames back to back: centers on both sides of the halves' boundary and at the frame's edges."""
+    draw = BOUNDARY_CASE_DRAW if draw is None else draw
+    builder = Builder(seed=0x0000A5EC + draw, base=100, noise_mask=0x1F, mask_level=BOUNDARY_MASK_LEVEL)
+    layout = {"boundary": [], "edges": []}
+    last_row = geometry.rows - 1 - pfe.MARGIN
+    last_column = geometry.columns - 1 - pfe.MARGIN
+    for gap in (32, 0):
+        frame = builder.frame(gap=gap)
+        hashes = sc.hash_array(builder.scene.seed, frame, np.arange(geometry.rows), np.arange(geometry.columns))
+        masked = (hashes >> np.uint64(24)) < np.uint64(BOUNDARY_MASK_LEVEL)
+
+        # the rarer half-masked rings take their rows first
+        used = []
+        for half_masked, columns in ((True, half_masked_columns()), (False, boundary_columns())):
+            for column in columns:
+                if any(place[2] == column for place in layout["boundary"] if place[0] == frame):
+                    continue
+                row = boundary_center(masked, column, used, half_masked)
+                if row is None:
+                    continue
+                used.append(row)
+                builder.peak(frame, row, column, BOUNDARY_AMPLITUDE)
+                layout["boundary"].append((frame, row, column, half_masked))
+
+        # first and last center rows and columns
+        spots = [(row, pfe.MARGIN + offset if offset >= 0 else last_column + 1 + offset)
+                 for row in (pfe.MARGIN, last_row) for offset in BOUNDARY_EDGE_SPOTS]
+        spots += [(pfe.MARGIN + offset, column) for offset in BOUNDARY_SIDE_ROWS
+                  for column in (pfe.MARGIN, last_column)]
+        for row, column in spots:
+            if not masked[row, column]:
+                builder.peak(frame, row, column, BOUNDARY_AMPLITUDE)
+                layout["edges"].append((frame, row, column))
+    return builder.scene, layout
+
+
+def build_boundary(entries):
+    return boundary_scene(entries)[0]
+
+
+def check_boundary(scene, expectation, entries):
+    facts = common_checks(expectation, entries)
+    _, layout = boundary_scene(entries, scene.seed - 0x0000A5EC)
+    last_row = geometry.rows - 1 - pfe.MARGIN
+    last_column = geometry.columns - 1 - pfe.MARGIN
+    half = right_half()
+    require([f.error for f in scene.frames] == [sc.END_NORMAL] * 2 and scene.frames[1].gap == 0,
+            "not two normal frames back to back")
+    require([r.end for r in expectation.frames] == ["normal"] * 2, "frames do not end normally")
+    require(expectation.overflow_count == 0 and expectation.frame_error_count == 0, "counters not clean")
+
+    # every center of the boundary columns in each frame, with masked pixels counted from the pixels
+    seeds = {}
+    for frame in range(2):
+        pixels = sc.frame_pixels(scene, frame, geometry=geometry)
+        formed = np.ones((geometry.center_rows, geometry.center_columns), dtype=bool)
+        seeds[frame] = {(s.row, s.column): s for s in pfe.find_seeds(pixels, *DEFAULT_SETTINGS, formed)}
+        seeds[frame]["pixels"] = pixels
+    half_masked = set()
+    both_sides = 0
+    for frame, row, column, half_ring in layout["boundary"]:
+        record = positions(expectation, frame).get((row, column))
+        require(record is not None, f"frame {frame}: no record of the boundary center ({row}, {column})")
+        pixels = seeds[frame]["pixels"]
+        sides = boundary_sides(column)
+        count = {name: sum(pixels[row + dr, column + dc] == sc.MASK_CODE for dr, dc in offsets)
+                 for name, offsets in sides.items()}
+        seed = seeds[frame][(row, column)]
+        require(seed.disc_count == 13 - count["disc_near"] - count["disc_far"]
+                and seed.ring_count == 20 - count["ring_near"] - count["ring_far"],
+                f"frame {frame}: counts of ({row}, {column}) do not follow its masked pixels")
+        if sides["ring_far"] and count["disc_near"] + count["ring_near"] and count["disc_far"] + count["ring_far"]:
+            both_sides += 1
+        if half_ring and count["ring_far"] == len(sides["ring_far"]):
+            half_masked.add(column)
+    for frame in range(2):
+        columns = {column for f, _, column, _ in layout["boundary"] if f == frame}
+        require(columns == set(boundary_columns()), f"frame {frame}: boundary columns {sorted(columns)}")
+    require(half_masked == set(half_masked_columns()), f"half-masked rings only at {sorted(half_masked)}")
+
+    # edges of the frame, and the second frame started in the beat after the first one's last
+    corners = {(r, c) for r in (pfe.MARGIN, last_row) for c in (pfe.MARGIN, last_column)}
+    found = {(r.frame, r.row, r.column) for r in expectation.records}
+    require(all(any((f, *corner) in found for f in range(2)) for corner in corners), "a corner has no record")
+    for frame in range(2):
+        rows = {r.row for r in expectation.records if r.frame == frame}
+        columns = {r.column for r in expectation.records if r.frame == frame}
+        require({pfe.MARGIN, last_row} <= rows and {pfe.MARGIN, last_column} <= columns,
+                f"frame {frame}: no record in a first or last center row or column")
+    edges = len(layout["edges"])
+    facts.append(f"{len(layout['boundary'])} centers at columns {half - BOUNDARY_REACH} to "
+                 f"{half + BOUNDARY_REACH - 1} in both frames, each a record; {both_sides} with masked disc or ring "
+                 f"pixels on both sides of columns {half - 1} and {half}")
+    facts.append(f"rings with every pixel across the boundary masked and the center's side not, at columns "
+                 f"{', '.join(str(c) for c in sorted(half_masked))}")
+    facts.append(f"{edges} peaks in center rows {pfe.MARGIN} and {last_row} and columns {pfe.MARGIN} and "
+                 f"{last_column}, a record at each corner; frame 1 starts in the beat after row "
+                 f"{geometry.rows - 1}'s last beat of frame 0 and has records in row {pfe.MARGIN}")
+    return facts
+
+
 def build_axi(entries):
     builder = Builder(seed=0x0000A5EB, base=100, noise_mask=0)
     frame = builder.frame(rows=40, error=sc.END_START, gap=32)
@@ -1007,6 +1386,16 @@ CASES = [
      "every counter nonzero"),
 ]
 
+# runs of the wide row alone
+WIDE_CASES = [
+    ("boundary", build_boundary, check_boundary, False,
+     "halves' boundary, frame edges, back to back"),
+]
+
+
+def part_cases():
+    return CASES + (WIDE_CASES if wide_frame() else [])
+
 
 # ---------------------------------------------------------------------------
 # Output
@@ -1024,7 +1413,7 @@ def read_seed_entries(path):
 
 def owned_files(out):
     # files of the generator's own cases; anything else in the folder is left alone
-    names = {case[0] for case in CASES}
+    names = {case[0] for case in part_cases()}
     pattern = re.compile(r"(?P<name>\w+?)(_from\d+)?\.(scene|expect)\.hex")
     owned = []
     for path in sorted(out.glob("*.hex")):
@@ -1046,34 +1435,56 @@ def case_files(name, scene, entries, from_frames):
     return expectation, files
 
 
-def readme(entries, source, rows, facts):
-    table = [("Case", "Frames", "Records", "PEAK", "OVERFLOW", "FRAME_ERROR", "Contents")]
-    table += rows
+def rst_table(table):
     widths = [max(len(str(row[i])) for row in table) for i in range(len(table[0]))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(table[0], widths)).rstrip(), rule]
     for row in table[1:]:
         lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append(rule)
+    return "\n".join(lines)
+
+
+def fill(text):
+    paragraphs = [" ".join(block.split()) for block in text.strip().split("\n\n")]
+    return "\n\n".join(textwrap.fill(block, width=118) for block in paragraphs)
+
+
+def readme(entries, source, rows, facts, split=None):
+    table = [("Case", "Frames", "Records", "PEAK", "OVERFLOW", "FRAME_ERROR", "Contents")]
+    table += rows
     listing = []
     for name, lines_of_case in facts:
         listing.append(textwrap.fill(f"- {name}: " + "; ".join(lines_of_case) + ".", width=118,
                                      subsequent_indent="  "))
-    from_cases = " and ".join(case[0] for case in CASES if case[3])
+    from_cases = " and ".join(case[0] for case in part_cases() if case[3])
     wide = ""
+    halves_text = ""
+    place = "{{frame[7:0], 3'b0, row[8:0], 2'b0, column[9:0]}}"
     if wide_frame():
-        wide = WIDE_NOTE.format(rows=geometry.rows, columns=geometry.columns, limit=sc.PEAK_COLUMN_LIMIT,
-                                limit_last=sc.PEAK_COLUMN_LIMIT - 1, noise_level=NOISE_LEVEL,
-                                noise_factor=NOISE_FACTOR, row_end=ROW_END_COLUMNS,
-                                ring_count=WORKLOAD_RING_COUNT, ring_masked=len(pfe.RING) - WORKLOAD_RING_COUNT,
-                                clearance=WORKLOAD_RING_CLEARANCE + 1, ring_amplitude=WORKLOAD_RING_AMPLITUDE)
-        paragraphs = [" ".join(block.split()) for block in wide.strip().split("\n\n")]
-        wide = "\n" + "\n\n".join(textwrap.fill(block, width=118) for block in paragraphs) + "\n"
+        half = right_half()
+        columns = list(boundary_columns())
+        wide = "\n" + fill(WIDE_NOTE.format(
+            rows=geometry.rows, columns=geometry.columns, half=half, half_last=half - 1,
+            last_column=geometry.columns - 1, first_boundary=columns[0], last_boundary=columns[-1],
+            first_half_masked=half_masked_columns()[0], last_half_masked=half_masked_columns()[-1],
+            mask_level=BOUNDARY_MASK_LEVEL, boundary_draw=BOUNDARY_CASE_DRAW, noise_level=NOISE_LEVEL,
+            noise_factor=NOISE_FACTOR, row_end=ROW_END_COLUMNS, ring_count=WORKLOAD_RING_COUNT,
+            ring_masked=len(pfe.RING) - WORKLOAD_RING_COUNT, clearance=WORKLOAD_RING_CLEARANCE + 1,
+            ring_amplitude=WORKLOAD_RING_AMPLITUDE)) + "\n"
+        halves_table = [("Case", "Peaks left", "Peaks right", "Records left", "Records right", "OVERFLOW left",
+                         "OVERFLOW right")]
+        halves_table += [(name, left.peaks, right.peaks, left.records, right.records, left.overflows,
+                          right.overflows) for name, (left, right) in split]
+        halves_text = "\n" + HALVES_NOTE.format(half=half, half_last=half - 1, last_column=geometry.columns - 1,
+                                                 table=rst_table(halves_table)) + "\n"
+        place = "{{frame[7:0], 3'b0, row[8:0], column[11:0]}}"
     last = geometry.last_beat
-    text = README_TEMPLATE.format(entries=entries, source=source, table="\n".join(lines), margin=RETIRE_MARGIN,
+    text = README_TEMPLATE.format(entries=entries, source=source, table=rst_table(table), margin=RETIRE_MARGIN,
                                   facts="\n".join(listing), from_cases=from_cases, rows=geometry.rows, last_beat=last,
                                   extra_first=2 * (last + 1), extra_last=2 * (last + 1 + sc.LONG_ROW_EXTRA_BEATS) - 1,
-                                  wide=wide, make="``make cases PART=d0``" if wide else "``make cases``")
+                                  wide=wide, make="``make cases PART=d0``" if wide else "``make cases``",
+                                  halves=halves_text, place=place.format(), place_note=PLACE_NOTE if wide else "")
     return text
 
 
@@ -1108,7 +1519,7 @@ there could still be waiting to retire, so the block and the model agree on ever
 with the records. The following list gives what was found in this set.
 
 {facts}
-
+{halves}
 2. Scene file
 =============
 
@@ -1127,9 +1538,9 @@ Word            Content
 6               peak count P
 7 to 6+F        per frame, {{factor[7:0], 8'h00, threshold[15:0]}}, written before the frame's first beat
 7+F to 6+2F     per frame, {{rows[9:0], error[3:0], 2'b00, gap[15:0]}}
-7+2F onwards    per peak, {{frame[7:0], 3'b0, row[8:0], 2'b0, column[9:0]}} then {{16'h0, amplitude[15:0]}}
+7+2F onwards    per peak, {place} then {{16'h0, amplitude[15:0]}}
 ==============  ============================================================================================
-
+{place_note}
 The hash of a pixel is h = H(seed, frame, row, column) in 32-bit unsigned arithmetic, with x = seed * 0x9E3779B1 ^
 (frame << 20) ^ (row << 10) ^ column, then x ^= x >> 16, x *= 0x7FEB352D, x ^= x >> 15, x *= 0x846CA68B, x ^= x >> 16.
 The pixel is base + (h & noise mask) plus the terms of the frame's peaks (the amplitude at the peak, half of it at the
@@ -1181,24 +1592,50 @@ frame K-1.
 
 
 WIDE_NOTE = """
-The frame is {columns} x {rows} pixels. The scene file gives a peak 10 bits of column, so peaks lie in columns 0 to
-{limit_last}, and the centers of the other columns see the noise of the formula alone. The peak counts of the workload
-frame are scaled to those columns, at the density of C0's workload frame.
+The frame is {columns} x {rows} pixels, and a peak may be placed in any of its columns. The workload frame holds C0's
+peak mix at C0's peaks per pixel. Its groups of peaks go to the two halves of the row (columns 0 to {half_last} and
+{half} to {last_column}) in turn, and the band limit holds in each half, so both halves carry the same density. The
+fifo_full case fills the peak FIFO with records of the right half alone. The table case adds two frames to its own:
+one with conflicting pairs across columns {half_last} and {half} and pairs whose columns differ in bit 10 alone, and
+one with its first band of entries moved into the right half and more right-half entries pending when the frame ends.
+The long row of the framing case places its pair at the row end, so the centers of the discarded beat are tested.
 
-The clean frame of the framing case sets THRESHOLD to the base level plus {noise_level} and FACTOR to 0x{noise_factor:02X},
-so noise alone makes seeds over the whole row, up to the last center row and column. Its seed is the first draw whose
-frame holds a record in both and a conflict between rows in the last {row_end} columns, as listed in section 1. Every
-placed peak, and so every constructed condition, still lies in columns 0 to {limit_last}: the table's offsets, slots,
-neighbour values and significance sweep, the workload's saturated and ring peaks and its seed on a ring with masked
-pixels, the settings run's pairs across row ends and the discarded centers of the long row. Because the hash takes
-(row << 10) ^ column, the noise of column c + {limit} in row r equals that of column c in row r ^ 1, so the right half
-of a frame repeats the noise of the left half with each pair of rows swapped.
+The boundary case belongs to D0 alone. It sends two full frames back to back, the second starting in the beat after
+the last beat of the first, with centers at every column from {first_boundary} to {last_boundary} and peaks in the
+first and last center rows and columns. Masked pixels follow from the hash alone, so its masking level is
+{mask_level} and half of all pixels are masked. Each boundary center takes the first row, clear of the other centers,
+whose masks give the case its shape. At columns {first_half_masked} to {last_half_masked} that is a ring whose pixels
+across the boundary are all masked while those on the center's side are not. At the other columns it is masked disc
+or ring pixels on each side of the boundary that the neighbourhood reaches. A peak at a first or last center row or
+column is placed only where its center is unmasked. The seed is the first draw ({boundary_draw}) whose two frames hold
+every such center and an unmasked center at each corner of the frame.
+
+The clean frame of the framing case sets THRESHOLD to the base level plus {noise_level} and FACTOR to
+0x{noise_factor:02X}, so noise alone makes seeds over the whole row, up to the last center row and column. Its seed is
+the first draw that meets every check of the framing case, which include a record in both and a conflict between rows
+in the last {row_end} columns, as listed in section 1. Because the hash takes (row << 10) ^ column, the noise and masks of column c + {half} in row r equal
+those of column c in row r ^ 1, so the right half of a frame repeats the left half with each pair of rows swapped.
 
 The workload frame takes the first draw that meets the checks of section 1, which on this frame include a record of a
 seed whose ring keeps {ring_count} of its 20 pixels, so that its background is formed with the reciprocal of
-{ring_count}. Masked pixels follow from the hash alone. The generator therefore takes the first center in columns 0 to
-{limit_last}, at least {clearance} rows or columns from every other peak, whose ring holds exactly {ring_masked} masked
-pixels and whose 3 x 3 neighbourhood holds none, and places a peak of {ring_amplitude} there.
+{ring_count}. The generator takes the first center, at least {clearance} rows or columns from every other peak, whose
+ring holds exactly {ring_masked} masked pixels and whose 3 x 3 neighbourhood holds none, and places a peak of
+{ring_amplitude} there.
+"""
+
+HALVES_NOTE = """\
+1.1 Halves of the row
+---------------------
+
+The following table gives the placed peaks, the model's records and its overflows of each case in the left half
+(columns 0 to {half_last}) and the right half (columns {half} to {last_column}) of the row, for the whole scene without
+reset. FRAME_ERROR_COUNT belongs to no half.
+
+{table}"""
+
+PLACE_NOTE = """
+Bits 23:21 of a place word are zero, and a reader refuses a scene in which any of them is set. C0's columns lie below
+1024, so its scene files hold zero in bits 11:10 and read the same as with the 10-bit column field of its own set.
 """
 
 
@@ -1211,15 +1648,16 @@ def main(argv=None):
     parser.add_argument("--cases", help="comma-separated subset of the cases")
     parser.add_argument("--geometry", choices=sorted(pfe.GEOMETRIES), default="c0", help="frame size of the revision")
     arguments = parser.parse_args(argv)
-    selected = CASES
+    use_geometry(pfe.GEOMETRIES[arguments.geometry])
+    cases = part_cases()
+    selected = cases
     if arguments.cases:
         names = arguments.cases.split(",")
-        unknown = set(names) - {case[0] for case in CASES}
+        unknown = set(names) - {case[0] for case in cases}
         if unknown:
             parser.error(f"unknown cases {sorted(unknown)}")
-        selected = [case for case in CASES if case[0] in names]
-    subset = selected is not CASES
-    use_geometry(pfe.GEOMETRIES[arguments.geometry])
+        selected = [case for case in cases if case[0] in names]
+    subset = selected is not cases
 
     try:
         if arguments.seed_entries is not None:
@@ -1234,6 +1672,7 @@ def main(argv=None):
         files = {}
         rows = []
         found = []
+        split = []
         for name, build, check, from_frames, contents in selected:
             scene = build(entries)
             expectation, outputs = case_files(name, scene, entries, from_frames)
@@ -1246,12 +1685,14 @@ def main(argv=None):
                          expectation.overflow_count, expectation.frame_error_count,
                          contents.format(peaks=len(scene.peaks))))
             found.append((name, facts))
+            if wide_frame():
+                split.append((name, halves(scene, expectation)))
             print(f"{name:<11} frames {len(scene.frames):>2}  records {len(expectation.records):>4}  counters "
                   f"{expectation.peak_count} {expectation.overflow_count} {expectation.frame_error_count}  "
                   f"per frame {expectation.frame_records}")
             for fact in facts:
                 print(f"            {fact}")
-        text = readme(entries, source, rows, found)
+        text = readme(entries, source, rows, found, split)
 
         if arguments.check:
             stale = []

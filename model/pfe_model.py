@@ -258,19 +258,18 @@ class SeedTable:
         self.waiting = 0
         return sorted(retired, key=lambda entry: (entry.row, entry.column))
 
+    @staticmethod
+    def meets(entry, candidate):
+        return (entry.row - candidate.row) ** 2 + (entry.column - candidate.column) ** 2 <= EXCLUSION
+
     def _describe(self, slot):
         entry = self.slots[slot]
         return (entry.row, entry.column, entry.net)
 
     def offer(self, candidate, frame):
         decision = Decision(frame, candidate.row, candidate.column, candidate.net, "", self.pending(), self.waiting)
-        conflicts = []
-        for slot, entry in enumerate(self.slots):
-            if entry is None:
-                continue
-            distance = (entry.row - candidate.row) ** 2 + (entry.column - candidate.column) ** 2
-            if distance <= EXCLUSION:
-                conflicts.append(slot)
+        conflicts = [slot for slot, entry in enumerate(self.slots)
+                     if entry is not None and self.meets(entry, candidate)]
 
         # drop, replace, insert or overflow
         stronger = [slot for slot in conflicts if self.slots[slot].net >= candidate.net]

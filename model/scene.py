@@ -27,10 +27,10 @@ END_FIRST_BEAT = 4
 SHORT_ROW_LAST_BEAT = 100
 LONG_ROW_EXTRA_BEATS = 8
 
-# Peak fields of the file are 9 bits of row and 10 of column, so a scene of a
-# wider frame can place peaks in its first 1024 columns only.
+# peak fields of the place word
 PEAK_ROW_LIMIT = 1 << 9
-PEAK_COLUMN_LIMIT = 1 << 10
+PEAK_COLUMN_LIMIT = 1 << 12
+PLACE_RESERVED = 0x00E00000
 
 
 @dataclass
@@ -131,9 +131,9 @@ def from_words(words, geometry=pfe.GEOMETRY_C0):
     for index in range(peak_count):
         place = words[7 + 2 * count + 2 * index]
         amplitude = words[8 + 2 * count + 2 * index]
-        if place & 0x00E00C00 or amplitude >> 16:
+        if place & PLACE_RESERVED or amplitude >> 16:
             raise SceneError(f"peak {index}: reserved bits set")
-        peaks.append(Peak(place >> 24, (place >> 12) & 0x1FF, place & 0x3FF, amplitude))
+        peaks.append(Peak(place >> 24, (place >> 12) & 0x1FF, place & 0xFFF, amplitude))
     scene = Scene(words[1], frames, words[3], words[4], words[5], peaks)
     check(scene, geometry)
     return scene

@@ -536,14 +536,57 @@ class WideFrame(unittest.TestCase):
         self.assertEqual([r.end for r in block.frames], ["short", "normal"])
 
     def test_scene_limits(self):
-        good = sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256)], peaks=[sc.Peak(0, 255, 1023, 1)])
+        good = sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256)], peaks=[sc.Peak(0, 255, 2047, 1)])
         sc.check(good, self.geometry)
         with self.assertRaises(sc.SceneError):
             sc.check(good)
         with self.assertRaises(sc.SceneError):
-            sc.check(sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256)], peaks=[sc.Peak(0, 10, 1024, 1)]), self.geometry)
+            sc.check(sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 512)], peaks=[sc.Peak(0, 10, 1024, 1)]))
+        with self.assertRaises(sc.SceneError):
+            sc.check(sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256)], peaks=[sc.Peak(0, 10, 2048, 1)]), self.geometry)
         with self.assertRaises(sc.SceneError):
             sc.check(sc.Scene(1, [sc.FrameSpec(0x100, 0x50, 256, sc.END_START)]), self.geometry)
+
+    def test_place_word_round_trip(self):
+        columns = [1023, 1024, 2043, 2047]
+        scene = sc.Scene(7, [sc.FrameSpec(0x100, 0x50, 256)], 100, 0, 0,
+                         [sc.Peak(0, 20 + 10 * index, column, 3000) for index, column in enumerate(columns)])
+        words = sc.to_words(scene, self.geometry)
+        places = words[9::2]
+        self.assertEqual([word & 0xFFF for word in places], columns)
+        self.assertEqual([(word >> 12) & 0x1FF for word in places], [20, 30, 40, 50])
+        self.assertTrue(all(word & sc.PLACE_RESERVED == 0 for word in places))
+        self.assertEqual(sc.from_words(words, self.geometry), scene)
+        with self.assertRaises(sc.SceneError):
+            sc.from_words(words)
+
+        # every reserved bit is refused; column bit 10 is read, bit 11 reaches past the frame
+        for bit in (21, 22, 23):
+            broken = list(words)
+            broken[9] |= 1 << bit
+            with self.assertRaises(sc.SceneError, msg=bit):
+                sc.from_words(broken, self.geometry)
+        low = sc.Scene(7, [sc.FrameSpec(0x100, 0x50, 256)], 100, 0, 0, [sc.Peak(0, 20, 7, 3000)])
+        raised = sc.to_words(low, self.geometry)
+        raised[9] |= 1 << 10
+        self.assertEqual(sc.from_words(raised, self.geometry).peaks[0].column, 1031)
+        raised[9] |= 1 << 11
+        with self.assertRaises(sc.SceneError):
+            sc.from_words(raised, self.geometry)
+
+    def test_records_across_the_half(self):
+        # records of peaks placed by the scene file on both sides of column 1024 and at the last center
+        columns = [1023, 1024, 2043]
+        scene = sc.Scene(7, [sc.FrameSpec(0x100, 0x50, 256)], 100, 0, 0,
+                         [sc.Peak(0, 20 + 10 * index, column, 3000) for index, column in enumerate(columns)]
+                         + [sc.Peak(0, 60, 2047, 3000)])
+        scene = sc.from_words(sc.to_words(scene, self.geometry), self.geometry)
+        records = sc.run(scene, 16, geometry=self.geometry).records
+        self.assertEqual([(r.row, r.column) for r in records], [(20, 1023), (30, 1024), (40, 2043)])
+        self.assertEqual([(r.word >> 45) & 0x7FF for r in records], columns)
+        self.assertEqual([r.word >> 56 for r in records], [20, 30, 40])
+        pixels = sc.frame_pixels(scene, 0, geometry=self.geometry)
+        self.assertEqual([int(pixels[60, column]) for column in (2045, 2046, 2047)], [100, 1600, 3100])
 
     def test_noise_frame(self):
         make_cases.use_geometry(self.geometry)
@@ -571,7 +614,7 @@ class WideFrame(unittest.TestCase):
         try:
             scene = make_cases.build_workload(16)
             facts = make_cases.check_workload(scene, sc.run(scene, 16, geometry=self.geometry), 16)
-            self.assertIn("ring of 15 unmasked pixels", facts[-1])
+            self.assertTrue(any("ring of 15 unmasked pixels" in fact for fact in facts))
 
             # the same draw without its placed seed
             scene = make_cases.build_workload(16, masked_ring=False)
@@ -579,6 +622,66 @@ class WideFrame(unittest.TestCase):
                 make_cases.check_workload(scene, sc.run(scene, 16, geometry=self.geometry), 16)
         finally:
             make_cases.use_geometry(pfe.GEOMETRY_C0)
+
+    def wide_case(self, name):
+        make_cases.use_geometry(self.geometry)
+        build, check = [(case[1], case[2]) for case in make_cases.part_cases() if case[0] == name][0]
+        return build(16), check
+
+    def judge(self, scene, check):
+        return check(scene, sc.run(scene, 16, geometry=self.geometry), 16)
+
+    def tearDown(self):
+        make_cases.use_geometry(pfe.GEOMETRY_C0)
+
+    def test_workload_halves(self):
+        scene, check = self.wide_case("workload")
+        self.assertIn("placed peaks per half", self.judge(scene, check)[-1])
+
+        # three single peaks of the left half taken out, 214 against 219
+        singles = [p for p in scene.peaks if p.column < 1024 and 300 <= p.amplitude <= 4000][:3]
+        scene.peaks = [p for p in scene.peaks if p not in singles]
+        with self.assertRaises(make_cases.CaseError):
+            self.judge(scene, check)
+
+    def test_fifo_full_from_the_right_half(self):
+        scene, check = self.wide_case("fifo_full")
+        self.judge(scene, check)
+        scene.peaks[0].column -= 1024
+        with self.assertRaises(make_cases.CaseError):
+            self.judge(scene, check)
+
+    def test_table_halves_need_the_whole_column(self):
+        scene, check = self.wide_case("table")
+        facts = self.judge(scene, check)
+        self.assertIn("both kept", facts[-2])
+
+        # a table that compares only the low 10 bits of the column
+        def meets(entry, candidate):
+            return (entry.row - candidate.row) ** 2 + ((entry.column - candidate.column) % 1024) ** 2 <= 9 \
+                or (entry.row - candidate.row) ** 2 + ((candidate.column - entry.column) % 1024) ** 2 <= 9
+        original = pfe.SeedTable.__dict__["meets"]
+        pfe.SeedTable.meets = staticmethod(meets)
+        try:
+            with self.assertRaisesRegex(make_cases.CaseError, "1023|1024|1025|bit 10"):
+                self.judge(scene, check)
+        finally:
+            pfe.SeedTable.meets = original
+
+        # right-half entries pending at the frame's end taken out
+        _, layout = make_cases.table_scene(16)
+        frame, _, _, flush = layout["right"]
+        scene.peaks = [p for p in scene.peaks if (p.frame, p.row, p.column) not in {(frame, *f) for f in flush}]
+        with self.assertRaisesRegex(make_cases.CaseError, "flushed"):
+            self.judge(scene, check)
+
+    def test_boundary_draw(self):
+        scene, check = self.wide_case("boundary")
+        self.assertIn("1022, 1023, 1024, 1025", self.judge(scene, check)[1])
+        earlier, _ = make_cases.boundary_scene(16, make_cases.BOUNDARY_CASE_DRAW - 1)
+        with self.assertRaises(make_cases.CaseError):
+            self.judge(earlier, check)
+        self.assertNotIn("boundary", [case[0] for case in make_cases.CASES])
 
     def test_case_subset(self):
         with tempfile.TemporaryDirectory() as folder:
