@@ -259,9 +259,12 @@ module pfe_tb;
     end
     for (int peak = 0; peak < peak_total; peak++) begin
       place_word = file_words[7 + 2 * frame_total + 2 * peak];
+      if (((place_word >> 21) & 32'h7) != 0) begin
+        fail($sformatf("%s: peak %0d has place word %08h, bits 23:21 set", path, peak, place_word));
+      end
       peak_frame.push_back((place_word >> 24) & 32'hFF);
       peak_row.push_back((place_word >> 12) & 32'h1FF);
-      peak_column.push_back(place_word & 32'h3FF);
+      peak_column.push_back(place_word & 32'hFFF);
       peak_amplitude.push_back(file_words[8 + 2 * frame_total + 2 * peak] & 32'hFFFF);
     end
   endfunction
@@ -305,7 +308,7 @@ module pfe_tb;
     string path;
     int    count;
     int    position;
-    path = $sformatf("tests/cases/%s_from%0d.expect.hex", test_name, first);
+    path = $sformatf("%s/%s_from%0d.expect.hex", CASE_FOLDER, test_name, first);
     if (!read_words(path)) begin
       return;
     end
@@ -474,6 +477,19 @@ module pfe_tb;
   int          skip_limit = 0;
   bit          head_must_go = 1'b0;
   logic [63:0] head_lost_record = '0;
+
+  // Records by half of the row, left below COLUMNS / 2. The expected count
+  // is the model's records of the frames sent, less those lost to resets.
+  longint      received_half [2] = '{0, 0};
+  longint      expected_half [2] = '{0, 0};
+
+  function automatic int column_half(input logic [63:0] record);
+    return (record_column(record) >= COLUMNS / 2) ? 1 : 0;
+  endfunction
+
+  function automatic void forget_expected(input logic [63:0] record);
+    expected_half[column_half(record)]--;
+  endfunction
 
   always @(negedge rst_n) begin
     core_epoch++;
@@ -791,8 +807,8 @@ module pfe_tb;
       end
       KIND_CONFIG: begin
         if (!config_known) begin
-          if (data[31:6] != 0 || data[5:0] < 8 || data[5:0] > 32) begin
-            fail($sformatf("CONFIG reads %08h, outside 8 to 32 entries", data));
+          if (data[31:6] != CONFIG_UPPER || data[5:0] < 8 || data[5:0] > 32) begin
+            fail($sformatf("CONFIG reads %08h, expected bits 31:6 at %07h and 8 to 32 entries", data, CONFIG_UPPER));
           end
           config_known = 1'b1;
           config_value = data;
@@ -1171,6 +1187,8 @@ module pfe_tb;
     foreach (expected_queue[index]) begin
       if (expected_queue[index].sending >= below) begin
         kept.push_back(expected_queue[index]);
+      end else begin
+        forget_expected(expected_queue[index].record);
       end
     end
     expected_queue = kept;
@@ -1210,7 +1228,10 @@ module pfe_tb;
       if (found > 0) begin
         note($sformatf("%0d records lost to a FIFO reset", found));
         lost_total += found;
-        repeat (found) void'(expected_queue.pop_front());
+        repeat (found) begin
+          forget_expected(expected_queue[0].record);
+          void'(expected_queue.pop_front());
+        end
         void'(expected_queue.pop_front());
         skip_armed = 1'b0;
         return;
@@ -1258,6 +1279,7 @@ module pfe_tb;
     int column;
     received_total++;
     received_since_reset++;
+    received_half[column_half(record)]++;
     row = record_row(record);
     column = record_column(record);
     if (row < CENTER_FIRST || row > CENTER_LAST_ROW || column < CENTER_FIRST || column > CENTER_LAST_COLUMN) begin
@@ -1414,6 +1436,7 @@ module pfe_tb;
       entry.record = model_record[frame_first_record[frame] + index];
       entry.sending = sending_total;
       expected_queue.push_back(entry);
+      expected_half[column_half(entry.record)]++;
     end
     sending_total++;
     written_bound += frame_records[frame];
@@ -1547,6 +1570,9 @@ module pfe_tb;
       if (skip_armed && expected_queue[expected_queue.size() - 1].sending < skip_limit) begin
         note($sformatf("%0d records lost to a FIFO reset at the end of the stream", expected_queue.size()));
         lost_total += expected_queue.size();
+        foreach (expected_queue[index]) begin
+          forget_expected(expected_queue[index].record);
+        end
         expected_queue.delete();
         skip_armed = 1'b0;
       end else begin
@@ -1555,6 +1581,15 @@ module pfe_tb;
       end
     end
   endtask
+
+  // received against expected records in each half of the row
+  function automatic void check_halves();
+    $display("bench %s: records per half %0d and %0d, the model %0d and %0d", test_name, received_half[0],
+             received_half[1], expected_half[0], expected_half[1]);
+    if (received_half[0] != expected_half[0] || received_half[1] != expected_half[1]) begin
+      fail("records per half differ from the model's");
+    end
+  endfunction
 
   task automatic wait_stream_done();
     while (driver_busy) begin
@@ -1754,8 +1789,9 @@ module pfe_tb;
     check_counters();
   endtask
 
-  // settings changed between back-to-back frames
-  task automatic test_settings();
+  // every frame at full rate with the readout always ready, for the
+  // settings changed between frames and for the row boundary scenes
+  task automatic test_full_rate();
     pk_percent = 100;
     counter_bounds_on = 1'b1;
     play_frames(0, frame_total - 1);
@@ -2615,8 +2651,8 @@ module pfe_tb;
     $display("bench %s: clk %0.3f ns, axi_clk %0.3f ns, rd_clk %0.3f ns", test_name, clk_period_ns,
              2.0 * clk_period_ns, READ_PERIOD_NS);
 
-    load_scene($sformatf("tests/cases/%s.scene.hex", case_name(test_name)));
-    load_expectation($sformatf("tests/cases/%s.expect.hex", case_name(test_name)));
+    load_scene($sformatf("%s/%s.scene.hex", CASE_FOLDER, case_name(test_name)));
+    load_expectation($sformatf("%s/%s.expect.hex", CASE_FOLDER, case_name(test_name)));
     if (error_count > 0) begin
       $finish;
     end
@@ -2673,7 +2709,7 @@ module pfe_tb;
     case (test_name)
       "workload":      test_workload();
       "ready":         test_ready();
-      "settings":      test_settings();
+      "settings":      test_full_rate();
       "settings_edge": test_settings_edge();
       "framing":       test_framing();
       "table":         test_table();
@@ -2683,8 +2719,12 @@ module pfe_tb;
       "reset_read":    test_reset_read();
       "reset_all":     test_reset_all();
       "axi":           test_axi();
+      "boundary":      test_full_rate();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
+    if (exact_mode) begin
+      check_halves();
+    end
 
     $display("bench %s: %0d beats, %0d records received, %0d lost to resets, %0.1f us simulated", test_name,
              beats_accepted, received_total, lost_total, $realtime / 1000.0);

@@ -29,7 +29,11 @@ package pfe_tb_pkg;
   localparam logic [31:0] THRESHOLD_MASK  = 32'h0000_FFFF;
   localparam logic [31:0] FACTOR_MASK     = 32'h0000_00FF;
 
+  // CONFIG bits 31:6, which the part must read
+  localparam logic [25:0] CONFIG_UPPER = 26'd0;
+
   // scene and expectation files
+  localparam string       CASE_FOLDER    = "tests/cases_d0";
   localparam logic [31:0] SCENE_MAGIC    = 32'h5343_454E;
   localparam logic [31:0] FILL_WORD      = 32'hFEED_F00D;
   localparam int          FILE_WORDS     = 1 << 16;
@@ -51,6 +55,12 @@ package pfe_tb_pkg;
   localparam int CENTER_FIRST        = 4;
   localparam int CENTER_LAST_ROW     = 251;
   localparam int CENTER_LAST_COLUMN  = 2043;
+
+  // record fields
+  localparam int RECORD_ROW_HIGH    = 63;
+  localparam int RECORD_ROW_LOW     = 56;
+  localparam int RECORD_COLUMN_HIGH = 55;
+  localparam int RECORD_COLUMN_LOW  = 45;
 
   // peak FIFO and output stages
   localparam int FIFO_RECORDS    = 260;
@@ -89,16 +99,16 @@ package pfe_tb_pkg;
 
   // record fields
   function automatic int record_row(input logic [63:0] record);
-    return int'(record[63:56]);
+    return int'(record[RECORD_ROW_HIGH:RECORD_ROW_LOW]);
   endfunction
 
   function automatic int record_column(input logic [63:0] record);
-    return int'(record[55:45]);
+    return int'(record[RECORD_COLUMN_HIGH:RECORD_COLUMN_LOW]);
   endfunction
 
   function automatic string record_text(input logic [63:0] record);
-    return $sformatf("%016h (row %0d, column %0d, net %0d, background %0d)", record, record[63:56],
-                     record[55:45], record[44:21], record[20:0]);
+    return $sformatf("%016h (row %0d, column %0d, net %0d, background %0d)", record, record_row(record),
+                     record_column(record), record[44:21], record[20:0]);
   endfunction
 
 endpackage
