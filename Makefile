@@ -48,18 +48,6 @@ export PART LINE_BUFFER_MASTER
 
 SIGNOFF_DIR     = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-# The bench top reads its cases from tests/cases, which hold C0's. D0's
-# sign-off therefore runs from a root of its own in the build folder, whose
-# links lead to the project's files, with tests/cases on tests/cases_d0 and
-# build/d0 on D0's build folder, so that every path of pfe_d0.toml reads the
-# same from either root.
-ifeq ($(PART),d0)
-SIGNOFF_ROOT   := $(BUILD_ROOT)/d0_root
-SIGNOFF_ROOT_MADE := $(SIGNOFF_ROOT)/.made
-else
-SIGNOFF_ROOT   := .
-SIGNOFF_ROOT_MADE :=
-endif
 BREAKDOWN_SIGNOFF = $(SIGNOFF_DIR)
 
 # Sign-off runs started by the top-level signoff target, up to three side by
@@ -132,33 +120,21 @@ define verdict
 	echo "$@: SIGNOFF $$verdict"
 endef
 
-ifneq ($(SIGNOFF_ROOT_MADE),)
-ROOT_ENTRIES   := $(filter-out build tests,$(wildcard *))
-TEST_ENTRIES   := $(filter-out tests/cases tests/cases_d0,$(wildcard tests/*))
-
-$(SIGNOFF_ROOT_MADE): FORCE
-	@rm -rf $(@D)
-	@mkdir -p $(@D)/tests $(@D)/build
-	@for entry in $(ROOT_ENTRIES) $(TEST_ENTRIES); do ln -s $(CURDIR)/$$entry $(@D)/$$entry; done
-	@ln -s $(CURDIR)/tests/cases_d0 $(@D)/tests/cases
-	@ln -s $(abspath $(BUILD)) $(@D)/build/d0
-	@touch $@
-endif
-
-# Lists of checks for the bench runs: CI runs D0's bench alone.
+# Lists of checks for the bench runs: CI runs D0's bench without its
+# mutants and coverage.
 BENCH_CHECKS_c0 := lock,design,bench,mutants,coverage
-BENCH_CHECKS_d0 := design,bench
+BENCH_CHECKS_d0 := lock,design,bench
 BENCH_CHECKS   ?= $(BENCH_CHECKS_$(PART))
 
-bench: $(SIGNOFF_ROOT_MADE)
+bench:
 	@mkdir -p $(dir $(BENCH_DIR))
-	(cd $(SIGNOFF_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(BENCH_CHECKS) \
-	  --out $(abspath $(BENCH_DIR))) 2>&1 | tee $(BENCH_DIR).log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(BENCH_CHECKS) --out $(BENCH_DIR) 2>&1 \
+	  | tee $(BENCH_DIR).log
 	$(call verdict,$(BENCH_DIR).log,PASS PARTIAL)
 
-early: $(FLOW_DIR)/place_detail.odb $(SIGNOFF_ROOT_MADE)
-	(cd $(SIGNOFF_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(abspath $(FLOW_DIR))/place_detail.def \
-	  --out $(abspath $(EARLY_DIR))) 2>&1 | tee $(EARLY_DIR).log
+early: $(FLOW_DIR)/place_detail.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_DIR)/place_detail.def --out $(EARLY_DIR) 2>&1 \
+	  | tee $(EARLY_DIR).log
 	$(call verdict,$(EARLY_DIR).log,PARTIAL)
 
 signoff-early: early
@@ -356,10 +332,9 @@ endif
 
 signoff-base: $(FINAL_GDS) check-targets check-targets-fails scan-shift-routed scan-shift-spare-fails xcheck xcheck-netlist \
               xcheck-routed \
-              equivalence-routed $(SIGNOFF_ROOT_MADE)
+              equivalence-routed
 	@mkdir -p $(dir $(SIGNOFF_DIR))
-	(cd $(SIGNOFF_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-	  --out $(abspath $(SIGNOFF_DIR))) 2>&1 | tee $(SIGNOFF_DIR).log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 	$(call verdict,$(SIGNOFF_DIR).log,PASS OPEN)
 
 signoff-eco: $(ECO_FINAL_GDS) check-targets-eco check-targets-eco-fails eco-budget eco-budget-fails \
