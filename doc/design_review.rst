@@ -415,11 +415,12 @@ commit.
        half of a row (line-buffer address bit 8, the seed table's compare across column groups 255 and 256) pass every
        run. The scene format gives a placed peak only 10 bits of column.
      - high
-     - The framing case's last full frame makes seeds by noise alone over the whole row: 189 of its 394 records lie in
-       columns 1024 to 2043, with centers at column 2043 and row 251 and two conflicts past column 1023
-       (tests/cases_d0/README.rst). Placed peaks still reach columns 0 to 1023 only (tb/README.rst, section 3.1).
-     - ``make d0-bench`` (twelve runs); ``make d0-record-column-fails``: the bench fails on an RTL copy whose record bit
-       55 is held at 0.
+     - The place word gives a peak 12 bits of column, and D0's cases place peaks over the whole row: the workload at
+       the same density in both halves, centers at every column from 1019 to 1028 and at the frame's edges in the run
+       ``boundary``, conflicts across columns 1023 and 1024 and pairs apart by column bit 10 alone in the table run,
+       a full table in the right half, and the FIFO filled with right-half records (D0's test case document).
+     - ``make d0-bench`` (thirteen runs, records per half compared with the model's); ``make d0-record-column-fails``:
+       the bench fails on an RTL copy whose record bit 55 is held at 0.
    * - W2
      - The turned SRAM stacks leave 8 Metal2 spacing faults at pins 0.51 um apart (a data output beside the byte-mask
        tie), and their Metal4 supplies lie along the Metal5 straps.
