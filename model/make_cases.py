@@ -438,6 +438,11 @@ SETTINGS_SEQUENCE = [(0x0300, 0x50), (0x0500, 0x50), (0x0300, 0x90), (0x0300, 0x
 SENSITIVE = [(-1, 1015, 130), (-1, 1003, 400), (-1, 991, 220), (-2, 1009, 300), (-2, 997, 170)]
 
 
+def at_row_end(column):
+    # a column given near the end of C0's row, moved to the same place in this frame's row
+    return column + geometry.columns - pfe.COLUMNS
+
+
 def build_settings(entries):
     builder = Builder(seed=0x0000A5E3, base=900, noise_mask=0x1F)
     for index, (threshold, factor) in enumerate(SETTINGS_SEQUENCE):
@@ -446,15 +451,15 @@ def build_settings(entries):
 
         # peaks at the last centers before the next start of frame
         for offset, column, amplitude in SENSITIVE:
-            builder.peak(frame, last + 1 + offset, column, amplitude)
+            builder.peak(frame, last + 1 + offset, at_row_end(column), amplitude)
 
         # conflicting pairs across row ends
-        builder.peak(frame, 10, 1013, 900)
-        builder.peak(frame, 13, 1013, 1500)
+        builder.peak(frame, 10, at_row_end(1013), 900)
+        builder.peak(frame, 13, at_row_end(1013), 1500)
         builder.peak(frame, 16, 6, 1500)
         builder.peak(frame, 19, 6, 700)
-        builder.peak(frame, 26, 1015, 1000)
-        builder.peak(frame, 27, 1017, 1200)
+        builder.peak(frame, 26, at_row_end(1015), 1000)
+        builder.peak(frame, 27, at_row_end(1017), 1200)
     return builder.scene
 
 
@@ -469,7 +474,7 @@ def check_settings(scene, expectation, entries):
     differing = 0
     for index, spec in enumerate(frames):
         last = last_center_row(spec)
-        peaks = [(last + 1 + offset, column) for offset, column, _ in SENSITIVE]
+        peaks = [(last + 1 + offset, at_row_end(column)) for offset, column, _ in SENSITIVE]
         found = positions(expectation, index)
         require(any(row == last for row, _ in found), f"frame {index}: no record in its last center row")
         for other in (index - 1, index + 1):
@@ -479,11 +484,12 @@ def check_settings(scene, expectation, entries):
             flips = [p for p in peaks if (p in found) != seed_under(scene, index, *p, *alternative)]
             require(flips, f"frame {index}: no late peak changes outcome under frame {other}'s settings")
             differing += len(flips)
-        replace = find_decision(expectation, index, 13, 1013)
+        replace = find_decision(expectation, index, 13, at_row_end(1013))
         drop = find_decision(expectation, index, 19, 6)
-        require(replace.action == "replace" and replace.victims[0][:2] == (10, 1013), f"frame {index}: no replace")
+        require(replace.action == "replace" and replace.victims[0][:2] == (10, at_row_end(1013)),
+                f"frame {index}: no replace")
         require(drop.action == "drop" and drop.blockers[0][:2] == (16, 6), f"frame {index}: no drop")
-        pair = find_decision(expectation, index, 27, 1017)
+        pair = find_decision(expectation, index, 27, at_row_end(1017))
         require(pair.action in ("replace", "drop"), f"frame {index}: overlapping pair not in conflict")
     facts.append(f"{differing} late-row outcomes differ from a neighbouring frame's settings")
     facts.append("every frame: a seed of row 13 replaces one of row 10, one of row 19 is dropped by row 16")
@@ -1595,7 +1601,8 @@ WIDE_NOTE = """
 The frame is {columns} x {rows} pixels, and a peak may be placed in any of its columns. The workload frame holds C0's
 peak mix at C0's peaks per pixel. Its groups of peaks go to the two halves of the row (columns 0 to {half_last} and
 {half} to {last_column}) in turn, and the band limit holds in each half, so both halves carry the same density. The
-fifo_full case fills the peak FIFO with records of the right half alone. The table case adds two frames to its own:
+fifo_full case fills the peak FIFO with records of the right half alone, and the settings case places its late peaks
+and its pairs across row ends at the end of the row, as on C0. The table case adds two frames to its own:
 one with conflicting pairs across columns {half_last} and {half} and pairs whose columns differ in bit 10 alone, and
 one with its first band of entries moved into the right half and more right-half entries pending when the frame ends.
 The long row of the framing case places its pair at the row end, so the centers of the discarded beat are tested.
