@@ -8,11 +8,17 @@ import re
 import sys
 from pathlib import Path
 
-# testbench messages that compare a received record with the model's
+# testbench messages that compare a record or a counter with the model
 RECORD = r"[0-9a-fx]{16} \(row \d+, column \d+, net \d+, background \d+\)"
-RECORD_MISMATCH = re.compile(rf"^BENCH FAIL \S+: (record {RECORD} received, expected {RECORD}"
-                             rf"|record \d+ is {RECORD}, the model gives {RECORD}"
-                             rf"|unexpected record {RECORD}|\d+ expected records missing, first {RECORD})")
+MISMATCH = re.compile(rf"^BENCH FAIL \S+: (record {RECORD} received, expected {RECORD}"
+                      rf"|record \d+ is {RECORD}, the model gives {RECORD}"
+                      rf"|unexpected record {RECORD}|\d+ expected records missing, first {RECORD}"
+                      rf"|record {RECORD} out of raster order after \(\d+, \d+\)"
+                      rf"|record {RECORD} outside the centers"
+                      rf"|(PEAK|OVERFLOW|FRAME_ERROR)_COUNT \d+,? .*expected \d+"
+                      rf"|read of counter [0-9a-f]{{2}} returned \d+, expected \d+ to \d+)")
+
+MUST_FAIL = re.compile(r"^Runs that must fail: (.+)$")
 
 
 def first_failure(log):
@@ -24,16 +30,37 @@ def first_failure(log):
     return None
 
 
+def runs_that_must_fail(patch):
+    # the header line before the first diff line
+    for line in patch.read_text().splitlines():
+        if line.startswith("--- "):
+            break
+        match = MUST_FAIL.match(line)
+        if match:
+            return match[1].replace(",", " ").split()
+    return None
+
+
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Check that a bench run with a planted fault failed on records.")
+    parser = argparse.ArgumentParser(description="Check that a bench run with a planted fault failed on records "
+                                                 "or counters in the runs that its patch names.")
     parser.add_argument("out", help="--out folder of the sign-off run")
+    parser.add_argument("--patch", required=True, help="the fault's patch, whose header names the runs that must fail")
     arguments = parser.parse_args(argv)
     out = Path(arguments.out)
-
-    report = json.loads((out / "report.json").read_text())
-    checks = report.get("checks", {})
     problems = []
-    if report.get("verdict") != "FAIL":
+
+    required = runs_that_must_fail(Path(arguments.patch))
+    if not required:
+        problems.append(f"{arguments.patch} has no line 'Runs that must fail: ...' before its diff")
+        required = []
+
+    report_path = out / "report.json"
+    report = json.loads(report_path.read_text()) if report_path.is_file() else {}
+    if not report:
+        problems.append(f"no report in {out}")
+    checks = report.get("checks", {})
+    if report and report.get("verdict") != "FAIL":
         problems.append(f"verdict '{report.get('verdict')}', not FAIL")
     if checks.get("design", {}).get("status") != "pass":
         problems.append("the design check did not pass, so the faulty copy was not the design under test")
@@ -44,24 +71,29 @@ def main(argv=None):
 
     # one line a run, with the first failure of each failed run
     runs = [item for item in bench.get("items", []) if item["name"].startswith("run/")]
+    names = [item["name"].split("=", 1)[-1] for item in runs]
     caught = []
     if not runs:
         problems.append("no bench run in the report")
-    for item in runs:
-        test = item["name"].split("=", 1)[-1]
+    for test, item in zip(names, runs):
         if item["status"] == "pass":
             print(f"{test:<14} passed")
             continue
         line = first_failure(out / "bench" / f"run.{item['name'][4:]}.log")
         print(f"{test:<14} {item['status']:<6} {line if line else item.get('text', '')}")
-        if line and RECORD_MISMATCH.match(line):
+        if line and MISMATCH.match(line):
             caught.append(test)
         else:
-            problems.append(f"run {test} failed without a record mismatch")
+            problems.append(f"run {test} failed without a record or counter mismatch")
 
-    if not caught:
-        problems.append("no run failed on a record mismatch")
+    for test in required:
+        if test not in names:
+            problems.append(f"run {test}, which must fail, is not in the bench")
+        elif test not in caught:
+            problems.append(f"run {test} must fail on a record or counter mismatch and did not")
+
     print(f"caught by {len(caught)} of {len(runs)} runs: {' '.join(caught) if caught else 'none'}")
+    print(f"must fail: {' '.join(required) if required else 'none named'}")
     for problem in problems:
         print(f"problem: {problem}")
     return 1 if problems else 0
