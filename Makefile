@@ -97,7 +97,7 @@ all: ci-flow
 CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
                   xcheck xcheck-fails reset-crossings reset-crossings-fails fifo-reset fifo-reset-fails \
                   line-buffer-read line-buffer-read-fails line-memory-hold line-memory-hold-fails rtl-equivalence \
-                  rtl-equivalence-fails d0-cases-check d0-bench d0-record-column-fails \
+                  rtl-equivalence-fails d0-cases-check d0-bench d0-widening-fails-ci \
                   d0-line-buffer-read d0-signoff-early d0-check-floorplan d0-check-floorplan-fails d0-equivalence
 
 ci-targets:
@@ -320,7 +320,7 @@ include scripts/capacitance.mk
 include scripts/reset_crossings.mk
 include scripts/fifo_reset.mk
 include scripts/line_buffer_read.mk
-include scripts/record_column_fails.mk
+include scripts/widening_fails.mk
 include scripts/rtl_equivalence.mk
 include scripts/breakdown.mk
 
