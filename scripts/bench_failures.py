@@ -14,7 +14,7 @@ MISMATCH = re.compile(rf"^BENCH FAIL \S+: (record {RECORD} received, expected {R
                       rf"|record \d+ is {RECORD}, the model gives {RECORD}"
                       rf"|unexpected record {RECORD}|\d+ expected records missing, first {RECORD}"
                       rf"|record {RECORD} out of raster order after \(\d+, \d+\)"
-                      rf"|record {RECORD} outside the centers"
+                      rf"|record {RECORD} outside the centers|records per half differ from the model's"
                       rf"|(PEAK|OVERFLOW|FRAME_ERROR)_COUNT \d+,? .*expected \d+"
                       rf"|read of counter [0-9a-f]{{2}} returned \d+, expected \d+ to \d+)")
 
@@ -28,6 +28,11 @@ def first_failure(log):
         if line.startswith("BENCH FAIL "):
             return line
     return None
+
+
+def design_items(report):
+    items = report.get("checks", {}).get("design", {}).get("items", [])
+    return {item["name"]: item["status"] for item in items}
 
 
 def runs_that_must_fail(patch):
@@ -46,6 +51,7 @@ def main(argv=None):
                                                  "or counters in the runs that its patch names.")
     parser.add_argument("out", help="--out folder of the sign-off run")
     parser.add_argument("--patch", required=True, help="the fault's patch, whose header names the runs that must fail")
+    parser.add_argument("--design", required=True, help="--out folder of the design check on the unchanged RTL")
     arguments = parser.parse_args(argv)
     out = Path(arguments.out)
     problems = []
@@ -62,12 +68,25 @@ def main(argv=None):
     checks = report.get("checks", {})
     if report and report.get("verdict") != "FAIL":
         problems.append(f"verdict '{report.get('verdict')}', not FAIL")
-    if checks.get("design", {}).get("status") != "pass":
-        problems.append("the design check did not pass, so the faulty copy was not the design under test")
+
+    # the design check must judge the copy as it judges the unchanged RTL
+    reference_path = Path(arguments.design) / "report.json"
+    reference = json.loads(reference_path.read_text()) if reference_path.is_file() else {}
+    expected_items = design_items(reference)
+    design = design_items(report)
+    if not expected_items:
+        problems.append(f"no design check in {reference_path}")
+    elif design != expected_items:
+        differing = sorted(name for name in expected_items.keys() | design.keys()
+                           if expected_items.get(name) != design.get(name))
+        problems.append(f"the design check differs from the unchanged RTL's in {', '.join(differing)}")
+
     bench = checks.get("bench")
     if bench is None:
         problems.append("no bench check in the report")
         bench = {"items": []}
+    elif bench.get("status") != "fail":
+        problems.append(f"bench check '{bench.get('status')}', not fail")
 
     # one line a run, with the first failure of each failed run
     runs = [item for item in bench.get("items", []) if item["name"].startswith("run/")]

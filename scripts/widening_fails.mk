@@ -17,9 +17,10 @@ widening-fails-ci:
 # Each patch holds one compare, counter, address or field that D0's row
 # widened to C0's width, in a copy of the RTL, and D0's bench runs on that
 # copy. Four copies run side by side, each bench on one thread. The target
-# passes only when every copy fails its bench, the design check passes,
-# every failed run stops at a record or counter mismatch, and each run that
-# the patch's header names is among them.
+# passes only when every copy fails its bench, the design check gives the
+# same items as on the unchanged RTL, every failed run stops at a record or
+# counter mismatch, and each run that the patch's header names is among
+# them.
 widening-fails:
 ifneq ($(PART),d0)
 	@echo "$@: D0 only, run make d0-$@"; exit 1
@@ -27,6 +28,8 @@ endif
 	@test -n "$(WIDENING_NAMES)" || { echo "$@: no fault patch in tests/cases_d0"; exit 1; }
 	@rm -rf $(WIDENING_DIR)
 	@mkdir -p $(WIDENING_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j 1 --only design --out $(WIDENING_DIR)/design > $(WIDENING_DIR)/design.log 2>&1 || true
+	@test -f $(WIDENING_DIR)/design/report.json || { cat $(WIDENING_DIR)/design.log; exit 1; }
 	-@$(MAKE) -s -k -j $(WIDENING_JOBS) $(WIDENING_NAMES:%=$(WIDENING_DIR)/%.caught)
 	@failed=0; \
 	for name in $(WIDENING_NAMES); do \
@@ -40,7 +43,7 @@ endif
 
 # The root links every entry of the checkout as D0's sign-off root does,
 # but rtl/ is a real copy, so the patch never reaches a project file.
-$(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py
+$(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py $(WIDENING_DIR)/design/report.json
 	@rm -rf $(@D)/$*
 	@mkdir -p $(@D)/$*/root/tests $(@D)/$*/root/build
 	@for entry in $(filter-out build tests rtl,$(wildcard *)) \
@@ -59,5 +62,5 @@ $(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py
 	(cd $(@D)/$*/root && signoff run $(SIGNOFF_CONFIG) -j 1 --only design,bench \
 	  --out $(abspath $(@D)/$*/signoff)) > $(@D)/$*/signoff.log 2>&1; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/$*/seconds
-	@python3 scripts/bench_failures.py --patch $< $(@D)/$*/signoff > $(@D)/$*/failures.txt
+	@python3 scripts/bench_failures.py --patch $< --design $(@D)/design $(@D)/$*/signoff > $(@D)/$*/failures.txt
 	@touch $@
