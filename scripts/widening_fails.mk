@@ -41,16 +41,12 @@ endif
 	if [ $$failed -ne 0 ]; then echo "$@: a patched copy was not caught as its patch requires"; exit 1; fi
 	@echo "$@: every patched copy failed as required"
 
-# The root links every entry of the checkout as D0's sign-off root does,
-# but rtl/ is a real copy, so the patch never reaches a project file.
+# The copy's root links every entry of the checkout but build/ and rtl/,
+# and its rtl/ is a real copy, so the patch never reaches a project file.
 $(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py $(WIDENING_DIR)/design/report.json
 	@rm -rf $(@D)/$*
-	@mkdir -p $(@D)/$*/root/tests $(@D)/$*/root/build
-	@for entry in $(filter-out build tests rtl,$(wildcard *)) \
-	              $(filter-out tests/cases tests/cases_d0,$(wildcard tests/*)); do \
-	  ln -s $(CURDIR)/$$entry $(@D)/$*/root/$$entry; done
-	@ln -s $(CURDIR)/tests/cases_d0 $(@D)/$*/root/tests/cases
-	@ln -s $(abspath $(BUILD)) $(@D)/$*/root/build/d0
+	@mkdir -p $(@D)/$*/root
+	@for entry in $(filter-out build rtl,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(@D)/$*/root/$$entry; done
 	@cp -r rtl $(@D)/$*/root/rtl
 	@patch -p1 -s -d $(@D)/$*/root --no-backup-if-mismatch < $<
 
