@@ -30,8 +30,8 @@ def first_failure(log):
     return None
 
 
-def design_items(report):
-    items = report.get("checks", {}).get("design", {}).get("items", [])
+def check_items(report, check):
+    items = report.get("checks", {}).get(check, {}).get("items", [])
     return {item["name"]: item["status"] for item in items}
 
 
@@ -51,7 +51,7 @@ def main(argv=None):
                                                  "or counters in the runs that its patch names.")
     parser.add_argument("out", help="--out folder of the sign-off run")
     parser.add_argument("--patch", required=True, help="the fault's patch, whose header names the runs that must fail")
-    parser.add_argument("--design", required=True, help="--out folder of the design check on the unchanged RTL")
+    parser.add_argument("--reference", required=True, help="--out folder of the bench on the unchanged RTL")
     arguments = parser.parse_args(argv)
     out = Path(arguments.out)
     problems = []
@@ -70,16 +70,19 @@ def main(argv=None):
         problems.append(f"verdict '{report.get('verdict')}', not FAIL")
 
     # the design check must judge the copy as it judges the unchanged RTL
-    reference_path = Path(arguments.design) / "report.json"
+    reference_path = Path(arguments.reference) / "report.json"
     reference = json.loads(reference_path.read_text()) if reference_path.is_file() else {}
-    expected_items = design_items(reference)
-    design = design_items(report)
+    expected_items = check_items(reference, "design")
+    design = check_items(report, "design")
     if not expected_items:
         problems.append(f"no design check in {reference_path}")
     elif design != expected_items:
         differing = sorted(name for name in expected_items.keys() | design.keys()
                            if expected_items.get(name) != design.get(name))
         problems.append(f"the design check differs from the unchanged RTL's in {', '.join(differing)}")
+    clean_runs = {name: status for name, status in check_items(reference, "bench").items() if name.startswith("run/")}
+    if not clean_runs:
+        problems.append(f"no bench run in {reference_path}")
 
     bench = checks.get("bench")
     if bench is None:
@@ -100,7 +103,9 @@ def main(argv=None):
             continue
         line = first_failure(out / "bench" / f"run.{item['name'][4:]}.log")
         print(f"{test:<14} {item['status']:<6} {line if line else item.get('text', '')}")
-        if line and MISMATCH.match(line):
+        if clean_runs and clean_runs.get(item["name"]) != "pass":
+            print(f"{test:<14} not counted, it did not pass on the unchanged RTL")
+        elif line and MISMATCH.match(line):
             caught.append(test)
         else:
             problems.append(f"run {test} failed without a record or counter mismatch")
@@ -108,6 +113,8 @@ def main(argv=None):
     for test in required:
         if test not in names:
             problems.append(f"run {test}, which must fail, is not in the bench")
+        elif clean_runs and clean_runs.get(f"run/test={test}") != "pass":
+            problems.append(f"run {test}, which must fail, did not pass on the unchanged RTL")
         elif test not in caught:
             problems.append(f"run {test} must fail on a record or counter mismatch and did not")
 

@@ -20,16 +20,18 @@ widening-fails-ci:
 # passes only when every copy fails its bench, the design check gives the
 # same items as on the unchanged RTL, every failed run stops at a record or
 # counter mismatch, and each run that the patch's header names is among
-# them.
+# them and passed on the unchanged RTL. The unchanged RTL's results are
+# those of make d0-bench, which must be newer than every source it read.
 widening-fails:
 ifneq ($(PART),d0)
 	@echo "$@: D0 only, run make d0-$@"; exit 1
 endif
 	@test -n "$(WIDENING_NAMES)" || { echo "$@: no fault patch in tests/cases_d0"; exit 1; }
+	@test -f $(BENCH_DIR)/report.json || { echo "$@: no $(BENCH_DIR)/report.json, run make d0-bench first"; exit 1; }
+	@newer=$$(find rtl tb tests/cases_d0 $(DESIGN_JSON) -type f ! -name 'fault_*' -newer $(BENCH_DIR)/report.json | head -1); \
+	if [ -n "$$newer" ]; then echo "$@: $$newer is newer than D0's bench report, run make d0-bench first"; exit 1; fi
 	@rm -rf $(WIDENING_DIR)
 	@mkdir -p $(WIDENING_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j 1 --only design --out $(WIDENING_DIR)/design > $(WIDENING_DIR)/design.log 2>&1 || true
-	@test -f $(WIDENING_DIR)/design/report.json || { cat $(WIDENING_DIR)/design.log; exit 1; }
 	-@$(MAKE) -s -k -j $(WIDENING_JOBS) $(WIDENING_NAMES:%=$(WIDENING_DIR)/%.caught)
 	@failed=0; \
 	for name in $(WIDENING_NAMES); do \
@@ -43,7 +45,7 @@ endif
 
 # The copy's root links every entry of the checkout but build/ and rtl/,
 # and its rtl/ is a real copy, so the patch never reaches a project file.
-$(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py $(WIDENING_DIR)/design/report.json
+$(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py
 	@rm -rf $(@D)/$*
 	@mkdir -p $(@D)/$*/root
 	@for entry in $(filter-out build rtl,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(@D)/$*/root/$$entry; done
@@ -58,5 +60,5 @@ $(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py
 	(cd $(@D)/$*/root && signoff run $(SIGNOFF_CONFIG) -j 1 --only design,bench \
 	  --out $(abspath $(@D)/$*/signoff)) > $(@D)/$*/signoff.log 2>&1; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/$*/seconds
-	@python3 scripts/bench_failures.py --patch $< --design $(@D)/design $(@D)/$*/signoff > $(@D)/$*/failures.txt
+	@python3 scripts/bench_failures.py --patch $< --reference $(BENCH_DIR) $(@D)/$*/signoff > $(@D)/$*/failures.txt
 	@touch $@
