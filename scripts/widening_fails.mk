@@ -2,12 +2,13 @@
 # widening_fails.mk  D0's bench on RTL copies held to C0's widths
 # ===========================================================================
 
-WIDENING_NAMES   ?= $(sort $(patsubst tests/cases_d0/fault_%.patch,%,$(wildcard tests/cases_d0/fault_*.patch)))
-WIDENING_DIR     := $(BUILD)/widening_fails
-WIDENING_JOBS    := 4
+WIDENING_NAMES     ?= $(sort $(patsubst tests/cases_d0/fault_%.patch,%,$(wildcard tests/cases_d0/fault_*.patch)))
+WIDENING_DIR       := $(BUILD)/widening_fails
+WIDENING_JOBS      := 4
+WIDENING_REFERENCE ?= $(BENCH_DIR)
 
 # CI's share: one copy a thread, so that they finish together
-WIDENING_CI      := record_column_bit table_same_group beat_counter line_address
+WIDENING_CI        := record_column_bit table_same_group beat_counter line_address
 
 .PHONY: widening-fails widening-fails-ci
 
@@ -21,15 +22,16 @@ widening-fails-ci:
 # same items as on the unchanged RTL, every failed run stops at a record or
 # counter mismatch, and each run that the patch's header names is among
 # them and passed on the unchanged RTL. The unchanged RTL's results are
-# those of make d0-bench, which must be newer than every source it read.
+# those of make d0-bench, or of the whole sign-off run that
+# WIDENING_REFERENCE names, and must be newer than every source they read.
 widening-fails:
 ifneq ($(PART),d0)
 	@echo "$@: D0 only, run make d0-$@"; exit 1
 endif
 	@test -n "$(WIDENING_NAMES)" || { echo "$@: no fault patch in tests/cases_d0"; exit 1; }
-	@test -f $(BENCH_DIR)/report.json || { echo "$@: no $(BENCH_DIR)/report.json, run make d0-bench first"; exit 1; }
-	@newer=$$(find rtl tb tests/cases_d0 $(DESIGN_JSON) -type f ! -name 'fault_*' -newer $(BENCH_DIR)/report.json | head -1); \
-	if [ -n "$$newer" ]; then echo "$@: $$newer is newer than D0's bench report, run make d0-bench first"; exit 1; fi
+	@test -f $(WIDENING_REFERENCE)/report.json || { echo "$@: no $(WIDENING_REFERENCE)/report.json, run make d0-bench first"; exit 1; }
+	@newer=$$(find rtl tb tests/cases_d0 $(DESIGN_JSON) -type f ! -name 'fault_*' -newer $(WIDENING_REFERENCE)/report.json | head -1); \
+	if [ -n "$$newer" ]; then echo "$@: $$newer is newer than $(WIDENING_REFERENCE)/report.json, run make d0-bench first"; exit 1; fi
 	@rm -rf $(WIDENING_DIR)
 	@mkdir -p $(WIDENING_DIR)
 	-@$(MAKE) -s -k -j $(WIDENING_JOBS) $(WIDENING_NAMES:%=$(WIDENING_DIR)/%.caught)
@@ -60,5 +62,5 @@ $(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py
 	(cd $(@D)/$*/root && signoff run $(SIGNOFF_CONFIG) -j 1 --only design,bench \
 	  --out $(abspath $(@D)/$*/signoff)) > $(@D)/$*/signoff.log 2>&1; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/$*/seconds
-	@python3 scripts/bench_failures.py --patch $< --reference $(BENCH_DIR) $(@D)/$*/signoff > $(@D)/$*/failures.txt
+	@python3 scripts/bench_failures.py --patch $< --reference $(WIDENING_REFERENCE) $(@D)/$*/signoff > $(@D)/$*/failures.txt
 	@touch $@
