@@ -419,8 +419,9 @@ commit.
        the same density in both halves, centers at every column from 1019 to 1028 and at the frame's edges in the run
        ``boundary``, conflicts across columns 1023 and 1024 and pairs apart by column bit 10 alone in the table run,
        a full table in the right half, and the FIFO filled with right-half records (D0's test case document).
-     - ``make d0-bench`` (thirteen runs, records per half compared with the model's); ``make d0-record-column-fails``:
-       the bench fails on an RTL copy whose record bit 55 is held at 0.
+     - ``make d0-bench`` (thirteen runs, records per half compared with the model's); ``make d0-widening-fails``: the
+       bench fails on 17 of 18 RTL copies, each with one widened field held to C0's width. The row-end fetch on 9 beat
+       bits passes every run and stands in signoff/pending (Testbenches, section 4.5).
    * - W2
      - The turned SRAM stacks leave 8 Metal2 spacing faults at pins 0.51 um apart (a data output beside the byte-mask
        tie), and their Metal4 supplies lie along the Metal5 straps.
