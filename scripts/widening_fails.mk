@@ -37,8 +37,9 @@ endif
 	-@$(MAKE) -s -k -j $(WIDENING_JOBS) $(WIDENING_NAMES:%=$(WIDENING_DIR)/%.caught)
 	@failed=0; \
 	for name in $(WIDENING_NAMES); do \
-	  if [ -f $(WIDENING_DIR)/$$name.caught ]; then verdict=caught; else verdict=MISSED; failed=1; fi; \
-	  echo "$$name: $$verdict in $$(cat $(WIDENING_DIR)/$$name/seconds 2>/dev/null || echo '?') s"; \
+	  if [ -f $(WIDENING_DIR)/$$name.caught ]; then verdict=caught; else verdict="NOT CAUGHT as required"; failed=1; fi; \
+	  seconds=$$(cat $(WIDENING_DIR)/$$name/seconds 2>/dev/null) && seconds="$$seconds s" || seconds="no bench run"; \
+	  echo "$$name: $$verdict ($$seconds)"; \
 	  grep -h '^caught by \|^must fail: \|^problem: ' $(WIDENING_DIR)/$$name/failures.txt 2>/dev/null \
 	    | sed 's/^/  /' || echo "  no result"; \
 	done; \
@@ -52,11 +53,12 @@ $(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py
 	@mkdir -p $(@D)/$*/root
 	@for entry in $(filter-out build rtl,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(@D)/$*/root/$$entry; done
 	@cp -r rtl $(@D)/$*/root/rtl
-	@patch -p1 -s -d $(@D)/$*/root --no-backup-if-mismatch < $<
+	@patch -p1 -s -d $(@D)/$*/root --no-backup-if-mismatch < $< > $(@D)/$*/patch.log 2>&1 \
+	  || { echo "problem: the patch does not apply, see $(@D)/$*/patch.log" > $(@D)/$*/failures.txt; exit 1; }
 
 	@changed=$$(diff -r rtl $(@D)/$*/root/rtl | grep -c '^<'); \
-	if [ $$changed -ne 1 ]; then echo "$*: the patch changed $$changed lines, not one" | tee $(@D)/$*/failures.txt; exit 1; fi
-	@if [ -n "$$(find $(@D)/$*/root/rtl -type l)" ]; then echo "$*: links in the copied RTL" | tee $(@D)/$*/failures.txt; exit 1; fi
+	if [ $$changed -ne 1 ]; then echo "problem: the patch changed $$changed lines, not one" > $(@D)/$*/failures.txt; exit 1; fi
+	@if [ -n "$$(find $(@D)/$*/root/rtl -type l)" ]; then echo "problem: links in the copied RTL" > $(@D)/$*/failures.txt; exit 1; fi
 
 	@start=$$(date +%s); \
 	(cd $(@D)/$*/root && signoff run $(SIGNOFF_CONFIG) -j 1 --only design,bench \
