@@ -85,7 +85,7 @@ all: ci-flow
 CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
                   xcheck xcheck-fails reset-crossings reset-crossings-fails fifo-reset fifo-reset-fails \
                   line-buffer-read line-buffer-read-fails line-memory-hold line-memory-hold-fails rtl-equivalence \
-                  rtl-equivalence-fails d0-cases-check d0-bench d0-record-column-fails \
+                  rtl-equivalence-fails d0-cases-check d0-bench d0-widening-fails-ci \
                   d0-line-buffer-read d0-signoff-early d0-check-floorplan d0-check-floorplan-fails d0-equivalence
 
 ci-targets:
@@ -296,7 +296,7 @@ include scripts/capacitance.mk
 include scripts/reset_crossings.mk
 include scripts/fifo_reset.mk
 include scripts/line_buffer_read.mk
-include scripts/record_column_fails.mk
+include scripts/widening_fails.mk
 include scripts/rtl_equivalence.mk
 include scripts/breakdown.mk
 
@@ -306,10 +306,12 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco_c0
 
 # Every part to GDS and through sign-off: C0 of both floorplans and D0, each
 # part in a make of its own. The comparison of D0's breakdown with C0's
-# waits for both.
+# waits for both. D0's widening fault patches run last, judged against
+# D0's whole sign-off run, so that a missed patch holds up nothing else.
 signoff: export SIGNOFF_THREADS := 5
 signoff: signoff-c0 signoff-d0
 	$(MAKE) PART=d0 breakdown-compare
+	$(MAKE) PART=d0 widening-fails WIDENING_REFERENCE=$(BUILD)/d0/signoff/pfe_d0
 
 signoff-c0 signoff-d0: signoff-%:
 	$(MAKE) PART=$* signoff-part
