@@ -7,6 +7,7 @@ import random
 import re
 import sys
 import textwrap
+from contextlib import contextmanager
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -63,9 +64,9 @@ class Builder:
         self.scene = sc.Scene(seed, [], base, noise_mask, mask_level, [])
 
     def frame(self, threshold=pfe.THRESHOLD_RESET, factor=pfe.FACTOR_RESET, rows=None, error=sc.END_NORMAL,
-              gap=16):
+              gap=16, mask_level=0):
         rows = geometry.rows if rows is None else rows
-        self.scene.frames.append(sc.FrameSpec(threshold, factor, rows, error, gap))
+        self.scene.frames.append(sc.FrameSpec(threshold, factor, rows, error, gap, mask_level))
         return len(self.scene.frames) - 1
 
     def peak(self, frame, row, column, amplitude):
@@ -224,8 +225,8 @@ class Crowding:
         return True
 
 
-# first draw of the case whose frame meets check_workload, on either part
-WORKLOAD_CASE_DRAW = 0
+# first draw of the case whose frame meets check_workload, by frame width
+WORKLOAD_CASE_DRAW = {False: 0, True: 8}
 
 # ring count of the wide frame's seed with five masked ring pixels
 WORKLOAD_RING_COUNT = 15
@@ -265,7 +266,7 @@ def build_workload(entries, frame_geometry=None, draw=None, crowded=False, colum
     def scaled(count):
         return int(count * scale + 0.5)
 
-    draw = WORKLOAD_CASE_DRAW if draw is None else draw
+    draw = WORKLOAD_CASE_DRAW[frame_geometry.columns > pfe.COLUMNS] if draw is None else draw
     rng = random.Random(0x5701 + draw)
     builder = Builder(seed=0x0000A5E1 + draw, base=40, noise_mask=0x1F, mask_level=2)
     builder.frame(rows=rows, gap=32)
@@ -346,7 +347,7 @@ def masked_ring_center(scene, frame, frame_geometry, columns):
     for a peak there to make a seed.
     """
     rows = frame_geometry.rows
-    hashes = sc.hash_array(scene.seed, frame, np.arange(rows), np.arange(frame_geometry.columns))
+    hashes = sc.hash_array(scene.seed, frame, np.arange(rows), np.arange(frame_geometry.columns), frame_geometry)
     masked = (hashes >> np.uint64(24)) < np.uint64(scene.mask_level)
     height = rows - 2 * pfe.MARGIN
     width = columns - 2 * pfe.MARGIN
@@ -443,8 +444,18 @@ def at_row_end(column):
     return column + geometry.columns - pfe.COLUMNS
 
 
+# first draw of the settings case that meets check_settings, by frame width
+SETTINGS_CASE_DRAW = {False: 0, True: 30}
+
+
 def build_settings(entries):
-    builder = Builder(seed=0x0000A5E3, base=900, noise_mask=0x1F)
+    return settings_scene(entries)[0]
+
+
+def settings_scene(entries, draw=None):
+    """Back-to-back frames with new settings each, and on a wide row the boundary frames after them."""
+    draw = SETTINGS_CASE_DRAW[wide_frame()] if draw is None else draw
+    builder = Builder(seed=0x0000A5E3 + draw, base=900, noise_mask=0x1F)
     for index, (threshold, factor) in enumerate(SETTINGS_SEQUENCE):
         frame = builder.frame(threshold, factor, rows=40, error=sc.END_START, gap=32 if index == 0 else 0)
         last = last_center_row(builder.scene.frames[frame])
@@ -460,7 +471,8 @@ def build_settings(entries):
         builder.peak(frame, 19, 6, 700)
         builder.peak(frame, 26, at_row_end(1015), 1000)
         builder.peak(frame, 27, at_row_end(1017), 1200)
-    return builder.scene
+    layout = boundary_frames(builder) if wide_frame() else None
+    return builder.scene, layout
 
 
 def check_settings(scene, expectation, entries):
@@ -472,7 +484,7 @@ def check_settings(scene, expectation, entries):
     require(any(t and not k for t, k in changes) and any(k and not t for t, k in changes)
             and any(t and k for t, k in changes), "threshold alone, factor alone and both not all changed")
     differing = 0
-    for index, spec in enumerate(frames):
+    for index, spec in enumerate(frames[:len(SETTINGS_SEQUENCE)]):
         last = last_center_row(spec)
         peaks = [(last + 1 + offset, at_row_end(column)) for offset, column, _ in SENSITIVE]
         found = positions(expectation, index)
@@ -492,7 +504,12 @@ def check_settings(scene, expectation, entries):
         pair = find_decision(expectation, index, 27, at_row_end(1017))
         require(pair.action in ("replace", "drop"), f"frame {index}: overlapping pair not in conflict")
     facts.append(f"{differing} late-row outcomes differ from a neighbouring frame's settings")
-    facts.append("every frame: a seed of row 13 replaces one of row 10, one of row 19 is dropped by row 16")
+    every = f"frames 0 to {len(SETTINGS_SEQUENCE) - 1}" if wide_frame() else "every frame"
+    facts.append(f"{every}: a seed of row 13 replaces one of row 10, one of row 19 is dropped by row 16")
+    if wide_frame():
+        _, layout = settings_scene(entries, scene.seed - 0x0000A5E3)
+        facts += check_boundary(scene, expectation, layout)
+        facts += check_last_row_words(scene, expectation, layout)
     return facts
 
 
@@ -501,7 +518,7 @@ FRAMING_BROKEN = [(24, sc.END_START, 1), (36, sc.END_SHORT, 2), (48, sc.END_LONG
 FRAMING_ENDS = ["start", "short", "long", "start", "short", "normal"]
 
 # first draw of the framing case that meets check_framing, by frame width
-FRAMING_CASE_DRAW = {False: 0, True: 432}
+FRAMING_CASE_DRAW = {False: 0, True: 959}
 
 # settings of a wide frame's clean frame: only the top noise value passes the threshold
 NOISE_LEVEL = 30
@@ -702,19 +719,23 @@ def table_scene(entries):
         layout["sweep"] += points
         builder.scene.frames[frame].rows = row + pfe.MARGIN + 2
 
-    # the halves of a wide row: conflicts across them, pairs apart by column bit 10, a full table in the right
+    # the halves of a wide row: conflicts across them, pairs apart by column bit 10 or by 1024 and a few
+    # columns, a full table in the right half, and every offset of the window around the halves' groups
     if wide_frame():
         frame = builder.frame(rows=geometry.rows, error=sc.END_START, gap=32)
         row, layout["across"] = across_halves(builder, frame, TABLE_TOP)
         row, layout["bit_ten"] = bit_ten_pairs(builder, frame, row)
+        row, layout["group_wrap"] = group_wrap_pairs(builder, frame, row)
         builder.scene.frames[frame].rows = row + pfe.MARGIN + 2
         frame = builder.frame(rows=RIGHT_TABLE_ROWS, error=sc.END_START, gap=32)
         layout["right"] = right_table(builder, frame, entries)
+        layout["group_sweep"] = group_sweep(builder)
     return builder.scene, layout
 
 
 # pairs across the halves, (dr, dc) of the second from the first, with the first's column
-ACROSS = [(0, 3, 1022), (2, -1, 1024), (2, 1, 1023), (2, -2, 1025), (2, 2, 1022)]
+ACROSS = [(0, 3, 1022), (2, -1, 1024), (2, 1, 1023), (2, -2, 1025), (2, 2, 1022), (1, -2, 1024), (1, -2, 1025),
+          (2, -2, 1024)]
 STRONG = 2000
 WEAK = 1600
 
@@ -752,6 +773,67 @@ def bit_ten_pairs(builder, frame, top):
                 placed.append((frame, first, second))
             row += TABLE_ROW_SPACING
     return row, placed
+
+
+# Pairs whose columns differ by 1024 and 1 to 3. The group of one is the
+# group just before or after the other's in column bits 9:2 alone.
+GROUP_WRAP_DIFFERENCES = [1021, 1022, 1023, 1025, 1026, 1027]
+GROUP_WRAP_FIRST = 100
+GROUP_WRAP_SPACING = 60
+
+
+def wrapped_groups(older, newer):
+    """Neighbour-group terms that a compare of column bits 9:2 alone would find true."""
+    group = newer >> 2
+    entry = (older >> 2) & 0xFF
+    return entry == (group + 1) & 0xFF, entry == (group - 1) & 0xFF
+
+
+def group_wrap_pairs(builder, frame, top):
+    """Pairs 1024 +/- 1 to 3 columns apart, 0 to 2 rows apart, with low bits that make a wrapped group term true."""
+    placed = []
+    row = top
+    for dr, older_right in ((0, False), (1, False), (2, False), (1, True), (2, True)):
+        for index, difference in enumerate(GROUP_WRAP_DIFFERENCES):
+            base = GROUP_WRAP_FIRST + GROUP_WRAP_SPACING * index
+            for left in range(base, base + 4):
+                older, newer = (left + difference, left) if older_right else (left, left + difference)
+                if any(wrapped_groups(older, newer)):
+                    break
+            else:
+                raise CaseError(f"no low bits for columns {difference} apart")
+            first = builder.peak(frame, row, older, STRONG)
+            second = builder.peak(frame, row + dr, newer, WEAK)
+            placed.append((frame, first, second))
+        row += TABLE_ROW_SPACING
+    return row, placed
+
+
+# every offset of the window from each column of the halves' groups 255 and 256
+GROUP_SWEEP_COLUMNS = range(-4, 4)
+GROUP_SWEEP_GAP = 4
+
+
+def group_sweep(builder):
+    """Each offset of the window from every column of the two groups beside the half, one pair at a time."""
+    half = right_half()
+    pairs = [(column, offset) for offset in GEOMETRY for column in GROUP_SWEEP_COLUMNS]
+    placed = []
+    frame = None
+    row = geometry.rows
+    for column, (dr, dc) in pairs:
+        if row + dr + pfe.MARGIN + 2 >= geometry.rows:
+            if frame is not None:
+                builder.scene.frames[frame].rows = row + pfe.MARGIN + 2 - GROUP_SWEEP_GAP
+            frame = builder.frame(rows=geometry.rows - 1, error=sc.END_START, gap=32)
+            row = pfe.MARGIN + 1
+        amplitude = 1501 if (dr, dc) in ((0, 2), (2, 0)) else 1201
+        first = builder.peak(frame, row, half + column, 1501)
+        second = builder.peak(frame, row + dr, half + column + dc, amplitude)
+        placed.append((frame, first, second))
+        row += dr + GROUP_SWEEP_GAP
+    builder.scene.frames[frame].rows = row + pfe.MARGIN + 2 - GROUP_SWEEP_GAP
+    return placed
 
 
 def right_table(builder, frame, entries):
@@ -1007,7 +1089,9 @@ def check_table(scene, expectation, entries):
     if wide_frame():
         facts += check_across_halves(expectation, layout["across"])
         facts += check_bit_ten(expectation, layout["bit_ten"])
+        facts += check_group_wrap(scene, expectation, entries, layout["group_wrap"])
         facts += check_right_table(expectation, entries, *layout["right"])
+        facts += check_group_sweep(scene, expectation, entries, layout["group_sweep"])
     return facts
 
 
@@ -1045,6 +1129,129 @@ def check_bit_ten(expectation, placed):
     rows = sorted({second[0] - first[0] for _, first, second in placed})
     return [f"{len(placed)} pairs in one four-row band ({rows[0]} to {rows[-1]} rows apart) whose columns differ in "
             f"bit 10 alone ({', '.join(f'{low} and {high}' for low, high in BIT_TEN)}), both kept"]
+
+
+# ---------------------------------------------------------------------------
+# Column compare of the seed table by groups of four
+# ---------------------------------------------------------------------------
+
+def group_meets(entry, candidate, group_after=None, group_bits=None):
+    """The table's compare by row offset, column group and low column bits, for entries of the pending band.
+
+    group_after gives the candidate's next group from its column, and group_bits narrows the
+    neighbour-group compares to that many bits, to follow a faulty table.
+    """
+    group = candidate.column >> 2
+    after = group + 1 if group_after is None else group_after(candidate.column)
+    before = group - 1
+    entry_group = entry.column >> 2
+    entry_low = entry.column & 3
+    low = candidate.column & 3
+    mask = (1 << group_bits) - 1 if group_bits else -1
+    same = entry_group == group
+    following = entry_group & mask == after & mask
+    preceding = entry_group & mask == before & mask
+    within_three = same or (following and entry_low < low) or (preceding and entry_low > low)
+    within_two = (same and {entry_low, low} != {0, 3}) or (following and entry_low + 2 <= low) \
+        or (preceding and entry_low >= low + 2)
+    offset = (candidate.row - entry.row) & 3
+    return [within_three, within_two, within_two, same and entry_low == low][offset]
+
+
+def group_after_in_half(column):
+    # next group counted in column bits 9:2 alone, bit 10 kept
+    group = column >> 2
+    return (group & 0x100) | ((group + 1) & 0xFF)
+
+
+@contextmanager
+def table_compare(meets):
+    original = pfe.SeedTable.__dict__["meets"]
+    pfe.SeedTable.meets = staticmethod(meets)
+    try:
+        yield
+    finally:
+        pfe.SeedTable.meets = original
+
+
+def frames_only(scene, frames):
+    """The given frames of a scene as a scene of their own, the first one after a gap."""
+    index = {frame: number for number, frame in enumerate(frames)}
+    specs = [sc.FrameSpec(**vars(scene.frames[frame])) for frame in frames]
+    peaks = [sc.Peak(index[p.frame], p.row, p.column, p.amplitude) for p in scene.peaks if p.frame in index]
+    return sc.Scene(scene.seed, specs, scene.base, scene.noise_mask, scene.mask_level, peaks), index
+
+
+def pairs_changed(scene, entries, placed, meets):
+    """Pairs of the placed list whose records differ when the table compares with `meets`."""
+    frames = sorted({frame for frame, _, _ in placed})
+    part, index = frames_only(scene, frames)
+    normal = sc.run(part, entries, geometry=geometry)
+    with table_compare(meets):
+        faulty = sc.run(part, entries, geometry=geometry)
+    changed = []
+    for frame, first, second in placed:
+        here = positions(normal, index[frame])
+        there = positions(faulty, index[frame])
+        if any((place in here) != (place in there) for place in (first, second)):
+            changed.append((frame, first, second))
+    return changed
+
+
+def check_group_wrap(scene, expectation, entries, placed):
+    """Pairs 1024 +/- 1 to 3 columns apart both kept; a compare of bits 9:2 alone loses some of them."""
+    kinds = set()
+    for frame, first, second in placed:
+        found = positions(expectation, frame)
+        entry = find_decision(expectation, frame, *first)
+        candidate = find_decision(expectation, frame, *second)
+        require(first in found and second in found and entry.action == "insert" and candidate.action == "insert",
+                f"pair {first}, {second} 1024 and a few columns apart not both kept")
+        following, preceding = wrapped_groups(first[1], second[1])
+        require(following or preceding, f"pair {first}, {second}: no wrapped group term")
+        kinds.add((second[0] - first[0], abs(second[1] - first[1]), following))
+    differences = sorted({difference for _, difference, _ in kinds})
+    require(differences == GROUP_WRAP_DIFFERENCES and {dr for dr, _, _ in kinds} == {0, 1, 2}
+            and {following for _, _, following in kinds} == {True, False}, f"wrapped pairs miss a kind: {kinds}")
+    narrow = lambda entry, candidate: group_meets(entry, candidate, group_bits=8)
+    lost = pairs_changed(scene, entries, placed, narrow)
+    require(len(lost) >= len(placed) // 2, f"only {len(lost)} wrapped pairs change with 8-bit group compares")
+    return [f"{len(placed)} pairs in one four-row band (0 to 2 rows apart) whose columns differ by "
+            f"{', '.join(str(d) for d in GROUP_WRAP_DIFFERENCES)}, the older on either side, with the next or "
+            f"previous group equal in column bits 9:2, both kept; {len(lost)} of them lose a record when the table "
+            "compares neighbour groups in bits 9:2 alone"]
+
+
+def check_group_sweep(scene, expectation, entries, placed):
+    """Every offset of the window from each column of groups 255 and 256, each pair as the radius says."""
+    half = right_half()
+    met = set()
+    across = 0
+    for frame, first, second in placed:
+        entry = find_decision(expectation, frame, *first)
+        decision = find_decision(expectation, frame, *second)
+        found = positions(expectation, frame)
+        offset = (second[0] - first[0], second[1] - first[1])
+        require(entry.action == "insert", f"sweep entry {first} not inserted")
+        if offset[0] ** 2 + offset[1] ** 2 <= pfe.EXCLUSION:
+            # the neighbouring pairs' peaks in a ring can make either one the stronger
+            others = decision.blockers if decision.action == "drop" else decision.victims
+            require(decision.action in ("drop", "replace") and [o[:2] for o in others] == [first],
+                    f"sweep pair {first}, {second} in the radius not in conflict alone")
+            across += first[1] >= half > second[1]
+        else:
+            require(decision.action == "insert" and first in found and second in found,
+                    f"sweep pair {first}, {second} outside the radius not both kept")
+        met.add((first[1] - half, offset))
+    wanted = {(column, offset) for column in GROUP_SWEEP_COLUMNS for offset in GEOMETRY}
+    require(wanted <= met, f"{len(wanted - met)} column and offset cases of the group sweep not met")
+    lost = pairs_changed(scene, entries, placed,
+                         lambda entry, candidate: group_meets(entry, candidate, group_after_in_half))
+    require(lost, "no sweep pair changes when the next group is counted in column bits 9:2 alone")
+    frames = sorted({frame for frame, _, _ in placed})
+    return [f"frames {frames[0]} to {frames[-1]}: every offset of the window from each of columns {half - 4} to "
+            f"{half + 3}, {len(placed)} pairs; {across} candidates left of column {half} in conflict with an older "
+            f"entry right of it; {len(lost)} pairs change when the next group is counted in column bits 9:2 alone"]
 
 
 def check_right_table(expectation, entries, frame, top, last, flush):
@@ -1131,12 +1338,16 @@ def check_many_frames(scene, expectation, entries, least):
 
 def build_reset_axi(entries):
     builder = Builder(seed=0x0000A5E8, base=900, noise_mask=0x1F)
+
+    # a wide row repeats its peaks in the right half
+    shifts = (0, right_half()) if wide_frame() else (0,)
     for threshold, factor in ((0x0500, 0x50), (0x0300, 0x90), (0x0500, 0x90)):
         frame = builder.frame(threshold, factor, rows=64, error=sc.END_START, gap=64)
-        for index, row in enumerate(range(10, 58, 8)):
-            builder.peak(frame, row, 100 + 40 * index, 300)
-            builder.peak(frame, row, 400 + 40 * index, 200)
-            builder.peak(frame, row + 2, 700 + 40 * index, 2000)
+        for shift in shifts:
+            for index, row in enumerate(range(10, 58, 8)):
+                builder.peak(frame, row, shift + 100 + 40 * index, 300)
+                builder.peak(frame, row, shift + 400 + 40 * index, 200)
+                builder.peak(frame, row + 2, shift + 700 + 40 * index, 2000)
     return builder.scene
 
 
@@ -1151,6 +1362,10 @@ def check_reset_axi(scene, expectation, entries):
         require(len(rows) >= 5, f"frame {index}: differing seeds in too few rows")
         facts.append(f"frame {index}: {len(flips)} outcomes in rows {rows[0]} to {rows[-1]} differ under the "
                      "reset values of THRESHOLD and FACTOR")
+        if wide_frame():
+            right = sum(column >= right_half() for _, column in flips)
+            require(right >= 3, f"frame {index}: only {right} outcomes that differ lie in the right half")
+            facts[-1] += f", {right} of them in the right half"
     return facts
 
 
@@ -1185,19 +1400,24 @@ def build_reset_all(entries):
     return builder.scene
 
 
-# boundary case of a wide row: half of all pixels are masked, by the hash
+# boundary frames of a wide row's settings case: half of their pixels are masked, by the hash
 BOUNDARY_MASK_LEVEL = 128
 BOUNDARY_AMPLITUDE = 3000
 BOUNDARY_SPACING = 8
 BOUNDARY_REACH = 5
-BOUNDARY_FIRST_ROW = 8
-
-# first draw of the case whose masks give every pattern that check_boundary asks for
-BOUNDARY_CASE_DRAW = 79
+BOUNDARY_FIRST_ROW = 10
+BOUNDARY_SETTINGS = [(0x0500, 0x50), (0x0500, 0x40)]
 
 # rows and columns of the edge peaks, as offsets from the first and last center
 BOUNDARY_EDGE_SPOTS = [0, 508, 1532, -1]
 BOUNDARY_SIDE_ROWS = [124]
+
+# Centers of the last row whose neighbourhood holds line-buffer word 256
+# (columns 1024 to 1027), one left and one right of the half, tried in turn.
+# The first center row gets the same pair.
+WORD_LEFT = [-2, -3, -1, -4]
+WORD_RIGHT = [3, 2, 4, 5, 6, 7]
+WORD_SEPARATION = 5
 
 
 def boundary_columns():
@@ -1246,17 +1466,27 @@ def boundary_center(masked, column, used, half_masked):
     return None
 
 
-def boundary_scene(entries, draw=None):
+def word_pair(masked, row):
+    """Two unmasked centers of a row, left and right of the half."""
+    half = right_half()
+    for left in WORD_LEFT:
+        for right in WORD_RIGHT:
+            if right - left >= WORD_SEPARATION and not masked[row, half + left] and not masked[row, half + right]:
+                return [half + left, half + right]
+    return []
+
+
+def boundary_frames(builder):
     """Two full frames back to back: centers on both sides of the halves' boundary and at the frame's edges."""
-    draw = BOUNDARY_CASE_DRAW if draw is None else draw
-    builder = Builder(seed=0x0000A5EC + draw, base=100, noise_mask=0x1F, mask_level=BOUNDARY_MASK_LEVEL)
-    layout = {"boundary": [], "edges": []}
+    layout = {"frames": [], "boundary": [], "edges": [], "words": []}
     last_row = geometry.rows - 1 - pfe.MARGIN
     last_column = geometry.columns - 1 - pfe.MARGIN
-    for gap in (32, 0):
-        frame = builder.frame(gap=gap)
-        hashes = sc.hash_array(builder.scene.seed, frame, np.arange(geometry.rows), np.arange(geometry.columns))
-        masked = (hashes >> np.uint64(24)) < np.uint64(BOUNDARY_MASK_LEVEL)
+    for threshold, factor in BOUNDARY_SETTINGS:
+        frame = builder.frame(threshold, factor, gap=0, mask_level=BOUNDARY_MASK_LEVEL)
+        layout["frames"].append(frame)
+        scene = builder.scene
+        hashes = sc.hash_array(scene.seed, frame, np.arange(geometry.rows), np.arange(geometry.columns), geometry)
+        masked = (hashes >> np.uint64(24)) < np.uint64(sc.mask_level(scene, frame))
 
         # the rarer half-masked rings take their rows first
         used = []
@@ -1280,30 +1510,33 @@ def boundary_scene(entries, draw=None):
             if not masked[row, column]:
                 builder.peak(frame, row, column, BOUNDARY_AMPLITUDE)
                 layout["edges"].append((frame, row, column))
-    return builder.scene, layout
+
+        # the first and last center rows across line-buffer word 256
+        for row in (pfe.MARGIN, last_row):
+            for column in word_pair(masked, row):
+                builder.peak(frame, row, column, BOUNDARY_AMPLITUDE)
+                layout["words"].append((frame, row, column))
+    return layout
 
 
-def build_boundary(entries):
-    return boundary_scene(entries)[0]
-
-
-def check_boundary(scene, expectation, entries):
-    facts = common_checks(expectation, entries)
-    _, layout = boundary_scene(entries, scene.seed - 0x0000A5EC)
+def check_boundary(scene, expectation, layout):
+    facts = []
+    frames = layout["frames"]
     last_row = geometry.rows - 1 - pfe.MARGIN
     last_column = geometry.columns - 1 - pfe.MARGIN
     half = right_half()
-    require([f.error for f in scene.frames] == [sc.END_NORMAL] * 2 and scene.frames[1].gap == 0,
-            "not two normal frames back to back")
-    require([r.end for r in expectation.frames] == ["normal"] * 2, "frames do not end normally")
-    require(expectation.overflow_count == 0 and expectation.frame_error_count == 0, "counters not clean")
+    require([scene.frames[f].error for f in frames] == [sc.END_NORMAL] * 2 and scene.frames[frames[1]].gap == 0,
+            "boundary frames: not two normal frames back to back")
+    require([expectation.frames[f].end for f in frames] == ["normal"] * 2, "boundary frames do not end normally")
+    require(all(expectation.frames[f].overflows == 0 for f in frames), "boundary frames overflow")
 
     # every center of the boundary columns in each frame, with masked pixels counted from the pixels
     seeds = {}
-    for frame in range(2):
+    for frame in frames:
+        spec = scene.frames[frame]
         pixels = sc.frame_pixels(scene, frame, geometry=geometry)
         formed = np.ones((geometry.center_rows, geometry.center_columns), dtype=bool)
-        seeds[frame] = {(s.row, s.column): s for s in pfe.find_seeds(pixels, *DEFAULT_SETTINGS, formed)}
+        seeds[frame] = {(s.row, s.column): s for s in pfe.find_seeds(pixels, spec.threshold, spec.factor, formed)}
         seeds[frame]["pixels"] = pixels
     half_masked = set()
     both_sides = 0
@@ -1322,7 +1555,7 @@ def check_boundary(scene, expectation, entries):
             both_sides += 1
         if half_ring and count["ring_far"] == len(sides["ring_far"]):
             half_masked.add(column)
-    for frame in range(2):
+    for frame in frames:
         columns = {column for f, _, column, _ in layout["boundary"] if f == frame}
         require(columns == set(boundary_columns()), f"frame {frame}: boundary columns {sorted(columns)}")
     require(half_masked == set(half_masked_columns()), f"half-masked rings only at {sorted(half_masked)}")
@@ -1330,32 +1563,81 @@ def check_boundary(scene, expectation, entries):
     # edges of the frame, and the second frame started in the beat after the first one's last
     corners = {(r, c) for r in (pfe.MARGIN, last_row) for c in (pfe.MARGIN, last_column)}
     found = {(r.frame, r.row, r.column) for r in expectation.records}
-    require(all(any((f, *corner) in found for f in range(2)) for corner in corners), "a corner has no record")
-    for frame in range(2):
+    require(all(any((f, *corner) in found for f in frames) for corner in corners), "a corner has no record")
+    for frame in frames:
         rows = {r.row for r in expectation.records if r.frame == frame}
         columns = {r.column for r in expectation.records if r.frame == frame}
         require({pfe.MARGIN, last_row} <= rows and {pfe.MARGIN, last_column} <= columns,
                 f"frame {frame}: no record in a first or last center row or column")
     edges = len(layout["edges"])
-    facts.append(f"{len(layout['boundary'])} centers at columns {half - BOUNDARY_REACH} to "
-                 f"{half + BOUNDARY_REACH - 1} in both frames, each a record; {both_sides} with masked disc or ring "
-                 f"pixels on both sides of columns {half - 1} and {half}")
+    facts.append(f"frames {frames[0]} and {frames[1]}: {len(layout['boundary'])} centers at columns "
+                 f"{half - BOUNDARY_REACH} to {half + BOUNDARY_REACH - 1}, each a record; {both_sides} with masked "
+                 f"disc or ring pixels on both sides of columns {half - 1} and {half}")
     facts.append(f"rings with every pixel across the boundary masked and the center's side not, at columns "
                  f"{', '.join(str(c) for c in sorted(half_masked))}")
     facts.append(f"{edges} peaks in center rows {pfe.MARGIN} and {last_row} and columns {pfe.MARGIN} and "
-                 f"{last_column}, a record at each corner; frame 1 starts in the beat after row "
-                 f"{geometry.rows - 1}'s last beat of frame 0 and has records in row {pfe.MARGIN}")
+                 f"{last_column}, a record at each corner; frame {frames[1]} starts in the beat after row "
+                 f"{geometry.rows - 1}'s last beat of frame {frames[0]} and has records in row {pfe.MARGIN}")
     return facts
+
+
+def word_fault_pixels(pixels):
+    """The last center row's window with line-buffer word 255 read again in place of word 256."""
+    half = right_half()
+    last_row = geometry.rows - 1 - pfe.MARGIN
+    faulted = pixels.copy()
+    rows = slice(last_row - pfe.MARGIN, last_row + pfe.MARGIN)
+    faulted[rows, half:half + 4] = pixels[rows, half - 4:half]
+    return faulted
+
+
+def check_last_row_words(scene, expectation, layout):
+    """Records of the first and last center rows across word 256, each changed when word 255 is read again."""
+    half = right_half()
+    last_row = geometry.rows - 1 - pfe.MARGIN
+    formed = np.ones((geometry.center_rows, geometry.center_columns), dtype=bool)
+    changed = []
+    for frame in layout["frames"]:
+        spec = scene.frames[frame]
+        placed = [(row, column) for f, row, column in layout["words"] if f == frame]
+        found = positions(expectation, frame)
+        for row in (pfe.MARGIN, last_row):
+            columns = [column for r, column in placed if r == row]
+            require(any(c < half for c in columns) and any(c >= half for c in columns),
+                    f"frame {frame}: no center pair across word 256 in row {row}")
+            require(all((row, c) in found for c in columns), f"frame {frame}: row {row} pair {columns} not recorded")
+        pixels = sc.frame_pixels(scene, frame, geometry=geometry)
+        faulted = {(s.row, s.column): s for s in pfe.find_seeds(word_fault_pixels(pixels), spec.threshold,
+                                                               spec.factor, formed) if s.row == last_row}
+        for row, column in placed:
+            if row != last_row:
+                continue
+            record = found[(row, column)]
+            other = faulted.get((row, column))
+            require(other is None or (other.net, other.background) != (record.net, record.background),
+                    f"frame {frame}: record ({row}, {column}) unchanged with word 255 read in place of word 256")
+            changed.append((row, column))
+    columns = sorted({c for _, c in changed})
+    return [f"center rows {pfe.MARGIN} and {last_row} of the boundary frames hold records at columns "
+            f"{', '.join(str(c) for c in columns)}; every one of row {last_row} changes when its window reads line-buffer word 255 "
+            f"(columns {half - 4} to {half - 1}) in place of word 256"]
 
 
 def build_axi(entries):
     builder = Builder(seed=0x0000A5EB, base=100, noise_mask=0)
     frame = builder.frame(rows=40, error=sc.END_START, gap=32)
-    fill_band(builder, frame, 12, entries, [900], 800)
-    builder.peak(frame, 15, 900, 1500)
+
+    # a wide row fills the table and overflows in the right half, with a peak in each half after it
+    shift = right_half() if wide_frame() else 0
+    fill_band(builder, frame, 12, entries, [shift + 900], shift + 800, shift=shift)
+    builder.peak(frame, 15, shift + 900, 1500)
     builder.peak(frame, 30, 500, 2500)
+    if wide_frame():
+        builder.peak(frame, 30, shift + 500, 2500)
     frame = builder.frame(rows=20, error=sc.END_SHORT, gap=32)
     builder.peak(frame, 10, 300, 1200)
+    if wide_frame():
+        builder.peak(frame, 10, shift + 300, 1200)
     return builder.scene
 
 
@@ -1364,6 +1646,11 @@ def check_axi(scene, expectation, entries):
     counters = (expectation.peak_count, expectation.overflow_count, expectation.frame_error_count)
     require(all(counters) and len(set(counters)) == 3, f"counters {counters} not all distinct and nonzero")
     facts.append("all three counters nonzero and distinct")
+    if wide_frame():
+        split = halves(scene, expectation)
+        require(split[1].overflows == expectation.overflow_count and all(h.records for h in split),
+                "the overflow not in the right half, or a half without records")
+        facts.append(f"the overflow in the right half; records per half {split[0].records} and {split[1].records}")
     return facts
 
 
@@ -1392,15 +1679,15 @@ CASES = [
      "every counter nonzero"),
 ]
 
-# runs of the wide row alone
-WIDE_CASES = [
-    ("boundary", build_boundary, check_boundary, False,
-     "halves' boundary, frame edges, back to back"),
-]
+
+# contents of a case on the wide row, where they differ
+WIDE_CONTENTS = {"settings": "new settings each, then two boundary frames"}
 
 
 def part_cases():
-    return CASES + (WIDE_CASES if wide_frame() else [])
+    if not wide_frame():
+        return CASES
+    return [case[:4] + (WIDE_CONTENTS.get(case[0], case[4]),) for case in CASES]
 
 
 # ---------------------------------------------------------------------------
@@ -1467,6 +1754,7 @@ def readme(entries, source, rows, facts, split=None):
     wide = ""
     halves_text = ""
     place = "{{frame[7:0], 3'b0, row[8:0], 2'b0, column[9:0]}}"
+    settings = "{{factor[7:0], 8'h00, threshold[15:0]}}"
     if wide_frame():
         half = right_half()
         columns = list(boundary_columns())
@@ -1474,10 +1762,14 @@ def readme(entries, source, rows, facts, split=None):
             rows=geometry.rows, columns=geometry.columns, half=half, half_last=half - 1,
             last_column=geometry.columns - 1, first_boundary=columns[0], last_boundary=columns[-1],
             first_half_masked=half_masked_columns()[0], last_half_masked=half_masked_columns()[-1],
-            mask_level=BOUNDARY_MASK_LEVEL, boundary_draw=BOUNDARY_CASE_DRAW, noise_level=NOISE_LEVEL,
+            mask_level=BOUNDARY_MASK_LEVEL, settings_draw=SETTINGS_CASE_DRAW[True], noise_level=NOISE_LEVEL,
             noise_factor=NOISE_FACTOR, row_end=ROW_END_COLUMNS, ring_count=WORKLOAD_RING_COUNT,
             ring_masked=len(pfe.RING) - WORKLOAD_RING_COUNT, clearance=WORKLOAD_RING_CLEARANCE + 1,
-            ring_amplitude=WORKLOAD_RING_AMPLITUDE)) + "\n"
+            ring_amplitude=WORKLOAD_RING_AMPLITUDE, workload_draw=WORKLOAD_CASE_DRAW[True],
+            settings_frames=len(SETTINGS_SEQUENCE), last_row=geometry.rows - 1 - pfe.MARGIN,
+            row_shift=sc.row_shift(geometry), framing_draw=FRAMING_CASE_DRAW[True],
+            sweep_first=half + GROUP_SWEEP_COLUMNS[0], sweep_last=half + GROUP_SWEEP_COLUMNS[-1],
+            word_first=half - 4, word_last=half + 7)) + "\n"
         halves_table = [("Case", "Peaks left", "Peaks right", "Records left", "Records right", "OVERFLOW left",
                          "OVERFLOW right")]
         halves_table += [(name, left.peaks, right.peaks, left.records, right.records, left.overflows,
@@ -1485,12 +1777,15 @@ def readme(entries, source, rows, facts, split=None):
         halves_text = "\n" + HALVES_NOTE.format(half=half, half_last=half - 1, last_column=geometry.columns - 1,
                                                  table=rst_table(halves_table)) + "\n"
         place = "{{frame[7:0], 3'b0, row[8:0], column[11:0]}}"
+        settings = "{{factor[7:0], mask[7:0], threshold[15:0]}}"
     last = geometry.last_beat
     text = README_TEMPLATE.format(entries=entries, source=source, table=rst_table(table), margin=RETIRE_MARGIN,
                                   facts="\n".join(listing), from_cases=from_cases, rows=geometry.rows, last_beat=last,
                                   extra_first=2 * (last + 1), extra_last=2 * (last + 1 + sc.LONG_ROW_EXTRA_BEATS) - 1,
                                   wide=wide, make="``make cases PART=d0``" if wide else "``make cases``",
-                                  halves=halves_text, place=place.format(), place_note=PLACE_NOTE if wide else "")
+                                  halves=halves_text, place=place.format(), place_note=PLACE_NOTE if wide else "",
+                                  settings=settings.format(), row_shift=sc.row_shift(geometry),
+                                  mask_note=MASK_NOTE if wide else "")
     return text
 
 
@@ -1542,18 +1837,18 @@ Word            Content
 4               noise mask
 5               masking level, 0 for no masked pixel
 6               peak count P
-7 to 6+F        per frame, {{factor[7:0], 8'h00, threshold[15:0]}}, written before the frame's first beat
+7 to 6+F        per frame, {settings}, written before the frame's first beat
 7+F to 6+2F     per frame, {{rows[9:0], error[3:0], 2'b00, gap[15:0]}}
 7+2F onwards    per peak, {place} then {{16'h0, amplitude[15:0]}}
 ==============  ============================================================================================
 {place_note}
 The hash of a pixel is h = H(seed, frame, row, column) in 32-bit unsigned arithmetic, with x = seed * 0x9E3779B1 ^
-(frame << 20) ^ (row << 10) ^ column, then x ^= x >> 16, x *= 0x7FEB352D, x ^= x >> 15, x *= 0x846CA68B, x ^= x >> 16.
+(frame << 20) ^ (row << {row_shift}) ^ column, then x ^= x >> 16, x *= 0x7FEB352D, x ^= x >> 15, x *= 0x846CA68B, x ^= x >> 16.
 The pixel is base + (h & noise mask) plus the terms of the frame's peaks (the amplitude at the peak, half of it at the
 four edge neighbours and a quarter at the four diagonal neighbours, each rounded down). The sum is taken without
 overflow and saturated at 0xFFFE. A pixel with (h >> 24) below the masking level is 0xFFFF. Beat b of a row carries
 columns 2b (bits 15:0) and 2b+1.
-
+{mask_note}
 The error field gives the way the frame ends, as in the following table. The gap is the number of idle cycles before
 the frame's first beat.
 
@@ -1598,36 +1893,51 @@ frame K-1.
 
 
 WIDE_NOTE = """
-The frame is {columns} x {rows} pixels, and a peak may be placed in any of its columns. The workload frame holds C0's
-peak mix at C0's peaks per pixel. Its groups of peaks go to the two halves of the row (columns 0 to {half_last} and
-{half} to {last_column}) in turn, and the band limit holds in each half, so both halves carry the same density. The
-fifo_full case fills the peak FIFO with records of the right half alone, and the settings case places its late peaks
-and its pairs across row ends at the end of the row, as on C0. The table case adds two frames to its own:
-one with conflicting pairs across columns {half_last} and {half} and pairs whose columns differ in bit 10 alone, and
-one with its first band of entries moved into the right half and more right-half entries pending when the frame ends.
-The long row of the framing case places its pair at the row end, so the centers of the discarded beat are tested.
+The frame is {columns} x {rows} pixels, and a peak may be placed in any of its columns. The hash takes the row shifted
+by {row_shift}, above the column's bits, so every pixel of a frame has a hash input of its own and the right half of a
+frame does not repeat the left half. The workload frame holds C0's peak mix at C0's peaks per pixel. Its groups of
+peaks go to the two halves of the row (columns 0 to {half_last} and {half} to {last_column}) in turn, and the band
+limit holds in each half, so both halves carry the same density. The fifo_full case fills the peak FIFO with records
+of the right half alone, and the settings case places its late peaks and its pairs across row ends at the end of the
+row, as on C0. The long row of the framing case places its pair at the row end, so the centers of the discarded beat
+are tested.
 
-The boundary case belongs to D0 alone. It sends two full frames back to back, the second starting in the beat after
+The table case adds six frames to its own. The first holds conflicting pairs across columns {half_last} and {half},
+among them pairs whose older candidate lies right of the boundary in an earlier row, pairs whose columns differ in bit
+10 alone, and pairs whose columns differ by 1024 and 1 to 3 with low bits that make the next or previous column group
+equal in bits 9:2. Both of each such pair are kept. The second moves its first band of entries into the right half
+and leaves more right-half entries pending when the frame ends. The last four meet an entry at each of columns
+{sweep_first} to {sweep_last} (groups 255 and 256) with a candidate at every offset in and just outside the exclusion
+radius, one pair at a time.
+
+The settings case of D0 ends with two full frames back to back at full rate, the second starting in the beat after
 the last beat of the first, with centers at every column from {first_boundary} to {last_boundary} and peaks in the
-first and last center rows and columns. Masked pixels follow from the hash alone, so its masking level is
-{mask_level} and half of all pixels are masked. Each boundary center takes the first row, clear of the other centers,
-whose masks give the case its shape. At columns {first_half_masked} to {last_half_masked} that is a ring whose pixels
-across the boundary are all masked while those on the center's side are not. At the other columns it is masked disc
-or ring pixels on each side of the boundary that the neighbourhood reaches. A peak at a first or last center row or
-column is placed only where its center is unmasked. The seed is the first draw ({boundary_draw}) whose two frames hold
-every such center and an unmasked center at each corner of the frame.
+first and last center rows and columns. Their masked pixels follow from the hash alone, at a masking level of
+{mask_level} given in each frame's settings word, so half of their pixels are masked while the first {settings_frames}
+frames have none. Each boundary center takes the first row, clear of the other centers, whose masks give the case its
+shape. At columns {first_half_masked} to {last_half_masked} that is a ring whose pixels across the boundary are all
+masked while those on the center's side are not. At the other columns it is masked disc or ring pixels on each side
+of the boundary that the neighbourhood reaches. A peak at a first or last center row or column is placed only where
+its center is unmasked. Center rows 4 and {last_row} also hold two peaks each, one on each side of column {half}
+within columns {word_first} to {word_last}, whose windows hold line-buffer word 256. The generator checks that every
+such record of row {last_row} changes when word 255 is read again in its place. The seed is the first draw
+({settings_draw}) whose frames meet every check of the settings case.
 
 The clean frame of the framing case sets THRESHOLD to the base level plus {noise_level} and FACTOR to
 0x{noise_factor:02X}, so noise alone makes seeds over the whole row, up to the last center row and column. Its seed is
-the first draw that meets every check of the framing case, which include a record in both and a conflict between rows
-in the last {row_end} columns, as listed in section 1. Because the hash takes (row << 10) ^ column, the noise and masks of column c + {half} in row r equal
-those of column c in row r ^ 1, so the right half of a frame repeats the left half with each pair of rows swapped.
+the first draw ({framing_draw}) that meets every check of the framing case, which include a record in both and a
+conflict between rows in the last {row_end} columns, as listed in section 1.
 
-The workload frame takes the first draw that meets the checks of section 1, which on this frame include a record of a
-seed whose ring keeps {ring_count} of its 20 pixels, so that its background is formed with the reciprocal of
-{ring_count}. The generator takes the first center, at least {clearance} rows or columns from every other peak, whose
-ring holds exactly {ring_masked} masked pixels and whose 3 x 3 neighbourhood holds none, and places a peak of
-{ring_amplitude} there.
+The workload frame takes the first draw ({workload_draw}) that meets the checks of section 1, which on this frame
+include a record of a seed whose ring keeps {ring_count} of its 20 pixels, so that its background is formed with the
+reciprocal of {ring_count}. The generator takes the first center, at least {clearance} rows or columns from every
+other peak, whose ring holds exactly {ring_masked} masked pixels and whose 3 x 3 neighbourhood holds none, and places
+a peak of {ring_amplitude} there.
+"""
+
+MASK_NOTE = """
+Bits 23:16 of a frame's settings word give the frame a masking level of its own. The frame takes the larger of that
+level and word 5, so a scene with zero in those bits reads as it did before the field was defined.
 """
 
 HALVES_NOTE = """\

@@ -40,6 +40,7 @@ class FrameSpec:
     rows: int = pfe.ROWS
     error: int = END_NORMAL
     gap: int = 0
+    mask_level: int = 0
 
 
 @dataclass
@@ -78,7 +79,7 @@ def check(scene, geometry=pfe.GEOMETRY_C0):
         if not 0 <= value <= WORD:
             raise SceneError(f"{name} {value:#x} is not a 32-bit word")
     for index, frame in enumerate(scene.frames):
-        if not 0 <= frame.threshold <= 0xFFFF or not 0 <= frame.factor <= 0xFF:
+        if not 0 <= frame.threshold <= 0xFFFF or not 0 <= frame.factor <= 0xFF or not 0 <= frame.mask_level <= 0xFF:
             raise SceneError(f"frame {index}: settings out of range")
         if not 0 <= frame.gap <= 0xFFFF:
             raise SceneError(f"frame {index}: gap {frame.gap} out of range")
@@ -102,7 +103,7 @@ def to_words(scene, geometry=pfe.GEOMETRY_C0):
     check(scene, geometry)
     words = [MAGIC, scene.seed, len(scene.frames), scene.base, scene.noise_mask, scene.mask_level,
              len(scene.peaks)]
-    words += [(frame.factor << 24) | frame.threshold for frame in scene.frames]
+    words += [(frame.factor << 24) | (frame.mask_level << 16) | frame.threshold for frame in scene.frames]
     words += [(frame.rows << 22) | (frame.error << 18) | frame.gap for frame in scene.frames]
     for peak in scene.peaks:
         words.append((peak.frame << 24) | (peak.row << 12) | peak.column)
@@ -124,9 +125,10 @@ def from_words(words, geometry=pfe.GEOMETRY_C0):
     for index in range(count):
         settings = words[7 + index]
         shape = words[7 + count + index]
-        if settings & 0x00FF0000 or shape & 0x00030000:
+        if shape & 0x00030000:
             raise SceneError(f"frame {index}: reserved bits set")
-        frames.append(FrameSpec(settings & 0xFFFF, settings >> 24, shape >> 22, (shape >> 18) & 0xF, shape & 0xFFFF))
+        frames.append(FrameSpec(settings & 0xFFFF, settings >> 24, shape >> 22, (shape >> 18) & 0xF, shape & 0xFFFF,
+                                (settings >> 16) & 0xFF))
     peaks = []
     for index in range(peak_count):
         place = words[7 + 2 * count + 2 * index]
@@ -167,8 +169,19 @@ def read(path, geometry=pfe.GEOMETRY_C0):
 # Pixels
 # ---------------------------------------------------------------------------
 
-def hash32(seed, frame, row, column):
-    x = ((seed * 0x9E3779B1) ^ (frame << 20) ^ (row << 10) ^ column) & WORD
+# The row enters the hash above the column's bits, so no two pixels of a
+# frame share a hash input.
+def row_shift(geometry):
+    return geometry.column_bits
+
+
+def mask_level(scene, frame):
+    # a frame's own level can only add masked pixels to the scene's
+    return max(scene.mask_level, scene.frames[frame].mask_level) if frame < len(scene.frames) else scene.mask_level
+
+
+def hash32(seed, frame, row, column, geometry=pfe.GEOMETRY_C0):
+    x = ((seed * 0x9E3779B1) ^ (frame << 20) ^ (row << row_shift(geometry)) ^ column) & WORD
     x ^= x >> 16
     x = (x * 0x7FEB352D) & WORD
     x ^= x >> 15
@@ -177,10 +190,10 @@ def hash32(seed, frame, row, column):
     return x
 
 
-def hash_array(seed, frame, rows, columns):
+def hash_array(seed, frame, rows, columns, geometry=pfe.GEOMETRY_C0):
     word = np.uint64(WORD)
     x = np.uint64(((seed * 0x9E3779B1) ^ (frame << 20)) & WORD)
-    x = x ^ (rows.astype(np.uint64)[:, None] << np.uint64(10)) ^ columns.astype(np.uint64)[None, :]
+    x = x ^ (rows.astype(np.uint64)[:, None] << np.uint64(row_shift(geometry))) ^ columns.astype(np.uint64)[None, :]
     x &= word
     x ^= x >> np.uint64(16)
     x = (x * np.uint64(0x7FEB352D)) & word
@@ -194,9 +207,10 @@ PEAK_SHAPE = [(0, 0, 0)] + [(dr, dc, 1) for dr, dc in ((-1, 0), (1, 0), (0, -1),
     + [(dr, dc, 2) for dr, dc in ((-1, -1), (-1, 1), (1, -1), (1, 1))]
 
 
-def pixel(scene, frame, row, column):
+def pixel(scene, frame, row, column, geometry=pfe.GEOMETRY_C0):
     """One pixel straight from the formula, for cross-checks."""
-    value = scene.base + (hash32(scene.seed, frame, row, column) & scene.noise_mask)
+    hashed = hash32(scene.seed, frame, row, column, geometry)
+    value = scene.base + (hashed & scene.noise_mask)
     for peak in scene.peaks:
         if peak.frame != frame:
             continue
@@ -204,7 +218,7 @@ def pixel(scene, frame, row, column):
             if peak.row + dr == row and peak.column + dc == column:
                 value += peak.amplitude >> shift
     value = min(value, SATURATION)
-    if hash32(scene.seed, frame, row, column) >> 24 < scene.mask_level:
+    if hashed >> 24 < mask_level(scene, frame):
         value = MASK_CODE
     return value
 
@@ -213,7 +227,7 @@ def frame_pixels(scene, frame, rows=None, geometry=pfe.GEOMETRY_C0):
     """Rows 0 to rows-1 of a frame as a (rows, columns) uint16 array."""
     rows = geometry.rows if rows is None else rows
     columns = geometry.columns
-    h = hash_array(scene.seed, frame, np.arange(rows), np.arange(columns))
+    h = hash_array(scene.seed, frame, np.arange(rows), np.arange(columns), geometry)
     value = np.int64(scene.base) + (h & np.uint64(scene.noise_mask)).astype(np.int64)
     for peak in scene.peaks:
         if peak.frame != frame:
@@ -224,7 +238,7 @@ def frame_pixels(scene, frame, rows=None, geometry=pfe.GEOMETRY_C0):
             if 0 <= row < rows and 0 <= column < columns:
                 value[row, column] += peak.amplitude >> shift
     value = np.minimum(value, SATURATION)
-    value[(h >> np.uint64(24)) < np.uint64(scene.mask_level)] = MASK_CODE
+    value[(h >> np.uint64(24)) < np.uint64(mask_level(scene, frame))] = MASK_CODE
     return value.astype(np.uint16)
 
 
@@ -236,12 +250,12 @@ def pack(pixels):
     return pixels[..., 0::2].astype(np.uint32) | (pixels[..., 1::2].astype(np.uint32) << 16)
 
 
-def discarded_beats(scene, frame, row, first_beat, count):
+def discarded_beats(scene, frame, row, first_beat, count, geometry=pfe.GEOMETRY_C0):
     # data of beats that the block throws away: formula without peaks
     columns = np.arange(2 * first_beat, 2 * (first_beat + count))
-    h = hash_array(scene.seed, frame, np.array([row]), columns)[0]
+    h = hash_array(scene.seed, frame, np.array([row]), columns, geometry)[0]
     value = np.minimum(np.int64(scene.base) + (h & np.uint64(scene.noise_mask)).astype(np.int64), SATURATION)
-    value[(h >> np.uint64(24)) < np.uint64(scene.mask_level)] = MASK_CODE
+    value[(h >> np.uint64(24)) < np.uint64(mask_level(scene, frame))] = MASK_CODE
     return pack(value.astype(np.uint16))
 
 
@@ -252,7 +266,7 @@ def frame_stream(scene, index, geometry=pfe.GEOMETRY_C0):
     spec = scene.frames[index]
     if spec.error == END_FIRST_BEAT:
         # one beat with pix_sof and pix_eor, a short row at beat 0
-        return discarded_beats(scene, index, 0, 0, 1), np.ones(1, dtype=bool), np.ones(1, dtype=bool)
+        return discarded_beats(scene, index, 0, 0, 1, geometry), np.ones(1, dtype=bool), np.ones(1, dtype=bool)
     complete = spec.rows if spec.error != END_NORMAL else geometry.rows
     broken = spec.error in (END_SHORT, END_LONG)
     pixels = frame_pixels(scene, index, complete + (1 if broken else 0), geometry)
@@ -268,11 +282,11 @@ def frame_stream(scene, index, geometry=pfe.GEOMETRY_C0):
         eor.append(row_end)
     elif spec.error == END_LONG:
         data.append(words[complete])
-        data.append(discarded_beats(scene, index, complete, beats, LONG_ROW_EXTRA_BEATS))
+        data.append(discarded_beats(scene, index, complete, beats, LONG_ROW_EXTRA_BEATS, geometry))
         eor.append(np.zeros(beats + LONG_ROW_EXTRA_BEATS, dtype=bool))
     elif spec.error == END_START and index == len(scene.frames) - 1:
         # closing start of frame after the last frame
-        data.append(discarded_beats(scene, index + 1, 0, 0, 1))
+        data.append(discarded_beats(scene, index + 1, 0, 0, 1, geometry))
         eor.append(np.zeros(1, dtype=bool))
     data = np.concatenate(data)
     eor = np.concatenate(eor)

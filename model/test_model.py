@@ -23,9 +23,9 @@ ALL_FORMED = np.ones((pfe.CENTER_ROWS, pfe.CENTER_COLUMNS), dtype=bool)
 # Straight-line versions of the specification, for comparison
 # ---------------------------------------------------------------------------
 
-def hash_c(seed, frame, row, column):
+def hash_c(seed, frame, row, column, row_shift=10):
     u = ctypes.c_uint32
-    x = u(u(seed * 0x9E3779B1).value ^ (frame << 20) ^ (row << 10) ^ column).value
+    x = u(u(seed * 0x9E3779B1).value ^ (frame << 20) ^ (row << row_shift) ^ column).value
     x = u(x ^ (x >> 16)).value
     x = u(x * 0x7FEB352D).value
     x = u(x ^ (x >> 15)).value
@@ -111,6 +111,13 @@ class HashAndPixels(unittest.TestCase):
             array = sc.hash_array(seed, frame, np.array([row]), np.array([column]))
             self.assertEqual(int(array[0, 0]), expected)
 
+            # D0's row enters above its 11 column bits
+            row, column = row % 256, rng.randint(0, 2047)
+            expected = hash_c(seed, frame, row, column, 11)
+            self.assertEqual(sc.hash32(seed, frame, row, column, pfe.GEOMETRY_D0), expected)
+            array = sc.hash_array(seed, frame, np.array([row]), np.array([column]), pfe.GEOMETRY_D0)
+            self.assertEqual(int(array[0, 0]), expected)
+
     def test_frame_pixels_match_formula(self):
         scene = sc.Scene(0xDEADBEEF, [sc.FrameSpec(0x100, 0x50)] * 2, 0xFF00, 0x3FF, 20,
                          [sc.Peak(1, 0, 0, 0xFFFF), sc.Peak(1, 5, 7, 301), sc.Peak(1, 6, 8, 77),
@@ -122,6 +129,22 @@ class HashAndPixels(unittest.TestCase):
         for row, column in spots:
             self.assertEqual(int(pixels[row, column]), sc.pixel(scene, 1, row, column), (row, column))
         self.assertTrue((pixels == 0xFFFF).any() and (pixels == 0xFFFE).any())
+
+    def test_frame_mask_level(self):
+        # a frame's own level adds masked pixels, and the scene's level stays a floor
+        frames = [sc.FrameSpec(0x100, 0x50, mask_level=0), sc.FrameSpec(0x100, 0x50, mask_level=200),
+                  sc.FrameSpec(0x100, 0x50, mask_level=1)]
+        scene = sc.Scene(9, frames, 100, 0x1F, 20, [])
+        masked = [float((sc.frame_pixels(scene, frame) == 0xFFFF).mean()) for frame in range(3)]
+        self.assertAlmostEqual(masked[0], 20 / 256, delta=0.01)
+        self.assertAlmostEqual(masked[1], 200 / 256, delta=0.01)
+        self.assertAlmostEqual(masked[2], 20 / 256, delta=0.01)
+        pixels = sc.frame_pixels(scene, 1)
+        for row, column in ((0, 0), (7, 300), (511, 1023)):
+            self.assertEqual(int(pixels[row, column]), sc.pixel(scene, 1, row, column))
+        words = sc.to_words(scene)
+        self.assertEqual([(word >> 16) & 0xFF for word in words[7:10]], [0, 200, 1])
+        self.assertEqual(sc.from_words(words), scene)
 
     def test_beat_packing(self):
         scene = sc.Scene(5, [sc.FrameSpec(0x100, 0x50)], 10, 0xFF, 0, [])
@@ -445,8 +468,9 @@ class Scenes(unittest.TestCase):
         scene = make_cases.build_framing(16)
         words = sc.to_words(scene)
         self.assertEqual(sc.from_words(words), scene)
+        shape = 7 + len(scene.frames)
         broken = [words[:1] + [words[1] ^ 1] + words[2:], [0] + words[1:], words[:-1],
-                  words[:7] + [words[7] | 0x10000] + words[8:]]
+                  words[:shape] + [words[shape] | 0x10000] + words[shape + 1:]]
         for index, bad in enumerate(broken[1:], 1):
             with self.assertRaises(sc.SceneError, msg=index):
                 sc.from_words(bad)
@@ -654,7 +678,7 @@ class WideFrame(unittest.TestCase):
     def test_table_halves_need_the_whole_column(self):
         scene, check = self.wide_case("table")
         facts = self.judge(scene, check)
-        self.assertIn("both kept", facts[-2])
+        self.assertTrue(any("bit 10 alone" in fact and "both kept" in fact for fact in facts))
 
         # a table that compares only the low 10 bits of the column
         def meets(entry, candidate):
@@ -675,13 +699,50 @@ class WideFrame(unittest.TestCase):
         with self.assertRaisesRegex(make_cases.CaseError, "flushed"):
             self.judge(scene, check)
 
-    def test_boundary_draw(self):
-        scene, check = self.wide_case("boundary")
-        self.assertIn("1022, 1023, 1024, 1025", self.judge(scene, check)[1])
-        earlier, _ = make_cases.boundary_scene(16, make_cases.BOUNDARY_CASE_DRAW - 1)
+    def test_settings_boundary_frames(self):
+        scene, check = self.wide_case("settings")
+        facts = self.judge(scene, check)
+        self.assertTrue(any("1022, 1023, 1024, 1025" in fact for fact in facts))
+        self.assertEqual([f.mask_level for f in scene.frames], [0] * 6 + [make_cases.BOUNDARY_MASK_LEVEL] * 2)
+        earlier, _ = make_cases.settings_scene(16, make_cases.SETTINGS_CASE_DRAW[True] - 1)
         with self.assertRaises(make_cases.CaseError):
             self.judge(earlier, check)
-        self.assertNotIn("boundary", [case[0] for case in make_cases.CASES])
+        self.assertEqual(len(make_cases.part_cases()), 11)
+
+    def test_last_row_word_check(self):
+        scene, check = self.wide_case("settings")
+        _, layout = make_cases.settings_scene(16)
+        expectation = sc.run(scene, 16, geometry=self.geometry)
+        self.assertIn("line-buffer word 255", make_cases.check_last_row_words(scene, expectation, layout)[0])
+
+        # the last row's pairs moved to the row above, out of the faulty read
+        words = {(f, r, c) for f, r, c in layout["words"] if r == 251}
+        for peak in scene.peaks:
+            if (peak.frame, peak.row, peak.column) in words:
+                peak.row = 243
+        layout["words"] = [(f, 243 if r == 251 else r, c) for f, r, c in layout["words"]]
+        with self.assertRaises(make_cases.CaseError):
+            make_cases.check_last_row_words(scene, sc.run(scene, 16, geometry=self.geometry), layout)
+
+    def test_group_compare(self):
+        # the table's compare by groups equals the radius test over the pending band
+        for dr in range(4):
+            for column in range(16, 24):
+                for dc in range(-8, 9):
+                    entry = pfe.Candidate(100, column, 0, 0, 0, 0, 0, 0)
+                    candidate = pfe.Candidate(100 + dr, column + dc, 0, 0, 0, 0, 0, 0)
+                    self.assertEqual(make_cases.group_meets(entry, candidate),
+                                     pfe.SeedTable.meets(entry, candidate), (dr, column, dc))
+
+    def test_table_group_faults(self):
+        # the wide table's frames lose records to either faulty group compare
+        scene, check = self.wide_case("table")
+        faults = [lambda e, c: make_cases.group_meets(e, c, make_cases.group_after_in_half),
+                  lambda e, c: make_cases.group_meets(e, c, group_bits=8)]
+        for fault in faults:
+            with make_cases.table_compare(fault):
+                with self.assertRaises(make_cases.CaseError):
+                    self.judge(scene, check)
 
     def test_case_subset(self):
         with tempfile.TemporaryDirectory() as folder:

@@ -177,6 +177,7 @@ module pfe_tb;
   int          peak_total = 0;
   int          frame_threshold [FRAMES_MAX];
   int          frame_factor [FRAMES_MAX];
+  logic [31:0] frame_mask_level [FRAMES_MAX + 1];
   int          frame_rows [FRAMES_MAX];
   int          frame_error [FRAMES_MAX];
   int          frame_gap [FRAMES_MAX];
@@ -235,6 +236,9 @@ module pfe_tb;
     scene_noise = file_words[4];
     scene_mask_level = file_words[5];
     peak_total = int'(file_words[6]);
+    foreach (frame_mask_level[frame]) begin
+      frame_mask_level[frame] = scene_mask_level;
+    end
     if (frame_total < 1 || frame_total > FRAMES_MAX || peak_total < 0 || 7 + 2 * frame_total + 2 * peak_total > FILE_WORDS) begin
       fail($sformatf("%s: %0d frames and %0d peaks", path, frame_total, peak_total));
       return;
@@ -248,6 +252,10 @@ module pfe_tb;
       shape_word = file_words[7 + frame_total + frame];
       frame_threshold[frame] = settings_word & 32'hFFFF;
       frame_factor[frame] = (settings_word >> 24) & 32'hFF;
+      frame_mask_level[frame] = (settings_word >> 16) & 32'hFF;
+      if (frame_mask_level[frame] < scene_mask_level) begin
+        frame_mask_level[frame] = scene_mask_level;
+      end
       frame_rows[frame] = (shape_word >> 22) & 32'h3FF;
       frame_error[frame] = (shape_word >> 18) & 32'hF;
       frame_gap[frame] = shape_word & 32'hFFFF;
@@ -380,7 +388,7 @@ module pfe_tb;
     if (sum > {32'd0, SATURATION}) begin
       sum = {32'd0, SATURATION};
     end
-    if ((hash >> 24) < scene_mask_level) begin
+    if ((hash >> 24) < frame_mask_level[frame]) begin
       return MASK_CODE;
     end
     return sum[15:0];
@@ -1789,8 +1797,7 @@ module pfe_tb;
     check_counters();
   endtask
 
-  // every frame at full rate with the readout always ready, for the
-  // settings changed between frames and for the row boundary scenes
+  // every frame at full rate with the readout always ready
   task automatic test_full_rate();
     pk_percent = 100;
     counter_bounds_on = 1'b1;
@@ -1887,9 +1894,9 @@ module pfe_tb;
   // first beat, on the scene of the settings run. The model's records tell
   // which settings each frame used.
   task automatic test_settings_edge();
-    if (frame_total != 6 || frame_threshold[1] == frame_threshold[0] || frame_factor[1] != frame_factor[0]
+    if (frame_total < 6 || frame_threshold[1] == frame_threshold[0] || frame_factor[1] != frame_factor[0]
         || frame_factor[3] == frame_factor[2] || frame_threshold[3] != frame_threshold[2]) begin
-      fail("scene is not six frames with THRESHOLD alone changed into frame 1 and FACTOR alone into frame 3");
+      fail("scene is not six frames or more with THRESHOLD alone changed into frame 1 and FACTOR alone into frame 3");
       return;
     end
     pk_percent = 100;
@@ -1915,6 +1922,11 @@ module pfe_tb;
     frame_after_response(4, ADDRESS_THRESHOLD, frame_threshold[4]);
     write_register(ADDRESS_THRESHOLD, frame_threshold[5], 4'hF);
     frame_after_response(5, ADDRESS_FACTOR, frame_factor[5]);
+
+    // later frames at full rate, settings written early in the frame before
+    prefetch_settings = 1'b1;
+    settings_by_run = 1'b0;
+    play_frames(6, frame_total - 1);
 
     wait_stream_done();
     drain_records(2000);
@@ -2719,7 +2731,6 @@ module pfe_tb;
       "reset_read":    test_reset_read();
       "reset_all":     test_reset_all();
       "axi":           test_axi();
-      "boundary":      test_full_rate();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     if (exact_mode) begin

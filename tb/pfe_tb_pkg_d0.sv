@@ -71,11 +71,11 @@ package pfe_tb_pkg;
   localparam logic [31:0] SATURATION = 32'h0000_FFFE;
   localparam logic [15:0] MASK_CODE  = 16'hFFFF;
 
-  // pixel hash
+  // pixel hash, the row above the 11 column bits
   function automatic logic [31:0] scene_hash(input logic [31:0] seed, input logic [31:0] frame,
                                              input logic [31:0] row, input logic [31:0] column);
     logic [31:0] x;
-    x = (seed * 32'h9E37_79B1) ^ (frame << 20) ^ (row << 10) ^ column;
+    x = (seed * 32'h9E37_79B1) ^ (frame << 20) ^ (row << 11) ^ column;
     x = x ^ (x >> 16);
     x = x * 32'h7FEB_352D;
     x = x ^ (x >> 15);
