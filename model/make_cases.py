@@ -730,6 +730,8 @@ def table_scene(entries):
         frame = builder.frame(rows=RIGHT_TABLE_ROWS, error=sc.END_START, gap=32)
         layout["right"] = right_table(builder, frame, entries)
         layout["group_sweep"] = group_sweep(builder)
+        layout["slot_order"] = slot_order(builder, entries)
+        layout["slot_halves"] = slot_halves(builder, entries)
     return builder.scene, layout
 
 
@@ -834,6 +836,71 @@ def group_sweep(builder):
         row += dr + GROUP_SWEEP_GAP
     builder.scene.frames[frame].rows = row + pfe.MARGIN + 2 - GROUP_SWEEP_GAP
     return placed
+
+
+SLOT_ORDER_ROWS = 24
+SLOT_ORDER_SPACING = 120
+
+
+def slot_order(builder, entries):
+    """Slot 0 taken again by the youngest entry while every other slot holds an older one, all flushed together.
+
+    Every entry but the last is placed two rows above the last center row, a stronger candidate then
+    replaces the entry of slot 0, and one more candidate fills the last slot, so the frame's end makes
+    entries of every slot final at once and they must leave in the order they came.
+    """
+    frame = builder.frame(rows=SLOT_ORDER_ROWS, error=sc.END_START, gap=32)
+    last = last_center_row(builder.scene.frames[frame])
+    older = [builder.peak(frame, last - 2, 100 + SLOT_ORDER_SPACING * index, 1500) for index in range(entries - 1)]
+    replacing = builder.peak(frame, last, older[0][1] + 2, 2500)
+    after = builder.peak(frame, last, older[-1][1] + SLOT_ORDER_SPACING, 1500)
+    return frame, older, replacing, after
+
+
+def slot_halves(builder, entries):
+    """The upper half of the slots older than the lower half, all made final together at the frame's end.
+
+    Entries of the first row take the lower slots and those three rows below take the upper ones. The
+    first row's entries leave at the next row end, so the last row but one refills the lower slots with
+    younger entries, and a weaker candidate beside the last of them is dropped after it.
+    """
+    frame = builder.frame(rows=SLOT_ORDER_ROWS, error=sc.END_START, gap=32)
+    last = last_center_row(builder.scene.frames[frame])
+    half = entries // 2
+    first = [builder.peak(frame, last - 5, 100 + SLOT_ORDER_SPACING * index, 1500) for index in range(half)]
+    older = [builder.peak(frame, last - 2, 160 + SLOT_ORDER_SPACING * index, 1500) for index in range(entries - half)]
+    younger = [builder.peak(frame, last - 1, 220 + SLOT_ORDER_SPACING * index, 1500) for index in range(half)]
+    dropped = builder.peak(frame, last, younger[-1][1] + 2, 1200)
+    return frame, first, older, younger, dropped
+
+
+def check_slot_halves(expectation, entries, frame, first, older, younger, dropped):
+    half = entries // 2
+    slots = lambda places: [find_decision(expectation, frame, *place).slot for place in places]
+    require(slots(first) == list(range(half)) and slots(older) == list(range(half, entries))
+            and slots(younger) == list(range(half)), "slot halves frame: entries not in the slots planned")
+    require(find_decision(expectation, frame, *dropped).action == "drop", "slot halves frame: no candidate after the last")
+    records = [(r.row, r.column) for r in expectation.records if r.frame == frame]
+    require(records == first + older + younger and expectation.frames[frame].end == "start",
+            "slot halves frame: records not in the order they came")
+    return [f"frame {frame}: slots {half} to {entries - 1} older than slots 0 to {half - 1}, which the last row but one "
+            f"refills, all made final together at the frame's end and leaving in the order they came"]
+
+
+def check_slot_order(expectation, entries, frame, older, replacing, after):
+    slots = [find_decision(expectation, frame, *place) for place in older]
+    require([d.action for d in slots] == ["insert"] * len(older) and [d.slot for d in slots] == list(range(len(older))),
+            "slot order frame: older entries not in slots 0 upward")
+    replace = find_decision(expectation, frame, *replacing)
+    require(replace.action == "replace" and [v[:2] for v in replace.victims] == [older[0]] and replace.slot == 0,
+            "slot order frame: slot 0 not taken again by a stronger candidate")
+    last = find_decision(expectation, frame, *after)
+    require(last.action == "insert" and last.slot == entries - 1, "slot order frame: the last slot not filled")
+    records = [(r.row, r.column) for r in expectation.records if r.frame == frame]
+    require(records == older[1:] + [replacing, after] and expectation.frames[frame].end == "start",
+            "slot order frame: records not flushed in the order they came")
+    return [f"frame {frame}: the youngest entry in slot 0 and older ones in slots 1 to {entries - 1} made final "
+            f"together at the frame's end, {len(records)} records in the order they came"]
 
 
 def right_table(builder, frame, entries):
@@ -1092,6 +1159,8 @@ def check_table(scene, expectation, entries):
         facts += check_group_wrap(scene, expectation, entries, layout["group_wrap"])
         facts += check_right_table(expectation, entries, *layout["right"])
         facts += check_group_sweep(scene, expectation, entries, layout["group_sweep"])
+        facts += check_slot_order(expectation, entries, *layout["slot_order"])
+        facts += check_slot_halves(expectation, entries, *layout["slot_halves"])
     return facts
 
 
@@ -1902,13 +1971,15 @@ of the right half alone, and the settings case places its late peaks and its pai
 row, as on C0. The long row of the framing case places its pair at the row end, so the centers of the discarded beat
 are tested.
 
-The table case adds six frames to its own. The first holds conflicting pairs across columns {half_last} and {half},
+The table case adds eight frames to its own. The first holds conflicting pairs across columns {half_last} and {half},
 among them pairs whose older candidate lies right of the boundary in an earlier row, pairs whose columns differ in bit
 10 alone, and pairs whose columns differ by 1024 and 1 to 3 with low bits that make the next or previous column group
 equal in bits 9:2. Both of each such pair are kept. The second moves its first band of entries into the right half
 and leaves more right-half entries pending when the frame ends. The last four meet an entry at each of columns
 {sweep_first} to {sweep_last} (groups 255 and 256) with a candidate at every offset in and just outside the exclusion
-radius, one pair at a time.
+radius, one pair at a time. The last two leave every slot pending at the frame's end, in one with slot 0 holding the
+youngest entry and in the other with the lower half of the slots younger than the upper half, so the entries must
+leave in the order they came and not in slot order.
 
 The settings case of D0 ends with two full frames back to back at full rate, the second starting in the beat after
 the last beat of the first, with centers at every column from {first_boundary} to {last_boundary} and peaks in the

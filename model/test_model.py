@@ -744,6 +744,28 @@ class WideFrame(unittest.TestCase):
                 with self.assertRaises(make_cases.CaseError):
                     self.judge(scene, check)
 
+    def test_slot_order_frame(self):
+        scene, check = self.wide_case("table")
+        _, layout = make_cases.table_scene(16)
+        frame, older, replacing, after = layout["slot_order"]
+        expectation = sc.run(scene, 16, geometry=self.geometry)
+        self.assertIn("in the order they came", make_cases.check_slot_order(expectation, 16, *layout["slot_order"])[0])
+
+        # a weaker candidate leaves slot 0 to its first entry
+        for peak in scene.peaks:
+            if (peak.frame, peak.row, peak.column) == (frame, *replacing):
+                peak.amplitude = 1000
+        expectation = sc.run(scene, 16, geometry=self.geometry)
+        with self.assertRaises(make_cases.CaseError):
+            make_cases.check_slot_order(expectation, 16, *layout["slot_order"])
+
+        # the refilled lower slots without their older upper half
+        frame, first, older, younger, dropped = layout["slot_halves"]
+        scene.peaks = [p for p in scene.peaks if (p.frame, p.row, p.column) not in {(frame, *o) for o in older}]
+        expectation = sc.run(scene, 16, geometry=self.geometry)
+        with self.assertRaises(make_cases.CaseError):
+            make_cases.check_slot_halves(expectation, 16, *layout["slot_halves"])
+
     def test_case_subset(self):
         with tempfile.TemporaryDirectory() as folder:
             arguments = ["--geometry", "d0", "--seed-entries", "16", "--out", folder, "--cases", "workload,table"]
