@@ -22,8 +22,9 @@ of silicon revision C0 (specification, section 13), made on the requirements, th
 document, the constraints and the kit's data alone, with no run on the design. W1 to W8 come from a review of the plan of the
 wide-row derivative D0 (specification, section 14), made on the requirements, the specification, the interface
 document, the RTL, the constraints, the flow scripts and the kit's data, with static timing on a first layout of D0
-and the seed-table script run again. The targets of release 1.2 that a row names for A0 and A1 are in that release's
-commit.
+and the seed-table script run again. W9 to W12 come from a review of the case plan of D0's whole row, made on the
+specification, the plan and the RTL, with each fault simulated on the RTL. The targets of release 1.2 that a row names
+for A0 and A1 are in that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -416,10 +417,11 @@ commit.
        run. The scene format gives a placed peak only 10 bits of column.
      - high
      - The place word gives a peak 12 bits of column, and D0's cases place peaks over the whole row: the workload at
-       the same density in both halves, centers at every column from 1019 to 1028 and at the frame's edges in the run
-       ``boundary``, conflicts across columns 1023 and 1024 and pairs apart by column bit 10 alone in the table run,
-       a full table in the right half, and the FIFO filled with right-half records (D0's test case document).
-     - ``make d0-bench`` (thirteen runs, records per half compared with the model's); ``make d0-record-column-fails``:
+       the same density in both halves, centers at every column from 1019 to 1028 and at the frame's edges in the
+       boundary frames of the settings runs, conflicts across columns 1023 and 1024 and pairs apart by column bit 10
+       alone in the table run, a full table in the right half, and the FIFO filled with right-half records (D0's test
+       case document).
+     - ``make d0-bench`` (twelve runs, records per half compared with the model's); ``make d0-record-column-fails``:
        the bench fails on an RTL copy whose record bit 55 is held at 0.
    * - W2
      - The turned SRAM stacks leave 8 Metal2 spacing faults at pins 0.51 um apart (a data output beside the byte-mask
@@ -465,3 +467,46 @@ commit.
      - low
      - References and figures corrected; the two areas are named for what each counts.
      - reading of section 14.
+   * - W9
+     - The last two beats of a row found from beat bits 8:1, C0's width, in ``rtl/pixel_input.sv``: row 255 skips its
+       read of line-buffer word 256, so every center of row 251 in columns 1020 to 1031 sees columns 1020 to 1023 of
+       rows 247 to 254 in place of 1024 to 1027. C0 cannot see it, and D0's cases held no record there.
+     - high
+     - D0's settings scene holds records at center rows 4 and 251 on both sides of column 1024 within columns 1020 to
+       1031, in two full frames, and the case generator checks that each record of row 251 changes when word 255 is
+       read in place of word 256.
+     - ``make d0-bench`` (settings and settings_edge); ``tests/cases_d0/fault_fetch_row_beat.patch`` on a copy of
+       the RTL fails settings and settings_edge with a record mismatch at (251, 1022), and workload with a record
+       of (251, 1025) missing (tb/README.rst, section 4.6).
+   * - W10
+     - The candidate's next column group counted in column bits 9:2 alone, in ``rtl/seed_test.sv``: a candidate in
+       group 255 (columns 1020 to 1023) misses an older entry in group 256 one or two rows above it, and both are kept.
+       A same-row pair cannot show it, since its older candidate is always the left one.
+     - medium
+     - The table run's across frame holds the pairs whose older candidate lies right of column 1023 in an earlier row
+       ((r, 1024) and (r+1, 1022), (r, 1025) and (r+1, 1023), (r, 1024) and (r+2, 1022), (r, 1024) and (r+2, 1023),
+       (r, 1025) and (r+2, 1023)) in both strength orders, and four frames meet an entry at each of columns 1020 to
+       1027 with a candidate at every offset in and just outside the radius. The pair (r, 1024) and (r+1, 1023) of the
+       finding cannot occur, since two diagonal neighbours are never both seeds.
+     - ``make d0-bench`` (table); ``tests/cases_d0/fault_group_after.patch`` on a copy of the RTL fails the table
+       run with a record mismatch at (30, 1023), a candidate kept beside an older entry at (28, 1024), and passes the
+       other eleven runs (tb/README.rst, section 4.6).
+   * - W11
+     - The seed table's next and previous group compares on column bits 9:2 alone, in ``rtl/seed_table.sv``: two
+       candidates of one four-row band whose columns differ by 1024 and 1 to 3 falsely conflict. Only the noise frame
+       of the framing run happened to catch it.
+     - low
+     - The table run's across frame holds 30 pairs whose columns differ by 1021, 1022, 1023, 1025, 1026 and 1027, 0 to
+       2 rows apart, the older on either side, with low bits that make the next or previous group equal in bits 9:2.
+       Both of each pair must be kept.
+     - ``make d0-bench`` (table); ``tests/cases_d0/fault_group_compare.patch`` on a copy of the RTL fails six runs
+       (workload, ready, settings, settings_edge, framing and table, the last first at the pair (204, 100) and
+       (204, 1121)) with record mismatches (tb/README.rst, section 4.6).
+   * - W12
+     - The scene's pixel hash took (row << 10) ^ column, so on D0 pixel (r, c + 1024) equalled pixel (r ^ 1, c) away
+       from placed peaks, and the right half of a noise frame repeated the left half with rows swapped in pairs.
+     - low
+     - The hash takes the row above the part's column bits: row << 11 on D0 in the model and D0's bench package, and
+       row << 10 on C0, whose cases are unchanged.
+     - ``make model-test`` (the hash of both parts against a straight C version); ``make d0-bench`` and ``make
+       d0-cases-check`` on D0's cases written with the new hash.
