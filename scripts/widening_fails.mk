@@ -4,7 +4,7 @@
 
 WIDENING_NAMES     ?= $(sort $(patsubst tests/cases_d0/fault_%.patch,%,$(wildcard tests/cases_d0/fault_*.patch)))
 WIDENING_DIR       := $(BUILD)/widening_fails
-WIDENING_JOBS      := 4
+WIDENING_JOBS      ?= 4
 WIDENING_REFERENCE ?= $(BENCH_DIR)
 
 # CI's share: one copy a thread, so that they finish together
