@@ -475,9 +475,9 @@ for A0 and A1 are in that release's commit.
      - D0's settings scene holds records at center rows 4 and 251 on both sides of column 1024 within columns 1020 to
        1031, in two full frames, and the case generator checks that each record of row 251 changes when word 255 is
        read in place of word 256.
-     - ``make d0-bench`` (settings and settings_edge); ``tests/cases_d0/fault_fetch_row_beat.patch`` on a copy of
-       the RTL fails settings and settings_edge with a record mismatch at (251, 1022), and workload with a record
-       of (251, 1025) missing (tb/README.rst, section 4.6).
+     - ``make d0-bench`` (settings and settings_edge); ``make d0-widening-fails``: ``fault_row_end_fetch.patch`` on
+       a copy of the RTL fails settings and settings_edge with a record mismatch at (251, 1022), and workload with a
+       record of (251, 1025) missing (tb/README.rst, section 4.5).
    * - W10
      - The candidate's next column group counted in column bits 9:2 alone, in ``rtl/seed_test.sv``: a candidate in
        group 255 (columns 1020 to 1023) misses an older entry in group 256 one or two rows above it, and both are kept.
@@ -488,9 +488,9 @@ for A0 and A1 are in that release's commit.
        (r, 1025) and (r+2, 1023)) in both strength orders, and four frames meet an entry at each of columns 1020 to
        1027 with a candidate at every offset in and just outside the radius. The pair (r, 1024) and (r+1, 1023) of the
        finding cannot occur, since two diagonal neighbours are never both seeds.
-     - ``make d0-bench`` (table); ``tests/cases_d0/fault_group_after.patch`` on a copy of the RTL fails the table
-       run with a record mismatch at (30, 1023), a candidate kept beside an older entry at (28, 1024), and passes the
-       other eleven runs (tb/README.rst, section 4.6).
+     - ``make d0-bench`` (table); ``make d0-widening-fails``: ``fault_group_after_carry.patch`` on a copy of the RTL
+       fails the table run with a record mismatch at (30, 1023), a candidate kept beside an older entry at (28,
+       1024), and passes the other eleven runs (tb/README.rst, section 4.5).
    * - W11
      - The seed table's next and previous group compares on column bits 9:2 alone, in ``rtl/seed_table.sv``: two
        candidates of one four-row band whose columns differ by 1024 and 1 to 3 falsely conflict. Only the noise frame
@@ -499,9 +499,10 @@ for A0 and A1 are in that release's commit.
      - The table run's across frame holds 30 pairs whose columns differ by 1021, 1022, 1023, 1025, 1026 and 1027, 0 to
        2 rows apart, the older on either side, with low bits that make the next or previous group equal in bits 9:2.
        Both of each pair must be kept.
-     - ``make d0-bench`` (table); ``tests/cases_d0/fault_group_compare.patch`` on a copy of the RTL fails six runs
-       (workload, ready, settings, settings_edge, framing and table, the last first at the pair (204, 100) and
-       (204, 1121)) with record mismatches (tb/README.rst, section 4.6).
+     - ``make d0-bench`` (table); both compares held together on a copy of the RTL failed six runs (workload, ready,
+       settings, settings_edge, framing and table, the last first at the pair (204, 100) and (204, 1121)); ``make
+       d0-widening-fails``: ``fault_table_next_group.patch`` and ``fault_table_previous_group.patch``, each alone, fail
+       the table run and three others (tb/README.rst, section 4.5).
    * - W12
      - The scene's pixel hash took (row << 10) ^ column, so on D0 pixel (r, c + 1024) equalled pixel (r ^ 1, c) away
        from placed peaks, and the right half of a noise frame repeated the left half with rows swapped in pairs.
