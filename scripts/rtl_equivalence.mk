@@ -48,7 +48,7 @@ endef
 rtl-equivalence: $(RTL_EQUIVALENCE_INPUTS)
 	$(call rtl_equivalence_run,$(RTL_EQUIVALENCE_DIR),)
 	@if [ "$$(cat $(RTL_EQUIVALENCE_DIR)/exit.txt)" -ne 0 ]; then \
-	  echo "$@: FAILED, see $(RTL_EQUIVALENCE_DIR)/run/eqcheck.log"; exit 1; fi
+	  echo "$@: FAILED, see $(RTL_EQUIVALENCE_DIR)/check.log"; exit 1; fi
 
 # One bit of the ID changed in a copy of the part file must give exit 1,
 # not equivalent. No answer, a refused input or a crash does not count.
