@@ -66,7 +66,7 @@ pfe_d0,hold_slack_ns,0.046233
 pfe_d0,max_delays_ns,67.142
 pfe_d0,multicycles,3
 pfe_d0,period_ns,5.714
-pfe_d0,power_mw,70.6404
+pfe_d0,power_mw,70.6843
 pfe_d0,setup_slack_ns,0.363224
 pfe_d0,synth_cells,26734
 pfe_d0,timed_endpoints,22451
