@@ -904,7 +904,7 @@ The following table gives what an integrator sees change from C0 to D0. Every ot
 holds for both. D0 reads C0's constraints unchanged, so the clock periods, reset lengths, FIFO resume bounds, external
 delays and internal budgets of section 12.1 hold for D0 as well. No register gives the frame size, so software tells
 the part, and with it the frame and the record fields, from the revision byte of ID. The figures of C0 come from run 27
-and those of D0 from D0's sign-off run (bench and power).
+and those of D0 from run 39 of release 4.1 (bench and power).
 
 ==============================  ====================================  ============================================
 Item                            C0                                    D0
@@ -919,8 +919,8 @@ Record field column             bits 54:45, columns 4 to 1019         bits 55:45
 Net disc sum, background        bits 44:21 and 20:0                   bits 44:21 and 20:0
 Frame time on the workload      262,144 clk cycles                    262,144 clk cycles
 Latency of a record             4,624 clk cycles to the count         9,232 clk cycles to the count
-Workload power, typical corner  62.741 mW (goal 68.0 mW or less)      70.640 mW (goal 75.0 mW or less)
-Clock network power             10.125 mW (goal 10.5 mW or less)      10.433 mW (goal 11.5 mW or less)
+Workload power, typical corner  62.741 mW (goal 68.0 mW or less)      70.684 mW (goal 75.0 mW or less)
+Clock network power             10.125 mW (goal 10.5 mW or less)      10.436 mW (goal 11.5 mW or less)
 ==============================  ====================================  ============================================
 
 The framing rules of the interface document, section 2.1, count a D0 row to its 1024th beat and a D0 frame to its
@@ -959,7 +959,9 @@ worst setup path loses 0.350 ns to skew, and the specification's target on unint
 item for D0 as well (specification, section 14.10). Sign-off's timing of D0's layout read +0.363 ns of setup slack at
 the slow corner and +0.046 ns of hold slack at the fast corner. Sign-off read a clock skew of 0.612 ns. D0's whole
 sign-off run in the build of release 4.0 (run 34) gave SIGNOFF PASS with 28 checks passed, among them timing, DRC,
-LVS, the grid, static drop, power and the bench, and wrote D0's figures into runs/signoff.csv (``--record``).
+LVS, the grid, static drop, power and the bench, and wrote D0's figures into runs/signoff.csv (``--record``). Release
+4.1 (run 39) built the same layout again, byte for byte in its DEF, and its run from the project's root gave SIGNOFF
+PASS with 29 checks passed, the lock check among them; its workload power follows D0's new workload case.
 
 ``make PART=d0 handoff`` builds D0's views in ``build/d0/handoff/base`` with the file names and content of section 6.
 The views are written at 175 MHz. The timing models come from the functional constraints, and the integration SDC
@@ -1074,8 +1076,8 @@ sg13g2_fill_1                   9,504                         10,955
 
 The capacitance of the decap and idle cells was not measured for D0, and the droop of section 2.1 was not worked out
 again. D0 holds 41,473 more sg13g2_decap_8 and 884 more sg13g2_decap_4 than A1's base floorplan. At its workload power
-of 70.640 mW and 175 MHz a clk cycle draws 0.336 nC, against 0.367 nC in A1 and 0.299 nC in C0. By that reasoning alone,
-the droop of section 2.1 should bound D0's as well.
+in release 4.0 of 70.640 mW and 175 MHz a clk cycle draws 0.336 nC, against 0.367 nC in A1 and 0.299 nC in C0. By that
+reasoning alone, the droop of section 2.1 should bound D0's as well.
 
 13.7 Spare cells
 ----------------

@@ -49,6 +49,9 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 34     release 4.0, D0     +0.363    0          +0.046    0         0          36769  456,635     23_release_4_0.rst
 35     bench, coverage     .         .          .         .         .          .      456,635     23_release_4_0.rst
 36     D0 bench, mutants   .         .          .         .         .          .      456,635     24_d0_whole_row.rst
+37     release 4.1, base   +0.277    0          +0.061    0         0          31710  415,978     25_release_4_1.rst
+38     release 4.1, ECO    +0.277    0          +0.061    0         0          31710  415,978     25_release_4_1.rst
+39     release 4.1, D0     +0.363    0          +0.046    0         0          36769  456,635     25_release_4_1.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -77,4 +80,5 @@ clock-tree trial, both through sign-off's timing checks alone. The seed-table si
 (20_d0_seed_table.rst) and has no row. Runs 32 to 34 are release 4.0 from one clean-clone build; C0's layouts are
 those of runs 27 and 28, and D0's that of run 30. Run 35 is sign-off's design, bench and coverage checks on D0's cases
 after the release, with the workload seed that reaches the reciprocal of a 15-pixel ring. Run 36 is sign-off's lock,
-design, bench, coverage and mutants checks on D0's frozen RTL with the cases of release 4.1 over the whole row.
+design, bench, coverage and mutants checks on D0's frozen RTL with the cases of release 4.1 over the whole row. Runs 37
+to 39 are release 4.1 from one clean-clone build, whose layouts are those of runs 32 to 34.
