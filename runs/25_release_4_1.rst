@@ -32,10 +32,10 @@ was committed as 226b92e. ``signoff run --release`` then ran on the three config
 
     SIGNOFF PASS pfe_c0: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pfe_eco_c0: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pfe_d0: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-D0's release run (``signoff run signoff/pfe_d0.toml --release``), started with the other two, had not ended when this
-record was committed; its verdict is not part of this record. D0's record run above gave SIGNOFF PASS on the same build
-and commit content, the record file aside.
+Every run compared the locked limits and files and the recorded figures, D0's from the project's root with its lock
+check among the 30 passed.
 
 2. Layouts and views
 ====================
