@@ -3,7 +3,8 @@
 // ===========================================================================
 
 module axil_regs #(
-  parameter int SEED_ENTRIES = pfe_part_pkg::SEED_ENTRIES
+  parameter int SEED_ENTRIES = pfe_part_pkg::SEED_ENTRIES,
+  parameter int ROW_LENGTH   = pfe_part_pkg::ROW_LENGTH
 ) (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -208,7 +209,7 @@ module axil_regs #(
       ADDRESS_PEAK:        read_value = peak_count;
       ADDRESS_OVERFLOW:    read_value = overflow_count;
       ADDRESS_FRAME_ERROR: read_value = frame_error_count;
-      ADDRESS_CONFIG:      read_value = 32'(SEED_ENTRIES);
+      ADDRESS_CONFIG:      read_value = {10'd0, 16'(ROW_LENGTH), 6'(SEED_ENTRIES)};
       default:             read_value = 32'd0;
     endcase
   end

@@ -14,6 +14,10 @@ package pfe_part_pkg;
   // identification, low byte the silicon revision
   localparam logic [31:0] IDENTIFICATION = 32'h5046_4520;
 
+  // CONFIG bits 21:6, pixels in a row; 0 on the parts that have no such
+  // field, which software tells apart by the ID
+  localparam int ROW_LENGTH   = 0;
+
 endpackage
 
 // ---------------------------------------------------------------------------
