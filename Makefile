@@ -13,8 +13,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Part
 # ---------------------------------------------------------------------------
 
-# C0 by default. PART=d0 builds the 2048 x 256 derivative in a build folder
-# of its own, with its larger line buffers and without the ECO floorplan.
+# C0 by default. PART=d1 builds revision D1 of the 2048 x 256 derivative in
+# a build folder of its own, with its larger line buffers and without the
+# ECO floorplan. PART=d0 builds revision D0 with the flow of this commit;
+# D0's released layout rebuilds from the commit of release 4.1 (README).
 PART           ?= c0
 BUILD          ?= build
 BUILD_ROOT     := $(BUILD)
@@ -28,19 +30,37 @@ PIN_TABLE      := flow/pin_places.csv
 TARGET_OUTLINE :=
 REVISIONS      := base eco
 FLOORPLAN_FAULTS := tests/cases/floorplan_faults
-else ifeq ($(PART),d0)
-DESIGN_JSON    ?= design_d0.json
-SIGNOFF_CONFIG := signoff/pfe_d0.toml
+else ifneq ($(filter $(PART),d0 d1),)
+DESIGN_JSON    ?= design_$(PART).json
+SIGNOFF_CONFIG := signoff/pfe_$(PART).toml
 LINE_BUFFER_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 PIN_TABLE      := flow/pin_places_d0.csv
 TARGET_OUTLINE := --die-area-goal $(SIGNOFF_CONFIG)
 REVISIONS      := base
 FLOORPLAN_FAULTS := tests/cases/floorplan_faults_d0
-override BUILD := $(BUILD)/d0
+override BUILD := $(BUILD)/$(PART)
+else
+$(error PART=$(PART): the parts are c0, d0 and d1)
+endif
+
+# Placement of D1 times against the clock arrivals of a trial tree
+# (flow/settings.tcl, clock_predictions).
+ifeq ($(PART),d1)
+CLOCK_PLAN     = $(FLOW_DIR)/clock_plan.tsv
+CLOCK_TREE_PLAN = $(FLOW_DIR)/clock_tree_plan.tsv
+else
+CLOCK_PLAN     =
+CLOCK_TREE_PLAN =
+endif
+
+# Breakdowns compared: D0 against C0 of the same build, D1 against D0's
+# breakdown of release 4.1, committed with its record.
+ifeq ($(PART),d0)
 BREAKDOWN_BEFORE := C0=$(BUILD_ROOT)/breakdown
 BREAKDOWN_AFTER  := D0=$(BUILD)/breakdown
-else
-$(error PART=$(PART): the parts are c0 and d0)
+else ifeq ($(PART),d1)
+BREAKDOWN_BEFORE := D0=runs/breakdown_d0
+BREAKDOWN_AFTER  := D1=$(BUILD)/breakdown
 endif
 
 # The stage scripts take the part's settings from flow/settings.tcl.
@@ -120,10 +140,11 @@ define verdict
 	echo "$@: SIGNOFF $$verdict"
 endef
 
-# Lists of checks for the bench runs: CI runs D0's bench without its
+# Lists of checks for the bench runs: CI runs the wide-row bench without its
 # mutants and coverage.
 BENCH_CHECKS_c0 := lock,design,bench,mutants,coverage
 BENCH_CHECKS_d0 := lock,design,bench
+BENCH_CHECKS_d1 := lock,design,bench
 BENCH_CHECKS   ?= $(BENCH_CHECKS_$(PART))
 
 bench:
@@ -175,7 +196,8 @@ synth: $(SYNTH_DIR)/pfe.v
 
 # Procedure files that a stage sources besides the settings
 STAGE_FILES_floorplan     := $(sort flow/pin_places.csv $(wildcard $(PIN_TABLE)))
-STAGE_FILES_place_detail  := flow/reset_tree.tcl flow/ties.tcl
+STAGE_FILES_place_detail  := flow/reset_tree.tcl flow/ties.tcl flow/clock_plan_procs.tcl
+STAGE_FILES_timing        := flow/clock_plan_procs.tcl
 
 # $(1) stage, $(2) its input, $(3) its main output. Every stage reads the
 # database of the one before and saves its own with a DEF beside it.
@@ -196,9 +218,31 @@ $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/scan_
 $(eval $(call layout_stage,power_grid,$(FLOW_DIR)/scan_swap.odb,$(FLOW_DIR)/power_grid.odb))
 $(eval $(call layout_stage,place_global,$(FLOW_DIR)/power_grid.odb,$(FLOW_DIR)/place_global.odb))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/place_global.odb,$(FLOW_DIR)/scan_stitch.odb))
-$(eval $(call layout_stage,place_detail,$(FLOW_DIR)/scan_stitch.odb,$(FLOW_DIR)/place_detail.odb))
-$(eval $(call layout_stage,timing,$(FLOW_DIR)/place_detail.odb,$(FLOW_DIR)/timing.passed))
+$(eval $(call layout_stage,place_detail,$(FLOW_DIR)/scan_stitch.odb $(CLOCK_PLAN) $(CLOCK_TREE_PLAN),$(FLOW_DIR)/place_detail.odb))
+$(eval $(call layout_stage,timing,$(FLOW_DIR)/place_detail.odb $(CLOCK_PLAN),$(FLOW_DIR)/timing.passed))
 $(eval $(call layout_stage,spares,$(FLOW_DIR)/place_detail.odb,$(FLOW_DIR)/spares.odb))
+
+# The clock plan of a part whose placement repair times against predicted
+# clock arrivals: the trees of the tree stage, built on the stitched
+# placement in a folder of their own, each clock pin's arrival, and the
+# trees cell by cell for the tree stage.
+ifneq ($(CLOCK_PLAN),)
+CLOCK_PLAN_DIR := $(FLOW_DIR)/clock_plan
+
+$(FLOW_DIR)/clock_plan.inputs.sha256: $(FLOW_DIR)/scan_stitch.odb FORCE
+	$(call stamp,$(FLOW_DIR)/scan_stitch.odb flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/clock_plan.tcl $(SDC))
+
+$(CLOCK_PLAN): $(FLOW_DIR)/clock_plan.inputs.sha256
+	@mkdir -p $(CLOCK_PLAN_DIR)
+	@start=$$(date +%s) && \
+	BACKEND_DIR=$(CLOCK_PLAN_DIR) PLACED_DB=$(FLOW_DIR)/scan_stitch.odb $(LAYOUT) flow/clock_plan.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/clock_plan.log && \
+	echo "clock_plan $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/clock_plan.runtime
+
+$(CLOCK_TREE_PLAN): $(CLOCK_PLAN) ;
+
+clock_plan: $(CLOCK_PLAN)
+endif
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check

@@ -7,14 +7,15 @@ MODEL_ROOT    := $(patsubst %/,%,$(dir $(abspath $(MODEL_DIR))))
 MODEL_PYTHON  ?= python3
 MODEL_SOURCES := $(filter-out %/test_model.py %/seed_overflow.py,$(wildcard $(MODEL_DIR)/*.py))
 
-# PART=d0 selects the 2048 x 256 derivative and its own case folder. The
-# table size is the part file's unless SEED_ENTRIES is given.
+# PART=d0 or d1 selects a revision of the 2048 x 256 derivative, whose
+# revisions share one case folder. The table size is the part file's
+# unless SEED_ENTRIES is given.
 PART          ?= c0
 
-ifeq ($(PART),d0)
-MODEL_BUILD   := $(MODEL_ROOT)/build/model_d0
+ifneq ($(filter $(PART),d0 d1),)
+MODEL_BUILD   := $(MODEL_ROOT)/build/model_$(PART)
 CASES_DIR     := $(MODEL_ROOT)/tests/cases_d0
-CASES_OPTIONS := --geometry d0 $(if $(SEED_ENTRIES),--seed-entries $(SEED_ENTRIES),--rtl $(MODEL_ROOT)/rtl/pfe_part_d0.sv)
+CASES_OPTIONS := --geometry d0 $(if $(SEED_ENTRIES),--seed-entries $(SEED_ENTRIES),--rtl $(MODEL_ROOT)/rtl/pfe_part_$(PART).sv)
 else
 MODEL_BUILD   := $(MODEL_ROOT)/build/model
 CASES_DIR     := $(MODEL_ROOT)/tests/cases

@@ -10,16 +10,17 @@ ifndef LINE_BUFFER_READ_PROOF
 include tools/own_checks_tools.mk
 endif
 
-# PART=d0 proves the wide-row part with its own part file, which holds its
+# PART=d0 or d1 proves a wide-row part with its own part file, which holds its
 # package and line memory.
 PART                    ?= c0
 
 LINE_BUFFER_READ_MEMORY_c0 := 256x64
 LINE_BUFFER_READ_MEMORY_d0 := 512x64
+LINE_BUFFER_READ_MEMORY_d1 := 512x64
 
 LINE_BUFFER_READ_MEMORY := $(LINE_BUFFER_READ_MEMORY_$(PART))
 ifeq ($(LINE_BUFFER_READ_MEMORY),)
-$(error PART is $(PART), not c0 or d0)
+$(error PART is $(PART), not c0, d0 or d1)
 endif
 
 LINE_BUFFER_READ_PART_FILE    := rtl/pfe_part_$(PART).sv

@@ -114,7 +114,8 @@ scan-shift-spare-fails: $(ROUTED_DB)
 XCHECK_DIR       := $(OWN_CHECKS_DIR)/xcheck
 XCHECK_BAD_DIR   := $(OWN_CHECKS_DIR)/xcheck_fails
 XCHECK_SEEDS     ?= 1 2 3
-XCHECK_GEOMETRY  := scripts/xcheck_geometry_$(PART).sv
+# D1 keeps D0's geometry.
+XCHECK_GEOMETRY  := scripts/xcheck_geometry_$(subst d1,d0,$(PART)).sv
 
 # Each seed draws other reset offsets and traffic.
 XCHECK_RUNS      := $(addprefix xcheck-seed-,$(XCHECK_SEEDS))
