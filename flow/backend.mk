@@ -40,7 +40,8 @@ $(3): $(BACKEND_DIR)/$(1).inputs.sha256
 $(1): $(3)
 endef
 
-$(eval $(call backend_stage,cts,$(PLACED_DB),$(BACKEND_DIR)/cts_tree.odb))
+# Under a clock plan the tree stage builds the plan's trees again.
+$(eval $(call backend_stage,cts,$(PLACED_DB) $(if $(CLOCK_TREE_PLAN),$(CLOCK_TREE_PLAN) flow/clock_plan_procs.tcl),$(BACKEND_DIR)/cts_tree.odb))
 $(eval $(call backend_stage,cts_repair,$(BACKEND_DIR)/cts_tree.odb,$(BACKEND_DIR)/cts.odb))
 $(eval $(call backend_stage,route_global,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/route_global.odb))
 $(eval $(call backend_stage,route_detail,$(BACKEND_DIR)/route_global.odb,$(BACKEND_DIR)/route_detail.odb))
@@ -107,6 +108,7 @@ BAD_TARGETS    := $(BACKEND_DIR)/bad_targets
 # The faults name pin places and the die, so each part has its own set.
 TARGET_FAULTS_c0 := tests/cases/targets_faults
 TARGET_FAULTS_d0 := tests/cases/targets_faults_d0
+TARGET_FAULTS_d1 := tests/cases/targets_faults_d0
 TARGET_FAULTS  := $(TARGET_FAULTS_$(PART))
 
 check-targets-fails: $(CLOCK_REPORTS) $(FINAL_GDS) $(PIN_TABLE)

@@ -47,6 +47,38 @@ foreach bterm [$block getBTerms] {
 puts "cts: $port_buffers ports buffered"
 
 # ---------------------------------------------------------------------------
+# Planned trees
+# ---------------------------------------------------------------------------
+
+# Under the planned scheme the trees of the part's clock plan, which this
+# script built on the stitched placement (flow/clock_plan.tcl), are built
+# again cell by cell on the repaired placement and legalized; the trunks,
+# taps and pads are then held as below, and the stage ends.
+if {$clock_tree_scheme eq "planned"} {
+  source [file join [file dirname [info script]] clock_plan_procs.tcl]
+  build_planned_trees $env(FLOW_DIR)/clock_tree_plan.tsv $clock_ports
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^\w+_(trunk|tap)_\d+$} $name -> kind]} {
+      set_dont_touch $name
+      if {$kind eq "trunk"} { set_dont_touch [[[$inst findITerm X] getNet] getName] }
+      $inst setPlacementStatus FIRM
+    } elseif {[regexp {^\w+_tap_\d+_pad_\d+$} $name]} {
+      set_dont_touch $name
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_clock_latency -digits 3
+  puts [format "cts: %d cells added, %d of them buffers" \
+          [expr {[llength [$block getInsts]] - $start_cells}] [expr {[cell_count $buffer_pattern] - $start_buffers}]]
+  save_backend_stage cts_tree
+  exit
+}
+
+# ---------------------------------------------------------------------------
 # Gated groups drawn together
 # ---------------------------------------------------------------------------
 

@@ -56,7 +56,7 @@ repair_design
 set design_buffers [expr {[cell_count $buffer_pattern] - $buffers}]
 
 set buffers [cell_count $buffer_pattern]
-repair_timing -setup -setup_margin $setup_repair_margin
+repair_timing -setup -setup_margin $setup_repair_margin {*}$tree_setup_option
 set setup_buffers [expr {[cell_count $buffer_pattern] - $buffers}]
 
 # Hold is repaired with 10 ps in hand. The last repair, on the extracted

@@ -46,10 +46,28 @@ count_cells legalized
 # Setup repair
 # ---------------------------------------------------------------------------
 
+# Under a clock plan, each clock pin takes the arrival that the trees are
+# predicted to give, and repair keeps in hand the tree stage's own margin
+# and the depth between the trunk and the taps that the plan cannot share
+# out. Without one, clocks are ideal and repair aims at zero slack.
+if {$clock_prediction eq "trial_tree"} {
+  source [file join [file dirname [info script]] clock_plan_procs.tcl]
+  puts "place_detail: [place_planned_gates $flow_dir/clock_tree_plan.tsv] clock gates moved to their planned places"
+  detailed_placement
+  set unshared [apply_clock_plan $flow_dir/clock_plan.tsv]
+  set placement_margin [expr {$setup_repair_margin + $unshared}]
+  puts [format "place_detail: setup margin %.3f ns, the tree stage's %.3f ns and %.3f ns unshared between taps" \
+          $placement_margin $setup_repair_margin $unshared]
+}
+
 estimate_parasitics -placement
 puts [format "place_detail: before setup repair, wns %.3f ns, tns %.3f ns" \
         [worst_slack -max] [total_negative_slack -max]]
-repair_timing -setup
+if {$clock_prediction eq "trial_tree"} {
+  repair_timing -setup -setup_margin $placement_margin
+} else {
+  repair_timing -setup
+}
 count_cells repair_timing
 
 share_tie_cells

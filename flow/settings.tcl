@@ -17,10 +17,11 @@ set kit_flow    $env(FLOW_HOME)/platforms/ihp-sg13g2
 # every DEF of the flow names only vias and rules that sign-off knows.
 set tech_lef    $kit_flow/lef/sg13g2_tech.lef
 
-# Line-buffer SRAM of each part; both parts share the FIFO SRAM.
+# Line-buffer SRAM of each part; the parts share the FIFO SRAM.
 set line_buffer_masters {
   c0  RM_IHPSG13_1P_256x64_c2_bm_bist
   d0  RM_IHPSG13_1P_512x64_c2_bm_bist
+  d1  RM_IHPSG13_1P_512x64_c2_bm_bist
 }
 set line_buffer_master  [dict get $line_buffer_masters $part]
 set fifo_master         RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -56,6 +57,7 @@ set core_margin_y       11.34
 set frozen_outlines {
   c0  {2914.08 971.46}
   d0  {3398.88 1134.00}
+  d1  {3398.88 1134.00}
 }
 lassign [dict get $frozen_outlines $part] frozen_core_width frozen_core_height
 
@@ -63,6 +65,7 @@ lassign [dict get $frozen_outlines $part] frozen_core_width frozen_core_height
 set macro_arrangements {
   c0  columns_fifo_under
   d0  columns_south
+  d1  columns_south
 }
 set macro_arrangement   [dict get $macro_arrangements $part]
 
@@ -73,6 +76,7 @@ if {[info exists env(MACRO_ARRANGEMENT)]} {
 set pin_tables {
   c0  pin_places.csv
   d0  pin_places_d0.csv
+  d1  pin_places_d0.csv
 }
 set pin_table           [file join [file dirname [info script]] [dict get $pin_tables $part]]
 
@@ -111,24 +115,40 @@ set scan_chain_count    16
 # Clock trees
 # ---------------------------------------------------------------------------
 
-# Clock tree scheme of each part. Both keep the balanced trees of release
-# 3.0. compact_groups first draws each clock gate's registers into one
-# window of group_span along the strip; it balanced D0's trees better but
-# lost setup slack in the seed table after routing. A layout trial names
-# a scheme in the environment.
+# Clock tree scheme of each part. C0 and D0 keep the balanced trees of
+# release 3.0. compact_groups first draws each clock gate's registers into
+# one window of group_span along the strip; it balanced D0's trees better
+# but lost setup slack in the seed table after routing. planned builds again,
+# cell by cell, the trees of the part's clock plan, which the balanced
+# scheme built on the stitched placement (clock_trial_scheme). A layout
+# trial names a scheme in the environment.
 set clock_tree_schemes {
   c0  balanced
   d0  balanced
+  d1  planned
 }
 set clock_tree_scheme   [dict get $clock_tree_schemes $part]
 if {[info exists env(CLOCK_TREE_SCHEME)]} {
   set clock_tree_scheme $env(CLOCK_TREE_SCHEME)
 }
-if {$clock_tree_scheme ni {balanced compact_groups}} {
-  error "settings: clock tree scheme $clock_tree_scheme is neither balanced nor compact_groups"
+if {$clock_tree_scheme ni {balanced compact_groups planned}} {
+  error "settings: clock tree scheme $clock_tree_scheme is not balanced, compact_groups or planned"
 }
+set clock_trial_scheme  balanced
 set group_span          600.0
 set group_slack         1.0
+
+# Clock arrivals that placement repair times against, by part: ideal clocks
+# (none), or the arrivals of a trial tree built by flow/cts.tcl on the
+# stitched placement (trial_tree, flow/clock_plan.tcl), with each clock gate
+# at the place that the trial gave it. D0's placement met ideal clocks and
+# its tree stage then resized 9,472 cells (release 4.0).
+set clock_predictions {
+  c0  none
+  d0  none
+  d1  trial_tree
+}
+set clock_prediction    [dict get $clock_predictions $part]
 
 # Cells that placement and repair add or remove, counted apart.
 set buffer_pattern      {sg13g2_buf_*}
@@ -174,6 +194,17 @@ set derate_late         1.05
 # path was 0.13 ns, in detailed routing of the summers' partial sums, and
 # the flow now reads sign-off's extraction.
 set setup_repair_margin 0.15
+
+# Setup repair at the tree stage sizes every cell for slack and area by
+# default, most of them on paths that meet. Under a clock plan placement
+# has met the planned clocks with the tree stage's margin already, so that
+# stage changes only the cells of paths under its margin.
+set tree_setup_options {
+  c0  {}
+  d0  {}
+  d1  {-few_cells}
+}
+set tree_setup_option   [dict get $tree_setup_options $part]
 set worst_path_count    5
 
 # ---------------------------------------------------------------------------

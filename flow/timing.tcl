@@ -12,9 +12,16 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 
 # Slow corner with 5% OCV and the SDC's uncertainties, as at sign-off; ideal
-# clocks, since no tree is built yet.
+# clocks, since no tree is built yet, with the latencies of the part's clock
+# plan where it has one.
 set_timing_derate -early $derate_early
 set_timing_derate -late  $derate_late
+set clock_line "ideal clocks"
+if {$clock_prediction eq "trial_tree"} {
+  source [file join [file dirname [info script]] clock_plan_procs.tcl]
+  apply_clock_plan $flow_dir/clock_plan.tsv
+  set clock_line "clock plan"
+}
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -37,8 +44,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 set worst [worst_slack -max]
 set total [total_negative_slack -max]
 set hold  [worst_slack -min]
-puts [format "timing: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns (slow corner, placed, ideal clocks)" \
-        $worst $total $hold]
+puts [format "timing: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns (slow corner, placed, %s)" \
+        $worst $total $hold $clock_line]
 
 # ---------------------------------------------------------------------------
 # Unconstrained endpoints

@@ -1,0 +1,203 @@
+# ===========================================================================
+# clock_plan_procs.tcl  Predicted clock arrivals as ideal latencies
+# ===========================================================================
+
+# Reads the plan of flow/clock_plan.tcl and gives each clock pin of it the
+# latency that the built tree is predicted to give, with the derates of
+# the flow on the part below its tap: a path between two registers of one
+# tap shares the trunk and the tap, and sign-off takes the pessimism of the
+# shared part back. The late latency a + d_late (a - t) and the early one
+# a - d_early (a - t), for the pin's arrival a and its tap's t, are set
+# relative to the mean arrival of the clock's registers, against which the
+# SDC's port budgets count once the tree is built. Returns the derated
+# depth between the trunk and a tap that two taps do not share, the most
+# over all taps: (d_late + d_early) (t - f) for the trunk pin f ahead of
+# the tap and its pads. A path between two taps loses that much more than
+# the plan shows.
+proc apply_clock_plan {path} {
+  global derate_early derate_late
+  set late_share  [expr {$derate_late - 1.0}]
+  set early_share [expr {1.0 - $derate_early}]
+
+  set file [open $path]
+  set rows {}
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string match "clock\t*" $line] || $line eq ""} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 7} {
+      close $file
+      error "apply_clock_plan: $path: a line of [llength $fields] fields: $line"
+    }
+    lappend rows $fields
+  }
+  close $file
+  if {[llength $rows] == 0} { error "apply_clock_plan: $path holds no clock pins" }
+
+  # Mean arrival of each clock's registers
+  set sums [dict create]
+  foreach row $rows {
+    lassign $row clock tap feed tap_arrival kind pin arrival
+    if {$kind ne "register"} continue
+    if {![dict exists $sums $clock]} { dict set sums $clock {0.0 0} }
+    lassign [dict get $sums $clock] sum count
+    dict set sums $clock [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+  }
+
+  set unshared 0.0
+  set set_pins 0
+  foreach row $rows {
+    lassign $row clock tap feed tap_arrival kind pin arrival
+    if {![dict exists $sums $clock]} { error "apply_clock_plan: clock $clock has no registers in $path" }
+    lassign [dict get $sums $clock] sum count
+    set mean [expr {$sum / $count}]
+    set below [expr {$arrival - $tap_arrival}]
+    if {$below < 0.0} { error "apply_clock_plan: $pin arrives before its tap $tap" }
+    set pins [get_pins $pin]
+    if {[llength $pins] != 1} { error "apply_clock_plan: the plan's pin $pin is not in the layout" }
+    set_clock_latency -max [expr {$arrival + $late_share * $below - $mean}] $pins
+    set_clock_latency -min [expr {$arrival - $early_share * $below - $mean}] $pins
+    set unshared [expr {max($unshared, ($late_share + $early_share) * ($tap_arrival - $feed))}]
+    incr set_pins
+  }
+  dict for {clock entry} $sums {
+    lassign $entry sum count
+    puts [format "clock plan: %s, mean register arrival %.3f ns over %d registers" $clock [expr {$sum / $count}] $count]
+  }
+  puts [format "clock plan: %d clock pins given latencies, %.3f ns of derated depth unshared between taps" \
+          $set_pins $unshared]
+  return $unshared
+}
+
+# ---------------------------------------------------------------------------
+# Tree plan
+# ---------------------------------------------------------------------------
+
+# Lines of the tree plan of flow/clock_plan.tcl, by kind: cell, sink, gate.
+proc read_tree_plan {path} {
+  set plan [dict create cell {} sink {} gate {}]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} continue
+    set fields [split $line "\t"]
+    set kind [lindex $fields 0]
+    set wanted [dict create cell 10 sink 4 gate 5]
+    if {![dict exists $wanted $kind] || [llength $fields] != [dict get $wanted $kind]} {
+      close $file
+      error "read_tree_plan: $path: a line that is no cell, sink or gate: $line"
+    }
+    dict lappend plan $kind [lrange $fields 1 end]
+  }
+  close $file
+  if {[llength [dict get $plan cell]] == 0 || [llength [dict get $plan sink]] == 0} {
+    error "read_tree_plan: $path holds no tree"
+  }
+  return $plan
+}
+
+# Each clock gate at the place that the trial tree gave it. Placement then
+# times each enable to where the gate will stand.
+proc place_planned_gates {path} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach entry [dict get [read_tree_plan $path] gate] {
+    lassign $entry name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "place_planned_gates: the plan's clock gate $name is not in the layout" }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+
+# Clock pins, buffers aside, in the networks of the clock ports
+proc clock_pin_count {clock_ports} {
+  global buffer_pattern
+  set count 0
+  foreach clock_name $clock_ports {
+    lassign [clock_network [[[ord::get_db_block] findBTerm $clock_name] getNet]] sinks pins
+    foreach iterm $pins {
+      if {[$iterm isOutputSignal]} continue
+      if {![string match $buffer_pattern [[[$iterm getInst] getMaster] getName]]} { incr count }
+    }
+  }
+  return $count
+}
+
+# The trees of the plan, built again: every clock pin leaves its net, each
+# buffer of the plan stands at its place between its nets, and each clock
+# pin joins the net that the plan gives it. Returns the cells made.
+proc build_planned_trees {path clock_ports} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set plan [read_tree_plan $path]
+
+  set before [clock_pin_count $clock_ports]
+
+  # The clock ports' nets keep their ports alone.
+  foreach clock_name $clock_ports {
+    set port [$block findBTerm $clock_name]
+    if {$port eq "NULL"} { error "build_planned_trees: no clock port $clock_name" }
+    foreach iterm [[$port getNet] getITerms] { $iterm disconnect }
+  }
+
+  proc planned_net {name type} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] $name]
+      $net setSigType $type
+    }
+    return $net
+  }
+
+  set made 0
+  foreach entry [dict get $plan cell] {
+    lassign $entry name master_name x y orient status input output type
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} { error "build_planned_trees: no master $master_name for $name" }
+      set inst [odb::dbInst_create $block $master $name]
+      incr made
+    } else {
+      foreach pin {A X} { [$inst findITerm $pin] disconnect }
+    }
+    [$inst findITerm A] connect [planned_net $input CLOCK]
+    [$inst findITerm X] connect [planned_net $output $type]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+  }
+
+  foreach entry [dict get $plan sink] {
+    lassign $entry name pin net_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "build_planned_trees: the plan's clock pin $name/$pin is not in the layout" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "build_planned_trees: $name has no pin $pin" }
+    $iterm disconnect
+    $iterm connect [planned_net $net_name CLOCK]
+  }
+
+  foreach entry [dict get $plan gate] {
+    lassign $entry name x y orient
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  # The same clock pins as before, each reached from its port: a register
+  # that placement added would otherwise be left without a clock.
+  set after [clock_pin_count $clock_ports]
+  if {$after != $before} {
+    error "build_planned_trees: $before clock pins reached from the ports before, $after after"
+  }
+  if {$after != [llength [dict get $plan sink]]} {
+    error "build_planned_trees: $after clock pins in the layout, [llength [dict get $plan sink]] in the plan"
+  }
+  puts [format "build_planned_trees: %d buffers made, %d clock pins joined, %d clock gates placed" \
+          $made [llength [dict get $plan sink]] [llength [dict get $plan gate]]]
+  return $made
+}
