@@ -11,7 +11,9 @@ This document gives what is seen at the ports and through the registers of silic
 only in the ID value and the settings write, as section 3.1 gives. Revisions B0 and C0 differ only where sections 3.1
 and 5 say so, and C0 is B0 at 175 MHz. D0 is the wide-row part, made from C0 with the same function, ports, clocks,
 transfer rules, resets and peak FIFO. It differs from C0 only in the frame of section 2, the ID and CONFIG values of
-section 3.1 and the record fields of section 4. The function behind it is in the plan (Poorwill-PFE specification).
+section 3.1 and the record fields of section 4. D1 is D0 with its own ID value and a row-length field in CONFIG
+(section 3.1), and behaves as D0 in every other respect. The function behind it is in the plan (Poorwill-PFE
+specification).
 
 1. Ports
 ========
@@ -141,37 +143,51 @@ axi_clk cycles, and with ``axi_rready`` low three reads are accepted: two in the
 3.1 Registers
 -------------
 
-The registers are listed in the following table with their reset values in C0 and D0. Reads of unlisted addresses
+The registers are listed in the following table with their reset values in C0, D0 and D1. Reads of unlisted addresses
 return 0. Writes to read-only or unlisted addresses are ignored. Both return OKAY.
 
-=======  =================  ======  ===========  ===========  ==========================================================
-Offset   Name               Access  Reset C0     Reset D0     Content
-=======  =================  ======  ===========  ===========  ==========================================================
-0x00     ID                 RO      0x5046_4520  0x5046_4530  block identification, bits 7:0 the silicon revision
-0x04     THRESHOLD          RW      0x0000_0100  0x0000_0100  bits 15:0 threshold T; a seed center must exceed it
-0x08     FACTOR             RW      0x0000_0050  0x0000_0050  bits 7:0 significance factor k, unsigned 4.4 (0x50 = 5.0)
-0x0C     PEAK_COUNT         RO      0            0            records written into the peak FIFO
-0x10     OVERFLOW_COUNT     RO      0            0            candidates dropped because the seed table had no free slot
-0x14     FRAME_ERROR_COUNT  RO      0            0            framing errors (section 2.1)
-0x18     CONFIG             RO      0x0000_000A  0x0000_0010  bits 5:0 SEED_ENTRIES, the number of seed-table entries
-=======  =================  ======  ===========  ===========  ==========================================================
+=======  =================  ======  ===========  ===========  ===========  ==========================================
+Offset   Name               Access  Reset C0     Reset D0     Reset D1     Content
+=======  =================  ======  ===========  ===========  ===========  ==========================================
+0x00     ID                 RO      0x5046_4520  0x5046_4530  0x5046_4531  block identification, bits 7:0 the
+                                                                           silicon revision
+0x04     THRESHOLD          RW      0x0000_0100  0x0000_0100  0x0000_0100  bits 15:0 threshold T; a seed center must
+                                                                           exceed it
+0x08     FACTOR             RW      0x0000_0050  0x0000_0050  0x0000_0050  bits 7:0 significance factor k, unsigned
+                                                                           4.4 (0x50 = 5.0)
+0x0C     PEAK_COUNT         RO      0            0            0            records written into the peak FIFO
+0x10     OVERFLOW_COUNT     RO      0            0            0            candidates dropped because the seed table
+                                                                           had no free slot
+0x14     FRAME_ERROR_COUNT  RO      0            0            0            framing errors (section 2.1)
+0x18     CONFIG             RO      0x0000_000A  0x0000_0010  0x0002_0010  bits 5:0 SEED_ENTRIES, the number of
+                                                                           seed-table entries; bits 21:6 ROW_LENGTH,
+                                                                           pixels in a row, 0 where the part has no
+                                                                           such field
+=======  =================  ======  ===========  ===========  ===========  ==========================================
 
-ID reads 0x5046_4501 in silicon revision A0, 0x5046_4502 in A1, 0x5046_4510 in B0, 0x5046_4520 in C0 and 0x5046_4530
-in D0, and its low byte is the silicon revision. Revision 0x30 is D0, the wide-row part. No register holds the frame
-size, so software tells the part, and with it the frame of section 2 and the record fields of section 4, from the
-revision byte. CONFIG reads SEED_ENTRIES in bits 5:0 (10 in C0, 16 in D0) and 0 in every other bit on both parts.
+ID reads 0x5046_4501 in silicon revision A0, 0x5046_4502 in A1, 0x5046_4510 in B0, 0x5046_4520 in C0, 0x5046_4530
+in D0 and 0x5046_4531 in D1, and its low byte is the silicon revision. Revisions 0x30 and 0x31 are the wide-row part.
+CONFIG reads SEED_ENTRIES in bits 5:0 (10 in C0, 16 in D0 and D1) and ROW_LENGTH in bits 21:6, and 0 in bits 31:22.
+ROW_LENGTH reads 2048 in D1 and 0 in C0 and D0, which have no such field. Software reads ID and CONFIG once after reset
+and tells the frame of section 2 and the record fields of section 4 as follows:
 
-A0 differs from the later revisions in a write of THRESHOLD or FACTOR that meets an AXI reset. In A1, B0, C0 and D0 the
+1. A revision byte of 0x31 or above: the row length is ROW_LENGTH, and 2048 selects the wide-row frame and fields.
+2. A revision byte of 0x30: the wide-row part without the field, 2048 pixels a row.
+3. A lower revision byte: 1024 pixels a row.
+
+A nonzero ROW_LENGTH on a part whose revision byte is under 0x31 is not defined, and no part reads one.
+
+A0 differs from the later revisions in a write of THRESHOLD or FACTOR that meets an AXI reset. In A1, B0, C0, D0 and D1 the
 write is done whole or not at all (section 5). In A0, a reset asserted just before the axi_clk edge at which the write
 takes effect can leave each bit of the register at its old or its new value until the reset clears it, and a frame whose
 first beat is accepted in that time uses a value that was never written. Software that depends on the fix reads ID and
-checks for a low byte of 0x02 or above. D0's revision byte, 0x30, passes that check.
+checks for a low byte of 0x02 or above. The revision bytes of D0 and D1, 0x30 and 0x31, pass that check.
 
 Unused bits of each register read as 0. The three counters are 32 bits wide and wrap. They live in the core domain and
-are cleared by the core reset only. In silicon revisions B0, C0 and D0 a counter adds an event one clk cycle after the
+are cleared by the core reset only. In silicon revisions B0 to D1 a counter adds an event one clk cycle after the
 edge at which it occurs. A counter read whose value is taken (at the axi_clk edge after the one that accepts its
 address) between the assertion of a core reset and the counters' clear, at most 4 clk cycles later, returns an undefined
-value in A0 and A1. In B0, C0 and D0 such a read returns the value that it would return without the reset, less the
+value in A0 and A1. In B0 to D1 such a read returns the value that it would return without the reset, less the
 events after the assertion. An event at the clk edge at which the assertion arrives may be counted or not. Once the
 clear has taken effect the read returns 0. THRESHOLD and FACTOR are cleared to their reset values by the AXI reset only.
 

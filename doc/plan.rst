@@ -1181,3 +1181,99 @@ table, and 0.88 to 1.20 ns of tree stands behind each gate. Three measures were 
 D0 keeps C0's tree. Its worst path loses 0.350 ns (0.151 ns nominal) on the release layout and the target stays open
 in signoff/pending. A schedule of gate latencies that rises along the center pipeline, about 0.06 ns a stage and 0.5 ns
 from the window to the seed table, would place the skew on purpose; it was derived and not built.
+
+15. Wide-row revision D1
+========================
+
+D1 is a full-layer revision of the wide-row part. Its RTL is D0's frozen RTL (commit 113a201) with two changes: the
+ID's revision byte reads 0x31, and CONFIG carries the row length in bits 21:6. D1 keeps D0's function, cases, ports,
+clocks, constraints, outline, pins and macro arrangement C (section 14.5). Its layout flow differs from D0's in one
+respect: placement repair times against the clock arrivals that the trees will give (section 15.3). C0's RTL, flow
+settings and layouts stay those of release 4.1.
+
+15.1 Targets
+------------
+
+D1 must meet the limits of D0's specification and the targets of section 14.1, and also the targets of the following
+table. D0's figures are those of release 4.1 (run 39). The power figures and the die area stand as goals in D1's
+sign-off configuration, and the project's own scripts measure the rest.
+
+=================================================  =========================  =========================
+Item                                               D0, release 4.1            D1 target
+=================================================  =========================  =========================
+setup slack, slow corner, 5% OCV, 5.714 ns         +0.363 ns                  +0.300 ns or more
+hold slack, fast and slow corners                  +0.046 ns                  0 or more
+standard-cell area (spares and their ties apart)   606,643 um2                588,000 um2 or less
+workload power, typical corner (``power_mw``)      70.684 mW                  70.0 mW or less
+clock network power (``clock_power_mw``)           10.436 mW                  10.4 mW or less
+cells added and resized by the tree stage's repair 3,062 and 9,472            300 and 1,000 or fewer
+tree stage's setup before repair                   -0.704 ns, placement       within 0.10 ns of
+                                                   +0.458 ns                  placement's figure
+flow's slack against sign-off's, same layout       1 ps setup, 0 ps hold      within 30 ps
+die, pins, macros                                  3,419.04 x 1,156.68 um,    D0's die, D0's pins by the
+                                                   D0's pin table, C          pin check, arrangement C
+spare cells                                        612 (1.85%), 125 um reach  1% to 2%, 125 um reach
+line and branch coverage, mutants killed           100%, 100%; 100% (95%)     at least D0's
+=================================================  =========================  =========================
+
+Port budgets, static IR drop, DRC, LVS, insertion delay and clock-pin slew stay as for D0 (section 14.1). The cells
+that the tree stage adds are counted by origin (``scripts/breakdown.py``, hold cells apart), and the cells that it
+resizes from the repair's own count.
+
+15.2 Identification and CONFIG
+------------------------------
+
+Software tells the parts apart by the ID's revision byte and reads the row length from CONFIG where the part has the
+field, as the following table gives.
+
+=====  =============  =============  ======================  ==================
+Part   ID             CONFIG         ROW_LENGTH, bits 21:6   SEED_ENTRIES, 5:0
+=====  =============  =============  ======================  ==================
+C0     0x5046_4520    0x0000_000A    0 (no field)            10
+D0     0x5046_4530    0x0000_0010    0 (no field)            16
+D1     0x5046_4531    0x0002_0010    2048                    16
+=====  =============  =============  ======================  ==================
+
+ROW_LENGTH counts pixels, not beats, and bits 31:22 read 0 on every part. A value of 0 means that the part has no
+field: the row length then follows from the revision byte, 1024 pixels up to 0x20 and 2048 at 0x30. The part file
+gives the field's value (``ROW_LENGTH``, the part's column count on D1 and 0 on C0 and D0), and the register file
+places it above SEED_ENTRIES. The testbench takes the value that bits 31:6 must read from the part's bench package, so
+D1's bench package (tb/pfe_tb_pkg_d1.sv) differs from D0's in that value and its header line only, which CI checks.
+D1's RTL is proved equal to D0's frozen RTL on every output and register once its ID and ROW_LENGTH are given D0's
+values in a copy of its part file, and those two constants are read only in the register file's read-data
+multiplexer, so they reach only the ID and CONFIG read data.
+
+15.3 Placement that sees the trees
+----------------------------------
+
+D0's placement met ideal clocks with +0.458 ns, and with the trees built its setup fell to -0.704 ns, so the tree
+stage's repair added 3,062 cells and resized 9,472 (release 4.0). Placement saw neither the trees' latencies nor the
+5% derates on the branches below the last cell that launch and capture share. D1's flow plans the trees before
+placement repair, in three steps:
+
+1. The tree stage's script builds the trees (trunks, taps, tap pads, the gated trees and the trees below the taps) on
+   the stitched global placement, in a folder of its own. Each clock pin's nominal arrival at the slow corner, its
+   tap's output and the trunk pin ahead of the tap go to the clock plan, and the trees themselves, cell by cell, to
+   the tree plan.
+2. Placement repair puts each clock gate where the planned tree puts it and gives each clock pin an ideal latency:
+   a + 0.05 (a - t) late and a - 0.05 (a - t) early, for the pin's arrival a and its tap's output t, relative to the
+   mean arrival of its clock's registers. A path between two registers of one tap then sees the derates on the
+   branches that the two do not share, as sign-off does after removing the shared part's pessimism. A path between
+   two taps shares only the trunk and loses 0.05 of each tap's depth below the trunk more; the most of that over the
+   clock's pairs of taps is split between its late and early latencies. Repair aims at the tree stage's margin of
+   0.15 ns.
+3. The tree stage builds the planned trees again on the repaired placement and legalizes them. Built anew, the trees
+   came out up to 0.2 ns off the trial's at single clock pins, since the builder's clusters follow small moves of
+   the sinks, and the tree stage's setup was 0.44 ns under placement's. The tree stage's setup repair then changes
+   only the cells of paths under its margin.
+
+The last stage's repair on the routed and extracted layout first takes every path under 0.330 ns of setup to that
+slack, the target of section 15.1 and the 30 ps that the flow may read above sign-off, and then repairs hold without
+spending setup below it. D0's layout is rebuilt from the commit of release 4.1, and C0's settings of every stage are
+release 4.1's.
+
+15.4 Review
+-----------
+
+The plan of D1 was reviewed on the specification, the interface document and the flow's scripts. Its findings are
+rows V1 onwards of the design review.

@@ -80,7 +80,8 @@ puts "clock_plan: $rows clock pins written to $plan_path"
 # Every buffer of the clock networks with its master, place, orientation,
 # status and nets; every other clock pin (register, macro, clock gate) with
 # its net; every clock gate's place, which the tree stage moved to the
-# centre of its registers. Names are the layout's.
+# centre of its registers, and its output net, which a buffer after the
+# gate takes over. Names are the layout's.
 set tree_path $flow_dir/clock_tree_plan.tsv
 set tree [open $tree_path w]
 puts $tree "# Tree plan of pfe, written by flow/clock_plan.tcl from the trial tree; places in database units."
@@ -107,7 +108,7 @@ foreach clock_name $clock_ports {
     }
     if {$master eq $clock_gate_cell} {
       lassign [$inst getLocation] x y
-      puts $tree [join [list gate [$inst getName] $x $y [$inst getOrient]] "\t"]
+      puts $tree [join [list gate [$inst getName] $x $y [$inst getOrient] [[[$inst findITerm GCLK] getNet] getName]] "\t"]
       incr gates
     }
   }

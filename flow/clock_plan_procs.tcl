@@ -9,11 +9,12 @@
 # shared part back. The late latency a + d_late (a - t) and the early one
 # a - d_early (a - t), for the pin's arrival a and its tap's t, are set
 # relative to the mean arrival of the clock's registers, against which the
-# SDC's port budgets count once the tree is built. Returns the derated
-# depth between the trunk and a tap that two taps do not share, the most
-# over all taps: (d_late + d_early) (t - f) for the trunk pin f ahead of
-# the tap and its pads. A path between two taps loses that much more than
-# the plan shows.
+# SDC's port budgets count once the tree is built. A path between two taps
+# of one clock shares only the trunk, and loses d_late u + d_early u' more,
+# for the depths u and u' from the trunk pin ahead of each tap and its pads
+# to the tap's output. The most of that over the clock's pairs of taps is
+# split between its late and early latencies, so that every path of the
+# clock keeps it in hand. Returns the most over the clocks.
 proc apply_clock_plan {path} {
   global derate_early derate_late
   set late_share  [expr {$derate_late - 1.0}]
@@ -43,28 +44,47 @@ proc apply_clock_plan {path} {
     dict set sums $clock [list [expr {$sum + $arrival}] [expr {$count + 1}]]
   }
 
+  # Depth between the trunk and each tap, and the loss between two taps
+  set depths [dict create]
+  foreach row $rows {
+    lassign $row clock tap feed tap_arrival kind pin arrival
+    dict set depths $clock $tap [expr {$tap_arrival - $feed}]
+  }
+  set between [dict create]
   set unshared 0.0
+  dict for {clock taps} $depths {
+    set loss 0.0
+    dict for {launch launch_depth} $taps {
+      dict for {capture capture_depth} $taps {
+        if {$launch eq $capture} continue
+        set loss [expr {max($loss, $late_share * $launch_depth + $early_share * $capture_depth)}]
+      }
+    }
+    dict set between $clock $loss
+    set unshared [expr {max($unshared, $loss)}]
+  }
+
   set set_pins 0
   foreach row $rows {
     lassign $row clock tap feed tap_arrival kind pin arrival
     if {![dict exists $sums $clock]} { error "apply_clock_plan: clock $clock has no registers in $path" }
     lassign [dict get $sums $clock] sum count
     set mean [expr {$sum / $count}]
+    set half [expr {[dict get $between $clock] / 2.0}]
     set below [expr {$arrival - $tap_arrival}]
     if {$below < 0.0} { error "apply_clock_plan: $pin arrives before its tap $tap" }
     set pins [get_pins $pin]
     if {[llength $pins] != 1} { error "apply_clock_plan: the plan's pin $pin is not in the layout" }
-    set_clock_latency -max [expr {$arrival + $late_share * $below - $mean}] $pins
-    set_clock_latency -min [expr {$arrival - $early_share * $below - $mean}] $pins
-    set unshared [expr {max($unshared, ($late_share + $early_share) * ($tap_arrival - $feed))}]
+    set_clock_latency -max [expr {$arrival + $late_share * $below - $mean + $half}] $pins
+    set_clock_latency -min [expr {$arrival - $early_share * $below - $mean - $half}] $pins
     incr set_pins
   }
   dict for {clock entry} $sums {
     lassign $entry sum count
-    puts [format "clock plan: %s, mean register arrival %.3f ns over %d registers" $clock [expr {$sum / $count}] $count]
+    puts [format "clock plan: %s, mean register arrival %.3f ns over %d registers, %.3f ns lost between taps" \
+            $clock [expr {$sum / $count}] $count [dict get $between $clock]]
   }
-  puts [format "clock plan: %d clock pins given latencies, %.3f ns of derated depth unshared between taps" \
-          $set_pins $unshared]
+  puts [format "clock plan: %d clock pins given latencies" $set_pins]
   return $unshared
 }
 
@@ -80,7 +100,7 @@ proc read_tree_plan {path} {
     if {[string match "#*" $line] || $line eq ""} continue
     set fields [split $line "\t"]
     set kind [lindex $fields 0]
-    set wanted [dict create cell 10 sink 4 gate 5]
+    set wanted [dict create cell 10 sink 4 gate 6]
     if {![dict exists $wanted $kind] || [llength $fields] != [dict get $wanted $kind]} {
       close $file
       error "read_tree_plan: $path: a line that is no cell, sink or gate: $line"
@@ -100,7 +120,7 @@ proc place_planned_gates {path} {
   set block [ord::get_db_block]
   set moved 0
   foreach entry [dict get [read_tree_plan $path] gate] {
-    lassign $entry name x y orient
+    lassign $entry name x y orient output
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "place_planned_gates: the plan's clock gate $name is not in the layout" }
     $inst setOrient $orient
@@ -181,11 +201,28 @@ proc build_planned_trees {path clock_ports} {
   }
 
   foreach entry [dict get $plan gate] {
-    lassign $entry name x y orient
+    lassign $entry name x y orient output
     set inst [$block findInst $name]
+    set gated [$inst findITerm GCLK]
+    $gated disconnect
+    $gated connect [planned_net $output CLOCK]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+  }
+
+  # Each net of the trees has one driver: a cell's output or a port.
+  set nets [dict create]
+  foreach entry [dict get $plan cell] { dict set nets [lindex $entry 6] 1; dict set nets [lindex $entry 7] 1 }
+  foreach entry [dict get $plan sink] { dict set nets [lindex $entry 2] 1 }
+  foreach entry [dict get $plan gate] { dict set nets [lindex $entry 4] 1 }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set drivers [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { incr drivers }
+    }
+    if {$drivers != 1} { error "build_planned_trees: clock net $name has $drivers drivers" }
   }
 
   # The same clock pins as before, each reached from its port: a register

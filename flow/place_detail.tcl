@@ -46,18 +46,18 @@ count_cells legalized
 # Setup repair
 # ---------------------------------------------------------------------------
 
-# Under a clock plan, each clock pin takes the arrival that the trees are
-# predicted to give, and repair keeps in hand the tree stage's own margin
-# and the depth between the trunk and the taps that the plan cannot share
-# out. Without one, clocks are ideal and repair aims at zero slack.
+# Under a clock plan, each clock gate stands where the planned tree puts
+# it, each clock pin takes the arrival that the trees are predicted to give,
+# and repair keeps the tree stage's margin in hand, so that the tree stage
+# finds nothing to repair. Without one, clocks are ideal and repair aims at
+# zero slack.
 if {$clock_prediction eq "trial_tree"} {
   source [file join [file dirname [info script]] clock_plan_procs.tcl]
   puts "place_detail: [place_planned_gates $flow_dir/clock_tree_plan.tsv] clock gates moved to their planned places"
   detailed_placement
-  set unshared [apply_clock_plan $flow_dir/clock_plan.tsv]
-  set placement_margin [expr {$setup_repair_margin + $unshared}]
-  puts [format "place_detail: setup margin %.3f ns, the tree stage's %.3f ns and %.3f ns unshared between taps" \
-          $placement_margin $setup_repair_margin $unshared]
+  apply_clock_plan $flow_dir/clock_plan.tsv
+  set placement_margin $setup_repair_margin
+  puts [format "place_detail: setup margin %.3f ns, the tree stage's" $placement_margin]
 }
 
 estimate_parasitics -placement

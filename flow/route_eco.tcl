@@ -1,5 +1,5 @@
 # ===========================================================================
-# route_eco.tcl  Hold repair on the routed database
+# route_eco.tcl  Setup and hold repair on the routed database
 # ===========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -33,7 +33,14 @@ set holds [hold_cell_count]
 # back, unchanged wherever no cell was added, before the new wires.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.2
+set hold_setup_margin 0.2
+if {$routed_setup_margin ne ""} {
+  set buffers [cell_count $buffer_pattern]
+  repair_timing -setup -setup_margin $routed_setup_margin -few_cells
+  puts "route_eco: [expr {[cell_count $buffer_pattern] - $buffers}] buffers from setup repair"
+  set hold_setup_margin $routed_setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 filler_placement -prefix FILLER_ $fill_cells
 global_connect

@@ -205,6 +205,17 @@ set tree_setup_options {
   d1  {-few_cells}
 }
 set tree_setup_option   [dict get $tree_setup_options $part]
+
+# Setup repair on the routed, extracted wires ahead of the hold repair of
+# the last routing stage, by part: none, or the slack to reach. D1's
+# specification asks for 0.300 ns at sign-off, and the flow may read up to
+# 30 ps more than sign-off (specification, section 15.1).
+set routed_setup_margins {
+  c0  {}
+  d0  {}
+  d1  0.330
+}
+set routed_setup_margin [dict get $routed_setup_margins $part]
 set worst_path_count    5
 
 # ---------------------------------------------------------------------------
