@@ -342,6 +342,7 @@ include scripts/fifo_reset.mk
 include scripts/line_buffer_read.mk
 include scripts/widening_fails.mk
 include scripts/rtl_equivalence.mk
+include scripts/bench_package.mk
 include scripts/breakdown.mk
 
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco_c0
