@@ -42,28 +42,32 @@ EQUIVALENCE     = cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml
 EQUIVALENCE_JOB = sed -e 's|@KIT@|$(KIT)|g' -e 's|@LINE_BUFFER@|$(LINE_BUFFER_MASTER)|g' tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
 
 # ---------------------------------------------------------------------------
-# C0's RTL against its frozen commit: gatesyn ref writes both designs, Yosys
+# A part's RTL against a frozen commit: gatesyn ref writes both designs, Yosys
 # lowers the current one to its gate cells, since eqcheck takes word cells
 # only in the golden
 # ---------------------------------------------------------------------------
 
+# $(1) line memory macro of the part
 RTL_EQUIVALENCE_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib \
                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# $(1) folder of the sources, $(2) reference to write, $(3) sources under $(1)
-RTL_EQUIVALENCE_REFERENCE = cd $(1) && gatesyn ref --top pfe $(foreach lib,$(RTL_EQUIVALENCE_LIBS),--lib $(lib)) \
-                  -o $(2) --findings $(2).findings $(3)
+# $(1) folder of the sources, $(2) reference to write, $(3) sources under
+# $(1), $(4) line memory macro
+RTL_EQUIVALENCE_REFERENCE = cd $(1) && gatesyn ref --top pfe \
+                  $(foreach lib,$(call RTL_EQUIVALENCE_LIBS,$(4)),--lib $(lib)) -o $(2) --findings $(2).findings $(3)
 
-# $(1) reference, $(2) gate-level copy. An x of the reference becomes 0 in
-# the copy. The golden keeps its x under golden_x: free, so a 0 that shows
-# at a compare point fails the check and never hides a difference.
-RTL_EQUIVALENCE_LOWER = TMPDIR=/tmp yosys -q -p '$(foreach lib,$(RTL_EQUIVALENCE_LIBS),read_liberty -lib $(lib);) \
+# $(1) reference, $(2) gate-level copy, $(3) line memory macro. An x of the
+# reference becomes 0 in the copy. The golden keeps its x under golden_x:
+# free, so a 0 that shows at a compare point fails the check and never
+# hides a difference.
+RTL_EQUIVALENCE_LOWER = TMPDIR=/tmp yosys -q -p '$(foreach lib,$(call RTL_EQUIVALENCE_LIBS,$(3)),read_liberty -lib $(lib);) \
                   read_verilog -icells $(1); hierarchy -top pfe; techmap; setundef -zero; \
                   write_verilog -noexpr -noattr $(2)'
 
-# $(1) folder of the job, with the designs in $(1)/inputs
-RTL_EQUIVALENCE_JOB = sed 's|@KIT@|$(KIT)|g' tools/rtl_equivalence.yaml > $(1)/job.yaml
+# $(1) folder of the job, with the designs in $(1)/inputs, $(2) line memory
+# macro
+RTL_EQUIVALENCE_JOB = sed -e 's|@KIT@|$(KIT)|g' -e 's|@LINE_MEMORY@|$(2)|g' tools/rtl_equivalence.yaml > $(1)/job.yaml
 RTL_EQUIVALENCE = cd $(1) && timeout 900 eqcheck --config job.yaml
 
 # ---------------------------------------------------------------------------
