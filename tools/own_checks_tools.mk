@@ -27,6 +27,14 @@ XCHECK_SIMULATION = $(SIMULATOR) --seed $(2) --timescale 1ns/1ps -nospecify --to
                   $(XCHECK_GEOMETRY) scripts/xcheck.sv $(1) $(KIT_CELL_PRIMITIVES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS)
 
 # ---------------------------------------------------------------------------
+# ID and CONFIG after each reset: RTL from an unknown start
+# ---------------------------------------------------------------------------
+
+# $(1) design files, $(2) seed, $(3) plusargs
+REGISTER_VALUES_SIMULATION = $(SIMULATOR) --seed $(2) --timescale 1ns/1ps -nospecify --top register_values_tb \
+                  scripts/register_values.sv $(1) $(KIT_CELL_PRIMITIVES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(3)
+
+# ---------------------------------------------------------------------------
 # Top-level bench in four states: RTL with the kit's cell and SRAM models
 # ---------------------------------------------------------------------------
 
