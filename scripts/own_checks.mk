@@ -1,5 +1,5 @@
 # ===========================================================================
-# own_checks.mk  Scan shift and four-state checks of pfe
+# own_checks.mk  Scan shift, four-state and register value checks of pfe
 # ===========================================================================
 
 BUILD          ?= build
@@ -169,6 +169,67 @@ xcheck-eco: $(BUILD)/eco/final.odb scripts/xcheck.sv $(XCHECK_GEOMETRY)
 	mkdir -p $(XCHECK_DIR)_eco
 	cp $(BUILD)/eco/final.v $(XCHECK_DIR)_eco/pfe.v
 	$(call expect_pass,XCHECK,$(call XCHECK_SIMULATION,$(XCHECK_DIR)_eco/pfe.v,1),$(XCHECK_DIR)_eco/seed_1.log)
+
+# ---------------------------------------------------------------------------
+# ID and CONFIG after each reset
+# ---------------------------------------------------------------------------
+
+REGISTER_VALUES_DIR      := $(OWN_CHECKS_DIR)/register_values
+REGISTER_VALUES_BAD_DIR  := $(OWN_CHECKS_DIR)/register_values_fails
+REGISTER_VALUES_TABLE    := tests/cases/register_values.tsv
+REGISTER_VALUES_FAULT    ?= tests/cases/register_values_fault.sed
+REGISTER_VALUES_PART     := rtl/pfe_part_$(PART).sv
+REGISTER_VALUES_BAD_RTL  := $(patsubst $(REGISTER_VALUES_PART),$(REGISTER_VALUES_BAD_DIR)/$(REGISTER_VALUES_PART),$(RTL_FILES))
+REGISTER_VALUES_SEED     ?= 1
+REGISTER_VALUES_SECONDS  ?= 300
+
+.PHONY: register-values register-values-fails
+
+register-values register-values-fails: OWN_CHECK_SECONDS = $(REGISTER_VALUES_SECONDS)
+
+# Writes the part's row of the table as plusargs into $(1). Every line but
+# the comments and the column names must parse, and the part must have
+# exactly one row.
+define register_values_arguments
+	@mkdir -p $(dir $(1))
+	@awk -F '\t' -v part=$(PART) ' \
+	  /^#/ || (NR <= 2 && $$0 == "part\tid\tconfig") { next } \
+	  NF != 3 || $$2 !~ /^0x[0-9A-F]{4}_[0-9A-F]{4}$$/ || $$3 !~ /^0x[0-9A-F]{4}_[0-9A-F]{4}$$/ { \
+	    print "line " NR " does not parse: " $$0; bad = 1; next } \
+	  $$1 == part { rows++; id = $$2; config = $$3 } \
+	  END { \
+	    if (bad) exit 1; \
+	    if (rows != 1) { print rows + 0 " rows for part " part; exit 1 } \
+	    gsub(/0x|_/, "", id); gsub(/0x|_/, "", config); \
+	    print "+part=" part " +id=" id " +config=" config }' $(REGISTER_VALUES_TABLE) > $(1) || \
+	  { echo "$@: $(REGISTER_VALUES_TABLE): $$(cat $(1))"; exit 1; }
+endef
+
+register-values: $(RTL_FILES) scripts/register_values.sv $(REGISTER_VALUES_TABLE)
+	@test -n "$(RTL_FILES)" || { echo "$@: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call register_values_arguments,$(REGISTER_VALUES_DIR)/plusargs)
+	$(call expect_pass,REGISTER VALUES,$(call REGISTER_VALUES_SIMULATION,$(RTL_FILES),$(REGISTER_VALUES_SEED),$$(cat $(REGISTER_VALUES_DIR)/plusargs)),$(REGISTER_VALUES_DIR)/seed_$(REGISTER_VALUES_SEED).log)
+
+# SEED_ENTRIES changed in a copy of the part file. The run passes only when
+# every CONFIG read fails and every ID read passes, so a crash or time-out
+# does not count.
+register-values-fails: $(RTL_FILES) scripts/register_values.sv $(REGISTER_VALUES_TABLE) $(REGISTER_VALUES_FAULT)
+	@case " $(RTL_FILES) " in *" $(REGISTER_VALUES_PART) "*) ;; \
+	  *) echo "$@: $(REGISTER_VALUES_PART) is not in $(DESIGN_JSON)"; exit 1 ;; esac
+	rm -rf $(REGISTER_VALUES_BAD_DIR)
+	mkdir -p $(REGISTER_VALUES_BAD_DIR)/rtl
+	sed -f $(REGISTER_VALUES_FAULT) $(REGISTER_VALUES_PART) > $(REGISTER_VALUES_BAD_DIR)/$(REGISTER_VALUES_PART)
+	@changes=$$(diff $(REGISTER_VALUES_PART) $(REGISTER_VALUES_BAD_DIR)/$(REGISTER_VALUES_PART) | grep -c '^[<>]'); \
+	if [ $$changes -ne 2 ]; then echo "$@: the edit changed $$changes lines, not exactly one"; exit 1; fi
+	$(call register_values_arguments,$(REGISTER_VALUES_BAD_DIR)/plusargs)
+	$(call expect_fail,REGISTER VALUES,$(call REGISTER_VALUES_SIMULATION,$(REGISTER_VALUES_BAD_RTL),$(REGISTER_VALUES_SEED),$$(cat $(REGISTER_VALUES_BAD_DIR)/plusargs)),$(REGISTER_VALUES_BAD_DIR)/seed_$(REGISTER_VALUES_SEED).log)
+	@awk '/^register_values: after .*, CONFIG read .* FAIL$$/ { config_fail++ } \
+	      /^register_values: after .*, ID read .* PASS$$/ { id_pass++ } \
+	      /^register_values: after .*, (ID|CONFIG) read / { reads++ } \
+	      END { if (reads != 8 || config_fail != 4 || id_pass != 4) { \
+	              print "$@: " config_fail + 0 " of 4 CONFIG reads failed, " id_pass + 0 " of 4 ID reads passed, of " \
+	                    reads + 0 " reads"; exit 1 } \
+	            print "$@: every CONFIG read failed and every ID read passed" }' $(REGISTER_VALUES_BAD_DIR)/seed_$(REGISTER_VALUES_SEED).log
 
 # ---------------------------------------------------------------------------
 # Top-level bench in the four-state simulator
