@@ -105,16 +105,21 @@ all: ci-flow
 CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence scan-shift scan-shift-fails \
                   xcheck xcheck-fails reset-crossings reset-crossings-fails fifo-reset fifo-reset-fails \
                   line-buffer-read line-buffer-read-fails line-memory-hold line-memory-hold-fails rtl-equivalence \
-                  rtl-equivalence-fails d0-cases-check d0-bench d0-widening-fails-ci \
-                  d0-line-buffer-read d0-signoff-early d0-check-floorplan d0-check-floorplan-fails d0-equivalence
+                  rtl-equivalence-fails d1-rtl-equivalence d1-rtl-equivalence-fails bench-package-check \
+                  bench-package-check-fails d1-cases-check d1-bench d1-widening-fails-ci d1-line-buffer-read \
+                  d1-signoff-early d1-check-floorplan d1-check-floorplan-fails d1-equivalence register-values \
+                  register-values-fails d1-register-values d1-register-values-fails
 
 ci-targets:
 	@echo $(CI_TARGETS)
 
-# A target of D0 from the default part, as CI calls it: d0-bench is
-# make PART=d0 bench.
+# A target of D0 or D1 from the default part, as CI calls it: d1-bench is
+# make PART=d1 bench. d1-rtl-equivalence is a target of its own.
 d0-%:
 	$(MAKE) PART=d0 $*
+
+d1-%:
+	$(MAKE) PART=d1 $*
 
 # Reference model tests and the check of the committed cases against it.
 ifneq ($(wildcard model/model.mk),)
@@ -347,19 +352,20 @@ include scripts/breakdown.mk
 
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco_c0
 
-.PHONY: signoff-part signoff-c0 signoff-d0 signoff-base signoff-eco breakdown-eco
+.PHONY: signoff-part signoff-c0 signoff-d0 signoff-d1 signoff-base signoff-eco breakdown-eco
 
-# Every part to GDS and through sign-off: C0 of both floorplans and D0, each
-# part in a make of its own. The comparison of D0's breakdown with C0's
-# waits for both. D0's widening fault patches run last, judged against
-# D0's whole sign-off run, so that a missed patch holds up nothing else,
-# twelve side by side since nothing else runs then.
+# Every part of the release to GDS and through sign-off: C0 of both
+# floorplans and D1, each part in a make of its own. D1's breakdown is set
+# against D0's of release 4.1. D1's widening fault patches run last, judged
+# against D1's whole sign-off run, so that a missed patch holds up nothing
+# else, twelve side by side since nothing else runs then. D0 rebuilds from
+# the commit of release 4.1 (README).
 signoff: export SIGNOFF_THREADS := 5
-signoff: signoff-c0 signoff-d0
-	$(MAKE) PART=d0 breakdown-compare
-	$(MAKE) PART=d0 widening-fails WIDENING_REFERENCE=$(BUILD)/d0/signoff/pfe_d0 WIDENING_JOBS=12
+signoff: signoff-c0 signoff-d1
+	$(MAKE) PART=d1 breakdown-compare
+	$(MAKE) PART=d1 widening-fails WIDENING_REFERENCE=$(BUILD)/d1/signoff/pfe_d1 WIDENING_JOBS=12
 
-signoff-c0 signoff-d0: signoff-%:
+signoff-c0 signoff-d0 signoff-d1: signoff-%:
 	$(MAKE) PART=$* signoff-part
 
 # Each floorplan of the part to GDS, with the project's own checks and then
@@ -376,6 +382,7 @@ signoff-part: signoff-base
 	$(MAKE) handoff
 	$(MAKE) port-slack port-slack-fails
 	$(MAKE) breakdown breakdown-fails
+	$(if $(CLOCK_PLAN),$(MAKE) clock-compare stage-table)
 endif
 
 signoff-base: $(FINAL_GDS) check-targets check-targets-fails scan-shift-routed scan-shift-spare-fails xcheck xcheck-netlist \

@@ -27,7 +27,7 @@ and ``pk_ready`` reaches their load enables through it, which the ECO revision's
 ================  ===  =====  ========  =====  ==================================================================
 Port              Dir  Width  Clock     Edge   Function
 ================  ===  =====  ========  =====  ==================================================================
-clk               in   1      .         west   core clock, 140 MHz (B0) or 175 MHz (C0 and D0)
+clk               in   1      .         west   core clock, 140 MHz (B0) or 175 MHz (C0, D0 and D1)
 axi_clk           in   1      .         west   AXI4-Lite clock, half of clk, rising edges on every other clk edge
 rd_clk            in   1      .         west   readout clock, 100 MHz, asynchronous
 rst_n             in   1      async     west   core reset, asserted low
@@ -84,12 +84,12 @@ code. The frame of each part is given in the following table.
 Part      Rows (m)      Pixels a row  Beats a row (n)   Beats a frame
 ========  ============  ============  ================  ================
 A0 to C0  512           1024          512               262,144
-D0        256           2048          1024              262,144
+D0, D1    256           2048          1024              262,144
 ========  ============  ============  ================  ================
 
 C0 is used in detector modules of 1024 x 512 pixels read at 625 frames/s. D0 is used in modules of 2048 x 256 pixels,
-eight readout chips in a row, read at 625 frames/s. A D0 frame has as many beats as a C0 frame, so both parts take
-their pixels at the same rate.
+eight readout chips in a row, read at 625 frames/s, and so is D1. A D0 frame has as many beats as a C0 frame, so both
+parts take their pixels at the same rate.
 
 ``pix_ready`` is high whenever the core domain is out of reset. The block never back-pressures the stream, so it takes a
 beat in every cycle that offers one, and gaps between beats are allowed anywhere.
@@ -173,9 +173,10 @@ and tells the frame of section 2 and the record fields of section 4 as follows:
 
 1. A revision byte of 0x31 or above: the row length is ROW_LENGTH, and 2048 selects the wide-row frame and fields.
 2. A revision byte of 0x30: the wide-row part without the field, 2048 pixels a row.
-3. A lower revision byte: 1024 pixels a row.
+3. A lower revision byte: 1024 pixels a row, whatever ROW_LENGTH reads.
 
-A nonzero ROW_LENGTH on a part whose revision byte is under 0x31 is not defined, and no part reads one.
+The revision byte decides first, and ROW_LENGTH is read only from revision 0x31 on, where it is never 0. Parts below
+revision 0x31 read 0 there.
 
 A0 differs from the later revisions in a write of THRESHOLD or FACTOR that meets an AXI reset. In A1, B0, C0, D0 and D1 the
 write is done whole or not at all (section 5). In A0, a reset asserted just before the axi_clk edge at which the write
@@ -227,8 +228,8 @@ Start of frame while the last frame is flushed     The new frame's centers come 
 =====================
 
 Each record is one transfer of ``pk_data`` on ``rd_clk``. Records leave in raster order of their centers within a frame,
-and frames in order. The fields are given in the following table with their bits in each part, and the revisions
-before C0 have C0's fields.
+and frames in order. The fields are given in the following table with their bits in each part. The revisions before
+C0 have C0's fields, and D1 has D0's.
 
 ==============  ========  ========  ========================================================================
 Field           C0 bits   D0 bits   Content
@@ -258,10 +259,10 @@ Reset         Clears                                           Minimum length   
 ============  ===============================================  =======================  ==========================
 rst_n         pixel input, line-buffer schedule, window,       4 clk cycles (28.6 ns    ``pix_ready`` high 3 clk
               summers, seed test, seed table, counters, FIFO   in B0, 22.9 ns in C0     cycles after release
-              write side; also empties the peak FIFO           and D0)
+              write side; also empties the peak FIFO           to D1)
 axi_rst_n     AXI slave, output stages, THRESHOLD, FACTOR      4 axi_clk cycles         ready outputs high 3
                                                                (57.2 ns in B0, 45.7 ns  axi_clk cycles after release
-                                                               in C0 and D0)
+                                                               in C0 to D1)
 rd_rst_n      FIFO read side and output stage; also empties    4 rd_clk cycles (40 ns)  see 5.1
               the peak FIFO
 ============  ===============================================  =======================  ==========================

@@ -1234,8 +1234,8 @@ D0     0x5046_4530    0x0000_0010    0 (no field)            16
 D1     0x5046_4531    0x0002_0010    2048                    16
 =====  =============  =============  ======================  ==================
 
-ROW_LENGTH counts pixels, not beats, and bits 31:22 read 0 on every part. A value of 0 means that the part has no
-field: the row length then follows from the revision byte, 1024 pixels up to 0x20 and 2048 at 0x30. The part file
+ROW_LENGTH counts pixels, not beats, and bits 31:22 read 0 on every part. Software decides by the revision byte first
+and reads ROW_LENGTH only from revision 0x31 on, by the rule of section 3.1 of the interface document. The part file
 gives the field's value (``ROW_LENGTH``, the part's column count on D1 and 0 on C0 and D0), and the register file
 places it above SEED_ENTRIES. The testbench takes the value that bits 31:6 must read from the part's bench package, so
 D1's bench package (tb/pfe_tb_pkg_d1.sv) differs from D0's in that value and its header line only, which CI checks.

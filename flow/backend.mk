@@ -17,7 +17,7 @@ FINAL_GDS      := $(BACKEND_DIR)/final.gds
 
 BACKEND         = BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLACED_DB=$(PLACED_DB) $(LAYOUT_TOOL)
 
-.PHONY: backend cts cts_repair route_global route_detail route_eco finish gds clock-reports check-targets \
+.PHONY: clock-compare stage-table backend cts cts_repair route_global route_detail route_eco finish gds clock-reports check-targets \
         check-targets-fails backend-picture fill-trial equivalence-routed clean-backend
 
 backend: check-targets
@@ -188,3 +188,26 @@ backend-picture: $(FINAL_DEF)
 
 clean-backend:
 	rm -rf $(BACKEND_DIR)/*.odb $(BACKEND_DIR)/*.def $(BACKEND_DIR)/*.sha256 $(BACKEND_DIR)/clocks $(BAD_TARGETS)
+
+# ---------------------------------------------------------------------------
+# Clock plan against the routed trees
+# ---------------------------------------------------------------------------
+
+# Under a clock plan: the plan's arrivals at the clock pins of the 100 worst
+# setup paths against those of the final layout, on its extracted wires.
+CLOCK_COMPARE  := $(BACKEND_DIR)/clock_compare.tsv
+
+$(CLOCK_COMPARE): $(BACKEND_DIR)/final.odb $(CLOCK_PLAN) flow/clock_compare.tcl flow/corners.tcl flow/extract.tcl
+	@test -n "$(CLOCK_PLAN)" || { echo "clock-compare: part $(PART) has no clock plan"; exit 1; }
+	COMPARE_DB=$(BACKEND_DIR)/final.odb COMPARE_ROUTED=1 COMPARE_FILE=$@.new COMPARE_PATHS=100 \
+	  COMPARE_PLAN=$(CLOCK_PLAN) BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) \
+	  $(LAYOUT_TOOL) flow/clock_compare.tcl > $(BACKEND_DIR)/clock_compare.log 2>&1
+	mv $@.new $@
+	@grep -h '^clock_compare:' $(BACKEND_DIR)/clock_compare.log
+
+clock-compare: $(CLOCK_COMPARE)
+
+# Setup and hold slack of each stage and at sign-off
+stage-table:
+	python3 scripts/stage_table.py --flow $(FLOW_DIR) --backend $(BACKEND_DIR) --report $(SIGNOFF_DIR)/report.json \
+	  --out $(BACKEND_DIR)/stage_table.rst

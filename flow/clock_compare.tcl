@@ -33,9 +33,12 @@ set planned [dict create]
 set file [open $plan_path]
 while {[gets $file line] >= 0} {
   if {[string match "#*" $line] || [string match "clock\t*" $line] || $line eq ""} continue
-  lassign [split $line "\t"] clock tap feed tap_arrival kind pin arrival
-  # The plan writes the layout's names, with brackets escaped.
-  dict set planned [string map {\\ {}} [file dirname $pin]] [list $pin $arrival $tap_arrival]
+  set fields [split $line "\t"]
+  if {[llength $fields] != 9} { error "clock_compare: $plan_path: a line of [llength $fields] fields: $line" }
+  lassign $fields clock tap repeater branch feed tap_arrival kind pin arrival
+  # The plan writes the layout's names, with brackets escaped. A two-port
+  # SRAM has a clock pin for each clock.
+  dict set planned [string map {\\ {}} [file dirname $pin]] $clock [list $pin $arrival]
 }
 close $file
 
@@ -53,7 +56,9 @@ foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoi
   set end   [get_full_name [get_property $path endpoint]]
   # Paths from and to ports have no clock pin of a tree at that end.
   if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} continue
-  lappend ends [list [get_property $path slack] [instance_of $start] [instance_of $end]]
+  set launch_clock  [get_name [get_property $path startpoint_clock]]
+  set capture_clock [get_name [get_property $path endpoint_clock]]
+  lappend ends [list [get_property $path slack] [instance_of $start] $launch_clock [instance_of $end] $capture_clock]
 }
 set ends [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]]
 if {[llength $ends] == 0} { error "clock_compare: no register-to-register setup path in $layout" }
@@ -80,13 +85,13 @@ set missing 0
 set errors {}
 set skew_errors {}
 foreach entry $ends {
-  lassign $entry slack launch capture
-  if {![dict exists $planned $launch] || ![dict exists $planned $capture]} {
+  lassign $entry slack launch launch_clock capture capture_clock
+  if {![dict exists $planned $launch $launch_clock] || ![dict exists $planned $capture $capture_clock]} {
     incr missing
     continue
   }
-  lassign [dict get $planned $launch] launch_pin plan_launch
-  lassign [dict get $planned $capture] capture_pin plan_capture
+  lassign [dict get $planned $launch $launch_clock] launch_pin plan_launch
+  lassign [dict get $planned $capture $capture_clock] capture_pin plan_capture
   set layout_launch [arrival $launch_pin]
   set layout_capture [arrival $capture_pin]
   set plan_skew [expr {$plan_launch - $plan_capture}]

@@ -36,9 +36,19 @@ proc pin_arrival {name} {
 set plan_path $flow_dir/clock_plan.tsv
 set plan [open $plan_path w]
 puts $plan "# Clock plan of pfe, written by flow/clock_plan.tcl from a trial tree on the placed layout;"
-puts $plan "# nominal rising arrivals at the slow corner, placement-estimated wires, in ns. feed is the"
+puts $plan "# nominal rising arrivals at the slow corner, placement-estimated wires, in ns. branch is the"
+puts $plan "# output of the trunk repeater that feeds the tap, repeater its place along the trunk, feed the"
 puts $plan "# trunk pin ahead of the tap and its pads, tap the tap's output."
-puts $plan [join {clock tap feed tap_arrival kind pin arrival} "\t"]
+puts $plan [join {clock tap repeater branch feed tap_arrival kind pin arrival} "\t"]
+
+# The trunk repeater whose output net feeds a tap or its first pad
+proc feeding_repeater {pin} {
+  set net [[[ord::get_db_block] findInst [file dirname $pin]] findITerm [file tail $pin]]
+  foreach iterm [[$net getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "clock_plan: nothing drives $pin"
+}
 
 set rows 0
 set counts [dict create]
@@ -46,7 +56,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(\w+)_tap_\d+$} $name -> clock_name]} continue
   set first [$block findInst "${name}_pad_0"]
-  set feed [pin_arrival [expr {$first eq "NULL" ? "$name/A" : "${name}_pad_0/A"}]]
+  set feed_pin [expr {$first eq "NULL" ? "$name/A" : "${name}_pad_0/A"}]
+  set feed [pin_arrival $feed_pin]
+  set repeater [feeding_repeater $feed_pin]
+  if {![regexp {_trunk_(\d+)$} [$repeater getName] -> repeater_index]} {
+    error "clock_plan: $feed_pin is fed by [$repeater getName], not a trunk repeater"
+  }
+  set branch [pin_arrival [$repeater getName]/X]
   set tap [pin_arrival $name/X]
   lassign [clock_network [[$inst findITerm X] getNet]] sinks pins
   foreach iterm $pins {
@@ -61,7 +77,8 @@ foreach inst [$block getInsts] {
       set kind register
     }
     set pin [pin_name $iterm]
-    puts $plan [format "%s\t%s\t%.4f\t%.4f\t%s\t%s\t%.4f" $clock_name $name $feed $tap $kind $pin [pin_arrival $pin]]
+    puts $plan [format "%s\t%s\t%d\t%.4f\t%.4f\t%.4f\t%s\t%s\t%.4f" $clock_name $name $repeater_index $branch \
+      $feed $tap $kind $pin [pin_arrival $pin]]
     dict incr counts "$clock_name $kind"
     incr rows
   }

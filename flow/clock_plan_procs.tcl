@@ -10,11 +10,12 @@
 # a - d_early (a - t), for the pin's arrival a and its tap's t, are set
 # relative to the mean arrival of the clock's registers, against which the
 # SDC's port budgets count once the tree is built. A path between two taps
-# of one clock shares only the trunk, and loses d_late u + d_early u' more,
-# for the depths u and u' from the trunk pin ahead of each tap and its pads
-# to the tap's output. The most of that over the clock's pairs of taps is
-# split between its late and early latencies, so that every path of the
-# clock keeps it in hand. Returns the most over the clocks.
+# of one clock shares the trunk up to the repeater that feeds the earlier of
+# the two, and loses d_late (t - c) + d_early (t' - c) more than the plan
+# shows, for the taps' outputs t and t' and that repeater's output c. The
+# most of that over the clock's pairs of taps is split between its late and
+# early latencies, so that every path of the clock keeps it in hand.
+# Returns the most over the clocks.
 proc apply_clock_plan {path} {
   global derate_early derate_late
   set late_share  [expr {$derate_late - 1.0}]
@@ -25,7 +26,7 @@ proc apply_clock_plan {path} {
   while {[gets $file line] >= 0} {
     if {[string match "#*" $line] || [string match "clock\t*" $line] || $line eq ""} continue
     set fields [split $line "\t"]
-    if {[llength $fields] != 7} {
+    if {[llength $fields] != 9} {
       close $file
       error "apply_clock_plan: $path: a line of [llength $fields] fields: $line"
     }
@@ -35,29 +36,33 @@ proc apply_clock_plan {path} {
   if {[llength $rows] == 0} { error "apply_clock_plan: $path holds no clock pins" }
 
   # Mean arrival of each clock's registers
-  set sums [dict create]
   foreach row $rows {
-    lassign $row clock tap feed tap_arrival kind pin arrival
+    lassign $row clock tap repeater branch feed tap_arrival kind pin arrival
     if {$kind ne "register"} continue
     if {![dict exists $sums $clock]} { dict set sums $clock {0.0 0} }
     lassign [dict get $sums $clock] sum count
     dict set sums $clock [list [expr {$sum + $arrival}] [expr {$count + 1}]]
   }
 
-  # Depth between the trunk and each tap, and the loss between two taps
-  set depths [dict create]
+  # Each tap's feeding repeater, its output and the tap's output, and the
+  # loss between two taps from the earlier repeater on
+  set taps_of [dict create]
   foreach row $rows {
-    lassign $row clock tap feed tap_arrival kind pin arrival
-    dict set depths $clock $tap [expr {$tap_arrival - $feed}]
+    lassign $row clock tap repeater branch feed tap_arrival kind pin arrival
+    dict set taps_of $clock $tap [list $repeater $branch $tap_arrival]
   }
   set between [dict create]
   set unshared 0.0
-  dict for {clock taps} $depths {
+  dict for {clock taps} $taps_of {
     set loss 0.0
-    dict for {launch launch_depth} $taps {
-      dict for {capture capture_depth} $taps {
+    dict for {launch launch_entry} $taps {
+      lassign $launch_entry launch_repeater launch_branch launch_arrival
+      dict for {capture capture_entry} $taps {
         if {$launch eq $capture} continue
-        set loss [expr {max($loss, $late_share * $launch_depth + $early_share * $capture_depth)}]
+        lassign $capture_entry capture_repeater capture_branch capture_arrival
+        set shared [expr {$launch_repeater <= $capture_repeater ? $launch_branch : $capture_branch}]
+        set loss [expr {max($loss, $late_share * ($launch_arrival - $shared) \
+                                   + $early_share * ($capture_arrival - $shared))}]
       }
     }
     dict set between $clock $loss
@@ -66,7 +71,7 @@ proc apply_clock_plan {path} {
 
   set set_pins 0
   foreach row $rows {
-    lassign $row clock tap feed tap_arrival kind pin arrival
+    lassign $row clock tap repeater branch feed tap_arrival kind pin arrival
     if {![dict exists $sums $clock]} { error "apply_clock_plan: clock $clock has no registers in $path" }
     lassign [dict get $sums $clock] sum count
     set mean [expr {$sum / $count}]

@@ -64,6 +64,7 @@ estimate_parasitics -placement
 puts [format "place_detail: before setup repair, wns %.3f ns, tns %.3f ns" \
         [worst_slack -max] [total_negative_slack -max]]
 if {$clock_prediction eq "trial_tree"} {
+  if {$spend_slack} { set_opt_config -spend_slack 1 }
   repair_timing -setup -setup_margin $placement_margin
 } else {
   repair_timing -setup

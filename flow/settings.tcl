@@ -199,6 +199,15 @@ set setup_repair_margin 0.15
 # default, most of them on paths that meet. Under a clock plan placement
 # has met the planned clocks with the tree stage's margin already, so that
 # stage changes only the cells of paths under its margin.
+# Placement repair under a clock plan gives the slack beyond its margin to
+# area and power, by part; later repairs keep the setting.
+set placement_spends_slack {
+  c0  0
+  d0  0
+  d1  1
+}
+set spend_slack         [dict get $placement_spends_slack $part]
+
 set tree_setup_options {
   c0  {}
   d0  {}
