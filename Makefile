@@ -111,10 +111,13 @@ CI_TARGETS     := model-test cases-check bench signoff-early ci-flow equivalence
 ci-targets:
 	@echo $(CI_TARGETS)
 
-# A target of D0 from the default part, as CI calls it: d0-bench is
+# A target of D0 or D1 from the default part, as CI calls it: d0-bench is
 # make PART=d0 bench.
 d0-%:
 	$(MAKE) PART=d0 $*
+
+d1-%:
+	$(MAKE) PART=d1 $*
 
 # Reference model tests and the check of the committed cases against it.
 ifneq ($(wildcard model/model.mk),)
@@ -147,11 +150,25 @@ BENCH_CHECKS_d0 := lock,design,bench
 BENCH_CHECKS_d1 := lock,design,bench
 BENCH_CHECKS   ?= $(BENCH_CHECKS_$(PART))
 
+# $(1) out folder. The sha256 of every input of a run is taken before it
+# starts, since the run empties its folder, and is placed beside its report
+# once the verdict is accepted, so that a later check can judge the report
+# by the content it was made from.
+define input_manifest
+	python3 scripts/reference_manifest.py write $(SIGNOFF_CONFIG) $(1).inputs.sha256
+endef
+
+define place_manifest
+	mv $(1).inputs.sha256 $(1)/inputs.sha256
+endef
+
 bench:
 	@mkdir -p $(dir $(BENCH_DIR))
+	$(call input_manifest,$(BENCH_DIR))
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(BENCH_CHECKS) --out $(BENCH_DIR) 2>&1 \
 	  | tee $(BENCH_DIR).log
 	$(call verdict,$(BENCH_DIR).log,PASS PARTIAL)
+	$(call place_manifest,$(BENCH_DIR))
 
 early: $(FLOW_DIR)/place_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_DIR)/place_detail.def --out $(EARLY_DIR) 2>&1 \
@@ -381,8 +398,10 @@ signoff-base: $(FINAL_GDS) check-targets check-targets-fails scan-shift-routed s
               xcheck-routed \
               equivalence-routed
 	@mkdir -p $(dir $(SIGNOFF_DIR))
+	$(call input_manifest,$(SIGNOFF_DIR))
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 	$(call verdict,$(SIGNOFF_DIR).log,PASS OPEN)
+	$(call place_manifest,$(SIGNOFF_DIR))
 
 signoff-eco: $(ECO_FINAL_GDS) check-targets-eco check-targets-eco-fails eco-budget eco-budget-fails \
              eco-equivalence scan-shift-eco xcheck-eco
