@@ -1,5 +1,5 @@
 # ===========================================================================
-# widening_fails.mk  D0's bench on RTL copies held to C0's widths
+# widening_fails.mk  D1's bench on RTL copies held to C0's widths
 # ===========================================================================
 
 WIDENING_NAMES     ?= $(sort $(patsubst tests/cases_d0/fault_%.patch,%,$(wildcard tests/cases_d0/fault_*.patch)))
@@ -10,28 +10,33 @@ WIDENING_REFERENCE ?= $(BENCH_DIR)
 # CI's share: one copy a thread, so that they finish together
 WIDENING_CI        := record_column_bit table_same_group beat_counter line_address
 
-.PHONY: widening-fails widening-fails-ci
+.PHONY: widening-fails widening-fails-ci widening-reference widening-reference-fails
 
 widening-fails-ci:
 	$(MAKE) widening-fails WIDENING_NAMES="$(WIDENING_CI)"
 
-# Each patch holds one compare, counter, address or field that D0's row
-# widened to C0's width, in a copy of the RTL, and D0's bench runs on that
+# The unchanged RTL's results are those of make d1-bench, or of the whole
+# sign-off run that WIDENING_REFERENCE names. Both leave the sha256 of their
+# inputs beside the report, and the reference is accepted only while every
+# input still has that content.
+widening-reference:
+ifneq ($(PART),d1)
+	@echo "$@: the fault copies are judged on D1 only, run make d1-widening-fails"; exit 1
+endif
+	@test -f $(WIDENING_REFERENCE)/report.json \
+	  || { echo "$@: no $(WIDENING_REFERENCE)/report.json, run make d1-bench first"; exit 1; }
+	@python3 scripts/reference_manifest.py check $(SIGNOFF_CONFIG) $(WIDENING_REFERENCE)/inputs.sha256 \
+	  || { echo "$@: $(WIDENING_REFERENCE) was not made from the current inputs, run make d1-bench first"; exit 1; }
+
+# Each patch holds one compare, counter, address or field that the wide row
+# widened to C0's width, in a copy of the RTL, and D1's bench runs on that
 # copy. Four copies run side by side, each bench on one thread. The target
 # passes only when every copy fails its bench, the design check gives the
 # same items as on the unchanged RTL, every failed run stops at a record or
 # counter mismatch, and each run that the patch's header names is among
-# them and passed on the unchanged RTL. The unchanged RTL's results are
-# those of make d0-bench, or of the whole sign-off run that
-# WIDENING_REFERENCE names, and must be newer than every source they read.
-widening-fails:
-ifneq ($(PART),d0)
-	@echo "$@: D0 only, run make d0-$@"; exit 1
-endif
+# them and passed on the unchanged RTL.
+widening-fails: widening-reference
 	@test -n "$(WIDENING_NAMES)" || { echo "$@: no fault patch in tests/cases_d0"; exit 1; }
-	@test -f $(WIDENING_REFERENCE)/report.json || { echo "$@: no $(WIDENING_REFERENCE)/report.json, run make d0-bench first"; exit 1; }
-	@newer=$$(find rtl tb tests/cases_d0 $(DESIGN_JSON) -type f ! -name 'fault_*' -newer $(WIDENING_REFERENCE)/report.json | head -1); \
-	if [ -n "$$newer" ]; then echo "$@: $$newer is newer than $(WIDENING_REFERENCE)/report.json, run make d0-bench first"; exit 1; fi
 	@rm -rf $(WIDENING_DIR)
 	@mkdir -p $(WIDENING_DIR)
 	-@$(MAKE) -s -k -j $(WIDENING_JOBS) $(WIDENING_NAMES:%=$(WIDENING_DIR)/%.caught)
@@ -46,8 +51,44 @@ endif
 	if [ $$failed -ne 0 ]; then echo "$@: a patched copy was not caught as its patch requires"; exit 1; fi
 	@echo "$@: every patched copy failed as required"
 
-# The copy's root links every entry of the checkout but build/ and rtl/,
-# and its rtl/ is a real copy, so the patch never reaches a project file.
+# A reference whose inputs were taken from a copy of the RTL with one line
+# changed, and one with no inputs recorded, must both stop the target
+# before any copy runs. The stale one must name the changed file.
+STALE_REFERENCE_DIR   := $(BUILD)/widening_stale
+STALE_REFERENCE_PATCH := tests/cases/widening_reference_stale.patch
+
+widening-reference-fails:
+	@rm -rf $(STALE_REFERENCE_DIR)
+	@mkdir -p $(STALE_REFERENCE_DIR)/root $(STALE_REFERENCE_DIR)/reference
+	@for entry in $(filter-out build rtl,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(STALE_REFERENCE_DIR)/root/$$entry; done
+	@cp -r rtl $(STALE_REFERENCE_DIR)/root/rtl
+	patch -p1 -s -d $(STALE_REFERENCE_DIR)/root --no-backup-if-mismatch < $(STALE_REFERENCE_PATCH)
+	@changed=$$(diff -r rtl $(STALE_REFERENCE_DIR)/root/rtl | grep -c '^<'); \
+	if [ $$changed -ne 1 ]; then echo "$@: the patch changed $$changed lines, not one"; exit 1; fi
+	cd $(STALE_REFERENCE_DIR)/root && python3 $(CURDIR)/scripts/reference_manifest.py write $(SIGNOFF_CONFIG) \
+	  $(abspath $(STALE_REFERENCE_DIR))/reference/inputs.sha256
+
+# The report's content is not read before the inputs are judged.
+	@echo '{}' > $(STALE_REFERENCE_DIR)/reference/report.json
+	@changed=$$(sed -n 's|^+++ b/||p' $(STALE_REFERENCE_PATCH)); \
+	if $(MAKE) -s widening-fails WIDENING_REFERENCE=$(STALE_REFERENCE_DIR)/reference WIDENING_NAMES=beat_counter \
+	     WIDENING_DIR=$(STALE_REFERENCE_DIR)/copies > $(STALE_REFERENCE_DIR)/stale.txt 2>&1; then \
+	  echo "$@: a reference made from other RTL was accepted"; exit 1; fi; \
+	cat $(STALE_REFERENCE_DIR)/stale.txt; \
+	grep -q "^stale reference: $$changed differs" $(STALE_REFERENCE_DIR)/stale.txt \
+	  || { echo "$@: the stale reference was refused without naming $$changed"; exit 1; }; \
+	if [ -e $(STALE_REFERENCE_DIR)/copies ]; then echo "$@: copies ran on a stale reference"; exit 1; fi
+
+	@rm $(STALE_REFERENCE_DIR)/reference/inputs.sha256
+	@if $(MAKE) -s widening-fails WIDENING_REFERENCE=$(STALE_REFERENCE_DIR)/reference WIDENING_NAMES=beat_counter \
+	     WIDENING_DIR=$(STALE_REFERENCE_DIR)/copies > $(STALE_REFERENCE_DIR)/missing.txt 2>&1; then \
+	  echo "$@: a reference without a manifest was accepted"; exit 1; fi; \
+	cat $(STALE_REFERENCE_DIR)/missing.txt; \
+	grep -q "^reference_manifest: no manifest " $(STALE_REFERENCE_DIR)/missing.txt \
+	  || { echo "$@: the reference without a manifest was refused for another reason"; exit 1; }; \
+	if [ -e $(STALE_REFERENCE_DIR)/copies ]; then echo "$@: copies ran without a manifest"; exit 1; fi
+	@echo "$@: the target stopped on a stale reference and on one without a manifest"
+
 $(WIDENING_DIR)/%.caught: tests/cases_d0/fault_%.patch scripts/bench_failures.py
 	@rm -rf $(@D)/$*
 	@mkdir -p $(@D)/$*/root
