@@ -26,7 +26,7 @@ endif
 	@test -f $(WIDENING_REFERENCE)/report.json \
 	  || { echo "$@: no $(WIDENING_REFERENCE)/report.json, run make d1-bench first"; exit 1; }
 	@python3 scripts/reference_manifest.py check $(SIGNOFF_CONFIG) $(WIDENING_REFERENCE)/inputs.sha256 \
-	  || { echo "$@: $(WIDENING_REFERENCE) was not made from the current inputs, run make d1-bench first"; exit 1; }
+	  || { echo "$@: $(WIDENING_REFERENCE) is not the unchanged RTL's result, run make d1-bench first"; exit 1; }
 
 # Each patch holds one compare, counter, address or field that the wide row
 # widened to C0's width, in a copy of the RTL, and D1's bench runs on that
