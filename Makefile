@@ -367,13 +367,13 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/pfe_eco_c0
 
 # Every part to GDS and through sign-off: C0 of both floorplans and D0, each
 # part in a make of its own. The comparison of D0's breakdown with C0's
-# waits for both. D0's widening fault patches run last, judged against
-# D0's whole sign-off run, so that a missed patch holds up nothing else,
+# waits for both. The widening fault patches run last on D1, judged against
+# D1's whole sign-off run, so that a missed patch holds up nothing else,
 # twelve side by side since nothing else runs then.
 signoff: export SIGNOFF_THREADS := 5
 signoff: signoff-c0 signoff-d0
 	$(MAKE) PART=d0 breakdown-compare
-	$(MAKE) PART=d0 widening-fails WIDENING_REFERENCE=$(BUILD)/d0/signoff/pfe_d0 WIDENING_JOBS=12
+	$(MAKE) PART=d1 widening-fails WIDENING_REFERENCE=$(BUILD)/d1/signoff/pfe_d1 WIDENING_JOBS=12
 
 signoff-c0 signoff-d0: signoff-%:
 	$(MAKE) PART=$* signoff-part
