@@ -53,7 +53,7 @@ widening-fails: widening-reference
 
 # A reference whose inputs were taken from a copy of the RTL with one line
 # changed, and one with no inputs recorded, must both stop the target
-# before any copy runs. The stale one must name the changed file.
+# before any copy runs. The stale one must name the changed file alone.
 STALE_REFERENCE_DIR   := $(BUILD)/widening_stale
 STALE_REFERENCE_PATCH := tests/cases/widening_reference_stale.patch
 
@@ -77,6 +77,8 @@ widening-reference-fails:
 	cat $(STALE_REFERENCE_DIR)/stale.txt; \
 	grep -q "^stale reference: $$changed differs" $(STALE_REFERENCE_DIR)/stale.txt \
 	  || { echo "$@: the stale reference was refused without naming $$changed"; exit 1; }; \
+	named=$$(grep -c "^stale reference: " $(STALE_REFERENCE_DIR)/stale.txt); \
+	if [ $$named -ne 1 ]; then echo "$@: $$named files named, not $$changed alone"; exit 1; fi; \
 	if [ -e $(STALE_REFERENCE_DIR)/copies ]; then echo "$@: copies ran on a stale reference"; exit 1; fi
 
 	@rm $(STALE_REFERENCE_DIR)/reference/inputs.sha256
