@@ -23,8 +23,10 @@ document, the constraints and the kit's data alone, with no run on the design. W
 wide-row derivative D0 (specification, section 14), made on the requirements, the specification, the interface
 document, the RTL, the constraints, the flow scripts and the kit's data, with static timing on a first layout of D0
 and the seed-table script run again. W9 to W12 come from a review of the case plan of D0's whole row, made on the
-specification, the plan and the RTL, with each fault simulated on the RTL. The targets of release 1.2 that a row names
-for A0 and A1 are in that release's commit.
+specification, the plan and the RTL, with each fault simulated on the RTL. V1 to V6 come from a review of the plan of
+revision D1 (specification, section 15), made on the specification, the interface document, the RTL, the bench and the
+flow scripts, with the D1 bench run on patched copies of the RTL and static timing on a trial layout of D1. The targets
+of release 1.2 that a row names for A0 and A1 are in that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -511,3 +513,54 @@ for A0 and A1 are in that release's commit.
        row << 10 on C0, whose cases are unchanged.
      - ``make model-test`` (the hash of both parts against a straight C version); ``make d0-bench`` and ``make
        d0-cases-check`` on D0's cases written with the new hash.
+   * - V1
+     - The specification said that CI holds D1's bench package to D0's and proves D1's RTL equal to D0's frozen RTL, and
+       neither check existed when the plan was written; CI ran D0's bench and no D1 target.
+     - medium
+     - CI runs D1's bench in D0's place, the bench-package check (D1's package may differ from D0's on its header
+       line and the CONFIG_UPPER line alone) and the proof of D1's RTL against commit 113a201 with the ID and
+       ROW_LENGTH given D0's values, each with a fault twin.
+     - ``make bench-package-check-fails`` (a copy with COLUMNS changed fails and names line 51); ``make
+       d1-rtl-equivalence-fails`` (ROW_LENGTH bit 15 left set is not equivalent at ``axi_rdata[21]``); ``make
+       d1-bench``.
+   * - V2
+     - The bench's CONFIG rule takes any SEED_ENTRIES from 8 to 32 in bits 5:0, so D1 reading 0x0002_0020 passed all
+       twelve runs, and 0x0002_000A failed only the fifo_full run. The rule holds for C0 and D0 too, and the bench
+       top is locked.
+     - medium
+     - A check of the project's own reads ID and CONFIG after all resets and after each reset alone and compares each
+       exactly, with case equality, against the interface document's table (section 3.1), kept in
+       tests/cases/register_values.tsv.
+     - ``make register-values`` and ``make d1-register-values``; their fault twins, with SEED_ENTRIES set to 32 in a
+       copy of the part file, fail every CONFIG read on C0, D0 and D1.
+   * - V3
+     - The plan's loss between two taps of one clock took each tap's depth below its own feed, but two taps share
+       the trunk only up to the repeater that feeds the earlier one. On the trial layout the clk taps 2 and 0 lose
+       0.051 ns at sign-off against the plan's 0.034 ns, 17 ps short; no such path was under 1.42 ns of slack.
+     - low
+     - The plan records the trunk repeater that feeds each tap and its output's arrival, and the loss of a pair of
+       taps counts from the earlier repeater on (specification, section 15.3).
+     - Each D1 layout's placement log gives each clock's loss between taps (clk 0.054 ns on the release build). No
+       check compares it with the timer's reconvergence credit on paths between taps; that comparison was made once,
+       by the review, on the trial layout.
+   * - V4
+     - The comparison of the plan with the routed trees kept one clock pin for each two-port FIFO SRAM, so a clk path
+       into the read-side SRAM's write port would have been set against its rd_clk pin, 0.24 ns away.
+     - low
+     - The comparison keys the plan by instance and clock, and takes each path's launch and capture clocks.
+     - ``make d1-clock-compare`` on the release build (runs/26_d1_clock_plan.rst); no path into a FIFO SRAM was among
+       the 100 worst, so the two-pin case itself was not exercised.
+   * - V5
+     - The specification and the interface document gave different rules for telling the row length: one read
+       ROW_LENGTH first, the other the revision byte, and they differed for revision bytes that no part has. D1 was
+       missing from the interface document's frame and port tables.
+     - low
+     - The interface document gives one rule, revision byte first and ROW_LENGTH from revision 0x31 on, and the
+       specification points to it. D1 is in the frame, port, reset and register tables.
+     - The documents; the register values of the check of V2 are the interface document's table.
+   * - V6
+     - The bench's CONFIG rule compares with two-state operators, so an unknown CONFIG on the first read is taken as
+       the reference and later reads pass. It matters only in four-state runs.
+     - low
+     - The register check of V2 compares with case equality, so an X or Z in ID or CONFIG fails it.
+     - ``make register-values``; a copy of the RTL with CONFIG bits 31:22 unknown failed it once, outside CI.

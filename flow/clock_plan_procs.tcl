@@ -36,6 +36,7 @@ proc apply_clock_plan {path} {
   if {[llength $rows] == 0} { error "apply_clock_plan: $path holds no clock pins" }
 
   # Mean arrival of each clock's registers
+  set sums [dict create]
   foreach row $rows {
     lassign $row clock tap repeater branch feed tap_arrival kind pin arrival
     if {$kind ne "register"} continue

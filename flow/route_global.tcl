@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] corners.tcl]
 
 read_backend_stage $backend_dir/cts.odb {slow fast}
 set block [ord::get_db_block]
+if {$global_route_estimate eq "extraction_rules"} {
+  set_extraction_rules_file -flow $kit_flow/rcx_patterns.rules
+}
 
 set_dont_use $backend_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -74,7 +77,7 @@ puts [timing_line "route_global: routed"]
 # Repair on routed wires
 # ---------------------------------------------------------------------------
 
-# The same margin as after the tree, on globally routed wires.
+# The tree stage's margin, or the part's own, on globally routed wires.
 set hold_margin 0.01
 set buffers [cell_count $buffer_pattern]
 set holds [hold_cell_count]
@@ -84,7 +87,7 @@ global_route -start_incremental
 # read short on long branches (specification, section 12.4)
 size_tree_cells [tree_cells] -global_routing
 
-repair_timing -setup -setup_margin $setup_repair_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $backend_dir/congestion.rpt

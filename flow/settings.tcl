@@ -215,6 +215,25 @@ set tree_setup_options {
 }
 set tree_setup_option   [dict get $tree_setup_options $part]
 
+# Setup repair on global routes aims at the tree stage's margin, or by part
+# at the routed target. Its estimates foretell the extraction rules' by
+# part: on D1's trial 11 one net of 5 loads over 400 um read 0.044 pF from
+# the layers' values and 0.089 pF extracted after routing, and its path
+# lost 0.57 ns from global to detailed route; from the rules it read 0.070.
+set global_route_setup_margins {
+  c0  {}
+  d0  {}
+  d1  0.330
+}
+set global_route_setup_margin [dict get $global_route_setup_margins $part]
+if {$global_route_setup_margin eq ""} { set global_route_setup_margin $setup_repair_margin }
+set global_route_estimates {
+  c0  layers
+  d0  layers
+  d1  extraction_rules
+}
+set global_route_estimate [dict get $global_route_estimates $part]
+
 # Setup repair on the routed, extracted wires ahead of the hold repair of
 # the last routing stage, by part: none, or the slack to reach. D1's
 # specification asks for 0.300 ns at sign-off, and the flow may read up to
