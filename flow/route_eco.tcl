@@ -34,12 +34,10 @@ set holds [hold_cell_count]
 remove_fillers
 global_route -start_incremental
 set hold_setup_margin 0.2
-# Setup repair here changes a few cells of a routed layout, so area counts
-# for little against slack: at the default price the repair stopped 76 ps
-# short of its margin on D1's trial 8, where more cost more than it gained.
+# Setup repair on the routed layout sizes a few cells at a time, each
+# timed, so that few nets need new wires.
 if {$routed_setup_margin ne ""} {
   set buffers [cell_count $buffer_pattern]
-  set_opt_config -area_per_period 20
   repair_timing -setup -setup_margin $routed_setup_margin -few_cells
   puts "route_eco: [expr {[cell_count $buffer_pattern] - $buffers}] buffers from setup repair"
   set hold_setup_margin $routed_setup_margin
