@@ -540,7 +540,7 @@ of release 1.2 that a row names for A0 and A1 are in that release's commit.
      - low
      - The plan records the trunk repeater that feeds each tap and its output's arrival, and the loss of a pair of
        taps counts from the earlier repeater on (specification, section 15.3).
-     - Each D1 layout's placement log gives each clock's loss between taps (clk 0.054 ns on the release build). No
+     - Each D1 layout's placement log gives each clock's loss between taps (clk 0.073 ns on the release build). No
        check compares it with the timer's reconvergence credit on paths between taps; that comparison was made once,
        by the review, on the trial layout.
    * - V4

@@ -1259,18 +1259,34 @@ placement repair, in three steps:
    a + 0.05 (a - t) late and a - 0.05 (a - t) early, for the pin's arrival a and its tap's output t, relative to the
    mean arrival of its clock's registers. A path between two registers of one tap then sees the derates on the
    branches that the two do not share, as sign-off does after removing the shared part's pessimism. A path between
-   two taps shares only the trunk and loses 0.05 of each tap's depth below the trunk more; the most of that over the
-   clock's pairs of taps is split between its late and early latencies. Repair aims at the tree stage's margin of
-   0.15 ns.
+   two taps loses more, as given below, and the most of that over the clock's pairs of taps is split between its
+   late and early latencies. Repair aims at the tree stage's margin of 0.15 ns.
 3. The tree stage builds the planned trees again on the repaired placement and legalizes them. Built anew, the trees
    came out up to 0.2 ns off the trial's at single clock pins, since the builder's clusters follow small moves of
    the sinks, and the tree stage's setup was 0.44 ns under placement's. The tree stage's setup repair then changes
    only the cells of paths under its margin.
 
-The last stage's repair on the routed and extracted layout first takes every path under 0.330 ns of setup to that
-slack, the target of section 15.1 and the 30 ps that the flow may read above sign-off, and then repairs hold without
-spending setup below it. D0's layout is rebuilt from the commit of release 4.1, and C0's settings of every stage are
-release 4.1's.
+A path between two taps shares the trunk only up to the repeater that feeds the earlier of the two, and loses 0.05 of
+each tap's output arrival less that repeater's output. The plan records the repeater for each tap and counts the loss
+of each pair of taps from it (clk 0.073 ns on the release build). The plan times ports against the
+ideal clock, while the SDC counts port budgets from a register near the mean arrival, with the derates on the whole
+depth of both trees; on one trial a scan input's path fell 0.26 ns from placement to the tree stage that way. Setting
+the registers at the ports 0.1 ns more pessimistic in the plan cost 2,100 um2 of cells on another trial and was not
+kept, so port paths rely on the tree stage's repair.
+
+Three further settings of D1 recover area and power:
+
+- Placement repair gives the slack beyond its margin to area and power, and the later repairs keep that setting.
+- The tree cells start at the smallest size of the builder's list (sg13g2_buf_2) and grow one size at a time where a
+  load sees more than 140 ps at the slow corner, against 130 ps on C0 and D0. The clock-pin limit stays 150 ps.
+- The global route's repair times on estimates from the extraction rules rather than from the layers' values, which
+  read one net of 400 um at half its extracted capacitance, and aims at 0.200 ns. The last stage's repair on the routed
+  and extracted layout then takes every path under 0.330 ns of setup to that slack, the target of section 15.1 and the
+  30 ps that the flow may read above sign-off, by sizing a few cells at a time, and repairs hold without spending setup
+  below it.
+
+D0's layout is rebuilt from the commit of release 4.1, and C0's settings of every stage are release 4.1's.
+runs/26_d1_clock_plan.rst records the trials.
 
 15.4 Review
 -----------

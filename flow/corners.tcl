@@ -38,7 +38,15 @@ set backend_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlh* sg
 
 # Tree cells by need: a cell whose farthest load sees more than the slew
 # aim at the slow corner takes the next size (specification, section 12.4).
-set clock_slew_aim 0.13
+# D1 starts its tree cells at the smallest size and aims 10 ps nearer the
+# 150 ps limit, for clock power; D0's routed clock pins stayed 7 ps under
+# the estimate at 130 ps.
+set clock_slew_aims {
+  c0  0.13
+  d0  0.13
+  d1  0.14
+}
+set clock_slew_aim [dict get $clock_slew_aims $part]
 set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc tree_cells {} {

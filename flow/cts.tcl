@@ -355,6 +355,20 @@ set tree_options {-sink_clustering_size 8 -max_skew 0.15 -no_inverters -max_slew
 # Branch sizes by need
 # ---------------------------------------------------------------------------
 
+# Each tree cell to the smallest size of the builder's list
+proc shrink_tree_cells {cells} {
+  global tree_options
+  set smallest [lindex [lindex $tree_options [expr {[lsearch -exact $tree_options -buf_list] + 1}]] 0]
+  set shrunk 0
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] ne $smallest} {
+      replace_cell [$inst getName] $smallest
+      incr shrunk
+    }
+  }
+  puts "cts: $shrunk of [llength $cells] tree cells set to $smallest"
+}
+
 # The gated trees in the seed test and summers span up to a millimetre. A
 # tree cell whose farthest load sees more than the slew aim at the slow
 # corner takes the next size, until every clock pin of the trees meets it.
@@ -363,6 +377,7 @@ set tree_options {-sink_clustering_size 8 -max_skew 0.15 -no_inverters -max_slew
 set_propagated_clock [all_clocks]
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 set gated_cells [tree_cells]
+if {$tree_sizing eq "smallest"} { shrink_tree_cells $gated_cells }
 size_tree_cells $gated_cells -placement
 
 # A clock gate has one drive strength, and a tree root sized for a long
@@ -394,6 +409,7 @@ set tap_cells {}
 foreach inst [tree_cells] {
   if {[lsearch -exact $gated_cells $inst] < 0} { lappend tap_cells $inst }
 }
+if {$tree_sizing eq "smallest"} { shrink_tree_cells $tap_cells }
 size_tree_cells $tap_cells -placement
 
 # The SDC was read for ideal clocks, and the next stage reads it again with

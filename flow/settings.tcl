@@ -135,6 +135,17 @@ if {$clock_tree_scheme ni {balanced compact_groups planned}} {
   error "settings: clock tree scheme $clock_tree_scheme is not balanced, compact_groups or planned"
 }
 set clock_trial_scheme  balanced
+
+# Tree cell sizes, by part: the builder's, grown where a load sees more
+# than the slew aim, or the smallest of the builder's list, grown the same
+# way. The second keeps each clock pin within the aim with the least drive,
+# and so the least clock power.
+set tree_sizings {
+  c0  builder
+  d0  builder
+  d1  smallest
+}
+set tree_sizing         [dict get $tree_sizings $part]
 set group_span          600.0
 set group_slack         1.0
 
@@ -215,15 +226,20 @@ set tree_setup_options {
 }
 set tree_setup_option   [dict get $tree_setup_options $part]
 
-# Setup repair on global routes aims at the tree stage's margin, or by part
-# at the routed target. Its estimates foretell the extraction rules' by
-# part: on D1's trial 11 one net of 5 loads over 400 um read 0.044 pF from
-# the layers' values and 0.089 pF extracted after routing, and its path
-# lost 0.57 ns from global to detailed route; from the rules it read 0.070.
+# Setup repair on global routes aims at the tree stage's margin, or at the
+# part's own, and its estimates come from the layers' values or, by part,
+# from the extraction rules. On D1's trial 11 one net of 5 loads over 400 um
+# read 0.044 pF from the layers' values and 0.089 pF extracted after
+# routing, and its path lost 0.57 ns from global to detailed route; from the
+# rules it read 0.070 pF. With the rules, D1's detailed routes read 0.01 to
+# 0.07 ns under the global routes' repaired slack, and the last repair on
+# the routed layout sizes a few cells up to its margin, so global route aims
+# lower for area: 593,474 um2 of cells at 0.330 ns, 588,851 at 0.250 and
+# 587,927 at 0.200 (trials 12, 15 and 18).
 set global_route_setup_margins {
   c0  {}
   d0  {}
-  d1  0.330
+  d1  0.200
 }
 set global_route_setup_margin [dict get $global_route_setup_margins $part]
 if {$global_route_setup_margin eq ""} { set global_route_setup_margin $setup_repair_margin }

@@ -12,7 +12,7 @@ import sys
 from pathlib import Path
 
 NUMBER = r"(-?\d+\.\d+)"
-LINE = re.compile(rf"setup wns {NUMBER} ns, tns {NUMBER} ns, hold wns {NUMBER} ns(?:, tns {NUMBER} ns)?")
+LINE = re.compile(rf"(?<!hold )wns {NUMBER} ns, tns {NUMBER} ns, hold wns {NUMBER} ns(?:, tns {NUMBER} ns)?")
 
 # stage, log, the line's prefix
 STAGES = [
@@ -29,9 +29,9 @@ def stage_figures(folder, log, prefix):
     path = folder / log
     if not path.is_file():
         sys.exit(f"stage_table: no log {path}")
-    found = [line for line in path.read_text(errors="replace").splitlines() if line.startswith(prefix)]
+    found = [line for line in path.read_text(errors="replace").splitlines() if line.startswith(prefix) and " wns " in line]
     if len(found) != 1:
-        sys.exit(f"stage_table: {path} has {len(found)} lines starting '{prefix}', not one")
+        sys.exit(f"stage_table: {path} has {len(found)} slack lines starting '{prefix}', not one")
     match = LINE.search(found[0])
     if not match:
         sys.exit(f"stage_table: cannot read the slacks of '{found[0]}'")
