@@ -1812,6 +1812,9 @@ def fill(text):
     return "\n\n".join(textwrap.fill(block, width=118) for block in paragraphs)
 
 
+CASE_PART = "d0"
+
+
 def readme(entries, source, rows, facts, split=None):
     table = [("Case", "Frames", "Records", "PEAK", "OVERFLOW", "FRAME_ERROR", "Contents")]
     table += rows
@@ -1851,7 +1854,7 @@ def readme(entries, source, rows, facts, split=None):
     text = README_TEMPLATE.format(entries=entries, source=source, table=rst_table(table), margin=RETIRE_MARGIN,
                                   facts="\n".join(listing), from_cases=from_cases, rows=geometry.rows, last_beat=last,
                                   extra_first=2 * (last + 1), extra_last=2 * (last + 1 + sc.LONG_ROW_EXTRA_BEATS) - 1,
-                                  wide=wide, make="``make cases PART=d0``" if wide else "``make cases``",
+                                  wide=wide, make=f"``make cases PART={CASE_PART}``" if wide else "``make cases``",
                                   halves=halves_text, place=place.format(), place_note=PLACE_NOTE if wide else "",
                                   settings=settings.format(), row_shift=sc.row_shift(geometry),
                                   mask_note=MASK_NOTE if wide else "")
@@ -2035,8 +2038,11 @@ def main(argv=None):
     parser.add_argument("--check", action="store_true", help="compare the folder with the model, write nothing")
     parser.add_argument("--cases", help="comma-separated subset of the cases")
     parser.add_argument("--geometry", choices=sorted(pfe.GEOMETRIES), default="c0", help="frame size of the revision")
+    parser.add_argument("--part", help="part whose make target the README names (a wide-row revision)")
     arguments = parser.parse_args(argv)
     use_geometry(pfe.GEOMETRIES[arguments.geometry])
+    global CASE_PART
+    CASE_PART = arguments.part or arguments.geometry
     cases = part_cases()
     selected = cases
     if arguments.cases:

@@ -9,13 +9,14 @@ MODEL_SOURCES := $(filter-out %/test_model.py %/seed_overflow.py,$(wildcard $(MO
 
 # PART=d0 or d1 selects a revision of the 2048 x 256 derivative, whose
 # revisions share one case folder. The table size is the part file's
-# unless SEED_ENTRIES is given.
+# unless SEED_ENTRIES is given. The folder's README names the part that
+# wrote it, D1 from release 4.2 on.
 PART          ?= c0
 
 ifneq ($(filter $(PART),d0 d1),)
 MODEL_BUILD   := $(MODEL_ROOT)/build/model_$(PART)
 CASES_DIR     := $(MODEL_ROOT)/tests/cases_d0
-CASES_OPTIONS := --geometry d0 $(if $(SEED_ENTRIES),--seed-entries $(SEED_ENTRIES),--rtl $(MODEL_ROOT)/rtl/pfe_part_$(PART).sv)
+CASES_OPTIONS := --geometry d0 --part $(PART) $(if $(SEED_ENTRIES),--seed-entries $(SEED_ENTRIES),--rtl $(MODEL_ROOT)/rtl/pfe_part_$(PART).sv)
 else
 MODEL_BUILD   := $(MODEL_ROOT)/build/model
 CASES_DIR     := $(MODEL_ROOT)/tests/cases
