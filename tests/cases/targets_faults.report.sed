@@ -1,6 +1,6 @@
 # targets_faults.report.sed  Faults put into a copy of a clock report
 # A register of clk past the insertion-delay target.
-0,/^sink clk /s/^\(sink clk [^ ]* register\) [0-9.]* /\1 3.2500 /
+0,/^sink clk [^ ]* register /s/^\(sink clk [^ ]* register\) [0-9.]* /\1 3.2500 /
 # A line that the report format does not have.
 /^corner /a\
 skew clk 0.1000
