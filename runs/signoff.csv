@@ -71,6 +71,21 @@ pfe_d0,setup_slack_ns,0.363224
 pfe_d0,synth_cells,26734
 pfe_d0,timed_endpoints,22451
 pfe_d0,wire_length_um,2.59953e+06
+pfe_d1,bench_frame_cycles,262144
+pfe_d1,cell_area_um2,607233
+pfe_d1,core_area_um2,3.85433e+06
+pfe_d1,die_area_um2,3.95474e+06
+pfe_d1,excepted_endpoints,1676
+pfe_d1,exceptions,22
+pfe_d1,hold_slack_ns,0.050543
+pfe_d1,max_delays_ns,67.142
+pfe_d1,multicycles,3
+pfe_d1,period_ns,5.714
+pfe_d1,power_mw,69.8586
+pfe_d1,setup_slack_ns,0.321916
+pfe_d1,synth_cells,26775
+pfe_d1,timed_endpoints,22451
+pfe_d1,wire_length_um,2.56487e+06
 pfe_eco,bench_frame_cycles,262144
 pfe_eco,cell_area_um2,598353
 pfe_eco,core_area_um2,2.83091e+06
