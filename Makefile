@@ -71,7 +71,7 @@ SIGNOFF_DIR     = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 BREAKDOWN_SIGNOFF = $(SIGNOFF_DIR)
 
 # Sign-off runs started by the top-level signoff target, up to three side by
-# side under make -j3, take five threads each, the layout stages their own.
+# side under make -j4, take five threads each, the layout stages their own.
 SIGNOFF_THREADS ?= $(THREADS)
 
 SDC            ?= constraints/pfe_func.sdc

@@ -15,7 +15,8 @@ again with the same ports, pins and outline (section 12). Production uses A1. Re
 floorplans for new wafers. Release 3.0 built C0 of both as the 175 MHz speed grade, and sign-off passed on both. D0 is
 the wide-row part of the block, for modules of 2048 x 256 pixels, with an outline, pins and one floorplan of its own
 (section 13). Ports, registers and transfer rules are given in the Poorwill-PFE interface document, and the function,
-floorplan and clocking in the Poorwill-PFE peak finder specification.
+floorplan and clocking in the Poorwill-PFE peak finder specification. D1 is a full-layer revision of D0 in D0's die and
+pins, with its own ID byte and the row length in CONFIG (section 14).
 
 Figures of the base revision come from its sign-off run (runs/05_signoff.rst), those of the ECO revision from its own
 (runs/06_eco.rst), and both from ``make handoff`` on each run's layout and parasitics. The release build of 1.0
@@ -29,7 +30,8 @@ with run 27 for the base floorplan and run 28 for the ECO floorplan.
 
 Section 13 gives where D0 differs from C0. D0's figures come from the build of release 4.0 in the same way, run 34,
 on the RTL frozen at commit 113a201. Its layout, hand-off views, target check, port slacks and sign-off figures are
-those of an earlier build of the same commit's flow (run 30), compared file by file.
+those of an earlier build of the same commit's flow (run 30), compared file by file. Section 14 gives where D1 differs
+from D0, with D1's figures from the build of release 4.2 (run 43).
 
 1. Revisions
 ============
@@ -1106,13 +1108,13 @@ failed on its damaged layout with 4 faults. A metal change on D0 starts from D0'
 13.8 Production
 ---------------
 
-A module of 2048 x 256 pixels read at 625 frames/s takes D0. D0's functional mode was timed at 175 MHz alone, and no
-run timed it at 140 MHz. The current tree builds both parts, D0 in ``build/d0``. ``make signoff-d0``, which is
-``make PART=d0 signoff-part``, builds D0 from synthesis to GDS, runs the project's own checks and the whole sign-off
-run, then builds and checks the views in ``build/d0/handoff/base`` and writes the port-slack table and the breakdown.
-``make signoff`` does the same for C0 and D0 and then compares D0's breakdown with C0's. Single steps of D0 take
-``PART=d0`` with the targets of the README, such as ``make PART=d0 handoff`` for the views of a finished sign-off run.
-D0 has no ECO floorplan, so the ECO targets and ``build/handoff/eco`` belong to C0 alone.
+A module of 2048 x 256 pixels read at 625 frames/s takes D0 or D1 (section 14). D0's functional mode was timed at 175
+MHz alone, and no run timed it at 140 MHz. D0 is built from the commit of release 4.1, a8766ec, in a clone of its own
+with an empty build folder: there ``make signoff-d0``, which is ``make PART=d0 signoff-part``, builds D0 from synthesis
+to GDS, runs the project's own checks and the whole sign-off run, then builds and checks the views in
+``build/d0/handoff/base`` and writes the port-slack table and the breakdown. Single steps of D0 take ``PART=d0`` with
+the targets of that commit's README, such as ``make PART=d0 handoff`` for the views of a finished sign-off run. D0 has
+no ECO floorplan, so the ECO targets and ``build/handoff/eco`` belong to C0 alone.
 
 13.9 Check of the views
 -----------------------
@@ -1172,3 +1174,126 @@ Nineteen fault copies of D0's RTL each hold one compare, counter, address or fie
 width, among them the record's column bit 10 and the seed table's column compare. ``make d0-widening-fails`` requires
 each copy to fail the runs that it names, and every copy failed (tb/README.rst, section 4.5). CI runs four of them and
 ``make signoff`` all nineteen.
+
+14. Wide-row revision D1
+========================
+
+D1 is a full-layer revision of D0 for the same modules of 2048 x 256 pixels (Poorwill-PFE peak finder specification,
+section 15). Its RTL is D0's with two changes, the ID's revision byte and a row-length field in CONFIG, so its function,
+frame, record fields, ports, clocks, constraints, port budgets, resets and peak FIFO are D0's, and every rule of
+section 13 holds for D1 unless this section says otherwise. D1 keeps D0's die, pin table and macro arrangement, so it
+fits D0's chip slot. Its layout is new: placement was repaired against planned clock trees, and the trees, the repair
+and the power differ from D0's.
+
+14.1 Changes at the ports
+-------------------------
+
+The following table gives what an integrator sees change from D0 to D1. The figures of D0 come from run 39 of release
+4.1 and those of D1 from run 43 of release 4.2.
+
+==============================  ====================================  ============================================
+Item                            D0                                    D1
+==============================  ====================================  ============================================
+ID                              0x5046_4530                           0x5046_4531
+CONFIG                          0x0000_0010 (16 entries, no field)    0x0002_0010 (16 entries, ROW_LENGTH 2048)
+Workload power, typical corner  70.684 mW (goal 75.0 mW or less)      69.859 mW (goal 70.0 mW or less)
+Clock network power             10.436 mW (goal 11.5 mW or less)      9.954 mW (goal 10.4 mW or less)
+==============================  ====================================  ============================================
+
+Software tells C0, D0 and D1 apart by the rule of the interface document, section 3.1: the revision byte first, and
+ROW_LENGTH (CONFIG bits 21:6) from revision 0x31 on. The worst port slacks of D1 (``scripts/port_slack.py`` on D1's
+sign-off timing) are given in the following table with D0's, setup at the slow corner and hold at the fast corner, in
+ns.
+
+================  ======================  ======================
+Interface         D0, run 39              D1, run 43
+================  ======================  ======================
+pix_* in          +1.363 / +0.080         +1.379 / +0.051
+pix_ready out     +2.366 / +0.180         +2.108 / +0.263
+pk_* out          +4.658 / +0.145         +4.807 / +0.149
+pk_ready in       +3.531 / +0.205         +3.162 / +0.164
+axi_* in          +2.343 / +0.046         +1.667 / +0.080
+axi_* out         +3.259 / +0.155         +3.282 / +0.147
+================  ======================  ======================
+
+14.2 Layout and views
+---------------------
+
+D1's floorplan, outline and pins are D0's (sections 13.2 and 13.3), and the target check compared its 240 pins with
+D0's pin table in centre, layer, edge, order and direction and found none differ. The clock trees keep C0's trunks,
+taps and leaves; the tree cells start at drive 2 and grow by need to a slew aim of 140 ps, and the trees are those that
+the flow planned before placement repair (specification, section 15.3). The target check read a clk insertion delay of
+1.645 to 2.091 ns at the slow corner and a largest clock-pin slew of 139 ps (slow), 89 ps (typical) and 58 ps (fast),
+under the 150 ps limit. D1's worst setup path loses 0.205 ns to skew (0.079 ns nominal), and the target on unintended
+skew stays open (signoff/pending).
+
+``make PART=d1 handoff`` builds D1's views in ``build/d1/handoff/base`` with the file names and content of section 6,
+at 175 MHz and with the Liberty sources of section 13.2. The check of the views (section 7) found no fault in them, and
+its fault case failed on the damaged copy with 36 faults. The differences of the models from the reference, model minus
+reference, ranged from -0.202 to +0.004 ns at the slow corner, -0.126 to +0.002 ns at the typical one and -0.087 to
++0.002 ns at the fast one, within the limit of 0.25 ns. D1's views hold the cell ``pfe``, as D0's do.
+
+14.3 Clocks
+-----------
+
+The mean clock arrivals of D1, measured by ``make PART=d1 handoff`` as section 3.2 describes, are given in the
+following table in ns. The clk figures lie about 0.09 ns earlier than D0's at the slow corner.
+
+============  ==============================  ==============================  ==============================
+Clock         Slow, mean (early, late)        Typical, mean (early, late)     Fast, mean (early, late)
+============  ==============================  ==============================  ==============================
+clk           1.8611 (1.7681, 1.9542)         1.2135 (1.1528, 1.2742)         0.8382 (0.7963, 0.8802)
+axi_clk       1.9647 (1.8665, 2.0629)         1.2284 (1.1669, 1.2898)         0.8298 (0.7883, 0.8713)
+rd_clk        1.4504 (1.3779, 1.5230)         0.9566 (0.9088, 1.0044)         0.6698 (0.6363, 0.7033)
+============  ==============================  ==============================  ==============================
+
+Each figure agrees within 3.6 ps with the arrival of the register that sign-off took as reference. In the same check
+the hold slack between clk and axi_clk at the fast corner was 0.188 ns (clk to axi_clk) and 0.264 ns (axi_clk to clk),
+against 0.561 and 0.809 ns at the slow corner, so in D1 axi_clk may arrive at most 0.188 ns after clk and at most
+0.264 ns before it, in place of D0's window of section 13.4.
+
+14.4 Scan chains, supplies and spare cells
+------------------------------------------
+
+D1's chains hold the registers of D0's (section 13.5): chains 0 to 13 on clk with 329 to 331 registers each, 4,618 in
+all, chain 14 on axi_clk with 166 and chain 15 on rd_clk with 251. The scan shift simulation of D1's build shifted
+through all sixteen chains of the routed netlist, 5,035 registers, and compared 81,866 bits at ``scan_out`` with no
+mismatch.
+
+D1 has D0's supply pins and grid. Its static drop, taken by sign-off as section 13.6 describes, is given in the
+following table with D0's, and the decap and fill cells of its final layout with D0's. D1's worst VDD point lies at the
+clock leaf buffer ``clkbuf_leaf_22__00681_``; the drop's fall from D0's was not traced to a cause.
+
+==============================  ============================  ============================
+Figure                          D0 (run 39)                   D1 (run 43)
+==============================  ============================  ============================
+static drop, VDD                0.161% (1.931 mV)             0.052% (0.628 mV)
+static drop, VSS                0.061% (0.732 mV)             0.045% (0.534 mV)
+sg13g2_decap_8                  118,306                       119,748
+sg13g2_decap_4                  8,338                         8,428
+sg13g2_fill_2                   9,135                         9,255
+sg13g2_fill_1                   10,955                        10,646
+==============================  ============================  ============================
+
+The capacitance of the decap cells was not measured for D1. At its workload power of 69.859 mW and 175 MHz a clk
+cycle draws 0.333 nC, against 0.336 nC in D0, so the droop bound of section 13.6 holds for D1 by the same reasoning.
+
+D1 keeps the four-cell cluster and the 125 um reach. The spare stage placed 152 clusters, 608 spares (456 gates and
+152 registers) with 760 tie cells, 1.85% of the 32,909 standard cells placed when the spares were added, with every
+logic cell within 125.0 um of a cluster and every spare within 34.1 um of its cluster's centre. A metal change on D1
+starts from D1's layout and spare table, not D0's.
+
+14.5 Production and verification
+--------------------------------
+
+The current tree builds C0 and D1, D1 in ``build/d1``. ``make signoff-d1``, which is ``make PART=d1 signoff-part``,
+builds D1 from synthesis to GDS, runs the project's own checks and the whole sign-off run, then builds and checks the
+views in ``build/d1/handoff/base`` and writes the port-slack table, the breakdown, the comparison of the clock plan with
+the routed trees and the stage table. D0 is built from the commit of release 4.1 (a8766ec) in a clone of its own, as
+section 13.8 describes; a clean clone of that commit gave D0's DEF and netlist byte for byte again during release 4.2.
+
+D1 is judged by the testbench top and D0's cases (section 13.10), with its own bench package and revision file. Its
+sign-off run of release 4.2 passed the bench's 17 items, counted 100% of the lines and branches and killed 30 of 30
+mutants and 19 of 20 of the control draw, D0's figures. The project's own checks add the exact ID and CONFIG values of
+each part after every reset (``make d1-register-values``), the proof of D1's RTL equal to D0's frozen RTL with the two
+constants given D0's values (``make d1-rtl-equivalence``) and the 19 widening fault copies, now judged on D1's RTL.

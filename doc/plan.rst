@@ -1023,10 +1023,8 @@ background 20:0            20:0
 
 ID reads 0x5046_4530 on D0. Its low byte is the silicon revision as on the earlier parts, so software tells D0 from A0
 to C0 (0x01, 0x02, 0x10, 0x20) by revision 0x30, which also passes the check for 0x02 or above of section 3.1 of the
-interface document. CONFIG bits 5:0 give the seed-table size (16 on D0), and every other bit reads 0 on both parts. A
-row-length field in CONFIG, which C0 would read as 0, is not built. The testbench takes the value that bits 31:6 must
-read from each part's bench package, so such a field would change D0's RTL and bench package only. The item stands open
-in signoff/pending.
+interface document. CONFIG bits 5:0 give the seed-table size (16 on D0), and every other bit reads 0 on both parts. D0
+has no row-length field in CONFIG; revision D1 adds it (section 15.2), and C0 and D0 read it as 0.
 
 14.3 Seed-table size
 --------------------

@@ -52,6 +52,10 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 37     release 4.1, base   +0.277    0          +0.061    0         0          31710  415,978     25_release_4_1.rst
 38     release 4.1, ECO    +0.277    0          +0.061    0         0          31710  415,978     25_release_4_1.rst
 39     release 4.1, D0     +0.363    0          +0.046    0         0          36769  456,635     25_release_4_1.rst
+40     D1 trial 18, power  +0.322    0          +0.051    0         .          34995  456,115     26_d1_clock_plan.rst
+41     release 4.2, base   +0.277    0          +0.061    0         0          31710  415,978     27_release_4_2.rst
+42     release 4.2, ECO    +0.277    0          +0.061    0         0          31710  415,978     27_release_4_2.rst
+43     release 4.2, D1     +0.322    0          +0.051    0         0          34995  456,115     27_release_4_2.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -81,4 +85,7 @@ clock-tree trial, both through sign-off's timing checks alone. The seed-table si
 those of runs 27 and 28, and D0's that of run 30. Run 35 is sign-off's design, bench and coverage checks on D0's cases
 after the release, with the workload seed that reaches the reciprocal of a 15-pixel ring. Run 36 is sign-off's lock,
 design, bench, coverage and mutants checks on D0's frozen RTL with the cases of release 4.1 over the whole row. Runs 37
-to 39 are release 4.1 from one clean-clone build, whose layouts are those of runs 32 to 34.
+to 39 are release 4.1 from one clean-clone build, whose layouts are those of runs 32 to 34. Run 40 is the last of
+D1's layout trials, through sign-off's power and slack checks alone; the trials before it are in its record and have no
+row. Runs 41 to 43 are release 4.2 from one clean-clone build; C0's layouts are those of runs 27 and 28, and D1's that
+of run 40.
