@@ -75,6 +75,30 @@ this build's. The port slacks are given in doc/integration.rst, section 14.1, an
 budgets hold. The nineteen fault copies were each caught by exactly the runs their headers name, against this build's
 own whole run as reference (each copy's run 217 to 274 s).
 
+The check lines of D1's whole run (run 43), without their times, and its goal items were::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        5 of 5 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+            power_mw 69.859 (at most 70), clock_power_mw 9.9539 (at most 10.4)
+            die_area_um2 3.9547e+06 (at least and at most 3.9547e+06)
+
+The other thirteen checks passed as well (size, structure, antenna, grid, parasitics, electrical, corners, constrained,
+exceptions, sdc, placement, rtl, macros), and frozen, rebuilt, levels, faults and record read N/A.
+
 4. D1's RTL against D0's
 ========================
 
