@@ -213,3 +213,7 @@ and the power margin 0.141 mW, so a change of the flow's settings can lose eithe
 - The loss between two taps in the plan was compared with the timer's reconvergence credit only by the review, on one
   trial layout (doc/design_review.rst, V3).
 - Power comes from a zero-delay workload, so glitch power is left out, as on every part.
+- The stage table and the clock comparison have no fault case in make. The stage table was seen to stop on a flow
+  folder without placement's log, and on a tree-stage log with two lines of the prefix that it reads; the comparison
+  stopped when it found no path whose clock pins were in the plan (its first run, before it read the plan's escaped
+  names).
