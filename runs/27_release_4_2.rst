@@ -115,6 +115,10 @@ set and must give not equivalent, which it did at ``axi_rdata[21]``. Both run in
 5. What failed or went unchecked
 ================================
 
+CI passed 37 of 37 targets in 1,251 s on the record commit d018d69 beside D1's release run, and in 1,149 s on 18aedb6
+with the machine otherwise idle, under the aim of 20 minutes; the widening copies of CI took 197 s and the C0 bench
+with its mutants and coverage 380 s of the first.
+
 Nothing failed in the second build. The first stopped at D1's target-check fault case, as section 1 gives, and its
 layouts were not kept. Sign-off's faults check reads N/A on every configuration, since the fault copies are the
 project's own target. D0 was not rebuilt to sign-off in this release; a clean clone of a8766ec gave D0's DEF and
