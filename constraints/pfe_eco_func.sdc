@@ -54,8 +54,8 @@ source /opt/signoff/sdc.tcl
 set outside(clk) [at_mean_arrival clk]
 set pixel_inputs [get_ports {pix_data* pix_valid pix_sof pix_eor}]
 
-# 55% of clk: the frame assembler's outputs arrive later in the revised top
-# floorplan
+# 3.9 ns, 68% of the 5.714 ns clk period, leaving 1.64 ns inside the block:
+# the frame assembler's outputs arrive later in the revised top floorplan
 set_input_delay  {*}$outside(clk) -max 3.9 $pixel_inputs
 set_input_delay  {*}$outside(clk) -min 0.0 $pixel_inputs
 set_output_delay {*}$outside(clk) -max 2.5 [get_ports pix_ready]

@@ -118,13 +118,14 @@ close $table
 
 set first  [lindex $counts 0]
 set design [lindex $counts 1]
+set legal  [lindex $counts 2]
 set timing [lindex $counts 3]
 set last   [lindex $counts end]
 puts [format "place_detail: %d instances placed, of them %d buffers, %d inverters and %d tie cells" \
         {*}[lrange $last 1 end]]
 puts [format "place_detail: repair_design added %d buffers and %d tie cells, repair_timing %+d buffers" \
         [expr {[lindex $design 2] - [lindex $first 2]}] [expr {[lindex $design 4] - [lindex $first 4]}] \
-        [expr {[lindex $timing 2] - [lindex [lindex $counts 3] 2]}]]
+        [expr {[lindex $timing 2] - [lindex $legal 2]}]]
 
 report_design_area
 save_stage place_detail
