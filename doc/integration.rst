@@ -183,15 +183,16 @@ rd_clk, ECO   1.372 (1.303, 1.440)            0.904 (0.859, 0.949)            0.
 Each reset is asserted low and asynchronously, and is released through a two-flop synchronizer of its own clock, which
 ``test_mode`` bypasses. The constraints bound each reset pin by one period of its clock, measured without clock latency,
 and give it no hold relation. The minimum lengths are those of the Poorwill-PFE interface, section 5, and are repeated
-in the following table. Every clock must run while a reset is asserted.
+in the following table. The edge at which each domain's ports leave idle after a release is given there alone
+(sections 5 and 5.1). Every clock must run while a reset is asserted.
 
-===========  =========  ===========================  ============================================================
-Reset        Clock      Minimum length               Pins held idle until
-===========  =========  ===========================  ============================================================
-rst_n        clk        4 clk cycles (28.6 ns)       pix_ready high 3 clk cycles after release
-axi_rst_n    axi_clk    4 axi_clk cycles (57.2 ns)   AXI ready outputs high 3 axi_clk cycles after release
-rd_rst_n     rd_clk     4 rd_clk cycles (40 ns)      pk_valid after the FIFO reset handshake (interface, 5.1)
-===========  =========  ===========================  ============================================================
+===========  =========  ===========================
+Reset        Clock      Minimum length
+===========  =========  ===========================
+rst_n        clk        4 clk cycles (28.6 ns)
+axi_rst_n    axi_clk    4 axi_clk cycles (57.2 ns)
+rd_rst_n     rd_clk     4 rd_clk cycles (40 ns)
+===========  =========  ===========================
 
 4. Port budgets
 ===============
@@ -416,7 +417,8 @@ ID                              0x5046_4502                           0x5046_451
 Counter increment               at the clk edge that takes the event  one clk cycle later
 Counter read during the clear   undefined                             the count without the reset, less the
 of a core reset                                                       events after the assertion
-pk_data while pk_valid is low   reloaded at every rd_clk edge         holds its last value
+pk_data while pk_valid is low   reloaded at every rd_clk edge         holds its last value, except during a FIFO
+                                                                      reset
 axi_rdata while axi_rvalid is   reloaded at every axi_clk edge        holds its last value
 low
 Core reset distribution         chain of buffers, up to 3.92 ns at    clustered tree, 1.38 to 2.18 ns at the slow
@@ -428,10 +430,9 @@ Clock network power             16.665 mW                             8.123 mW i
 ==============================  ====================================  ============================================
 
 The interface document leaves ``pk_data`` and ``axi_rdata`` free while their valid is low, so a design at the top must
-not depend on their value there in either revision. The interface document does not specify the instant of a counter
-increment, so the later increment of B0 changes none of its rules. Each reset pin keeps the minimum length and the
-constraints of section 3.3. The reset figures of B0 come from the placed layout of the build that run 22 signed off,
-1.375 to 1.970 ns early and 1.519 to 2.177 ns late from the synchronizer's multiplexer, in 10 stages.
+not depend on their value there in either revision. Each reset pin keeps the minimum length and the constraints of
+section 3.3. The reset figures of B0 come from the placed layout of the build that run 22 signed off, 1.375 to 1.970 ns
+early and 1.519 to 2.177 ns late from the synchronizer's multiplexer, in 10 stages.
 
 For every revision, ``pk_valid`` is low from the fourth ``rd_clk`` edge after a core reset is asserted (interface
 document, section 5.1). The documents of release 1.2 gave 3 ``rd_clk`` cycles without naming the edge.

@@ -66,6 +66,7 @@ scan_out          out  16     .         west   scan chain outputs
 
 A transfer on any valid/ready interface takes place at a rising edge of its clock where valid and ready are both high.
 Once valid is high it stays high, with the same data, until the transfer, except when the sender's domain enters reset.
+While valid is low, ``pk_data`` and ``axi_rdata`` are free.
 ``pk_valid`` also falls when the core domain enters reset (section 5.1).
 The ready inputs ``pk_ready``, ``axi_bready`` and ``axi_rready`` are not registered. Each one drives the load enable of a
 two-entry output stage at its pins, so a response or record is never repeated and never lost while ready is held high.
@@ -134,11 +135,13 @@ The slave has 8-bit addresses and 32-bit data and no PROT signals. Address bits 
 
 The write address and write data channels are accepted independently. The slave holds at most one write address and one
 write data word. ``axi_awready`` is high while no address is held and ``axi_wready`` is high while no data word is held.
-A write takes effect when both are held and the B output stage has room, and its response follows. Byte strobes select
-the bytes written. The read address is also taken into a one-deep hold at the pins. ``axi_arready`` is high while no
-read address is held. The read data is the register's value at the axi_clk edge after the one that accepts the address,
-and the held address is released when its response enters the R output stage. Reads therefore run at most one every two
-axi_clk cycles, and with ``axi_rready`` low three reads are accepted: two in the R output stage and one held.
+A write takes effect when both are held and the B output stage has room (it held at most one response before the edge; a
+response taken at that edge makes room from the next edge), and its response follows. Byte strobes select the bytes
+written. The read address is also taken into a one-deep hold at the pins. ``axi_arready`` is high while no read address
+is held. The read data is the register's value at the axi_clk edge after the one that accepts the address, and the held
+address is released when its response enters the R output stage, which it does at an edge where the stage held at most
+one response or one is taken. Reads therefore run at most one every two axi_clk cycles, and with ``axi_rready`` low
+three reads are accepted: two in the R output stage and one held.
 
 3.1 Registers
 -------------
@@ -254,18 +257,20 @@ never sees another domain's reset asynchronously: the peak FIFO side and the reg
 cleared synchronously to their own clock. Every clock must run while a reset is asserted. The following table gives what
 each reset clears and its minimum length.
 
-============  ===============================================  =======================  ==========================
+============  ===============================================  =======================  ==============================
 Reset         Clears                                           Minimum length           Ports idle until
-============  ===============================================  =======================  ==========================
-rst_n         pixel input, line-buffer schedule, window,       4 clk cycles (28.6 ns    ``pix_ready`` high 3 clk
-              summers, seed test, seed table, counters, FIFO   in B0, 22.9 ns in C0     cycles after release
-              write side; also empties the peak FIFO           to D1)
-axi_rst_n     AXI slave, output stages, THRESHOLD, FACTOR      4 axi_clk cycles         ready outputs high 3
-                                                               (57.2 ns in B0, 45.7 ns  axi_clk cycles after release
-                                                               in C0 to D1)
+============  ===============================================  =======================  ==============================
+rst_n         pixel input, line-buffer schedule, window,       4 clk cycles (28.6 ns    ``pix_ready`` rises at the
+              summers, seed test, seed table, counters, FIFO   in B0, 22.9 ns in C0     third clk edge after the
+              write side; also empties the peak FIFO           to D1)                   release
+axi_rst_n     AXI slave, output stages, THRESHOLD, FACTOR      4 axi_clk cycles         ``axi_awready``,
+                                                               (57.2 ns in B0, 45.7 ns  ``axi_wready`` and
+                                                               in C0 to D1)             ``axi_arready`` rise at the
+                                                                                        third axi_clk edge after the
+                                                                                        release
 rd_rst_n      FIFO read side and output stage; also empties    4 rd_clk cycles (40 ns)  see 5.1
               the peak FIFO
-============  ===============================================  =======================  ==========================
+============  ===============================================  =======================  ==============================
 
 The minimum length covers the two-flop synchronizer that carries the reset into a synchronous clear, sampled at an edge
 with margin. A reset may be asserted at any time and the resets may overlap in any order. The ports are undefined from power-up until
@@ -285,18 +290,23 @@ records in it, and the record offered on ``pk_data``, are lost. The sequence is 
 FIFO sides, started by whichever side is reset and completed for any reset length:
 
 1. ``pk_valid`` is low from the fourth rising edge of ``rd_clk`` after either reset is asserted (at once for
-   ``rd_rst_n``). Retirement from the seed table stops.
+   ``rd_rst_n``). Final entries wait as for a full FIFO: the oldest in the retire register, the rest in the table.
 2. Each side clears its pointers synchronously once the other side has acknowledged that it holds its port idle.
-3. Retirement and ``pk_valid`` resume only after both sides are out of reset and the handshake has completed, within
-   12 rd_clk cycles and 12 clk cycles after the later of the two releases.
+3. Retirement resumes within 12 clk cycles and the read side within 12 rd_clk cycles after the later release, once
+   the handshake has completed. A waiting record then reaches ``pk_valid`` as any record does, within 7 rd_clk cycles
+   of its write at C0's and D1's clocks (the pointer's first synchronizer stage takes the write at the first or second
+   rd_clk edge after it, and five edges follow), or at the third rd_clk edge after the read side resumes where that
+   is later.
 
-A readout reset alone keeps the seed table. Its final entries wait and retire into the emptied FIFO afterwards. PEAK_COUNT
-counts records when they are written into the FIFO, so it includes records lost by a later FIFO reset.
+A readout reset alone keeps the seed table and the retire register, whose records are written into the emptied FIFO
+afterwards, oldest first. PEAK_COUNT counts records when they are written into the FIFO, so it includes records lost by
+a later FIFO reset.
 
 6. Test mode
 ============
 
-In ``test_mode`` each reset synchronizer passes its reset port straight through, so scan controls every reset, and no
-scan flop can clear a FIFO side during shift. Clock gates are enabled by ``scan_en``. The scan chains are stitched after
-placement, one set for each clock domain, and their order is written by the flow.
+In ``test_mode`` each reset synchronizer passes its reset port straight through, so scan controls every reset, after a
+release the ready outputs rise at the first edge of their clock, and no scan flop can clear a FIFO side during shift.
+Clock gates are enabled by ``scan_en``. The scan chains are stitched after placement, one set for each clock domain, and
+their order is written by the flow.
 

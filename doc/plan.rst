@@ -89,8 +89,8 @@ candidate finds a full table only when that band holds SEED_ENTRIES candidates, 
 
 A frame's final entries retire before the next frame's first candidate, which comes at least eight rows later, except in
 two cases. While the readout is stalled (``pk_ready`` low) with the FIFO full, they wait behind it, and while the readout
-domain is held in reset, retirement stops (interface document, section 5.1). The new frame's first candidates can then
-find a full table, and are dropped and counted in OVERFLOW_COUNT.
+domain is held in reset, they wait in the same way (interface document, section 5.1). The new frame's first candidates
+can then find a full table, and are dropped and counted in OVERFLOW_COUNT.
 
 2.6 Framing and settings
 ------------------------
@@ -645,9 +645,9 @@ AXI read data                          read held or second beat                 
 Rows 0 to 7 of a frame reach no center, so for their beats the line buffers skip their reads, and the capture, mouth and
 window row gates stay closed; the last row's fetch of the next row's word 0 is dropped too. That saves 8 of 512 rows'
 register loads (about 0.2 mW) and SRAM reads (about 0.3 to 0.6 mW at 49.6 pJ a read). The registers that stay ungated
-(the window's 1,258, the line buffers' 512 and the summers' 300) are loaded on every beat. With these gates ``pk_data``
-and ``axi_rdata`` hold their last value while their valid is low, where A1 reloaded them; both are free there (interface
-document, sections 3 and 4).
+(the window's 1,258, the line buffers' 512 and the summers' 300) are loaded on every beat. With these gates
+``axi_rdata`` holds its last value while ``axi_rvalid`` is low, and ``pk_data`` while ``pk_valid`` is low except during a
+FIFO reset, where A1 reloaded both at every edge; both are free there (interface document, section 1).
 
 12.6 Fixes for the full-layer revision
 --------------------------------------
