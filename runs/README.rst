@@ -56,6 +56,9 @@ Run    Stage reached       WNS ns    TNS ns     Hold ns   Overflow  DRC        C
 41     release 4.2, base   +0.277    0          +0.061    0         0          31710  415,978     27_release_4_2.rst
 42     release 4.2, ECO    +0.277    0          +0.061    0         0          31710  415,978     27_release_4_2.rst
 43     release 4.2, D1     +0.322    0          +0.051    0         0          34995  456,115     27_release_4_2.rst
+44     release 4.3, base   +0.277    0          +0.061    0         0          31710  415,978     28_release_4_3.rst
+45     release 4.3, ECO    +0.277    0          +0.061    0         0          31710  415,978     28_release_4_3.rst
+46     release 4.3, D1     +0.322    0          +0.051    0         0          34995  456,115     28_release_4_3.rst
 =====  ==================  ========  =========  ========  ========  =========  =====  ==========  ===========================
 
 Cells are placed instances without fillers or macros. Area is the synthesized standard-cell area. Runs 1 and 2 have
@@ -88,4 +91,4 @@ design, bench, coverage and mutants checks on D0's frozen RTL with the cases of 
 to 39 are release 4.1 from one clean-clone build, whose layouts are those of runs 32 to 34. Run 40 is the last of
 D1's layout trials, through sign-off's power and slack checks alone; the trials before it are in its record and have no
 row. Runs 41 to 43 are release 4.2 from one clean-clone build; C0's layouts are those of runs 27 and 28, and D1's that
-of run 40.
+of run 40. Runs 44 to 46 are release 4.3 from one clean-clone build, whose layouts are those of runs 41 to 43.
